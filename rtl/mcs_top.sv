@@ -1,0 +1,262 @@
+module mcs_top #(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+  input  logic        west_valid,
+  input  logic [63:0] west_data,
+  output logic        west_ready,
+  output logic        east_valid,
+  output logic [47:0] east_data,
+  input  logic        north_valid,
+  input  logic [31:0] north_data,
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [8:0]  scan_in,
+  output logic [8:0]  scan_out
+);
+
+  import mcs_pkg::*;
+
+  logic core_reset;
+  logic fab_reset;
+
+  head_write_t head_write;
+  logic [1:0] head_uc_write_enable;
+  logic [6:0] head_uc_write_address;
+  logic head_mc_write_enable;
+  logic [5:0] head_mc_write_address;
+  logic [63:0] head_write_data;
+  logic [63:0] head_write_mask;
+  quantum_write_t quantum_write;
+  group_write_t group_write;
+  logic multicast_hold;
+  config_write_t config_write;
+
+  logic [7:0][3:0] class_weight;
+  logic [31:0][15:0] refill;
+  logic [31:0][23:0] token_limit;
+  logic [63:0][4:0] multicast_fanout_class;
+  logic grant_enable;
+  logic walk_start;
+
+  grant_t grant;
+  logic [7:0][5:0] class_round;
+  logic [7:0] round_advance;
+
+  logic [1:0] head_uc_read_enable;
+  logic [6:0] head_uc_read_address;
+  logic [1:0][63:0] head_uc_read_data;
+  logic head_mc_read_enable;
+  logic [5:0] head_mc_read_address;
+  logic [63:0] head_mc_read_data;
+  charge_t charge;
+  multicast_request_t multicast_request;
+
+  logic [31:0] token_ok;
+  logic expander_full;
+  charge_t [NUM_BANKS-1:0] copy;
+  logic [NUM_BANKS-1:0] copy_ready;
+
+  credit_t [NUM_BANKS-1:0] credit;
+  logic [NUM_BANKS-1:0] credit_ready;
+
+  flag_return_t [NUM_BANKS-1:0] flag_return;
+  logic [NUM_BANKS-1:0] lane_full;
+  logic [NUM_BANKS-1:0] init_done;
+  logic [NUM_BANKS-1:0] lane_walk_active;
+  logic banks_ready;
+  logic walk_active;
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+  // resets
+  reset_sync u_core_reset (
+    .clock      (core_clk),
+    .reset_in_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .reset_out  (core_reset)
+  );
+
+  reset_sync u_fab_reset (
+    .clock      (fab_clk),
+    .reset_in_n (fab_rst_n),
+    .scan_mode  (scan_mode),
+    .reset_out  (fab_reset)
+  );
+
+  // west side
+  west_intake #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_west_intake (
+    .clock                 (core_clk),
+    .reset                 (core_reset),
+    .core_rst_n            (core_rst_n),
+    .west_valid            (west_valid),
+    .west_data             (west_data),
+    .west_ready            (west_ready),
+    .banks_ready           (banks_ready),
+    .head_write            (head_write),
+    .head_uc_write_enable  (head_uc_write_enable),
+    .head_uc_write_address (head_uc_write_address),
+    .head_mc_write_enable  (head_mc_write_enable),
+    .head_mc_write_address (head_mc_write_address),
+    .head_write_data       (head_write_data),
+    .head_write_mask       (head_write_mask),
+    .quantum_write         (quantum_write),
+    .group_write           (group_write),
+    .multicast_hold        (multicast_hold),
+    .config_write          (config_write)
+  );
+
+  cfg_regs u_cfg_regs (
+    .clock                  (core_clk),
+    .reset                  (core_reset),
+    .scan_en                (scan_en),
+    .config_write           (config_write),
+    .class_weight           (class_weight),
+    .refill                 (refill),
+    .token_limit            (token_limit),
+    .multicast_fanout_class (multicast_fanout_class),
+    .grant_enable           (grant_enable),
+    .walk_start             (walk_start)
+  );
+
+  // north side
+  credit_intake #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_credit_intake (
+    .core_clk     (core_clk),
+    .fab_clk      (fab_clk),
+    .core_rst_n   (core_rst_n),
+    .fab_rst_n    (fab_rst_n),
+    .scan_mode    (scan_mode),
+    .core_reset   (core_reset),
+    .fab_reset    (fab_reset),
+    .banks_ready  (banks_ready),
+    .north_valid  (north_valid),
+    .north_data   (north_data),
+    .credit       (credit),
+    .credit_ready (credit_ready)
+  );
+
+  // head state
+  sram_128x64 u_head_uc0 (
+    .clk           (core_clk),
+    .read_enable   (head_uc_read_enable[0]),
+    .read_address  (head_uc_read_address),
+    .read_data     (head_uc_read_data[0]),
+    .write_enable  (head_uc_write_enable[0]),
+    .write_address (head_uc_write_address),
+    .write_data    (head_write_data),
+    .write_mask    (head_write_mask)
+  );
+
+  sram_128x64 u_head_uc1 (
+    .clk           (core_clk),
+    .read_enable   (head_uc_read_enable[1]),
+    .read_address  (head_uc_read_address),
+    .read_data     (head_uc_read_data[1]),
+    .write_enable  (head_uc_write_enable[1]),
+    .write_address (head_uc_write_address),
+    .write_data    (head_write_data),
+    .write_mask    (head_write_mask)
+  );
+
+  sram_64x64 u_head_mc (
+    .clk           (core_clk),
+    .read_enable   (head_mc_read_enable),
+    .read_address  (head_mc_read_address),
+    .read_data     (head_mc_read_data),
+    .write_enable  (head_mc_write_enable),
+    .write_address (head_mc_write_address),
+    .write_data    (head_write_data),
+    .write_mask    (head_write_mask)
+  );
+
+  // arbitration
+  elig_arb #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_elig_arb (
+    .clock                  (core_clk),
+    .reset                  (core_reset),
+    .head_write             (head_write),
+    .multicast_hold         (multicast_hold),
+    .flag_return            (flag_return),
+    .lane_full              (lane_full),
+    .walk_active            (walk_active),
+    .token_ok               (token_ok),
+    .expander_full          (expander_full),
+    .class_weight           (class_weight),
+    .multicast_fanout_class (multicast_fanout_class),
+    .grant_enable           (grant_enable),
+    .grant                  (grant),
+    .class_round            (class_round),
+    .round_advance          (round_advance)
+  );
+
+  // grant word and charges
+  grant_out u_grant_out (
+    .clock                  (core_clk),
+    .reset                  (core_reset),
+    .grant                  (grant),
+    .head_uc_read_enable    (head_uc_read_enable),
+    .head_uc_read_address   (head_uc_read_address),
+    .head_mc_read_enable    (head_mc_read_enable),
+    .head_mc_read_address   (head_mc_read_address),
+    .head_uc_read_data      (head_uc_read_data),
+    .head_mc_read_data      (head_mc_read_data),
+    .multicast_fanout_class (multicast_fanout_class),
+    .east_valid             (east_valid),
+    .east_data              (east_data),
+    .charge                 (charge),
+    .multicast_request      (multicast_request)
+  );
+
+  // multicast expansion
+  fanout #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_fanout (
+    .clock             (core_clk),
+    .reset             (core_reset),
+    .multicast_request (multicast_request),
+    .group_write       (group_write),
+    .refill            (refill),
+    .token_limit       (token_limit),
+    .token_ok          (token_ok),
+    .expander_full     (expander_full),
+    .copy              (copy),
+    .copy_ready        (copy_ready)
+  );
+
+  // deficit banks
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_lane
+    update_lane #(
+      .LANE      (i),
+      .NUM_BANKS (NUM_BANKS)
+    ) u_lane (
+      .clock         (core_clk),
+      .reset         (core_reset),
+      .charge        (charge),
+      .copy          (copy[i]),
+      .copy_ready    (copy_ready[i]),
+      .credit        (credit[i]),
+      .credit_ready  (credit_ready[i]),
+      .quantum_write (quantum_write),
+      .class_round   (class_round),
+      .round_advance (round_advance),
+      .walk_start    (walk_start),
+      .flag_return   (flag_return[i]),
+      .lane_full     (lane_full[i]),
+      .init_done     (init_done[i]),
+      .walk_active   (lane_walk_active[i])
+    );
+  end
+
+  assign banks_ready = &init_done;
+  assign walk_active = |lane_walk_active;
+
+endmodule
