@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began, by reviewers with
+no part in it who received only the requirements and the plan. Each row gives a case that failed
+on the plan as first written, its severity, the change that was made and the bench run or flow run
+that covers it. Bench runs are named by their plusargs (see the verification chapter). A second
+round of cases, worked from the plan and the requirements without running anything, follows in
+its own table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - Credits took a lane's read-modify-write at top priority. Unicast traffic to destinations 0,
+       8, ..., 56 with one credit per cell reached only a 50% grant rate, and full-fanout multicast
+       with credits at 800 MHz at most 7.1 copies a cycle.
+     - Each lane has an 8-entry credit merge buffer matched by word. A credit is added inside the
+       next update of its word, and takes an update of its own only when the lane is idle, the
+       buffer is full or the queue's credit test fails.
+     - open
+   * - DR-2
+     - high
+     - The class order was computed one cycle before the grant that it had to include. Two
+       always-eligible classes weighted 1 and 3 were served 2 to 4.
+     - The order is computed and registered for each of the nine outcomes of the previous cycle
+       (a grant to one of eight classes, or none), and the registered grant class selects one.
+     - open
+   * - DR-3
+     - high
+     - A round advance set every deficit flag of the class. A queue whose debt exceeded one quantum
+       was granted every round and its deficit fell by 512 a round without bound.
+     - Lanes return a second bit (the deficit plus one quantum is positive) and an advance loads
+       each flag from it. Elapsed quanta come from the round tag difference, saturated at 3. A
+       queue still in debt gets a low-priority refresh.
+     - open
+   * - DR-4
+     - medium
+     - A flag computed in round r returned one cycle after the advance to round r+1 and cleared
+       the flag that the advance had just set, so the queue missed the round.
+     - Returned flags carry the class round that the lane used. A pair from an older round is
+       stored as its second bit.
+     - open
+   * - DR-5
+     - medium
+     - A group table write was masked in its own cycle, but a multicast grant made two cycles
+       earlier read the single-port table in that same cycle.
+     - The intake holds the write, holds multicast candidates back for one arbitration cycle, and
+       writes two cycles later in the slot of the grant that was held back.
+     - open
+   * - DR-6
+     - high
+     - The fabric reset alone cleared the FIFO's write pointer but not its read pointer. The reader
+       then saw 23 entries and applied old credits a second time.
+     - Each reset is synchronized into the other domain. Both pointers and their synchronizers
+       stay in reset while either reset is asserted.
+     - open
+   * - DR-7
+     - medium
+     - ``west_valid`` and ``west_ready`` were high as ``core_rst_n`` fell. The synchronously reset
+       ready flop stayed high for one edge, the queue manager counted a beat that the input
+       register dropped, and that queue never got a head.
+     - ``west_ready`` comes from a flop that ``core_rst_n`` clears asynchronously.
+     - open
+   * - DR-8
+     - medium
+     - The group table (16.72 x 42 um) does not fit in the 41.4 um left between the bank rows of a
+       97.4 um core.
+     - The group table stands in the north row, in a column with no bank, beside the credit
+       intake.
+     - open
+   * - DR-9
+     - medium
+     - After the full-cell credit bit was set, a queue with a balance of 100 kept its credit flag
+       and was granted within 6 cycles, because flags are recomputed only when a word is next
+       updated.
+     - A write of the global control register starts a recompute walk of every bank word, and
+       unicast queues are not eligible until it ends. The ECO then changes only the compare and
+       adds the bit.
+     - open
+   * - DR-10
+     - medium
+     - A 900 ps loop budget with 5% OCV left 9 to 37 ps for skew and clock-path variation, against
+       about 35 ps needed across 1,728 flag flops.
+     - The loop budget is 875 ps of logic and wire at SS before derating, with a 25 ps skew target
+       inside ``elig_arb``.
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR-1
+     - high
+     - Class 3 has two waiting unicast queues. X has deficit left but no credit, and Y has credit
+       but no deficit. If the round advanced only when no candidate of the class had deficit, X
+       would hold Y back for as long as its destination is congested, and an idle queue with
+       unused deficit would do the same.
+     - The advance test counts only unicast queues with a valid head, a positive credit balance
+       and no charge in flight. The class advances when none of those has deficit left.
+     - open

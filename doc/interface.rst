@@ -1,0 +1,416 @@
+Interface
+=========
+
+Anyang-MCS grants dequeues for one 1.6 Tb/s ingress core. The queue manager on the west side
+announces the head cell of each queue, the fabric on the north side returns credits, and the block
+sends one grant per core cycle to fabric transmit on the east side. This page specifies what is
+seen at the ports and in the registers, so that the block can be verified from it.
+
+Queues
+------
+
+There are 576 queues. A queue is named by a 10-bit queue number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue number
+     - kind
+     - destination
+     - class
+   * - 0 to 511 (``{class[2:0], destination[5:0]}``)
+     - unicast
+     - bits 5:0
+     - bits 8:6
+   * - 512 to 575 (``512 + m``)
+     - multicast queue ``m``
+     - fanout bitmap from the group table
+     - ``m[5:3]``
+
+Each class therefore has 72 candidates: the 64 unicast queues of the class and the 8 multicast
+queues ``m`` with ``m[5:3]`` equal to the class. Queue numbers 576 to 1023 are not valid.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - fabric credit clock, 800 MHz, asynchronous to ``core_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - fabric credit reset, active low
+   * - ``west_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a beat is offered on ``west_data``
+   * - ``west_data``
+     - in
+     - 64
+     - ``core_clk``
+     - head update or configuration beat
+   * - ``west_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the block accepts the beat offered in this cycle
+   * - ``east_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a grant word is on ``east_data``
+   * - ``east_data``
+     - out
+     - 48
+     - ``core_clk``
+     - grant word
+   * - ``north_valid``
+     - in
+     - 1
+     - ``fab_clk``
+     - a credit word is on ``north_data``
+   * - ``north_data``
+     - in
+     - 32
+     - ``fab_clk``
+     - credit word
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - scan chain inputs, chains 0 to 7 on ``core_clk``, chain 8 on ``fab_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - scan chain outputs
+
+A beat on the west port is transferred on a rising edge of ``core_clk`` at which ``west_valid``
+and ``west_ready`` are both 1. ``west_ready`` does not depend on ``west_valid``. The east and north
+ports have no backpressure: every cycle in which the valid bit is 1 carries one word.
+
+West beats
+----------
+
+The type of a beat is given by ``west_data[63:62]``. The beat that follows a configuration
+header is always its data beat, whatever its type bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - head update (type 00)
+     - configuration header (type 01)
+     - configuration data (second beat)
+   * - 63:62
+     - ``2'b00``
+     - ``2'b01``
+     - data bits 63:62
+   * - 61:52
+     - queue number
+     - register address bits 13:4
+     - data bits 61:52
+   * - 51:48
+     - length minus one, bits 7:4
+     - register address bits 3:0
+     - data bits 51:48
+   * - 47:44
+     - length minus one, bits 3:0
+     - ignored
+     - data bits 47:44
+   * - 43:20
+     - descriptor (24 bits)
+     - ignored
+     - data bits 43:20
+   * - 19:0
+     - ignored
+     - ignored
+     - data bits 19:0
+
+Beats of type 10 and 11 are accepted and ignored. A head update with a queue number of 576 or more
+is accepted and ignored.
+
+Head updates
+~~~~~~~~~~~~
+
+A head update announces the head cell of a queue: its length (1 to 256 bytes, sent as length
+minus one) and a 24-bit descriptor that the block returns in the grant. For a multicast queue, the
+descriptor's bits 23:16 select the group table entry that gives the fanout. The head update sets
+the queue's head-valid flag. A grant clears it.
+
+The queue manager sends a head update for a queue only when the block holds no valid head for it:
+at first, and afterwards only once it has seen the queue's grant on the east port. A head update
+for a queue whose head is still valid replaces the head's length and descriptor. The order between
+such an update and a grant of the same queue that is already in flight is free: the grant may carry
+either head, and the queue may be granted once more.
+
+Grant word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:38
+     - queue number
+   * - 37:30
+     - length minus one, as in the head update
+   * - 29:6
+     - descriptor, as in the head update
+   * - 5:0
+     - grant sequence number, 0 after core reset, plus one (modulo 64) with every grant
+
+North credit word
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:29
+     - class
+   * - 28:23
+     - destination
+   * - 22:0
+     - credit in bytes, added to the balance of unicast queue (destination, class)
+
+Every credit word with ``north_valid`` at 1 on a rising edge of ``fab_clk`` is added to its
+balance exactly once, unless a reset drops it as given under Resets.
+
+Scheduling
+----------
+
+Balances
+~~~~~~~~
+
+Every unicast queue (destination ``d``, class ``c``) has a deficit, a credit balance and a
+quantum, held in deficit bank ``d mod NUM_BANKS``. The deficit is an 18-bit and the credit
+balance a 24-bit two's complement number, and both saturate at their ends. The quantum is 12 bits
+of bytes. After core reset every deficit and credit balance is 0 and every quantum is 256.
+
+A grant of unicast queue (``d``, ``c``) with length ``L`` subtracts ``L`` from its deficit and its
+credit balance. A grant of multicast queue ``m`` with length ``L`` and fanout bitmap ``F`` is
+charged once for every copy: for each destination ``d`` with ``F[d]`` set, ``L`` is subtracted from
+the deficit and the credit balance of unicast queue (``d``, ``m[5:3]``), and ``L`` times the
+number of copies is subtracted from the token counter of the queue's fanout class. Multicast copies
+can drive deficits and credit balances negative.
+
+Eligibility
+~~~~~~~~~~~
+
+A unicast queue is eligible when all of these hold:
+
+- its head is valid;
+- its credit balance is positive (the credit test);
+- its deficit allows a grant;
+- the charge of its previous grant has been applied;
+- its deficit bank is not full (see Flow control);
+- no recompute walk is running (see Global control);
+- grants are enabled.
+
+A multicast queue is eligible when its head is valid, the token counter of its fanout class is
+positive, the fanout expander is not full, no group table write holds multicast back, and grants
+are enabled.
+
+The flags that the arbiter reads are computed by the deficit bank's update lane each time it
+writes the word of a queue. A flag therefore shows a charge, a credit or a refill a few cycles
+after it happens. The delay never lets a unicast queue be granted twice on one deficit, because a
+granted unicast queue stays ineligible until the charge of that grant is applied.
+
+Deficit rounds
+~~~~~~~~~~~~~~
+
+Each class keeps a 6-bit round number, 0 after core reset. A queue's deficit allows a grant when
+it is positive. Its word carries the round of its last update. When a lane updates a word whose
+round ``t`` is older than its class's round ``r``, it first adds ``k`` quanta, with ``k = r - t``
+(modulo 64) saturated at 3, and limits the result to one quantum. A queue can therefore never bank
+more than one quantum. The charge, if any, is subtracted after that.
+
+With each update the lane returns two deficit bits, both stamped with the round that it used: the
+deficit allows a grant now, and the deficit plus one quantum is positive. A class's round advances
+when at least one of its unicast queues has a valid head, a positive credit balance and no charge
+in flight, and none of those queues has a deficit that allows a grant. Multicast queues and
+full deficit banks play no part in this test. On an advance, each queue of the class takes its
+second bit as its new first bit. A returned pair stamped with an older round than the class's
+round at the time of return is stored with its second bit in both places. A round can advance
+once per cycle while every waiting queue of its class is in debt.
+
+After an advance, every word of the class gets a refresh in its lane when the lane has nothing
+else to do. A refresh is an update without a charge, so it adds the quanta of the elapsed rounds
+and returns fresh bits.
+
+Bounds that follow: a unicast queue that is charged only by its own grants keeps a deficit between
+-255 and its quantum. Below -255 a deficit can only fall through multicast copies.
+
+Arbitration
+~~~~~~~~~~~
+
+Each class has a round-robin pointer over its 72 candidates (unicast destinations 0 to 63, then its
+multicast queues 0 to 7). The class's candidate is the first eligible one at or after the pointer,
+and after a grant the pointer moves to the position after the granted candidate.
+
+The classes are served by weight. Each class has a 4-bit weight and a weight counter. A class is
+served first while its counter is above zero, in round-robin order from the class after the last
+one granted. If no class with an eligible candidate has a counter above zero, all counters are
+reloaded from the weights and the first class in that order that has an eligible candidate is
+served. A grant decrements its class's counter, after any reload. Classes that stay eligible are
+therefore served in proportion to their weights, exactly over each reload period, and a class of
+weight 0 is served only in cycles after a reload in which no other class could be.
+
+At most one grant is made per core cycle. When a head update and the conditions of eligibility are
+met and nothing else contends, the grant leaves on the east port 6 cycles after the head update's
+transfer cycle (the head update in cycle 0, ``east_valid`` in cycle 6).
+
+Flow control
+~~~~~~~~~~~~
+
+Each deficit bank performs one read-modify-write per cycle. Its unicast queues are held back while
+its queue of charges is too full to take the grants already in flight. The fanout expander holds
+multicast queues back likewise. Credits from the north port are kept in a small merge buffer in
+each lane and added inside the next update of their word. A credit takes an update of its own
+only when its lane has nothing else to do, when the merge buffer is full, or when its queue's
+credit test fails. The credit FIFO between the clock domains pops one credit each core cycle in
+which it is not empty, so it never overflows while both domains are out of reset.
+
+Multicast fanout
+~~~~~~~~~~~~~~~~
+
+A multicast grant reads the group table entry given by its descriptor's bits 23:16. Its copies
+reach the lanes from the fourth cycle after the grant. With ``NUM_BANKS`` at 8, a full fanout of 64
+copies takes 8 cycles, one copy per lane per cycle.
+
+Each of the 32 fanout classes has a token counter (24-bit two's complement, 0 after core reset), a
+refill and a limit. Every 256 core cycles, each counter becomes its value plus its refill, or its
+limit if that is less. A multicast grant subtracts length times copies. The multicast eligibility
+of a fanout class follows the sign of its counter two cycles late.
+
+Configuration registers
+-----------------------
+
+Registers are written by two-beat configuration packets on the west port and cannot be read back.
+Addresses that the table does not list are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - data bits
+     - reset value
+   * - ``0x0000 + {class, destination}`` (0x000 to 0x1FF)
+     - quantum of unicast queue (destination, class)
+     - 11:0 bytes
+     - 256
+   * - ``0x0400 + group`` (0x400 to 0x4FF)
+     - group table entry: fanout bitmap, bit ``d`` for destination ``d``
+     - 63:0
+     - none, must be written before use
+   * - ``0x0800 + class`` (0x800 to 0x807)
+     - class weight
+     - 3:0
+     - 1
+   * - ``0x0810 + fanout class`` (0x810 to 0x82F)
+     - fanout class refill and limit
+     - 15:0 refill in bytes, 39:16 limit
+     - 0 and 0
+   * - ``0x0840 + m`` (0x840 to 0x87F)
+     - fanout class of multicast queue ``m``
+     - 4:0
+     - ``m[4:0]``
+   * - ``0x0880``
+     - global control
+     - bit 0 grant enable, bit 1 reserved (write 0)
+     - bit 0 set
+
+A quantum write takes effect in the lane's next update of the word, which it performs itself; the
+word's deficit and credit balance are kept. A write of the global control register starts a
+recompute walk: every lane updates every word of its bank once, without charge, and unicast
+queues are not eligible until the walk has ended (64 cycles with ``NUM_BANKS`` at 8). Multicast
+queues are not held back by a walk.
+
+A group table write holds multicast queues back for one cycle and is written two cycles later, in
+the cycle in which the grant that was held back would have read the table. The table is therefore
+never read and written in one cycle. ``west_ready`` is 0 while such a write is held.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - head update and grant of one queue
+     - see Head updates: the order is free, and the queue manager avoids it
+   * - credit and charge on one bank word
+     - both apply, the credit first if it was buffered, in one update
+   * - group table write and a multicast grant's read
+     - the write waits for the slot of a multicast grant that is held back, so they never meet
+   * - round advance and a lane's returning flags
+     - flags stamped with the old round are stored as their second bit
+   * - configuration write and a charge on one word
+     - both apply, in the order in which the lane takes them, and the charge leaves the new quantum
+       in place
+   * - two updates of one word in consecutive cycles
+     - the second sees the first's result (the lane forwards it)
+   * - two multicast grants with copies to one destination
+     - the copies are charged in grant order within each lane
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own
+domain. Each reset is also synchronized into the other domain for the credit FIFO.
+
+Core reset (``core_rst_n`` low) clears every head-valid flag, the grant pipeline, the round
+numbers, the weight counters, the token counters and every configuration register to its reset
+value. ``west_ready`` falls at once, without waiting for a clock edge, so no beat is transferred
+on any edge while ``core_rst_n`` is low. The group table keeps its contents. After the reset ends,
+each lane initializes its bank (64 cycles with ``NUM_BANKS`` at 8, 128 at 4). ``west_ready`` rises
+when every bank is initialized, and the first beat offered then is accepted. The credit FIFO is
+emptied, and north credits that arrive while the core is in reset or initializing are dropped.
+Every credit that arrives after ``west_ready`` has risen is applied.
+
+Fabric reset (``fab_rst_n`` low) empties the credit FIFO. Its synchronizer releases it on the
+second rising edge of ``fab_clk`` after ``fab_rst_n`` rises. Credits on every edge while
+``fab_rst_n`` is low and on the first two edges after it rises are dropped, and a credit on the
+third edge is applied. Credits already
+applied to a balance stay applied, and no credit is ever applied twice. Nothing else in the core
+domain changes, so grants go on. While the release of the fabric reset has not yet reached the core
+domain, the core side pops nothing, and credits written meanwhile wait in the FIFO.
+
+In scan mode (``scan_mode`` at 1) both synchronizers are bypassed and the resets act directly.
