@@ -58,6 +58,12 @@ package mcs_pkg;
     logic [DESCRIPTOR_BITS-1:0] descriptor;
   } head_write_t;
 
+  // head state of one queue, a half word of the head-state arrays
+  typedef struct packed {
+    logic [LENGTH_BITS-1:0]     length_m1;
+    logic [DESCRIPTOR_BITS-1:0] descriptor;
+  } head_t;
+
   // configuration write decoded by west_intake (W1)
   typedef struct packed {
     logic                           valid;
