@@ -187,6 +187,7 @@ module mcs_top #(
     .multicast_hold         (multicast_hold),
     .flag_return            (flag_return),
     .lane_full              (lane_full),
+    .walk_start             (walk_start),
     .walk_active            (walk_active),
     .token_ok               (token_ok),
     .expander_full          (expander_full),
