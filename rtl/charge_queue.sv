@@ -1,0 +1,58 @@
+module charge_queue #(
+  parameter int WORD_BITS = 6
+) (
+  input  logic                 clock,
+  input  logic                 reset,
+  input  logic                 push,
+  input  logic [WORD_BITS-1:0] push_word,
+  input  logic [7:0]           push_length_m1,
+  input  logic                 pop,
+  output logic                 waiting,
+  output logic [WORD_BITS-1:0] head_word,
+  output logic [7:0]           head_length_m1,
+  output logic [3:0]           count_next
+);
+
+  localparam int DEPTH = 8;
+
+  logic [WORD_BITS-1:0] entry_word [DEPTH];
+  logic [7:0]           entry_length_m1 [DEPTH];
+  logic [2:0]           head;
+  logic [2:0]           tail;
+  logic [3:0]           count;
+
+  assign waiting = count != 4'd0;
+  assign head_word = entry_word[head];
+  assign head_length_m1 = entry_length_m1[head];
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop)
+      count_next = count + 4'd1;
+    if (pop && !push)
+      count_next = count - 4'd1;
+  end
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (pop)
+        head <= head + 3'd1;
+      if (push)
+        tail <= tail + 3'd1;
+      count <= count_next;
+    end
+
+  always_ff @(posedge clock)
+    if (push) begin
+      entry_word[tail] <= push_word;
+      entry_length_m1[tail] <= push_length_m1;
+    end
+
+  assert property (@(posedge clock) disable iff (reset) !(push && !pop && count == 4'(DEPTH)));
+  assert property (@(posedge clock) disable iff (reset) !(pop && count == 4'd0));
+
+endmodule
