@@ -1,0 +1,1121 @@
+module mcs_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mcs_model_pkg::*;
+
+  localparam int BEAT_HEAD = 0;
+  localparam int BEAT_HEADER = 1;
+  localparam int BEAT_DATA = 2;
+  localparam int BEAT_OTHER = 3;
+
+  logic        core_clk = 1'b0;
+  logic        fab_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        fab_rst_n = 1'b0;
+  logic        west_valid = 1'b0;
+  logic [63:0] west_data = '0;
+  logic        west_ready;
+  logic        east_valid;
+  logic [47:0] east_data;
+  logic        north_valid = 1'b0;
+  logic [31:0] north_data = '0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  mcs_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .fab_clk     (fab_clk),
+    .fab_rst_n   (fab_rst_n),
+    .west_valid  (west_valid),
+    .west_data   (west_data),
+    .west_ready  (west_ready),
+    .east_valid  (east_valid),
+    .east_data   (east_data),
+    .north_valid (north_valid),
+    .north_data  (north_data),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  logic checking = 1'b0;
+  int   monitor_violations;
+
+  mcs_reset_monitor u_reset_monitor (
+    .core_rst_n (core_rst_n),
+    .west_ready (west_ready),
+    .armed      (checking),
+    .violations (monitor_violations)
+  );
+
+  mcs_model model;
+
+  string  test_name = "workload";
+  int     seed = 1;
+  real    core_period = 1.111;
+  real    fab_period = 1.25;
+  longint cycle = 0;
+  int     bench_errors = 0;
+  bit     verbose = 1'b0;
+
+  // west driver and queue manager
+  logic [63:0] west_fifo[$];
+  int          west_kind[$];
+  bit          west_hold = 1'b0;
+  bit          header_pending = 1'b0;
+  longint      head_transfer_cycle[576];
+  longint      granted_at[576];
+  bit          qm_active[576];
+  bit          qm_outstanding[576];
+  longint      beats_pushed = 0;
+  longint      beats_done = 0;
+  int          qm_length_min[576];
+  int          qm_length_max[576];
+  int          qm_group[64];
+  int          first_after_reset = -1;
+  longint      grants_while_idle = 0;
+
+  // core reset tracking
+  int      core_reset_edges = 0;
+  bit      core_ready = 1'b0;
+  realtime ready_time = 0;
+  longint  release_cycle = 0;
+  longint  ready_cycle = 0;
+  bit      ready_checked = 1'b1;
+  int      ready_latency = 0;
+
+  // north driver
+  logic [31:0] north_fifo[$];
+  int          credit_targets[$];
+  int          credit_index = 0;
+  int          credit_bytes = 0;
+  bit          credit_stream = 1'b0;
+  int          fab_release_edges = 0;
+  bit          ready_credit_pending = 1'b0;
+  logic [31:0] ready_credit_word = '0;
+  int          fab_probe_early = -1;
+  int          fab_probe_third = -1;
+  int          fab_probe_bytes = 0;
+  longint      credits_sent = 0;
+
+  typedef struct {
+    realtime at;
+    int      cls;
+    int      destination;
+    longint  amount;
+  } credit_record_t;
+
+  credit_record_t init_credits[$];
+  credit_record_t recent_credits[$];
+
+  // run control
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    if (bench_errors <= 20)
+      $display("MISMATCH cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    int total = bench_errors + model.errors + monitor_violations;
+    $display("grants %0d unicast %0d multicast %0d copies %0d credits %0d cycles %0d",
+             model.grants_total, model.unicast_total, model.multicast_total, model.copies_total,
+             credits_sent, cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches", total);
+    $finish;
+  endtask
+
+  initial begin
+    real period_arg;
+    real high;
+    model = new();
+    for (int q = 0; q < 576; q++) begin
+      head_transfer_cycle[q] = NEVER;
+      granted_at[q] = NEVER;
+      qm_active[q] = 1'b0;
+      qm_outstanding[q] = 1'b0;
+      qm_length_min[q] = 1;
+      qm_length_max[q] = 256;
+    end
+    for (int m = 0; m < 64; m++) qm_group[m] = 0;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
+    void'($urandom(seed));
+
+    high = $floor(core_period * 500.0) / 1000.0;
+    fork
+      forever begin
+        #(core_period - high) core_clk = 1'b1;
+        #(high) core_clk = 1'b0;
+      end
+      forever begin
+        #(fab_period / 2.0) fab_clk = 1'b1;
+        #(fab_period / 2.0) fab_clk = 1'b0;
+      end
+      begin
+        #(watchdog_ns());
+        $display("MISMATCH watchdog expired at %0t in test %s", $realtime, test_name);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload":   test_workload();
+      "fanout":     test_fanout();
+      "latency":    test_latency();
+      "core_reset": test_core_reset();
+      "fab_reset":  test_fab_reset();
+      "config":     test_config();
+      "shares":     test_shares();
+      "debt":       test_debt();
+      "tokens":     test_tokens();
+      default:      bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  function automatic real watchdog_ns();
+    case (test_name)
+      "workload": return 40000.0;
+      "fanout":   return 20000.0;
+      "debt":     return 20000.0;
+      "shares":   return 20000.0;
+      default:    return 15000.0;
+    endcase
+  endfunction
+
+  // core_clk edge: east, west, resets, then the next west beat
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    model.advance_time(cycle);
+
+    if (checking) begin
+      if (east_valid === 1'b1) begin
+        if (!core_rst_n && core_reset_edges > 0)
+          bench_fail("east_valid high while core reset holds");
+        else
+          east_grant(east_data);
+      end else if (east_valid !== 1'b0) begin
+        bench_fail("east_valid unknown after reset");
+      end
+      if (core_rst_n && west_ready !== 1'b0 && west_ready !== 1'b1)
+        bench_fail("west_ready unknown after reset");
+    end
+
+    if (west_valid && west_ready === 1'b1) begin
+      if (!core_rst_n)
+        bench_fail("west beat accepted at a core_clk edge while core_rst_n is low");
+      west_transfer(west_data);
+    end
+
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      if (core_reset_edges == 1) core_reset_acted();
+    end else if (core_reset_edges > 0) begin
+      core_reset_edges = 0;
+      release_cycle = cycle;
+      model.release_core(cycle);
+    end
+
+    if (core_ready && !ready_checked) begin
+      ready_checked = 1'b1;
+      ready_cycle = cycle;
+      ready_latency = int'(cycle - release_cycle);
+      if (ready_latency < 64 || ready_latency > 96)
+        bench_fail($sformatf("west_ready rose %0d cycles after core reset release, 64 to 96 expected", ready_latency));
+    end
+
+    if (west_fifo.size() > 0 && !west_hold) begin
+      west_valid <= 1'b1;
+      west_data <= west_fifo[0];
+    end else begin
+      west_valid <= 1'b0;
+      west_data <= {$urandom, $urandom};
+    end
+
+    model.end_of_cycle();
+  end
+
+  function automatic void east_grant(logic [47:0] word);
+    int q = int'(word[47:38]);
+    if (verbose) $display("%0d east queue %0d length %0d descriptor %06h number %0d", cycle, q, word[37:30] + 1, word[29:6], word[5:0]);
+    model.grant(cycle, word);
+    if (q >= 576) return;
+    granted_at[q] = cycle;
+    qm_outstanding[q] = 1'b0;
+    if (qm_active[q]) announce(q);
+  endfunction
+
+  function automatic void west_transfer(logic [63:0] data);
+    int kind = (west_kind.size() > 0) ? west_kind[0] : BEAT_OTHER;
+    if (verbose) $display("%0d west %016h", cycle, data);
+    model.west_beat(cycle, data);
+    if (kind == BEAT_HEAD && int'(data[61:52]) < 576)
+      head_transfer_cycle[int'(data[61:52])] = cycle;
+    if (west_fifo.size() > 0) begin
+      void'(west_fifo.pop_front());
+      void'(west_kind.pop_front());
+      beats_done++;
+    end
+  endfunction
+
+  // first edge with core_rst_n low: heads are gone, so the queue manager announces its queues again
+  function automatic void core_reset_acted();
+    model.reset_core(cycle);
+    beats_done += west_fifo.size();
+    west_fifo.delete();
+    west_kind.delete();
+    for (int q = 0; q < 576; q++) qm_outstanding[q] = 1'b0;
+    if (first_after_reset >= 0) begin
+      announce(first_after_reset);
+      first_after_reset = -1;
+    end
+    for (int q = 0; q < 576; q++)
+      if (qm_active[q]) announce(q);
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    core_ready = 1'b0;
+    ready_checked = 1'b0;
+  end
+
+  always @(posedge west_ready)
+    if (core_rst_n === 1'b1 && !core_ready) begin
+      core_ready = 1'b1;
+      ready_time = $realtime;
+      resolve_init_credits();
+    end
+
+  // credits that arrived during core reset or initialization are dropped, except that the last
+  // few before west_ready rose may still have been in the crossing
+  function automatic void resolve_init_credits();
+    foreach (init_credits[i])
+      if (ready_time - init_credits[i].at <= 8.0 * core_period)
+        model.credit(cycle, init_credits[i].cls, init_credits[i].destination, init_credits[i].amount, CREDIT_MAYBE);
+    init_credits.delete();
+  endfunction
+
+  // fab_clk edge: classify the credit sampled here, then drive the next one
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n) fab_release_edges = 0;
+    else if (fab_release_edges < 1000) fab_release_edges++;
+
+    if (checking && north_valid) begin
+      if (verbose) $display("%0d north %08h", cycle, north_data);
+      north_credit(north_data);
+    end
+
+    drive_north();
+  end
+
+  function automatic void north_credit(logic [31:0] word);
+    credit_record_t record;
+    int status;
+    record.at = $realtime;
+    record.cls = int'(word[31:29]);
+    record.destination = int'(word[28:23]);
+    record.amount = longint'(word[22:0]);
+    credits_sent++;
+    if (!fab_rst_n || fab_release_edges <= 2) begin
+      status = CREDIT_DROPPED;
+    end else if (!core_rst_n || !core_ready) begin
+      init_credits.push_back(record);
+      return;
+    end else begin
+      status = CREDIT_APPLIED;
+      recent_credits.push_back(record);
+      if (recent_credits.size() > 8) void'(recent_credits.pop_front());
+    end
+    model.credit(cycle, record.cls, record.destination, record.amount, status);
+  endfunction
+
+  // credits written shortly before the fabric reset may be emptied with the FIFO
+  always @(negedge fab_rst_n)
+    if (checking) begin
+      foreach (recent_credits[i])
+        model.credit_unsure(recent_credits[i].cls, recent_credits[i].destination, recent_credits[i].amount);
+      recent_credits.delete();
+    end
+
+  function automatic logic [31:0] credit_word(int q, int amount);
+    logic [2:0] cls = q[8:6];
+    logic [5:0] destination = q[5:0];
+    logic [22:0] bytes = amount;
+    return {cls, destination, bytes};
+  endfunction
+
+  task automatic drive_north();
+    if (fab_probe_early >= 0 && (!fab_rst_n || fab_release_edges == 1)) begin
+      north_valid <= 1'b1;
+      north_data <= credit_word(fab_probe_early, fab_probe_bytes);
+    end else if (fab_probe_early >= 0 && fab_release_edges == 2) begin
+      north_valid <= 1'b1;
+      north_data <= credit_word(fab_probe_third, fab_probe_bytes);
+      fab_probe_early = -1;
+    end else if (ready_credit_pending && core_ready) begin
+      north_valid <= 1'b1;
+      north_data <= ready_credit_word;
+      ready_credit_pending = 1'b0;
+    end else if (north_fifo.size() > 0) begin
+      north_valid <= 1'b1;
+      north_data <= north_fifo.pop_front();
+    end else if (credit_stream && credit_targets.size() > 0) begin
+      if (credit_index >= credit_targets.size()) credit_index = 0;
+      north_valid <= 1'b1;
+      north_data <= credit_word(credit_targets[credit_index], credit_bytes);
+      credit_index++;
+    end else begin
+      north_valid <= 1'b0;
+      north_data <= $urandom;
+    end
+  endtask
+
+  // beats
+
+  function automatic void push_beat(logic [63:0] data, int kind);
+    west_fifo.push_back(data);
+    west_kind.push_back(kind);
+    beats_pushed++;
+  endfunction
+
+  function automatic logic [63:0] head_word(int q, int length, int descriptor);
+    logic [9:0] number = q;
+    logic [7:0] length_m1 = length - 1;
+    logic [23:0] field = descriptor;
+    return {2'b00, number, length_m1, field, 20'h0};
+  endfunction
+
+  function automatic void config_write(int address, logic [63:0] data);
+    logic [13:0] field = address;
+    push_beat({2'b01, field, 48'h0}, BEAT_HEADER);
+    push_beat(data, BEAT_DATA);
+  endfunction
+
+  function automatic void set_quantum(int q, int bytes);
+    config_write(q, 64'(bytes));
+  endfunction
+
+  function automatic void set_group(int g, logic [63:0] bitmap);
+    config_write('h400 + g, bitmap);
+  endfunction
+
+  function automatic void set_weight(int c, int value);
+    config_write('h800 + c, 64'(value));
+  endfunction
+
+  function automatic void set_fanout(int f, int refill, int limit);
+    logic [23:0] limit_field = limit;
+    logic [15:0] refill_field = refill;
+    config_write('h810 + f, {24'h0, limit_field, refill_field});
+  endfunction
+
+  function automatic void set_multicast_class(int m, int f);
+    config_write('h840 + m, 64'(f));
+  endfunction
+
+  function automatic void global_control(int value);
+    config_write('h880, 64'(value));
+  endfunction
+
+  function automatic void announce(int q);
+    int length = qm_length_min[q];
+    int descriptor = int'($urandom & 32'hffffff);
+    if (qm_length_max[q] > qm_length_min[q])
+      length = qm_length_min[q] + int'($urandom_range(qm_length_max[q] - qm_length_min[q]));
+    if (q >= 512)
+      descriptor = (qm_group[q - 512] << 16) | (descriptor & 'hffff);
+    qm_outstanding[q] = 1'b1;
+    push_beat(head_word(q, length, descriptor), BEAT_HEAD);
+  endfunction
+
+  function automatic void activate(int q, int length_min, int length_max);
+    qm_active[q] = 1'b1;
+    qm_length_min[q] = length_min;
+    qm_length_max[q] = length_max;
+    if (!qm_outstanding[q]) announce(q);
+  endfunction
+
+  function automatic void deactivate_all();
+    for (int q = 0; q < 576; q++) qm_active[q] = 1'b0;
+  endfunction
+
+  function automatic void send_credit(int q, int amount);
+    north_fifo.push_back(credit_word(q, amount));
+  endfunction
+
+  function automatic int unicast(int destination, int cls);
+    return cls * 64 + destination;
+  endfunction
+
+  function automatic logic [63:0] spread_group(int first, int count);
+    logic [63:0] bitmap = '0;
+    for (int i = 0; i < count; i++) bitmap[(first + 9 * i) % 64] = 1'b1;
+    return bitmap;
+  endfunction
+
+  // waits
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // waits until every beat pushed so far has been taken, and every queued credit sent
+  task automatic drain_west(int limit);
+    longint target = beats_pushed;
+    int waited = 0;
+    while ((beats_done < target || north_fifo.size() > 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (beats_done < target)
+      bench_fail($sformatf("west port left %0d beats untaken for %0d cycles", target - beats_done, limit));
+  endtask
+
+  // heads are announced while grants are disabled, so that the queue manager starts with every
+  // head in the block and not with a backlog that one grant a cycle would never drain
+  task automatic hold_grants();
+    global_control(0);
+    drain_west(400);
+  endtask
+
+  task automatic release_grants();
+    drain_west(600);
+    global_control(1);
+    drain_west(100);
+  endtask
+
+  task automatic expect_grant(int q, int timeout, string what);
+    longint earlier = model.grants_of[q];
+    int waited = 0;
+    while (model.grants_of[q] == earlier && waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.grants_of[q] == earlier)
+      bench_fail($sformatf("%s: queue %0d not granted within %0d cycles", what, q, timeout));
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (10) @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    #(fab_period * 0.3);
+    fab_rst_n = 1'b1;
+    checking = 1'b1;
+    wait_ready(300);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited = 0;
+    while (!core_ready && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!core_ready) bench_fail($sformatf("west_ready did not rise within %0d cycles of reset", limit));
+    @(posedge core_clk);
+  endtask
+
+  function automatic void plenty_of_tokens();
+    for (int f = 0; f < 32; f++) set_fanout(f, 'hffff, 'h200000);
+  endfunction
+
+  function automatic void print_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  function automatic longint percent(longint part, longint whole);
+    if (whole <= 0) return 0;
+    return (200 * part + whole) / (2 * whole);
+  endfunction
+
+  // sustained workload
+
+  task automatic measure(string phase, int length, inout longint grants, inout longint cycles);
+    longint start_grants = model.grants_total;
+    wait_cycles(length);
+    grants += model.grants_total - start_grants;
+    cycles += length;
+    $display("phase %s: %0d grants in %0d cycles", phase, model.grants_total - start_grants, length);
+  endtask
+
+  task automatic test_workload();
+    longint grants = 0;
+    longint cycles = 0;
+    power_up();
+    plenty_of_tokens();
+    for (int g = 0; g < 8; g++) set_group(g, spread_group(g, 4));
+    hold_grants();
+
+    // mixed unicast and multicast over every lane
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 16; k++) begin
+        int q = unicast((4 * k + c) % 64, c);
+        activate(q, 1, 256);
+        credit_targets.push_back(q);
+      end
+    for (int c = 0; c < 8; c++) begin
+      qm_group[c * 8 + 1] = c;
+      activate(512 + c * 8 + 1, 1, 256);
+    end
+    release_grants();
+    credit_bytes = 4096;
+    credit_stream = 1'b1;
+    wait_cycles(700);
+    measure("mixed", 2500, grants, cycles);
+
+    // unicast on lane 0 only, credits spread over every unicast queue
+    deactivate_all();
+    credit_targets.delete();
+    for (int q = 0; q < 512; q++) credit_targets.push_back(q);
+    for (int c = 0; c < 8; c++)
+      for (int d = 0; d < 64; d += 8) activate(unicast(d, c), 1, 256);
+    wait_cycles(400);
+    measure("lane0_spread_credits", 2500, grants, cycles);
+
+    // unicast on lane 0 only, credits for the lane 0 queues alone
+    credit_targets.delete();
+    for (int c = 0; c < 8; c++)
+      for (int d = 0; d < 64; d += 8) credit_targets.push_back(unicast(d, c));
+    wait_cycles(300);
+    measure("lane0_own_credits", 2500, grants, cycles);
+
+    print_figure("grant_rate_pct", percent(grants, cycles));
+    print_figure("cycles", cycles);
+  endtask
+
+  // full-fanout multicast, then group-table writes under saturated multicast
+
+  task automatic test_fanout();
+    longint start_copies;
+    longint start_cycle;
+    int probes[$];
+    power_up();
+    plenty_of_tokens();
+    set_group(0, '1);
+    hold_grants();
+    for (int m = 0; m < 8; m++) begin
+      qm_group[m] = 0;
+      activate(512 + m, 128, 128);
+    end
+    release_grants();
+    for (int d = 0; d < 64; d++) credit_targets.push_back(unicast(d, 0));
+    credit_bytes = 2048;
+    credit_stream = 1'b1;
+    wait_cycles(700);
+
+    start_copies = model.copies_total;
+    start_cycle = cycle;
+    wait_cycles(2000);
+    print_figure("copies_per_cycle_x100", percent(model.copies_total - start_copies, cycle - start_cycle));
+
+    // group-table writes while multicast saturates the lanes; class 1 unicast probes, paid a
+    // little more than the copies take, see the per-copy charges through their credit balances
+    deactivate_all();
+    set_group(1, spread_group(0, 32));
+    set_group(2, spread_group(5, 32));
+    drain_west(100);
+    credit_stream = 1'b0;
+    credit_targets.delete();
+    for (int d = 0; d < 64; d += 4) probes.push_back(unicast(d, 1));
+    foreach (probes[i]) begin
+      credit_targets.push_back(probes[i]);
+      activate(probes[i], 256, 256);
+    end
+    for (int m = 8; m < 16; m++) begin
+      qm_group[m] = 1 + (m % 2);
+      activate(512 + m, 128, 128);
+    end
+    credit_bytes = 512;
+    credit_stream = 1'b1;
+    for (int round = 0; round < 40; round++) begin
+      wait_cycles(37 + round % 11);
+      set_group(1 + round % 2, {$urandom, $urandom});
+    end
+    wait_cycles(300);
+    $display("probe grants during the group writes: %0d", probe_grants(probes));
+  endtask
+
+  function automatic longint probe_grants(int probes[$]);
+    longint total = 0;
+    foreach (probes[i]) total += model.grants_of[probes[i]];
+    return total;
+  endfunction
+
+  // uncontended head updates
+
+  task automatic test_latency();
+    int queues[$];
+    int worst = 0;
+    power_up();
+    set_fanout(20, 'hffff, 'h200000);
+    set_group(5, spread_group(1, 3));
+    qm_group[20] = 5;
+    qm_group[52] = 5;
+    for (int c = 0; c < 8; c++) queues.push_back(unicast((9 * c) % 64, c));
+    queues.push_back(512 + 20);
+    queues.push_back(512 + 52);
+    foreach (queues[i]) begin
+      qm_length_min[queues[i]] = 16;
+      qm_length_max[queues[i]] = 16;
+      if (queues[i] < 512) send_credit(queues[i], 100000);
+    end
+    drain_west(200);
+    wait_cycles(300);
+
+    // first grants need a round advance, so they are not timed
+    foreach (queues[i]) announce(queues[i]);
+    foreach (queues[i]) expect_grant(queues[i], 600, "first grant");
+    wait_cycles(40);
+
+    for (int round = 0; round < 3; round++)
+      foreach (queues[i]) begin
+        int latency;
+        announce(queues[i]);
+        expect_grant(queues[i], 100, "uncontended grant");
+        latency = int'(granted_at[queues[i]] - head_transfer_cycle[queues[i]]);
+        if (latency != 6)
+          bench_fail($sformatf("queue %0d granted %0d cycles after its head update, 6 expected", queues[i], latency));
+        if (latency > worst) worst = latency;
+        wait_cycles(30);
+      end
+    print_figure("head_to_grant_cycles", worst);
+  endtask
+
+  // core reset alone, twice, in mid-traffic
+
+  task automatic test_core_reset();
+    power_up();
+    plenty_of_tokens();
+    for (int g = 0; g < 4; g++) set_group(g, spread_group(g, 6));
+    hold_grants();
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 8; k++) begin
+        int q = unicast((8 * k + c + 1) % 64, c);
+        activate(q, 1, 256);
+        credit_targets.push_back(q);
+      end
+    for (int m = 0; m < 4; m++) begin
+      qm_group[m * 9] = m;
+      activate(512 + m * 9, 1, 256);
+    end
+    release_grants();
+    credit_bytes = 2048;
+    credit_stream = 1'b1;
+    wait_cycles(600);
+
+    for (int round = 0; round < 2; round++) begin
+      int probe = unicast(2 + round, 6);
+      int dropped = unicast(40 + round, 6);
+      longint start_grants;
+      qm_length_min[probe] = 256;
+      qm_length_max[probe] = 256;
+      qm_length_min[dropped] = 64;
+      qm_length_max[dropped] = 64;
+      first_after_reset = probe;
+
+      // assert between edges, with beats offered
+      @(posedge core_clk);
+      #(core_period * (0.3 + 0.35 * round));
+      if (!(west_valid && west_ready))
+        $display("note: west_valid %b west_ready %b as core reset is asserted", west_valid, west_ready);
+      core_rst_n = 1'b0;
+      credit_stream = 1'b0;
+      for (int i = 0; i < 6; i++) send_credit(dropped, 4096);
+      repeat (7) @(posedge core_clk);
+      #(core_period * (0.6 - 0.3 * round));
+      core_rst_n = 1'b1;
+
+      // the credit stream stops 40 cycles after release, well before the banks are ready
+      wait_cycles(40);
+      north_fifo.delete();
+      ready_credit_word = credit_word(probe, 512);
+      ready_credit_pending = 1'b1;
+      wait_ready(200);
+      if (head_transfer_cycle[probe] != ready_cycle)
+        bench_fail($sformatf("first beat after core reset transferred at cycle %0d, west_ready rose at %0d",
+                             head_transfer_cycle[probe], ready_cycle));
+
+      // the probe's credit of two cells came on the first fab_clk edge that could carry it
+      start_grants = model.grants_of[probe];
+      qm_active[probe] = 1'b1;
+      expect_grant(probe, 300, "credit after core reset");
+      expect_grant(probe, 300, "second cell on the credit after core reset");
+      qm_active[probe] = 1'b0;
+      announce(dropped);
+      credit_stream = 1'b1;
+      wait_cycles(500);
+      if (model.grants_of[dropped] != 0)
+        bench_fail("queue credited only during core reset was granted");
+      send_credit(dropped, 64);
+      expect_grant(dropped, 400, "credit after reset settles");
+      wait_cycles(200);
+    end
+  endtask
+
+  // fabric reset alone, twice, in mid-traffic with credits that each pay exactly one cell
+
+  task automatic test_fab_reset();
+    int free_queues[$];
+    power_up();
+    hold_grants();
+    for (int k = 0; k < 32; k++) begin
+      int q = unicast((2 * k + 1) % 64, k % 4);
+      activate(q, 200, 200);
+      credit_targets.push_back(q);
+    end
+    for (int k = 0; k < 8; k++) begin
+      free_queues.push_back(unicast(8 * k + 4, 7));
+      send_credit(unicast(8 * k + 4, 7), 1000000);
+    end
+    foreach (free_queues[i]) activate(free_queues[i], 1, 256);
+    release_grants();
+    credit_bytes = 200;
+    credit_stream = 1'b1;
+    wait_cycles(900);
+
+    for (int round = 0; round < 2; round++) begin
+      int early = unicast(40 + round, 5);
+      int third = unicast(50 + round, 5);
+      longint free_before;
+      qm_length_min[early] = 100;
+      qm_length_max[early] = 100;
+      qm_length_min[third] = 100;
+      qm_length_max[third] = 100;
+      announce(early);
+      announce(third);
+      wait_cycles(20);
+
+      @(posedge fab_clk);
+      #(fab_period * (0.35 + 0.3 * round));
+      fab_probe_early = early;
+      fab_probe_third = third;
+      fab_probe_bytes = 100;
+      free_before = free_grants(free_queues);
+      fab_rst_n = 1'b0;
+      repeat (6) @(posedge fab_clk);
+      #(fab_period * (0.6 - 0.3 * round));
+      fab_rst_n = 1'b1;
+      repeat (3) @(posedge fab_clk);
+      if (free_grants(free_queues) == free_before)
+        bench_fail("no grant while the fabric reset was asserted");
+
+      expect_grant(third, 300, "credit on the third fab_clk edge after fabric reset");
+      wait_cycles(400);
+      if (model.grants_of[early] != 0)
+        bench_fail("queue credited only on the first two fab_clk edges after fabric reset was granted");
+    end
+
+    // with the credits stopped every queue spends what it was given, so a credit applied twice
+    // shows as a grant beyond the credits sent
+    credit_stream = 1'b0;
+    wait_cycles(600);
+  endtask
+
+  function automatic longint free_grants(int queues[$]);
+    longint total = 0;
+    foreach (queues[i]) total += model.grants_of[queues[i]];
+    return total;
+  endfunction
+
+  // configuration writes during traffic
+
+  task automatic test_config();
+    int unicast_queues[$];
+    longint mark;
+    longint multicast_mark;
+    int idle_queue = unicast(63, 2);
+    power_up();
+    plenty_of_tokens();
+    for (int g = 0; g < 4; g++) set_group(g, spread_group(g * 3, 5));
+    hold_grants();
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 16; k++) begin
+        int q = unicast((4 * k + c) % 64, c);
+        if (q == idle_queue) continue;
+        unicast_queues.push_back(q);
+        activate(q, 1, 256);
+        credit_targets.push_back(q);
+      end
+    for (int m = 32; m < 36; m++) begin
+      qm_group[m] = m % 4;
+      activate(512 + m, 1, 256);
+    end
+    for (int m = 40; m < 42; m++) begin
+      qm_group[m] = m % 4;
+      activate(512 + m, 1, 256);
+    end
+    release_grants();
+    credit_bytes = 4096;
+    credit_stream = 1'b1;
+    wait_cycles(600);
+
+    // quanta and class weights
+    for (int i = 0; i < 16; i++)
+      set_quantum(unicast_queues[$urandom_range(unicast_queues.size() - 1)], 64 + int'($urandom_range(4000)));
+    wait_cycles(300);
+    set_weight(0, 3);
+    set_weight(1, 1);
+    set_weight(2, 0);
+    set_weight(4, 2);
+    wait_cycles(300);
+    set_weight(2, 5);
+    wait_cycles(200);
+
+    // group table
+    for (int round = 0; round < 8; round++) begin
+      set_group(round % 4, {$urandom, $urandom});
+      wait_cycles(45);
+    end
+
+    // a multicast queue moved to an empty fanout class stops once a refill period has passed,
+    // because the counter keeps its tokens until its next refill
+    set_fanout(31, 0, 0);
+    set_multicast_class(33, 31);
+    drain_west(400);
+    wait_cycles(300);
+    mark = model.grants_of[512 + 33];
+    wait_cycles(400);
+    if (model.grants_of[512 + 33] != mark)
+      bench_fail("multicast queue 33 granted from a fanout class without tokens");
+    set_fanout(31, 'h4000, 'h8000);
+    expect_grant(512 + 33, 700, "multicast after its fanout class was refilled");
+    set_fanout(0, 1024, 2048);
+    wait_cycles(200);
+
+    // global control: recompute walk with grants enabled
+    global_control(1);
+    drain_west(400);
+    multicast_mark = model.multicast_total;
+    wait_cycles(60);
+    if (model.multicast_total == multicast_mark)
+      bench_fail("no multicast grant during the recompute walk");
+    mark = model.unicast_total;
+    wait_cycles(300);
+    if (model.unicast_total == mark)
+      bench_fail("no unicast grant after the recompute walk");
+
+    // grants disabled and enabled again
+    global_control(0);
+    drain_west(400);
+    wait_cycles(10);
+    mark = model.grants_total;
+    wait_cycles(150);
+    if (model.grants_total != mark)
+      bench_fail("grants while grant enable is clear");
+    global_control(1);
+    drain_west(400);
+    mark = model.unicast_total;
+    wait_cycles(300);
+    if (model.unicast_total == mark)
+      bench_fail("no unicast grant after grants were enabled again");
+
+    // beats that must be ignored, and a data beat that looks like a head update
+    push_beat({2'b10, 62'h0}, BEAT_OTHER);
+    push_beat({2'b11, $urandom, 30'h0}, BEAT_OTHER);
+    push_beat(head_word(600, 16, 'h123456), BEAT_HEAD);
+    push_beat(head_word(1023, 16, 'h123456), BEAT_HEAD);
+    send_credit(idle_queue, 100000);
+    set_group(200, head_word(idle_queue, 16, 'h0000ab));
+    config_write('h0300, head_word(idle_queue, 16, 'h0000cd));
+    wait_cycles(400);
+    if (model.grants_of[idle_queue] != 0)
+      bench_fail("a configuration data beat was taken as a head update");
+  endtask
+
+  // class shares against weights
+
+  int share_classes[4] = '{1, 2, 3, 5};
+
+  task automatic shares_window(int weights[4], int length);
+    longint start[4];
+    longint start_grants = model.grants_total;
+    longint start_cycle = cycle;
+    longint total;
+    longint idle;
+    int weight_sum = 0;
+    foreach (weights[i]) weight_sum += weights[i];
+    foreach (share_classes[i]) start[i] = model.class_grants[share_classes[i]];
+    while (model.grants_total - start_grants < length) @(posedge core_clk);
+    total = model.grants_total - start_grants;
+    idle = (cycle - start_cycle) - total;
+    if (idle > 0)
+      $display("note: %0d cycles without a grant in the shares window", idle);
+    foreach (share_classes[i]) begin
+      longint got = model.class_grants[share_classes[i]] - start[i];
+      real expected = real'(total) * weights[i] / weight_sum;
+      real bound = 2.0 * weights[i] * (weight_sum - weights[i]) / weight_sum * (idle + 1);
+      $display("class %0d weight %0d: %0d grants of %0d, %0.1f expected, bound %0.2f",
+               share_classes[i], weights[i], got, total, expected, bound);
+      if (weights[i] == 0 && got != 0)
+        bench_fail($sformatf("class %0d of weight 0 served while other classes were eligible", share_classes[i]));
+      if (real'(got) - expected > bound || expected - real'(got) > bound)
+        bench_fail($sformatf("class %0d got %0d grants, %0.1f expected within %0.2f", share_classes[i], got, expected, bound));
+    end
+  endtask
+
+  task automatic test_shares();
+    int first[4] = '{1, 3, 0, 2};
+    int second[4] = '{4, 1, 0, 2};
+    power_up();
+    foreach (share_classes[i]) set_weight(share_classes[i], first[i]);
+    foreach (share_classes[i])
+      for (int k = 0; k < 16; k++) begin
+        int q = unicast((4 * k + i) % 64, share_classes[i]);
+        set_quantum(q, 4095);
+        send_credit(q, 1000000);
+      end
+    hold_grants();
+    foreach (share_classes[i])
+      for (int k = 0; k < 16; k++) activate(unicast((4 * k + i) % 64, share_classes[i]), 16, 16);
+    release_grants();
+
+    wait_cycles(400);
+    shares_window(first, 3000);
+    foreach (share_classes[i]) set_weight(share_classes[i], second[i]);
+    wait_cycles(100);
+    shares_window(second, 2100);
+  endtask
+
+  // deficit rounds: an idle or credit-starved queue does not hold its class back, multicast debt
+  // beyond a quantum, and charges in flight across round advances
+
+  task automatic test_debt();
+    int starved = unicast(10, 3);
+    int waiting = unicast(11, 3);
+    int idle = unicast(12, 3);
+    int references[$];
+    int indebted = unicast(2, 5);
+    logic [63:0] group = '0;
+    power_up();
+
+    qm_length_min[starved] = 64;
+    qm_length_max[starved] = 64;
+    qm_length_min[waiting] = 256;
+    qm_length_max[waiting] = 256;
+    qm_length_min[idle] = 64;
+    qm_length_max[idle] = 64;
+    send_credit(starved, 64);
+    send_credit(waiting, 1000000);
+    send_credit(idle, 1000000);
+    drain_west(100);
+    wait_cycles(100);
+    announce(starved);
+    announce(waiting);
+    announce(idle);
+    expect_grant(starved, 300, "class 3 first round");
+    expect_grant(waiting, 300, "class 3 first round");
+    expect_grant(idle, 300, "class 3 first round");
+    wait_cycles(20);
+
+    // the starved queue has deficit but no credit, the idle queue has deficit but no head
+    announce(starved);
+    for (int i = 0; i < 5; i++) begin
+      announce(waiting);
+      expect_grant(waiting, 400, "queue in debt behind a starved and an idle queue");
+    end
+    send_credit(starved, 64);
+    expect_grant(starved, 400, "starved queue after its credit");
+
+    // class 5: sixteen reference queues, one queue charged by two multicast queues each round
+    set_fanout(8, 'hffff, 'h200000);
+    set_fanout(9, 'hffff, 'h200000);
+    group[2] = 1'b1;
+    group[3] = 1'b1;
+    group[4] = 1'b1;
+    set_group(10, group);
+    for (int d = 16; d < 32; d++) begin
+      references.push_back(unicast(d, 5));
+      send_credit(unicast(d, 5), 500000);
+    end
+    send_credit(indebted, 500000);
+    hold_grants();
+    foreach (references[i]) activate(references[i], 256, 256);
+    activate(indebted, 256, 256);
+    qm_group[40] = 10;
+    qm_group[41] = 10;
+    activate(512 + 40, 256, 256);
+    activate(512 + 41, 256, 256);
+    release_grants();
+    wait_cycles(300);
+
+    model.audit_start(5, references);
+    wait_cycles(4000);
+    model.audit_references(5);
+    $display("class 5 audit: %0d rounds at most, indebted queue %0d unicast grants %0d copy bytes %0d, multicast %0d",
+             model.audit_rounds(5), indebted, model.audit_grants[indebted],
+             model.copy_bytes_upper[indebted] - model.audit_copy_base[indebted],
+             model.grants_of[512 + 40] + model.grants_of[512 + 41]);
+    model.audit_stop(5);
+  endtask
+
+  // fanout-class tokens and per-copy charges
+
+  // a refill raises a counter by at most its refill, and by at most the limit plus the
+  // overshoot of the grants made while its sign was still positive
+  task automatic token_window(int f, int length, int refill, int limit, int charge);
+    longint start = model.token_charge[f];
+    longint used;
+    longint refills = length / 256 + 1;
+    longint step = (refill < limit + 3 * charge) ? refill : limit + 3 * charge;
+    longint least_step = (refill < limit) ? refill : limit;
+    longint most = limit + refills * step + 3 * charge;
+    longint least = (refills - 3) * least_step - limit - 3 * charge;
+    wait_cycles(length);
+    used = model.token_charge[f] - start;
+    $display("fanout class %0d: %0d bytes charged in %0d cycles, %0d to %0d allowed", f, used, length, least, most);
+    if (used > most)
+      bench_fail($sformatf("fanout class %0d charged %0d bytes in %0d cycles, at most %0d allowed", f, used, length, most));
+    if (used < least)
+      bench_fail($sformatf("fanout class %0d charged only %0d bytes in %0d cycles with heads waiting", f, used, length));
+  endtask
+
+  task automatic test_tokens();
+    int probes[$];
+    logic [63:0] group = '0;
+    power_up();
+    for (int d = 20; d < 24; d++) group[d] = 1'b1;
+    set_group(20, group);
+    set_fanout(12, 2048, 8192);
+    qm_group[12] = 20;
+    qm_group[44] = 20;
+    for (int d = 20; d < 24; d++) begin
+      probes.push_back(unicast(d, 1));
+      probes.push_back(unicast(d, 5));
+    end
+    hold_grants();
+    activate(512 + 12, 256, 256);
+    activate(512 + 44, 256, 256);
+    foreach (probes[i]) begin
+      activate(probes[i], 64, 64);
+      credit_targets.push_back(probes[i]);
+    end
+    release_grants();
+    credit_bytes = 16;
+    credit_stream = 1'b1;
+    wait_cycles(600);
+    token_window(12, 4096, 2048, 8192, 1024);
+
+    // a limit below the refill caps every period
+    set_fanout(12, 16384, 4096);
+    wait_cycles(300);
+    token_window(12, 3072, 16384, 4096, 1024);
+    $display("probe grants: %0d", probe_grants(probes));
+  endtask
+
+endmodule
