@@ -46,13 +46,14 @@ package mcs_model_pkg;
     int charge_settle = 24;
     int credit_settle = 32;
     int copy_settle = 64;
-    int token_lag = 3;
+    int token_lag = 6;
     int config_settle = 8;
     int group_settle = 8;
     int walk_first = 8;
     int walk_last = 64;
     int enable_settle = 8;
     int max_messages = 20;
+    bit verbose = 1'b0;
 
     longint now;
     int errors;
@@ -513,6 +514,16 @@ package mcs_model_pkg;
         int f = classes[i];
         for (int p = 0; p < REFILL_PERIOD; p++)
           if (phase_alive[f][p] && tokens[f][p] > 0) any_alive = 1'b1;
+      end
+      if (verbose) begin
+        int alive = 0;
+        longint most = NEVER;
+        for (int p = 0; p < REFILL_PERIOD; p++)
+          if (phase_alive[classes[0]][p]) begin
+            alive++;
+            if (tokens[classes[0]][p] > most) most = tokens[classes[0]][p];
+          end
+        $display("%0d tokens of class %0d: %0d live phases, at most %0d, charge %0d", now, classes[0], alive, most, length * copies);
       end
       if (!any_alive) begin
         fail($sformatf("multicast queue %0d granted while fanout class %0d has no tokens", m, fanout_class_of[m]));

@@ -150,6 +150,7 @@ module mcs_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     verbose = $test$plusargs("verbose");
+    model.verbose = verbose;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
     void'($urandom(seed));
 

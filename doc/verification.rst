@@ -1,0 +1,268 @@
+Verification
+============
+
+The block is verified at its ports by a self-checking testbench, ``mcs_tb`` in ``tb/``, written
+from the interface chapter. It instantiates ``mcs_top`` once as ``dut`` with its default
+parameters (``NUM_BANKS`` = 8), drives ``core_clk`` at the period given by ``+period_ns`` (1.111
+ns) and ``fab_clk`` at 1.25 ns, and plays both neighbours of the block. As the queue manager it
+keeps queues backlogged and sends a queue's next head update only after the queue's grant has
+appeared on the east port. As the fabric it returns credits on the north port, at the full rate
+of one word every ``fab_clk`` cycle where a run says so. Each run has a watchdog and ends with
+``BENCH PASS`` or ``BENCH FAIL``. ``tb/run_bench.sh`` builds the testbench with Verilator under
+``build/tb`` and runs every test, printing each run's last line.
+
+Reference model
+---------------
+
+The scoreboard is a transaction-level model, ``mcs_model`` in ``model/mcs_model.sv``. The
+testbench reports to it every west beat transferred, every north credit sampled and every east
+grant, each stamped with its ``core_clk`` edge. The model decodes the beats itself and keeps the
+heads, the configuration, the balances, the token counters and the grant sequence number. Every
+east grant is checked against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - head
+     - The queue number is below 576 and has a valid announced head, the length and descriptor are
+       that head's, and the grant clears it, so one head is never granted twice.
+   * - latency
+     - A grant appears at least 6 cycles after the transfer of its head update.
+   * - sequence number
+     - 0 after core reset, then one more (modulo 64) with every grant.
+   * - unicast credit
+     - The credit balance is positive. The model counts a credit from the edge where it is
+       sampled and the queue's own charges from its grants, so the check is exact for a queue
+       that takes no multicast copies.
+   * - unicast deficit
+     - The deficit, taken as an upper bound, is positive (see Deficit bounds).
+   * - multicast tokens
+     - The fanout class has tokens under at least one refill phase that all earlier grants allow.
+   * - grant enable and walk
+     - No grant while grants are disabled, and no unicast grant during a recompute walk.
+   * - charges
+     - A unicast grant subtracts its length from the deficit and credit balance of its queue. A
+       multicast grant subtracts its length from both balances of every destination in its group
+       bitmap, in the class of the queue, and length times copies from its fanout class.
+
+Every balance is held as a lower and an upper bound, because a charge, a credit or a refill
+reaches the arbiter's flags a few cycles after it happens. The tolerances below are the readings
+chosen for "a few cycles". They are counted in core cycles on the east port, and where the
+specification gives an exact figure the check uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - effect
+     - cycles
+     - use
+   * - multicast copy charge on a unicast balance
+     - 64
+     - upper bounds take the charge this late
+   * - credit whose queue's credit test fails
+     - 32
+     - lower bounds take the credit this late
+   * - own charge of a granted unicast queue
+     - 24
+     - the queue counts as having a charge in flight
+   * - head update to the arbiter
+     - 6
+     - the head counts as waiting from then on
+   * - fanout-class counter sign
+     - 6
+     - a grant's token charge is seen by the grants 6 cycles later (debit once the copy count is
+       known, sign two cycles after the debit)
+   * - quantum, refill, limit or fanout class write
+     - 8
+     - the old and the new value both hold
+   * - group table write
+     - 8
+     - grants may read the old or the new bitmap
+   * - grant enable cleared
+     - 8
+     - grants may still appear
+   * - recompute walk
+     - 8 to 64
+     - no unicast grant in this window after the global control data beat
+
+Deficit bounds
+~~~~~~~~~~~~~~
+
+Round advances are not visible at the ports. The model keeps for each unicast queue a lower bound
+of its deficit, which rises only when a grant proves that the deficit was positive, and an upper
+bound, which takes one quantum (limited to one quantum in all) in every cycle in which its class
+could have advanced. A class could have advanced unless one of its queues surely held it back:
+a queue with a valid head for at least 6 cycles, no grant in the last 24 cycles, a lower credit
+bound above zero and a lower deficit bound above zero. This check is sound but weak, because most
+cycles allow an advance.
+
+The round audit is exact. The test names reference queues of one class, whose cells are exactly
+one quantum long, which are re-announced within a few cycles of their grants and have ample credit
+and no multicast copies. A reference queue is granted exactly once between two advances of its
+class, so the advances since the audit began number at most one more than the grants of any
+reference queue (R). At each unicast grant of another queue of the class, the bytes it has spent
+since the audit began, on its own grants and on multicast copies older than 64 cycles, must be
+less than (R + 1) quanta. The reference queues' grant counts differ by at most two. The argument
+needs at least twice as many reference queues as there are grants in one queue's turnaround, so
+that no advance can find every reference queue between its grant and its next head.
+
+Class shares
+~~~~~~~~~~~~
+
+Classes that stay eligible are served in proportion to their weights, exactly in every reload
+period. A window of N grants made while only the classes of a set S have candidates, all of them
+at every cycle, spans whole reload periods and at most two partial ones. For a class of weight w
+in S, with W the sum of the weights of S, the grants g in the window therefore satisfy
+abs(g - N w / W) <= 2 w (W - w) / W. The run doubles the bound for every cycle of the window
+without a grant, and requires no grant of a class of weight 0.
+
+Tokens
+~~~~~~
+
+The phase of the 256-cycle refill is not visible at the ports. The model keeps a token counter for
+each of the 256 possible phases and drops a phase once a grant would have been illegal under it. A
+multicast grant fails only when no live phase leaves its fanout class with tokens. Over a window
+of n refill periods, a class's charges are at most its limit, plus n + 1 times the lesser of the
+refill and the limit plus three charges, plus three charges for grants made while the sign was
+still positive.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs and is named after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - Sustained saturated traffic with credits at the full north rate, in three phases of 2,500
+       cycles: 128 unicast queues over every lane with 8 multicast queues of fanout 4, then
+       unicast to destinations 0, 8, ..., 56 of every class (lane 0 alone) with credits spread
+       over all 512 unicast queues, then the same traffic with credits for the lane 0 queues alone.
+       Every credit carries 4,096 bytes. Prints ``grant_rate_pct`` (DR-1). This run gives the
+       activity for power.
+   * - ``test=fanout``
+     - Eight multicast queues of one class with a group of all 64 destinations and 128-byte cells,
+       credits at the full north rate for the destinations of that class. Prints
+       ``copies_per_cycle_x100`` (DR-1). Then group table writes every 37 to 47 cycles while
+       eight multicast queues of class 1 saturate the lanes, with class 1 unicast probes whose
+       credits just exceed the copies they are charged (DR-5).
+   * - ``test=latency``
+     - One queue at a time, unicast in every class and lane and two multicast queues, each with
+       deficit and credit left and nothing else in the block. Every grant must come exactly 6
+       cycles after its head update. Prints ``head_to_grant_cycles``.
+   * - ``test=core_reset``
+     - Core reset asserted twice between ``core_clk`` edges in mid-traffic, with beats offered.
+       ``west_ready`` must be low 20 ps after ``core_rst_n`` falls and at every edge while it is
+       low (DR-7). After release ``west_ready`` must rise within 64 to 96 cycles, the beat offered
+       when it rises must be the first transferred and take effect, the sequence number restarts
+       at 0, a credit sent after the rise is applied exactly once (two cells on a two-cell
+       credit), and credits sent only during the reset are dropped.
+   * - ``test=fab_reset``
+     - Fabric reset asserted twice between ``fab_clk`` edges in mid-traffic, where every credit pays
+       exactly one cell. Grants go on during the reset, credits on the first two ``fab_clk``
+       edges after release are dropped, the credit on the third is applied, and once the credits
+       stop no queue is granted beyond what it was sent (DR-6).
+   * - ``test=config``
+     - Quantum, class weight, group table, fanout class, refill and limit writes during traffic.
+       A multicast queue moved to an empty fanout class stops after one refill period and resumes
+       when the class is refilled. A global control write starts a walk with no unicast grant
+       while multicast grants go on, and unicast grants resume afterwards (DR-9). Grant enable
+       cleared stops every grant. Beats of type 10 and 11, head updates of queues 600 and 1023 and
+       configuration data beats that look like head updates are ignored.
+   * - ``test=shares``
+     - Four classes of 16 queues with quanta of 4,095 and 16-byte cells, so that no round advance
+       falls inside a window. Weights 1, 3, 0 and 2 over 3,000 grants, then 4, 1, 0 and 2 over
+       2,100 grants after a change during traffic, against the exact bound (DR-2).
+   * - ``test=debt``
+     - Class 3: a queue with credit and no deficit is granted five times in a row past a queue
+       with deficit and no credit and an idle queue with deficit (second review). Class 5: 16
+       reference queues and one queue that two multicast queues charge twice a round, under the
+       round audit for 4,000 cycles (DR-3, and DR-4 through the reference counts, since every
+       round ends with a charge in flight).
+   * - ``test=tokens``
+     - One fanout class shared by two multicast queues of two classes, first with refill 2,048
+       and limit 8,192, then refill 16,384 and limit 4,096, against the window bounds. Unicast
+       probes on the group's destinations in both classes, paid slightly more than the copies
+       take, see the per-copy charges.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - figure
+     - run
+     - definition
+   * - ``grant_rate_pct``
+     - ``test=workload``
+     - East grants divided by core cycles over the three measurement phases (7,500 cycles), times
+       100, rounded to the nearest integer.
+   * - ``copies_per_cycle_x100``
+     - ``test=fanout``
+     - The sum, over the multicast grants of a 2,000-cycle window, of the number of bits set in
+       the group bitmap that the grant reads, divided by the window's core cycles, times 100,
+       rounded.
+   * - ``head_to_grant_cycles``
+     - ``test=latency``
+     - The largest number of ``core_clk`` edges from the edge that transfers an uncontended head
+       update to the edge that samples ``east_valid`` with its first grant, over 30 head updates.
+   * - ``cycles``
+     - ``test=workload``
+     - Core cycles in the measurement phases.
+
+Reset check with four-state simulation
+--------------------------------------
+
+``tests/reset_xcheck/run.sh`` simulates ``mcs_top`` in Icarus (``iverilog -g2012``). Every input
+but the clocks and resets is unknown while both resets are asserted for 10 cycles, and
+``west_ready``, ``east_valid`` and ``scan_out`` must be known from the end of that time. The
+resets are then released with ``west_valid``, ``north_valid``, ``scan_en`` and ``scan_mode`` at 0
+and the data inputs still unknown, and the three outputs must stay known for 150 cycles, by when
+``west_ready`` must be 1. The case in ``tests/cases/reset_xcheck_before_reset.args`` samples the
+outputs before the first clock edge and must fail. Icarus 13 does not parse implications in
+concurrent assertions, so the script compiles copies of the RTL with every ``assert property``
+removed.
+
+Readings and open questions
+---------------------------
+
+The specification leaves these points open. The testbench takes the reading given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - question
+     - reading
+   * - After a reload, is the first class in order with an eligible candidate served even if its
+       weight is 0?
+     - No. A class of weight 0 is served only when no class of nonzero weight has a candidate.
+   * - How many cycles after a charge, credit or refill do the flags show it?
+     - The tolerances in the table above.
+   * - When does ``west_ready`` rise after core reset?
+     - Between 64 and 96 cycles after the first ``core_clk`` edge with ``core_rst_n`` high.
+   * - Which credits near the end of core initialization are dropped?
+     - Those sampled more than 8 core cycles before ``west_ready`` rises are dropped. Later ones
+       may or may not be applied. Every one sampled after the rise is applied.
+   * - Which credits does a fabric reset empty from the FIFO?
+     - Any sampled on the last 8 ``fab_clk`` edges before ``fab_rst_n`` falls may be lost.
+   * - Is the grant on the first ``core_clk`` edge after ``core_rst_n`` falls valid?
+     - Yes. It was registered before the reset, and from the second edge ``east_valid`` must be 0.
+   * - How long is a recompute walk while the lanes also apply copies?
+     - At least 64 cycles. The check covers only the first 64 cycles after the data beat.
+   * - When is a fanout-class counter debited, from which cycle the sign is two cycles late?
+     - Once the copy count is known, which is by the third cycle after the grant because copies
+       reach the lanes from the fourth. A grant's debit is therefore seen from the sixth cycle
+       after it.
+   * - Does the grant pipeline keep the spacing of grants between arbitration and the east port?
+     - Yes. Lags given in cycles at the arbiter are applied unchanged to cycles on the east port.
