@@ -315,8 +315,10 @@ copies takes 8 cycles, one copy per lane per cycle.
 
 Each of the 32 fanout classes has a token counter (24-bit two's complement, 0 after core reset), a
 refill and a limit. Every 256 core cycles, each counter becomes its value plus its refill, or its
-limit if that is less. A multicast grant subtracts length times copies. The multicast eligibility
-of a fanout class follows the sign of its counter two cycles late.
+limit if that is less. A multicast grant subtracts length times copies. The debit reaches the
+counter six cycles after the grant, and the counter's sign reaches the arbiter two cycles later.
+A grant is therefore seen by the grants made from the ninth cycle after it on, and a fanout class
+can overspend its counter by the grants of the eight cycles that follow a grant.
 
 Configuration registers
 -----------------------
