@@ -229,9 +229,32 @@ but the clocks and resets is unknown while both resets are asserted for 10 cycle
 resets are then released with ``west_valid``, ``north_valid``, ``scan_en`` and ``scan_mode`` at 0
 and the data inputs still unknown, and the three outputs must stay known for 150 cycles, by when
 ``west_ready`` must be 1. The case in ``tests/cases/reset_xcheck_before_reset.args`` samples the
-outputs before the first clock edge and must fail. Icarus 13 does not parse implications in
-concurrent assertions, so the script compiles copies of the RTL with every ``assert property``
-removed.
+outputs before the first clock edge and must fail.
+
+Icarus 13 cannot compile the RTL. It does not parse implications (``|->``, ``|=>``) in concurrent
+assertions, even with ``-gno-assertions``, so the script first removes every ``assert property``
+from copies of the RTL. It then still stops on two constructs that are legal SystemVerilog:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - Icarus error
+   * - ``west_intake.sv``
+     - one member of the packed struct ``group_write`` is assigned in an ``always_ff`` block and
+       the others continuously ("Cannot perform procedural assignment to variable
+       'group_write.valid' because it is also continuously assigned")
+   * - ``credit_intake.sv``
+     - an ``always_comb`` loop indexes the packed array of structs ``credit`` with its loop
+       variable ("Array index expressions must be constant here"), after which Icarus aborts on
+       an internal assertion
+
+The script therefore lets Yosys elaborate the RTL (``read_slang`` with assertions ignored,
+``proc`` and ``bwmuxmap``, no optimization) and simulates the emitted Verilog with the macro
+models in Icarus. A multiplexer in that form passes an unknown select on as unknown, where the
+RTL's ``if`` takes the else branch, so the check is at least as strict as one on the RTL text.
+If Icarus compiles the RTL in a later revision, the script simulates the RTL directly.
 
 Readings and open questions
 ---------------------------
