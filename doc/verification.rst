@@ -72,10 +72,9 @@ specification gives an exact figure the check uses it.
    * - head update to the arbiter
      - 6
      - the head counts as waiting from then on
-   * - fanout-class counter sign
-     - 6
-     - a grant's token charge is seen by the grants 6 cycles later (debit once the copy count is
-       known, sign two cycles after the debit)
+   * - multicast debit of a fanout-class counter
+     - 9
+     - a grant's debit is seen by the grants from the ninth cycle after it (exact, as specified)
    * - quantum, refill, limit or fanout class write
      - 8
      - the old and the new value both hold
@@ -127,8 +126,8 @@ The phase of the 256-cycle refill is not visible at the ports. The model keeps a
 each of the 256 possible phases and drops a phase once a grant would have been illegal under it. A
 multicast grant fails only when no live phase leaves its fanout class with tokens. Over a window
 of n refill periods, a class's charges are at most its limit, plus n + 1 times the lesser of the
-refill and the limit plus three charges, plus three charges for grants made while the sign was
-still positive.
+refill and the limit plus eight charges, plus eight charges for the grants that a fanout class
+may make in the eight cycles after a grant before its debit is seen.
 
 Runs
 ----
@@ -189,7 +188,7 @@ Each run is one entry of the bench's plusargs and is named after it.
        round ends with a charge in flight).
    * - ``test=tokens``
      - One fanout class shared by two multicast queues of two classes, first with refill 2,048
-       and limit 8,192, then refill 16,384 and limit 4,096, against the window bounds. Unicast
+       and limit 8,192, then refill 30,000 and limit 4,096, against the window bounds. Unicast
        probes on the group's destinations in both classes, paid slightly more than the copies
        take, see the per-copy charges.
 
@@ -283,9 +282,5 @@ The specification leaves these points open. The testbench takes the reading give
      - Yes. It was registered before the reset, and from the second edge ``east_valid`` must be 0.
    * - How long is a recompute walk while the lanes also apply copies?
      - At least 64 cycles. The check covers only the first 64 cycles after the data beat.
-   * - When is a fanout-class counter debited, from which cycle the sign is two cycles late?
-     - Once the copy count is known, which is by the third cycle after the grant because copies
-       reach the lanes from the fourth. A grant's debit is therefore seen from the sixth cycle
-       after it.
    * - Does the grant pipeline keep the spacing of grants between arbitration and the east port?
      - Yes. Lags given in cycles at the arbiter are applied unchanged to cycles on the east port.

@@ -46,7 +46,7 @@ package mcs_model_pkg;
     int charge_settle = 24;
     int credit_settle = 32;
     int copy_settle = 64;
-    int token_lag = 6;
+    int token_lag = 9;
     int config_settle = 8;
     int group_settle = 8;
     int walk_first = 8;

@@ -1068,15 +1068,15 @@ module mcs_tb;
   // fanout-class tokens and per-copy charges
 
   // a refill raises a counter by at most its refill, and by at most the limit plus the
-  // overshoot of the grants made while its sign was still positive
+  // overspend of the grants made in the eight cycles before a debit is seen
   task automatic token_window(int f, int length, int refill, int limit, int charge);
     longint start = model.token_charge[f];
     longint used;
     longint refills = length / 256 + 1;
-    longint step = (refill < limit + 3 * charge) ? refill : limit + 3 * charge;
+    longint step = (refill < limit + 8 * charge) ? refill : limit + 8 * charge;
     longint least_step = (refill < limit) ? refill : limit;
-    longint most = limit + refills * step + 3 * charge;
-    longint least = (refills - 3) * least_step - limit - 3 * charge;
+    longint most = limit + refills * step + 8 * charge;
+    longint least = (refills - 3) * least_step - limit - 8 * charge;
     wait_cycles(length);
     used = model.token_charge[f] - start;
     $display("fanout class %0d: %0d bytes charged in %0d cycles, %0d to %0d allowed", f, used, length, least, most);
@@ -1113,9 +1113,9 @@ module mcs_tb;
     token_window(12, 4096, 2048, 8192, 1024);
 
     // a limit below the refill caps every period
-    set_fanout(12, 16384, 4096);
+    set_fanout(12, 30000, 4096);
     wait_cycles(300);
-    token_window(12, 3072, 16384, 4096, 1024);
+    token_window(12, 3072, 30000, 4096, 1024);
     $display("probe grants: %0d", probe_grants(probes));
   endtask
 
