@@ -255,10 +255,15 @@ Deficit rounds
 ~~~~~~~~~~~~~~
 
 Each class keeps a 6-bit round number, 0 after core reset. A queue's deficit allows a grant when
-it is positive. Its word carries the round of its last update. When a lane updates a word whose
-round ``t`` is older than its class's round ``r``, it first adds ``k`` quanta, with ``k = r - t``
-(modulo 64) saturated at 3, and limits the result to one quantum. A queue can therefore never bank
-more than one quantum. The charge, if any, is subtracted after that.
+it is positive. Its word carries the round of its last update. Each update of a word uses a round
+``u``: for a charge, the class's round when the charged grant was made, and for every other update
+the class's current round. When ``u`` is newer than the word's round ``t``, the lane first adds
+``k`` quanta, with ``k = u - t`` (modulo 64) saturated at 3, limits the result to one quantum and
+sets the word's round to ``u``. When ``u`` is older than ``t`` (a charge that was granted before an
+update that has already caught the word up), the word keeps its round and gets no quanta, and the
+update uses ``t``. A round is older than another when it is behind it by 1 to 31 (modulo 64). The
+charge, if any, is subtracted after that. A queue can therefore never bank more than one quantum,
+and a charge always counts against the round in which it was granted.
 
 With each update the lane returns two deficit bits, both stamped with the round that it used: the
 deficit allows a grant now, and the deficit plus one quantum is positive. A class's round advances
@@ -300,11 +305,12 @@ Flow control
 
 Each deficit bank performs one read-modify-write per cycle. Its unicast queues are held back while
 its queue of charges is too full to take the grants already in flight. The fanout expander holds
-multicast queues back likewise. Credits from the north port are kept in a small merge buffer in
-each lane and added inside the next update of their word. A credit takes an update of its own
-only when its lane has nothing else to do, when the merge buffer is full, or when its queue's
-credit test fails. The credit FIFO between the clock domains pops one credit each core cycle in
-which it is not empty, so it never overflows while both domains are out of reset.
+multicast queues back likewise. Credits from the north port are added to a pending sum of their
+word in the lane (one sum per word, 23 bits, saturating), and the pending sum is added inside the
+next update of the word. A credit takes an update of its own only when its lane has nothing else
+to do, or when its queue's credit test fails. Every lane takes a credit in every cycle, so the
+credit FIFO between the clock domains pops one credit each core cycle in which it is not empty,
+and it never overflows while both domains are out of reset.
 
 Multicast fanout
 ~~~~~~~~~~~~~~~~
@@ -379,7 +385,8 @@ Requests that meet
    * - head update and grant of one queue
      - see Head updates: the order is free, and the queue manager avoids it
    * - credit and charge on one bank word
-     - both apply, the credit first if it was buffered, in one update
+     - both apply in one update if the credit reached its pending sum before the update read it,
+       otherwise the credit waits for the next update of the word
    * - group table write and a multicast grant's read
      - the write waits for the slot of a multicast grant that is held back, so they never meet
    * - round advance and a lane's returning flags
