@@ -6,10 +6,12 @@ module charge_queue #(
   input  logic                 push,
   input  logic [WORD_BITS-1:0] push_word,
   input  logic [7:0]           push_length_m1,
+  input  logic [5:0]           push_round,
   input  logic                 pop,
   output logic                 waiting,
   output logic [WORD_BITS-1:0] head_word,
   output logic [7:0]           head_length_m1,
+  output logic [5:0]           head_round,
   output logic [3:0]           count_next
 );
 
@@ -17,6 +19,7 @@ module charge_queue #(
 
   logic [WORD_BITS-1:0] entry_word [DEPTH];
   logic [7:0]           entry_length_m1 [DEPTH];
+  logic [5:0]           entry_round [DEPTH];
   logic [2:0]           head;
   logic [2:0]           tail;
   logic [3:0]           count;
@@ -24,6 +27,7 @@ module charge_queue #(
   assign waiting = count != 4'd0;
   assign head_word = entry_word[head];
   assign head_length_m1 = entry_length_m1[head];
+  assign head_round = entry_round[head];
 
   always_comb begin
     count_next = count;
@@ -50,6 +54,7 @@ module charge_queue #(
     if (push) begin
       entry_word[tail] <= push_word;
       entry_length_m1[tail] <= push_length_m1;
+      entry_round[tail] <= push_round;
     end
 
   assert property (@(posedge clock) disable iff (reset) !(push && !pop && count == 4'(DEPTH)));

@@ -32,15 +32,14 @@ module update_lane #(
   localparam logic [3:0] CHARGE_DEPTH = 4'd8;
   localparam logic [3:0] CHARGE_IN_FLIGHT = 4'd6;
 
-  // input registers: a credit, a quantum write and a walk start wait one cycle here, so that
-  // the registered credit_ready can be decided two cycles ahead of the credit's placement; a
-  // copy waits here for its slot, so that the slot choice runs from registers alone
+  // input registers: a credit and a quantum write wait one cycle here, so that the registered
+  // credit_ready can be decided two cycles ahead of the credit's placement; a copy waits here
+  // for its slot, so that the slot choice runs from registers alone
   logic                    credit_staged;
   logic [WORD_BITS-1:0]    credit_staged_word;
   logic [22:0]             credit_staged_amount;
   logic                    credit_taken;
   logic                    quantum_arrives;
-  logic                    walk_start_staged;
   logic                    copy_staged;
   logic [WORD_BITS-1:0]    copy_word;
   logic [7:0]              copy_length_m1;
@@ -51,13 +50,10 @@ module update_lane #(
   assign quantum_arrives = quantum_write.valid && (quantum_write.destination[BANK_BITS-1:0] == LANE_ID);
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (reset)
       credit_staged <= 1'b0;
-      walk_start_staged <= 1'b0;
-    end else begin
+    else
       credit_staged <= credit_taken;
-      walk_start_staged <= walk_start;
-    end
 
   always_ff @(posedge clock) begin
     credit_staged_word <= {credit.class_id, credit.destination[5:BANK_BITS]};
@@ -76,7 +72,7 @@ module update_lane #(
   logic                 walk_restart;
 
   assign sequence_last = &sequence_index;
-  assign walk_restart = walk_start_staged && !init_running;
+  assign walk_restart = walk_start && !init_running;
 
   // quantum write, held until its slot; it may take one from the cycle after it arrives
   logic                    quantum_held;
@@ -94,16 +90,33 @@ module update_lane #(
 
   assign charge_in = charge.valid && (charge.destination[BANK_BITS-1:0] == LANE_ID);
 
+  // round of the charge's grant: the class round less the advances since the grant, which
+  // are those of this cycle and the one before
+  logic [7:0] round_advance_previous;
+  logic [5:0] charge_round;
+  logic [5:0] head_charge_round;
+
+  always_ff @(posedge clock)
+    if (reset)
+      round_advance_previous <= '0;
+    else
+      round_advance_previous <= round_advance;
+
+  assign charge_round = class_round[charge.class_id] - {5'b0, round_advance[charge.class_id]}
+                        - {5'b0, round_advance_previous[charge.class_id]};
+
   charge_queue #(.WORD_BITS(WORD_BITS)) u_charge_queue (
     .clock          (clock),
     .reset          (reset),
     .push           (charge_in),
     .push_word      ({charge.class_id, charge.destination[5:BANK_BITS]}),
     .push_length_m1 (charge.length_m1),
+    .push_round     (charge_round),
     .pop            (pick_charge),
     .waiting        (charge_waiting),
     .head_word      (charge_word),
     .head_length_m1 (charge_length_m1),
+    .head_round     (head_charge_round),
     .count_next     (charge_count_next)
   );
 
@@ -131,15 +144,15 @@ module update_lane #(
   logic                  refresh_waiting;
   logic [WORD_BITS-1:0]  refresh_word;
   logic                  refresh_clear;
-  logic                  read_valid;
-  logic                  read_initialize;
-  logic [WORD_BITS-1:0]  read_word;
-  logic [ROUND_BITS-1:0] read_round;
 
-  // an update clears the bit of its word one edge after it is chosen, and only if its class
-  // has not advanced meanwhile; a refresh chosen in that cycle may repeat once, in a slot
-  // that nothing else wanted
-  assign refresh_clear = read_valid && !read_initialize && (read_round == class_round[read_word[WORD_BITS-1 -: 3]]);
+  logic                  compute_valid;
+  logic [WORD_BITS-1:0]  compute_word;
+  logic [ROUND_BITS-1:0] compute_round;
+
+  // an update clears the bit of its word from the compute stage, and only if it leaves the
+  // word in its class's current round; a refresh chosen meanwhile may repeat, in a slot that
+  // nothing else wanted
+  assign refresh_clear = compute_valid && (compute_round == class_round[compute_word[WORD_BITS-1 -: 3]]);
   assign refresh_waiting = |refresh_pending;
 
   always_comb begin
@@ -162,12 +175,14 @@ module update_lane #(
   logic pick_idle;
   logic slot_valid;
 
+  // a full merge buffer goes ahead of the recompute walk, so that credits keep flowing while
+  // a walk holds the lane for 64 or 128 cycles
   assign higher_waiting = init_running || quantum_pending || walk_running || buffer_full || charge_waiting;
   assign pick_init = init_running;
   assign pick_quantum = !init_running && quantum_pending;
-  assign pick_walk = !init_running && !quantum_pending && walk_running;
-  assign pick_full = !init_running && !quantum_pending && !walk_running && buffer_full;
-  assign pick_charge = !init_running && !quantum_pending && !walk_running && !buffer_full && charge_waiting;
+  assign pick_full = !init_running && !quantum_pending && buffer_full;
+  assign pick_walk = !init_running && !quantum_pending && !buffer_full && walk_running;
+  assign pick_charge = !init_running && !quantum_pending && !buffer_full && !walk_running && charge_waiting;
   assign pick_copy = copy_staged && !higher_waiting;
   assign lower_free = !higher_waiting && !pick_copy;
   assign pick_clear = lower_free && clear_waiting;
@@ -235,12 +250,9 @@ module update_lane #(
 
   // bank, written from the result register
   logic [63:0]             bank_read_data;
-  logic                    compute_valid;
-  logic [WORD_BITS-1:0]    compute_word;
   logic [CREDIT_BITS-1:0]  new_credit;
   logic [DEFICIT_BITS-1:0] new_deficit;
   logic [QUANTUM_BITS-1:0] compute_quantum;
-  logic [ROUND_BITS-1:0]   compute_round;
   logic [63:4]             new_word;
   logic                    result_valid;
   logic [WORD_BITS-1:0]    result_word;
@@ -274,11 +286,16 @@ module update_lane #(
   end
 
   // read stage, while the bank reads the word
+  logic                    read_valid;
+  logic                    read_initialize;
+  logic [WORD_BITS-1:0]    read_word;
+  logic [ROUND_BITS-1:0]   read_round;
   logic                    read_quantum_write;
   logic [QUANTUM_BITS-1:0] read_quantum_value;
   logic [8:0]              read_length;
   logic [23:0]             read_merged;
   logic                    read_charge_done;
+  logic [ROUND_BITS-1:0]   read_charge_round;
   logic                    read_last_init;
   logic                    read_last_walk;
   logic                    follows_compute;
@@ -305,6 +322,7 @@ module update_lane #(
     read_merged <= take_amount;
     read_round <= pick_init ? '0 : class_round[select_word[WORD_BITS-1 -: 3]];
     read_charge_done <= pick_charge;
+    read_charge_round <= head_charge_round;
     follows_compute <= read_valid && (read_word == select_word);
     follows_result <= compute_valid && (compute_word == select_word);
     follows_previous <= result_valid && (result_word == select_word);
@@ -351,18 +369,22 @@ module update_lane #(
   logic [12:0] limit_quantum;
   logic        limit_enable;
   logic [25:0] credit_delta;
+  logic [5:0]  new_round;
 
   deficit_operands u_deficit_operands (
     .quantum        (read_quantum),
     .word_round     (read_word_round),
     .round          (read_round),
+    .charge         (read_charge_done),
+    .charge_round   (read_charge_round),
     .length         (read_length),
     .merged_credit  (read_merged),
     .first_quantum  (first_quantum),
     .second_quantum (second_quantum),
     .limit_quantum  (limit_quantum),
     .limit_enable   (limit_enable),
-    .credit_delta   (credit_delta)
+    .credit_delta   (credit_delta),
+    .new_round      (new_round)
   );
 
   // compute stage: the read-modify-write loop runs from these registers back to them
@@ -397,7 +419,7 @@ module update_lane #(
     compute_credit <= forward_compute ? new_credit : read_credit;
     compute_deficit <= forward_compute ? new_deficit : read_deficit;
     compute_quantum <= read_quantum;
-    compute_round <= read_round;
+    compute_round <= new_round;
     compute_first_quantum <= first_quantum;
     compute_second_quantum <= second_quantum;
     compute_limit_quantum <= limit_quantum;
@@ -501,7 +523,7 @@ module update_lane #(
   always_comb begin
     refresh_next = refresh_pending;
     if (refresh_clear)
-      refresh_next[read_word] = 1'b0;
+      refresh_next[compute_word] = 1'b0;
     for (int c = 0; c < 8; c++)
       if (round_advance[c])
         refresh_next[c * WORDS_PER_CLASS +: WORDS_PER_CLASS] = '1;
@@ -535,7 +557,8 @@ module update_lane #(
 
   // outputs, registered from the state of the next cycle; a credit taken at the next edge
   // is placed one cycle later, so credit_ready needs an entry beyond the staged credit's, or
-  // a full buffer that is sure to give up an entry in that cycle
+  // a full buffer that is sure to give up an entry in that cycle (nothing but initialization
+  // or a quantum write can be ahead of it)
   logic higher_waiting_next;
   logic open_one;
   logic open_two;
@@ -543,8 +566,7 @@ module update_lane #(
 
   assign open_one = buffer_open_next != 8'd0;
   assign open_two = (buffer_open_next & (buffer_open_next - 8'd1)) != 8'd0;
-  assign quiet_next = !init_running_next && !walk_running_next && !walk_start
-                      && !quantum_pending_next && !quantum_arrives;
+  assign quiet_next = !init_running_next && !quantum_pending_next && !quantum_arrives;
 
   assign higher_waiting_next = init_running_next || quantum_pending_next || walk_running_next
                                || buffer_full_next || (charge_count_next != 4'd0);
