@@ -11,31 +11,22 @@ module deficit_operands (
   output logic [12:0] limit_quantum,
   output logic        limit_enable,
   output logic [25:0] credit_delta,
+  output logic [5:0]  used_round,
   output logic [5:0]  new_round
 );
 
-  // a unicast charge is applied in the round of its grant, which may be older than the
-  // class round by now; a word already updated in a newer round keeps its round
-  logic [5:0] staleness;
-  logic [5:0] charge_elapsed;
-  logic       word_newer;
+  // the round of the update: a unicast charge uses the round of its grant, every other update
+  // the class round; a round is newer than the word's when it leads it by 1 to 31 (modulo
+  // 64), and only then are quanta added and the word's round moved on
+  logic [5:0] elapsed_raw;
+  logic       newer;
   logic [5:0] elapsed;
 
-  assign staleness = round - word_round;
-  assign charge_elapsed = charge_round - word_round;
-  assign word_newer = charge && (charge_elapsed > staleness);
-
-  always_comb
-    if (word_newer) begin
-      elapsed = 6'd0;
-      new_round = word_round;
-    end else if (charge) begin
-      elapsed = charge_elapsed;
-      new_round = charge_round;
-    end else begin
-      elapsed = staleness;
-      new_round = round;
-    end
+  assign used_round = charge ? charge_round : round;
+  assign elapsed_raw = used_round - word_round;
+  assign newer = (elapsed_raw != 6'd0) && !elapsed_raw[5];
+  assign elapsed = newer ? elapsed_raw : 6'd0;
+  assign new_round = newer ? used_round : word_round;
 
   // elapsed rounds, saturated at three
   logic       catch_up_none;

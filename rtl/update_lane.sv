@@ -148,11 +148,12 @@ module update_lane #(
   logic                  compute_valid;
   logic [WORD_BITS-1:0]  compute_word;
   logic [ROUND_BITS-1:0] compute_round;
+  logic [ROUND_BITS-1:0] compute_used_round;
 
-  // an update clears the bit of its word from the compute stage, and only if it leaves the
-  // word in its class's current round; a refresh chosen meanwhile may repeat, in a slot that
+  // an update clears the bit of its word from the compute stage, unless it used an older
+  // round than its class's current one; a refresh chosen meanwhile may repeat, in a slot that
   // nothing else wanted
-  assign refresh_clear = compute_valid && (compute_round == class_round[compute_word[WORD_BITS-1 -: 3]]);
+  assign refresh_clear = compute_valid && (compute_used_round == class_round[compute_word[WORD_BITS-1 -: 3]]);
   assign refresh_waiting = |refresh_pending;
 
   always_comb begin
@@ -369,6 +370,7 @@ module update_lane #(
   logic [12:0] limit_quantum;
   logic        limit_enable;
   logic [25:0] credit_delta;
+  logic [5:0]  used_round;
   logic [5:0]  new_round;
 
   deficit_operands u_deficit_operands (
@@ -384,6 +386,7 @@ module update_lane #(
     .limit_quantum  (limit_quantum),
     .limit_enable   (limit_enable),
     .credit_delta   (credit_delta),
+    .used_round     (used_round),
     .new_round      (new_round)
   );
 
@@ -420,6 +423,7 @@ module update_lane #(
     compute_deficit <= forward_compute ? new_deficit : read_deficit;
     compute_quantum <= read_quantum;
     compute_round <= new_round;
+    compute_used_round <= used_round;
     compute_first_quantum <= first_quantum;
     compute_second_quantum <= second_quantum;
     compute_limit_quantum <= limit_quantum;
