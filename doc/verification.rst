@@ -119,6 +119,17 @@ in S, with W the sum of the weights of S, the grants g in the window therefore s
 abs(g - N w / W) <= 2 w (W - w) / W. The run doubles the bound for every cycle of the window
 without a grant, and requires no grant of a class of weight 0.
 
+Class order
+~~~~~~~~~~~
+
+While every class is eligible in every cycle, the class served next is decided by the weight
+counters and the last class granted. The counters are not visible, so the testbench starts from
+every state that the counters and the last class could be in and keeps, at each grant, the states
+that predict the class granted. The run fails when none is left. A cycle without a grant starts
+the tracking again. Within a class, the queue granted next must be the next of the class's busy
+queues after the last one granted, because every busy queue of the run is eligible again long
+before its turn comes.
+
 Tokens
 ~~~~~~
 
@@ -145,14 +156,19 @@ Each run is one entry of the bench's plusargs and is named after it.
        cycles: 128 unicast queues over every lane with 8 multicast queues of fanout 4, then
        unicast to destinations 0, 8, ..., 56 of every class (lane 0 alone) with credits spread
        over all 512 unicast queues, then the same traffic with credits for the lane 0 queues alone.
-       Every credit carries 4,096 bytes. Prints ``grant_rate_pct`` (DR-1). This run gives the
-       activity for power.
+       Every credit carries 4,096 bytes. Every queue that is kept busy and has never been charged a
+       multicast copy must be granted in each phase. Prints ``grant_rate_pct`` (DR-1). This run
+       gives the activity for power.
    * - ``test=fanout``
      - Eight multicast queues of one class with a group of all 64 destinations and 128-byte cells,
        credits at the full north rate for the destinations of that class. Prints
-       ``copies_per_cycle_x100`` (DR-1). Then group table writes every 37 to 47 cycles while
-       eight multicast queues of class 1 saturate the lanes, with class 1 unicast probes whose
-       credits just exceed the copies they are charged (DR-5).
+       ``copies_per_cycle_x100`` (DR-1), and every multicast queue must be granted in the window.
+       Then 40 group table writes while eight multicast queues of class 1 saturate the lanes,
+       alternating between a group of all 64 destinations and a group of one destination outside
+       the probes, so that a grant reading the table in the cycle of a write is charged 63
+       copies too many or too few (DR-5). Sixteen class 1 unicast probes carry the charges in
+       their credit balances. With multicast and credits stopped, each probe must spend exactly
+       the credit that the model holds for it.
    * - ``test=latency``
      - One queue at a time, unicast in every class and lane and two multicast queues, each with
        deficit and credit left and nothing else in the block. Every grant must come exactly 6
@@ -168,7 +184,7 @@ Each run is one entry of the bench's plusargs and is named after it.
      - Fabric reset asserted twice between ``fab_clk`` edges in mid-traffic, where every credit pays
        exactly one cell. Grants go on during the reset, credits on the first two ``fab_clk``
        edges after release are dropped, the credit on the third is applied, and once the credits
-       stop no queue is granted beyond what it was sent (DR-6).
+       stop every queue spends exactly what it was sent (DR-6).
    * - ``test=config``
      - Quantum, class weight, group table, fanout class, refill and limit writes during traffic.
        A multicast queue moved to an empty fanout class stops after one refill period and resumes
@@ -177,9 +193,11 @@ Each run is one entry of the bench's plusargs and is named after it.
        cleared stops every grant. Beats of type 10 and 11, head updates of queues 600 and 1023 and
        configuration data beats that look like head updates are ignored.
    * - ``test=shares``
-     - Four classes of 16 queues with quanta of 4,095 and 16-byte cells, so that no round advance
-       falls inside a window. Weights 1, 3, 0 and 2 over 3,000 grants, then 4, 1, 0 and 2 over
-       2,100 grants after a change during traffic, against the exact bound (DR-2).
+     - Eight classes of 16 queues with quanta of 4,095 and 16-byte cells, so that no round advance
+       falls inside a window. Weights 1, 3, 0, 2, 5, 1, 4, 2 over 3,000 grants, then 4, 1, 0, 2,
+       1, 3, 2, 5 over 2,100 grants after a change during traffic, against the exact share bound
+       (DR-2). Every grant must also follow the weighted round-robin order of the classes, and
+       each class must serve its queues in round-robin order (see Class order).
    * - ``test=debt``
      - Class 3: a queue with credit and no deficit is granted five times in a row past a queue
        with deficit and no credit and an idle queue with deficit (second review). Class 5: 16
@@ -191,6 +209,12 @@ Each run is one entry of the bench's plusargs and is named after it.
        and limit 8,192, then refill 30,000 and limit 4,096, against the window bounds. Unicast
        probes on the group's destinations in both classes, paid slightly more than the copies
        take, see the per-copy charges.
+   * - ``test=sweep``
+     - Every queue once. Each unicast queue but those of destination 63 gets credit for exactly
+       two 100-byte cells and must be granted exactly twice, while all 64 multicast queues,
+       copying to destination 63 alone, are granted under fanout classes with random refills and
+       limits. Then every one of those 504 queues, with 256-byte cells, is a reference queue of
+       its class's round audit for 2,500 cycles.
 
 Figures
 -------

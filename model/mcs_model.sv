@@ -134,6 +134,31 @@ package mcs_model_pkg;
     function new();
       now = 0;
       errors = 0;
+      grants_total = 0;
+      unicast_total = 0;
+      multicast_total = 0;
+      copies_total = 0;
+      last_grant_time = NEVER;
+      last_grant_queue = 0;
+      last_grant_copies = 0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        grants_of[q] = 0;
+        bytes_of[q] = 0;
+      end
+      for (int q = 0; q < NUM_UNICAST; q++) begin
+        copy_bytes_upper[q] = 0;
+        copy_bytes_lower[q] = 0;
+        audit_reference[q] = 1'b0;
+        audit_grants[q] = 0;
+        audit_unicast_bytes[q] = 0;
+        audit_copy_base[q] = 0;
+      end
+      for (int c = 0; c < 8; c++) begin
+        class_grants[c] = 0;
+        advance_possible_cycles[c] = 0;
+        audit_quantum[c] = 0;
+      end
+      for (int f = 0; f < NUM_FANOUT_CLASSES; f++) token_charge[f] = 0;
       for (int g = 0; g < 256; g++) begin
         group_bitmap[g] = '0;
         group_previous[g] = '0;

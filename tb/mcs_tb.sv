@@ -58,6 +58,7 @@ module mcs_tb;
 
   string  test_name = "workload";
   int     seed = 1;
+  logic [31:0] random_state = 32'h9e3779b9;
   real    core_period = 1.111;
   real    fab_period = 1.25;
   longint cycle = 0;
@@ -147,12 +148,17 @@ module mcs_tb;
       qm_length_max[q] = 256;
     end
     for (int m = 0; m < 64; m++) qm_group[m] = 0;
+    for (int c = 0; c < 8; c++) begin
+      round_robin_last[c] = -1;
+      for (int d = 0; d < 64; d++) round_robin_active[c][d] = 1'b0;
+    end
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     verbose = $test$plusargs("verbose");
     model.verbose = verbose;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
-    void'($urandom(seed));
+    random_state = 32'h9e3779b9 ^ (32'(seed) * 32'd2654435761);
+    if (random_state == 0) random_state = 1;
 
     high = $floor(core_period * 500.0) / 1000.0;
     fork
@@ -182,6 +188,7 @@ module mcs_tb;
       "shares":     test_shares();
       "debt":       test_debt();
       "tokens":     test_tokens();
+      "sweep":      test_sweep();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -193,6 +200,7 @@ module mcs_tb;
       "fanout":   return 20000.0;
       "debt":     return 20000.0;
       "shares":   return 20000.0;
+      "sweep":    return 20000.0;
       default:    return 15000.0;
     endcase
   endfunction
@@ -244,7 +252,7 @@ module mcs_tb;
       west_data <= west_fifo[0];
     end else begin
       west_valid <= 1'b0;
-      west_data <= {$urandom, $urandom};
+      west_data <= {random_word(), random_word()};
     end
 
     model.end_of_cycle();
@@ -257,6 +265,8 @@ module mcs_tb;
     if (q >= 576) return;
     granted_at[q] = cycle;
     qm_outstanding[q] = 1'b0;
+    if (order_tracking) order_grant(q);
+    round_robin_grant(q);
     if (qm_active[q]) announce(q);
   endfunction
 
@@ -381,9 +391,21 @@ module mcs_tb;
       credit_index++;
     end else begin
       north_valid <= 1'b0;
-      north_data <= $urandom;
+      north_data <= random_word();
     end
   endtask
+
+  // xorshift, so that +seed alone decides the stimulus
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
 
   // beats
 
@@ -434,9 +456,9 @@ module mcs_tb;
 
   function automatic void announce(int q);
     int length = qm_length_min[q];
-    int descriptor = int'($urandom & 32'hffffff);
+    int descriptor = int'(random_word() & 32'hffffff);
     if (qm_length_max[q] > qm_length_min[q])
-      length = qm_length_min[q] + int'($urandom_range(qm_length_max[q] - qm_length_min[q]));
+      length = qm_length_min[q] + random_below(qm_length_max[q] - qm_length_min[q] + 1);
     if (q >= 512)
       descriptor = (qm_group[q - 512] << 16) | (descriptor & 'hffff);
     qm_outstanding[q] = 1'b1;
@@ -547,12 +569,24 @@ module mcs_tb;
 
   // sustained workload
 
+  // every queue that the queue manager keeps busy must be served within a window of this length,
+  // unless multicast copies have put it in debt, which may legitimately take many rounds to repay
   task automatic measure(string phase, int length, inout longint grants, inout longint cycles);
     longint start_grants = model.grants_total;
+    longint start[576];
+    for (int q = 0; q < 576; q++) start[q] = model.grants_of[q];
     wait_cycles(length);
     grants += model.grants_total - start_grants;
     cycles += length;
     $display("phase %s: %0d grants in %0d cycles", phase, model.grants_total - start_grants, length);
+    for (int q = 0; q < 576; q++)
+      if (qm_active[q] && model.grants_of[q] == start[q] && (q >= 512 || model.copy_bytes_lower[q] == 0)) begin
+        bench_fail($sformatf("phase %s: active queue %0d not granted in %0d cycles", phase, q, length));
+        if (verbose && q < 512)
+          $display("queue %0d: credit %0d to %0d, deficit %0d to %0d, head %b, copies %0d", q,
+                   model.credit_lower[q], model.credit_upper[q], model.deficit_lower[q],
+                   model.deficit_upper[q], model.head_valid[q], model.copy_bytes_lower[q]);
+      end
   endtask
 
   task automatic test_workload();
@@ -603,6 +637,7 @@ module mcs_tb;
   // full-fanout multicast, then group-table writes under saturated multicast
 
   task automatic test_fanout();
+    longint start_grants[8];
     longint start_copies;
     longint start_cycle;
     int probes[$];
@@ -622,18 +657,28 @@ module mcs_tb;
 
     start_copies = model.copies_total;
     start_cycle = cycle;
+    for (int m = 0; m < 8; m++) start_grants[m] = model.grants_of[512 + m];
     wait_cycles(2000);
     print_figure("copies_per_cycle_x100", percent(model.copies_total - start_copies, cycle - start_cycle));
+    for (int m = 0; m < 8; m++)
+      if (model.grants_of[512 + m] == start_grants[m])
+        bench_fail($sformatf("multicast queue %0d not granted in the fanout window", m));
 
-    // group-table writes while multicast saturates the lanes; class 1 unicast probes, paid a
-    // little more than the copies take, see the per-copy charges through their credit balances
+    // group-table writes while multicast saturates the lanes. Group 1 always holds every
+    // destination and group 2 only destination 62 or 63, and multicast queues alternate
+    // between them, so a grant that read the table in the cycle of a write would charge one
+    // copy where it should charge 64, or the reverse. Class 1 probes on destinations 0 to 15 see
+    // the charges through their credit balances.
     deactivate_all();
-    set_group(1, spread_group(0, 32));
-    set_group(2, spread_group(5, 32));
-    drain_west(100);
+    set_group(1, '1);
+    set_group(2, 64'h1 << 63);
     credit_stream = 1'b0;
     credit_targets.delete();
-    for (int d = 0; d < 64; d += 4) probes.push_back(unicast(d, 1));
+    for (int d = 0; d < 16; d++) begin
+      probes.push_back(unicast(d, 1));
+      set_quantum(unicast(d, 1), 4095);
+    end
+    drain_west(400);
     foreach (probes[i]) begin
       credit_targets.push_back(probes[i]);
       activate(probes[i], 256, 256);
@@ -646,11 +691,37 @@ module mcs_tb;
     credit_stream = 1'b1;
     for (int round = 0; round < 40; round++) begin
       wait_cycles(37 + round % 11);
-      set_group(1 + round % 2, {$urandom, $urandom});
+      if (round % 2 == 0)
+        set_group(1, '1);
+      else
+        set_group(2, 64'h1 << (62 + round % 4 / 2));
     end
-    wait_cycles(300);
+    wait_cycles(100);
     $display("probe grants during the group writes: %0d", probe_grants(probes));
+
+    // with multicast and credits stopped the probes spend what they hold, so a missed copy
+    // shows as a probe granted beyond its balance
+    for (int m = 8; m < 16; m++) qm_active[512 + m] = 1'b0;
+    credit_stream = 1'b0;
+    wait_cycles(900);
+    $display("probe grants after the drain: %0d", probe_grants(probes));
+    expect_spent(probes, "after the group writes");
+    if (verbose)
+      foreach (probes[i])
+        $display("probe %0d: credit %0d to %0d, deficit %0d to %0d, head %b", probes[i],
+                 model.credit_lower[probes[i]], model.credit_upper[probes[i]],
+                 model.deficit_lower[probes[i]], model.deficit_upper[probes[i]], model.head_valid[probes[i]]);
   endtask
+
+  // after a quiet spell, a queue with a head and credit surely left must have been granted
+  function automatic void expect_spent(int queues[$], string what);
+    foreach (queues[i]) begin
+      int q = queues[i];
+      if (model.head_valid[q] && model.credit_lower[q] > 0 && cycle - granted_at[q] > 300)
+        bench_fail($sformatf("%s: queue %0d holds at least %0d bytes of credit and a head, but was not granted for %0d cycles",
+                             what, q, model.credit_lower[q], cycle - granted_at[q]));
+    end
+  endfunction
 
   function automatic longint probe_grants(int probes[$]);
     longint total = 0;
@@ -826,6 +897,7 @@ module mcs_tb;
     // shows as a grant beyond the credits sent
     credit_stream = 1'b0;
     wait_cycles(600);
+    expect_spent(credit_targets, "after the fabric resets");
   endtask
 
   function automatic longint free_grants(int queues[$]);
@@ -868,7 +940,7 @@ module mcs_tb;
 
     // quanta and class weights
     for (int i = 0; i < 16; i++)
-      set_quantum(unicast_queues[$urandom_range(unicast_queues.size() - 1)], 64 + int'($urandom_range(4000)));
+      set_quantum(unicast_queues[random_below(unicast_queues.size())], 64 + random_below(4001));
     wait_cycles(300);
     set_weight(0, 3);
     set_weight(1, 1);
@@ -880,7 +952,7 @@ module mcs_tb;
 
     // group table
     for (int round = 0; round < 8; round++) begin
-      set_group(round % 4, {$urandom, $urandom});
+      set_group(round % 4, {random_word(), random_word()});
       wait_cycles(45);
     end
 
@@ -928,7 +1000,7 @@ module mcs_tb;
 
     // beats that must be ignored, and a data beat that looks like a head update
     push_beat({2'b10, 62'h0}, BEAT_OTHER);
-    push_beat({2'b11, $urandom, 30'h0}, BEAT_OTHER);
+    push_beat({2'b11, random_word(), 30'h0}, BEAT_OTHER);
     push_beat(head_word(600, 16, 'h123456), BEAT_HEAD);
     push_beat(head_word(1023, 16, 'h123456), BEAT_HEAD);
     send_credit(idle_queue, 100000);
@@ -941,56 +1013,147 @@ module mcs_tb;
 
   // class shares against weights
 
-  int share_classes[4] = '{1, 2, 3, 5};
+  // Every class is kept eligible, so the class served next follows from the weight counters
+  // and the last class granted. The counters are not visible, so the tracker starts from every
+  // possible state and keeps those that the grants seen so far allow.
 
-  task automatic shares_window(int weights[4], int length);
-    longint start[4];
+  typedef struct {
+    int counter[8];
+    int last;
+  } order_state_t;
+
+  bit           order_tracking = 1'b0;
+  int           order_weight[8];
+  order_state_t order_states[$];
+  longint       order_last_cycle = NEVER;
+  int           round_robin_last[8];
+  bit           round_robin_active[8][64];
+
+  function automatic void order_restart();
+    int combinations = 8;
+    order_states.delete();
+    for (int c = 0; c < 8; c++) combinations *= order_weight[c] + 1;
+    for (int index = 0; index < combinations; index++) begin
+      order_state_t state;
+      int rest = index;
+      for (int c = 0; c < 8; c++) begin
+        state.counter[c] = rest % (order_weight[c] + 1);
+        rest /= order_weight[c] + 1;
+      end
+      state.last = rest;
+      order_states.push_back(state);
+    end
+  endfunction
+
+  function automatic int order_pick(inout order_state_t state);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 1; i <= 8; i++) begin
+        int c = (state.last + i) % 8;
+        if (state.counter[c] > 0) return c;
+      end
+      for (int c = 0; c < 8; c++) state.counter[c] = order_weight[c];
+    end
+    return (state.last + 1) % 8;
+  endfunction
+
+  function automatic void order_grant(int q);
+    int c = (q < 512) ? q / 64 : (q - 512) / 8;
+    order_state_t kept[$];
+    if (cycle - order_last_cycle != 1) order_restart();
+    order_last_cycle = cycle;
+    foreach (order_states[i]) begin
+      order_state_t state = order_states[i];
+      if (order_pick(state) == c) begin
+        if (state.counter[c] > 0) state.counter[c]--;
+        state.last = c;
+        kept.push_back(state);
+      end
+    end
+    if (kept.size() == 0) begin
+      bench_fail($sformatf("class %0d granted out of the weighted round-robin order", c));
+      order_restart();
+    end else begin
+      order_states = kept;
+    end
+
+  endfunction
+
+  function automatic void round_robin_grant(int q);
+    int c = q / 64;
+    if (q < 512) begin
+      int d = q % 64;
+      if (order_tracking && round_robin_last[c] >= 0) begin
+        int expected = round_robin_last[c];
+        for (int i = 1; i <= 64; i++)
+          if (round_robin_active[c][(round_robin_last[c] + i) % 64]) begin
+            expected = (round_robin_last[c] + i) % 64;
+            break;
+          end
+        if (expected != d)
+          bench_fail($sformatf("class %0d granted destination %0d, round robin after %0d gives %0d",
+                               c, d, round_robin_last[c], expected));
+      end
+      round_robin_last[c] = d;
+    end
+  endfunction
+
+  task automatic shares_window(int weights[8], int length);
+    longint start[8];
     longint start_grants = model.grants_total;
     longint start_cycle = cycle;
     longint total;
     longint idle;
     int weight_sum = 0;
-    foreach (weights[i]) weight_sum += weights[i];
-    foreach (share_classes[i]) start[i] = model.class_grants[share_classes[i]];
+    foreach (weights[c]) weight_sum += weights[c];
+    foreach (weights[c]) start[c] = model.class_grants[c];
     while (model.grants_total - start_grants < length) @(posedge core_clk);
     total = model.grants_total - start_grants;
     idle = (cycle - start_cycle) - total;
     if (idle > 0)
       $display("note: %0d cycles without a grant in the shares window", idle);
-    foreach (share_classes[i]) begin
-      longint got = model.class_grants[share_classes[i]] - start[i];
-      real expected = real'(total) * weights[i] / weight_sum;
-      real bound = 2.0 * weights[i] * (weight_sum - weights[i]) / weight_sum * (idle + 1);
+    foreach (weights[c]) begin
+      longint got = model.class_grants[c] - start[c];
+      real expected = real'(total) * weights[c] / weight_sum;
+      real bound = 2.0 * weights[c] * (weight_sum - weights[c]) / weight_sum * (idle + 1);
       $display("class %0d weight %0d: %0d grants of %0d, %0.1f expected, bound %0.2f",
-               share_classes[i], weights[i], got, total, expected, bound);
-      if (weights[i] == 0 && got != 0)
-        bench_fail($sformatf("class %0d of weight 0 served while other classes were eligible", share_classes[i]));
+               c, weights[c], got, total, expected, bound);
+      if (weights[c] == 0 && got != 0)
+        bench_fail($sformatf("class %0d of weight 0 served while other classes were eligible", c));
       if (real'(got) - expected > bound || expected - real'(got) > bound)
-        bench_fail($sformatf("class %0d got %0d grants, %0.1f expected within %0.2f", share_classes[i], got, expected, bound));
+        bench_fail($sformatf("class %0d got %0d grants, %0.1f expected within %0.2f", c, got, expected, bound));
     end
   endtask
 
   task automatic test_shares();
-    int first[4] = '{1, 3, 0, 2};
-    int second[4] = '{4, 1, 0, 2};
+    int first[8] = '{1, 3, 0, 2, 5, 1, 4, 2};
+    int second[8] = '{4, 1, 0, 2, 1, 3, 2, 5};
     power_up();
-    foreach (share_classes[i]) set_weight(share_classes[i], first[i]);
-    foreach (share_classes[i])
+    for (int c = 0; c < 8; c++) begin
+      set_weight(c, first[c]);
       for (int k = 0; k < 16; k++) begin
-        int q = unicast((4 * k + i) % 64, share_classes[i]);
+        int q = unicast((4 * k + c) % 64, c);
+        round_robin_active[c][(4 * k + c) % 64] = 1'b1;
         set_quantum(q, 4095);
         send_credit(q, 1000000);
       end
+    end
     hold_grants();
-    foreach (share_classes[i])
-      for (int k = 0; k < 16; k++) activate(unicast((4 * k + i) % 64, share_classes[i]), 16, 16);
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 16; k++) activate(unicast((4 * k + c) % 64, c), 16, 16);
     release_grants();
 
     wait_cycles(400);
+    order_weight = first;
+    order_tracking = 1'b1;
     shares_window(first, 3000);
-    foreach (share_classes[i]) set_weight(share_classes[i], second[i]);
+    order_tracking = 1'b0;
+    for (int c = 0; c < 8; c++) set_weight(c, second[c]);
     wait_cycles(100);
+    order_weight = second;
+    order_last_cycle = NEVER;
+    order_tracking = 1'b1;
     shares_window(second, 2100);
+    order_tracking = 1'b0;
   endtask
 
   // deficit rounds: an idle or credit-starved queue does not hold its class back, multicast debt
@@ -1063,6 +1226,62 @@ module mcs_tb;
              model.copy_bytes_upper[indebted] - model.audit_copy_base[indebted],
              model.grants_of[512 + 40] + model.grants_of[512 + 41]);
     model.audit_stop(5);
+  endtask
+
+  // every queue once: exact credit on each unicast queue, every multicast queue and fanout
+  // class, then every unicast queue as a round reference
+
+  task automatic test_sweep();
+    int references[$];
+    int exact[$];
+    power_up();
+    set_group(7, 64'h1 << 63);
+    for (int f = 0; f < 32; f++) set_fanout(f, 'h800 + random_below('h3800), 'h1000 + random_below('h7f0000));
+    hold_grants();
+    for (int q = 0; q < 512; q++)
+      if (q % 64 != 63) begin
+        exact.push_back(q);
+        send_credit(q, 200);
+        activate(q, 100, 100);
+      end
+    for (int m = 0; m < 64; m++) begin
+      qm_group[m] = 7;
+      activate(512 + m, 1, 256);
+    end
+    release_grants();
+    drain_west(1000);
+    wait_cycles(1800);
+
+    // two 100-byte cells on 200 bytes of credit, and multicast copies only to destination 63
+    foreach (exact[i])
+      if (model.grants_of[exact[i]] != 2)
+        bench_fail($sformatf("queue %0d granted %0d times on credit for 2 cells", exact[i], model.grants_of[exact[i]]));
+    for (int m = 0; m < 64; m++)
+      if (model.grants_of[512 + m] == 0)
+        bench_fail($sformatf("multicast queue %0d never granted", m));
+
+    // every unicast queue but those of destination 63 as a reference of its class's round audit
+    deactivate_all();
+    foreach (exact[i]) begin
+      send_credit(exact[i], 100000);
+      qm_length_min[exact[i]] = 256;
+      qm_length_max[exact[i]] = 256;
+    end
+    drain_west(1200);
+    foreach (exact[i]) activate(exact[i], 256, 256);
+    wait_cycles(1500);
+    for (int c = 0; c < 8; c++) begin
+      references.delete();
+      foreach (exact[i])
+        if (exact[i] / 64 == c) references.push_back(exact[i]);
+      model.audit_start(c, references);
+    end
+    wait_cycles(2500);
+    for (int c = 0; c < 8; c++) begin
+      model.audit_references(c);
+      $display("class %0d: at most %0d rounds", c, model.audit_rounds(c));
+      model.audit_stop(c);
+    end
   endtask
 
   // fanout-class tokens and per-copy charges

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload fanout latency core_reset fab_reset config shares debt tokens)
+  tests=(workload fanout latency core_reset fab_reset config shares debt tokens sweep)
 fi
 
 out=build/tb
