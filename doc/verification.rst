@@ -189,7 +189,8 @@ Each run is one entry of the bench's plusargs and is named after it.
      - Quantum, class weight, group table, fanout class, refill and limit writes during traffic.
        A multicast queue moved to an empty fanout class stops after one refill period and resumes
        when the class is refilled. A global control write starts a walk with no unicast grant
-       while multicast grants go on, and unicast grants resume afterwards (DR-9). Grant enable
+       while multicast grants go on, and every busy unicast queue with credit, its default
+       quantum and no multicast debt is granted within 800 cycles afterwards (DR-9). Grant enable
        cleared stops every grant. Beats of type 10 and 11, head updates of queues 600 and 1023 and
        configuration data beats that look like head updates are ignored.
    * - ``test=shares``
@@ -213,8 +214,10 @@ Each run is one entry of the bench's plusargs and is named after it.
      - Every queue once. Each unicast queue but those of destination 63 gets credit for exactly
        two 100-byte cells and must be granted exactly twice, while all 64 multicast queues,
        copying to destination 63 alone, are granted under fanout classes with random refills and
-       limits. Then every one of those 504 queues, with 256-byte cells, is a reference queue of
-       its class's round audit for 2,500 cycles.
+       limits. Then those queues get 256-byte cells and, in every class, destination 10 a quantum
+       of 512 and destination 20 a quantum of 128, written during traffic. The other 61 queues of
+       each class are reference queues of its round audit for 2,500 cycles, and the two others
+       must take two cells a round and one cell every second round.
 
 Figures
 -------

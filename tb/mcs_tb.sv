@@ -910,6 +910,7 @@ module mcs_tb;
 
   task automatic test_config();
     int unicast_queues[$];
+    longint walk_start[512];
     longint mark;
     longint multicast_mark;
     int idle_queue = unicast(63, 2);
@@ -978,10 +979,15 @@ module mcs_tb;
     wait_cycles(60);
     if (model.multicast_total == multicast_mark)
       bench_fail("no multicast grant during the recompute walk");
-    mark = model.unicast_total;
-    wait_cycles(300);
-    if (model.unicast_total == mark)
-      bench_fail("no unicast grant after the recompute walk");
+    // after the walk every busy unicast queue that holds credit and no multicast debt is served
+    for (int q = 0; q < 512; q++) walk_start[q] = model.grants_of[q];
+    wait_cycles(800);
+    foreach (unicast_queues[i]) begin
+      int q = unicast_queues[i];
+      if (model.grants_of[q] == walk_start[q] && model.copy_bytes_lower[q] == 0 && model.credit_lower[q] > 0
+          && model.quantum[q] >= 256)
+        bench_fail($sformatf("queue %0d with credit not granted in the 800 cycles after the recompute walk", q));
+    end
 
     // grants disabled and enabled again
     global_control(0);
@@ -1260,12 +1266,17 @@ module mcs_tb;
       if (model.grants_of[512 + m] == 0)
         bench_fail($sformatf("multicast queue %0d never granted", m));
 
-    // every unicast queue but those of destination 63 as a reference of its class's round audit
+    // every unicast queue but those of destinations 10, 20 and 63 as a reference of its class's
+    // round audit; destination 10 gets a quantum of two cells and destination 20 of half a cell
     deactivate_all();
     foreach (exact[i]) begin
       send_credit(exact[i], 100000);
       qm_length_min[exact[i]] = 256;
       qm_length_max[exact[i]] = 256;
+    end
+    for (int c = 0; c < 8; c++) begin
+      set_quantum(unicast(10, c), 512);
+      set_quantum(unicast(20, c), 128);
     end
     drain_west(1200);
     foreach (exact[i]) activate(exact[i], 256, 256);
@@ -1273,13 +1284,29 @@ module mcs_tb;
     for (int c = 0; c < 8; c++) begin
       references.delete();
       foreach (exact[i])
-        if (exact[i] / 64 == c) references.push_back(exact[i]);
+        if (exact[i] / 64 == c && exact[i] % 64 != 10 && exact[i] % 64 != 20) references.push_back(exact[i]);
       model.audit_start(c, references);
     end
     wait_cycles(2500);
     for (int c = 0; c < 8; c++) begin
+      longint most = 0;
+      longint fewest = model.audit_rounds(c) - 1;
+      longint double = model.audit_grants[unicast(10, c)];
+      longint half = model.audit_grants[unicast(20, c)];
       model.audit_references(c);
-      $display("class %0d: at most %0d rounds", c, model.audit_rounds(c));
+      for (int d = 0; d < 63; d++)
+        if (model.audit_reference[unicast(d, c)] && model.audit_grants[unicast(d, c)] > most)
+          most = model.audit_grants[unicast(d, c)];
+
+      // the advances number between most - 1 and fewest + 1
+      $display("class %0d: %0d to %0d rounds, %0d grants on two cells of quantum, %0d on half a cell",
+               c, most - 1, fewest + 1, double, half);
+      if (double < 2 * (most - 1) - 2 || double > 2 * (fewest + 1) + 2)
+        bench_fail($sformatf("class %0d: queue with a 512-byte quantum granted %0d times in %0d to %0d rounds",
+                             c, double, most - 1, fewest + 1));
+      if (2 * half < (most - 1) - 3 || 2 * half > (fewest + 1) + 3)
+        bench_fail($sformatf("class %0d: queue with a 128-byte quantum granted %0d times in %0d to %0d rounds",
+                             c, half, most - 1, fewest + 1));
       model.audit_stop(c);
     end
   endtask
