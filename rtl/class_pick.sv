@@ -9,16 +9,6 @@ module class_pick (
   localparam int OUTCOMES = 9;
   localparam int NO_GRANT = 8;
 
-  // lowest set bit
-  function automatic logic [7:0] lowest(input logic [7:0] value);
-    logic [7:0] below;
-    below = value << 1;
-    below = below | (below << 1);
-    below = below | (below << 2);
-    below = below | (below << 4);
-    return value & ~below;
-  endfunction
-
   // classes after class o in round-robin order
   function automatic logic [7:0] after_class(input int o);
     logic [7:0] mask;
@@ -65,29 +55,34 @@ module class_pick (
     end
   end
 
-  // pick
-  logic [7:0] level_counter;
-  logic [7:0] level_weight;
-  logic [7:0] level_any;
+  // rank of each class from registered state only: counter above zero first, then weight above
+  // zero, then any weight, each in round-robin order from the class after the last one granted
+  logic [7:0][2:0] rank;
+  logic [7:0][7:0] precedes;
 
-  assign level_counter = any_eligible & positive;
-  assign level_weight = any_eligible & weight_positive;
-  assign level_any = any_eligible;
+  always_comb
+    for (int c = 0; c < 8; c++) begin
+      if (positive[c])
+        rank[c] = after_last[c] ? 3'd0 : 3'd1;
+      else if (weight_positive[c])
+        rank[c] = after_last[c] ? 3'd2 : 3'd3;
+      else
+        rank[c] = after_last[c] ? 3'd4 : 3'd5;
+    end
 
-  always_comb begin
-    if ((level_counter & after_last) != 8'd0)
-      pick = lowest(level_counter & after_last);
-    else if (level_counter != 8'd0)
-      pick = lowest(level_counter);
-    else if ((level_weight & after_last) != 8'd0)
-      pick = lowest(level_weight & after_last);
-    else if (level_weight != 8'd0)
-      pick = lowest(level_weight);
-    else if ((level_any & after_last) != 8'd0)
-      pick = lowest(level_any & after_last);
-    else
-      pick = lowest(level_any);
-  end
+  always_comb
+    for (int c = 0; c < 8; c++)
+      for (int other = 0; other < 8; other++)
+        precedes[c][other] = rank[c] < rank[other] || (rank[c] == rank[other] && c < other);
+
+  // pick: the eligible class that precedes every other eligible class
+  always_comb
+    for (int c = 0; c < 8; c++) begin
+      pick[c] = any_eligible[c];
+      for (int other = 0; other < 8; other++)
+        if (other != c)
+          pick[c] = pick[c] & (!any_eligible[other] | precedes[c][other]);
+    end
 
   // counters after the last outcome; a grant to a class at zero means the counters were reloaded
   assign reloaded = (outcome & ~positive_of(counter)) != 8'd0;

@@ -3,6 +3,7 @@ module class_round_robin #(
 ) (
   input  logic                                         clock,
   input  logic                                         reset,
+  input  logic                                         scan_en,
   input  logic [mcs_pkg::CLASS_CANDIDATES-1:0]         eligible,
   input  logic                                         granted,
   output logic                                         any_eligible,
@@ -59,11 +60,21 @@ module class_round_robin #(
       winner_queue = winner_queue | (candidate_queue(j) & {QUEUE_BITS{winner[j]}});
   end
 
-  // pointer as a mask of the candidates at or after it
-  always_ff @(posedge clock)
+  // pointer as a mask of the candidates at or after it; the clock gate keeps the class pick off
+  // the 72 hold multiplexers at the end of the arbitration loop
+  logic pointer_clock;
+
+  clock_gate u_pointer_gate (
+    .clock       (clock),
+    .enable      (granted | reset),
+    .test_enable (scan_en),
+    .gated_clock (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock)
     if (reset)
       from_pointer <= '1;
-    else if (granted)
+    else
       from_pointer <= after_winner;
 
   a_winner_onehot: assert property (@(posedge clock) disable iff (reset) $onehot0(winner));

@@ -3,6 +3,7 @@ module elig_arb #(
 ) (
   input  logic                                  clock,
   input  logic                                  reset,
+  input  logic                                  scan_en,
   // length and descriptor go to the head-state arrays only
   /* verilator lint_off UNUSEDSIGNAL */
   input  mcs_pkg::head_write_t                  head_write,
@@ -41,7 +42,7 @@ module elig_arb #(
   logic [NUM_UNICAST-1:0] deficit_next;
   logic [NUM_UNICAST-1:0] charge_pending;
 
-  // masks registered ahead of the loop
+  // masks for the next cycle
   logic [1:0]               walk_recent;
   logic                     walk_block;
   logic [NUM_BANKS-1:0]     bank_open;
@@ -56,91 +57,60 @@ module elig_arb #(
     else
       walk_recent <= {walk_recent[0], walk_start};
 
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++)
+      bank_open[b] = grant_enable & !lane_full[b] & !walk_block;
+    for (int m = 0; m < NUM_MULTICAST; m++)
+      multicast_open[m] = grant_enable & !expander_full & token_ok[multicast_fanout_class[m]] & !multicast_hold;
+  end
+
+  // grant bookkeeping one cycle behind the loop: each class registers the index of its granted
+  // candidate, and the decoded grant masks the eligibility bits, clears head_valid and sets
+  // charge_pending here, so the class pick drives only a few loads
+  localparam logic [6:0] NO_INDEX = 7'h7f;
+
+  logic [NUM_CLASSES-1:0][6:0]                  last_index;
+  logic                                         head_write_valid;
+  logic [QUEUE_BITS-1:0]                        head_write_queue;
+  logic                                         set_with_grant;
+  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] last_granted;
+  logic [NUM_QUEUES-1:0]                        grant_clear;
+  logic [NUM_QUEUES-1:0]                        head_now;
+  logic [NUM_UNICAST-1:0]                       pending_now;
+
   always_ff @(posedge clock)
     if (reset) begin
-      bank_open <= '0;
-      multicast_open <= '0;
+      last_index <= {NUM_CLASSES{NO_INDEX}};
+      head_write_valid <= 1'b0;
     end else begin
-      for (int b = 0; b < NUM_BANKS; b++)
-        bank_open[b] <= grant_enable & !lane_full[b] & !walk_block;
-      for (int m = 0; m < NUM_MULTICAST; m++)
-        multicast_open[m] <= grant_enable & !expander_full & token_ok[multicast_fanout_class[m]];
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (!pick[c])
+          last_index[c] <= NO_INDEX;
+        else if (winner_queue[c][QUEUE_BITS-1])
+          last_index[c] <= {4'b1000, winner_queue[c][2:0]};
+        else
+          last_index[c] <= {1'b0, winner_queue[c][5:0]};
+      head_write_valid <= head_write.valid;
     end
 
-  // eligibility
-  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] eligible;
+  always_ff @(posedge clock)
+    head_write_queue <= head_write.queue;
+
+  // a head update registered at the grant's own edge survives the grant
+  assign set_with_grant = head_write_valid & head_write_queue == grant.queue;
 
   always_comb
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      for (int d = 0; d < NUM_DESTINATIONS; d++) begin
-        eligible[c][d] = head_valid[unicast_index(c, d)]
-                       & credit_ok[unicast_index(c, d)]
-                       & deficit_now[unicast_index(c, d)]
-                       & !charge_pending[unicast_index(c, d)]
-                       & bank_open[d % NUM_BANKS];
-      end
-      for (int k = 0; k < MULTICAST_PER_CLASS; k++) begin
-        eligible[c][NUM_DESTINATIONS + k] = head_valid[NUM_UNICAST + multicast_index(c, k)]
-                                          & multicast_open[multicast_index(c, k)]
-                                          & !multicast_hold;
-      end
-    end
-
-  // round robin within each class
-  logic [NUM_CLASSES-1:0]                       any_eligible;
-  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] winner;
-  logic [NUM_CLASSES-1:0][QUEUE_BITS-1:0]       winner_queue;
-  logic [NUM_CLASSES-1:0]                       pick;
-
-  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
-    class_round_robin #(
-      .CLASS_ID (c)
-    ) u_round_robin (
-      .clock        (clock),
-      .reset        (reset),
-      .eligible     (eligible[c]),
-      .granted      (pick[c]),
-      .any_eligible (any_eligible[c]),
-      .winner       (winner[c]),
-      .winner_queue (winner_queue[c])
-    );
-  end
-
-  // weighted class pick
-  class_pick u_class_pick (
-    .clock        (clock),
-    .reset        (reset),
-    .class_weight (class_weight),
-    .any_eligible (any_eligible),
-    .pick         (pick)
-  );
-
-  // one-hot grant from the class winners, so no decoder sits in the loop
-  logic [NUM_QUEUES-1:0] granted;
-  logic [QUEUE_BITS-1:0] granted_queue;
-
-  always_comb
-    for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int j = 0; j < CLASS_CANDIDATES; j++)
+        last_granted[c][j] = last_index[c] == 7'(j);
       for (int d = 0; d < NUM_DESTINATIONS; d++)
-        granted[unicast_index(c, d)] = pick[c] & winner[c][d];
+        grant_clear[unicast_index(c, d)] = last_granted[c][d];
       for (int k = 0; k < MULTICAST_PER_CLASS; k++)
-        granted[NUM_UNICAST + multicast_index(c, k)] = pick[c] & winner[c][NUM_DESTINATIONS + k];
+        grant_clear[NUM_UNICAST + multicast_index(c, k)] = last_granted[c][NUM_DESTINATIONS + k];
     end
 
-  always_comb begin
-    granted_queue = '0;
-    for (int c = 0; c < NUM_CLASSES; c++)
-      granted_queue = granted_queue | (winner_queue[c] & {QUEUE_BITS{pick[c]}});
-  end
-
-  always_ff @(posedge clock)
-    if (reset)
-      grant.valid <= 1'b0;
-    else
-      grant.valid <= pick != '0;
-
-  always_ff @(posedge clock)
-    grant.queue <= granted_queue;
+  assign head_now = head_valid & ~(grant_clear & {NUM_QUEUES{!set_with_grant}});
+  assign pending_now = charge_pending | grant_clear[NUM_UNICAST-1:0];
 
   // round advance
   logic [NUM_CLASSES-1:0] class_waiting;
@@ -153,9 +123,9 @@ module elig_arb #(
       class_ready[c] = 1'b0;
       for (int d = 0; d < NUM_DESTINATIONS; d++) begin
         class_waiting[c] = class_waiting[c]
-                         | (head_valid[unicast_index(c, d)] & credit_ok[unicast_index(c, d)] & !charge_pending[unicast_index(c, d)]);
+                         | (head_now[unicast_index(c, d)] & credit_ok[unicast_index(c, d)] & !pending_now[unicast_index(c, d)]);
         class_ready[c] = class_ready[c]
-                       | (head_valid[unicast_index(c, d)] & credit_ok[unicast_index(c, d)] & !charge_pending[unicast_index(c, d)]
+                       | (head_now[unicast_index(c, d)] & credit_ok[unicast_index(c, d)] & !pending_now[unicast_index(c, d)]
                           & deficit_now[unicast_index(c, d)]);
       end
       advance[c] = class_waiting[c] & !class_ready[c];
@@ -173,75 +143,180 @@ module elig_arb #(
 
   // flag returns; a pair stamped before the round now being left is stored as its second bit
   logic [NUM_BANKS-1:0]   return_fresh;
+  logic [NUM_BANKS-1:0]   return_deficit_now;
   logic [NUM_UNICAST-1:0] return_hit;
+  logic [NUM_UNICAST-1:0] charge_done;
 
   always_comb
-    for (int i = 0; i < NUM_BANKS; i++)
+    for (int i = 0; i < NUM_BANKS; i++) begin
       return_fresh[i] = flag_return[i].round == class_round[flag_return[i].class_id]
                       & !advance[flag_return[i].class_id];
+      return_deficit_now[i] = return_fresh[i] ? flag_return[i].deficit_now : flag_return[i].deficit_next;
+    end
 
   always_comb
     for (int c = 0; c < NUM_CLASSES; c++)
-      for (int d = 0; d < NUM_DESTINATIONS; d++)
+      for (int d = 0; d < NUM_DESTINATIONS; d++) begin
         return_hit[unicast_index(c, d)] = flag_return[d % NUM_BANKS].valid
                                         & flag_return[d % NUM_BANKS].class_id == 3'(c)
                                         & flag_return[d % NUM_BANKS].destination == 6'(d);
+        charge_done[unicast_index(c, d)] = return_hit[unicast_index(c, d)] & flag_return[d % NUM_BANKS].charge_done;
+      end
 
-  always_ff @(posedge clock)
+  // next flags, before this cycle's grant
+  logic [NUM_QUEUES-1:0]  head_set;
+  logic [NUM_QUEUES-1:0]  head_kept;
+  logic [NUM_UNICAST-1:0] credit_ok_next;
+  logic [NUM_UNICAST-1:0] deficit_now_next;
+  logic [NUM_UNICAST-1:0] deficit_next_next;
+  logic [NUM_UNICAST-1:0] pending_kept;
+
+  always_comb
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      head_set[q] = head_write.valid & head_write.queue == QUEUE_BITS'(q);
+      head_kept[q] = head_set[q] | head_now[q];
+    end
+
+  always_comb
     for (int c = 0; c < NUM_CLASSES; c++)
       for (int d = 0; d < NUM_DESTINATIONS; d++) begin
         if (return_hit[unicast_index(c, d)]) begin
-          credit_ok[unicast_index(c, d)] <= flag_return[d % NUM_BANKS].credit_ok;
-          deficit_next[unicast_index(c, d)] <= flag_return[d % NUM_BANKS].deficit_next;
-          if (return_fresh[d % NUM_BANKS])
-            deficit_now[unicast_index(c, d)] <= flag_return[d % NUM_BANKS].deficit_now;
-          else
-            deficit_now[unicast_index(c, d)] <= flag_return[d % NUM_BANKS].deficit_next;
-        end else if (advance[c]) begin
-          deficit_now[unicast_index(c, d)] <= deficit_next[unicast_index(c, d)];
+          credit_ok_next[unicast_index(c, d)] = flag_return[d % NUM_BANKS].credit_ok;
+          deficit_now_next[unicast_index(c, d)] = return_deficit_now[d % NUM_BANKS];
+          deficit_next_next[unicast_index(c, d)] = flag_return[d % NUM_BANKS].deficit_next;
+        end else begin
+          credit_ok_next[unicast_index(c, d)] = credit_ok[unicast_index(c, d)];
+          deficit_now_next[unicast_index(c, d)] = advance[c] ? deficit_next[unicast_index(c, d)] : deficit_now[unicast_index(c, d)];
+          deficit_next_next[unicast_index(c, d)] = deficit_next[unicast_index(c, d)];
         end
+        pending_kept[unicast_index(c, d)] = pending_now[unicast_index(c, d)] & !charge_done[unicast_index(c, d)];
       end
 
-  // charge in flight from a unicast grant until its lane returns charge_done
-  always_ff @(posedge clock)
-    if (reset)
-      charge_pending <= '0;
-    else
-      for (int q = 0; q < NUM_UNICAST; q++)
-        if (granted[q])
-          charge_pending[q] <= 1'b1;
-        else if (return_hit[q] & flag_return[(q % NUM_DESTINATIONS) % NUM_BANKS].charge_done)
-          charge_pending[q] <= 1'b0;
-
-  // head valid; a head update wins over a grant in the same cycle
-  always_ff @(posedge clock)
-    if (reset)
-      head_valid <= '0;
-    else
-      for (int q = 0; q < NUM_QUEUES; q++)
-        if (head_write.valid & head_write.queue == QUEUE_BITS'(q))
-          head_valid[q] <= 1'b1;
-        else if (granted[q])
-          head_valid[q] <= 1'b0;
-
-  // internal checks
-  logic [NUM_QUEUES-1:0] eligible_flat;
+  // eligibility of the next cycle apart from this cycle's grant, registered so the loop starts at
+  // local flops; the grant just registered is masked out at the start of the loop
+  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] eligible_base;
+  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] eligible;
+  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] eligible_now;
 
   always_comb
     for (int c = 0; c < NUM_CLASSES; c++) begin
       for (int d = 0; d < NUM_DESTINATIONS; d++)
-        eligible_flat[unicast_index(c, d)] = eligible[c][d];
+        eligible_base[c][d] = head_kept[unicast_index(c, d)]
+                            & credit_ok_next[unicast_index(c, d)]
+                            & deficit_now_next[unicast_index(c, d)]
+                            & !pending_kept[unicast_index(c, d)]
+                            & bank_open[d % NUM_BANKS];
       for (int k = 0; k < MULTICAST_PER_CLASS; k++)
-        eligible_flat[NUM_UNICAST + multicast_index(c, k)] = eligible[c][NUM_DESTINATIONS + k];
+        eligible_base[c][NUM_DESTINATIONS + k] = head_kept[NUM_UNICAST + multicast_index(c, k)]
+                                               & multicast_open[multicast_index(c, k)];
+    end
+
+  assign eligible_now = eligible & ~last_granted;
+
+  // round robin within each class
+  logic [NUM_CLASSES-1:0]                       any_eligible;
+  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] winner;
+  logic [NUM_CLASSES-1:0][QUEUE_BITS-1:0]       winner_queue;
+  logic [NUM_CLASSES-1:0]                       pick;
+
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
+    class_round_robin #(
+      .CLASS_ID (c)
+    ) u_round_robin (
+      .clock        (clock),
+      .reset        (reset),
+      .scan_en      (scan_en),
+      .eligible     (eligible_now[c]),
+      .granted      (pick[c]),
+      .any_eligible (any_eligible[c]),
+      .winner       (winner[c]),
+      .winner_queue (winner_queue[c])
+    );
+  end
+
+  // weighted class pick
+  class_pick u_class_pick (
+    .clock        (clock),
+    .reset        (reset),
+    .class_weight (class_weight),
+    .any_eligible (any_eligible),
+    .pick         (pick)
+  );
+
+  // one-hot grant from the class winners, so no decoder sits in the loop
+  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] granted_by_class;
+  logic [NUM_QUEUES-1:0]                        granted;
+  logic [QUEUE_BITS-1:0]                        granted_queue;
+
+  always_comb
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      granted_by_class[c] = winner[c] & {CLASS_CANDIDATES{pick[c]}};
+      for (int d = 0; d < NUM_DESTINATIONS; d++)
+        granted[unicast_index(c, d)] = granted_by_class[c][d];
+      for (int k = 0; k < MULTICAST_PER_CLASS; k++)
+        granted[NUM_UNICAST + multicast_index(c, k)] = granted_by_class[c][NUM_DESTINATIONS + k];
+    end
+
+  always_comb begin
+    granted_queue = '0;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      granted_queue = granted_queue | (winner_queue[c] & {QUEUE_BITS{pick[c]}});
+  end
+
+  always_ff @(posedge clock)
+    if (reset)
+      grant.valid <= 1'b0;
+    else
+      grant.valid <= pick != '0;
+
+  always_ff @(posedge clock)
+    grant.queue <= granted_queue;
+
+  // flag registers
+  always_ff @(posedge clock)
+    if (reset) begin
+      head_valid <= '0;
+      charge_pending <= '0;
+      eligible <= '0;
+    end else begin
+      head_valid <= head_kept;
+      charge_pending <= pending_kept;
+      eligible <= eligible_base;
+    end
+
+  always_ff @(posedge clock) begin
+    credit_ok <= credit_ok_next;
+    deficit_now <= deficit_now_next;
+    deficit_next <= deficit_next_next;
+  end
+
+  // internal checks
+  logic [NUM_QUEUES-1:0] eligible_flat;
+  logic [NUM_QUEUES-1:0] flags_allow;
+
+  always_comb
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int d = 0; d < NUM_DESTINATIONS; d++) begin
+        eligible_flat[unicast_index(c, d)] = eligible_now[c][d];
+        flags_allow[unicast_index(c, d)] = head_now[unicast_index(c, d)] & credit_ok[unicast_index(c, d)]
+                                         & deficit_now[unicast_index(c, d)] & !pending_now[unicast_index(c, d)];
+      end
+      for (int k = 0; k < MULTICAST_PER_CLASS; k++) begin
+        eligible_flat[NUM_UNICAST + multicast_index(c, k)] = eligible_now[c][NUM_DESTINATIONS + k];
+        flags_allow[NUM_UNICAST + multicast_index(c, k)] = head_now[NUM_UNICAST + multicast_index(c, k)];
+      end
     end
 
   a_grant_onehot: assert property (@(posedge clock) disable iff (reset) $onehot0(granted));
   a_grant_eligible: assert property (@(posedge clock) disable iff (reset) (granted & ~eligible_flat) == '0);
+  a_eligible_flags: assert property (@(posedge clock) disable iff (reset) (eligible_flat & ~flags_allow) == '0);
+  a_last_grant: assert property (@(posedge clock) disable iff (reset) grant.valid == (last_granted != '0));
+  a_last_grant_queue: assert property (@(posedge clock) disable iff (reset) grant.valid |-> grant_clear[grant.queue]);
   a_grant_queue: assert property (@(posedge clock) disable iff (reset) granted != '0 |-> granted[granted_queue]);
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : g_return_check
     a_charge_done_pending: assert property (@(posedge clock) disable iff (reset)
-      flag_return[i].valid & flag_return[i].charge_done |-> charge_pending[{flag_return[i].class_id, flag_return[i].destination}]);
+      flag_return[i].valid & flag_return[i].charge_done |-> pending_now[{flag_return[i].class_id, flag_return[i].destination}]);
     a_stale_return: assert property (@(posedge clock) disable iff (reset)
       flag_return[i].valid & !return_fresh[i]
       |=> deficit_now[$past({flag_return[i].class_id, flag_return[i].destination})] == $past(flag_return[i].deficit_next));

@@ -183,6 +183,7 @@ module mcs_top #(
   ) u_elig_arb (
     .clock                  (core_clk),
     .reset                  (core_reset),
+    .scan_en                (scan_en),
     .head_write             (head_write),
     .multicast_hold         (multicast_hold),
     .flag_return            (flag_return),

@@ -110,18 +110,21 @@ module west_intake #(
   assign quantum_write.class_id = config_write.address[8:6];
   assign quantum_write.quantum = config_write.data[QUANTUM_BITS-1:0];
 
-  // group-table write: multicast held at the next A edge, table written two cycles later in the
-  // slot of the grant that was held back
+  // group-table write: multicast_hold in the W1 cycle keeps multicast out of the next A edge, and
+  // the table is written two cycles later in the slot of the grant that was held back
+  logic group_held;
   logic group_delay;
+
+  assign multicast_hold = group_beat;
 
   always_ff @(posedge clock)
     if (reset) begin
-      multicast_hold <= 1'b0;
+      group_held <= 1'b0;
       group_delay <= 1'b0;
       group_write.valid <= 1'b0;
     end else begin
-      multicast_hold <= group_beat;
-      group_delay <= multicast_hold;
+      group_held <= group_beat;
+      group_delay <= group_held;
       group_write.valid <= group_delay;
     end
 
@@ -131,7 +134,7 @@ module west_intake #(
   // ready, cleared at once by the raw reset and low while a group-table write is held
   logic ready_next;
 
-  assign ready_next = !reset & banks_ready & !group_beat & !multicast_hold & !group_delay;
+  assign ready_next = !reset & banks_ready & !group_beat & !group_held & !group_delay;
 
   always_ff @(posedge clock or negedge core_rst_n)
     if (!core_rst_n)
@@ -140,8 +143,8 @@ module west_intake #(
       west_ready <= ready_next;
 
   a_group_data_kept: assert property (@(posedge clock) disable iff (reset)
-    multicast_hold | group_delay |-> !config_beat);
+    group_held | group_delay |-> !config_beat);
   a_group_one_pending: assert property (@(posedge clock) disable iff (reset)
-    group_beat |-> !multicast_hold & !group_delay & !group_write.valid);
+    group_beat |-> !group_held & !group_delay & !group_write.valid);
 
 endmodule
