@@ -309,5 +309,9 @@ The specification leaves these points open. The testbench takes the reading give
      - Yes. It was registered before the reset, and from the second edge ``east_valid`` must be 0.
    * - How long is a recompute walk while the lanes also apply copies?
      - At least 64 cycles. The check covers only the first 64 cycles after the data beat.
+   * - Can a refresh after a round advance reach a word before that word's charge from the
+       previous round, so that the cap at one quantum is applied before the charge?
+     - No. Each charge counts against the round in which it was granted, as the specification
+       states, and the round audit relies on it.
    * - Does the grant pipeline keep the spacing of grants between arbitration and the east port?
      - Yes. Lags given in cycles at the arbiter are applied unchanged to cycles on the east port.

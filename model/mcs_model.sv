@@ -599,14 +599,11 @@ package mcs_model_pkg;
       end
     endfunction
 
-    // round audit
-    //
-    // Reference queues are unicast queues of one class whose cells are exactly one quantum long,
-    // that always have a head within a few cycles of their grant, plenty of credit and no
-    // multicast copies. Each of them is granted exactly once between two round advances, so the
-    // advances since the audit began number at most one more than the grants of any reference.
-    // Every unicast queue of the class can then have spent at most one quantum more than that
-    // many quanta, plus one cell less one byte, on its own grants and multicast copies.
+    // round audit: a reference queue (cells of one quantum, head back within a few cycles of
+    // its grant, ample credit, no multicast copies) is granted exactly once between two advances
+    // of its class, so the advances since the audit began are at most one more than the grants
+    // of any reference, and no queue of the class can have spent more than one quantum beyond
+    // that many quanta on its own grants and multicast copies
 
     function void audit_start(int c, int references[$]);
       audit_active[c] = 1'b1;

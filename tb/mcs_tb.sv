@@ -1019,7 +1019,7 @@ module mcs_tb;
 
   // class shares against weights
 
-  // Every class is kept eligible, so the class served next follows from the weight counters
+  // every class is kept eligible, so the class served next follows from the weight counters
   // and the last class granted. The counters are not visible, so the tracker starts from every
   // possible state and keeps those that the grants seen so far allow.
 

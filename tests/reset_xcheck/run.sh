@@ -9,7 +9,7 @@ out=build/tb/xcheck
 mkdir -p "$out/rtl"
 bench=tests/reset_xcheck/reset_xcheck_tb.sv
 
-# Icarus 13 cannot parse implications in concurrent assertions (|-> and |=>) even with
+# icarus 13 cannot parse implications in concurrent assertions (|-> and |=>) even with
 # -gno-assertions, so the direct attempt compiles copies with every assert property removed.
 python3 - "$out/rtl" rtl/*.sv <<'PY'
 import re, sys
@@ -48,7 +48,7 @@ if iverilog -g2012 -gno-assertions -o "$out/xcheck.vvp" -s reset_xcheck_tb \
      macros/*.v "${sources[@]}" "$bench" > "$out/build.log" 2>&1; then
   echo "design: RTL compiled by Icarus"
 else
-  # Icarus stops on RTL that is legal SystemVerilog, so the design is elaborated by Yosys
+  # icarus stops on RTL that is legal SystemVerilog, so the design is elaborated by Yosys
   # (read_slang, processes only, no optimization) and the emitted Verilog is simulated instead.
   echo "note: Icarus cannot compile the RTL:"
   grep -E 'error|assert' "$out/build.log" | grep -v 'sorry: constant selects' | sed 's/^/  /'
