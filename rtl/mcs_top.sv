@@ -14,7 +14,10 @@ module mcs_top #(
   input  logic [31:0] north_data,
   input  logic        scan_en,
   input  logic        scan_mode,
+  // chains are stitched from these after placement
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [8:0]  scan_out
 );
 
@@ -70,7 +73,6 @@ module mcs_top #(
   logic banks_ready;
   logic walk_active;
 
-  // chains are stitched after placement
   assign scan_out = '0;
 
   // resets
