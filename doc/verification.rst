@@ -194,11 +194,12 @@ Each run is one entry of the bench's plusargs and is named after it.
        cleared stops every grant. Beats of type 10 and 11, head updates of queues 600 and 1023 and
        configuration data beats that look like head updates are ignored.
    * - ``test=shares``
-     - Eight classes of 16 queues with quanta of 4,095 and 16-byte cells, so that no round advance
-       falls inside a window. Weights 1, 3, 0, 2, 5, 1, 4, 2 over 3,000 grants, then 4, 1, 0, 2,
-       1, 3, 2, 5 over 2,100 grants after a change during traffic, against the exact share bound
-       (DR-2). Every grant must also follow the weighted round-robin order of the classes, and
-       each class must serve its queues in round-robin order (see Class order).
+     - All 512 unicast queues busy with 1-byte cells on the reset quantum of 256 bytes, so that no
+       round advance falls inside a window. The reset weights over 1,000 grants, weights 1, 3, 0,
+       2, 5, 1, 4, 2 over 3,000 grants, then 4, 1, 0, 2, 1, 3, 2, 5 over 2,100 grants after a change
+       during traffic, each against the exact share bound (DR-2). Every grant must also follow the
+       weighted round-robin order of the classes, and each class must serve its 64 queues in
+       round-robin order (see Class order).
    * - ``test=debt``
      - Class 3: a queue with credit and no deficit is granted five times in a row past a queue
        with deficit and no credit and an idle queue with deficit (second review). Class 5: 16
@@ -206,18 +207,20 @@ Each run is one entry of the bench's plusargs and is named after it.
        round audit for 4,000 cycles (DR-3, and DR-4 through the reference counts, since every
        round ends with a charge in flight).
    * - ``test=tokens``
-     - One fanout class shared by two multicast queues of two classes, first with refill 2,048
-       and limit 8,192, then refill 30,000 and limit 4,096, against the window bounds. Unicast
+     - One fanout class shared by two multicast queues of two classes, first with refill 2,559
+       and limit 8,192, then refill 30,133 and limit 6,746, against the window bounds. Unicast
        probes on the group's destinations in both classes, paid slightly more than the copies
        take, see the per-copy charges.
    * - ``test=sweep``
-     - Every queue once. Each unicast queue but those of destination 63 gets credit for exactly
-       two 100-byte cells and must be granted exactly twice, while all 64 multicast queues,
-       copying to destination 63 alone, are granted under fanout classes with random refills and
-       limits. Then those queues get 256-byte cells and, in every class, destination 10 a quantum
-       of 512 and destination 20 a quantum of 128, written during traffic. The other 61 queues of
-       each class are reference queues of its round audit for 2,500 cycles, and the two others
-       must take two cells a round and one cell every second round.
+     - Every queue once. Of the unicast queues outside destination 63, every second one gets
+       credit for exactly two 100-byte cells and must be granted exactly twice, and its neighbours
+       get a head and no credit and must never be granted. All 64 multicast queues copy to
+       destination 63 alone under fanout classes whose random refills (256 to 1,279 bytes) ration
+       them, and each must be granted. Then all those unicast queues get 256-byte cells, and in
+       every class destinations 8, 17, 26 and 35 a quantum of 512 and destinations 20, 29, 38
+       and 47 a quantum of 128, written during traffic. The other queues of each class are
+       reference queues of its round audit for 2,500 cycles, and the special ones must take two
+       cells a round and one cell every second round.
 
 Figures
 -------

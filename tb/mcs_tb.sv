@@ -1131,25 +1131,30 @@ module mcs_tb;
   endtask
 
   task automatic test_shares();
+    int reset_weights[8] = '{1, 1, 1, 1, 1, 1, 1, 1};
     int first[8] = '{1, 3, 0, 2, 5, 1, 4, 2};
     int second[8] = '{4, 1, 0, 2, 1, 3, 2, 5};
     power_up();
-    for (int c = 0; c < 8; c++) begin
-      set_weight(c, first[c]);
-      for (int k = 0; k < 16; k++) begin
-        int q = unicast((4 * k + c) % 64, c);
-        round_robin_active[c][(4 * k + c) % 64] = 1'b1;
-        set_quantum(q, 4095);
-        send_credit(q, 1000000);
-      end
+    for (int q = 0; q < 512; q++) begin
+      round_robin_active[q / 64][q % 64] = 1'b1;
+      send_credit(q, 100000);
     end
     hold_grants();
-    for (int c = 0; c < 8; c++)
-      for (int k = 0; k < 16; k++) activate(unicast((4 * k + c) % 64, c), 16, 16);
+    for (int q = 0; q < 512; q++) activate(q, 1, 1);
     release_grants();
 
+    // 1-byte cells on the reset quantum of 256 bytes, so that no round advance falls inside a
+    // window, and every queue of every class busy for the round-robin order
     wait_cycles(400);
+    order_weight = reset_weights;
+    order_last_cycle = NEVER;
+    order_tracking = 1'b1;
+    shares_window(reset_weights, 1000);
+    order_tracking = 1'b0;
+    for (int c = 0; c < 8; c++) set_weight(c, first[c]);
+    wait_cycles(100);
     order_weight = first;
+    order_last_cycle = NEVER;
     order_tracking = 1'b1;
     shares_window(first, 3000);
     order_tracking = 1'b0;
@@ -1234,21 +1239,42 @@ module mcs_tb;
     model.audit_stop(5);
   endtask
 
-  // every queue once: exact credit on each unicast queue, every multicast queue and fanout
-  // class, then every unicast queue as a round reference
+  // every queue once: exact credit on each unicast queue beside neighbours without credit,
+  // every multicast queue under fanout classes that ration it, then every unicast queue as a
+  // round reference, with one queue of two cells' quantum and one of half a cell in each lane
+
+  int sweep_double[4] = '{8, 17, 26, 35};
+  int sweep_half[4] = '{20, 29, 38, 47};
+
+  function automatic bit sweep_special(int d);
+    foreach (sweep_double[i]) if (d == sweep_double[i] || d == sweep_half[i]) return 1'b1;
+    return d == 63;
+  endfunction
 
   task automatic test_sweep();
     int references[$];
-    int exact[$];
+    int paid[$];
+    int unpaid[$];
+    int queues[$];
     power_up();
     set_group(7, 64'h1 << 63);
-    for (int f = 0; f < 32; f++) set_fanout(f, 'h800 + random_below('h3800), 'h1000 + random_below('h7f0000));
+    for (int f = 0; f < 32; f++) begin
+      int refill = 'h100 + random_below('h400);
+      set_fanout(f, refill, refill + random_below('h8000));
+    end
     hold_grants();
     for (int q = 0; q < 512; q++)
       if (q % 64 != 63) begin
-        exact.push_back(q);
-        send_credit(q, 200);
-        activate(q, 100, 100);
+        if ((q + q / 64) % 2 == 0) begin
+          paid.push_back(q);
+          send_credit(q, 200);
+          activate(q, 100, 100);
+        end else begin
+          unpaid.push_back(q);
+          qm_length_min[q] = 100;
+          qm_length_max[q] = 100;
+          announce(q);
+        end
       end
     for (int m = 0; m < 64; m++) begin
       qm_group[m] = 7;
@@ -1258,55 +1284,61 @@ module mcs_tb;
     drain_west(1000);
     wait_cycles(1800);
 
-    // two 100-byte cells on 200 bytes of credit, and multicast copies only to destination 63
-    foreach (exact[i])
-      if (model.grants_of[exact[i]] != 2)
-        bench_fail($sformatf("queue %0d granted %0d times on credit for 2 cells", exact[i], model.grants_of[exact[i]]));
+    // two 100-byte cells on 200 bytes of credit, none without credit, and multicast copies only
+    // to destination 63
+    foreach (paid[i])
+      if (model.grants_of[paid[i]] != 2)
+        bench_fail($sformatf("queue %0d granted %0d times on credit for 2 cells", paid[i], model.grants_of[paid[i]]));
+    foreach (unpaid[i])
+      if (model.grants_of[unpaid[i]] != 0)
+        bench_fail($sformatf("queue %0d granted %0d times without credit", unpaid[i], model.grants_of[unpaid[i]]));
     for (int m = 0; m < 64; m++)
       if (model.grants_of[512 + m] == 0)
         bench_fail($sformatf("multicast queue %0d never granted", m));
 
-    // every unicast queue but those of destinations 10, 20 and 63 as a reference of its class's
-    // round audit; destination 10 gets a quantum of two cells and destination 20 of half a cell
     deactivate_all();
-    foreach (exact[i]) begin
-      send_credit(exact[i], 100000);
-      qm_length_min[exact[i]] = 256;
-      qm_length_max[exact[i]] = 256;
-    end
-    for (int c = 0; c < 8; c++) begin
-      set_quantum(unicast(10, c), 512);
-      set_quantum(unicast(20, c), 128);
-    end
-    drain_west(1200);
-    foreach (exact[i]) activate(exact[i], 256, 256);
+    for (int q = 0; q < 512; q++)
+      if (q % 64 != 63) begin
+        queues.push_back(q);
+        send_credit(q, 100000);
+        qm_length_min[q] = 256;
+        qm_length_max[q] = 256;
+      end
+    for (int c = 0; c < 8; c++)
+      foreach (sweep_double[i]) begin
+        set_quantum(unicast(sweep_double[i], c), 512);
+        set_quantum(unicast(sweep_half[i], c), 128);
+      end
+    drain_west(1500);
+    foreach (queues[i]) activate(queues[i], 256, 256);
     wait_cycles(1500);
     for (int c = 0; c < 8; c++) begin
       references.delete();
-      foreach (exact[i])
-        if (exact[i] / 64 == c && exact[i] % 64 != 10 && exact[i] % 64 != 20) references.push_back(exact[i]);
+      foreach (queues[i])
+        if (queues[i] / 64 == c && !sweep_special(queues[i] % 64)) references.push_back(queues[i]);
       model.audit_start(c, references);
     end
     wait_cycles(2500);
     for (int c = 0; c < 8; c++) begin
       longint most = 0;
       longint fewest = model.audit_rounds(c) - 1;
-      longint double = model.audit_grants[unicast(10, c)];
-      longint half = model.audit_grants[unicast(20, c)];
       model.audit_references(c);
       for (int d = 0; d < 63; d++)
         if (model.audit_reference[unicast(d, c)] && model.audit_grants[unicast(d, c)] > most)
           most = model.audit_grants[unicast(d, c)];
+      $display("class %0d: %0d to %0d rounds", c, most - 1, fewest + 1);
 
       // the advances number between most - 1 and fewest + 1
-      $display("class %0d: %0d to %0d rounds, %0d grants on two cells of quantum, %0d on half a cell",
-               c, most - 1, fewest + 1, double, half);
-      if (double < 2 * (most - 1) - 2 || double > 2 * (fewest + 1) + 2)
-        bench_fail($sformatf("class %0d: queue with a 512-byte quantum granted %0d times in %0d to %0d rounds",
-                             c, double, most - 1, fewest + 1));
-      if (2 * half < (most - 1) - 3 || 2 * half > (fewest + 1) + 3)
-        bench_fail($sformatf("class %0d: queue with a 128-byte quantum granted %0d times in %0d to %0d rounds",
-                             c, half, most - 1, fewest + 1));
+      foreach (sweep_double[i]) begin
+        longint double = model.audit_grants[unicast(sweep_double[i], c)];
+        longint half = model.audit_grants[unicast(sweep_half[i], c)];
+        if (double < 2 * (most - 1) - 2 || double > 2 * (fewest + 1) + 2)
+          bench_fail($sformatf("class %0d: queue of destination %0d with a 512-byte quantum granted %0d times in %0d to %0d rounds",
+                               c, sweep_double[i], double, most - 1, fewest + 1));
+        if (2 * half < (most - 1) - 3 || 2 * half > (fewest + 1) + 3)
+          bench_fail($sformatf("class %0d: queue of destination %0d with a 128-byte quantum granted %0d times in %0d to %0d rounds",
+                               c, sweep_half[i], half, most - 1, fewest + 1));
+      end
       model.audit_stop(c);
     end
   endtask
@@ -1338,7 +1370,7 @@ module mcs_tb;
     power_up();
     for (int d = 20; d < 24; d++) group[d] = 1'b1;
     set_group(20, group);
-    set_fanout(12, 2048, 8192);
+    set_fanout(12, 'h9ff, 8192);
     qm_group[12] = 20;
     qm_group[44] = 20;
     for (int d = 20; d < 24; d++) begin
@@ -1356,12 +1388,12 @@ module mcs_tb;
     credit_bytes = 16;
     credit_stream = 1'b1;
     wait_cycles(600);
-    token_window(12, 4096, 2048, 8192, 1024);
+    token_window(12, 4096, 'h9ff, 8192, 1024);
 
     // a limit below the refill caps every period
-    set_fanout(12, 30000, 4096);
+    set_fanout(12, 'h75b5, 'h1a5a);
     wait_cycles(300);
-    token_window(12, 3072, 30000, 4096, 1024);
+    token_window(12, 3072, 'h75b5, 'h1a5a, 1024);
     $display("probe grants: %0d", probe_grants(probes));
   endtask
 
