@@ -35,6 +35,12 @@ module elig_arb #(
     return class_id * MULTICAST_PER_CLASS + k;
   endfunction
 
+  // arbitration
+  logic [NUM_CLASSES-1:0]                       any_eligible;
+  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] winner;
+  logic [NUM_CLASSES-1:0][QUEUE_BITS-1:0]       winner_queue;
+  logic [NUM_CLASSES-1:0]                       pick;
+
   // queue flags
   logic [NUM_QUEUES-1:0]  head_valid;
   logic [NUM_UNICAST-1:0] credit_ok;
@@ -214,10 +220,6 @@ module elig_arb #(
   assign eligible_now = eligible & ~last_granted;
 
   // round robin within each class
-  logic [NUM_CLASSES-1:0]                       any_eligible;
-  logic [NUM_CLASSES-1:0][CLASS_CANDIDATES-1:0] winner;
-  logic [NUM_CLASSES-1:0][QUEUE_BITS-1:0]       winner_queue;
-  logic [NUM_CLASSES-1:0]                       pick;
 
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
     class_round_robin #(
@@ -263,14 +265,13 @@ module elig_arb #(
       granted_queue = granted_queue | (winner_queue[c] & {QUEUE_BITS{pick[c]}});
   end
 
-  always_ff @(posedge clock)
+  always_ff @(posedge clock) begin
     if (reset)
       grant.valid <= 1'b0;
     else
       grant.valid <= pick != '0;
-
-  always_ff @(posedge clock)
     grant.queue <= granted_queue;
+  end
 
   // flag registers
   always_ff @(posedge clock)

@@ -65,17 +65,21 @@ module grant_out (
   logic [SEQUENCE_BITS-1:0]   sequence_number;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (reset)
       word_valid <= 1'b0;
-      charge.valid <= 1'b0;
-    end else begin
+    else
       word_valid <= read_valid;
-      charge.valid <= read_valid & !read_multicast;
-    end
 
   always_ff @(posedge clock) begin
     word_queue <= read_queue;
     word_head <= head;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      charge.valid <= 1'b0;
+    else
+      charge.valid <= read_valid & !read_multicast;
     charge.destination <= read_queue[5:0];
     charge.class_id <= read_queue[8:6];
     charge.length_m1 <= head.length_m1;

@@ -90,7 +90,7 @@ module west_intake #(
   // configuration data register, kept until the next data beat
   logic quantum_valid;
 
-  always_ff @(posedge clock)
+  always_ff @(posedge clock) begin
     if (reset) begin
       config_write.valid <= 1'b0;
       quantum_valid <= 1'b0;
@@ -98,12 +98,11 @@ module west_intake #(
       config_write.valid <= config_beat;
       quantum_valid <= quantum_beat;
     end
-
-  always_ff @(posedge clock)
     if (config_beat) begin
       config_write.address <= header_address;
       config_write.data <= port_data;
     end
+  end
 
   assign quantum_write.valid = quantum_valid;
   assign quantum_write.destination = config_write.address[5:0];
@@ -114,6 +113,7 @@ module west_intake #(
   // the table is written two cycles later in the slot of the grant that was held back
   logic group_held;
   logic group_delay;
+  logic group_slot;
 
   assign multicast_hold = group_beat;
 
@@ -121,13 +121,14 @@ module west_intake #(
     if (reset) begin
       group_held <= 1'b0;
       group_delay <= 1'b0;
-      group_write.valid <= 1'b0;
+      group_slot <= 1'b0;
     end else begin
       group_held <= group_beat;
       group_delay <= group_held;
-      group_write.valid <= group_delay;
+      group_slot <= group_delay;
     end
 
+  assign group_write.valid = group_slot;
   assign group_write.group = config_write.address[GROUP_BITS-1:0];
   assign group_write.bitmap = config_write.data;
 
@@ -145,6 +146,6 @@ module west_intake #(
   a_group_data_kept: assert property (@(posedge clock) disable iff (reset)
     group_held | group_delay |-> !config_beat);
   a_group_one_pending: assert property (@(posedge clock) disable iff (reset)
-    group_beat |-> !group_held & !group_delay & !group_write.valid);
+    group_beat |-> !group_held & !group_delay & !group_slot);
 
 endmodule
