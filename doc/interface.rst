@@ -268,8 +268,9 @@ and a charge always counts against the round in which it was granted.
 With each update the lane returns two deficit bits, both stamped with the round that it used: the
 deficit allows a grant now, and the deficit plus one quantum is positive. A class's round advances
 when at least one of its unicast queues has a valid head, a positive credit balance and no charge
-in flight, and none of those queues has a deficit that allows a grant. Multicast queues and
-full deficit banks play no part in this test. On an advance, each queue of the class takes its
+in flight, none of those queues has a deficit that allows a grant, and no queue of the class with
+a valid head and a positive credit balance has a charge in flight. Multicast queues and full
+deficit banks play no part in this test. On an advance, each queue of the class takes its
 second bit as its new first bit. A returned pair stamped with an older round than the class's
 round at the time of return is stored with its second bit in both places. A round can advance
 once per cycle while every waiting queue of its class is in debt.

@@ -118,7 +118,8 @@ module elig_arb #(
   assign head_now = head_valid & ~(grant_clear & {NUM_QUEUES{!set_with_grant}});
   assign pending_now = charge_pending | grant_clear[NUM_UNICAST-1:0];
 
-  // round advance
+  // round advance; a waiting queue whose charge is still in flight may have deficit left, so it
+  // holds the advance back until its flags return
   logic [NUM_CLASSES-1:0] class_waiting;
   logic [NUM_CLASSES-1:0] class_ready;
   logic [NUM_CLASSES-1:0] advance;
@@ -131,8 +132,8 @@ module elig_arb #(
         class_waiting[c] = class_waiting[c]
                          | (head_now[unicast_index(c, d)] & credit_ok[unicast_index(c, d)] & !pending_now[unicast_index(c, d)]);
         class_ready[c] = class_ready[c]
-                       | (head_now[unicast_index(c, d)] & credit_ok[unicast_index(c, d)] & !pending_now[unicast_index(c, d)]
-                          & deficit_now[unicast_index(c, d)]);
+                       | (head_now[unicast_index(c, d)] & credit_ok[unicast_index(c, d)]
+                          & (deficit_now[unicast_index(c, d)] | pending_now[unicast_index(c, d)]));
       end
       advance[c] = class_waiting[c] & !class_ready[c];
     end
