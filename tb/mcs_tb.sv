@@ -1309,8 +1309,9 @@ module mcs_tb;
         set_quantum(unicast(sweep_double[i], c), 512);
         set_quantum(unicast(sweep_half[i], c), 128);
       end
-    drain_west(1500);
+    hold_grants();
     foreach (queues[i]) activate(queues[i], 256, 256);
+    release_grants();
     wait_cycles(1500);
     for (int c = 0; c < 8; c++) begin
       references.delete();
