@@ -189,8 +189,10 @@ Each run is one entry of the bench's plusargs and is named after it.
      - Quantum, class weight, group table, fanout class, refill and limit writes during traffic.
        A multicast queue moved to an empty fanout class stops after one refill period and resumes
        when the class is refilled. A global control write starts a walk with no unicast grant
-       while multicast grants go on, and every busy unicast queue with credit, its default
-       quantum and no multicast debt is granted within 800 cycles afterwards (DR-9). Grant enable
+       while multicast grants go on, and afterwards every busy unicast queue with credit and no
+       multicast debt is granted before its class has completed the rounds that its quantum
+       needs for one cell (DR-9). A round is counted complete once the class has spent, since the
+       walk, its queues' quanta plus 255 bytes each. Grant enable
        cleared stops every grant. Beats of type 10 and 11, head updates of queues 600 and 1023 and
        configuration data beats that look like head updates are ignored.
    * - ``test=shares``
@@ -262,22 +264,10 @@ outputs before the first clock edge and must fail.
 
 Icarus 13 cannot compile the RTL. It does not parse implications (``|->``, ``|=>``) in concurrent
 assertions, even with ``-gno-assertions``, so the script first removes every ``assert property``
-from copies of the RTL. It then still stops on two constructs that are legal SystemVerilog:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - file
-     - Icarus error
-   * - ``west_intake.sv``
-     - one member of the packed struct ``group_write`` is assigned in an ``always_ff`` block and
-       the others continuously ("Cannot perform procedural assignment to variable
-       'group_write.valid' because it is also continuously assigned")
-   * - ``credit_intake.sv``
-     - an ``always_comb`` loop indexes the packed array of structs ``credit`` with its loop
-       variable ("Array index expressions must be constant here"), after which Icarus aborts on
-       an internal assertion
+from copies of the RTL. It then still stops on a construct that is legal SystemVerilog: in
+``credit_intake.sv`` an ``always_comb`` loop indexes the packed array of structs ``credit`` with
+its loop variable ("Array index expressions must be constant here"), after which Icarus aborts on
+an internal assertion (``netmisc.cc:382``). The script prints the errors of every attempt.
 
 The script therefore lets Yosys elaborate the RTL (``read_slang`` with assertions ignored,
 ``proc`` and ``bwmuxmap``, no optimization) and simulates the emitted Verilog with the macro

@@ -119,6 +119,7 @@ package mcs_model_pkg;
     longint copy_bytes_lower[NUM_UNICAST];
     longint token_charge[NUM_FANOUT_CLASSES];
     longint advance_possible_cycles[8];
+    bit advance_possible[8];
     longint last_grant_time;
     int last_grant_queue;
     int last_grant_copies;
@@ -156,6 +157,7 @@ package mcs_model_pkg;
       for (int c = 0; c < 8; c++) begin
         class_grants[c] = 0;
         advance_possible_cycles[c] = 0;
+        advance_possible[c] = 1'b1;
         audit_quantum[c] = 0;
       end
       for (int f = 0; f < NUM_FANOUT_CLASSES; f++) token_charge[f] = 0;
@@ -378,6 +380,7 @@ package mcs_model_pkg;
           credit_lower[entry.queue] = clamp_credit(credit_lower[entry.queue] + entry.amount);
       end
 
+      // a class that could advance could also do so after a copy lands in this cycle
       while (pending_copies.size() > 0 && pending_copies[0].due <= now) begin
         pending_copies_t entry = pending_copies.pop_front();
         for (int d = 0; d < 64; d++)
@@ -385,6 +388,8 @@ package mcs_model_pkg;
             int q = entry.cls * 64 + d;
             credit_upper[q] = clamp_credit(credit_upper[q] - entry.amount);
             deficit_upper[q] = clamp_deficit(deficit_upper[q] - entry.amount);
+            if (advance_possible[entry.cls])
+              deficit_upper[q] = max2(deficit_upper[q], min2(deficit_upper[q] + quantum_upper(q), quantum_upper(q)));
             copy_bytes_upper[q] += entry.amount;
           end
       end
@@ -587,6 +592,7 @@ package mcs_model_pkg;
         if (!walking)
           for (int d = 0; d < 64 && !blocked; d++)
             if (surely_waiting_in_credit(c * 64 + d)) blocked = 1'b1;
+        advance_possible[c] = !blocked;
         if (!blocked) begin
           advance_possible_cycles[c]++;
           for (int d = 0; d < 64; d++) begin

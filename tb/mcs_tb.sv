@@ -911,6 +911,7 @@ module mcs_tb;
   task automatic test_config();
     int unicast_queues[$];
     longint walk_start[512];
+    longint walk_bytes[512];
     longint mark;
     longint multicast_mark;
     int idle_queue = unicast(63, 2);
@@ -979,14 +980,31 @@ module mcs_tb;
     wait_cycles(60);
     if (model.multicast_total == multicast_mark)
       bench_fail("no multicast grant during the recompute walk");
-    // after the walk every busy unicast queue that holds credit and no multicast debt is served
-    for (int q = 0; q < 512; q++) walk_start[q] = model.grants_of[q];
-    wait_cycles(800);
-    foreach (unicast_queues[i]) begin
-      int q = unicast_queues[i];
-      if (model.grants_of[q] == walk_start[q] && model.copy_bytes_lower[q] == 0 && model.credit_lower[q] > 0
-          && model.quantum[q] >= 256)
-        bench_fail($sformatf("queue %0d with credit not granted in the 800 cycles after the recompute walk", q));
+    // after the walk every busy unicast queue that holds credit and no multicast debt must be
+    // served within the rounds that its quantum needs to cover a 256-byte cell. In one round no
+    // queue spends more than its quantum plus 255 bytes, so a class that has spent n + 1 times
+    // the sum of those since the walk has completed n rounds.
+    for (int q = 0; q < 512; q++) begin
+      walk_start[q] = model.grants_of[q];
+      walk_bytes[q] = model.bytes_of[q];
+    end
+    wait_cycles(1500);
+    for (int c = 0; c < 4; c++) begin
+      longint round_bytes = 0;
+      longint spent = 0;
+      foreach (unicast_queues[i])
+        if (unicast_queues[i] / 64 == c) begin
+          round_bytes += model.quantum[unicast_queues[i]] + 255;
+          spent += model.bytes_of[unicast_queues[i]] - walk_bytes[unicast_queues[i]];
+        end
+      foreach (unicast_queues[i]) begin
+        int q = unicast_queues[i];
+        longint rounds = (256 + model.quantum[q] - 1) / model.quantum[q] + 1;
+        if (q / 64 == c && model.grants_of[q] == walk_start[q] && model.copy_bytes_lower[q] == 0
+            && model.credit_lower[q] > 0 && model.head_valid[q] && spent > (rounds + 1) * round_bytes)
+          bench_fail($sformatf("queue %0d (quantum %0d) not granted after the recompute walk while class %0d spent %0d bytes, more than %0d rounds",
+                               q, model.quantum[q], c, spent, rounds));
+      end
     end
 
     // grants disabled and enabled again
