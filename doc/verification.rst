@@ -156,9 +156,11 @@ Each run is one entry of the bench's plusargs and is named after it.
        cycles: 128 unicast queues over every lane with 8 multicast queues of fanout 4, then
        unicast to destinations 0, 8, ..., 56 of every class (lane 0 alone) with credits spread
        over all 512 unicast queues, then the same traffic with credits for the lane 0 queues alone.
-       Every credit carries 4,096 bytes. Every queue that is kept busy and has never been charged a
-       multicast copy must be granted in each phase. Prints ``grant_rate_pct`` (DR-1). This run
-       gives the activity for power.
+       Every credit carries 4,096 bytes. Every busy multicast queue must be granted in each
+       phase, and no busy unicast queue with credit and no multicast debt may be passed over
+       while its class spends, after the queue's head arrived, more than three times the sum of
+       its busy queues' quanta plus 255 bytes (two whole rounds). Prints ``grant_rate_pct``
+       (DR-1). This run gives the activity for power.
    * - ``test=fanout``
      - Eight multicast queues of one class with a group of all 64 destinations and 128-byte cells,
        credits at the full north rate for the destinations of that class. Prints

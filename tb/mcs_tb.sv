@@ -80,7 +80,10 @@ module mcs_tb;
   int          qm_length_max[576];
   int          qm_group[64];
   int          first_after_reset = -1;
-  longint      grants_while_idle = 0;
+  longint      class_unicast_bytes[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  longint      head_class_bytes[512];
+  bit          starvation_watch = 1'b0;
+  bit          starved[512];
 
   // core reset tracking
   int      core_reset_edges = 0;
@@ -144,6 +147,10 @@ module mcs_tb;
       granted_at[q] = NEVER;
       qm_active[q] = 1'b0;
       qm_outstanding[q] = 1'b0;
+      if (q < 512) begin
+        head_class_bytes[q] = 0;
+        starved[q] = 1'b0;
+      end
       qm_length_min[q] = 1;
       qm_length_max[q] = 256;
     end
@@ -265,6 +272,7 @@ module mcs_tb;
     if (q >= 576) return;
     granted_at[q] = cycle;
     qm_outstanding[q] = 1'b0;
+    if (q < 512) class_unicast_bytes[q / 64] += longint'(word[37:30]) + 1;
     if (order_tracking) order_grant(q);
     round_robin_grant(q);
     if (qm_active[q]) announce(q);
@@ -274,8 +282,11 @@ module mcs_tb;
     int kind = (west_kind.size() > 0) ? west_kind[0] : BEAT_OTHER;
     if (verbose) $display("%0d west %016h", cycle, data);
     model.west_beat(cycle, data);
-    if (kind == BEAT_HEAD && int'(data[61:52]) < 576)
+    if (kind == BEAT_HEAD && int'(data[61:52]) < 576) begin
       head_transfer_cycle[int'(data[61:52])] = cycle;
+      if (int'(data[61:52]) < 512)
+        head_class_bytes[int'(data[61:52])] = class_unicast_bytes[int'(data[61:52]) / 64];
+    end
     if (west_fifo.size() > 0) begin
       void'(west_fifo.pop_front());
       void'(west_kind.pop_front());
@@ -569,24 +580,43 @@ module mcs_tb;
 
   // sustained workload
 
-  // every queue that the queue manager keeps busy must be served within a window of this length,
-  // unless multicast copies have put it in debt, which may legitimately take many rounds to repay
+  // every multicast queue that the queue manager keeps busy must be served in a phase
   task automatic measure(string phase, int length, inout longint grants, inout longint cycles);
     longint start_grants = model.grants_total;
-    longint start[576];
-    for (int q = 0; q < 576; q++) start[q] = model.grants_of[q];
+    longint start[64];
+    for (int m = 0; m < 64; m++) start[m] = model.grants_of[512 + m];
     wait_cycles(length);
     grants += model.grants_total - start_grants;
     cycles += length;
     $display("phase %s: %0d grants in %0d cycles", phase, model.grants_total - start_grants, length);
-    for (int q = 0; q < 576; q++)
-      if (qm_active[q] && model.grants_of[q] == start[q] && (q >= 512 || model.copy_bytes_lower[q] == 0)) begin
-        bench_fail($sformatf("phase %s: active queue %0d not granted in %0d cycles", phase, q, length));
-        if (verbose && q < 512)
-          $display("queue %0d: credit %0d to %0d, deficit %0d to %0d, head %b, copies %0d", q,
-                   model.credit_lower[q], model.credit_upper[q], model.deficit_lower[q],
-                   model.deficit_upper[q], model.head_valid[q], model.copy_bytes_lower[q]);
-      end
+    for (int m = 0; m < 64; m++)
+      if (qm_active[512 + m] && model.grants_of[512 + m] == start[m])
+        bench_fail($sformatf("phase %s: multicast queue %0d not granted in %0d cycles", phase, m, length));
+  endtask
+
+  // a busy unicast queue with credit and no multicast debt is eligible again within one round
+  // of its class once its head is in the block, and no busy queue spends more than its quantum
+  // plus 255 bytes in a round, nor a queue no longer kept busy more than its last cell. So once
+  // its class has spent three times the sum of those since the queue's head arrived, the queue
+  // has been passed over for two whole rounds.
+  task automatic watch_starvation();
+    while (starvation_watch) begin
+      longint round_bytes[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+      for (int q = 0; q < 512; q++)
+        if (qm_active[q])
+          round_bytes[q / 64] += model.quantum[q] + 255;
+        else if (model.head_valid[q] || cycle - granted_at[q] < 5000)
+          round_bytes[q / 64] += 256;
+      for (int q = 0; q < 512; q++)
+        if (qm_active[q] && !starved[q] && model.head_valid[q] && model.copy_bytes_lower[q] == 0
+            && model.credit_lower[q] > 0
+            && class_unicast_bytes[q / 64] - head_class_bytes[q] > 3 * round_bytes[q / 64]) begin
+          starved[q] = 1'b1;
+          bench_fail($sformatf("queue %0d passed over for two rounds: class %0d spent %0d bytes since its head arrived at cycle %0d",
+                               q, q / 64, class_unicast_bytes[q / 64] - head_class_bytes[q], head_transfer_cycle[q]));
+        end
+      wait_cycles(50);
+    end
   endtask
 
   task automatic test_workload();
@@ -612,6 +642,10 @@ module mcs_tb;
     credit_bytes = 4096;
     credit_stream = 1'b1;
     wait_cycles(700);
+    starvation_watch = 1'b1;
+    fork
+      watch_starvation();
+    join_none
     measure("mixed", 2500, grants, cycles);
 
     // unicast on lane 0 only, credits spread over every unicast queue
@@ -629,6 +663,7 @@ module mcs_tb;
       for (int d = 0; d < 64; d += 8) credit_targets.push_back(unicast(d, c));
     wait_cycles(300);
     measure("lane0_own_credits", 2500, grants, cycles);
+    starvation_watch = 1'b0;
 
     print_figure("grant_rate_pct", percent(grants, cycles));
     print_figure("cycles", cycles);
