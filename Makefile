@@ -1,0 +1,75 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export TMPDIR := /tmp
+
+BUILD := build/mcs
+LOGS := $(BUILD)/logs
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+SIGNOFF := signoff
+
+FLOW_COMMON := flow/mcs/setup.tcl flow/lib/flow.tcl
+RTL := $(wildcard rtl/*.sv)
+SDC := $(wildcard constraints/*.sdc)
+
+# stage inputs
+synth_inputs := $(RTL) flow/mcs/synth.tcl flow/lib/clock_gate_icg.v $(FLOW_COMMON)
+floorplan_inputs := $(BUILD)/synth.v flow/mcs/floorplan.tcl $(FLOW_COMMON)
+scan_inputs := $(BUILD)/floorplan.odb $(BUILD)/synchronizers.txt flow/mcs/scan_swap.tcl $(FLOW_COMMON)
+pdn_inputs := $(BUILD)/scan.odb flow/mcs/pdn.tcl $(FLOW_COMMON)
+place_inputs := $(BUILD)/pdn.odb flow/mcs/place.tcl $(SDC) $(FLOW_COMMON)
+
+.PHONY: all synth floorplan scan pdn place image check-floorplan ci clean
+all: place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+
+# A stage reruns only when the content of its inputs changes, not their dates.
+$(BUILD)/%.sum: $$($$*_inputs) FORCE
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@md5sum $(sort $($*_inputs)) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(YOSYS) -c flow/mcs/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	@grep "^synth:" $(LOGS)/synth.log
+
+$(BUILD)/synchronizers.txt: $(BUILD)/synth.v
+
+$(BUILD)/%.odb: $(BUILD)/%.sum
+	$(OPENROAD) flow/mcs/$(if $(filter scan,$*),scan_swap,$*).tcl > $(LOGS)/$*.log 2>&1 || { tail -40 $(LOGS)/$*.log; exit 1; }
+	@grep -E "^(floorplan|scan swap|global_place|place):" $(LOGS)/$*.log || true
+
+$(BUILD)/global_place.odb: $(BUILD)/place.odb
+
+LEFS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/mcs/setup.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]')
+
+image: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/lib/layout_image.py
+	$(OPENROAD) <(echo "read_db $<; write_def $(BUILD)/place.def") > $(LOGS)/image.log 2>&1
+	klayout -zz -r flow/lib/layout_image.py -rd def_path=$(BUILD)/place.def -rd "lefs=$(LEFS)" \
+	  -rd png=$@ -rd width=1000 -rd height=520 >> $(LOGS)/image.log 2>&1
+
+check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD) tests/check_floorplan.tcl
+
+ci:
+	$(SIGNOFF) run signoff/mcs.toml --only lock,design,bench --out build/signoff/ci-function
+	$(MAKE) place
+	$(SIGNOFF) run signoff/mcs.toml --early $(BUILD)/place.odb --out build/signoff/ci-early
+	$(MAKE) check-floorplan
+	tests/check_floorplan_cases.sh
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

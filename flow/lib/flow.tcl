@@ -1,0 +1,78 @@
+proc cell_libs {corner} {
+  set files {}
+  foreach vt $::vt_flavours {
+    lappend files \
+      $::lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Liberty for each corner; the macros have one typical view, read at every corner.
+proc read_timing_libs {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat [cell_libs $corner] $::macro_libs] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [concat [cell_libs $corners] $::macro_libs] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc open_stage {name {corners SS}} {
+  set_thread_count $::threads
+  read_timing_libs $corners
+  read_db $::build_dir/$name.odb
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+}
+
+# A name in the SDC that matches nothing is only a warning in OpenSTA. Count those and stop.
+proc read_constraints {files} {
+  set ::unmatched_constraints {}
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    if {[string match "*not found*" $message]} {
+      lappend ::unmatched_constraints $message
+    }
+    ::sta::sta_warn_plain $id $message
+  }
+  foreach file $files {
+    read_sdc $file
+  }
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_plain ::sta::sta_warn
+  if {[llength $::unmatched_constraints]} {
+    error "constraints name objects that do not exist: [join $::unmatched_constraints {; }]"
+  }
+}
+
+proc require_constrained {} {
+  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+    error "check_setup found unconstrained or unclocked timing"
+  }
+}
+
+proc report_stage_timing {stage} {
+  set report $::build_dir/reports/${stage}_timing.rpt
+  file mkdir [file dirname $report]
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout >> $report
+  puts "$stage: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
+}

@@ -1,0 +1,33 @@
+source flow/mcs/setup.tcl
+source flow/lib/flow.tcl
+open_stage scan
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M7 straps are the block's supply pins. M5 and M6 run on across the macros.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's own V6 arrays stand 34 nm apart, under the 45 nm that the deck asks for
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# macros
+# Each macro's M4 supply stripes are reached by the core's M5 straps that cross it.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage pdn

@@ -1,0 +1,73 @@
+yosys -import
+source flow/mcs/setup.tcl
+source flow/lib/flow.tcl
+
+set slow_libs [concat [cell_libs SS] $macro_libs]
+set lib_args {}
+foreach lib $slow_libs {
+  lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# read
+foreach lib $slow_libs {
+  read_liberty -lib $lib
+}
+
+# Each clock_gate is read as one ICG with its test enable on SE, in place of its behavioural latch.
+read_verilog flow/lib/clock_gate_icg.v
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --blackboxed-module clock_gate --top $design {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design
+
+# Synchronizer flops stay out of the scan chains. They are marked before flattening and listed after mapping.
+setattr -set unscanned 1 reset_sync*/t:\$*dff* sync_2ff*/t:\$*dff*
+
+# generic synthesis, flat
+# The kit's full-adder map and yosys's own abc are left out: abc maps the whole netlist once, for delay.
+synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+opt -purge
+
+# flops keep their RTL names
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# logic
+setundef -zero
+set constraints_file $build_dir/abc.constr
+set handle [open $constraints_file w]
+puts $handle "set_driving_cell $abc_driver"
+puts $handle "set_load $abc_load_ff"
+close $handle
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -constr $constraints_file -D $clock_period_ps
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$port_buffer
+
+# checks and reports
+tee -o $build_dir/reports/synth_check.rpt check
+tee -o $build_dir/reports/synth_cells.rpt stat {*}$lib_args
+check -assert -mapped
+regexp {([0-9]+) objects} [tee -q -s result.string select -count t:*_ASAP7_75t_SL] -> slvt_cells
+regexp {([0-9]+) objects} [tee -q -s result.string select -count t:*_ASAP7_75t_*] -> all_cells
+set slvt_share [expr {double($slvt_cells) / $all_cells}]
+puts [format "synth: %d cells, %.1f%% SLVT" $all_cells [expr {100 * $slvt_share}]]
+if {$slvt_share > $slvt_share_max} {
+  error "SLVT cells are [format %.1f [expr {100 * $slvt_share}]]% of the netlist"
+}
+set handle [open $build_dir/synchronizers.txt w]
+foreach line [split [tee -q -s result.string select -list a:unscanned] "\n"] {
+  if {[regexp "^$design/(.+)\$" $line -> name]} {
+    puts $handle $name
+  }
+}
+close $handle
+write_verilog -noexpr -noattr -nohex -nodec $build_dir/synth.v
