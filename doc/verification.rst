@@ -116,8 +116,9 @@ Classes that stay eligible are served in proportion to their weights, exactly in
 period. A window of N grants made while only the classes of a set S have candidates, all of them
 at every cycle, spans whole reload periods and at most two partial ones. For a class of weight w
 in S, with W the sum of the weights of S, the grants g in the window therefore satisfy
-abs(g - N w / W) <= 2 w (W - w) / W. The run doubles the bound for every cycle of the window
-without a grant, and requires no grant of a class of weight 0.
+abs(g - N w / W) <= 2 w (W - w) / W. A cycle without a grant may end a reload period early, so
+the run multiplies the bound by one more than the number of such cycles in the window. A class
+of weight 0 must get no grant.
 
 Class order
 ~~~~~~~~~~~
@@ -194,9 +195,9 @@ Each run is one entry of the bench's plusargs and is named after it.
        while multicast grants go on, and afterwards every busy unicast queue with credit and no
        multicast debt is granted before its class has completed the rounds that its quantum
        needs for one cell (DR-9). A round is counted complete once the class has spent, since the
-       walk, its queues' quanta plus 255 bytes each. Grant enable
-       cleared stops every grant. Beats of type 10 and 11, head updates of queues 600 and 1023 and
-       configuration data beats that look like head updates are ignored.
+       walk, its queues' quanta plus 255 bytes each. Grant enable cleared stops every grant.
+       Beats of type 10 and 11, head updates of queues 600 and 1023 and configuration data beats
+       that look like head updates are ignored.
    * - ``test=shares``
      - All 512 unicast queues busy with 1-byte cells on the reset quantum of 256 bytes, so that no
        round advance falls inside a window. The reset weights over 1,000 grants, weights 1, 3, 0,
