@@ -46,7 +46,3 @@ set_output_delay {*}$core_outside -min 0 [get_ports {east_valid east_data[*]}]
 set fab_outside [at_mean_arrival fab_clk]
 set_input_delay {*}$fab_outside -max 560 [get_ports {north_valid north_data[*]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {north_valid north_data[*]}]
-
-# test ports
-# In this mode a scan output only repeats the last flop of its chain, and nothing outside samples it.
-set_false_path -to [get_ports {scan_out[*]}]
