@@ -50,14 +50,10 @@ $(BUILD)/%.odb: $(BUILD)/%.sum
 
 $(BUILD)/global_place.odb: $(BUILD)/place.odb
 
-LEFS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/mcs/setup.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]')
-
 image: $(BUILD)/place.png
 
-$(BUILD)/place.png: $(BUILD)/place.odb flow/lib/layout_image.py
-	$(OPENROAD) <(echo "read_db $<; write_def $(BUILD)/place.def") > $(LOGS)/image.log 2>&1
-	klayout -zz -r flow/lib/layout_image.py -rd def_path=$(BUILD)/place.def -rd "lefs=$(LEFS)" \
-	  -rd png=$@ -rd width=1000 -rd height=520 >> $(LOGS)/image.log 2>&1
+$(BUILD)/place.png: $(BUILD)/place.odb flow/lib/layout_image.tcl
+	$(OPENROAD) <(echo "source flow/lib/layout_image.tcl; read_db $<; write_layout_png $@ 1.0 2") > $(LOGS)/image.log 2>&1
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) tests/check_floorplan.tcl
