@@ -12,7 +12,8 @@ module charge_queue #(
   output logic [WORD_BITS-1:0] head_word,
   output logic [7:0]           head_length_m1,
   output logic [5:0]           head_round,
-  output logic [3:0]           count_next
+  output logic [3:0]           count_next,
+  output logic [(1 << WORD_BITS)-1:0] queued_words
 );
 
   localparam int DEPTH = 8;
@@ -56,6 +57,14 @@ module charge_queue #(
       entry_length_m1[tail] <= push_length_m1;
       entry_round[tail] <= push_round;
     end
+
+  // words with a charge in the queue
+  always_comb begin
+    queued_words = '0;
+    for (int i = 0; i < DEPTH; i++)
+      if (4'(3'(i - int'(head))) < count)
+        queued_words[entry_word[i]] = 1'b1;
+  end
 
   assert property (@(posedge clock) disable iff (reset) !(push && !pop && count == 4'(DEPTH)));
   assert property (@(posedge clock) disable iff (reset) !(pop && count == 4'd0));

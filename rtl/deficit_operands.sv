@@ -11,20 +11,22 @@ module deficit_operands (
   output logic [12:0] limit_quantum,
   output logic        limit_enable,
   output logic [25:0] credit_delta,
-  output logic [5:0]  used_round,
   output logic [5:0]  new_round
 );
 
   // the round of the update: a unicast charge uses the round of its grant, every other update
   // the class round; a round is newer than the word's when it leads it by 1 to 31 (modulo
-  // 64), and only then are quanta added and the word's round moved on
+  // 64), and only then are quanta added and the word's round moved on; only a charge can be
+  // older than the word, never the class round, so a word that trails its class by 32 or more,
+  // as in a lane busy with charges, is taken as three or more behind and caught up
+  logic [5:0] used_round;
   logic [5:0] elapsed_raw;
   logic       newer;
   logic [5:0] elapsed;
 
   assign used_round = charge ? charge_round : round;
   assign elapsed_raw = used_round - word_round;
-  assign newer = (elapsed_raw != 6'd0) && !elapsed_raw[5];
+  assign newer = (elapsed_raw != 6'd0) && (!elapsed_raw[5] || !charge);
   assign elapsed = newer ? elapsed_raw : 6'd0;
   assign new_round = newer ? used_round : word_round;
 

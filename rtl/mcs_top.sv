@@ -244,6 +244,7 @@ module mcs_top #(
     ) u_lane (
       .clock         (core_clk),
       .reset         (core_reset),
+      .test_enable   (scan_en),
       .charge        (charge),
       .copy          (copy[i]),
       .copy_ready    (copy_ready[i]),

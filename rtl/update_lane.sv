@@ -4,6 +4,7 @@ module update_lane #(
 ) (
   input  logic                   clock,
   input  logic                   reset,
+  input  logic                   test_enable,
   input  mcs_pkg::charge_t       charge,
   input  mcs_pkg::charge_t       copy,
   output logic                   copy_ready,
@@ -32,21 +33,14 @@ module update_lane #(
   localparam logic [3:0] CHARGE_DEPTH = 4'd8;
   localparam logic [3:0] CHARGE_IN_FLIGHT = 4'd6;
 
-  // input registers: a credit and a quantum write wait one cycle here, so that the registered
-  // credit_ready can be decided two cycles ahead of the credit's placement; a copy waits here
-  // for its slot, so that the slot choice runs from registers alone
+  // credit input register, one cycle ahead of the pending sum
   logic                    credit_staged;
   logic [WORD_BITS-1:0]    credit_staged_word;
   logic [22:0]             credit_staged_amount;
   logic                    credit_taken;
   logic                    quantum_arrives;
-  logic                    copy_staged;
-  logic [WORD_BITS-1:0]    copy_word;
-  logic [7:0]              copy_length_m1;
-  logic                    copy_taken;
 
   assign credit_taken = credit.valid && credit_ready;
-  assign copy_taken = copy.valid && copy_ready;
   assign quantum_arrives = quantum_write.valid && (quantum_write.destination[BANK_BITS-1:0] == LANE_ID);
 
   always_ff @(posedge clock)
@@ -58,9 +52,41 @@ module update_lane #(
   always_ff @(posedge clock) begin
     credit_staged_word <= {credit.class_id, credit.destination[5:BANK_BITS]};
     credit_staged_amount <= credit.amount;
+  end
+
+  // multicast copies, two entries, so that copy_ready follows the occupancy alone
+  logic                 copy_taken;
+  logic                 copy_staged;
+  logic [1:0]           copy_count;
+  logic [1:0]           copy_count_kept;
+  logic [1:0]           copy_count_next;
+  logic [WORD_BITS-1:0] copy_entry_word [2];
+  logic [7:0]           copy_entry_length_m1 [2];
+  logic [WORD_BITS-1:0] copy_word;
+  logic [7:0]           copy_length_m1;
+  logic                 pick_copy;
+
+  assign copy_taken = copy.valid && copy_ready;
+  assign copy_staged = copy_count != 2'd0;
+  assign copy_word = copy_entry_word[0];
+  assign copy_length_m1 = copy_entry_length_m1[0];
+  assign copy_count_kept = copy_count - {1'b0, pick_copy};
+  assign copy_count_next = copy_count_kept + {1'b0, copy_taken};
+
+  always_ff @(posedge clock)
+    if (reset)
+      copy_count <= '0;
+    else
+      copy_count <= copy_count_next;
+
+  always_ff @(posedge clock) begin
+    if (pick_copy) begin
+      copy_entry_word[0] <= copy_entry_word[1];
+      copy_entry_length_m1[0] <= copy_entry_length_m1[1];
+    end
     if (copy_taken) begin
-      copy_word <= {copy.class_id, copy.destination[5:BANK_BITS]};
-      copy_length_m1 <= copy.length_m1;
+      copy_entry_word[copy_count_kept[0]] <= {copy.class_id, copy.destination[5:BANK_BITS]};
+      copy_entry_length_m1[copy_count_kept[0]] <= copy.length_m1;
     end
   end
 
@@ -86,6 +112,7 @@ module update_lane #(
   logic [WORD_BITS-1:0] charge_word;
   logic [7:0]           charge_length_m1;
   logic [3:0]           charge_count_next;
+  logic [NUM_WORDS-1:0] queued_words;
   logic                 pick_charge;
 
   assign charge_in = charge.valid && (charge.destination[BANK_BITS-1:0] == LANE_ID);
@@ -93,14 +120,18 @@ module update_lane #(
   // round of the charge's grant: the class round less the advances since the grant, which
   // are those of this cycle and the one before
   logic [7:0] round_advance_previous;
+  logic [7:0] round_advance_earlier;
   logic [5:0] charge_round;
   logic [5:0] head_charge_round;
 
   always_ff @(posedge clock)
-    if (reset)
+    if (reset) begin
       round_advance_previous <= '0;
-    else
+      round_advance_earlier <= '0;
+    end else begin
       round_advance_previous <= round_advance;
+      round_advance_earlier <= round_advance_previous;
+    end
 
   assign charge_round = class_round[charge.class_id] - {5'b0, round_advance[charge.class_id]}
                         - {5'b0, round_advance_previous[charge.class_id]};
@@ -117,137 +148,163 @@ module update_lane #(
     .head_word      (charge_word),
     .head_length_m1 (charge_length_m1),
     .head_round     (head_charge_round),
-    .count_next     (charge_count_next)
+    .count_next     (charge_count_next),
+    .queued_words   (queued_words)
   );
 
-  // credit merge buffer
-  logic                 take_valid;
-  logic                 take_by_word;
+  // pending credit sums
+  logic                 bank_read;
   logic [WORD_BITS-1:0] select_word;
-  logic [23:0]          take_amount;
+  logic                 take_valid;
+  logic [22:0]          take_amount;
   logic                 flag_valid;
   logic [WORD_BITS-1:0] flag_word;
   logic                 flag_credit_ok;
-  logic                 buffer_full;
-  logic                 buffer_full_next;
-  logic [7:0]           buffer_open_next;
-  logic                 credit_waiting;
-  logic [WORD_BITS-1:0] credit_word;
   logic                 clear_waiting;
   logic [WORD_BITS-1:0] clear_word;
-  logic [7:0]           credit_entry;
-  logic [7:0]           clear_entry;
-  logic [7:0]           take_entry;
+  logic                 idle_waiting;
+  logic [WORD_BITS-1:0] idle_word;
 
   // refresh pending after a round advance
   logic [NUM_WORDS-1:0]  refresh_pending;
   logic                  refresh_waiting;
   logic [WORD_BITS-1:0]  refresh_word;
-  logic                  refresh_clear;
 
   logic                  compute_valid;
   logic [WORD_BITS-1:0]  compute_word;
   logic [ROUND_BITS-1:0] compute_round;
-  logic [ROUND_BITS-1:0] compute_used_round;
 
-  // an update clears the bit of its word from the compute stage, unless it used an older
-  // round than its class's current one; a refresh chosen meanwhile may repeat, in a slot that
-  // nothing else wanted
-  assign refresh_clear = compute_valid && (compute_used_round == class_round[compute_word[WORD_BITS-1 -: 3]]);
-  assign refresh_waiting = |refresh_pending;
+  // a refresh must not overtake a charge granted in an earlier round, or the charge would count
+  // against the later one, so queued and arriving charges block their words, and a charge still
+  // on its way from the grant blocks its class for the two cycles after an advance (in the
+  // cycle of the advance the update takes the round before it)
+  logic [NUM_WORDS-1:0] charge_block;
+  logic [NUM_WORDS-1:0] arriving_word;
+  logic [7:0]           class_block;
+  logic [NUM_WORDS-1:0] refresh_open;
+
+  always_comb begin
+    arriving_word = '0;
+    if (charge_in)
+      arriving_word[{charge.class_id, charge.destination[5:BANK_BITS]}] = 1'b1;
+  end
+
+  always_ff @(posedge clock)
+    charge_block <= queued_words | arriving_word;
+
+  assign class_block = round_advance_previous | round_advance_earlier;
+
+  always_comb
+    for (int c = 0; c < 8; c++)
+      refresh_open[c * WORDS_PER_CLASS +: WORDS_PER_CLASS] = {WORDS_PER_CLASS{!class_block[c]}}
+                                                             & ~charge_block[c * WORDS_PER_CLASS +: WORDS_PER_CLASS];
+
+  logic [NUM_WORDS-1:0] refresh_candidates;
+
+  assign refresh_candidates = refresh_pending & refresh_open;
+  assign refresh_waiting = |refresh_candidates;
 
   always_comb begin
     refresh_word = '0;
     for (int w = NUM_WORDS - 1; w >= 0; w--)
-      if (refresh_pending[w])
+      if (refresh_candidates[w])
         refresh_word = WORD_BITS'(w);
   end
 
+  // rounds compare modulo 64, so no word may fall 32 advances behind its class, as it could in a
+  // lane busy with charges; after URGENT_AGE advances with refreshes outstanding, each word of
+  // the class still waiting from before the latest advance gets one urgent refresh ahead of
+  // charges, held only by queued charges because a lagging class can advance every few cycles
+  localparam logic [4:0] URGENT_AGE = 5'(24 - WORDS_PER_CLASS);
+
+  logic [7:0][4:0]      refresh_age;
+  logic [7:0]           class_refresh_waiting;
+  logic [7:0]           sweep_start;
+  logic [NUM_WORDS-1:0] urgent_pending;
+  logic [NUM_WORDS-1:0] urgent_candidates;
+  logic                 urgent_waiting;
+  logic [WORD_BITS-1:0] urgent_word;
+
+  always_comb
+    for (int c = 0; c < 8; c++) begin
+      class_refresh_waiting[c] = |refresh_pending[c * WORDS_PER_CLASS +: WORDS_PER_CLASS];
+      sweep_start[c] = round_advance[c] && class_refresh_waiting[c] && (refresh_age[c] == URGENT_AGE - 5'd1);
+    end
+
+  always_ff @(posedge clock)
+    if (reset)
+      refresh_age <= '0;
+    else
+      for (int c = 0; c < 8; c++)
+        if (sweep_start[c])
+          refresh_age[c] <= '0;
+        else if (round_advance[c])
+          refresh_age[c] <= class_refresh_waiting[c] ? refresh_age[c] + 5'd1 : 5'd1;
+        else if (!class_refresh_waiting[c])
+          refresh_age[c] <= '0;
+
+  assign urgent_candidates = urgent_pending & ~charge_block;
+  assign urgent_waiting = |urgent_candidates;
+
+  always_comb begin
+    urgent_word = '0;
+    for (int w = NUM_WORDS - 1; w >= 0; w--)
+      if (urgent_candidates[w])
+        urgent_word = WORD_BITS'(w);
+  end
+
   // slot choice
-  logic higher_waiting;
+  logic upper_waiting;
   logic pick_init;
   logic pick_quantum;
   logic pick_walk;
-  logic pick_full;
-  logic pick_copy;
-  logic lower_free;
+  logic pick_urgent;
   logic pick_clear;
+  logic lower_free;
   logic pick_refresh;
   logic pick_idle;
   logic slot_valid;
 
-  // a full merge buffer goes ahead of the recompute walk, so that credits keep flowing while
-  // a walk holds the lane for 64 or 128 cycles
-  assign higher_waiting = init_running || quantum_pending || walk_running || buffer_full || charge_waiting;
+  assign upper_waiting = init_running || quantum_pending || walk_running;
   assign pick_init = init_running;
   assign pick_quantum = !init_running && quantum_pending;
-  assign pick_full = !init_running && !quantum_pending && buffer_full;
-  assign pick_walk = !init_running && !quantum_pending && !buffer_full && walk_running;
-  assign pick_charge = !init_running && !quantum_pending && !buffer_full && !walk_running && charge_waiting;
-  assign pick_copy = copy_staged && !higher_waiting;
-  assign lower_free = !higher_waiting && !pick_copy;
-  assign pick_clear = lower_free && clear_waiting;
-  assign pick_refresh = lower_free && !clear_waiting && refresh_waiting;
-  assign pick_idle = lower_free && !clear_waiting && !refresh_waiting && credit_waiting;
-  assign slot_valid = higher_waiting || pick_copy || pick_clear || pick_refresh || pick_idle;
-  assign take_valid = slot_valid && !pick_init;
-  assign take_by_word = pick_quantum || pick_walk || pick_charge || pick_copy || pick_refresh;
-  assign take_entry = ({8{pick_full || pick_idle}} & credit_entry) | ({8{pick_clear}} & clear_entry);
+  assign pick_walk = !init_running && !quantum_pending && walk_running;
+  assign pick_urgent = !upper_waiting && urgent_waiting;
+  assign pick_clear = !upper_waiting && !urgent_waiting && clear_waiting;
+  assign pick_charge = !upper_waiting && !urgent_waiting && !clear_waiting && charge_waiting;
+  assign pick_copy = !upper_waiting && !urgent_waiting && !clear_waiting && !charge_waiting && copy_staged;
+  assign lower_free = !upper_waiting && !urgent_waiting && !clear_waiting && !charge_waiting && !copy_staged;
+  assign pick_refresh = lower_free && refresh_waiting;
+  assign pick_idle = lower_free && !refresh_waiting && idle_waiting;
+  assign slot_valid = upper_waiting || pick_urgent || pick_clear || pick_charge || pick_copy || pick_refresh || pick_idle;
 
-  // word of the slot, unless a buffered credit takes it
-  logic [WORD_BITS-1:0] state_word;
-  logic [8:0]           select_length;
+  assign bank_read = slot_valid && !pick_init;
 
-  always_comb
-    if (init_running || (!quantum_pending && walk_running))
-      state_word = sequence_index;
-    else if (quantum_pending)
-      state_word = quantum_word;
-    else if (charge_waiting)
-      state_word = charge_word;
-    else if (copy_staged)
-      state_word = copy_word;
-    else
-      state_word = refresh_word;
+  logic [8:0] select_length;
 
   always_comb begin
-    select_word = state_word;
-    select_length = 9'd0;
-    if (pick_full || pick_idle)
-      select_word = credit_word;
-    else if (pick_clear)
+    if (init_running || (!quantum_pending && walk_running))
+      select_word = sequence_index;
+    else if (quantum_pending)
+      select_word = quantum_word;
+    else if (urgent_waiting)
+      select_word = urgent_word;
+    else if (clear_waiting)
       select_word = clear_word;
+    else if (charge_waiting)
+      select_word = charge_word;
+    else if (copy_staged)
+      select_word = copy_word;
+    else if (refresh_waiting)
+      select_word = refresh_word;
+    else
+      select_word = idle_word;
+    select_length = 9'd0;
     if (pick_charge)
       select_length = {1'b0, charge_length_m1} + 9'd1;
     else if (pick_copy)
       select_length = {1'b0, copy_length_m1} + 9'd1;
   end
-
-  credit_merge_buffer #(.WORD_BITS(WORD_BITS)) u_merge_buffer (
-    .clock         (clock),
-    .reset         (reset),
-    .arrive_valid  (credit_taken),
-    .arrive_word   ({credit.class_id, credit.destination[5:BANK_BITS]}),
-    .in_valid      (credit_staged),
-    .in_word       (credit_staged_word),
-    .in_amount     (credit_staged_amount),
-    .take_valid    (take_by_word),
-    .take_word     (state_word),
-    .take_entry    (take_entry),
-    .take_amount   (take_amount),
-    .flag_valid    (flag_valid),
-    .flag_word     (flag_word),
-    .flag_ok       (flag_credit_ok),
-    .full          (buffer_full),
-    .full_next     (buffer_full_next),
-    .open_next     (buffer_open_next),
-    .waiting       (credit_waiting),
-    .waiting_entry (credit_entry),
-    .waiting_word  (credit_word),
-    .clear_waiting (clear_waiting),
-    .clear_entry   (clear_entry),
-    .clear_word    (clear_word)
-  );
 
   // bank, written from the result register
   logic [63:0]             bank_read_data;
@@ -265,7 +322,7 @@ module update_lane #(
   if (NUM_BANKS == 8) begin : g_bank
     sram_64x64 u_bank (
       .clk           (clock),
-      .read_enable   (take_valid),
+      .read_enable   (bank_read),
       .read_address  (select_word),
       .read_data     (bank_read_data),
       .write_enable  (result_valid),
@@ -276,7 +333,7 @@ module update_lane #(
   end else begin : g_bank
     sram_128x64 u_bank (
       .clk           (clock),
-      .read_enable   (take_valid),
+      .read_enable   (bank_read),
       .read_address  (select_word),
       .read_data     (bank_read_data),
       .write_enable  (result_valid),
@@ -287,6 +344,12 @@ module update_lane #(
   end
 
   // read stage, while the bank reads the word
+  logic [7:0][5:0] settled_round;
+
+  always_comb
+    for (int c = 0; c < 8; c++)
+      settled_round[c] = class_round[c] - {5'b0, round_advance[c]};
+
   logic                    read_valid;
   logic                    read_initialize;
   logic [WORD_BITS-1:0]    read_word;
@@ -294,7 +357,6 @@ module update_lane #(
   logic                    read_quantum_write;
   logic [QUANTUM_BITS-1:0] read_quantum_value;
   logic [8:0]              read_length;
-  logic [23:0]             read_merged;
   logic                    read_charge_done;
   logic [ROUND_BITS-1:0]   read_charge_round;
   logic                    read_last_init;
@@ -320,8 +382,7 @@ module update_lane #(
     read_quantum_write <= pick_quantum;
     read_quantum_value <= quantum_value;
     read_length <= select_length;
-    read_merged <= take_amount;
-    read_round <= pick_init ? '0 : class_round[select_word[WORD_BITS-1 -: 3]];
+    read_round <= pick_init ? '0 : settled_round[select_word[WORD_BITS-1 -: 3]];
     read_charge_done <= pick_charge;
     read_charge_round <= head_charge_round;
     follows_compute <= read_valid && (read_word == select_word);
@@ -365,12 +426,33 @@ module update_lane #(
     end
   end
 
+  // every update but initialization takes the pending sum of its word while the bank reads it
+  assign take_valid = read_valid && !read_initialize;
+
+  credit_pending #(.WORD_BITS(WORD_BITS)) u_credit_pending (
+    .clock         (clock),
+    .reset         (reset),
+    .test_enable   (test_enable),
+    .add_valid     (credit_staged),
+    .add_word      (credit_staged_word),
+    .add_amount    (credit_staged_amount),
+    .take_valid    (take_valid),
+    .take_word     (read_word),
+    .take_amount   (take_amount),
+    .flag_valid    (flag_valid),
+    .flag_word     (flag_word),
+    .flag_ok       (flag_credit_ok),
+    .clear_waiting (clear_waiting),
+    .clear_word    (clear_word),
+    .idle_waiting  (idle_waiting),
+    .idle_word     (idle_word)
+  );
+
   logic [11:0] first_quantum;
   logic [12:0] second_quantum;
   logic [12:0] limit_quantum;
   logic        limit_enable;
   logic [25:0] credit_delta;
-  logic [5:0]  used_round;
   logic [5:0]  new_round;
 
   deficit_operands u_deficit_operands (
@@ -380,13 +462,12 @@ module update_lane #(
     .charge         (read_charge_done),
     .charge_round   (read_charge_round),
     .length         (read_length),
-    .merged_credit  (read_merged),
+    .merged_credit  ({1'b0, take_amount}),
     .first_quantum  (first_quantum),
     .second_quantum (second_quantum),
     .limit_quantum  (limit_quantum),
     .limit_enable   (limit_enable),
     .credit_delta   (credit_delta),
-    .used_round     (used_round),
     .new_round      (new_round)
   );
 
@@ -423,7 +504,6 @@ module update_lane #(
     compute_deficit <= forward_compute ? new_deficit : read_deficit;
     compute_quantum <= read_quantum;
     compute_round <= new_round;
-    compute_used_round <= used_round;
     compute_first_quantum <= first_quantum;
     compute_second_quantum <= second_quantum;
     compute_limit_quantum <= limit_quantum;
@@ -518,19 +598,31 @@ module update_lane #(
   logic                 walk_running_next;
   logic                 quantum_pending_next;
   logic [NUM_WORDS-1:0] refresh_next;
+  logic [NUM_WORDS-1:0] urgent_next;
 
   assign init_running_next = init_running && !(pick_init && sequence_last);
   assign walk_running_next = walk_restart || (walk_running && !(pick_walk && sequence_last));
   assign quantum_pending_next = quantum_held || (quantum_pending && !pick_quantum);
 
-  // a round advance wins over the update that clears the same bit
+  // an update in its class's current round serves the word's refresh from the slot on, so the
+  // word is not picked again while in flight; advances and sweeps win
+  logic select_current;
+
+  assign select_current = bank_read && (!pick_charge || (head_charge_round == class_round[charge_word[WORD_BITS-1 -: 3]]));
+
   always_comb begin
     refresh_next = refresh_pending;
-    if (refresh_clear)
-      refresh_next[compute_word] = 1'b0;
-    for (int c = 0; c < 8; c++)
+    urgent_next = urgent_pending;
+    if (select_current) begin
+      refresh_next[select_word] = 1'b0;
+      urgent_next[select_word] = 1'b0;
+    end
+    for (int c = 0; c < 8; c++) begin
       if (round_advance[c])
         refresh_next[c * WORDS_PER_CLASS +: WORDS_PER_CLASS] = '1;
+      if (sweep_start[c])
+        urgent_next[c * WORDS_PER_CLASS +: WORDS_PER_CLASS] = refresh_pending[c * WORDS_PER_CLASS +: WORDS_PER_CLASS];
+    end
   end
 
   always_ff @(posedge clock)
@@ -541,6 +633,7 @@ module update_lane #(
       quantum_held <= 1'b0;
       quantum_pending <= 1'b0;
       refresh_pending <= '0;
+      urgent_pending <= '0;
     end else begin
       init_running <= init_running_next;
       walk_running <= walk_running_next;
@@ -551,6 +644,7 @@ module update_lane #(
       quantum_held <= quantum_arrives;
       quantum_pending <= quantum_pending_next;
       refresh_pending <= refresh_next;
+      urgent_pending <= urgent_next;
     end
 
   always_ff @(posedge clock)
@@ -559,44 +653,28 @@ module update_lane #(
       quantum_value <= quantum_write.quantum;
     end
 
-  // outputs, registered from the state of the next cycle; a credit taken at the next edge
-  // is placed one cycle later, so credit_ready needs an entry beyond the staged credit's, or
-  // a full buffer that is sure to give up an entry in that cycle (nothing but initialization
-  // or a quantum write can be ahead of it)
-  logic higher_waiting_next;
-  logic open_one;
-  logic open_two;
-  logic quiet_next;
-
-  assign open_one = buffer_open_next != 8'd0;
-  assign open_two = (buffer_open_next & (buffer_open_next - 8'd1)) != 8'd0;
-  assign quiet_next = !init_running_next && !quantum_pending_next && !quantum_arrives;
-
-  assign higher_waiting_next = init_running_next || quantum_pending_next || walk_running_next
-                               || buffer_full_next || (charge_count_next != 4'd0);
-
+  // outputs
   always_ff @(posedge clock)
     if (reset) begin
-      copy_staged <= 1'b0;
       copy_ready <= 1'b0;
       credit_ready <= 1'b0;
       lane_full <= 1'b1;
       init_done <= 1'b0;
       walk_active <= 1'b0;
     end else begin
-      copy_staged <= copy_taken || (copy_staged && !pick_copy);
-      copy_ready <= !(copy_taken || (copy_staged && !pick_copy)) || !higher_waiting_next;
-      credit_ready <= open_two || (open_one && !credit_taken) || quiet_next;
+      copy_ready <= copy_count_next != 2'd2;
+      credit_ready <= !init_running_next;
       lane_full <= charge_count_next > (CHARGE_DEPTH - CHARGE_IN_FLIGHT);
       init_done <= init_done || (result_valid && result_last_init);
       walk_active <= walk_restart || (walk_active && !walk_flags_done);
     end
 
   // invariants
-  assert property (@(posedge clock) disable iff (reset) !(copy_taken && copy_staged && !pick_copy));
+  assert property (@(posedge clock) disable iff (reset) !(copy_taken && (copy_count == 2'd2)));
+  assert property (@(posedge clock) disable iff (reset) !credit.valid || credit_ready);
   assert property (@(posedge clock) disable iff (reset) !(quantum_arrives && (quantum_held || (quantum_pending && !pick_quantum))));
   assert property (@(posedge clock) disable iff (reset) !copy.valid || (copy.destination[BANK_BITS-1:0] == LANE_ID));
   assert property (@(posedge clock) disable iff (reset) !(init_running && walk_running));
-  assert property (@(posedge clock) disable iff (reset) !(init_running && (credit_waiting || charge_waiting)));
+  assert property (@(posedge clock) disable iff (reset) !(init_running && (idle_waiting || charge_waiting)));
 
 endmodule

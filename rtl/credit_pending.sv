@@ -1,0 +1,147 @@
+module credit_pending #(
+  parameter int WORD_BITS = 6
+) (
+  input  logic                 clock,
+  input  logic                 reset,
+  input  logic                 test_enable,
+  input  logic                 add_valid,
+  input  logic [WORD_BITS-1:0] add_word,
+  input  logic [22:0]          add_amount,
+  input  logic                 take_valid,
+  input  logic [WORD_BITS-1:0] take_word,
+  output logic [22:0]          take_amount,
+  input  logic                 flag_valid,
+  input  logic [WORD_BITS-1:0] flag_word,
+  input  logic                 flag_ok,
+  output logic                 clear_waiting,
+  output logic [WORD_BITS-1:0] clear_word,
+  output logic                 idle_waiting,
+  output logic [WORD_BITS-1:0] idle_word
+);
+
+  localparam int NUM_WORDS = 1 << WORD_BITS;
+
+  logic [NUM_WORDS-1:0] pending;
+  logic [NUM_WORDS-1:0] credit_flag;
+  logic [22:0]          stored [NUM_WORDS];
+
+  // a new sum is registered and written one cycle later, and forwarded until then
+  logic                 write_valid;
+  logic [WORD_BITS-1:0] write_word;
+  logic [22:0]          write_amount;
+  logic [22:0]          write_data;
+
+  // addition of the arriving credit; a sum taken in this cycle starts afresh
+  logic        add_forward;
+  logic [22:0] add_base;
+  logic        take_hit;
+  logic        keep;
+  logic [23:0] sum;
+  logic [22:0] saturated;
+
+  assign add_forward = write_valid && (write_word == add_word);
+  assign add_base = add_forward ? write_amount : stored[add_word];
+  assign take_hit = take_valid && (take_word == add_word);
+  assign keep = pending[add_word] && !take_hit;
+  assign sum = {1'b0, add_base} + {1'b0, add_amount};
+  assign saturated = sum[23] ? '1 : sum[22:0];
+
+  always_ff @(posedge clock)
+    if (reset)
+      write_valid <= 1'b0;
+    else
+      write_valid <= add_valid;
+
+  always_ff @(posedge clock) begin
+    write_word <= add_word;
+    write_amount <= keep ? saturated : add_amount;
+  end
+
+  // second copy of the sum for the word inputs: it keeps the forwarding off the wide load and
+  // holds still between credits
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clock       (clock),
+    .enable      (add_valid),
+    .test_enable (test_enable),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock)
+    write_data <= keep ? saturated : add_amount;
+
+  // storage, one clock gate a word
+  for (genvar w = 0; w < NUM_WORDS; w++) begin : g_word
+    logic        write;
+    logic        gated_clock;
+    logic [22:0] amount;
+
+    assign write = write_valid && (write_word == WORD_BITS'(w));
+
+    clock_gate u_clock_gate (
+      .clock       (clock),
+      .enable      (write),
+      .test_enable (test_enable),
+      .gated_clock (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock)
+      amount <= write_data;
+
+    assign stored[w] = amount;
+  end
+
+  // take by the update of the word
+  logic        take_forward;
+  logic [22:0] take_stored;
+
+  assign take_forward = write_valid && (write_word == take_word);
+  assign take_stored = take_forward ? write_amount : stored[take_word];
+  assign take_amount = pending[take_word] ? take_stored : '0;
+
+  // pending bits and the lane's copy of its credit flags
+  logic [NUM_WORDS-1:0] pending_next;
+  logic [NUM_WORDS-1:0] taken;
+
+  always_comb begin
+    taken = '0;
+    if (take_valid)
+      taken[take_word] = 1'b1;
+    pending_next = pending & ~taken;
+    if (add_valid)
+      pending_next[add_word] = 1'b1;
+  end
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      pending <= '0;
+      credit_flag <= '0;
+    end else begin
+      pending <= pending_next;
+      if (flag_valid)
+        credit_flag[flag_word] <= flag_ok;
+    end
+
+  // lowest pending word with a failed credit test, and lowest pending word; a sum being taken
+  // is left out, so that no slot goes to it twice
+  logic [NUM_WORDS-1:0] idle_candidates;
+  logic [NUM_WORDS-1:0] clear_candidates;
+
+  assign idle_candidates = pending & ~taken;
+  assign clear_candidates = idle_candidates & ~credit_flag;
+  assign clear_waiting = |clear_candidates;
+  assign idle_waiting = |idle_candidates;
+
+  always_comb begin
+    clear_word = '0;
+    idle_word = '0;
+    for (int w = NUM_WORDS - 1; w >= 0; w--) begin
+      if (clear_candidates[w])
+        clear_word = WORD_BITS'(w);
+      if (idle_candidates[w])
+        idle_word = WORD_BITS'(w);
+    end
+  end
+
+endmodule
