@@ -25,17 +25,18 @@ First review
      - Credits took a lane's read-modify-write at top priority. Unicast traffic to destinations 0,
        8, ..., 56 with one credit per cell reached only a 50% grant rate, and full-fanout multicast
        with credits at 800 MHz at most 7.1 copies a cycle.
-     - Each lane has an 8-entry credit merge buffer matched by word. A credit is added inside the
-       next update of its word, and takes an update of its own only when the lane is idle, the
-       buffer is full or the queue's credit test fails.
-     - open
+     - Each lane keeps a pending credit sum for every bank word (the plan's 8-entry merge buffer
+       was replaced, see CR-1). A credit is added inside the next update of its word, and takes an
+       update of its own only when the lane is idle or the queue's credit test fails.
+     - bench ``test=workload`` (lane 0 phase, ``grant_rate_pct``) and ``test=fanout``
+       (``copies_per_cycle_x100``)
    * - DR-2
      - high
      - The class order was computed one cycle before the grant that it had to include. Two
        always-eligible classes weighted 1 and 3 were served 2 to 4.
      - The order is computed and registered for each of the nine outcomes of the previous cycle
        (a grant to one of eight classes, or none), and the registered grant class selects one.
-     - open
+     - bench ``test=shares`` (exact share bound over reload periods)
    * - DR-3
      - high
      - A round advance set every deficit flag of the class. A queue whose debt exceeded one quantum
@@ -43,42 +44,45 @@ First review
      - Lanes return a second bit (the deficit plus one quantum is positive) and an advance loads
        each flag from it. Elapsed quanta come from the round tag difference, saturated at 3. A
        queue still in debt gets a low-priority refresh.
-     - open
+     - bench ``test=debt`` (multicast debt beyond a quantum, round audit)
    * - DR-4
      - medium
      - A flag computed in round r returned one cycle after the advance to round r+1 and cleared
        the flag that the advance had just set, so the queue missed the round.
      - Returned flags carry the class round that the lane used. A pair from an older round is
        stored as its second bit.
-     - open
+     - bench ``test=debt`` (charges in flight across an advance) and the assertion
+       ``a_stale_return`` in ``elig_arb``
    * - DR-5
      - medium
      - A group table write was masked in its own cycle, but a multicast grant made two cycles
        earlier read the single-port table in that same cycle.
      - The intake holds the write, holds multicast candidates back for one arbitration cycle, and
        writes two cycles later in the slot of the grant that was held back.
-     - open
+     - bench ``test=fanout`` (group table writes under saturated multicast) and the read-write
+       assertion in ``fanout``
    * - DR-6
      - high
      - The fabric reset alone cleared the FIFO's write pointer but not its read pointer. The reader
        then saw 23 entries and applied old credits a second time.
      - Each reset is synchronized into the other domain. Both pointers and their synchronizers
        stay in reset while either reset is asserted.
-     - open
+     - bench ``test=fab_reset`` and ``test=core_reset`` (each reset alone in mid-traffic, no
+       credit applied twice)
    * - DR-7
      - medium
      - ``west_valid`` and ``west_ready`` were high as ``core_rst_n`` fell. The synchronously reset
        ready flop stayed high for one edge, the queue manager counted a beat that the input
        register dropped, and that queue never got a head.
      - ``west_ready`` comes from a flop that ``core_rst_n`` clears asynchronously.
-     - open
+     - bench ``test=core_reset`` and the between-edges monitor ``mcs_reset_monitor``
    * - DR-8
      - medium
      - The group table (16.72 x 42 um) does not fit in the 41.4 um left between the bank rows of a
        97.4 um core.
      - The group table stands in the north row, in a column with no bank, beside the credit
        intake.
-     - open
+     - floorplan and placement run (``make place``), held by ``tests/check_floorplan.tcl`` in CI
    * - DR-9
      - medium
      - After the full-cell credit bit was set, a queue with a balance of 100 kept its credit flag
@@ -87,14 +91,15 @@ First review
      - A write of the global control register starts a recompute walk of every bank word, and
        unicast queues are not eligible until it ends. The ECO then changes only the compare and
        adds the bit.
-     - open
+     - bench ``test=config`` (no unicast grant during the walk, every queue served after it)
    * - DR-10
      - medium
      - A 900 ps loop budget with 5% OCV left 9 to 37 ps for skew and clock-path variation, against
        about 35 ps needed across 1,728 flag flops.
      - The loop budget is 875 ps of logic and wire at SS before derating, with a 25 ps skew target
        inside ``elig_arb``.
-     - open
+     - placed timing of the loop at SS (runs/placement records); the skew figure waits for the
+       clock tree
 
 Second review
 -------------
@@ -115,5 +120,40 @@ Second review
        would hold Y back for as long as its destination is congested, and an idle queue with
        unused deficit would do the same.
      - The advance test counts only unicast queues with a valid head, a positive credit balance
-       and no charge in flight. The class advances when none of those has deficit left.
-     - open
+       and no charge in flight. The class advances when none of those has deficit left, and
+       while no waiting queue of the class has a charge in flight.
+     - bench ``test=debt`` (the X, Y and idle-queue case)
+
+Changes after review
+--------------------
+
+Later work changed the plan in two places. Each change was worked through the same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CR-1
+     - high
+     - Unicast traffic on all 64 words of lane 0 with credits for them at the full north rate held
+       the grant rate at 70%. Credits for about 22 words wait for their word's next charge at any
+       time, so an 8-entry merge buffer overflowed into slots of its own, and credits whose queue
+       had failed the credit test waited behind charges and starved those queues.
+     - Each lane keeps a pending credit sum for every word, and a credit whose queue fails the
+       credit test goes ahead of charges.
+     - bench ``test=workload`` (``grant_rate_pct``, starvation watch)
+   * - CR-2
+     - medium
+     - A charge applied after its class had advanced took the new round's quantum. A class whose
+       waiting queues were deep in debt advanced every cycle in a saturated lane, left words more
+       than 31 rounds behind, and their catch-up then read as none.
+     - A charge is applied in the round of its grant. Refreshes of a class that has advanced 16
+       times with refreshes outstanding go ahead of charges, and an update other than a charge
+       treats a word 32 or more rounds behind as 3 behind. The 6-bit round still cannot see a word
+       64 rounds behind, which is listed as a known limit.
+     - bench ``test=debt`` and ``test=workload``

@@ -277,7 +277,13 @@ once per cycle while every waiting queue of its class is in debt.
 
 After an advance, every word of the class gets a refresh in its lane when the lane has nothing
 else to do. A refresh is an update without a charge, so it adds the quanta of the elapsed rounds
-and returns fresh bits.
+and returns fresh bits. A refresh never overtakes a charge of the same word from an earlier round.
+When a class has advanced 16 times (8 with ``NUM_BANKS`` at 4) while refreshes of its words are
+still outstanding in a lane, those refreshes go ahead of charges in that lane, so that a word does
+not fall 32 rounds behind its class in a saturated lane. An update other than a charge treats a
+word that is 32 or more rounds behind its class as 3 rounds behind. Note that the 6-bit round
+cannot tell a word 64 rounds behind from a current one, so a word that stays unrefreshed for that
+long gets no catch-up on its next update.
 
 Bounds that follow: a unicast queue that is charged only by its own grants keeps a deficit between
 -255 and its quantum. Below -255 a deficit can only fall through multicast copies.

@@ -79,8 +79,9 @@ Units
      - group table read, copy count, length times copies, 32 fanout-class token counters, per-lane
        copy serializers
    * - ``update_lane`` (one per bank)
-     - request selection, bank read-modify-write with forwarding, credit merge buffer, credit
-       test, deficit catch-up, flags back to ``elig_arb``, bank initialization and recompute walk
+     - request selection, bank read-modify-write with forwarding, pending credit sum of every bank
+       word, credit test, deficit catch-up, refreshes, flags back to ``elig_arb``, bank
+       initialization and recompute walk
    * - ``cfg_regs``
      - class weights, fanout-class refill and limit, fanout class of each multicast queue, global
        control
@@ -282,6 +283,23 @@ A lane reads its word at one edge and writes it at the next. The read takes 240 
 the 10% derate), the write needs 50 ps of setup, and 33 ps go to uncertainty, which leaves at most
 550 ps of arithmetic and forwarding after derating and skew. Clocking the macro 40 ps early moves
 the read launch and the write capture by the same amount.
+
+Lane slots
+~~~~~~~~~~
+
+A lane performs one read-modify-write per cycle. With unicast traffic concentrated on one lane,
+charges alone take every slot, and the north port can deliver 0.89 credits per core cycle to the
+same lane. Each credit must therefore ride inside a charge of its word. With 64 words in the lane
+charged in turn, a credit waits on average half a turn (32 cycles) for its word, so about 22 words
+hold a pending credit at any time and bursts reach 40. An 8-entry merge buffer matched by word
+overflowed into slots of its own and held the lane at 70% of the grant rate. Each lane therefore
+keeps a 23-bit pending sum for every word of its bank (1,472 flops a lane at ``NUM_BANKS`` = 8),
+each word's flops behind a clock gate. A credit is added to its word's sum in the cycle after it
+arrives, so the lane takes a credit every cycle and the credit FIFO never backs up.
+
+The slot order is: initialization and the recompute walk, quantum writes, urgent refreshes, a
+credit whose queue fails the credit test, unicast charges, multicast copies, refreshes, and idle
+credits. Lane-full is registered so that the charge queue holds every grant still in flight.
 
 Credit FIFO
 ~~~~~~~~~~~

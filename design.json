@@ -1,0 +1,103 @@
+{
+  "top": "mcs_top",
+  "files": [
+    "rtl/mcs_pkg.sv",
+    "rtl/carry_save_adder.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/charge_queue.sv",
+    "rtl/class_pick.sv",
+    "rtl/class_round_robin.sv",
+    "rtl/clock_gate.sv",
+    "rtl/copy_serializer.sv",
+    "rtl/credit_fifo.sv",
+    "rtl/credit_intake.sv",
+    "rtl/credit_pending.sv",
+    "rtl/credit_test.sv",
+    "rtl/deficit_operands.sv",
+    "rtl/deficit_update.sv",
+    "rtl/elig_arb.sv",
+    "rtl/fanout.sv",
+    "rtl/grant_out.sv",
+    "rtl/mcs_top.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/token_counter.sv",
+    "rtl/token_refill.sv",
+    "rtl/update_lane.sv",
+    "rtl/west_intake.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mcs_tb",
+    "files": [
+      "model/mcs_model.sv",
+      "tb/mcs_reset_monitor.sv",
+      "tb/mcs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=fanout",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=config",
+      "+test=shares",
+      "+test=debt",
+      "+test=tokens",
+      "+test=sweep"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mcs_model.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mcs/setup.tcl",
+    "sdc": [
+      "constraints/mcs_func.sdc",
+      "constraints/mcs_crossings.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
