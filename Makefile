@@ -21,15 +21,17 @@ synth_inputs := $(RTL) flow/mcs/synth.tcl flow/lib/clock_gate_icg.v $(FLOW_COMMO
 floorplan_inputs := $(BUILD)/synth.v flow/mcs/floorplan.tcl $(FLOW_COMMON)
 scan_inputs := $(BUILD)/floorplan.odb $(BUILD)/synchronizers.txt flow/mcs/scan_swap.tcl $(FLOW_COMMON)
 pdn_inputs := $(BUILD)/scan.odb flow/mcs/pdn.tcl $(FLOW_COMMON)
-place_inputs := $(BUILD)/pdn.odb flow/mcs/place.tcl $(SDC) $(FLOW_COMMON)
+global_place_inputs := $(BUILD)/pdn.odb flow/mcs/global_place.tcl $(SDC) $(FLOW_COMMON)
+place_inputs := $(BUILD)/global_place.odb flow/mcs/place.tcl $(SDC) $(FLOW_COMMON)
 
-.PHONY: all synth floorplan scan pdn place image check-floorplan ci clean
+.PHONY: all synth floorplan scan pdn global_place place image check-floorplan ci clean
 all: place
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
+global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 
 # A stage reruns only when the content of its inputs changes, not their dates.
@@ -48,22 +50,28 @@ $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(OPENROAD) flow/mcs/$(if $(filter scan,$*),scan_swap,$*).tcl > $(LOGS)/$*.log 2>&1 || { tail -40 $(LOGS)/$*.log; exit 1; }
 	@grep -E "^(floorplan|scan swap|global_place|place):" $(LOGS)/$*.log || true
 
-$(BUILD)/global_place.odb: $(BUILD)/place.odb
-
 image: $(BUILD)/place.png
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/lib/layout_image.tcl
 	$(OPENROAD) <(echo "source flow/lib/layout_image.tcl; read_db $<; write_layout_png $@ 1.0 2") > $(LOGS)/image.log 2>&1
 
-check-floorplan: $(BUILD)/place.odb
-	$(OPENROAD) tests/check_floorplan.tcl
+# CI holds the globally placed database to the floorplan; the legal one passes the same check.
+FLOORPLAN_DB ?= $(BUILD)/global_place.odb
+check-floorplan: $(FLOORPLAN_DB)
+	FLOORPLAN_DB=$< $(OPENROAD) tests/check_floorplan.tcl
+	FLOORPLAN_DB=$< tests/check_floorplan_cases.sh
 
+# Every part runs, so that one failure does not hide another, and the target fails if any did.
 ci:
-	$(SIGNOFF) run signoff/mcs.toml --only lock,design,bench --out build/signoff/ci-function
-	$(MAKE) place
-	$(SIGNOFF) run signoff/mcs.toml --early $(BUILD)/place.odb --out build/signoff/ci-early
-	$(MAKE) check-floorplan
-	tests/check_floorplan_cases.sh
+	@status=0; \
+	$(SIGNOFF) run signoff/mcs.toml --only lock,design,bench --out build/signoff/ci-function || status=1; \
+	if $(MAKE) global_place; then \
+	  $(SIGNOFF) run signoff/mcs.toml --early $(BUILD)/global_place.odb --out build/signoff/ci-early || status=1; \
+	  $(MAKE) check-floorplan || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

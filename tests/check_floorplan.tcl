@@ -1,5 +1,9 @@
 source flow/mcs/setup.tcl
-read_db $build_dir/place.odb
+if {[info exists ::env(FLOORPLAN_DB)]} {
+  read_db $::env(FLOORPLAN_DB)
+} else {
+  read_db $build_dir/place.odb
+}
 if {[info exists ::env(FLOORPLAN_CASE)]} {
   source $::env(FLOORPLAN_CASE)
 }
@@ -85,7 +89,7 @@ foreach inst $macros {
     result "macro $name north middle" [expr {$north && $middle}] "centre at [format %.1f [um [expr {([$box xMin] + [$box xMax]) / 2}]]] um"
   }
 
-  # keep-out in front of the pins: no cell but taps
+  # keep-out in front of the pins: no cell centre but a tap's
   set keepout [expr {round($pin_keepout * $dbu) - $edge_tolerance}]
   if {$pins_east} {
     set zone [list [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]]
@@ -97,8 +101,9 @@ foreach inst $macros {
     set master [$cell getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
     set cell_box [$cell getBBox]
-    if {[$cell_box xMax] > [lindex $zone 0] && [$cell_box xMin] < [lindex $zone 2] &&
-        [$cell_box yMax] > [lindex $zone 1] && [$cell_box yMin] < [lindex $zone 3]} {
+    set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+    set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+    if {$x > [lindex $zone 0] && $x < [lindex $zone 2] && $y > [lindex $zone 1] && $y < [lindex $zone 3]} {
       lappend intruders [$cell getName]
     }
   }

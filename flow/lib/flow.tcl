@@ -74,5 +74,14 @@ proc report_stage_timing {stage} {
   report_tns -digits 1 >> $report
   report_wns -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout >> $report
-  puts "$stage: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]} continue
+    incr cells
+    if {[string match *_SL $master]} { incr slvt }
+  }
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, %d cells, %.1f%% SLVT" $stage \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] $cells [expr {100.0 * $slvt / $cells}]]
 }
