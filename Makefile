@@ -34,7 +34,7 @@ pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 
-# A stage reruns only when the content of its inputs changes, not their dates.
+# a stage reruns only when the content of its inputs changes, not their dates.
 $(BUILD)/%.sum: $$($$*_inputs) FORCE
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@md5sum $(sort $($*_inputs)) | md5sum > $@.new
@@ -61,7 +61,7 @@ check-floorplan: $(FLOORPLAN_DB)
 	FLOORPLAN_DB=$< $(OPENROAD) tests/check_floorplan.tcl
 	FLOORPLAN_DB=$< tests/check_floorplan_cases.sh
 
-# Every part runs, so that one failure does not hide another, and the target fails if any did.
+# every part runs, so that one failure does not hide another, and the target fails if any did.
 ci:
 	@status=0; \
 	$(SIGNOFF) run signoff/mcs.toml --only lock,design,bench --out build/signoff/ci-function || status=1; \

@@ -1,5 +1,5 @@
 # core_clk and fab_clk crossings
-# The clocks are asynchronous. Every crossing bit enters a two-flop synchronizer (Gray pointers, cross-domain
+# the clocks are asynchronous. every crossing bit enters a two-flop synchronizer (Gray pointers, cross-domain
 # resets) or is a FIFO word read only after its pointer has passed one, so one core period bounds the skew
 # between bits well inside the synchronizer's two cycles.
 
@@ -14,8 +14,8 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clo
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # asynchronous resets
-# Both reset ports are asserted at any time and clear the async flops of the reset synchronizers, so they are
-# bounded to one core period with no hold or removal check. The bound on core_rst_n also covers its path
+# both reset ports are asserted at any time and clear the async flops of the reset synchronizers, so they are
+# bounded to one core period with no hold or removal check. the bound on core_rst_n also covers its path
 # through the clear of the west_ready flop to the west_ready port.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 # the release is synchronized, so removal and hold are not checked at the port

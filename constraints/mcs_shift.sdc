@@ -2,7 +2,7 @@ source /opt/signoff/sdc.tcl
 set_units -time ps -capacitance fF
 
 # clocks
-# Both clocks come from the tester in this mode and stay asynchronous to each other, since no chain crosses a domain.
+# both clocks come from the tester in this mode and stay asynchronous to each other, since no chain crosses a domain.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 33 [all_clocks]

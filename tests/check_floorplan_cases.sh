@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Each case in tests/cases/floorplan_*.tcl damages the placed design in memory, and the check must fail
+# each case in tests/cases/floorplan_*.tcl damages the placed design in memory, and the check must fail
 # on the item given for it below.
 set -uo pipefail
 cd "$(dirname "$0")/.."

@@ -11,7 +11,7 @@ proc cell_libs {corner} {
   return $files
 }
 
-# Liberty for each corner; the macros have one typical view, read at every corner.
+# liberty for each corner; the macros have one typical view, read at every corner.
 proc read_timing_libs {corners} {
   if {[llength $corners] > 1} {
     define_corners {*}$corners
@@ -40,7 +40,7 @@ proc save_stage {name} {
   write_db $::build_dir/$name.odb
 }
 
-# A name in the SDC that matches nothing is only a warning in OpenSTA. Count those and stop.
+# a name in the SDC that matches nothing is only a warning in OpenSTA. count those and stop.
 proc read_constraints {files} {
   set ::unmatched_constraints {}
   rename ::sta::sta_warn ::sta::sta_warn_plain

@@ -1,5 +1,5 @@
-# A small PNG of the placed block: cell density in blue, macros in orange, placement blockages in green
-# and pins in red. Each bin of the given size is drawn as scale x scale pixels.
+# a small PNG of the placed block: cell density in blue, macros in orange, placement blockages in green
+# and pins in red. each bin of the given size is drawn as scale x scale pixels.
 proc png_chunk {type data} {
   set body $type$data
   return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]

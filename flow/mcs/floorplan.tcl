@@ -67,7 +67,7 @@ set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 
-# Macro origins sit on the 48 nm grid of the M4 and M5 tracks, so that every macro pin lies on a track,
+# macro origins sit on the 48 nm grid of the M4 and M5 tracks, so that every macro pin lies on a track,
 # and a macro flush with a core edge is moved inward by less than a grid step.
 proc place_macro_at {inst x y orient} {
   set block [ord::get_db_block]
@@ -110,8 +110,8 @@ foreach role {uc0 mc uc1} {
 }
 set column_right [expr {$core_left + [lindex [macro_size $inst] 0]}]
 
-# Bank pairs stand back to back, the even bank facing west (R0) and the odd one east (MY), so each lane
-# owns the channel on its bank's pin side. The first half of the lanes takes the north row.
+# bank pairs stand back to back, the even bank facing west (R0) and the odd one east (MY), so each lane
+# owns the channel on its bank's pin side. the first half of the lanes takes the north row.
 set pair_centres {0.27 0.77}
 set lanes_per_row [expr {[llength $banks] / 2}]
 foreach entry $banks {
@@ -136,7 +136,7 @@ set group_x [expr {$core_left + 0.5 * $core_width}]
 place_macro_at $group_table $group_x [expr {$core_top - $height}] MY
 
 # pins
-# Data pins follow their interface's edge. The north pins sit just west of the group table, beside credit_intake.
+# data pins follow their interface's edge. the north pins sit just west of the group table, beside credit_intake.
 set west_pins {}
 set east_pins {}
 set north_pins {}
@@ -158,13 +158,13 @@ set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 0.2
 
 # rows around the macros, taps
-# Rows stop a full keep-out short of every macro side, so no cell lands in front of the pins.
+# rows stop a full keep-out short of every macro side, so no cell lands in front of the pins.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $pin_keepout -halo_width_y $macro_halo
 
 # ECO whitespace beside each lane
-# Each block is a hard placement blockage in the lane's channel, beyond the keep-out, that the ECO script
-# removes before it places its cells. It steps outward until it covers no tap or endcap.
+# each block is a hard placement blockage in the lane's channel, beyond the keep-out, that the ECO script
+# removes before it places its cells. it steps outward until it covers no tap or endcap.
 proc covers_fixed_cell {block box} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} continue

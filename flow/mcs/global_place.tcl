@@ -4,22 +4,22 @@ open_stage pdn
 read_constraints $sdc_func
 require_constrained
 
-# The flow frees scan_en and scan_mode, held by case analysis in the func SDC, so that repair buffers
-# their nets (each reaches every scan flop) and shift paths are repaired with the rest. Sign-off holds
+# the flow frees scan_en and scan_mode, held by case analysis in the func SDC, so that repair buffers
+# their nets (each reaches every scan flop) and shift paths are repaired with the rest. sign-off holds
 # them again in each mode.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 
 # output ports
-# Each output leaves its flop through one buffer at the pin; inputs go straight to their flop.
+# each output leaves its flop through one buffer at the pin; inputs go straight to their flop.
 buffer_ports -outputs -buffer_cell [lindex $port_buffer 0]
 
-# Timing-driven mode rebuffers every critical net in each round, which takes hours at this size, so timing
-# is repaired after placement instead. Routability mode took 17 minutes here and is left to global routing.
+# timing-driven mode rebuffers every critical net in each round, which takes hours at this size, so timing
+# is repaired after placement instead. routability mode took 17 minutes here and is left to global routing.
 global_placement -density $place_density
 
-# A first legalization lets the placement, the grid and the floorplan be checked at this stage.
+# a first legalization lets the placement, the grid and the floorplan be checked at this stage.
 detailed_placement
 check_placement -verbose
 global_connect

@@ -23,7 +23,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # macros
-# Each macro's M4 supply stripes are reached by the core's M5 straps that cross it.
+# each macro's M4 supply stripes are reached by the core's M5 straps that cross it.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -12,9 +12,9 @@ foreach name [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
-# Plain flops become scan flops of the same drive and Vt, with SE on scan_en. Until the chains are stitched,
+# plain flops become scan flops of the same drive and Vt, with SE on scan_en. until the chains are stitched,
 # each SI takes its own flop's output, so that no scan input floats or goes untimed.
-# Flops with an asynchronous clear (DFFASRHQN: reset synchronizers, west_ready) have no scan twin and stay.
+# flops with an asynchronous clear (DFFASRHQN: reset synchronizers, west_ready) have no scan twin and stay.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -17,17 +17,17 @@ foreach lib $slow_libs {
   read_liberty -lib $lib
 }
 
-# Each clock_gate is read as one ICG with its test enable on SE, in place of its behavioural latch.
+# each clock_gate is read as one ICG with its test enable on SE, in place of its behavioural latch.
 read_verilog flow/lib/clock_gate_icg.v
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --blackboxed-module clock_gate --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
-# Synchronizer flops stay out of the scan chains. They are marked before flattening and listed after mapping.
+# synchronizer flops stay out of the scan chains. they are marked before flattening and listed after mapping.
 setattr -set unscanned 1 reset_sync*/t:\$*dff* sync_2ff*/t:\$*dff*
 
 # generic synthesis, flat
-# The kit's full-adder map and yosys's own abc are left out: abc maps the whole netlist once, for delay.
+# the kit's full-adder map and yosys's own abc are left out: abc maps the whole netlist once, for delay.
 synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
