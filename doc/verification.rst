@@ -175,14 +175,20 @@ Each run is one entry of the bench's plusargs and is named after it.
    * - ``test=latency``
      - One queue at a time, unicast in every class and lane and two multicast queues, each with
        deficit and credit left and nothing else in the block. Every grant must come exactly 6
-       cycles after its head update. Prints ``head_to_grant_cycles``.
+       cycles after its head update. Prints ``head_to_grant_cycles``. Then every unicast queue,
+       one of each class at a time, takes two 256-byte cells, each announced before a credit of
+       exactly one cell arrives. The second cell needs a round advance that only the queue's
+       waiting head can ask for, and each cell must be granted within 300 cycles of its credit.
    * - ``test=core_reset``
      - Core reset asserted twice between ``core_clk`` edges in mid-traffic, with beats offered.
        ``west_ready`` must be low 20 ps after ``core_rst_n`` falls and at every edge while it is
        low (DR-7). After release ``west_ready`` must rise within 64 to 96 cycles, the beat offered
        when it rises must be the first transferred and take effect, the sequence number restarts
        at 0, a credit sent after the rise is applied exactly once (two cells on a two-cell
-       credit), and credits sent only during the reset are dropped.
+       credit), and credits sent only during the reset are dropped. The last configuration write
+       before each reset moves multicast queue 0 to an empty fanout class. After the reset no
+       multicast queue may be granted before a refill is written, and queue 0 must be granted
+       once its own fanout class (0) is refilled.
    * - ``test=fab_reset``
      - Fabric reset asserted twice between ``fab_clk`` edges in mid-traffic, where every credit pays
        exactly one cell. Grants go on during the reset, credits on the first two ``fab_clk``
@@ -204,28 +210,38 @@ Each run is one entry of the bench's plusargs and is named after it.
        2, 5, 1, 4, 2 over 3,000 grants, then 4, 1, 0, 2, 1, 3, 2, 5 over 2,100 grants after a change
        during traffic, each against the exact share bound (DR-2). Every grant must also follow the
        weighted round-robin order of the classes, and each class must serve its 64 queues in
-       round-robin order (see Class order).
+       round-robin order (see Class order). Last, with every weight at 0, 400 grants must follow
+       the plain round-robin order of the classes, each class taking one eighth of them.
    * - ``test=debt``
      - Class 3: a queue with credit and no deficit is granted five times in a row past a queue
        with deficit and no credit and an idle queue with deficit (second review). Class 5: 16
        reference queues and one queue that two multicast queues charge twice a round, under the
        round audit for 4,000 cycles (DR-3, and DR-4 through the reference counts, since every
-       round ends with a charge in flight).
+       round ends with a charge in flight). Then every unicast queue in deep debt: in 8 steps,
+       eight queues of each class (destinations ``8s`` to ``8s + 7``) take 256-byte cells on a
+       quantum of 64 bytes for 1,200 cycles, and each must get a like share of its class (see
+       Readings).
    * - ``test=tokens``
      - One fanout class shared by two multicast queues of two classes, first with refill 2,559
        and limit 8,192, then refill 30,133 and limit 6,746, against the window bounds. Unicast
        probes on the group's destinations in both classes, paid slightly more than the copies
-       take, see the per-copy charges.
+       take, see the per-copy charges. Then 11 phases give each of the 32 fanout classes a
+       refill and limit of a single bit, 32 to 32,768 bytes, so that over the phases every class
+       has each of bits 5 to 15 alone. Multicast queue ``m`` of fanout class ``m`` sends 1-byte
+       cells to one destination and must be granted in a 520-cycle window of every phase. A
+       limit of 0 with a refill of 65,535 empties every counter between phases.
    * - ``test=sweep``
      - Every queue once. Of the unicast queues outside destination 63, every second one gets
        credit for exactly two 100-byte cells and must be granted exactly twice, and its neighbours
-       get a head and no credit and must never be granted. All 64 multicast queues copy to
-       destination 63 alone under fanout classes whose random refills (256 to 1,279 bytes) ration
-       them, and each must be granted. Then all those unicast queues get 256-byte cells, and in
+       get a head and no credit and must never be granted. The credits are sent after grants are
+       enabled, so that each one is taken by an update of its own while the lanes carry charges.
+       All 64 multicast queues copy to destination 63 alone under fanout classes whose random
+       refills (256 to 1,279 bytes) ration them, and each must be granted. Then all those unicast queues get 256-byte cells, and in
        every class destinations 8, 17, 26 and 35 a quantum of 512 and destinations 20, 29, 38
        and 47 a quantum of 128, written during traffic. The other queues of each class are
        reference queues of its round audit for 2,500 cycles, and the special ones must take two
-       cells a round and one cell every second round.
+       cells a round and one cell every second round. Every reference queue must be granted at
+       least twice in the audit, so that no class stalls.
 
 Figures
 -------
@@ -311,3 +327,55 @@ The specification leaves these points open. The testbench takes the reading give
        states, and the round audit relies on it.
    * - Does the grant pipeline keep the spacing of grants between arbitration and the east port?
      - Yes. Lags given in cycles at the arbiter are applied unchanged to cycles on the east port.
+   * - Which class is served when every weight is 0?
+     - Every cycle reloads, so the first class with a candidate after the last one granted. The
+       classes take turns.
+   * - How evenly do queues alike in deep debt share their class?
+     - Each gets at least two thirds of the class median less two cells and at most 1.5 times
+       the median plus two cells. The shares are not exact, because a word refreshed after more
+       than three advances gets only three quanta, and a lane refreshes its lowest words first.
+       Queues with multicast debt are left out.
+
+Surviving mutants
+-----------------
+
+The mutants below survive the testbench. The first four change nothing at the ports, so no test
+can catch them. The other four do change what the ports show, but only as a part of a quantum
+lost by one queue now and then or as refreshes and charges taking effect a few cycles earlier or
+later, which the tolerances allow. No run reaches them yet, and they remain open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why the ports do not show it
+   * - ``clock_gate`` of one pending-sum word in ``credit_pending``, gated clock inverted
+     - The word is written at the falling edge of its write cycle with the same data, and every
+       read in that cycle is forwarded from ``write_amount``. Only the timing of the path
+       changes.
+   * - ``u_head_mc`` write mask bit 32 stuck at 1
+     - The multicast head array holds one queue in the low half of each word, and
+       ``grant_out`` reads only bits 31:0 of it. Bit 32 is never read.
+   * - ``update_lane`` of lane 0, ``if (quantum_arrives)`` inverted on ``quantum_word``
+     - The registers load one edge late, from the configuration register, which holds the same
+       write until the next data beat two edges later. The lane reads them in the cycle after
+       that load, because only initialization can delay a quantum write and ``west_ready`` is
+       low throughout it.
+   * - ``update_lane`` of lane 5, ``bank_read`` also during initialization
+     - Initialization replaces the read data by the reset values, so the extra read is unused.
+   * - ``elig_arb``, ``pending_now`` of queue (50, class 6) dropped from ``class_ready``
+     - The class can advance while that queue waits with its charge in flight. This shows only
+       for a quantum above the cell, as a lost part of a quantum, and no run gives that queue
+       such a quantum.
+   * - ``update_lane`` of lane 3, ``refresh_waiting`` stuck at 1
+     - The lane refreshes word 0 when idle instead of taking a pending credit on its own. The
+       credit waits for the next update of its word, which the credit test does not notice while
+       the balance is positive, and the refresh can overtake a charge of word 0 that is still
+       on its way from the arbiter, which costs queue (3, class 0) at most one quantum now and
+       then.
+   * - ``update_lane`` of lane 1, ``sweep_start`` without its advance and waiting terms
+     - Urgent refreshes start as soon as the refresh age reaches 15, a few cycles early.
+   * - ``update_lane`` of lane 3, bit 1 of the next refresh age stuck at 1
+     - The age counts 1, 3, 6, 7, 10, 11, 14, 15, so urgent refreshes start after 8 advances
+       instead of 16. Charges in the lane wait a few cycles longer.

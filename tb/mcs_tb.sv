@@ -205,9 +205,11 @@ module mcs_tb;
     case (test_name)
       "workload": return 40000.0;
       "fanout":   return 20000.0;
-      "debt":     return 20000.0;
+      "debt":     return 40000.0;
       "shares":   return 20000.0;
       "sweep":    return 20000.0;
+      "latency":  return 20000.0;
+      "tokens":   return 40000.0;
       default:    return 15000.0;
     endcase
   endfunction
@@ -802,11 +804,43 @@ module mcs_tb;
         wait_cycles(30);
       end
     print_figure("head_to_grant_cycles", worst);
+
+    // every unicast queue, one of each class at a time, is granted on round advances that its
+    // own waiting head asks for. The head waits without credit until a credit of one cell comes.
+    // The first cell may spend a quantum left by earlier advances, the second needs an advance.
+    for (int d = 0; d < 64; d++)
+      for (int turn = 0; turn < 2; turn++) begin
+        longint earlier[8];
+        int waited = 0;
+        bit pending = 1'b1;
+        for (int c = 0; c < 8; c++) begin
+          int q = unicast(d, c);
+          earlier[c] = model.grants_of[q];
+          qm_length_min[q] = 256;
+          qm_length_max[q] = 256;
+          announce(q);
+        end
+        drain_west(100);
+        wait_cycles(8);
+        for (int c = 0; c < 8; c++) send_credit(unicast(d, c), 256);
+        while (pending && waited < 300) begin
+          @(posedge core_clk);
+          waited++;
+          pending = 1'b0;
+          for (int c = 0; c < 8; c++)
+            if (model.grants_of[unicast(d, c)] == earlier[c]) pending = 1'b1;
+        end
+        for (int c = 0; c < 8; c++)
+          if (model.grants_of[unicast(d, c)] == earlier[c])
+            bench_fail($sformatf("queue %0d with its head waiting not granted within 300 cycles of a credit for its cell %0d",
+                                 unicast(d, c), turn + 1));
+      end
   endtask
 
   // core reset alone, twice, in mid-traffic
 
   task automatic test_core_reset();
+    longint multicast_mark;
     power_up();
     plenty_of_tokens();
     for (int g = 0; g < 4; g++) set_group(g, spread_group(g, 6));
@@ -836,6 +870,12 @@ module mcs_tb;
       qm_length_max[dropped] = 64;
       first_after_reset = probe;
 
+      // the last configuration write before the reset moves multicast queue 0 to a fanout class
+      // without tokens, and the reset must give the queue its own class back
+      set_fanout(30, 0, 0);
+      set_multicast_class(0, 30);
+      drain_west(200);
+
       // assert between edges, with beats offered
       @(posedge core_clk);
       #(core_period * (0.3 + 0.35 * round));
@@ -854,6 +894,7 @@ module mcs_tb;
       ready_credit_word = credit_word(probe, 512);
       ready_credit_pending = 1'b1;
       wait_ready(200);
+      multicast_mark = model.multicast_total;
       if (head_transfer_cycle[probe] != ready_cycle)
         bench_fail($sformatf("first beat after core reset transferred at cycle %0d, west_ready rose at %0d",
                              head_transfer_cycle[probe], ready_cycle));
@@ -871,6 +912,13 @@ module mcs_tb;
         bench_fail("queue credited only during core reset was granted");
       send_credit(dropped, 64);
       expect_grant(dropped, 400, "credit after reset settles");
+
+      // every fanout class leaves reset without tokens
+      if (model.multicast_total != multicast_mark)
+        bench_fail($sformatf("%0d multicast grants after core reset before any refill was written",
+                             model.multicast_total - multicast_mark));
+      set_fanout(0, 'hffff, 'h200000);
+      expect_grant(512, 400, "multicast queue 0 in its own fanout class after core reset");
       wait_cycles(200);
     end
   endtask
@@ -1218,6 +1266,31 @@ module mcs_tb;
     order_tracking = 1'b1;
     shares_window(second, 2100);
     order_tracking = 1'b0;
+
+    // with every weight at 0 each cycle reloads, and the classes take turns in plain round robin
+    for (int c = 0; c < 8; c++) set_weight(c, 0);
+    wait_cycles(100);
+    order_weight = '{0, 0, 0, 0, 0, 0, 0, 0};
+    order_last_cycle = NEVER;
+    order_tracking = 1'b1;
+    turns_window(400);
+    order_tracking = 1'b0;
+  endtask
+
+  task automatic turns_window(int length);
+    longint start[8];
+    longint start_grants = model.grants_total;
+    longint start_cycle = cycle;
+    longint idle;
+    foreach (start[c]) start[c] = model.class_grants[c];
+    while (model.grants_total - start_grants < length) @(posedge core_clk);
+    idle = (cycle - start_cycle) - length;
+    foreach (start[c]) begin
+      longint got = model.class_grants[c] - start[c];
+      $display("class %0d weight 0: %0d grants of %0d", c, got, length);
+      if (got * 8 < length - 8 * (idle + 1) || got * 8 > length + 8 * (idle + 1))
+        bench_fail($sformatf("class %0d got %0d of %0d grants with every weight at 0", c, got, length));
+    end
   endtask
 
   // deficit rounds: an idle or credit-starved queue does not hold its class back, multicast debt
@@ -1290,6 +1363,54 @@ module mcs_tb;
              model.copy_bytes_upper[indebted] - model.audit_copy_base[indebted],
              model.grants_of[512 + 40] + model.grants_of[512 + 41]);
     model.audit_stop(5);
+
+    // deep debt in every queue: eight queues of each class at a time, one in each lane, with a
+    // quantum of 64 bytes and 256-byte cells, so that a queue needs about four advances after
+    // each grant. Queues alike take like shares of their class. The shares are not exact,
+    // because a word refreshed after more than three advances gets only three quanta, and a
+    // lane refreshes its lowest words first, so each queue is held to within a factor of 1.5
+    // and two cells of the class median.
+    deactivate_all();
+    wait_cycles(300);
+    for (int step = 0; step < 8; step++) begin
+      longint earlier[8][8];
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k < 8; k++) begin
+          set_quantum(unicast(8 * step + k, c), 64);
+          send_credit(unicast(8 * step + k, c), 1000000);
+        end
+      drain_west(400);
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k < 8; k++) activate(unicast(8 * step + k, c), 256, 256);
+      wait_cycles(300);
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k < 8; k++) earlier[c][k] = model.grants_of[unicast(8 * step + k, c)];
+      wait_cycles(1200);
+      for (int c = 0; c < 8; c++) begin
+        longint counts[$];
+        longint median;
+        string line = "";
+        for (int k = 0; k < 8; k++) begin
+          int q = unicast(8 * step + k, c);
+          line = {line, $sformatf(" %0d", model.grants_of[q] - earlier[c][k])};
+          if (model.copy_bytes_upper[q] == 0) counts.push_back(model.grants_of[q] - earlier[c][k]);
+        end
+        if (verbose) $display("class %0d destinations %0d to %0d in debt:%s", c, 8 * step, 8 * step + 7, line);
+        if (counts.size() == 0) continue;
+        counts.sort();
+        median = counts[counts.size() / 2];
+        for (int k = 0; k < 8; k++) begin
+          int q = unicast(8 * step + k, c);
+          longint got = model.grants_of[q] - earlier[c][k];
+          if (model.copy_bytes_upper[q] != 0) continue;
+          if (2 * got > 3 * median + 4 || 3 * got < 2 * median - 6)
+            bench_fail($sformatf("queue %0d got %0d grants in a class of queues alike in debt, median %0d (grants%s)",
+                                 q, got, median, line));
+        end
+      end
+      deactivate_all();
+      wait_cycles(200);
+    end
   endtask
 
   // every queue once: exact credit on each unicast queue beside neighbours without credit,
@@ -1320,7 +1441,6 @@ module mcs_tb;
       if (q % 64 != 63) begin
         if ((q + q / 64) % 2 == 0) begin
           paid.push_back(q);
-          send_credit(q, 200);
           activate(q, 100, 100);
         end else begin
           unpaid.push_back(q);
@@ -1334,6 +1454,10 @@ module mcs_tb;
       activate(512 + m, 1, 256);
     end
     release_grants();
+
+    // credits reach queues whose credit test fails while the lanes carry charges, so every word
+    // takes its credit in an update of its own with no walk to follow
+    foreach (paid[i]) send_credit(paid[i], 200);
     drain_west(1000);
     wait_cycles(1800);
 
@@ -1381,6 +1505,8 @@ module mcs_tb;
         if (model.audit_reference[unicast(d, c)] && model.audit_grants[unicast(d, c)] > most)
           most = model.audit_grants[unicast(d, c)];
       $display("class %0d: %0d to %0d rounds", c, most - 1, fewest + 1);
+      if (fewest < 2)
+        bench_fail($sformatf("class %0d: a reference queue was granted only %0d times in the audit", c, fewest));
 
       // the advances number between most - 1 and fewest + 1
       foreach (sweep_double[i]) begin
@@ -1449,6 +1575,45 @@ module mcs_tb;
     wait_cycles(300);
     token_window(12, 3072, 'h75b5, 'h1a5a, 1024);
     $display("probe grants: %0d", probe_grants(probes));
+
+    // refill bits 5 to 15 of every fanout class alone: multicast queue m of fanout class m sends
+    // 1-byte cells to one destination, and with a refill of 32 bytes or more its counter stays
+    // positive, so it must be granted in every refill period. Before each phase the queues stop
+    // and a limit of 0 with the largest refill brings every counter to exactly 0.
+    deactivate_all();
+    credit_stream = 1'b0;
+    set_group(21, 64'h1 << 63);
+    for (int m = 0; m < 32; m++) begin
+      qm_group[m] = 21;
+      qm_length_min[512 + m] = 1;
+      qm_length_max[512 + m] = 1;
+    end
+    wait_cycles(600);
+    for (int phase = 0; phase < 11; phase++) begin
+      longint earlier[32];
+      empty_token_counters();
+      for (int f = 0; f < 32; f++) begin
+        int refill = 1 << (5 + (f + phase) % 11);
+        set_fanout(f, refill, refill);
+      end
+      drain_west(300);
+      for (int m = 0; m < 32; m++) activate(512 + m, 1, 1);
+      wait_cycles(300);
+      for (int m = 0; m < 32; m++) earlier[m] = model.grants_of[512 + m];
+      wait_cycles(520);
+      for (int m = 0; m < 32; m++)
+        if (model.grants_of[512 + m] == earlier[m])
+          bench_fail($sformatf("multicast queue %0d not granted in 520 cycles with a refill of %0d in its fanout class",
+                               m, 1 << (5 + (m + phase) % 11)));
+      deactivate_all();
+      wait_cycles(100);
+    end
+  endtask
+
+  task automatic empty_token_counters();
+    for (int f = 0; f < 32; f++) set_fanout(f, 'hffff, 0);
+    drain_west(300);
+    wait_cycles(270);
   endtask
 
 endmodule
