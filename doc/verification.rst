@@ -229,7 +229,10 @@ Each run is one entry of the bench's plusargs and is named after it.
        refill and limit of a single bit, 32 to 32,768 bytes, so that over the phases every class
        has each of bits 5 to 15 alone. Multicast queue ``m`` of fanout class ``m`` sends 1-byte
        cells to one destination and must be granted in a 520-cycle window of every phase. A
-       limit of 0 with a refill of 65,535 empties every counter between phases.
+       limit of 0 with a refill of 65,535 empties every counter between phases. Last, sixteen
+       multicast queues of fanout class 5 with 1-byte cells can spend at most 256 bytes a
+       period, so with a refill of 300 and a limit of 600 the class never runs out, and its
+       grants in 2,048 cycles must reach at least nine tenths of those with unlimited tokens.
    * - ``test=sweep``
      - Every queue once. Of the unicast queues outside destination 63, every second one gets
        credit for exactly two 100-byte cells and must be granted exactly twice, and its neighbours

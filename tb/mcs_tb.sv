@@ -1608,6 +1608,49 @@ module mcs_tb;
       deactivate_all();
       wait_cycles(100);
     end
+
+    // sixteen multicast queues of fanout class 5 with 1-byte cells spend at most 256 bytes a
+    // refill period. With a refill of 300 the counter gains more than that every period, so it
+    // never runs out, and the queues must keep the rate that they reach with unlimited tokens.
+    // The allowance of a tenth covers the arbitration, which differs between the windows.
+    set_fanout(5, 'hffff, 'h200000);
+    for (int m = 0; m < 16; m++) begin
+      set_multicast_class(m, 5);
+      qm_group[m] = 21;
+      qm_length_min[512 + m] = 1;
+      qm_length_max[512 + m] = 1;
+    end
+    drain_west(300);
+    for (int m = 0; m < 16; m++) activate(512 + m, 1, 1);
+    wait_cycles(300);
+    begin
+      longint unlimited;
+      longint rationed;
+      sustained_grants(2048, unlimited);
+      set_fanout(5, 300, 600);
+      drain_west(300);
+      wait_cycles(600);
+      sustained_grants(2048, rationed);
+      $display("fanout class 5: %0d grants in 2048 cycles with unlimited tokens, %0d with a refill of 300",
+               unlimited, rationed);
+      if (10 * rationed < 9 * unlimited)
+        bench_fail($sformatf("fanout class 5 with a refill of 300 bytes a period, above what its queues can spend, got %0d grants in 2048 cycles against %0d with unlimited tokens",
+                             rationed, unlimited));
+    end
+    deactivate_all();
+    wait_cycles(100);
+  endtask
+
+  function automatic longint multicast_grants(int first, int count);
+    longint total = 0;
+    for (int m = first; m < first + count; m++) total += model.grants_of[512 + m];
+    return total;
+  endfunction
+
+  task automatic sustained_grants(int length, output longint grants);
+    longint start = multicast_grants(0, 16);
+    wait_cycles(length);
+    grants = multicast_grants(0, 16) - start;
   endtask
 
   task automatic empty_token_counters();
