@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at SS (0.63 V, 100 C) in ``func``,
+with 5% OCV, 33 ps setup uncertainty and ideal clocks, from the flow's own report after the stage
+named. Cell counts include scan flops, clock gates, buffers, taps and end caps where the stage has
+them. Hold, overflow and DRC wait for the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area um2
+     - record
+   * - synth-1
+     - 16:52 working tree (after b71ae45)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 105,929
+     - 17,129
+     - ``first-synthesis.rst``
+   * - place-1
+     - 17:57 working tree (after 8313af3)
+     - detailed placement
+     - -65.2
+     - -329.9
+     - not run
+     - not run
+     - not run
+     - 101,929 (synthesis)
+     - 18,398 (57% of the core)
+     - ``first-placement.rst``
+   * - place-1b
+     - 89b529d, flow of 29211da
+     - detailed placement
+     - -89.5
+     - -1,945
+     - not run
+     - none at a trial global route
+     - not run
+     - 108,016
+     - 19,237 (58% of the core)
+     - ``first-placement.rst``
+   * - synth-2
+     - 9181907
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 160,348
+     - 24,696
+     - ``pending-credit-sums.rst``
+   * - place-2
+     - 9181907, flow of 29211da
+     - detailed placement
+     - -961.7
+     - -1,708,569
+     - not run
+     - not run
+     - not run
+     - 167,100
+     - core 308.6 x 154.4 um
+     - ``place-2.rst``
