@@ -27,7 +27,7 @@ Figures come from the runs named, on the commits given in `runs/index.rst`. Timi
 | cells | about 50,000 planned, 150,000 allowed in synthesis | 160,336 | synth-2 (9181907) |
 | signal layers | M1 to M7 | not routed yet | |
 | static IR drop | within 2% per rail | not analysed yet | |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | signoff mutants (3430829) |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | signoff mutants (26992c7) |
 
 ## Status
 
@@ -47,6 +47,10 @@ Open items with figures:
   (`runs/place-2.rst`). Before the pending credit sums the miss was 89.5 ps (place-1b).
 - The 6-bit class round cannot see a word that falls 64 rounds behind (`doc/interface.rst`,
   Deficit rounds).
+- The token refill of a fanout class waits while that class is being debited, and is skipped for
+  its 256-cycle period if it is still waiting when the next class's slot starts. The interface
+  says every 256 cycles, and the bench does not yet check refills below 32 bytes.
+- Four mutants that change port behaviour survive (`doc/verification.rst`, Surviving mutants).
 
 ## Building and testing
 
