@@ -60,7 +60,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/mcs.toml --only lock,design,bench`, the flow through placement, the
 early sign-off of the placed database (`signoff run --early`), and the floorplan and scan check
-with its bad cases. Other targets:
+with its bad cases. A fresh clone took about 28 minutes for it on this machine (15 cores), with
+the function checks and mutants running beside synthesis and placement. Other targets:
 
 | target | what it does |
 | --- | --- |
