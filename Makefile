@@ -123,10 +123,10 @@ TARGETS_DB ?= $(BUILD)/final.odb
 check-targets:
 	TARGETS_DB=$(TARGETS_DB) $(OPENROAD) tests/check_targets.tcl
 
-# sign-off from a clean build folder, then the project's own scripts. every part runs, so that one
-# failure does not hide another, and the target fails if any did.
+# sign-off, then the project's own scripts. each stage is rebuilt when the content of its inputs
+# changed, so a clean checkout builds every stage and a kept build folder only the changed ones. every
+# part runs, so that one failure does not hide another, and the target fails if any did.
 signoff:
-	rm -rf $(BUILD)
 	@status=0; \
 	$(MAKE) final || status=1; \
 	$(SIGNOFF) run signoff/mcs.toml --record --out build/signoff/mcs || status=1; \

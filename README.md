@@ -107,7 +107,7 @@ run records only. Other targets:
 | `tests/reset_xcheck/run.sh` | the four-state reset check in Icarus |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make check-targets` | the targets that `signoff` does not measure, on `build/mcs/final.odb` or `TARGETS_DB` |
-| `make signoff` | a clean rebuild to GDS, `signoff run signoff/mcs.toml --record` and the project's own scripts; it takes hours and stays out of CI |
+| `make signoff` | the flow to GDS (every stage whose inputs changed, so all of them in a clean checkout), `signoff run signoff/mcs.toml --record` and the project's own scripts; it takes hours and stays out of CI |
 
 `make check-targets` holds a database to the SLVT share of cells (at most 25%), the 52% starting
 utilization, the 2:1 outline with its long axis west to east and the 25 ps clock spread inside
