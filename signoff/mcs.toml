@@ -1,5 +1,8 @@
 include = "signoff/mcs.limits.toml"
 design = "design.json"
+# a flat block of about 180,000 cells after the tree: every tool of a sign-off run gets three times its
+# usual time-out, so that a slow extraction or deck run is not read as a failure
+patience = 3
 
 [files]
 synth = "build/mcs/synth.v"
