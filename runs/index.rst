@@ -240,3 +240,25 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 181,871
      - 31,170 (64% of the core)
      - ``route-1.rst``
+   * - cts-5
+     - 9a0233a (place-8 repeated in an empty folder), tree script changed in the working tree
+     - clock tree with tap buffers at the tap net's nearest pin, global route; rejected
+     - -168.3 (global-route parasitics, after electrical repair)
+     - -87,400
+     - -165.3 ps, TNS -31,060 ps
+     - none
+     - not run
+     - 182,751
+     - 31,237 (65% of the core)
+     - ``cts-5.rst``
+   * - cts-6
+     - 9a0233a (place-8 repeated), flow of c8a18a9
+     - clock tree as cts-4, global route
+     - -124.9 (global-route parasitics, after electrical repair)
+     - -62,372
+     - -81.0 ps, TNS -18,031 ps
+     - none
+     - not run
+     - 181,865
+     - 31,168 (64% of the core)
+     - ``cts-5.rst``
