@@ -105,7 +105,10 @@ First review
      - placed timing of the loop at SS, -17.8 ps in ``place-8`` once the round-robin pointers
        left their clock gates; the spread of clock arrival inside ``elig_arb``, 34.0 ps in
        ``cts-4`` on placement estimates against 25 ps, and 112 ps between one launching and one
-       capturing register of the loop on global-route parasitics (``route-1``) (open)
+       capturing register of the loop on global-route parasitics (``route-1``); on global-route
+       parasitics the spread over all of ``elig_arb`` is 57.8 ps in ``cts-6``, the tree that
+       ``route-2`` routes, and 47.6 ps with the rejected tap change of ``cts-5``, whose 18.8 ps on
+       placement estimates did not carry over (open)
 
 Second review
 -------------

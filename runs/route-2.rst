@@ -1,0 +1,80 @@
+First full pass to GDS and sign-off
+===================================
+
+Run ``route-2`` is the first to take the block through detailed routing, fill, the GDS and a
+whole ``signoff run signoff/mcs.toml``. Its stages, all in one build folder that started empty:
+
+- ``make place`` with the files of commit c8a18a9 (RTL 9a0233a): synthesis to detailed placement,
+  repeating ``place-8`` (``place: setup WNS -17.8 ps, TNS -17.8 ps, 161631 cells, 14.8% SLVT``).
+- the clock tree and global route of ``cts-6`` (``runs/cts-5.rst``), run in a second folder with
+  the committed tree script beside the rejected ``cts-5``. Their two databases were copied into
+  the build folder, and ``make`` recomputed the two stages' input stamps from the committed
+  files, so that it counted both stages as built from them.
+- ``make signoff`` at commit 7cc49e9: the detailed route (bounded to the router's first
+  iteration, commit 0c62f46), the final stage with fill and the GDS, ``signoff run
+  signoff/mcs.toml --record``, the scan shift simulation, the four-state reset check and
+  ``make check-targets`` on the final database.
+
+Global route
+------------
+
+The tree of ``cts-6`` routed with no overflow after thirteen extra iterations:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              997006        654664           65.66%             0 /  0 /  0
+   M3             1585757        834294           52.61%             0 /  0 /  0
+   M4             1364483        797217           58.43%             0 /  0 /  0
+   M5             1207613        250716           20.76%             0 /  0 /  0
+   M6              915224        349423           38.18%             0 /  0 /  0
+   M7              806478         20981            2.60%             0 /  0 /  0
+   Total          6876561       2907295           42.28%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2072942 um
+   [INFO GRT-0303] Global routing runtime = 00:12:04
+   global_route_before_repair: setup WNS -240.2 ps, TNS -128221.8 ps, 181348 cells, 13.5% SLVT
+   [INFO RSZ-0034] Found 251 slew violations.
+   [INFO RSZ-0038] Inserted 517 buffers in 251 nets.
+   global_route: 0 nets with antenna violations
+   global_route: setup WNS -124.9 ps, TNS -62372.4 ps, 181865 cells, 13.5% SLVT
+   global_route: hold WNS -81.0 ps, TNS -18031.4 ps
+   Design area 31168 um^2 64% utilization.
+
+Detailed route
+--------------
+
+The router ran on twelve threads with nothing else of size beside it:
+
+::
+
+   [INFO DRT-0166] Complete pin access.
+   [INFO DRT-0267] cpu time = 02:50:37, elapsed time = 00:14:32, memory = 2174.80 (MB), peak = 2312.41 (MB)
+   [INFO DRT-0182] Complete track assignment.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 32016 violations.
+       elapsed time = 00:22:08, memory = 40138.49 (MB).
+
+The router's progress through its first iteration, its own lines (elapsed time from the start of
+the iteration):
+
+::
+
+   Completing 10% with 0 violations. elapsed time = 00:05:38, memory = 18913.46 (MB).
+   Completing 20% with 0 violations. elapsed time = 00:10:54, memory = 32302.40 (MB).
+   Completing 30% with 32016 violations. elapsed time = 00:22:08, memory = 40138.49 (MB).
+   Completing 40% with 32016 violations. elapsed time = 00:34:51, memory = 40845.39 (MB).
+   Completing 50% with 32016 violations. elapsed time = 00:51:47, memory = 46373.22 (MB).
+   Completing 60% with 60939 violations. elapsed time = 01:15:20, memory = 46930.14 (MB).
+   Completing 70% with 60939 violations. elapsed time = 01:36:21, memory = 47312.54 (MB).
+
+The memory the router reports grew to 46.4 GB at half the iteration, where route-1 had stopped at
+40%; the machine has 47 GB and no swap. So that the router would not be killed for want of memory,
+56 GB of swap files were added on the machine's disk during the run (not part of the project; a
+new machine has none). Swap came into use between 60 and 70% of the iteration (5 GB of it at
+70%). The tenths of the iteration took 5 to 24 minutes each, longer as the iteration went on;
+how much of that the swap cost was not measured.
+
+``make signoff`` was started for this pass. Its sign-off part was stopped before it began (the
+shell that runs the target's parts was killed, while the route and final stages went on under
+their own ``make final``), because a whole ``signoff run`` of the routed block would not have ended
+inside the session.

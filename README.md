@@ -12,12 +12,13 @@ once for every copy. The block is one flat level, `mcs` (top module `mcs_top`), 
 ## Targets and results
 
 Figures come from the runs named, on the commits given in `runs/index.rst`; the newest are from
-RTL 9a0233a, the RTL frozen for the first full pass. Timing is at SS (0.63 V, 100 C) with 5% OCV
+RTL 9a0233a, the RTL frozen for the first full pass, and from runs `cts-6` and `route-2` with the
+flow of commit 7cc49e9. Timing is at SS (0.63 V, 100 C) with 5% OCV
 and 33 ps setup uncertainty.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| core clock | 900 MHz (1.111 ns) at SS, setup and hold at SS and FF | setup WNS -17.8 ps after placement (place-8); after the tree and its bounded repair -17.8 ps, TNS -46.1 ps, hold WNS -45.8 ps (cts-4); on global-route parasitics -396.0 ps, and -135.8 ps (TNS -78,536 ps, hold -103.9 ps) after electrical repair, with no timing repair after the tree (route-1) | place-8, cts-4, route-1 (9a0233a) |
+| core clock | 900 MHz (1.111 ns) at SS, setup and hold at SS and FF | setup WNS -17.8 ps after placement (place-8); after the tree and its bounded repair -17.8 ps, TNS -46.1 ps, hold WNS -45.8 ps (cts-4); on global-route parasitics -240.2 ps, and -124.9 ps (TNS -62,372 ps, hold -81.0 ps, TNS -18,031 ps) after electrical repair, with no timing repair after the tree (cts-6, the repeat of cts-4 that route-2 routes; route-1 read -135.8 ps on the same tree) | place-8, cts-4, cts-6 (9a0233a) |
 | fabric credit clock | 800 MHz, asynchronous | setup met at placement, worst slack +399.8 ps in place-5; hold not yet timed alone | place-5 (938696d) |
 | west, east, north port budgets | 450, 560, 560 ps | in the SDC from the mean clock arrival; the west and north input registers are clocked 45 to 55 ps after that mean and fail hold by up to 44.3 ps at FF | cts-4 |
 | head update to first grant | at most 7 cycles | 6 | bench `test=latency` |
@@ -27,8 +28,8 @@ and 33 ps setup uncertainty.
 | SLVT share | at most 25% of cells | 14.7% at synthesis, 14.8% after placement, 13.5% after the tree | place-8, cts-4 |
 | cells | about 50,000 planned, 150,000 allowed in synthesis | 144,794 with buffers and ties aside (the size check's count; `signoff` size passes), 155,766 in all; 181,341 after the tree and 12,710 hold buffers | synth of place-8, cts-4 (9a0233a) |
 | scan | full scan, 8 chains on core_clk and 1 on fab_clk | 31,550 scan flops in chains of 3,874 or 3,875 and 554; the shift simulation passes on a stitched copy | place-8, `runs/scan-stitch.rst` |
-| clock tree | clock-pin slew at most 60 ps at TT; macros about 40 ps ahead of their registers; 25 ps spread inside `elig_arb` | slew 62.4 ps; macros 36.9 to 53.2 ps ahead, at most one hold buffer on a macro input; `elig_arb` spread 34.0 ps | cts-4 |
-| signal layers | M1 to M7 | M2 to M7 in the flow; global route of the cts-4 tree ended with no overflow | route-1 |
+| clock tree | clock-pin slew at most 60 ps at TT; macros about 40 ps ahead of their registers; 25 ps spread inside `elig_arb` | slew 62.4 ps; macros 36.9 to 53.2 ps ahead, at most one hold buffer on a macro input; `elig_arb` spread 34.0 ps on placement estimates, 57.8 ps on global-route parasitics (cts-6) | cts-4, cts-6 |
+| signal layers | M1 to M7 | M2 to M7 in the flow; global route of the cts-4 tree ended with no overflow, twice | route-1, cts-6 |
 | static IR drop | within 2% per rail | not analysed yet | |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage (9a0233a) |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 14 of 20 | signoff mutants (9a0233a) |
@@ -38,8 +39,8 @@ and 33 ps setup uncertainty.
 The block is not signed off. The RTL is frozen at commit 9a0233a (see below). The RTL is complete
 at full size with eight deficit banks, the testbench passes all ten of its runs, and the bench
 goals, coverage and mutants pass in `signoff`. The flow runs from synthesis through scan
-stitching, placement, the clock tree with its repairs and global routing (`cts-4`, `route-1`);
-a detailed route was started and stopped in its first iteration.
+stitching, placement, the clock tree with its repairs and global routing (`cts-4`, `cts-6`), and
+the first full pass, `route-2`, is in detailed routing (`runs/route-2.rst`).
 
 RTL freeze: the RTL of commit 9a0233a is frozen (`runs/rtl-freeze.rst`). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -65,18 +66,21 @@ Open, with figures:
   misses are the west and north input registers, clocked 45 to 55 ps after the mean clock arrival
   that the port budgets count from, and scan-in pins of the lanes' gated pending-sum words. The
   tree must clock the port registers nearer the mean, as sign-off's clocks check also asks.
-- On global-route parasitics setup reads -396.0 ps, and -135.8 ps (TNS -78,536 ps; hold
-  -103.9 ps) once 255 nets over the slew limit are buffered, against -17.8 ps on placement
-  estimates (route-1). The worst paths are the arbitration loop of `elig_arb`, with one launching
-  register clocked 112 ps after its capturing register, and the lanes' pending-sum writes. No
-  stage repairs timing after the tree yet.
+- On global-route parasitics setup reads -240.2 ps, and -124.9 ps (TNS -62,372 ps; hold
+  -81.0 ps) once 251 nets over the slew limit are buffered, against -17.8 ps on placement
+  estimates (cts-6; route-1 read -135.8 ps on the same tree). The worst paths are the lanes'
+  pending-sum writes, launched from registers behind a lane's credit clock gate 62.6 ps after
+  their capture (`runs/cts-5.rst`), and the arbitration loop of `elig_arb`, whose clock spread
+  is 57.8 ps on routed wires. No stage repairs timing after the tree yet.
 - The clock tree: clock-pin slew at TT is 62.4 ps against 60, at a leaf of a lane's credit-gate
-  subtree, and the spread inside `elig_arb` is 34.0 ps against the 25 ps of DR-10.
+  subtree, and the spread inside `elig_arb` is 34.0 ps against the 25 ps of DR-10. A tap change
+  that halved that spread on placement estimates lost 43 ps of setup and 84 ps of hold at global
+  route and was not kept (`cts-5`).
 - Detailed routing has not finished on the design yet, so there is no GDS, no full `signoff run`
-  and no run of `make signoff`. The first detailed route of the cts-4 tree (`route-1`) held 41.8 GB
-  of this machine's 47 GB and was stopped at 40% of its first iteration (31,578 violations) so
-  that CI could run; `runs/route-1.rst` gives its figures. Every check that needs the routed
-  database or GDS stands in `signoff/pending`.
+  and no whole run of `make signoff`. The detailed route of `route-2`, bounded to the router's
+  first iteration, reached 70% of it with 60,939 violations after 96 minutes and needed more than
+  the machine's 47 GB (`runs/route-2.rst`). Every check that needs the routed database or GDS
+  stands in `signoff/pending`.
 - The 6-bit class round cannot see a word that falls 64 rounds behind (`doc/interface.rst`,
   Deficit rounds).
 - The token refill of a fanout class waits while that class is being debited, and is skipped for
@@ -96,8 +100,9 @@ It runs `signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants,
 four-state reset check, the flow through global placement and scan stitching, the early sign-off
 of the globally placed database (`signoff run --early`), and the floorplan and scan-chain checks
 with their bad cases. A fresh clone of 6880a57 took 1,868 s for it on this machine, with nothing
-else of size running, against the 20 minutes aimed at; the later commits change documents and
-run records only. Other targets:
+else of size running, against the 20 minutes aimed at, and a fresh clone of 7cc49e9 passed in
+1,987 s beside two clock-tree runs; the later commits change documents, run records and the
+pending list only. Other targets:
 
 | target | what it does |
 | --- | --- |
