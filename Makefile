@@ -75,6 +75,13 @@ route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
+# the detailed router's memory passed the machine's 47 GB in route-2 with glibc's malloc. two glibc
+# arenas (MALLOC_ARENA_MAX=2) slowed its pin access about fifteen times, so the stage runs with
+# jemalloc (Debian's libjemalloc2), and stops at once if the machine has none
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+$(BUILD)/route.odb: export LD_PRELOAD := $(JEMALLOC)
+$(BUILD)/route.odb: | $(JEMALLOC)
+
 # the summary keeps each stage's own lines and the overflow totals of global routing
 $(BACKEND_STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(OPENROAD) flow/mcs/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -40 $(LOGS)/$*.log; exit 1; }

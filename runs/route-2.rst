@@ -74,6 +74,27 @@ new machine has none). Swap came into use between 60 and 70% of the iteration (5
 70%). The tenths of the iteration took 5 to 24 minutes each, longer as the iteration went on;
 how much of that the swap cost was not measured.
 
+The router did not reach 80%. At 15:49, 2 h 11 min into the iteration and 32 minutes after its
+70% line, it held 46.3 GB resident and 6.6 GB in swap (53.7 GB of address space) and ran on about
+one core (92% of one CPU, load 1.4) where it had used twelve: it was waiting on its pages. It
+was stopped, since it would not have ended inside the session.
+
+The router's memory grows with the part of the die that is routed (19 GB at 10%, 32 GB at 20%).
+One candidate cause, not shown by this run: this build of OpenROAD uses glibc's malloc, which gives
+a process up to eight arenas for each core; each thread keeps the arena it first used, and an arena
+keeps what a burst once needed while anything above it is live. The next attempt sets
+``MALLOC_ARENA_MAX=2`` for the detailed route only (in the Makefile's rule for the stage), and is
+judged by its memory at 10% and 20% of the first iteration against the figures above.
+
+Second attempt, two glibc arenas: ``make final`` restarted the route stage at 15:50 with
+``MALLOC_ARENA_MAX=2``. Its pin access had done 10,000 pin groups after about 20 minutes, where the
+first attempt had finished all of pin access in 14.5: the twelve threads were contending for two
+arenas. It was stopped at 16:10, before its memory could be compared.
+
+Third attempt, jemalloc: the stage now preloads Debian's jemalloc (``libjemalloc2``, already on
+this machine) into the router, and ``make`` stops at once where it is missing. Started at 16:10,
+its pin access did 50,000 groups in 5 minutes, at the first attempt's pace.
+
 ``make signoff`` was started for this pass. Its sign-off part was stopped before it began (the
 shell that runs the target's parts was killed, while the route and final stages went on under
 their own ``make final``), because a whole ``signoff run`` of the routed block would not have ended

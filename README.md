@@ -126,7 +126,10 @@ so there is no flat-timing script across a hierarchy.
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is
 signed off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, used where it lies.
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, used where it lies. The
+detailed route stage preloads jemalloc (Debian's `libjemalloc2`) into OpenROAD, since the router
+outgrew this machine's memory with glibc's malloc (`runs/route-2.rst`); `make route` stops if it is
+missing.
 
 ## Contents
 
