@@ -85,8 +85,10 @@ First review
      - floorplan and placement run (``make place``), held by ``tests/check_floorplan.tcl`` in CI;
        the trial global route ``groute-0`` of an older placement overflowed most around the group
        table and the fanout expander; the global route of the ``cts-4`` tree ended with no
-       overflow after twelve extra iterations (``route-1``, M2 at 65.8%); detailed routing
-       open (``route-1`` had not finished)
+       overflow after twelve extra iterations (``route-1``, M2 at 65.8%), and that of its repeat
+       ``cts-6`` after thirteen (M2 at 65.7%); detailed routing open: neither ``route-1`` nor
+       ``route-2`` finished its first iteration (``route-2`` reached 70% with 60,939 violations
+       before its memory passed the machine's)
    * - DR-9
      - medium
      - After the full-cell credit bit was set, a queue with a balance of 100 kept its credit flag

@@ -93,7 +93,24 @@ arenas. It was stopped at 16:10, before its memory could be compared.
 
 Third attempt, jemalloc: the stage now preloads Debian's jemalloc (``libjemalloc2``, already on
 this machine) into the router, and ``make`` stops at once where it is missing. Started at 16:10,
-its pin access did 50,000 groups in 5 minutes, at the first attempt's pace.
+its pin access did 50,000 groups in 5 minutes, at the first attempt's pace. Its own lines:
+
+::
+
+   [INFO DRT-0166] Complete pin access.
+   [INFO DRT-0267] cpu time = 01:46:37, elapsed time = 00:08:57, memory = 2000.20 (MB), peak = 2141.59 (MB)
+       Completing 10% with 0 violations.
+       elapsed time = 00:04:42, memory = 18000.32 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:09:32, memory = 30624.10 (MB).
+
+The router's own memory figure is about what it was with glibc's malloc (18.0 and 30.6 GB against
+18.9 and 32.3), but it is a figure of the moment of the report. Read from the process
+(``VmRSS`` and ``VmHWM`` in ``/proc``) every ten seconds for three minutes after the 20% line,
+the router held 8.9 to 12.0 GB, with a peak of 36.6 GB so far: the memory comes in bursts, and
+with jemalloc the resident size falls back between them, where in the first attempt the machine's
+used memory only grew. Pin access took 8 min 57 s against 14 min 32 s, and each tenth of the
+iteration a little less than before (4:42 and 9:32 against 5:38 and 10:54).
 
 ``make signoff`` was started for this pass. Its sign-off part was stopped before it began (the
 shell that runs the target's parts was killed, while the route and final stages went on under
