@@ -262,3 +262,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 181,865
      - 31,168 (64% of the core)
      - ``cts-5.rst``
+   * - route-2
+     - 9a0233a (cts-6 database), flow of 7cc49e9 and 0844fbd
+     - detailed route, first iteration only; stopped at 70% (memory past the machine's 47 GB), then restarted with jemalloc
+     - -124.9 (global-route parasitics, cts-6)
+     - -62,372
+     - -81.0 ps, TNS -18,031 ps
+     - none
+     - 60,939 at 70% of the first iteration
+     - 181,865
+     - 31,168 (64% of the core)
+     - ``route-2.rst``

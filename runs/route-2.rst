@@ -1,8 +1,8 @@
 First full pass to GDS and sign-off
 ===================================
 
-Run ``route-2`` is the first to take the block through detailed routing, fill, the GDS and a
-whole ``signoff run signoff/mcs.toml``. Its stages, all in one build folder that started empty:
+Run ``route-2`` was to take the block through detailed routing, fill, the GDS and a whole
+``signoff run signoff/mcs.toml``. Its stages, all in one build folder that started empty:
 
 - ``make place`` with the files of commit c8a18a9 (RTL 9a0233a): synthesis to detailed placement,
   repeating ``place-8`` (``place: setup WNS -17.8 ps, TNS -17.8 ps, 161631 cells, 14.8% SLVT``).
@@ -10,10 +10,12 @@ whole ``signoff run signoff/mcs.toml``. Its stages, all in one build folder that
   the committed tree script beside the rejected ``cts-5``. Their two databases were copied into
   the build folder, and ``make`` recomputed the two stages' input stamps from the committed
   files, so that it counted both stages as built from them.
-- ``make signoff`` at commit 7cc49e9: the detailed route (bounded to the router's first
-  iteration, commit 0c62f46), the final stage with fill and the GDS, ``signoff run
+- ``make signoff`` at commit 7cc49e9, meant to run the detailed route (bounded to the router's
+  first iteration, commit 0c62f46), the final stage with fill and the GDS, ``signoff run
   signoff/mcs.toml --record``, the scan shift simulation, the four-state reset check and
-  ``make check-targets`` on the final database.
+  ``make check-targets``. Its sign-off part was stopped before it began, and the detailed route
+  did not finish in three attempts (below), so this pass has no routed database, GDS or sign-off
+  run. The scan shift simulation and the reset check ran on the build folder by hand.
 
 Global route
 ------------
@@ -74,6 +76,11 @@ new machine has none). Swap came into use between 60 and 70% of the iteration (5
 70%). The tenths of the iteration took 5 to 24 minutes each, longer as the iteration went on;
 how much of that the swap cost was not measured.
 
+``make signoff`` was started for this pass. Its sign-off part was stopped before it began (the
+shell that runs the target's parts was killed, while the route and final stages went on under
+their own ``make final``), because a whole ``signoff run`` of the routed block would not have ended
+inside the session.
+
 The router did not reach 80%. At 15:49, 2 h 11 min into the iteration and 32 minutes after its
 70% line, it held 46.3 GB resident and 6.6 GB in swap (53.7 GB of address space) and ran on about
 one core (92% of one CPU, load 1.4) where it had used twelve: it was waiting on its pages. It
@@ -110,9 +117,27 @@ The router's own memory figure is about what it was with glibc's malloc (18.0 an
 the router held 8.9 to 12.0 GB, with a peak of 36.6 GB so far: the memory comes in bursts, and
 with jemalloc the resident size falls back between them, where in the first attempt the machine's
 used memory only grew. Pin access took 8 min 57 s against 14 min 32 s, and each tenth of the
-iteration a little less than before (4:42 and 9:32 against 5:38 and 10:54).
+iteration a little less than before (4:42 and 9:32 against 5:38 and 10:54). It reached 30% of the
+iteration at 19:01 with 32,016 violations (the first attempt's count at 30%), and held 24.6 GB
+resident at 16:50 with a peak of 38.4 GB. At that pace the iteration needs about 95 minutes, more
+than was left of the session when these lines were written; no routed database came of this pass.
 
-``make signoff`` was started for this pass. Its sign-off part was stopped before it began (the
-shell that runs the target's parts was killed, while the route and final stages went on under
-their own ``make final``), because a whole ``signoff run`` of the routed block would not have ended
-inside the session.
+Project scripts on this build
+-----------------------------
+
+The parts of ``make signoff`` that do not need the routed database ran on this build folder:
+``make scan-sim`` (188 s) and ``tests/reset_xcheck/run.sh`` (79 s), each with its bad cases.
+
+::
+
+   chain 0: 3874 flops, 3941 bits checked, 0 wrong
+   chain 8: 554 flops, 7260 bits checked, 0 wrong
+   normal case: SCAN SHIFT PASS: 9 chains, 0 s
+   scan_shift_chain_one_longer: fails as it must (SCAN SHIFT FAIL: 1 of 9 chains)
+   scan_shift_fab_chain_four_shorter: fails as it must (SCAN SHIFT FAIL: 1 of 9 chains)
+   SCAN SHIFT PASS
+   normal case: XCHECK PASS 151 checks
+   reset_xcheck_before_reset: fails as it must (XCHECK FAIL 1 of 152 checks)
+
+The reset check notes, as before, that Icarus cannot compile the RTL itself and simulates the RTL
+as elaborated by Yosys. ``make check-targets`` and the sign-off run wait for the final database.

@@ -40,7 +40,7 @@ The block is not signed off. The RTL is frozen at commit 9a0233a (see below). Th
 at full size with eight deficit banks, the testbench passes all ten of its runs, and the bench
 goals, coverage and mutants pass in `signoff`. The flow runs from synthesis through scan
 stitching, placement, the clock tree with its repairs and global routing (`cts-4`, `cts-6`), and
-the first full pass, `route-2`, is in detailed routing (`runs/route-2.rst`).
+the first full pass, `route-2`, has not finished its detailed route (`runs/route-2.rst`).
 
 RTL freeze: the RTL of commit 9a0233a is frozen (`runs/rtl-freeze.rst`). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -56,7 +56,8 @@ Closed:
 - Coverage (99.5% of lines, 98.1% of branches) and mutants run in CI.
 - Size: 144,794 synthesized cells with buffers and ties aside, under the 150,000 allowed.
 - Nine scan chains are stitched by placement, checked in CI (`make check-scan`) and shifted in a
-  gate-level simulation (`make scan-sim`, `runs/scan-stitch.rst`).
+  gate-level simulation (`make scan-sim`, `runs/scan-stitch.rst`); the simulation and its two bad
+  cases passed again on the build of `route-2` (188 s), as did the four-state reset check.
 - Macro clocks hang on the register tree 37 to 53 ps ahead of their launching registers, with at
   most one hold buffer on a macro input (`cts-4`).
 
@@ -78,9 +79,12 @@ Open, with figures:
   route and was not kept (`cts-5`).
 - Detailed routing has not finished on the design yet, so there is no GDS, no full `signoff run`
   and no whole run of `make signoff`. The detailed route of `route-2`, bounded to the router's
-  first iteration, reached 70% of it with 60,939 violations after 96 minutes and needed more than
-  the machine's 47 GB (`runs/route-2.rst`). Every check that needs the routed database or GDS
-  stands in `signoff/pending`.
+  first iteration, reached 70% of it with 60,939 violations after 96 minutes, then stalled on one
+  core with its memory past the machine's 47 GB, and was stopped. With jemalloc preloaded the
+  router holds about 10 to 25 GB between bursts of up to 37 GB and reached 30% of the iteration in
+  19 minutes (32,016 violations); at about ten minutes a tenth, the iteration needs about 95
+  minutes after 9 minutes of pin access (`runs/route-2.rst`). Every check that needs the routed
+  database or GDS stands in `signoff/pending`.
 - The 6-bit class round cannot see a word that falls 64 rounds behind (`doc/interface.rst`,
   Deficit rounds).
 - The token refill of a fanout class waits while that class is being debited, and is skipped for
