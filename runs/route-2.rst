@@ -119,8 +119,11 @@ with jemalloc the resident size falls back between them, where in the first atte
 used memory only grew. Pin access took 8 min 57 s against 14 min 32 s, and each tenth of the
 iteration a little less than before (4:42 and 9:32 against 5:38 and 10:54). It reached 30% of the
 iteration at 19:01 with 32,016 violations (the first attempt's count at 30%), and held 24.6 GB
-resident at 16:50 with a peak of 38.4 GB. At that pace the iteration needs about 95 minutes, more
-than was left of the session when these lines were written; no routed database came of this pass.
+resident at 16:50 with a peak of 38.4 GB; 40% came at 31:03 (27.7 GB reported), against 34:51 in
+the first attempt. At ten to twelve minutes a tenth, the iteration needs another 70 minutes or
+more, longer than was left of the session when these lines were written; no routed database came
+of this pass. The command ``make route`` with ``MAKE`` given a missing jemalloc
+(``JEMALLOC=/nonexistent``) stops with "No rule to make target '/nonexistent'", as it must.
 
 Project scripts on this build
 -----------------------------
