@@ -122,8 +122,8 @@ iteration at 19:01 with 32,016 violations (the first attempt's count at 30%), an
 resident at 16:50 with a peak of 38.4 GB; 40% came at 31:03 (27.7 GB reported), against 34:51 in
 the first attempt. At ten to twelve minutes a tenth, the iteration needs another 70 minutes or
 more, longer than was left of the session when these lines were written; no routed database came
-of this pass. The command ``make route`` with ``MAKE`` given a missing jemalloc
-(``JEMALLOC=/nonexistent``) stops with "No rule to make target '/nonexistent'", as it must.
+of this pass. Given a jemalloc that is not there, ``make -n build/mcs/route.odb
+JEMALLOC=/nonexistent`` stops with "No rule to make target '/nonexistent'", as it must.
 
 Project scripts on this build
 -----------------------------

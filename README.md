@@ -13,7 +13,7 @@ once for every copy. The block is one flat level, `mcs` (top module `mcs_top`), 
 
 Figures come from the runs named, on the commits given in `runs/index.rst`; the newest are from
 RTL 9a0233a, the RTL frozen for the first full pass, and from runs `cts-6` and `route-2` with the
-flow of commit 7cc49e9. Timing is at SS (0.63 V, 100 C) with 5% OCV
+flow of commits 7cc49e9 and 0844fbd. Timing is at SS (0.63 V, 100 C) with 5% OCV
 and 33 ps setup uncertainty.
 
 | target | specification | result | run |
