@@ -120,9 +120,10 @@ used memory only grew. Pin access took 8 min 57 s against 14 min 32 s, and each 
 iteration a little less than before (4:42 and 9:32 against 5:38 and 10:54). It reached 30% of the
 iteration at 19:01 with 32,016 violations (the first attempt's count at 30%), and held 24.6 GB
 resident at 16:50 with a peak of 38.4 GB; 40% came at 31:03 (27.7 GB reported), against 34:51 in
-the first attempt. At ten to twelve minutes a tenth, the iteration needs another 70 minutes or
-more, longer than was left of the session when these lines were written; no routed database came
-of this pass. Given a jemalloc that is not there, ``make -n build/mcs/route.odb
+the first attempt, and 50% at 46:18 (42.5 GB reported) against 51:47. At twelve to fifteen
+minutes a tenth the iteration needed over an hour more, longer than was left of the session, so
+the attempt was stopped at 17:11, past 50%, to let CI run on the commit being landed. No routed
+database came of this pass. Given a jemalloc that is not there, ``make -n build/mcs/route.odb
 JEMALLOC=/nonexistent`` stops with "No rule to make target '/nonexistent'", as it must.
 
 Project scripts on this build
