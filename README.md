@@ -81,7 +81,8 @@ Open, with figures:
   and no whole run of `make signoff`. The detailed route of `route-2`, bounded to the router's
   first iteration, reached 70% of it with 60,939 violations after 96 minutes, then stalled on one
   core with its memory past the machine's 47 GB, and was stopped. With jemalloc preloaded the
-  router held about 10 to 25 GB between bursts of up to 38 GB and reached 50% of the iteration in
+  router held 9 to 25 GB between bursts through 30% of the iteration (peak 38.4 GB; it reported
+  42.5 GB at 50%), and reached 50% of the iteration in
   46 minutes (32,016 violations), ahead of the first attempt, before it was stopped at the end of
   the session; the whole iteration needs about two hours with its 9 minutes of pin access
   (`runs/route-2.rst`). Every check that needs the routed
