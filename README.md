@@ -107,8 +107,8 @@ four-state reset check, the flow through global placement and scan stitching, th
 of the globally placed database (`signoff run --early`), and the floorplan and scan-chain checks
 with their bad cases. A fresh clone of 6880a57 took 1,868 s for it on this machine, with nothing
 else of size running, against the 20 minutes aimed at, and a fresh clone of 7cc49e9 passed in
-1,987 s beside two clock-tree runs; the later commits change documents, run records and the
-pending list only. Other targets:
+1,987 s beside two clock-tree runs, and one of bf2855a, with the route stage's jemalloc, in 2,037 s
+with nothing else running; the later commits change documents and run records only. Other targets:
 
 | target | what it does |
 | --- | --- |
