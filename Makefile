@@ -136,7 +136,7 @@ check-targets:
 signoff:
 	@status=0; \
 	$(MAKE) final || status=1; \
-	$(SIGNOFF) run signoff/mcs.toml --record --out build/signoff/mcs || status=1; \
+	$(SIGNOFF) run signoff/mcs.toml --record -j 12 --out build/signoff/mcs || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	tests/reset_xcheck/run.sh || status=1; \
 	$(MAKE) check-targets TARGETS_DB=$(BUILD)/final.odb || status=1; \
