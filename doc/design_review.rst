@@ -86,9 +86,9 @@ First review
        the trial global route ``groute-0`` of an older placement overflowed most around the group
        table and the fanout expander; the global route of the ``cts-4`` tree ended with no
        overflow after twelve extra iterations (``route-1``, M2 at 65.8%), and that of its repeat
-       ``cts-6`` after thirteen (M2 at 65.7%); detailed routing open: neither ``route-1`` nor
-       ``route-2`` finished its first iteration (``route-2`` reached 70% with 60,939 violations
-       before its memory passed the machine's)
+       ``cts-6`` after thirteen (M2 at 65.7%); detailed routing open: ``route-1`` and
+       ``route-2`` were stopped inside the router's first iteration, and ``route-3`` ended it with
+       121,099 violations, half of them on M2, and went on into the second
    * - DR-9
      - medium
      - After the full-cell credit bit was set, a queue with a balance of 100 kept its credit flag

@@ -273,3 +273,25 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 181,865
      - 31,168 (64% of the core)
      - ``route-2.rst``
+   * - groute-1
+     - 9a0233a (cts-6 database), script outside the flow
+     - setup repair on global-route parasitics, two bounded passes; stopped after 485 moves to leave memory to route-3
+     - -59.2 (global-route parasitics, at the stop)
+     - -16,657
+     - not reached
+     - not read
+     - not run
+     - 182,307 (444 buffers and 1 clone added, 3 buffers removed)
+     - +0.1%
+     - ``groute-1.rst``
+   * - route-3
+     - 9a0233a (cts-6 database), flow of 10bea83
+     - detailed route: iteration 0 ended; iteration 1 still running when this row was written (22:45)
+     - -124.9 (global-route parasitics, cts-6)
+     - -62,372
+     - -81.0 ps, TNS -18,031 ps
+     - none (global route)
+     - 121,099 after iteration 0
+     - 181,865
+     - 31,168 (64% of the core)
+     - ``route-3.rst``

@@ -1,0 +1,133 @@
+source flow/mcs/setup.tcl
+source flow/lib/flow.tcl
+# post-route timing ECO on the detailed-routed database. the router is the stage's largest step and
+# runs alone, with the route stage's twelve threads.
+set threads 12
+open_stage route {SS FF}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+# scan_en free and scan_mode held at 0, as in placement, so that shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $build_dir/reports
+file mkdir $reports
+# the repair is bounded as after the tree: two passes over the worst fifth of the failing endpoints
+set eco_repair_passes 2
+set eco_repair_share 20
+set eco_repair_iterations 2000
+# given -droute_end_iter 1, the router of route-3 went on into its second iteration after the first,
+# so 0 is given here for the first alone
+set eco_route_iterations 0
+
+# extracted parasitics of the routed wires. the kit gives one extraction model, read for both corners.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+define_process_corner -ext_model_index 0 X
+extract_routed $build_dir/eco_before.spef
+report_stage_timing eco_before
+puts [format "eco_before: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# the instances and their pin nets before the repair, so that the nets it changes can be rerouted
+proc net_pins {} {
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict lappend pins [$net getName] [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+proc inst_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
+  }
+  return $places
+}
+
+# the route stage places no fill, so there is none to take out here
+set pins_before [net_pins]
+set places_before [inst_places]
+global_route -start_incremental
+
+# repair on extracted parasitics. resized and new cells are legalized; the cells that the repair did
+# not touch stay where they are, so that their wires stay valid.
+repair_timing -setup -max_passes $eco_repair_passes -repair_tns $eco_repair_share -max_iterations $eco_repair_iterations
+repair_timing -hold -hold_margin $hold_margin
+set changed {}
+set places_after [inst_places]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq [dict get $places_after $name]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+# every net whose pins changed, or whose cells moved or changed master, loses its wires and is routed again
+set pins_after [net_pins]
+set places_after [inst_places]
+set moved [dict create]
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set name [$net getName]
+  set before {}
+  if {[dict exists $pins_before $name]} {
+    set before [lsort [dict get $pins_before $name]]
+  }
+  set after {}
+  if {[dict exists $pins_after $name]} {
+    set after [lsort [dict get $pins_after $name]]
+  }
+  set dirty [expr {$before ne $after}]
+  if {!$dirty} {
+    foreach pin $after {
+      if {[dict exists $moved [lindex $pin 0]]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [llength $changed] cells new, resized or moved; wires of $rerouted nets removed"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+puts "eco: [drt::detailed_route_num_drvs] DRC violations"
+check_antennas -report_file $reports/eco_antennas.rpt
+
+extract_routed $build_dir/eco_after.spef
+report_stage_timing eco
+puts [format "eco: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_design_area
+save_stage eco

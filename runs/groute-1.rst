@@ -1,0 +1,44 @@
+Setup repair on global-route parasitics
+=======================================
+
+The global-route stage repairs slew and capacitance only; no stage repairs timing after the
+tree, and the ``cts-6`` global route reads setup -124.9 ps (TNS -62,372 ps) against -17.8 ps on
+placement estimates after the tree. Run ``groute-1`` tried the repair that the stage leaves out, on
+a copy of that database, to judge it before the stage takes it up.
+
+It ran beside the detailed route of ``route-3``, from a script outside the project (the stage's
+own opening, then ``repair_timing -setup -max_passes 2 -repair_tns 20 -max_iterations 2000``, the
+bounds of the clock-tree stage's repair, then hold repair and an incremental global route), on
+three threads, with the ``SS`` and ``FF`` corners loaded and parasitics from the global routes,
+in a memory group of its own (12 GB).
+
+The repair's own lines (``EnTNS`` is the total negative slack over all endpoints):
+
+::
+
+   grtr_before: setup WNS -124.9 ps, TNS -62372.4 ps, 181865 cells, 13.5% SLVT
+   [INFO RSZ-0094] Found 1771 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 354 out of 1771 (20.00%) violating endpoints...
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS
+             | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          |            |
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -124.901 |   -48613.8 |   -62372.4
+        100* |       0 |      29 |      151 |      0 |     2 |    +0.0% |  -79.501 |   -39867.9 |   -53830.0
+        244* |       1 |      94 |      325 |      0 |     5 |    +0.1% |  -68.572 |   -29576.9 |   -42150.7
+        391* |       2 |     167 |      399 |      0 |    12 |    +0.1% |  -58.010 |   -22670.9 |   -24059.4
+        485* |       3 |     200 |      444 |      1 |    17 |    +0.1% |  -59.150 |   -21390.7 |   -16656.5
+
+In its first 50 minutes, 485 moves (444 buffers, 200 resized cells, 0.1% more area) took the
+worst slack from -124.9 to -59.2 ps and the total from -62,372 to -16,657 ps. The first endpoints
+were the lanes' pending-sum writes, later the arbitration loop of ``elig_arb``. Each move costs
+about six seconds, since the repair routes every changed net again to read its parasitics.
+
+At 19:22 the detailed router of ``route-3`` held 41 GB and the machine's free memory fell to
+1 GB, so the repair was stopped (``SIGSTOP``) and its memory group cut to 1 GB, which put 5 GB
+of it into swap. It did not reach its hold repair or the incremental global route, so this run
+says nothing yet of the hold slack, of the overflow after the new buffers, or of the whole run
+time of the two passes.
+
+What it decided: the global-route stage is to repair setup and hold on its own parasitics, bounded
+as above, before its antenna step, so that detailed routing starts from a worst slack near -60 ps
+rather than -125 ps. That changes the stage's inputs and reruns it and every stage after it, so it
+waits for the route of ``route-3`` to be judged first.

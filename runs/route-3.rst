@@ -1,0 +1,86 @@
+Detailed route of the cts-6 tree with jemalloc
+==============================================
+
+Run ``route-3`` is the detailed route of the ``cts-6`` global route (RTL 9a0233a, 181,865 cells,
+setup -124.9 ps and hold -81.0 ps on global-route parasitics, no overflow; ``runs/cts-5.rst`` and
+``runs/route-2.rst``). It ran in the build folder of ``route-2``, which was kept between the two
+sessions: ``make -n build/mcs/route.odb`` at commit 10bea83 listed the route stage's command and
+nothing before it, since the content of every earlier stage's inputs was unchanged. ``make final``
+started it at 18:25 with jemalloc preloaded (the Makefile's rule for the stage), on twelve threads
+(``flow/mcs/route.tcl``). Beside it ran a bounded timing repair on a copy of the global route
+(``runs/groute-1.rst``), in a memory group of its own, stopped and put into swap once the router
+needed the memory, and later a CI run of a fresh clone.
+
+First iteration
+---------------
+
+The router's own lines (elapsed time from the start of the iteration, which began 10 minutes
+after the stage, at 18:35):
+
+::
+
+   [INFO DRT-0166] Complete pin access.
+   [INFO DRT-0267] cpu time = 01:47:45, elapsed time = 00:09:07, memory = 2000.03 (MB), peak = 2141.92 (MB)
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.       elapsed time = 00:05:03, memory = 17822.98 (MB).
+       Completing 20% with 0 violations.       elapsed time = 00:09:31, memory = 30598.82 (MB).
+       Completing 30% with 32016 violations.   elapsed time = 00:19:21, memory = 13107.46 (MB).
+       Completing 40% with 32016 violations.   elapsed time = 00:31:55, memory = 27702.30 (MB).
+       Completing 50% with 32016 violations.   elapsed time = 00:47:45, memory = 42646.11 (MB).
+       Completing 60% with 60939 violations.   elapsed time = 01:10:44, memory = 23394.33 (MB).
+       Completing 70% with 60939 violations.   elapsed time = 01:32:14, memory = 40574.36 (MB).
+       Completing 80% with 82206 violations.   elapsed time = 02:18:13, memory = 14711.37 (MB).
+       Completing 90% with 82206 violations.   elapsed time = 02:40:49, memory = 33616.96 (MB).
+       Completing 100% with 100728 violations. elapsed time = 03:22:03, memory = 6135.73 (MB).
+   [INFO DRT-0199]   Number of violations = 121099.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      1      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0   2112      0   1334      0    233      0     82      0
+   EOL                  0      0   7018      0   1721      0   1468      0    200      0     71      0      9
+   Metal Spacing      272      0   3081      0   8225      0   4956      0   1090      0    622      0     44
+   Recheck             21      0  10177      0   7182      0   2356      0    548      0     83      0      4
+   Short                0      2  10259    448   3712    105   4153    136    633     26    652      6     13
+   eolKeepOut           0      0  33240      0   5873      0   7529      0   1038      0    336      0     27
+   [INFO DRT-0267] cpu time = 35:29:33, elapsed time = 03:22:17, memory = 3754.30 (MB), peak = 47607.37 (MB)
+   Total wire length = 1686377 um.
+   Total number of vias = 2551724.
+
+The iteration's pace was that of the jemalloc attempt of ``route-2`` to 50% (47:45 against
+46:18), and each later tenth took 21 to 46 minutes. Its memory came in bursts, as before: read
+from ``/proc`` the router held 45 to 46.5 GB resident at the end of the seventh tenth (VmHWM
+48.7 million kB), put 2.8 GB of its own pages into swap, and fell back to 6 GB when the burst
+ended, keeping eleven to twelve cores busy throughout. Half of all violations are on M2
+(``eolKeepOut``, shorts and spacing beside the cells' pins), where global routing had left
+65.7% of the layer in use.
+
+Second iteration
+----------------
+
+The stage did not stop after that iteration. Given ``-droute_end_iter 1``, the router went on
+into its iteration 1, so the stage's comment, which says that this bounds the router to its first
+iteration, is wrong; ``route-1`` and ``route-2``, stopped inside iteration 0, could not show it.
+The router's source was not read; the log shows it:
+
+::
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+A stopped router keeps nothing, so the run was left to go on: stopping it would have thrown away
+the 3 h 31 min of pin access and iteration 0, and a new stage bounded to iteration 0 alone would
+have needed as long again. The stage's script is left unchanged while the run goes on, since a
+change to its content reruns the stage; the comment is to be put right with the stage's next
+change.
+
+The second iteration reworks every part of the die with the violations of the first, and each
+tenth took about four times as long as the first tenths of iteration 0:
+
+::
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 121099 violations.
+       elapsed time = 00:19:27, memory = 25037.04 (MB).
+       Completing 20% with 121099 violations.
+       elapsed time = 00:40:33, memory = 43672.64 (MB).
+
+From 21:59 to 22:33 a CI run of a fresh clone of 28cca6b ran beside it (eight threads of its own
+at most, 2,065 s, passed).

@@ -12,13 +12,13 @@ once for every copy. The block is one flat level, `mcs` (top module `mcs_top`), 
 ## Targets and results
 
 Figures come from the runs named, on the commits given in `runs/index.rst`; the newest are from
-RTL 9a0233a, the RTL frozen for the first full pass, and from runs `cts-6` and `route-2` with the
-flow of commits 7cc49e9 and 0844fbd. Timing is at SS (0.63 V, 100 C) with 5% OCV
+RTL 9a0233a, the RTL frozen for the first full pass, and from runs `cts-6`, `route-3` (flow of
+commit 10bea83) and `groute-1`. Timing is at SS (0.63 V, 100 C) with 5% OCV
 and 33 ps setup uncertainty.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| core clock | 900 MHz (1.111 ns) at SS, setup and hold at SS and FF | setup WNS -17.8 ps after placement (place-8); after the tree and its bounded repair -17.8 ps, TNS -46.1 ps, hold WNS -45.8 ps (cts-4); on global-route parasitics -240.2 ps, and -124.9 ps (TNS -62,372 ps, hold -81.0 ps, TNS -18,031 ps) after electrical repair, with no timing repair after the tree (cts-6, the repeat of cts-4 that route-2 routes; route-1 read -135.8 ps on the same tree) | place-8, cts-4, cts-6 (9a0233a) |
+| core clock | 900 MHz (1.111 ns) at SS, setup and hold at SS and FF | setup WNS -17.8 ps after placement (place-8); after the tree and its bounded repair -17.8 ps, TNS -46.1 ps, hold WNS -45.8 ps (cts-4); on global-route parasitics -240.2 ps, and -124.9 ps (TNS -62,372 ps, hold -81.0 ps, TNS -18,031 ps) after electrical repair, with no timing repair after the tree (cts-6, the repeat of cts-4 that route-3 routes; route-1 read -135.8 ps on the same tree); a setup repair on those parasitics reached -59.2 ps (TNS -16,657 ps) before it was stopped (groute-1) | place-8, cts-4, cts-6, groute-1 (9a0233a) |
 | fabric credit clock | 800 MHz, asynchronous | setup met at placement, worst slack +399.8 ps in place-5; hold not yet timed alone | place-5 (938696d) |
 | west, east, north port budgets | 450, 560, 560 ps | in the SDC from the mean clock arrival; the west and north input registers are clocked 45 to 55 ps after that mean and fail hold by up to 44.3 ps at FF | cts-4 |
 | head update to first grant | at most 7 cycles | 6 | bench `test=latency` |
@@ -29,7 +29,7 @@ and 33 ps setup uncertainty.
 | cells | about 50,000 planned, 150,000 allowed in synthesis | 144,794 with buffers and ties aside (the size check's count; `signoff` size passes), 155,766 in all; 181,341 after the tree and 12,710 hold buffers | synth of place-8, cts-4 (9a0233a) |
 | scan | full scan, 8 chains on core_clk and 1 on fab_clk | 31,550 scan flops in chains of 3,874 or 3,875 and 554; the shift simulation passes on a stitched copy | place-8, `runs/scan-stitch.rst` |
 | clock tree | clock-pin slew at most 60 ps at TT; macros about 40 ps ahead of their registers; 25 ps spread inside `elig_arb` | slew 62.4 ps; macros 36.9 to 53.2 ps ahead, at most one hold buffer on a macro input; `elig_arb` spread 34.0 ps on placement estimates, 57.8 ps on global-route parasitics (cts-6) | cts-4, cts-6 |
-| signal layers | M1 to M7 | M2 to M7 in the flow; global route of the cts-4 tree ended with no overflow, twice | route-1, cts-6 |
+| signal layers | M1 to M7 | M2 to M7 in the flow; global route of the cts-4 tree ended with no overflow, twice; the detailed route's first iteration left 121,099 violations, half on M2 | route-1, cts-6, route-3 |
 | static IR drop | within 2% per rail | not analysed yet | |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage (9a0233a) |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 14 of 20 | signoff mutants (9a0233a) |
@@ -39,8 +39,10 @@ and 33 ps setup uncertainty.
 The block is not signed off. The RTL is frozen at commit 9a0233a (see below). The RTL is complete
 at full size with eight deficit banks, the testbench passes all ten of its runs, and the bench
 goals, coverage and mutants pass in `signoff`. The flow runs from synthesis through scan
-stitching, placement, the clock tree with its repairs and global routing (`cts-4`, `cts-6`), and
-the first full pass, `route-2`, has not finished its detailed route (`runs/route-2.rst`).
+stitching, placement, the clock tree with its repairs and global routing (`cts-4`, `cts-6`). The
+detailed route of `route-3` finished the router's first iteration on the whole block (121,099
+violations in 3 h 22 min) and was in its second when these figures were written; no detailed
+route has yet saved a database, so there is no GDS and no whole sign-off run (`runs/route-3.rst`).
 
 RTL freeze: the RTL of commit 9a0233a is frozen (`runs/rtl-freeze.rst`). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -77,16 +79,26 @@ Open, with figures:
   subtree, and the spread inside `elig_arb` is 34.0 ps against the 25 ps of DR-10. A tap change
   that halved that spread on placement estimates lost 43 ps of setup and 84 ps of hold at global
   route and was not kept (`cts-5`).
-- Detailed routing has not finished on the design yet, so there is no GDS, no full `signoff run`
-  and no whole run of `make signoff`. The detailed route of `route-2`, bounded to the router's
-  first iteration, reached 70% of it with 60,939 violations after 96 minutes, then stalled on one
-  core with its memory past the machine's 47 GB, and was stopped. With jemalloc preloaded the
-  router held 9 to 25 GB between bursts through 30% of the iteration (peak 38.4 GB; it reported
-  42.5 GB at 50%), and reached 50% of the iteration in
-  46 minutes (32,016 violations), ahead of the first attempt, before it was stopped at the end of
-  the session; the whole iteration needs about two hours with its 9 minutes of pin access
-  (`runs/route-2.rst`). Every check that needs the routed
-  database or GDS stands in `signoff/pending`.
+- Detailed routing has not saved a database yet, so there is no GDS, no full `signoff run` and
+  no whole run of `make signoff`. With jemalloc preloaded, the router of `route-3` finished its
+  first iteration in 3 h 22 min after 9 minutes of pin access, with 121,099 violations, half of
+  them on M2 beside the cells' pins (`eolKeepOut`, shorts, spacing). Its memory came in bursts of
+  up to 46.5 GB resident (2.8 GB of it in swap). The route stage passes
+  `-droute_end_iter 1` and says in a comment that this bounds the router to its first iteration,
+  but the router went on into its second iteration after the first, which it began at 21:58 and
+  whose tenths took about 20 minutes each; the comment is wrong, and is left as it is while that
+  run goes on, since a change to the stage's script reruns the stage. The earlier attempts
+  (`route-1`, `route-2`) were stopped inside the first iteration, once at 70% with the memory
+  past the machine's 47 GB under glibc's malloc (`runs/route-2.rst`). Every check that needs the
+  routed database or GDS stands in `signoff/pending`.
+- Detailed routing is slower than a session allows for a route and a sign-off together: one
+  iteration takes 3.5 hours with pin access. The next step is to start it from better global
+  routes: repair of setup on global-route parasitics took the worst slack from -124.9 to -59.2 ps
+  and the total from -62,372 to -16,657 ps in 485 moves (0.1% more area) before it was stopped
+  to leave memory to the router (`runs/groute-1.rst`); its hold repair and the overflow after it
+  were not reached. A post-route timing repair stage (`flow/mcs/eco.tcl`: extraction, bounded
+  setup and hold repair, rerouting of the changed nets) is written and not yet run or wired into
+  the Makefile.
 - The 6-bit class round cannot see a word that falls 64 rounds behind (`doc/interface.rst`,
   Deficit rounds).
 - The token refill of a fanout class waits while that class is being debited, and is skipped for
@@ -107,8 +119,9 @@ four-state reset check, the flow through global placement and scan stitching, th
 of the globally placed database (`signoff run --early`), and the floorplan and scan-chain checks
 with their bad cases. A fresh clone of 6880a57 took 1,868 s for it on this machine, with nothing
 else of size running, against the 20 minutes aimed at, and a fresh clone of 7cc49e9 passed in
-1,987 s beside two clock-tree runs, and one of bf2855a, with the route stage's jemalloc, in 2,037 s
-with nothing else running; the later commits change documents and run records only. Other targets:
+1,987 s beside two clock-tree runs, one of bf2855a, with the route stage's jemalloc, in 2,037 s
+with nothing else running, and one of 28cca6b in 2,065 s beside the twelve-thread detailed route of
+`route-3`; the later commits change documents and run records only. Other targets:
 
 | target | what it does |
 | --- | --- |
