@@ -12,6 +12,9 @@ foreach {layer adjustment} $layer_adjustments {
 set_placement_padding -global -left $dpl_padding -right $dpl_padding
 set reports $build_dir/reports
 file mkdir $reports
+# the setup repair's bounds: the worst fifth of the failing endpoints, and 600 moves
+set grt_repair_share 20
+set grt_repair_iterations 600
 
 # first routing
 # global_route stops with an error while any overflow is left.
@@ -20,15 +23,26 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
 
 # electrical repair on routed parasitics
-# setup and hold repair is not done here. On the cts-4 tree the first global route read -396 ps of
-# setup against -17.8 ps on placement parasitics, more than a bounded repair recovers, and the
-# tree's hold repair alone took 30 minutes at this size. Timing is read on the routed, extracted
-# database; no stage repairs it there yet.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
 check_placement -verbose
+
+# timing repair on routed parasitics
+# the tree's cts-6 global route read setup -124.9 ps after the electrical repair, against -17.8 ps
+# on placement estimates. a setup repair on the global routes took it to -59.2 ps, and the total
+# from -62,372 to -16,657 ps, in 485 moves and 50 minutes (groute-1), about six seconds a move, so
+# the repair is bounded by its move count. hold follows, with the tree stage's margin.
+estimate_parasitics -global_routing
+repair_timing -setup -max_passes $route_repair_passes -repair_tns $grt_repair_share -max_iterations $grt_repair_iterations
+report_stage_timing global_route_setup_repair
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
+check_placement -verbose
+global_connect
 
 # antennas
 set antenna_nets [check_antennas -report_file $reports/global_route_antennas.rpt]

@@ -14,13 +14,14 @@ file mkdir $reports
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 # no maze log: the router keeps it in memory, which passed 39 GB a quarter of the way into its
 # first iteration on this block.
-# the stage runs the router's first iteration only, which routes every net: 18 minutes of pin access
-# and about 85 of routing on twelve threads (route-1). the second iteration rips up and reroutes
-# every net again, and in a log published with the router's issues took 92% of the first's time, so
-# two would not end inside one working session with the stages before and after, and a stopped
-# router keeps nothing. the
+# the stage runs the router's first iteration only, which routes every net: 9 minutes of pin access
+# and 3 h 22 min of routing on twelve threads (route-3). -droute_end_iter counts from 0: given 1, the
+# router of route-3 went on into its second iteration, whose tenths took about 20 minutes each, and
+# a stopped router keeps nothing. a second detailed_route on a routed database does not go on as one
+# call would: on a small trial it took 63 violations to 49 in its first iteration and left them
+# there through two more, where one call of three iterations reached 8 (runs/route-3.rst). the
 # violations left are the stage's figure, and what sign-off finds of them stays in signoff/pending.
-set route_end_iteration 1
+set route_end_iteration 0
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 
 # the count stays a figure of the run, not a failure of the stage
