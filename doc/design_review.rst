@@ -88,7 +88,7 @@ First review
        overflow after twelve extra iterations (``route-1``, M2 at 65.8%), and that of its repeat
        ``cts-6`` after thirteen (M2 at 65.7%); detailed routing open: ``route-1`` and
        ``route-2`` were stopped inside the router's first iteration, and ``route-3`` ended it with
-       121,099 violations, half of them on M2, and went on into the second
+       121,099 violations, half of them on M2, and was stopped in the second
    * - DR-9
      - medium
      - After the full-cell credit bit was set, a queue with a balance of 100 kept its credit flag

@@ -38,7 +38,11 @@ of it into swap. It did not reach its hold repair or the incremental global rout
 says nothing yet of the hold slack, of the overflow after the new buffers, or of the whole run
 time of the two passes.
 
-What it decided: the global-route stage is to repair setup and hold on its own parasitics, bounded
-as above, before its antenna step, so that detailed routing starts from a worst slack near -60 ps
-rather than -125 ps. That changes the stage's inputs and reruns it and every stage after it, so it
-waits for the route of ``route-3`` to be judged first.
+It was ended at 23:23 without going further, once the global-route stage took up the repair.
+
+What it decided: the global-route stage now repairs setup on its own parasitics after the
+electrical repair, bounded to two passes over the worst fifth of the failing endpoints and to 600
+moves (about an hour at the pace above), then hold with the tree stage's 10 ps margin, and routes
+the moved cells' nets again before its antenna step (commit c0f570d), so that detailed routing
+starts from a worst slack near -60 ps rather than -125 ps. The stage's first run with it began at
+23:24 on the ``cts-6`` tree; its figures are not in this record.

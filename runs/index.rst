@@ -275,7 +275,7 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - ``route-2.rst``
    * - groute-1
      - 9a0233a (cts-6 database), script outside the flow
-     - setup repair on global-route parasitics, two bounded passes; stopped after 485 moves to leave memory to route-3
+     - setup repair on global-route parasitics, two bounded passes; stopped after 485 moves to leave memory to route-3, then ended
      - -59.2 (global-route parasitics, at the stop)
      - -16,657
      - not reached
@@ -286,7 +286,7 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - ``groute-1.rst``
    * - route-3
      - 9a0233a (cts-6 database), flow of 10bea83
-     - detailed route: iteration 0 ended; iteration 1 still running when this row was written (22:45)
+     - detailed route: iteration 0 ended; stopped 85 minutes into iteration 1, which would not have ended inside the session; no database saved
      - -124.9 (global-route parasitics, cts-6)
      - -62,372
      - -81.0 ps, TNS -18,031 ps

@@ -67,9 +67,9 @@ The router's source was not read; the log shows it:
 
 A stopped router keeps nothing, so the run was left to go on: stopping it would have thrown away
 the 3 h 31 min of pin access and iteration 0, and a new stage bounded to iteration 0 alone would
-have needed as long again. The stage's script is left unchanged while the run goes on, since a
-change to its content reruns the stage; the comment is to be put right with the stage's next
-change.
+have needed as long again. The stage's script was left unchanged while the run went on, since a
+change to its content reruns the stage; once the run was stopped, the stage was given 0 and its
+comment put right (commit c0f570d).
 
 The second iteration reworks every part of the die with the violations of the first, and each
 tenth took about four times as long as the first tenths of iteration 0:
@@ -83,4 +83,36 @@ tenth took about four times as long as the first tenths of iteration 0:
        elapsed time = 00:40:33, memory = 43672.64 (MB).
 
 From 21:59 to 22:33 a CI run of a fresh clone of 28cca6b ran beside it (eight threads of its own
-at most, 2,065 s, passed).
+at most, 2,065 s, passed). From 23:00 the router held 46 to 48.6 GB resident with up to 8 GB of
+its pages in swap, and for some minutes ran on two cores instead of twelve. At 23:23, 85 minutes
+into iteration 1 and past 20% of it but not 30%, it was stopped: at 20 to 40 minutes a tenth it
+needed three to five hours more, past the end of the session, which would have stopped it with
+nothing saved. The pass has no routed database.
+
+The router's iteration count, tried on a small design
+-----------------------------------------------------
+
+Two questions decide the next route: what ``-droute_end_iter`` counts, and whether a second
+``detailed_route`` on a routed database goes on where the first stopped, so that a route could
+span sessions. Both were tried, outside the project, on the small ``gcd`` example that the flow
+installs for the same kit, taken to global route by the flow's own Makefile, with this machine's
+OpenROAD on two threads:
+
+::
+
+   fresh global route, -droute_end_iter 0:   iteration 0 only            63 violations
+   fresh global route, -droute_end_iter 2:   iterations 0, 1, 2      63, 9, 8 violations
+   the first's routed database, a second
+   detailed_route -droute_end_iter 2:        iterations 0, 1, 2     49, 49, 49 violations
+
+The count starts at 0, so ``-droute_end_iter 0`` runs the first iteration alone, and the route
+stage now gives 0. A second call on a routed database keeps the wires (same length and vias) and
+took the violations from 63 to 49 in its first iteration, then left them there, where one call of
+three iterations reached 8: the router's repair does not carry over from one call to the next, so
+a route cannot be spread over sessions by calling the router again. On this block one iteration
+takes 3.5 hours with pin access, and iteration 1 went slower still, so one call of three
+iterations would take ten hours or more, longer than a session. The route stage therefore runs the
+first iteration alone, and the violations it leaves stand in ``signoff/pending`` until the router
+has fewer to make. The next candidate is a higher M2 adjustment in global routing, since half of
+the violations are on M2, to be judged by the layer's use at global route.
+

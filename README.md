@@ -41,8 +41,10 @@ at full size with eight deficit banks, the testbench passes all ten of its runs,
 goals, coverage and mutants pass in `signoff`. The flow runs from synthesis through scan
 stitching, placement, the clock tree with its repairs and global routing (`cts-4`, `cts-6`). The
 detailed route of `route-3` finished the router's first iteration on the whole block (121,099
-violations in 3 h 22 min) and was in its second when these figures were written; no detailed
-route has yet saved a database, so there is no GDS and no whole sign-off run (`runs/route-3.rst`).
+violations in 3 h 22 min), went on into its second, and was stopped there, since it would not have
+ended inside the session; no detailed route has yet saved a database, so there is no GDS and no
+whole sign-off run (`runs/route-3.rst`). The global-route stage now repairs setup and hold on its
+own parasitics (commit c0f570d); its first run had not ended when these figures were written.
 
 RTL freeze: the RTL of commit 9a0233a is frozen (`runs/rtl-freeze.rst`). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -82,23 +84,24 @@ Open, with figures:
 - Detailed routing has not saved a database yet, so there is no GDS, no full `signoff run` and
   no whole run of `make signoff`. With jemalloc preloaded, the router of `route-3` finished its
   first iteration in 3 h 22 min after 9 minutes of pin access, with 121,099 violations, half of
-  them on M2 beside the cells' pins (`eolKeepOut`, shorts, spacing). Its memory came in bursts of
-  up to 46.5 GB resident (2.8 GB of it in swap). The route stage passes
-  `-droute_end_iter 1` and says in a comment that this bounds the router to its first iteration,
-  but the router went on into its second iteration after the first, which it began at 21:58 and
-  whose tenths took about 20 minutes each; the comment is wrong, and is left as it is while that
-  run goes on, since a change to the stage's script reruns the stage. The earlier attempts
-  (`route-1`, `route-2`) were stopped inside the first iteration, once at 70% with the memory
-  past the machine's 47 GB under glibc's malloc (`runs/route-2.rst`). Every check that needs the
-  routed database or GDS stands in `signoff/pending`.
-- Detailed routing is slower than a session allows for a route and a sign-off together: one
-  iteration takes 3.5 hours with pin access. The next step is to start it from better global
-  routes: repair of setup on global-route parasitics took the worst slack from -124.9 to -59.2 ps
-  and the total from -62,372 to -16,657 ps in 485 moves (0.1% more area) before it was stopped
-  to leave memory to the router (`runs/groute-1.rst`); its hold repair and the overflow after it
-  were not reached. A post-route timing repair stage (`flow/mcs/eco.tcl`: extraction, bounded
-  setup and hold repair, rerouting of the changed nets) is written and not yet run or wired into
-  the Makefile.
+  them on M2 beside the cells' pins (`eolKeepOut`, shorts, spacing), with bursts of up to 46.5 GB
+  resident. Given `-droute_end_iter 1`, which the stage's comment said bounded it to the first
+  iteration, it went on into the second, at 20 to 40 minutes a tenth and with its memory past the
+  machine's, and was stopped 85 minutes in. The count starts at 0, and the stage now gives 0
+  (commit c0f570d). On a small trial design a second call of the router on a routed database
+  did not go on repairing as one call does (49 violations left through three iterations, against
+  8 in one call), so a route cannot be spread over sessions that way, and three iterations of
+  this block would take ten hours or more: the stage runs one, and its violations are to be
+  listed in `signoff/pending` (`runs/route-3.rst`). Every check that needs the routed database or
+  GDS stands there now.
+- Setup on global-route parasitics: a repair on them took the worst slack from -124.9 to
+  -59.2 ps and the total from -62,372 to -16,657 ps in 485 moves (0.1% more area) before it was
+  stopped to leave memory to the router (`runs/groute-1.rst`). The global-route stage now makes
+  that repair, bounded to 600 moves, and a hold repair after it; its hold slack and overflow are
+  not known yet. A post-route timing repair stage (`flow/mcs/eco.tcl`: extraction, bounded setup
+  and hold repair, rerouting of the changed nets) is written and not yet run or wired into the
+  Makefile; by the small trial above, a second call of the router repairs little of what the
+  first route left.
 - The 6-bit class round cannot see a word that falls 64 rounds behind (`doc/interface.rst`,
   Deficit rounds).
 - The token refill of a fanout class waits while that class is being debited, and is skipped for
