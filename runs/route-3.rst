@@ -116,3 +116,28 @@ first iteration alone, and the violations it leaves stand in ``signoff/pending``
 has fewer to make. The next candidate is a higher M2 adjustment in global routing, since half of
 the violations are on M2, to be judged by the layer's use at global route.
 
+
+M2 at 0.45 in global routing
+----------------------------
+
+A global route of the ``cts-6`` tree alone (``global_route -allow_congestion``, before any repair,
+from a script outside the project on two threads) with M2 derated to 0.45 instead of 0.30, the
+other layers as in ``flow/mcs/setup.tcl``, ended with no overflow:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              765920        534191           69.75%             0 /  0 /  0
+   M3             1585757        864782           54.53%             0 /  0 /  0
+   M4             1364483        874421           64.08%             0 /  0 /  0
+   M5             1207613        297596           24.64%             0 /  0 /  0
+   M6              915224        375793           41.06%             0 /  0 /  0
+   M7              806478         34065            4.22%             0 /  0 /  0
+   Total          6645475       2980848           44.86%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2140273 um
+   [INFO GRT-0303] Global routing runtime = 00:10:15
+
+Against the stage's global route of the same tree (``runs/route-2.rst``), M2 carries 18% less
+(534,191 against 654,664), M4 10% more (874,421 against 797,217) and the wire is 3% longer
+(2,140,273 against 2,072,942 um). The global-route stage now gives M2 0.45 (placement keeps
+0.30); whether the detailed route leaves fewer violations on M2 is for its next run to show.
