@@ -44,5 +44,7 @@ What it decided: the global-route stage now repairs setup on its own parasitics 
 electrical repair, bounded to two passes over the worst fifth of the failing endpoints and to 600
 moves (about an hour at the pace above), then hold with the tree stage's 10 ps margin, and routes
 the moved cells' nets again before its antenna step (commit c0f570d), so that detailed routing
-starts from a worst slack near -60 ps rather than -125 ps. The stage's first run with it began at
-23:24 on the ``cts-6`` tree; its figures are not in this record.
+starts from a worst slack near -60 ps rather than -125 ps. A first run of the stage with it began
+at 23:24 on the ``cts-6`` tree and was stopped 20 minutes in, when the stage was also given a
+higher M2 adjustment (``runs/route-3.rst``); the second began at 23:44. Its figures are not in this
+record.
