@@ -46,5 +46,6 @@ moves (about an hour at the pace above), then hold with the tree stage's 10 ps m
 the moved cells' nets again before its antenna step (commit c0f570d), so that detailed routing
 starts from a worst slack near -60 ps rather than -125 ps. A first run of the stage with it began
 at 23:24 on the ``cts-6`` tree and was stopped 20 minutes in, when the stage was also given a
-higher M2 adjustment (``runs/route-3.rst``); the second began at 23:44. Its figures are not in this
-record.
+higher M2 adjustment; that second run was stopped at its first timing report, which the higher
+adjustment had made far worse, and the adjustment taken back (``runs/route-3.rst``). The third
+began at 00:02. Its figures are not in this record.

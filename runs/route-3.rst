@@ -139,5 +139,18 @@ other layers as in ``flow/mcs/setup.tcl``, ended with no overflow:
 
 Against the stage's global route of the same tree (``runs/route-2.rst``), M2 carries 18% less
 (534,191 against 654,664), M4 10% more (874,421 against 797,217) and the wire is 3% longer
-(2,140,273 against 2,072,942 um). The global-route stage now gives M2 0.45 (placement keeps
-0.30); whether the detailed route leaves fewer violations on M2 is for its next run to show.
+(2,140,273 against 2,072,942 um). The global-route stage was given M2 0.45 (commit 0a8c9e1) and
+run again from 23:44 with its new timing repair. Its own line before any repair read:
+
+::
+
+   M2              765920        540482           70.57%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2158913 um
+   global_route_before_repair: setup WNS -326.5 ps, TNS -415934.1 ps, 181348 cells, 13.5% SLVT
+
+against ``setup WNS -240.2 ps, TNS -128221.8 ps`` for the same tree with M2 at 0.30: the wires
+moved off M2 climb through more of the kit's resistive vias and run longer, and the total
+negative slack trebled. That is more than the repair after it was shown to recover (``groute-1``)
+for a gain on M2 that no detailed route has shown, so the stage went back to 0.30 and its run was
+started again at 00:02 with the timing repair alone. Fewer M2 violations are to be sought where
+they cost no timing: in the cells' spacing and the pin access, not the layer adjustment.

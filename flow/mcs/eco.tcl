@@ -9,8 +9,6 @@ read_constraints $sdc_func
 # scan_en free and scan_mode held at 0, as in placement, so that shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
-# as in the global-route stage
-set layer_adjustments [dict replace $layer_adjustments M2 0.45]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -6,10 +6,6 @@ read_constraints $sdc_func
 # scan_en free and scan_mode held at 0, as in placement
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
-# M2 is derated to 0.45 here, where placement keeps setup.tcl's 0.30: half of the violations that
-# detailed routing left (route-3) were on M2, at 65.7% of the layer in use. on the cts-6 tree, 0.45
-# cut the M2 demand from 654,664 to 534,191 with no overflow, for 3% more wire (runs/route-3.rst).
-set layer_adjustments [dict replace $layer_adjustments M2 0.45]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -44,8 +44,8 @@ detailed route of `route-3` finished the router's first iteration on the whole b
 violations in 3 h 22 min), went on into its second, and was stopped there, since it would not have
 ended inside the session; no detailed route has yet saved a database, so there is no GDS and no
 whole sign-off run (`runs/route-3.rst`). The global-route stage now repairs setup and hold on its
-own parasitics (commit c0f570d) and derates M2 to 0.45 (0a8c9e1); its first run with both had not
-ended when these figures were written.
+own parasitics (commit c0f570d); its first run with that repair had not ended when these figures
+were written.
 
 RTL freeze: the RTL of commit 9a0233a is frozen (`runs/rtl-freeze.rst`). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -99,8 +99,9 @@ Open, with figures:
   -59.2 ps and the total from -62,372 to -16,657 ps in 485 moves (0.1% more area) before it was
   stopped to leave memory to the router (`runs/groute-1.rst`). The global-route stage now makes
   that repair, bounded to 600 moves, and a hold repair after it; its hold slack and overflow are
-  not known yet. It also derates M2 to 0.45 where placement keeps 0.30: on the cts-6 tree that
-  cut the M2 demand by 18% with no overflow, for 3% more wire (`runs/route-3.rst`). A post-route timing repair stage (`flow/mcs/eco.tcl`: extraction, bounded setup
+  not known yet. Derating M2 to 0.45 in global routing, against half of the router's violations
+  being on M2, cut the M2 demand by 18% with no overflow, but took the setup TNS before repair from
+  -128,222 to -415,934 ps, and was taken back (`runs/route-3.rst`). A post-route timing repair stage (`flow/mcs/eco.tcl`: extraction, bounded setup
   and hold repair, rerouting of the changed nets) is written and not yet run or wired into the
   Makefile; by the small trial above, a second call of the router repairs little of what the
   first route left.
