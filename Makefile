@@ -63,7 +63,7 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/lib/layout_image.tcl
 
 # clock tree, routing and fill
 cts_inputs := $(BUILD)/place.odb flow/mcs/cts.tcl flow/lib/clock_tree.tcl $(SDC) $(FLOW_COMMON)
-global_route_inputs := $(BUILD)/cts.odb flow/mcs/global_route.tcl $(SDC) $(FLOW_COMMON)
+global_route_inputs := $(BUILD)/cts.odb flow/mcs/global_route.tcl flow/lib/routing.tcl $(SDC) $(FLOW_COMMON)
 route_inputs := $(BUILD)/global_route.odb flow/mcs/route.tcl $(FLOW_COMMON)
 final_inputs := $(BUILD)/route.odb flow/mcs/final.tcl $(FLOW_COMMON)
 BACKEND_STAGES := cts global_route route final

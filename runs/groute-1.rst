@@ -48,4 +48,4 @@ starts from a worst slack near -60 ps rather than -125 ps. A first run of the st
 at 23:24 on the ``cts-6`` tree and was stopped 20 minutes in, when the stage was also given a
 higher M2 adjustment; that second run was stopped at its first timing report, which the higher
 adjustment had made far worse, and the adjustment taken back (``runs/route-3.rst``). The third
-began at 00:02. Its figures are not in this record.
+began at 00:01. Its figures are not in this record.

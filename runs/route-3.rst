@@ -152,5 +152,5 @@ against ``setup WNS -240.2 ps, TNS -128221.8 ps`` for the same tree with M2 at 0
 moved off M2 climb through more of the kit's resistive vias and run longer, and the total
 negative slack trebled. That is more than the repair after it was shown to recover (``groute-1``)
 for a gain on M2 that no detailed route has shown, so the stage went back to 0.30 and its run was
-started again at 00:02 with the timing repair alone. Fewer M2 violations are to be sought where
+started again at 00:01 with the timing repair alone. Fewer M2 violations are to be sought where
 they cost no timing: in the cells' spacing and the pin access, not the layer adjustment.

@@ -1,17 +1,10 @@
 source flow/mcs/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/routing.tcl
 # post-route timing ECO on the detailed-routed database. the router is the stage's largest step and
 # runs alone, with the route stage's twelve threads.
 set threads 12
-open_stage route {SS FF}
-set ::clock_tree_built 1
-read_constraints $sdc_func
-# scan_en free and scan_mode held at 0, as in placement, so that shift paths get hold repair too
-unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_routing_stage route
 set reports $build_dir/reports
 file mkdir $reports
 # the repair is bounded as after the tree: two passes over the worst fifth of the failing endpoints

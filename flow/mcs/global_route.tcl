@@ -1,14 +1,7 @@
 source flow/mcs/setup.tcl
 source flow/lib/flow.tcl
-open_stage cts {SS FF}
-set ::clock_tree_built 1
-read_constraints $sdc_func
-# scan_en free and scan_mode held at 0, as in placement
-unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/lib/routing.tcl
+open_routing_stage cts
 set_placement_padding -global -left $dpl_padding -right $dpl_padding
 set reports $build_dir/reports
 file mkdir $reports
