@@ -48,4 +48,19 @@ starts from a worst slack near -60 ps rather than -125 ps. A first run of the st
 at 23:24 on the ``cts-6`` tree and was stopped 20 minutes in, when the stage was also given a
 higher M2 adjustment; that second run was stopped at its first timing report, which the higher
 adjustment had made far worse, and the adjustment taken back (``runs/route-3.rst``). The third
-began at 00:01. Its figures are not in this record.
+began at 00:01 (commit 15a8f3d). Its setup repair ran its 600 moves in 28 minutes, and its own
+lines, read from ``build/mcs/logs/global_route.log`` while its hold repair went on, are:
+
+::
+
+   global_route_before_repair: setup WNS -240.2 ps, TNS -128221.8 ps, 181348 cells, 13.5% SLVT
+   [INFO RSZ-0094] Found 1771 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 494 buffers.
+   [INFO RSZ-0051] Resized 1479 instances: 115 up, 0 up match, 0 down, 1364 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   global_route_setup_repair: setup WNS -54.3 ps, TNS -4174.1 ps, 182355 cells, 14.2% SLVT
+   [INFO RSZ-0046] Found 4101 endpoints with hold violations.
+
+The repair's 1,364 threshold swaps raised the SLVT share from 13.5 to 14.2% of cells, against the
+25% allowed. The hold repair, the stage's incremental global route and its final figures had not
+ended when this record was written, at 01:25.

@@ -44,8 +44,9 @@ detailed route of `route-3` finished the router's first iteration on the whole b
 violations in 3 h 22 min), went on into its second, and was stopped there, since it would not have
 ended inside the session; no detailed route has yet saved a database, so there is no GDS and no
 whole sign-off run (`runs/route-3.rst`). The global-route stage now repairs setup and hold on its
-own parasitics (commit c0f570d); its first run with that repair had not ended when these figures
-were written.
+own parasitics (commit c0f570d); in its first run with that repair setup came to -54.3 ps
+(TNS -4,174 ps) before the hold repair, and the run had not ended when these figures were written
+(`runs/groute-1.rst`).
 
 RTL freeze: the RTL of commit 9a0233a is frozen (`runs/rtl-freeze.rst`). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -98,8 +99,9 @@ Open, with figures:
 - Setup on global-route parasitics: a repair on them took the worst slack from -124.9 to
   -59.2 ps and the total from -62,372 to -16,657 ps in 485 moves (0.1% more area) before it was
   stopped to leave memory to the router (`runs/groute-1.rst`). The global-route stage now makes
-  that repair, bounded to 600 moves, and a hold repair after it; its hold slack and overflow are
-  not known yet. Derating M2 to 0.45 in global routing, against half of the router's violations
+  that repair, bounded to 600 moves, and a hold repair after it. Its first run on the cts-6 tree
+  read setup -54.3 ps and TNS -4,174 ps after the setup repair (14.2% SLVT); its hold repair,
+  overflow and final figures were not known when this was written. Derating M2 to 0.45 in global routing, against half of the router's violations
   being on M2, cut the M2 demand by 18% with no overflow, but took the setup TNS before repair from
   -128,222 to -415,934 ps, and was taken back (`runs/route-3.rst`). A post-route timing repair stage (`flow/mcs/eco.tcl`: extraction, bounded setup
   and hold repair, rerouting of the changed nets) is written and not yet run or wired into the
