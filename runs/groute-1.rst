@@ -63,4 +63,4 @@ lines, read from ``build/mcs/logs/global_route.log`` while its hold repair went 
 
 The repair's 1,364 threshold swaps raised the SLVT share from 13.5 to 14.2% of cells, against the
 25% allowed. The hold repair, the stage's incremental global route and its final figures had not
-ended when this record was written, at 01:25.
+ended when this record was written, at 01:22.

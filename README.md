@@ -18,7 +18,7 @@ and 33 ps setup uncertainty.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| core clock | 900 MHz (1.111 ns) at SS, setup and hold at SS and FF | setup WNS -17.8 ps after placement (place-8); after the tree and its bounded repair -17.8 ps, TNS -46.1 ps, hold WNS -45.8 ps (cts-4); on global-route parasitics -240.2 ps, and -124.9 ps (TNS -62,372 ps, hold -81.0 ps, TNS -18,031 ps) after electrical repair, with no timing repair after the tree (cts-6, the repeat of cts-4 that route-3 routes; route-1 read -135.8 ps on the same tree); a setup repair on those parasitics reached -59.2 ps (TNS -16,657 ps) before it was stopped (groute-1) | place-8, cts-4, cts-6, groute-1 (9a0233a) |
+| core clock | 900 MHz (1.111 ns) at SS, setup and hold at SS and FF | setup WNS -17.8 ps after placement (place-8); after the tree and its bounded repair -17.8 ps, TNS -46.1 ps, hold WNS -45.8 ps (cts-4); on global-route parasitics -240.2 ps, and -124.9 ps (TNS -62,372 ps, hold -81.0 ps, TNS -18,031 ps) after electrical repair, with no timing repair after the tree (cts-6, the repeat of cts-4 that route-3 routes; route-1 read -135.8 ps on the same tree); a setup repair on those parasitics reached -59.2 ps (TNS -16,657 ps) before it was stopped (groute-1), and the global-route stage's own, bounded to 600 moves, -54.3 ps (TNS -4,174 ps) before its hold repair | place-8, cts-4, cts-6, groute-1 (9a0233a) |
 | fabric credit clock | 800 MHz, asynchronous | setup met at placement, worst slack +399.8 ps in place-5; hold not yet timed alone | place-5 (938696d) |
 | west, east, north port budgets | 450, 560, 560 ps | in the SDC from the mean clock arrival; the west and north input registers are clocked 45 to 55 ps after that mean and fail hold by up to 44.3 ps at FF | cts-4 |
 | head update to first grant | at most 7 cycles | 6 | bench `test=latency` |
