@@ -56,9 +56,12 @@ modes = ["shift"]
 from = ["core_rst_n", "fab_rst_n"]
 reason = "scan_mode passes both reset ports past their synchronizers to every flop, and the tester holds them steady while it shifts"
 
+# the credit FIFO's Gray pointers, by the names that synthesis gives their registers: the write
+# pointer's register is named after the synchronizer's input (u_write_pointer_sync.data_in), and the
+# read pointer's top bit is merged with read_binary[4], which equals it in Gray code
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_credit_intake.u_credit_fifo.write_gray", "u_credit_intake.u_credit_fifo.read_gray"]
+from = ["u_credit_intake.u_credit_fifo.u_write_pointer_sync.data_in[*]_reg", "u_credit_intake.u_credit_fifo.read_gray[*]_reg", "u_credit_intake.u_credit_fifo.read_binary[4]_reg"]
 reason = "credit FIFO pointers in Gray code, each into a sync_2ff in the other domain"
 
 [[crossing]]
