@@ -31,7 +31,11 @@ setattr -set keep 1 reset_stage*/t:\$*dff*
 
 # generic synthesis, flat
 # the kit's full-adder map and yosys's own abc are left out: abc maps the whole netlist once, for delay.
-synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# -nordff keeps registers out of the memories' read ports: folded in, six registers of each lane's
+# charge queue (48 flops, read by head_charge_round) came back from memory mapping with no name, and
+# sign-off's rtl check then left 4,803 registers and the banks' read addresses unmatched. with it,
+# rtl passes on the scan-swapped netlist.
+synth -top $design -flatten -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge
