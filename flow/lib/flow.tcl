@@ -85,3 +85,31 @@ proc report_stage_timing {stage} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, %d cells, %.1f%% SLVT" $stage \
     [sta::worst_slack -max] [sta::total_negative_slack -max] $cells [expr {100.0 * $slvt / $cells}]]
 }
+
+# a buffer at each input port that matches one of the patterns, placed at its pin, unless the port
+# already drives a single buffer. insert_buffer is given both names, since it crashes without them.
+proc buffer_inputs {patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set tag [regsub -all {[^A-Za-z0-9]} $name _]
+    insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell [lindex $::port_buffer 0] \
+      -location [list $x $y] -buffer_name port_in_$tag -net_name port_in_${tag}_net
+    incr count
+  }
+  puts "input buffers: $count"
+}

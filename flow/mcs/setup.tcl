@@ -39,6 +39,10 @@ set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer {BUFx2_ASAP7_75t_L A Y}
+# inputs that get a buffer at the pin in the place stage; the data inputs keep their straight path to
+# the port registers, whose hold the tree and its repair look after
+set buffered_inputs {fab_rst_n scan_in*}
+set tie_separation 0.5
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set slvt_share_max 0.25
