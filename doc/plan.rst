@@ -255,6 +255,12 @@ rounded to the site and the row, with a 1.08 um margin on each side:
    * - die_area_um2
      - 49,351.3
 
+The outline follows the synthesized area. The synthesis of commit 19607c5 (``-nordff``) gives
+21,810.7 um2 of cells on the same RTL, so the flow of commit e3c500a builds a core of 311.202 x
+155.520 um and a die of 313.362 x 157.680 um (49,411.0 um2), run ``groute-2``. The table above
+stays the figure of the frozen RTL's first full pass (``route-5``, ``route-6``) until a routed
+run of the newer flow lands.
+
 .. list-table::
    :header-rows: 1
 

@@ -317,3 +317,25 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 182,355 before fill
      - 31,218 (65% of the core)
      - ``route-5.rst``
+   * - route-6
+     - 9a0233a, flow of 3db7216, from an empty build folder; sign-off configuration of 889dd10
+     - make signoff end to end; the whole sign-off run ended SIGNOFF OPEN (20 passed, 8 open, nothing failing off the pending list)
+     - -117.0 (sign-off, routed parasitics, SS)
+     - 1,641 endpoints, -39,880 in all (sign-off)
+     - -52.5 ps at SS, -45.7 ps at FF, 1,374 endpoints (sign-off)
+     - none (global route)
+     - 120,902 after iteration 0; 54,413 markers in the router's report, spread over the die
+     - 182,355 before fill
+     - 31,218 (65% of the core)
+     - ``route-6.rst``
+   * - groute-2
+     - 9a0233a, flow of e3c500a (synthesis with -nordff, tie cells per pin, input buffers), from an empty folder
+     - global route (not routed); rtl and crossings checked on its scan-swapped netlist, both pass
+     - -40.0 (global-route parasitics, after the bounded repair; -152.7 before it)
+     - -410
+     - -160.1 ps (a scan shift path behind a slow clock gate), TNS -15,458 ps (global route, not repaired)
+     - none (global route)
+     - not routed
+     - 182,242
+     - 31,140 (64% of the core)
+     - ``groute-2.rst``

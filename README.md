@@ -46,9 +46,21 @@ streamed the GDS. `route-5` ran `make signoff` again from an empty build folder 
 596bb2c: every stage repeated `route-4`'s figures exactly, and the whole sign-off run (func and
 shift at SS, TT and FF) ended with setup slack -117.0 ps and hold -52.5 ps, 5,531 shorts in the
 GDS, clock-pin slew 88.6 ps at TT and 2.33% IR drop; the scan shift simulation and the reset check
-passed and the `elig_arb` skew read 57.5 ps. `signoff/pending` holds every item that fails, with
-its figure from that run (`runs/route-5.rst`); `runs/signoff.csv` is that run's record. The
-figures of this README come from `route-5` unless another run is named.
+passed and the `elig_arb` skew read 57.5 ps. `route-6` (`make signoff` from an empty build folder
+at commit 3db7216, sign-off configuration of 889dd10) repeated those figures, and its whole
+sign-off run ended `SIGNOFF OPEN`: 20 groups pass, and rtl, routing, ir, drc, lvs, slack, clocks
+and electrical are open, each on its row of `signoff/pending` with its figure
+(`runs/route-6.rst`); `runs/signoff.csv` is that run's record, unchanged since `route-4`. The
+figures of this README come from `route-5` and `route-6` unless another run is named.
+
+The flow of commit e3c500a, after those runs, changes three things that their reports called
+for: synthesis keeps registers out of the memories' read ports (`-nordff`), so that no register
+loses its RTL name, and sign-off's rtl check passes on its scan-swapped netlist; each constant pin
+gets a tie cell of its own, where one tie-high cell drove 526 pins with 15 ns of slew; and
+`fab_rst_n` and the scan inputs get a buffer at their pins. It has been run to global route
+(`groute-2`: setup -40.0 ps after the bounded repair, TNS -410 ps, 11.5% less wire, an `elig_arb`
+spread of 18.7 ps on placement estimates, hold -160.1 ps behind one slow clock gate), not yet
+routed or signed off (`runs/groute-2.rst`).
 
 RTL freeze: the RTL of commit 9a0233a is frozen (`runs/rtl-freeze.rst`). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
@@ -56,6 +68,9 @@ The die outline that the 52% starting utilization gives is in `doc/plan.rst` (Fl
 
 Closed:
 
+- Clock-domain crossings: with the credit FIFO's synchroniser entry naming the registers that
+  synthesis builds (the write pointer named after its synchronizer's input, the read pointer's
+  top bit merged with `read_binary[4]`), sign-off's crossings check passes 7 of 7 (`route-6`).
 - The round-robin pointers of `elig_arb` load through a hold multiplexer on the free clock, where
   each had a clock gate whose own subtree put its clock pin 110 to 120 ps ahead of the registers
   that compute its enable. Placement reads -17.8 ps on one endpoint (place-8), and after the tree
