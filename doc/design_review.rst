@@ -89,8 +89,9 @@ First review
        ``cts-6`` after thirteen (M2 at 65.7%); detailed routing open: ``route-1`` and
        ``route-2`` were stopped inside the router's first iteration, and ``route-3`` ended it with
        121,099 violations, half of them on M2, and was stopped in the second; ``route-4`` and
-       ``route-5`` (``make signoff``) ended the first iteration with 120,902 violations and
-       streamed the GDS, in which sign-off traced 5,531 shorts (open)
+       ``route-5`` and ``route-6`` (``make signoff``) ended the first iteration with 120,902
+       violations and streamed the GDS, in which sign-off traced 5,531 shorts; the router's
+       markers lie over the whole die, not around the group table (``route-6``) (open)
    * - DR-9
      - medium
      - After the full-cell credit bit was set, a queue with a balance of 100 kept its credit flag
@@ -115,7 +116,8 @@ First review
        placement estimates did not carry over; on the routed block of ``route-5``, ``make
        check-targets`` reads 57.5 ps over the 4,613 registers of ``elig_arb`` and sign-off's
        worst setup path, -117.0 ps at SS, is the loop's round-robin pointer to an eligibility
-       flag (open)
+       flag, the same in ``route-6``; the flow of e3c500a reads 18.7 ps on placement estimates
+       (``groute-2``), which, as ``cts-5`` showed, may not carry over to routed wires (open)
 
 Second review
 -------------

@@ -77,3 +77,32 @@ database, then found the synthesis inputs changed and rebuilt synthesis to the s
 build folder with the new flow, so the scan shift simulation of this run tested the chains of
 the flow of e3c500a, not those of the routed block; ``make check-targets`` read the routed block
 (``final.odb``), which make does not rebuild for it. Their lines are in the addendum below.
+
+Addendum: the scripts' lines
+----------------------------
+
+``make signoff`` ended at 00:00 with status 1, as it must while any part fails::
+
+   scan stitch: 9 chains, lengths 3868/3869/3868/3869/3868/3869/3868/3869 (core_clk) and 554 (fab_clk), 48229 um of SI wire
+   normal case: SCAN SHIFT PASS: 9 chains, 0 s
+   scan_shift_chain_one_longer: fails as it must (SCAN SHIFT FAIL: 1 of 9 chains)
+   scan_shift_fab_chain_four_shorter: fails as it must (SCAN SHIFT FAIL: 1 of 9 chains)
+   normal case: XCHECK PASS 151 checks
+   reset_xcheck_before_reset: fails as it must (XCHECK FAIL 1 of 152 checks)
+   PASS slvt share: 14.2% (25857 of 182355 cells, taps, fillers and decaps left out), limit 25%
+   FAIL utilization: build/mcs/logs/floorplan.log is from another floorplan (core 311.202 x 155.520 um, macros 3370.8 um2), this core is 310.824 x 155.520 um with 3370.8 um2 of macros
+   PASS outline: die 312.984 x 157.680 um, rectangle, 1.985 to 1 west to east, core 1.999 to 1
+   clock core_clk: 31019 flops, arrival 370.0 to 486.8 ps, skew 116.7 ps (SS, ...)
+   clock fab_clk: 568 flops, arrival 219.4 to 267.3 ps, skew 48.0 ps (SS, ...)
+   FAIL elig_arb skew: 57.5 ps over 4613 flops (411.7 ps at u_elig_arb.g_class[3].u_round_robin.from_pointer[59]_reg/CLK,
+        469.2 ps at u_elig_arb.charge_pending[41]_reg/CLK), limit 25 ps, 48 flops without a hierarchical name left out
+
+The scan chains shifted are those of the rebuilt stitch (lengths 3,868 and 3,869, from the
+``-nordff`` synthesis), not the routed block's (3,874 and 3,875). The four-state reset check
+compiled the RTL through Yosys, as it does whenever Icarus refuses the RTL (its note lists
+Icarus's errors). The utilization item failed because the floorplan log that it reads had been
+rewritten by that rebuild: the check refuses a log of another floorplan, as it must; this run's
+own floorplan line, in make's output, is that of ``route-5`` (cells 21,747.3 um2, macros
+3,370.8 um2, core 310.824 x 155.520 um), which gave 52.0% there. The ``elig_arb`` skew is
+``route-5``'s. The README now says that no flow change may land in a checkout while ``make signoff`` runs in
+it.

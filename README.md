@@ -142,9 +142,10 @@ with their bad cases. A fresh clone of 6880a57 took 1,868 s for it on this machi
 else of size running, against the 20 minutes aimed at, and a fresh clone of 7cc49e9 passed in
 1,987 s beside two clock-tree runs, one of bf2855a, with the route stage's jemalloc, in 2,037 s
 with nothing else running, one of 28cca6b in 2,065 s beside the twelve-thread detailed route of
-`route-3`, one of 15a8f3d in 1,795 s beside the global-route stage, and one of a9c6e01 in 983 s with
-nothing else of size running, on the faster machine of `route-5`; the later commits change
-documents and `signoff/pending` only. Other targets:
+`route-3`, one of 15a8f3d in 1,795 s beside the global-route stage, one of a9c6e01 in 983 s with
+nothing else of size running, on the faster machine of `route-5`, and one of e3c500a (the flow
+of `groute-2`) in 1,090 s beside the end of `route-6`'s sign-off step; the later commits change
+documents, `signoff/pending` and a diagnostic script (`flow/lib/drc_bins.py`) only. Other targets:
 
 | target | what it does |
 | --- | --- |
@@ -161,6 +162,11 @@ utilization, the 2:1 outline with its long axis west to east and the 25 ps clock
 `elig_arb`, and reports the final utilization and each clock's arrival at its registers.
 `tests/run_cases.sh targets` shows each item failing on a damaged database. The block is flat,
 so there is no flat-timing script across a hierarchy.
+
+`make signoff` runs its parts one after the other, and each part rebuilds what its inputs need:
+a flow change that lands in the checkout while it runs is taken up by the parts after it (in
+`route-6` the scan shift simulation ran on a rebuilt stitch, and check-targets refused the
+floorplan log that the rebuild wrote). Change the flow in another checkout while it runs.
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the committed files.
 
