@@ -81,7 +81,7 @@ the flow of e3c500a, not those of the routed block; ``make check-targets`` read 
 Addendum: the scripts' lines
 ----------------------------
 
-``make signoff`` ended at 00:00 with status 1, as it must while any part fails::
+``make signoff`` ended at 23:47 with status 1, as it must while any part fails::
 
    scan stitch: 9 chains, lengths 3868/3869/3868/3869/3868/3869/3868/3869 (core_clk) and 554 (fab_clk), 48229 um of SI wire
    normal case: SCAN SHIFT PASS: 9 chains, 0 s
