@@ -128,5 +128,24 @@ The core is 0.378 um wider than before (311.202 um against 310.824 um), since th
 the core from the synthesized cell area at 52%, and that area grew by 63.4 um2; the die is then
 313.362 x 157.680 um.
 
-This chain was not routed: the detailed router needs the machine's whole memory, and ran
-``route-6`` at the time.
+Detailed route
+--------------
+
+Once ``route-6``'s router had ended, the route stage of the same flow ran on this chain's
+global-route database (twelve threads, jemalloc, 23:33 to 00:38, beside the end of
+``route-6``'s sign-off and a CI run)::
+
+   [INFO DRT-0199]   Number of violations = 97823.
+   [INFO DRT-0267] cpu time = 10:38:14, elapsed time = 00:59:17, memory = 3948.90 (MB), peak = 47671.56 (MB)
+   Total wire length = 1496903 um.
+   Total number of vias = 2374719.
+   route: 97823 DRC violations
+   [INFO ANT-0002] Found 0 net violations.
+
+Against ``route-6``: 97,823 violations after the first iteration against 120,902 (19% fewer),
+1,496,903 um of wire against 1,684,505, 2,374,719 vias against 2,549,683, in 59 minutes against
+79. M2 still leads (eolKeepOut 27,231, shorts 7,898, rechecks 10,565). ``flow/lib/drc_bins.py``
+reads 50,892 markers in the router's report, again a few hundred in nearly every 20 um bin, with
+the worst bin at (100, 100) um (2,568). The database was saved and is the build folder's
+``route.odb`` for the next ``make signoff``; the final stage and a sign-off run of it have not
+been made.

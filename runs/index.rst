@@ -330,12 +330,12 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - ``route-6.rst``
    * - groute-2
      - 9a0233a, flow of e3c500a (synthesis with -nordff, tie cells per pin, input buffers), from an empty folder
-     - global route (not routed); rtl and crossings checked on its scan-swapped netlist, both pass
+     - detailed route, iteration 0 (final stage and sign-off not run); rtl and crossings checked on its scan-swapped netlist, both pass
      - -40.0 (global-route parasitics, after the bounded repair; -152.7 before it)
      - -410
      - -160.1 ps (a scan shift path behind a slow clock gate), TNS -15,458 ps (global route, not repaired)
      - none (global route)
-     - not routed
+     - 97,823 after iteration 0; 50,892 markers in the router's report
      - 182,242
      - 31,140 (64% of the core)
      - ``groute-2.rst``

@@ -57,10 +57,11 @@ The flow of commit e3c500a, after those runs, changes three things that their re
 for: synthesis keeps registers out of the memories' read ports (`-nordff`), so that no register
 loses its RTL name, and sign-off's rtl check passes on its scan-swapped netlist; each constant pin
 gets a tie cell of its own, where one tie-high cell drove 526 pins with 15 ns of slew; and
-`fab_rst_n` and the scan inputs get a buffer at their pins. It has been run to global route
-(`groute-2`: setup -40.0 ps after the bounded repair, TNS -410 ps, 11.5% less wire, an `elig_arb`
-spread of 18.7 ps on placement estimates, hold -160.1 ps behind one slow clock gate), not yet
-routed or signed off (`runs/groute-2.rst`).
+`fab_rst_n` and the scan inputs get a buffer at their pins. It has been run through the
+router's first iteration (`groute-2`: setup -40.0 ps at global route after the bounded repair,
+TNS -410 ps, 11.5% less wire, an `elig_arb` spread of 18.7 ps on placement estimates, hold
+-160.1 ps behind one slow clock gate; 97,823 router violations against 120,902), not yet through
+the final stage or signed off (`runs/groute-2.rst`).
 
 RTL freeze: the RTL of commit 9a0233a is frozen (`runs/rtl-freeze.rst`). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
