@@ -1,12 +1,13 @@
-Three fixes from route-5's sign-off, tried up to global route
-=============================================================
+Three fixes from route-5's sign-off, tried up to the router
+===========================================================
 
 Run ``groute-2`` tried three changes that ``route-5``'s sign-off report called for, on copies of
 the flow in build folders of their own, beside ``route-6``, and judged them at the placed or
-scan-swapped database, after the tree and after global route. None of them is in the build of
+scan-swapped database, after the tree, after global route and after the router's first
+iteration. None of them is in the build of
 ``route-6``, which was started first from commit 3db7216. The flow of commit e3c500a holds all
-three; the run's last chain (synthesis to global route) ran that flow, by hand, stage by stage,
-on eight threads, from an empty folder.
+three; the run's last chain (synthesis to detailed route) ran that flow, by hand, stage by
+stage, on the stages' own thread counts, from an empty folder.
 
 Synthesis without register folding (commit 19607c5)
 ---------------------------------------------------
