@@ -129,4 +129,40 @@ package mcs_pkg;
     logic                  charge_done;
   } flag_return_t;
 
+  // lane port types: a lane knows only the word in its own bank, index and class, and the top
+  // decodes the bank of each request and appends it to the lane's flags
+  localparam int LANE_INDEX_BITS = 3;
+
+  typedef struct packed {
+    logic                       valid;
+    logic [LANE_INDEX_BITS-1:0] index;
+    logic [2:0]                 class_id;
+    logic [LENGTH_BITS-1:0]     length_m1;
+  } lane_charge_t;
+
+  typedef struct packed {
+    logic                          valid;
+    logic [LANE_INDEX_BITS-1:0]    index;
+    logic [2:0]                    class_id;
+    logic [CREDIT_AMOUNT_BITS-1:0] amount;
+  } lane_credit_t;
+
+  typedef struct packed {
+    logic                       valid;
+    logic [LANE_INDEX_BITS-1:0] index;
+    logic [2:0]                 class_id;
+    logic [QUANTUM_BITS-1:0]    quantum;
+  } lane_quantum_t;
+
+  typedef struct packed {
+    logic                       valid;
+    logic [LANE_INDEX_BITS-1:0] index;
+    logic [2:0]                 class_id;
+    logic                       credit_ok;
+    logic                       deficit_now;
+    logic                       deficit_next;
+    logic [ROUND_BITS-1:0]      round;
+    logic                       charge_done;
+  } lane_flag_t;
+
 endpackage

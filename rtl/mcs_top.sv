@@ -264,27 +264,67 @@ module mcs_top #(
   );
 
   // deficit banks
+  // each lane sees only its own bank's words: the top decodes the bank of every request into the
+  // lane's valid and appends the bank number to the flags that the lane returns
+  lane_charge_t [NUM_BANKS-1:0]  lane_charge;
+  lane_charge_t [NUM_BANKS-1:0]  lane_copy;
+  lane_credit_t [NUM_BANKS-1:0]  lane_credit;
+  lane_quantum_t [NUM_BANKS-1:0] lane_quantum;
+  lane_flag_t [NUM_BANKS-1:0]    lane_flag;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_BANKS-1:0]          lane_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar i = 0; i < NUM_BANKS; i++) begin : g_lane
-    update_lane #(
-      .LANE      (i),
-      .NUM_BANKS (NUM_BANKS)
-    ) u_lane (
+    assign lane_charge[i].valid = charge.valid && (charge.destination % NUM_BANKS == i);
+    assign lane_charge[i].index = charge.destination / NUM_BANKS;
+    assign lane_charge[i].class_id = charge.class_id;
+    assign lane_charge[i].length_m1 = charge.length_m1;
+
+    assign lane_copy[i].valid = copy[i].valid;
+    assign lane_copy[i].index = copy[i].destination / NUM_BANKS;
+    assign lane_copy[i].class_id = copy[i].class_id;
+    assign lane_copy[i].length_m1 = copy[i].length_m1;
+
+    assign lane_credit[i].valid = credit[i].valid;
+    assign lane_credit[i].index = credit[i].destination / NUM_BANKS;
+    assign lane_credit[i].class_id = credit[i].class_id;
+    assign lane_credit[i].amount = credit[i].amount;
+
+    assign lane_quantum[i].valid = quantum_write.valid && (quantum_write.destination % NUM_BANKS == i);
+    assign lane_quantum[i].index = quantum_write.destination / NUM_BANKS;
+    assign lane_quantum[i].class_id = quantum_write.class_id;
+    assign lane_quantum[i].quantum = quantum_write.quantum;
+
+    assign flag_return[i].valid = lane_flag[i].valid;
+    assign flag_return[i].destination = {lane_flag[i].index, 3'(i)};
+    assign flag_return[i].class_id = lane_flag[i].class_id;
+    assign flag_return[i].credit_ok = lane_flag[i].credit_ok;
+    assign flag_return[i].deficit_now = lane_flag[i].deficit_now;
+    assign flag_return[i].deficit_next = lane_flag[i].deficit_next;
+    assign flag_return[i].round = lane_flag[i].round;
+    assign flag_return[i].charge_done = lane_flag[i].charge_done;
+
+    update_lane u_lane (
       .clock         (core_clk),
       .reset         (core_reset_lane[i]),
       .test_enable   (scan_en),
-      .charge        (charge),
-      .copy          (copy[i]),
+      .charge        (lane_charge[i]),
+      .copy          (lane_copy[i]),
       .copy_ready    (copy_ready[i]),
-      .credit        (credit[i]),
+      .credit        (lane_credit[i]),
       .credit_ready  (credit_ready[i]),
-      .quantum_write (quantum_write),
+      .quantum_write (lane_quantum[i]),
       .class_round   (class_round),
       .round_advance (round_advance),
       .walk_start    (walk_start),
-      .flag_return   (flag_return[i]),
+      .flag_return   (lane_flag[i]),
       .lane_full     (lane_full[i]),
       .init_done     (init_done[i]),
-      .walk_active   (lane_walk_active[i])
+      .walk_active   (lane_walk_active[i]),
+      .spare_in      (1'b0),
+      .scan_in       (scan_in[i]),
+      .scan_out      (lane_scan_out[i])
     );
   end
 

@@ -1,33 +1,35 @@
-module update_lane #(
-  parameter int LANE = 0,
-  parameter int NUM_BANKS = 8
-) (
+module update_lane (
   input  logic                   clock,
   input  logic                   reset,
   input  logic                   test_enable,
-  input  mcs_pkg::charge_t       charge,
-  input  mcs_pkg::charge_t       copy,
+  input  mcs_pkg::lane_charge_t  charge,
+  input  mcs_pkg::lane_charge_t  copy,
   output logic                   copy_ready,
-  input  mcs_pkg::credit_t       credit,
+  input  mcs_pkg::lane_credit_t  credit,
   output logic                   credit_ready,
-  input  mcs_pkg::quantum_write_t quantum_write,
+  input  mcs_pkg::lane_quantum_t quantum_write,
   input  logic [7:0][5:0]        class_round,
   input  logic [7:0]             round_advance,
   input  logic                   walk_start,
-  output mcs_pkg::flag_return_t  flag_return,
+  output mcs_pkg::lane_flag_t    flag_return,
   output logic                   lane_full,
   output logic                   init_done,
-  output logic                   walk_active
+  output logic                   walk_active,
+  // reserved for the revision B credit rule, tied low at the top
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   spare_in,
+  // the lane's scan segment is stitched after placement
+  input  logic                   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                   scan_out
 );
 
   import mcs_pkg::*;
 
-  localparam int BANK_BITS = (NUM_BANKS == 8) ? 3 : 2;
-  localparam int INDEX_BITS = 6 - BANK_BITS;
+  localparam int INDEX_BITS = LANE_INDEX_BITS;
   localparam int WORD_BITS = 3 + INDEX_BITS;
   localparam int NUM_WORDS = 1 << WORD_BITS;
   localparam int WORDS_PER_CLASS = 1 << INDEX_BITS;
-  localparam logic [BANK_BITS-1:0] LANE_ID = BANK_BITS'(LANE);
 
   localparam logic [3:0] CHARGE_DEPTH = 4'd8;
 
@@ -41,7 +43,7 @@ module update_lane #(
   logic                    quantum_arrives;
 
   assign credit_taken = credit.valid && credit_ready;
-  assign quantum_arrives = quantum_write.valid && (quantum_write.destination[BANK_BITS-1:0] == LANE_ID);
+  assign quantum_arrives = quantum_write.valid;
 
   always_ff @(posedge clock)
     if (reset)
@@ -62,9 +64,9 @@ module update_lane #(
 
   // a credit that follows one for the same word is added to the forwarded sum
   always_ff @(posedge credit_clock) begin
-    credit_staged_repeat <= credit_staged && (credit_staged_word == {credit.class_id, credit.destination[5:BANK_BITS]});
-    credit_staged_word <= {credit.class_id, credit.destination[5:BANK_BITS]};
-    credit_staged_select <= NUM_WORDS'(1) << {credit.class_id, credit.destination[5:BANK_BITS]};
+    credit_staged_repeat <= credit_staged && (credit_staged_word == {credit.class_id, credit.index});
+    credit_staged_word <= {credit.class_id, credit.index};
+    credit_staged_select <= NUM_WORDS'(1) << {credit.class_id, credit.index};
     credit_staged_amount <= credit.amount;
   end
 
@@ -99,7 +101,7 @@ module update_lane #(
       copy_entry_length_m1[0] <= copy_entry_length_m1[1];
     end
     if (copy_taken) begin
-      copy_entry_word[copy_count_kept[0]] <= {copy.class_id, copy.destination[5:BANK_BITS]};
+      copy_entry_word[copy_count_kept[0]] <= {copy.class_id, copy.index};
       copy_entry_length_m1[copy_count_kept[0]] <= copy.length_m1;
     end
   end
@@ -129,7 +131,7 @@ module update_lane #(
   logic [NUM_WORDS-1:0] queued_words;
   logic                 pick_charge;
 
-  assign charge_in = charge.valid && (charge.destination[BANK_BITS-1:0] == LANE_ID);
+  assign charge_in = charge.valid;
 
   // round of the charge's grant: the class round less the advances since the grant, which
   // are those of this cycle and the one before
@@ -154,7 +156,7 @@ module update_lane #(
     .clock          (clock),
     .reset          (reset),
     .push           (charge_in),
-    .push_word      ({charge.class_id, charge.destination[5:BANK_BITS]}),
+    .push_word      ({charge.class_id, charge.index}),
     .push_length_m1 (charge.length_m1),
     .push_round     (charge_round),
     .pop            (pick_charge),
@@ -199,7 +201,7 @@ module update_lane #(
   always_comb begin
     arriving_word = '0;
     if (charge_in)
-      arriving_word[{charge.class_id, charge.destination[5:BANK_BITS]}] = 1'b1;
+      arriving_word[{charge.class_id, charge.index}] = 1'b1;
   end
 
   always_ff @(posedge clock)
@@ -345,29 +347,16 @@ module update_lane #(
 
   assign new_word = {new_credit, new_deficit, compute_quantum, compute_round};
 
-  if (NUM_BANKS == 8) begin : g_bank
-    sram_64x64 u_bank (
-      .clk           (clock),
-      .read_enable   (bank_read),
-      .read_address  (select_word),
-      .read_data     (bank_read_data),
-      .write_enable  (result_valid),
-      .write_address (result_word),
-      .write_data    ({result_data, 4'b0}),
-      .write_mask    ({64{1'b1}})
-    );
-  end else begin : g_bank
-    sram_128x64 u_bank (
-      .clk           (clock),
-      .read_enable   (bank_read),
-      .read_address  (select_word),
-      .read_data     (bank_read_data),
-      .write_enable  (result_valid),
-      .write_address (result_word),
-      .write_data    ({result_data, 4'b0}),
-      .write_mask    ({64{1'b1}})
-    );
-  end
+  sram_64x64 u_bank (
+    .clk           (clock),
+    .read_enable   (bank_read),
+    .read_address  (select_word),
+    .read_data     (bank_read_data),
+    .write_enable  (result_valid),
+    .write_address (result_word),
+    .write_data    ({result_data, 4'b0}),
+    .write_mask    ({64{1'b1}})
+  );
 
   // read stage, while the bank reads the word
   logic [7:0][5:0] settled_round;
@@ -615,7 +604,7 @@ module update_lane #(
   // only the valid bit of the flag word is reset
   always_ff @(posedge clock) begin
     flag_return.valid <= result_valid;
-    flag_return.destination <= {result_word[INDEX_BITS-1:0], LANE_ID};
+    flag_return.index <= result_word[INDEX_BITS-1:0];
     flag_return.class_id <= result_word[WORD_BITS-1 -: 3];
     flag_return.credit_ok <= flag_credit_ok;
     flag_return.deficit_now <= deficit_now;
@@ -682,7 +671,7 @@ module update_lane #(
 
   always_ff @(posedge clock)
     if (quantum_arrives) begin
-      quantum_word <= {quantum_write.class_id, quantum_write.destination[5:BANK_BITS]};
+      quantum_word <= {quantum_write.class_id, quantum_write.index};
       quantum_value <= quantum_write.quantum;
     end
 
@@ -701,6 +690,9 @@ module update_lane #(
                        - 4'(!full_history[2]);
 
   // outputs
+  // scan_out stays low until the chain is stitched
+  assign scan_out = 1'b0;
+
   always_ff @(posedge clock)
     if (reset) begin
       copy_ready <= 1'b0;
@@ -720,7 +712,6 @@ module update_lane #(
   assert property (@(posedge clock) disable iff (reset) !(copy_taken && (copy_count == 2'd2)));
   assert property (@(posedge clock) disable iff (reset) !credit.valid || credit_ready);
   assert property (@(posedge clock) disable iff (reset) !(quantum_arrives && (quantum_held || (quantum_pending && !pick_quantum))));
-  assert property (@(posedge clock) disable iff (reset) !copy.valid || (copy.destination[BANK_BITS-1:0] == LANE_ID));
   assert property (@(posedge clock) disable iff (reset) !(init_running && walk_running));
   assert property (@(posedge clock) disable iff (reset) !bank_read || (select_onehot == NUM_WORDS'(1) << select_word));
   assert property (@(posedge clock) disable iff (reset) bank_read || (select_onehot == '0));

@@ -1,0 +1,34 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+odb = "build/lane/final.odb"
+gds = "build/lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# the top's other memories, for the top's bench in which the lane is tested
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { test_enable = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "plain flops are swapped for scan flops before placement and stitched by location into one segment after it; scan_out is tied low in the RTL until then"
