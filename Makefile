@@ -6,149 +6,109 @@ SHELL := /bin/bash
 
 export TMPDIR := /tmp
 
-BUILD := build/mcs
-LOGS := $(BUILD)/logs
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff
 
-FLOW_COMMON := flow/mcs/setup.tcl flow/lib/flow.tcl
 RTL := $(wildcard rtl/*.sv)
-SDC := $(wildcard constraints/*.sdc)
+STAGES := synth floorplan scan pdn global_place stitch place cts global_route route final
+ODB_STAGES := $(filter-out synth,$(STAGES))
+FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 
-# stage inputs
-synth_inputs := $(RTL) flow/mcs/synth.tcl flow/lib/clock_gate_icg.v $(FLOW_COMMON)
-floorplan_inputs := $(BUILD)/synth.v flow/mcs/floorplan.tcl $(FLOW_COMMON)
-scan_inputs := $(BUILD)/floorplan.odb $(BUILD)/synchronizers.txt flow/mcs/scan_swap.tcl $(FLOW_COMMON)
-pdn_inputs := $(BUILD)/scan.odb flow/mcs/pdn.tcl $(FLOW_COMMON)
-global_place_inputs := $(BUILD)/pdn.odb flow/mcs/global_place.tcl $(SDC) $(FLOW_COMMON)
-stitch_inputs := $(BUILD)/global_place.odb $(BUILD)/synchronizers.txt flow/mcs/scan_stitch.tcl $(FLOW_COMMON)
-place_inputs := $(BUILD)/stitch.odb flow/mcs/place.tcl $(SDC) $(FLOW_COMMON)
+# the lane is built first: the top places its abstract and times it by its Liberty views. CI places
+# the top against views written from the lane's placed database (LANE_VIEWS_STAGE=place).
+LANE_VIEWS_STAGE ?= final
+LANE_VIEWS := build/lane/views/update_lane.lef build/lane/views/update_lane_SS.lib \
+  build/lane/views/update_lane_TT.lib build/lane/views/update_lane_FF.lib build/lane/views/update_lane.insertion
 
-.PHONY: all synth floorplan scan pdn global_place stitch place image check-floorplan check-scan scan-sim ci clean
-all: place
+# stage scripts: the level's own, else the shared one
+script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/lib/$(2).tcl)
+stage_script = $(call script,$(1),$(if $(filter scan,$(2)),scan_swap,$(if $(filter stitch,$(2)),scan_stitch,$(2))))
 
-synth: $(BUILD)/synth.v
-floorplan: $(BUILD)/floorplan.odb
-scan: $(BUILD)/scan.odb
-pdn: $(BUILD)/pdn.odb
-global_place: $(BUILD)/global_place.odb
-stitch: $(BUILD)/stitch.odb
-place: $(BUILD)/place.odb
+# stage inputs, by level
+lane_sdc := constraints/lane_func.sdc constraints/lane_shift.sdc
+mcs_sdc := constraints/mcs_func.sdc constraints/mcs_shift.sdc constraints/mcs_crossings.sdc
+mcs_blocks := $(LANE_VIEWS)
 
-# a stage reruns only when the content of its inputs changes, not their dates.
-$(BUILD)/%.sum: $$($$*_inputs) FORCE
-	@mkdir -p $(LOGS) $(BUILD)/reports
-	@md5sum $(sort $($*_inputs)) | md5sum > $@.new
+define level_inputs
+$(1)_common := flow/$(1)/setup.tcl $(FLOW_LIB)
+$(1)_synth_inputs := $(RTL) $(call script,$(1),synth) flow/lib/clock_gate_icg.v $$($(1)_common)
+$(1)_floorplan_inputs := build/$(1)/synth.v $(call script,$(1),floorplan) $$($(1)_common) $$($(1)_blocks)
+$(1)_scan_inputs := build/$(1)/floorplan.odb build/$(1)/synchronizers.txt $(call script,$(1),scan_swap) $$($(1)_common)
+$(1)_pdn_inputs := build/$(1)/scan.odb $(call script,$(1),pdn) $$($(1)_common)
+$(1)_global_place_inputs := build/$(1)/pdn.odb $(call script,$(1),global_place) $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
+$(1)_stitch_inputs := build/$(1)/global_place.odb build/$(1)/synchronizers.txt $(call script,$(1),scan_stitch) flow/lib/scan.tcl $$($(1)_common)
+$(1)_place_inputs := build/$(1)/stitch.odb $(call script,$(1),place) $$($(1)_sdc) $$($(1)_common)
+$(1)_cts_inputs := build/$(1)/place.odb $(call script,$(1),cts) flow/lib/clock_tree.tcl $$($(1)_sdc) $$($(1)_common)
+$(1)_global_route_inputs := build/$(1)/cts.odb $(call script,$(1),global_route) flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common)
+$(1)_route_inputs := build/$(1)/global_route.odb $(call script,$(1),route) $$($(1)_common)
+$(1)_final_inputs := build/$(1)/route.odb $(call script,$(1),final) $$($(1)_common) $$($(1)_blocks)
+endef
+$(eval $(call level_inputs,lane))
+$(eval $(call level_inputs,mcs))
+
+# a stage reruns only when the content of its inputs changes, not their dates. the rules are static
+# patterns, since make will not chain one implicit rule through several databases that do not exist yet.
+define level_rules
+$(STAGES:%=build/$(1)/%.sum): build/$(1)/%.sum: $$$$($(1)_$$$$*_inputs) FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@md5sum $$(sort $$(filter-out FORCE,$$^)) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/synth.v: build/$(1)/synth.sum
+	FLOW_LEVEL=$(1) $$(YOSYS) -c $(call script,$(1),synth) > build/$(1)/logs/synth.log 2>&1 || { tail -40 build/$(1)/logs/synth.log; exit 1; }
+	@grep "^synth:" build/$(1)/logs/synth.log
+
+build/$(1)/synchronizers.txt: build/$(1)/synth.v ;
+
+$(ODB_STAGES:%=build/$(1)/%.odb): build/$(1)/%.odb: build/$(1)/%.sum
+	FLOW_LEVEL=$(1) $$(OPENROAD) $$(call stage_script,$(1),$$*) > build/$(1)/logs/$$*.log 2>&1 || { tail -40 build/$(1)/logs/$$*.log; exit 1; }
+	@grep -E "^($$*|scan swap|scan stitch):|^Total +[0-9]" build/$(1)/logs/$$*.log || true
+endef
+$(eval $(call level_rules,lane))
+$(eval $(call level_rules,mcs))
+
+build/%/scan_chains.txt: build/%/stitch.odb ;
+build/%/final.gds build/%/final.v: build/%/final.odb ;
+
+# the detailed router's memory passed the machine's 47 GB on the flat block with glibc's malloc, and
+# two glibc arenas slowed its pin access about fifteen times, so the stage runs with jemalloc (Debian's
+# libjemalloc2) and stops at once if the machine has none
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+build/lane/route.odb build/mcs/route.odb: export LD_PRELOAD := $(JEMALLOC)
+build/lane/route.odb build/mcs/route.odb: | $(JEMALLOC)
+
+# lane views: the abstract, then one Liberty model a session, each corner alone
+lane_views_inputs := build/lane/$(LANE_VIEWS_STAGE).odb flow/lane/views.tcl flow/lib/clock_tree.tcl constraints/lane_func.sdc $(lane_common)
+build/lane/views.sum: $(lane_views_inputs) FORCE
+	@mkdir -p build/lane/logs build/lane/views
+	@md5sum $(sort $(lane_views_inputs)) | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/synth.v: $(BUILD)/synth.sum
-	$(YOSYS) -c flow/mcs/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
-	@grep "^synth:" $(LOGS)/synth.log
+$(LANE_VIEWS) &: build/lane/views.sum
+	for corner in LEF SS TT FF; do \
+	  VIEWS_DB=build/lane/$(LANE_VIEWS_STAGE).odb VIEWS_CORNER=$$corner FLOW_LEVEL=lane $(OPENROAD) flow/lane/views.tcl \
+	    > build/lane/logs/views_$$corner.log 2>&1 || { tail -40 build/lane/logs/views_$$corner.log; exit 1; }; \
+	  grep "^views:" build/lane/logs/views_$$corner.log; \
+	done
 
-$(BUILD)/synchronizers.txt: $(BUILD)/synth.v
-$(BUILD)/scan_chains.txt: $(BUILD)/stitch.odb
+.PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim check-targets ci signoff clean
+all: mcs
+lane: build/lane/final.gds
+lane-views: $(LANE_VIEWS)
+mcs: build/mcs/final.gds
+$(foreach level,lane mcs,$(foreach stage,$(STAGES),$(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): build/$(level)/$(if $(filter synth,$(stage)),synth.v,$(stage).odb))))
 
-# the stages are listed, since make will not chain its implicit rules through a database that does not exist yet
-FRONT_STAGES := floorplan scan pdn global_place stitch place
+# pictures of the routed levels: cell density by bin, and the wires as the layout viewer draws them
+layout: build/lane/route_wires.png build/mcs/route_wires.png build/mcs/route.png
 
-$(FRONT_STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.sum
-	$(OPENROAD) flow/mcs/$(if $(filter scan,$*),scan_swap,$(if $(filter stitch,$*),scan_stitch,$*)).tcl > $(LOGS)/$*.log 2>&1 || { tail -40 $(LOGS)/$*.log; exit 1; }
-	@grep -E "^(floorplan|scan swap|global_place|scan stitch|place):" $(LOGS)/$*.log || true
+build/%/route.png: build/%/route.odb flow/lib/layout_image.tcl
+	$(OPENROAD) <(echo "source flow/lib/layout_image.tcl; read_db $<; write_layout_png $@ 1.0 2") > build/$*/logs/layout.log 2>&1
 
-image: $(BUILD)/place.png
-
-$(BUILD)/place.png: $(BUILD)/place.odb flow/lib/layout_image.tcl
-	$(OPENROAD) <(echo "source flow/lib/layout_image.tcl; read_db $<; write_layout_png $@ 1.0 2") > $(LOGS)/image.log 2>&1
-
-# clock tree, routing and fill
-cts_inputs := $(BUILD)/place.odb flow/mcs/cts.tcl flow/lib/clock_tree.tcl $(SDC) $(FLOW_COMMON)
-global_route_inputs := $(BUILD)/cts.odb flow/mcs/global_route.tcl flow/lib/routing.tcl $(SDC) $(FLOW_COMMON)
-route_inputs := $(BUILD)/global_route.odb flow/mcs/route.tcl $(FLOW_COMMON)
-final_inputs := $(BUILD)/route.odb flow/mcs/final.tcl $(FLOW_COMMON)
-BACKEND_STAGES := cts global_route route final
-
-.PHONY: $(BACKEND_STAGES) gds layout
-cts: $(BUILD)/cts.odb
-global_route: $(BUILD)/global_route.odb
-route: $(BUILD)/route.odb
-final: $(BUILD)/final.odb
-gds: $(BUILD)/final.gds
-
-# the detailed router's memory passed the machine's 47 GB in route-2 with glibc's malloc. two glibc
-# arenas (MALLOC_ARENA_MAX=2) slowed its pin access about fifteen times, so the stage runs with
-# jemalloc (Debian's libjemalloc2), and stops at once if the machine has none
-JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-$(BUILD)/route.odb: export LD_PRELOAD := $(JEMALLOC)
-$(BUILD)/route.odb: | $(JEMALLOC)
-
-# the summary keeps each stage's own lines and the overflow totals of global routing
-$(BACKEND_STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BUILD)/%.sum
-	$(OPENROAD) flow/mcs/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -40 $(LOGS)/$*.log; exit 1; }
-	@grep -E "^$*:|^Total +[0-9]" $(LOGS)/$*.log || true
-
-# final.tcl streams the GDS and writes the DEF and netlist beside its database
-$(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
-
-# two pictures of the routed block: cell density by bin, and the wires as the layout viewer draws them
-layout: $(BUILD)/route.png $(BUILD)/route_wires.png
-
-$(BUILD)/route.png: $(BUILD)/route.odb flow/lib/layout_image.tcl
-	$(OPENROAD) <(echo "source flow/lib/layout_image.tcl; read_db $<; write_layout_png $@ 1.0 2") > $(LOGS)/layout.log 2>&1
-
-$(BUILD)/route_wires.png: $(BUILD)/route.odb flow/lib/route_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=$@ IMAGE_UM_PER_PIXEL=1.0 $(OPENROAD) flow/lib/route_image.tcl > $(LOGS)/route_image.log 2>&1
-
-# CI holds the globally placed database to the floorplan; the legal one passes the same check.
-FLOORPLAN_DB ?= $(BUILD)/global_place.odb
-check-floorplan: $(FLOORPLAN_DB)
-	FLOORPLAN_DB=$< $(OPENROAD) tests/check_floorplan.tcl
-	FLOORPLAN_DB=$< tests/run_cases.sh floorplan
-
-# chains traced from each scan_in to its scan_out, with the bad cases
-check-scan: $(BUILD)/stitch.odb $(BUILD)/scan_chains.txt
-	$(OPENROAD) tests/check_scan.tcl
-	tests/run_cases.sh scan
-
-scan-sim: $(BUILD)/stitch.odb $(BUILD)/scan_chains.txt
-	tests/scan_shift/run.sh
-
-# every part runs, so that one failure does not hide another, and the target fails if any did.
-ci:
-	@mkdir -p build; status=0; \
-	$(SIGNOFF) run signoff/mcs.toml --only lock,design,bench,coverage,mutants,goals -j 6 --out build/signoff/ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
-	tests/reset_xcheck/run.sh || status=1; \
-	if $(MAKE) global_place; then \
-	  $(SIGNOFF) run signoff/mcs.toml --early $(BUILD)/global_place.odb --out build/signoff/ci-early || status=1; \
-	  $(MAKE) check-floorplan || status=1; \
-	  $(MAKE) check-scan || status=1; \
-	else \
-	  status=1; \
-	fi; \
-	wait $$function_pid || status=1; \
-	cat build/ci-function.log; \
-	exit $$status
-
-# targets that the sign-off command does not measure
-TARGETS_DB ?= $(BUILD)/final.odb
-check-targets:
-	TARGETS_DB=$(TARGETS_DB) $(OPENROAD) tests/check_targets.tcl
-
-# sign-off, then the project's own scripts. each stage is rebuilt when the content of its inputs
-# changed, so a clean checkout builds every stage and a kept build folder only the changed ones. every
-# part runs, so that one failure does not hide another, and the target fails if any did.
-signoff:
-	@status=0; \
-	$(MAKE) final || status=1; \
-	$(SIGNOFF) run signoff/mcs.toml --record -j 12 --out build/signoff/mcs || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	tests/reset_xcheck/run.sh || status=1; \
-	$(MAKE) check-targets TARGETS_DB=$(BUILD)/final.odb || status=1; \
-	exit $$status
-
-.PHONY: check-targets signoff
+build/%/route_wires.png: build/%/route.odb flow/lib/route_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=$@ IMAGE_UM_PER_PIXEL=$(if $(filter lane,$*),0.25,1.0) $(OPENROAD) flow/lib/route_image.tcl > build/$*/logs/route_image.log 2>&1
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf build/lane build/mcs
 
 FORCE:

@@ -363,3 +363,78 @@ proc report_clock_quality {stage slew_corner skew_pattern} {
       [expr {[tcl::mathfunc::max {*}$inside_early] - [tcl::mathfunc::min {*}$inside_early]}]]
   }
 }
+
+# mean clock arrival at the registers, late at SS and early at FF, which the top hangs a lane's clock
+# pin by; written to a file as 'corner side ps' lines
+proc report_insertion_delay {stage file} {
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend late [clock_arrival $pin max]
+    lappend early [clock_arrival $pin min]
+  }
+  set handle [open $file w]
+  puts $handle [format "late %.1f" [mean $late]]
+  puts $handle [format "early %.1f" [mean $early]]
+  close $handle
+  puts [format "%s: insertion delay %.1f ps late, %.1f ps early, over %d registers" $stage \
+    [mean $late] [mean $early] [llength $late]]
+}
+
+proc read_insertion_delay {file} {
+  set handle [open $file]
+  set values [dict create {*}[read $handle]]
+  close $handle
+  return $values
+}
+
+# mean late arrival over the top's own registers
+proc register_mean_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend arrivals [clock_arrival $pin max]
+  }
+  return [mean $arrivals]
+}
+
+# hang each lane's clock pin on the register tree through a buffer of its own, at the top's mean
+# register arrival less the lane's insertion delay
+proc hang_lane_clocks {detached root_net insertion_file buffer_cell tolerance_ps rounds} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set insertion [dict get [read_insertion_delay $insertion_file] late]
+  set target [expr {[register_mean_arrival] - $insertion}]
+  puts [format "cts: lane clock target %.1f ps, lane insertion delay %.1f ps" $target $insertion]
+  set plan {}
+  dict for {name pins} [group_by_instance $detached] {
+    set inst [$block findInst $name]
+    set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+    set inst_box [$inst getBBox]
+    # the buffer stands in the band, just off the lane's pin edge
+    set offset [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] > ([$inst_box yMin] + [$inst_box yMax]) / 2} {
+      set y [expr {[$inst_box yMax] + $offset}]
+    } else {
+      set y [expr {[$inst_box yMin] - $offset}]
+    }
+    dict set plan $name [dict create pins $pins target $target x $x y $y \
+      buffer clklane_[regsub -all {[^A-Za-z0-9]+} $name _]]
+  }
+  tap_clock_pins $plan $root_net $buffer_cell $tolerance_ps $rounds "lane clock tap"
+}
+
+# each lane's clock pin arrival plus its insertion delay, against the top's mean register arrival
+proc report_lane_clocks {stage detached insertion_file} {
+  set block [ord::get_db_block]
+  set insertion [read_insertion_delay $insertion_file]
+  set mean [register_mean_arrival]
+  dict for {name pins} [group_by_instance $detached] {
+    set pin [sta_pin [[$block findInst $name] findITerm [lindex $pins 0]]]
+    set late [expr {[clock_arrival $pin max] + [dict get $insertion late]}]
+    puts [format "%s: lane %s registers at %.1f ps against the top's %.1f ps (%+.1f)" $stage $name \
+      $late $mean [expr {$late - $mean}]]
+  }
+}

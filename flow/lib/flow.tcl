@@ -11,19 +11,44 @@ proc cell_libs {corner} {
   return $files
 }
 
-# liberty for each corner; the macros have one typical view, read at every corner.
+# the SRAMs have one typical view, read at every corner. a hardened lane has a view for each corner.
+proc macro_libs_at {corner} {
+  set files $::macro_libs
+  if {[info exists ::block_libs]} {
+    foreach block_lib $::block_libs {
+      lappend files [string map [list CORNER $corner] $block_lib]
+    }
+  }
+  return $files
+}
+
 proc read_timing_libs {corners} {
   if {[llength $corners] > 1} {
     define_corners {*}$corners
     foreach corner $corners {
-      foreach lib [concat [cell_libs $corner] $::macro_libs] {
+      foreach lib [concat [cell_libs $corner] [macro_libs_at $corner]] {
         read_liberty -corner $corner $lib
       }
     }
   } else {
-    foreach lib [concat [cell_libs $corners] $::macro_libs] {
+    foreach lib [concat [cell_libs $corners] [macro_libs_at $corners]] {
       read_liberty $lib
     }
+  }
+}
+
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# the level's free and held inputs in the flow: scan_en (test_enable in a lane) is freed so that
+# repair buffers its net and shift paths get hold repair with the rest
+proc flow_case_analysis {} {
+  foreach port $::free_in_flow {
+    unset_case_analysis [get_ports $port]
   }
 }
 

@@ -4,8 +4,8 @@ proc open_routing_stage {name} {
   open_stage $name {SS FF}
   set ::clock_tree_built 1
   read_constraints $::sdc_func
-  # scan_en free and scan_mode held at 0, as in placement, so that shift paths get hold repair too
-  unset_case_analysis [get_ports scan_en]
+  # scan enable free and scan_mode held at 0, as in placement, so that shift paths get hold repair too
+  flow_case_analysis
   set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock $::clock_route_layers
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

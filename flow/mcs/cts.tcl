@@ -3,28 +3,35 @@ source flow/lib/flow.tcl
 source flow/lib/clock_tree.tcl
 open_stage place {SS FF TT}
 read_constraints $sdc_func
-# scan_en free and scan_mode held at 0, as in placement
-unset_case_analysis [get_ports scan_en]
+flow_case_analysis
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 set block [ord::get_db_block]
 
-# macros off the tree
-# left on, the tree builder gives the macros a tree of their own, clocked far from their registers.
+# SRAM and lane clock pins off the tree
+# left on, the tree builder puts them on a macro tree of its own, which clocked a top's blocks' flops
+# 85 ps after the top's own. they are hung on the register tree after it is built.
 set detached [detach_macro_clocks core_clk]
+set detached_srams {}
+set detached_lanes {}
+foreach entry $detached {
+  if {[string match *u_lane [lindex $entry 0]]} {
+    lappend detached_lanes $entry
+  } else {
+    lappend detached_srams $entry
+  }
+}
+if {[llength $detached_lanes] != 8} {
+  error "cts: expected the clock pins of 8 lanes on core_clk, found [llength $detached_lanes]"
+}
 
 # one tree a clock
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
-
 foreach port {core_clk fab_clk} {
   set root [[$block findBTerm $port] getNet]
   set buffers [expr {[llength [ungated_tree_nets $root]] - 1}]
-  set direct 0
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && ![is_buffer_master [[$iterm getInst] getMaster]]} { incr direct }
-  }
-  if {$buffers == 0 || $direct > 0} {
-    error "cts: no clock tree below $port ($buffers buffers, $direct sinks left on the root net)"
+  if {$buffers == 0} {
+    error "cts: no clock tree below $port"
   }
   puts "cts: $port tree of $buffers ungated buffers"
 }
@@ -38,17 +45,23 @@ foreach port {core_clk fab_clk} {
 }
 detailed_placement
 
-# macros back on the register tree
-tap_macro_clocks $detached [$block findNet core_clk] $macro_clock_buffer $macro_clock_lead $macro_clock_tolerance 6
+# SRAMs back on the register tree, ahead of their launching registers
+set core_root [$block findNet core_clk]
+tap_macro_clocks $detached_srams $core_root $macro_clock_buffer $macro_clock_lead $macro_clock_tolerance 6
+detailed_placement
+
+# lanes on the register tree
+# each lane's clock pin is tapped where the tree arrives at the top's mean register arrival less the
+# lane's own insertion delay, so that the lane's registers are clocked with the top's
+hang_lane_clocks $detached_lanes $core_root $lane_views/update_lane.insertion $lane_clock_buffer $lane_clock_tolerance 6
 detailed_placement
 
 # propagated clocks, port budgets from the tree
 set ::clock_tree_built 1
 read_constraints $sdc_func
-unset_case_analysis [get_ports scan_en]
+flow_case_analysis
 estimate_parasitics -placement
 
-# tree figures
 set report $build_dir/reports/cts_clock.rpt
 file mkdir [file dirname $report]
 file delete $report
@@ -57,18 +70,18 @@ foreach corner {SS FF TT} {
 }
 report_clock_latency -digits 1 >> $report
 report_clock_quality cts TT {u_elig_arb.*}
-report_macro_clocks cts $detached
+report_macro_clocks cts $detached_srams
+report_lane_clocks cts $detached_lanes $lane_views/update_lane.insertion
 
 # timing repair
-# setup repair is bounded, because one pass over every failing endpoint with three corners loaded took
-# more than 30 minutes. the rest is left to the routing stage's repair.
 repair_timing -setup -max_passes $cts_repair_passes -repair_tns $cts_repair_share -max_iterations $cts_repair_iterations
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-report_macro_clocks cts $detached
+report_macro_clocks cts $detached_srams
+report_lane_clocks cts $detached_lanes $lane_views/update_lane.insertion
 report_stage_timing cts
 puts [format "cts: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 report_design_area

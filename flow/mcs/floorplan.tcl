@@ -3,10 +3,7 @@ source flow/lib/flow.tcl
 set_thread_count $threads
 
 read_timing_libs SS
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
+read_physical_views
 read_verilog $build_dir/synth.v
 link_design $design
 
@@ -15,27 +12,38 @@ set dbu [$block getDbUnitsPerMicron]
 
 # macros by role
 set head_arrays {}
-set banks {}
+set lanes {}
 set group_table {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   if {[regexp {^u_head_(uc0|mc|uc1)\.u_macro$} $name]} {
     lappend head_arrays $inst
-  } elseif {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.(?:[^.]+\.)?u_bank\.u_macro$} $name -> lane]} {
-    lappend banks [list $lane $inst]
+  } elseif {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_lane$} $name -> lane]} {
+    lappend lanes [list $lane $inst]
   } elseif {$name eq "u_fanout.u_group_table.u_macro"} {
     set group_table $inst
   } else {
     error "macro $name has no place in the floorplan"
   }
 }
-set banks [lsort -integer -index 0 $banks]
-if {[llength $head_arrays] != 3 || $group_table eq "" || [llength $banks] ni {4 8}} {
-  error "expected 3 head-state arrays, a group table and 4 or 8 banks"
+set lanes [lsort -integer -index 0 $lanes]
+if {[llength $head_arrays] != 3 || $group_table eq "" || [llength $lanes] != 8} {
+  error "expected 3 head-state arrays, a group table and 8 lanes"
 }
 
-# core size from the synthesized cell area
+# outline
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -47,40 +55,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: die %.3f x %.3f um, cells %.1f um2, macros and lanes %.1f um2, %.1f%% of the core at synthesis" \
+  $die_width $die_height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $platform_dir/openRoad/make_tracks.tcl
-
-set core_left $core_margin
-set core_bottom $core_margin
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
-
-# macro origins sit on the 48 nm grid of the M4 and M5 tracks, so that every macro pin lies on a track,
-# and a macro flush with a core edge is moved inward by less than a grid step.
+# origins sit on the 48 nm grid of the M4 and M5 tracks, so that every macro and lane pin lies on a track
 proc place_macro_at {inst x y orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set grid [expr {round(0.048 * $dbu)}]
-  set core [$block getCoreArea]
-  set master [$inst getMaster]
   set x [expr {round($x * $dbu / $grid) * $grid}]
   set y [expr {round($y * $dbu / $grid) * $grid}]
-  while {$x < [$core xMin]} { incr x $grid }
-  while {$y < [$core yMin]} { incr y $grid }
-  while {$x + [$master getWidth] > [$core xMax]} { incr x -$grid }
-  while {$y + [$master getHeight] > [$core yMax]} { incr y -$grid }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -92,51 +76,52 @@ proc macro_size {inst} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# head-state column at the west edge, pins facing east
-set column_height 0.0
-foreach inst $head_arrays {
-  set column_height [expr {$column_height + [lindex [macro_size $inst] 1]}]
-}
-set column_gap [expr {($core_height - $column_height) / ([llength $head_arrays] - 1)}]
-if {$column_gap < 0} {
-  error "the head-state column needs $column_height um, the core is $core_height um tall"
-}
-set y $core_bottom
-foreach role {uc0 mc uc1} {
-  set inst [$block findInst u_head_$role.u_macro]
-  lassign [macro_size $inst] width height
-  place_macro_at $inst $core_left $y MY
-  set y [expr {$y + $height + $column_gap}]
-}
-set column_right [expr {$core_left + [lindex [macro_size $inst] 0]}]
-
-# bank pairs stand back to back, the even bank facing west (R0) and the odd one east (MY), so each lane
-# owns the channel on its bank's pin side. the first half of the lanes takes the north row.
-set pair_centres {0.27 0.77}
-set lanes_per_row [expr {[llength $banks] / 2}]
-foreach entry $banks {
+# lanes
+# lanes 0 to 3 take the north row, mirrored about X so that their pins face the centre band, and
+# lanes 4 to 7 the south row; neighbours are mirrored about Y, and the group table's column parts
+# the two pairs of each row. an origin mirrored about Y still lands on the grid, because the lane's
+# width is 24 nm off it and the pair gap makes that up.
+lassign [macro_size [lindex $lanes 0 1]] lane_width lane_height
+set pair_step [expr {$lane_width + $lane_gap}]
+set east_pair [expr {$lane_east_limit - 2 * $pair_step + $lane_gap}]
+set columns [list $lane_west [expr {$lane_west + $pair_step}] $east_pair [expr {$east_pair + $pair_step}]]
+set north_y [expr {$core_top - $lane_height}]
+foreach entry $lanes {
   lassign $entry lane inst
-  lassign [macro_size $inst] width height
-  set row [expr {$lane < $lanes_per_row ? "north" : "south"}]
-  set pair [expr {($lane % $lanes_per_row) / 2}]
-  set centre [expr {$core_left + [lindex $pair_centres $pair] * $core_width}]
-  set y [expr {$row eq "north" ? $core_top - $height : $core_bottom}]
-  if {$lane % 2 == 0} {
-    place_macro_at $inst [expr {$centre - $width}] $y R0
-    set partner_right [expr {double([[$inst getBBox] xMax]) / $dbu}]
-  } else {
-    # the bank width is off the 48 nm grid, so the partner steps up to the next grid point
-    place_macro_at $inst [expr {ceil($partner_right / 0.048) * 0.048}] $y MY
-  }
+  set column [expr {$lane % 4}]
+  set north [expr {$lane < 4}]
+  set flipped [expr {$column % 2}]
+  set orient [lindex {R0 MY MX R180} [expr {$flipped + 2 * $north}]]
+  place_macro_at $inst [lindex $columns $column] [expr {$north ? $north_y : $core_bottom}] $orient
 }
+set band_bottom [expr {$core_bottom + $lane_height}]
+set band_top $north_y
+set group_column_left [expr {[lindex $columns 1] + $lane_width}]
+set group_column_right [lindex $columns 2]
+puts [format "floorplan: lanes %.3f x %.3f um, centre band %.2f um tall, group column %.2f um wide" \
+  $lane_width $lane_height [expr {$band_top - $band_bottom}] [expr {$group_column_right - $group_column_left}]]
 
-# group table in the north row at the middle, pins facing east toward fanout
-lassign [macro_size $group_table] width height
-set group_x [expr {$core_left + 0.5 * $core_width}]
-place_macro_at $group_table $group_x [expr {$core_top - $height}] MY
+# head-state column at the west edge, pins facing east; the multicast array stands in the band and
+# the unicast arrays above and below it
+set mc [$block findInst u_head_mc.u_macro]
+set uc0 [$block findInst u_head_uc0.u_macro]
+set uc1 [$block findInst u_head_uc1.u_macro]
+set band_centre [expr {($band_bottom + $band_top) / 2}]
+set mc_height [lindex [macro_size $mc] 1]
+set uc_height [lindex [macro_size $uc0] 1]
+set spacing [expr {2 * $macro_halo + 0.54}]
+place_macro_at $mc $core_left [expr {$band_centre - $mc_height / 2}] MY
+place_macro_at $uc0 $core_left [expr {$band_centre - $mc_height / 2 - $spacing - $uc_height}] MY
+place_macro_at $uc1 $core_left [expr {$band_centre + $mc_height / 2 + $spacing}] MY
+
+# group table in the north row's middle column, on the band with its pins facing east toward fanout;
+# credit_intake and the north pins take the column above it
+lassign [macro_size $group_table] group_width group_height
+place_macro_at $group_table [expr {$group_column_left + 0.5}] $band_top MY
 
 # pins
-# data pins follow their interface's edge. the north pins sit just west of the group table, beside credit_intake.
+# west pins on M6, which crosses the head-state arrays into the band; east pins in the band; north
+# pins above the group table; clocks, resets and scan in the south row's middle column
 set west_pins {}
 set east_pins {}
 set north_pins {}
@@ -150,53 +135,15 @@ foreach bterm [$block getBTerms] {
     default { lappend south_pins $name }
   }
 }
-set north_from [expr {$group_x - $north_pin_span}]
-set_io_pin_constraint -pin_names [lsort -dictionary $west_pins] -region left:* -group -order
-set_io_pin_constraint -pin_names [lsort -dictionary $east_pins] -region right:* -group -order
-set_io_pin_constraint -pin_names [lsort -dictionary $north_pins] -region top:$north_from-$group_x -group -order
-set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:* -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 0.2
+set_io_pin_constraint -pin_names [lsort -dictionary $west_pins] -region left:$band_bottom-$band_top -group -order
+set_io_pin_constraint -pin_names [lsort -dictionary $east_pins] -region right:$band_bottom-$band_top -group -order
+set_io_pin_constraint -pin_names [lsort -dictionary $north_pins] -region top:$group_column_left-$group_column_right -group -order
+set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:$group_column_left-$group_column_right -group -order
+place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 -min_distance 0.128
 
 # rows around the macros, taps
-# rows stop a full keep-out short of every macro side, so no cell lands in front of the pins.
+# rows stop a full keep-out short of every SRAM side, so no cell lands in front of their pins
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $pin_keepout -halo_width_y $macro_halo
-
-# ECO whitespace beside each lane
-# each block is a hard placement blockage in the lane's channel, beyond the keep-out, that the ECO script
-# removes before it places its cells. it steps outward until it covers no tap or endcap.
-proc covers_fixed_cell {block box} {
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} continue
-    set other [$inst getBBox]
-    if {[$other xMax] > [lindex $box 0] && [$other xMin] < [lindex $box 2] &&
-        [$other yMax] > [lindex $box 1] && [$other yMin] < [lindex $box 3]} {
-      return 1
-    }
-  }
-  return 0
-}
-set core [$block getCoreArea]
-set eco_dx [expr {round($eco_width * $dbu)}]
-set eco_dy [expr {round($eco_height * $dbu)}]
-set eco_step [expr {round(10 * $site_width * $dbu)}]
-set row_dbu [expr {round($row_height * $dbu)}]
-foreach entry $banks {
-  lassign $entry lane inst
-  set bank [$inst getBBox]
-  set y [expr {[$core yMin] + ([$bank yMin] + ([$bank getDY] - $eco_dy) / 2 - [$core yMin]) / $row_dbu * $row_dbu}]
-  set keepout [expr {round($pin_keepout * $dbu)}]
-  if {[$inst getOrient] eq "R0"} {
-    set x [expr {[$bank xMin] - $keepout - $eco_step - $eco_dx}]
-    set step -$eco_step
-  } else {
-    set x [expr {[$bank xMax] + $keepout + $eco_step}]
-    set step $eco_step
-  }
-  while {[covers_fixed_cell $block [list $x $y [expr {$x + $eco_dx}] [expr {$y + $eco_dy}]]]} {
-    incr x $step
-  }
-  odb::dbBlockage_create $block $x $y [expr {$x + $eco_dx}] [expr {$y + $eco_dy}]
-}
 
 save_stage floorplan

@@ -1,28 +1,15 @@
 source flow/mcs/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 open_stage global_place
 
 set block [ord::get_db_block]
-set handle [open $build_dir/synchronizers.txt]
-set synchronizers {}
-foreach name [split [string trim [read $handle]] "\n"] {
-  dict set synchronizers $name 1
-}
-close $handle
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return {}
-}
+set synchronizers [read_synchronizers $build_dir/synchronizers.txt]
 
 # clock port behind each clock net, through buffers, inverters and clock gates
 proc clock_port {net} {
-  if {[dict exists $::clock_ports $net]} {
-    return [dict get $::clock_ports $net]
+  if {[dict exists $::clock_ports_by_net $net]} {
+    return [dict get $::clock_ports_by_net $net]
   }
   set port {}
   foreach bterm [$net getBTerms] {
@@ -44,135 +31,103 @@ proc clock_port {net} {
       set port [clock_port [$input getNet]]
     }
   }
-  dict set ::clock_ports $net $port
+  dict set ::clock_ports_by_net $net $port
   return $port
 }
 
-# scan flops by clock
-set clock_ports {}
+# the top's scan flops by clock
+set clock_ports_by_net {}
 set flops [dict create core_clk {} fab_clk {}]
-set synchronizers_skipped 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   if {[dict exists $synchronizers [string map {\\ {}} [$inst getName]]]} {
-    incr synchronizers_skipped
-    continue
+    error "synchronizer flop [$inst getName] is a scan flop"
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $flops $clock]} {
     error "scan flop [$inst getName] is clocked from '$clock', not core_clk or fab_clk"
   }
-  set box [$inst getBBox]
-  dict lappend flops $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-if {$synchronizers_skipped} {
-  error "$synchronizers_skipped synchronizer flops are scan flops"
+  dict lappend flops $clock [flop_entry $inst]
 }
 
-# bands of 8 rows (2.16 um) gave less SI wire than 4, 6, 10, 12 or 16, with about 1.6 um2 of core
-# for each scan flop.
-set band_height [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-
-# order a set of flops as a loop that climbs one half of their span and comes down the other, so that
-# both ends lie at the south edge near the scan pins. each band is crossed in alternate directions.
-proc serpentine {flops} {
-  set flops [lsort -integer -index 1 $flops]
-  set half [expr {[llength $flops] / 2}]
-  set order {}
-  foreach part [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] \
-          climb {1 0} {
-    set bands {}
-    foreach flop $part {
-      dict lappend bands [expr {[lindex $flop 2] / $::band_height}] $flop
-    }
-    set band_keys [lsort -integer [expr {$climb ? "-increasing" : "-decreasing"}] [dict keys $bands]]
-    # the climbing half ends east, where the descending half starts
-    set eastward [expr {$climb ? ([llength $band_keys] % 2 == 1) : 1}]
-    foreach key $band_keys {
-      set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
-      foreach flop [lsort -integer $direction -index 1 [dict get $bands $key]] {
-        lappend order [lindex $flop 0]
-      }
-      set eastward [expr {!$eastward}]
-    }
+# core chain i enters lane i from scan_in[i], and leaves it for an equal share of the top's core_clk
+# flops: four stripes west to east, each split at the band's middle between the lane above and the
+# lane below, so the lanes' equal segments keep the eight chains within one flop of each other
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_lane$} [$inst getName] -> lane]} {
+    set box [$inst getBBox]
+    dict set lanes $lane [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  return $order
 }
-
-# eight core chains in vertical stripes of equal count, west to east, and one fab_clk chain
+if {[dict size $lanes] != 8} {
+  error "scan stitch: expected 8 lanes, found [dict size $lanes]"
+}
 set core [lsort -integer -index 1 [dict get $flops core_clk]]
-set core_chains 8
-set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * [llength $core] / $core_chains}]
-  set last [expr {($chain + 1) * [llength $core] / $core_chains - 1}]
-  lappend chains [list core_clk [serpentine [lrange $core $first $last]]]
+set shares {}
+for {set stripe 0} {$stripe < 4} {incr stripe} {
+  set first [expr {$stripe * [llength $core] / 4}]
+  set last [expr {($stripe + 1) * [llength $core] / 4 - 1}]
+  set part [lsort -integer -index 2 [lrange $core $first $last]]
+  set half [expr {[llength $part] / 2}]
+  lappend shares [lrange $part $half end] [lrange $part 0 [expr {$half - 1}]]
 }
-lappend chains [list fab_clk [serpentine [dict get $flops fab_clk]]]
 
-# a port's constant driver, directly or through its port buffer
-proc constant_load {port} {
-  set net [$port getNet]
-  set iterm [driver $net]
-  if {$iterm eq {}} {
-    return [list $port $net]
+# each share goes to the lane nearest its centroid among those not yet taken
+set band_height [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set taken {}
+set chain_of_share {}
+foreach share $shares {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $share {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
   }
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match TIE* $master]} {
-    return [list $port $net]
-  }
-  if {[string match BUF* $master]} {
-    set input [$inst findITerm A]
-    set source [driver [$input getNet]]
-    if {$source eq {} || [string match TIE* [[[$source getInst] getMaster] getName]]} {
-      return [list $input [$input getNet]]
+  set x [expr {$sum_x / [llength $share]}]
+  set y [expr {$sum_y / [llength $share]}]
+  set best {}
+  dict for {lane entry} $lanes {
+    if {$lane in $taken} continue
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $lane $distance]
     }
   }
-  error "[$port getName] is driven by [$inst getName] ($master), not by a constant"
+  lappend taken [lindex $best 0]
+  dict set chain_of_share [lindex $best 0] $share
 }
 
-# stitch
+set chain_file [open $build_dir/scan_chains.txt w]
 set wire_length 0
 set lengths {}
-set chain_file [open $build_dir/scan_chains.txt w]
-set index 0
-foreach entry $chains {
-  lassign $entry clock order
-  if {[llength $order] == 0} {
-    error "chain $index on $clock has no flops"
+for {set chain 0} {$chain < 8} {incr chain} {
+  set lane [lindex [dict get $lanes $chain] 0]
+  set lane_in [$lane findITerm scan_in]
+  set scan_in [$block findBTerm scan_in\[$chain\]]
+  if {[$lane_in getNet] ne [$scan_in getNet]} {
+    error "scan stitch: scan_in\[$chain\] does not reach [$lane getName]"
   }
-  set port [$block findBTerm scan_in\[$index\]]
-  set previous_net [$port getNet]
-  set previous_point [$port getBBox]
-  foreach inst $order {
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous_net
-    set box [$inst getBBox]
-    set wire_length [expr {$wire_length + abs([$box xMin] - [$previous_point xMin]) + abs([$box yMin] - [$previous_point yMin])}]
-    set previous_net [[$inst findITerm QN] getNet]
-    set previous_point $box
-    puts $chain_file "$index $clock [string map {\\ {}} [$inst getName]]"
+  set lane_out [$lane findITerm scan_out]
+  set lane_net [$lane_out getNet]
+  if {$lane_net eq "NULL"} {
+    set lane_net [odb::dbNet_create $block lane_scan_out_$chain]
+    $lane_out connect $lane_net
   }
-
-  set port [$block findBTerm scan_out\[$index\]]
-  lassign [constant_load $port] load constant_net
-  $load disconnect
-  $load connect $previous_net
-  set box [$port getBBox]
-  set wire_length [expr {$wire_length + abs([$box xMin] - [$previous_point xMin]) + abs([$box yMin] - [$previous_point yMin])}]
-  set tie [driver $constant_net]
-  if {$tie ne {} && [llength [$constant_net getITerms]] == 1 && [llength [$constant_net getBTerms]] == 0} {
-    odb::dbInst_destroy [$tie getInst]
-    odb::dbNet_destroy $constant_net
-  }
+  puts $chain_file "$chain core_clk [string map {\\ {}} [$lane getName]]"
+  set order [leaf_order [dict get $chain_of_share $chain] $band_height]
+  incr wire_length [stitch_chain $block $lane_net [$lane getBBox] $order \
+    [$block findBTerm scan_out\[$chain\]] $chain_file "$chain core_clk"]
   lappend lengths [llength $order]
-  incr index
 }
+
+# the fab_clk chain
+set order [leaf_order [dict get $flops fab_clk] $band_height]
+set port [$block findBTerm scan_in\[8\]]
+incr wire_length [stitch_chain $block [$port getNet] [$port getBBox] $order [$block findBTerm scan_out\[8\]] $chain_file "8 fab_clk"]
+lappend lengths [llength $order]
 close $chain_file
 
-puts [format "scan stitch: %d chains, lengths %s (core_clk) and %s (fab_clk), %.0f um of SI wire" \
-  [llength $chains] [join [lrange $lengths 0 end-1] /] [lindex $lengths end] \
-  [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+puts [format "scan stitch: 9 chains, top flops %s after each lane (core_clk) and %s (fab_clk), %.0f um of SI wire" \
+  [join [lrange $lengths 0 end-1] /] [lindex $lengths end] [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
 save_stage stitch

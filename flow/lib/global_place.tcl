@@ -1,15 +1,15 @@
-source flow/mcs/setup.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 open_stage pdn
 read_constraints $sdc_func
 require_constrained
 
-# the flow frees scan_en, held by case analysis in the func SDC, so that repair buffers its net (it
-# reaches every scan flop) and shift paths are repaired with the rest. scan_mode stays at 0: freed, it
-# opens a path from core_rst_n through the reset synchronizer's bypass into every flop's reset at the
+# the flow frees the scan enable, held by case analysis in the func SDC, so that repair buffers its net
+# (it reaches every scan flop) and shift paths are repaired with the rest. scan_mode stays at 0: freed,
+# it opens a path from core_rst_n through the reset synchronizer's bypass into every flop's reset at the
 # functional period, which sign-off times only in the shift mode, at the tester's 10 ns period.
-# sign-off holds scan_en again in each mode.
-unset_case_analysis [get_ports scan_en]
+# sign-off holds the scan enable again in each mode.
+flow_case_analysis
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 
 # output ports

@@ -1,4 +1,4 @@
-source flow/mcs/setup.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 open_stage route
 
@@ -21,14 +21,10 @@ set tech_file $build_dir/final.lyt
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output $tech_file \
   --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs --reference-dir $build_dir
-set cell_gds {}
-foreach vt $vt_flavours {
-  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
-}
 # the fake macros have no layout, so their cells stay empty in the GDS
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 set log [exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/final.def \
-  -rd in_files=[join $cell_gds " "] -rd seal_file= -rd out_file=$build_dir/final.gds \
+  -rd in_files=[join [concat $cell_gds $block_gds] " "] -rd seal_file= -rd out_file=$build_dir/final.gds \
   -rd tech_file=$tech_file -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py 2>@1]
 puts $log
 puts [format "final: %s, %.1f MB" $build_dir/final.gds [expr {[file size $build_dir/final.gds] / 1e6}]]

@@ -1,10 +1,10 @@
-source flow/mcs/setup.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 open_stage floorplan
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [$block findNet scan_en]
+set scan_enable [$block findNet $scan_enable_port]
 set handle [open $build_dir/synchronizers.txt]
 set synchronizers {}
 foreach name [split [string trim [read $handle]] "\n"] {
@@ -12,7 +12,7 @@ foreach name [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
-# plain flops become scan flops of the same drive and Vt, with SE on scan_en. until the chains are stitched,
+# plain flops become scan flops of the same drive and Vt, with SE on the scan enable. until the chains are stitched,
 # each SI takes its own flop's output, so that no scan input floats or goes untimed.
 # flops with an asynchronous clear (DFFASRHQN: reset synchronizers, west_ready) have no scan twin and stay.
 set swapped 0

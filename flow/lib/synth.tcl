@@ -1,5 +1,5 @@
 yosys -import
-source flow/mcs/setup.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 
 set slow_libs [concat [cell_libs SS] $macro_libs]
@@ -18,8 +18,13 @@ foreach lib $slow_libs {
 }
 
 # each clock_gate is read as one ICG with its test enable on SE, in place of its behavioural latch.
+# a hardened lane is a black box at the top, placed from its own views.
 read_verilog flow/lib/clock_gate_icg.v
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --blackboxed-module clock_gate --top $design {*}$rtl_files
+set blackbox_args {}
+foreach module [concat clock_gate $blackboxes] {
+  lappend blackbox_args --blackboxed-module $module
+}
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions {*}$blackbox_args --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
@@ -78,3 +83,17 @@ foreach line [split [tee -q -s result.string select -list a:unscanned] "\n"] {
 }
 close $handle
 write_verilog -noexpr -noattr -nohex -nodec $build_dir/synth.v
+
+# a black box keeps its localparams as parameter values on each instance, which OpenROAD's netlist
+# reader refuses, so they are taken out
+if {[llength $blackboxes]} {
+  set handle [open $build_dir/synth.v]
+  set netlist [read $handle]
+  close $handle
+  foreach module $blackboxes {
+    regsub -all "\n  $module #\\(\[^;\]*?\n  \\) " $netlist "\n  $module " netlist
+  }
+  set handle [open $build_dir/synth.v w]
+  puts -nonewline $handle $netlist
+  close $handle
+}

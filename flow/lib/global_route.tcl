@@ -1,4 +1,4 @@
-source flow/mcs/setup.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/routing.tcl
 open_routing_stage cts

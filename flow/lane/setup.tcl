@@ -1,0 +1,65 @@
+source flow/lib/kit.tcl
+
+set level lane
+set design update_lane
+set build_dir build/lane
+
+# sources
+set rtl_files {
+  rtl/mcs_pkg.sv rtl/carry_save_adder.sv rtl/charge_queue.sv rtl/clock_gate.sv rtl/credit_pending.sv
+  rtl/credit_test.sv rtl/deficit_operands.sv rtl/deficit_update.sv rtl/lowest_select.sv rtl/sram_64x64.sv
+  rtl/update_lane.sv
+}
+set blackboxes {}
+set sdc_func {constraints/lane_func.sdc}
+set sdc_shift {constraints/lane_shift.sdc}
+set clock_ports {clock}
+set scan_enable_port test_enable
+set free_in_flow test_enable
+set held_in_flow {}
+macro_views {fakeregfile_64x64}
+
+# synthesis
+set clock_period_ps 1111
+set buffered_inputs {scan_in}
+
+# floorplan
+# the core is 1,268 sites by 204 rows, about 52% full at synthesis: four lanes and the group table's
+# column fill the top's north row, and the two rows leave the top's centre band 44.28 um tall. the
+# even row count keeps the rail order when the north copies are mirrored about X, and a width 24 nm
+# off the 48 nm M5 grid keeps the pins on the top's tracks when neighbours are mirrored about Y.
+set block_sites 1268
+set block_rows 204
+set pin_keepout 4.0
+set macro_halo 1.0
+set pin_layer M5
+set pin_depth 1.0
+set max_route_layer M6
+set clock_route_layers M4-M6
+
+# placement
+set place_density 0.70
+set place_repair_passes 4
+set dpl_padding 0
+
+# clock tree
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_lead 40
+set macro_clock_tolerance 8
+set clock_gate_buffer BUFx4_ASAP7_75t_L
+set clock_gate_tolerance 20
+set cts_repair_passes 2
+set cts_repair_share 20
+set cts_repair_iterations 2000
+set hold_margin 10
+
+# routing
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.25 M6 0.15}
+set route_repair_passes 2
+set route_threads 8
+set block_gds {}
+
+# floorplan details
+set bank_west_gap 1.0
+set eco_width 3.24
+set eco_height 2.16
