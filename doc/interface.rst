@@ -268,22 +268,25 @@ and a charge always counts against the round in which it was granted.
 With each update the lane returns two deficit bits, both stamped with the round that it used: the
 deficit allows a grant now, and the deficit plus one quantum is positive. A class's round advances
 when at least one of its unicast queues has a valid head, a positive credit balance and no charge
-in flight, none of those queues has a deficit that allows a grant, and no queue of the class with
-a valid head and a positive credit balance has a charge in flight. Multicast queues and full
-deficit banks play no part in this test. On an advance, each queue of the class takes its
-second bit as its new first bit. A returned pair stamped with an older round than the class's
-round at the time of return is stored with its second bit in both places. A round can advance
-once per cycle while every waiting queue of its class is in debt.
+in flight, none of those queues has a deficit that allows a grant, no queue of the class with a
+valid head and a positive credit balance has a charge in flight, and no lane has a late refresh of
+the class (see below). Multicast queues and full deficit banks play no part in this test. On an
+advance, each queue of the class takes its second bit as its new first bit. A returned pair stamped
+with an older round than the class's round at the time of return is stored with its second bit in
+both places. A round can advance once per cycle while every waiting queue of its class is in debt.
 
 After an advance, every word of the class gets a refresh in its lane when the lane has nothing
 else to do. A refresh is an update without a charge, so it adds the quanta of the elapsed rounds
 and returns fresh bits. A refresh never overtakes a charge of the same word from an earlier round.
-When a class has advanced 16 times (8 with ``NUM_BANKS`` at 4) while refreshes of its words are
-still outstanding in a lane, those refreshes go ahead of charges in that lane, so that a word does
-not fall 32 rounds behind its class in a saturated lane. An update other than a charge treats a
-word that is 32 or more rounds behind its class as 3 rounds behind. Note that the 6-bit round
-cannot tell a word 64 rounds behind from a current one, so a word that stays unrefreshed for that
-long gets no catch-up on its next update.
+
+Each lane counts the advances of each class since it last had no refresh of that class outstanding.
+At the 16th such advance (the 8th with ``NUM_BANKS`` at 4), the refreshes of the class that the
+lane still has outstanding from before that advance become late, and the count starts again at one.
+A class's round does not advance while any lane has a late refresh of the class. The hold acts from
+the second clock edge after the advance that made the refreshes late, so one more advance can come
+before it, and no word falls more than 17 rounds behind its class. Late refreshes go ahead of
+charges, and a lane serves the classes with late refreshes in turn, one word at a time. Charges go
+first only while a late refresh waits for a charge of its own word that the lane has already taken.
 
 Bounds that follow: a unicast queue that is charged only by its own grants keeps a deficit between
 -255 and its quantum. Below -255 a deficit can only fall through multicast copies.

@@ -335,7 +335,9 @@ arrives, so the lane takes a credit every cycle and the credit FIFO never backs 
 
 The slot order is: initialization and the recompute walk, quantum writes, urgent refreshes, a
 credit whose queue fails the credit test, unicast charges, multicast copies, refreshes, and idle
-credits.
+credits. Urgent refreshes take the classes in turn, because a class's round is held until its
+urgent refreshes are done. They yield to charges while one of them waits behind a queued charge
+of its own word, or that charge could wait for good.
 
 Lane-full is registered, and a grant made on a low lane-full reaches the charge queue four cycles
 later. The lane therefore asserts lane-full only when its queue could not take one charge for each

@@ -12,6 +12,7 @@ module elig_arb #(
   input  logic [NUM_BANKS-1:0]                  lane_full,
   input  logic                                  walk_start,
   input  logic                                  walk_active,
+  input  logic [7:0]                            refresh_late,
   input  logic [31:0]                           token_ok,
   input  logic                                  expander_full,
   input  logic [7:0][3:0]                       class_weight,
@@ -110,7 +111,8 @@ module elig_arb #(
 
   // round advance; a waiting queue whose charge is still in flight may have deficit left, so it
   // holds the advance back until its flags return. the last winner of each class is reduced apart
-  // from the other queues, so the grant of the last edge gates one term after the OR trees
+  // from the other queues, so the grant of the last edge gates one term after the OR trees.
+  // a lane with late refreshes of the class holds it too, from its own register
   logic [NUM_CLASSES-1:0]                       class_waiting;
   logic [NUM_CLASSES-1:0]                       class_ready;
   logic [NUM_CLASSES-1:0]                       advance;
@@ -140,7 +142,7 @@ module elig_arb #(
     assign class_ready[c] = |(ready_flags[c] & ~last_unicast[c])
                           | (granted_last[c] ? set_with_grant[c] & |(head_credit[c] & last_unicast[c])
                                              : |(ready_flags[c] & last_unicast[c]));
-    assign advance[c] = class_waiting[c] & !class_ready[c];
+    assign advance[c] = class_waiting[c] & !class_ready[c] & !refresh_late[c];
   end
 
   always_ff @(posedge clock)

@@ -70,8 +70,10 @@ module mcs_top #(
   logic [NUM_BANKS-1:0] lane_full;
   logic [NUM_BANKS-1:0] init_done;
   logic [NUM_BANKS-1:0] lane_walk_active;
+  logic [NUM_BANKS-1:0][7:0] lane_refresh_late;
   logic banks_ready;
   logic walk_active;
+  logic [7:0] refresh_late;
 
   assign scan_out = '0;
 
@@ -219,6 +221,7 @@ module mcs_top #(
     .lane_full              (lane_full),
     .walk_start             (walk_start),
     .walk_active            (walk_active),
+    .refresh_late           (refresh_late),
     .token_ok               (token_ok),
     .expander_full          (expander_full),
     .class_weight           (class_weight),
@@ -322,6 +325,7 @@ module mcs_top #(
       .lane_full     (lane_full[i]),
       .init_done     (init_done[i]),
       .walk_active   (lane_walk_active[i]),
+      .refresh_late  (lane_refresh_late[i]),
       .spare_in      (1'b0),
       .scan_in       (scan_in[i]),
       .scan_out      (lane_scan_out[i])
@@ -330,5 +334,11 @@ module mcs_top #(
 
   assign banks_ready = &init_done;
   assign walk_active = |lane_walk_active;
+
+  always_comb begin
+    refresh_late = '0;
+    for (int i = 0; i < NUM_BANKS; i++)
+      refresh_late = refresh_late | lane_refresh_late[i];
+  end
 
 endmodule

@@ -15,6 +15,7 @@ module update_lane (
   output logic                   lane_full,
   output logic                   init_done,
   output logic                   walk_active,
+  output logic [7:0]             refresh_late,
   // reserved for the revision B credit rule, tied low at the top
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   spare_in,
@@ -224,10 +225,11 @@ module update_lane (
     .select     (refresh_select)
   );
 
-  // rounds compare modulo 64, so no word may fall 32 advances behind its class, as it could in a
-  // lane busy with charges; after URGENT_AGE advances with refreshes outstanding, each word of
-  // the class still waiting from before the latest advance gets one urgent refresh ahead of
-  // charges, held only by queued charges because a lagging class can advance every few cycles
+  // rounds compare modulo 64, so a word must stay well within 32 advances of its class. after
+  // URGENT_AGE advances with refreshes outstanding, the words of the class still waiting from
+  // before the latest advance are late: each gets one urgent refresh ahead of charges, and
+  // refresh_late holds the class's round until all are done. the class block then ends two
+  // cycles after the last advance, so urgent refreshes keep to it like other refreshes
   localparam logic [4:0] URGENT_AGE = 5'(24 - WORDS_PER_CLASS);
 
   logic [7:0][4:0]      refresh_age;
@@ -250,19 +252,46 @@ module update_lane (
     else
       for (int c = 0; c < 8; c++)
         if (sweep_start[c])
-          refresh_age[c] <= '0;
+          refresh_age[c] <= 5'd1;
         else if (round_advance[c])
           refresh_age[c] <= class_refresh_waiting[c] ? refresh_age[c] + 5'd1 : 5'd1;
         else if (!class_refresh_waiting[c])
           refresh_age[c] <= '0;
 
-  assign urgent_candidates = urgent_pending & ~charge_block;
+  assign urgent_candidates = urgent_pending & refresh_open;
   assign urgent_waiting = |urgent_candidates;
+
+  // urgent refreshes take the classes in turns, one word a class in each turn. lowest first
+  // alone would let low classes that sweep again soon hold a high class's round for good
+  logic [7:0]           urgent_served;
+  logic [NUM_WORDS-1:0] urgent_unserved;
+  logic                 unserved_waiting;
+  logic [NUM_WORDS-1:0] unserved_select;
+  logic [NUM_WORDS-1:0] any_select;
+  logic [7:0]           urgent_class;
+
+  always_comb
+    for (int c = 0; c < 8; c++)
+      urgent_unserved[c * WORDS_PER_CLASS +: WORDS_PER_CLASS] = urgent_candidates[c * WORDS_PER_CLASS +: WORDS_PER_CLASS]
+                                                                & {WORDS_PER_CLASS{!urgent_served[c]}};
+
+  assign unserved_waiting = |urgent_unserved;
+
+  lowest_select #(.WORD_BITS(WORD_BITS)) u_unserved_select (
+    .candidates (urgent_unserved),
+    .select     (unserved_select)
+  );
 
   lowest_select #(.WORD_BITS(WORD_BITS)) u_urgent_select (
     .candidates (urgent_candidates),
-    .select     (urgent_select)
+    .select     (any_select)
   );
+
+  assign urgent_select = unserved_waiting ? unserved_select : any_select;
+
+  always_comb
+    for (int c = 0; c < 8; c++)
+      urgent_class[c] = |urgent_select[c * WORDS_PER_CLASS +: WORDS_PER_CLASS];
 
   // slot choice
   logic upper_waiting;
@@ -276,15 +305,24 @@ module update_lane (
   logic pick_idle;
   logic slot_valid;
 
+  // a late word behind a queued charge waits for it, and urgent refreshes of other words could
+  // keep that charge waiting for good, so charges go first while one does. a charge granted while
+  // its class is held serves the word's refresh itself
+  logic urgent_behind_charge;
+  logic urgent_first;
+
+  assign urgent_behind_charge = |(urgent_pending & charge_block);
+  assign urgent_first = urgent_waiting && !(urgent_behind_charge && charge_waiting);
+
   assign upper_waiting = init_running || quantum_pending || walk_running;
   assign pick_init = init_running;
   assign pick_quantum = !init_running && quantum_pending;
   assign pick_walk = !init_running && !quantum_pending && walk_running;
-  assign pick_urgent = !upper_waiting && urgent_waiting;
-  assign pick_clear = !upper_waiting && !urgent_waiting && clear_waiting;
-  assign pick_charge = !upper_waiting && !urgent_waiting && !clear_waiting && charge_waiting;
-  assign pick_copy = !upper_waiting && !urgent_waiting && !clear_waiting && !charge_waiting && copy_staged;
-  assign lower_free = !upper_waiting && !urgent_waiting && !clear_waiting && !charge_waiting && !copy_staged;
+  assign pick_urgent = !upper_waiting && urgent_first;
+  assign pick_clear = !upper_waiting && !urgent_first && clear_waiting;
+  assign pick_charge = !upper_waiting && !urgent_first && !clear_waiting && charge_waiting;
+  assign pick_copy = !upper_waiting && !urgent_first && !clear_waiting && !charge_waiting && copy_staged;
+  assign lower_free = !upper_waiting && !urgent_first && !clear_waiting && !charge_waiting && !copy_staged;
   assign pick_refresh = lower_free && refresh_waiting;
   assign pick_idle = lower_free && !refresh_waiting && idle_waiting;
   assign slot_valid = upper_waiting || pick_urgent || pick_clear || pick_charge || pick_copy || pick_refresh || pick_idle;
@@ -656,6 +694,7 @@ module update_lane (
       quantum_pending <= 1'b0;
       refresh_pending <= '0;
       urgent_pending <= '0;
+      urgent_served <= '0;
     end else begin
       init_running <= init_running_next;
       walk_running <= walk_running_next;
@@ -667,6 +706,8 @@ module update_lane (
       quantum_pending <= quantum_pending_next;
       refresh_pending <= refresh_next;
       urgent_pending <= urgent_next;
+      if (pick_urgent)
+        urgent_served <= (unserved_waiting ? urgent_served : 8'd0) | urgent_class;
     end
 
   always_ff @(posedge clock)
@@ -700,12 +741,15 @@ module update_lane (
       lane_full <= 1'b1;
       init_done <= 1'b0;
       walk_active <= 1'b0;
+      refresh_late <= '0;
     end else begin
       copy_ready <= copy_count_next != 2'd2;
       credit_ready <= !init_running_next;
       lane_full <= charge_count_next > charge_room;
       init_done <= init_done || (result_valid && result_last_init);
       walk_active <= walk_restart || (walk_active && !walk_flags_done);
+      for (int c = 0; c < 8; c++)
+        refresh_late[c] <= |urgent_next[c * WORDS_PER_CLASS +: WORDS_PER_CLASS];
     end
 
   // invariants
@@ -717,5 +761,6 @@ module update_lane (
   assert property (@(posedge clock) disable iff (reset) bank_read || (select_onehot == '0));
   assert property (@(posedge clock) disable iff (reset) !credit_staged || (credit_staged_select == NUM_WORDS'(1) << credit_staged_word));
   assert property (@(posedge clock) disable iff (reset) !(init_running && (idle_waiting || charge_waiting)));
+  assert property (@(posedge clock) disable iff (reset) ($past(refresh_late) & round_advance) == '0);
 
 endmodule
