@@ -408,6 +408,9 @@ Requests that meet
      - the second sees the first's result (the lane forwards it)
    * - two multicast grants with copies to one destination
      - the copies are charged in grant order within each lane
+   * - refill and debit of one token counter on one edge
+     - both apply: the counter becomes its value plus its refill, or its limit if that is less,
+       and the debit is subtracted from that
 
 Resets
 ------

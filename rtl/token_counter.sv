@@ -11,7 +11,9 @@ module token_counter (
 );
 
   // the count less one is held as a sum word and a carry word, so an update adds without a
-  // carry chain and "positive" is the sign of the stored pair; after reset the pair holds -1
+  // carry chain and "positive" is the sign of the stored pair; after reset the pair holds -1.
+  // a refill addend already holds the complement of a debit on the same edge, and the carry in
+  // completes it
   logic [23:0] addend;
   logic [23:0] next_sum;
   logic [23:0] next_carry;
@@ -19,10 +21,10 @@ module token_counter (
   logic        unused_resolved;
 
   always_comb
-    if (debit_valid)
-      addend = ~{8'b0, debit};
-    else if (refill_valid)
+    if (refill_valid)
       addend = refill_addend;
+    else if (debit_valid)
+      addend = ~{8'b0, debit};
     else
       addend = 24'd0;
 
@@ -49,7 +51,5 @@ module token_counter (
       carry_word <= next_carry;
       token_ok <= !resolved[23];
     end
-
-  assert property (@(posedge clock) disable iff (reset) !(debit_valid && refill_valid));
 
 endmodule

@@ -15,7 +15,7 @@ module token_refill (
 );
 
   // classes take turns: class f starts at timer 8f + 7 of every 256 cycles and is refilled at
-  // the first edge after that, from the third on, at which it is not also debited
+  // the third edge after that, together with any debit of that edge
   logic [7:0]  timer;
   logic        start;
   logic [31:0] slot;
@@ -48,7 +48,7 @@ module token_refill (
   logic        target_debited;
   logic        apply;
 
-  assign apply = (state == READY) && !target_debited;
+  assign apply = state == READY;
 
   // a debit to the target is compared a stage early, from the stage before the debit register
   always_ff @(posedge clock)
@@ -59,13 +59,18 @@ module token_refill (
 
   // headroom = limit - count. the stored pair is the count less one, so the count enters as its
   // complement. headroom follows every later debit of the class, and the refill sees the exact
-  // count at its edge
+  // count before its own edge
   logic [26:0] first_headroom;
   logic [26:0] capped_addend;
+  logic [23:0] debit_addend;
 
   assign first_headroom = {{3{target_limit[23]}}, target_limit} + ~{{3{count[23]}}, count}
                           + {11'b0, early_debit} + (target_debited ? {11'b0, debit} : 27'd0);
   assign capped_addend = ($signed(headroom) < $signed({11'b0, target_refill})) ? headroom : {11'b0, target_refill};
+
+  // a debit on the refill's edge is folded into the addend as its complement, and the counter
+  // adds the one that completes it as it does for every debit
+  assign debit_addend = target_debited ? ~{8'b0, debit} : 24'd0;
 
   always_ff @(posedge clock)
     if (reset)
@@ -116,9 +121,8 @@ module token_refill (
     refill_valid[target] = apply;
   end
 
-  assign refill_addend = capped_addend[23:0];
+  assign refill_addend = capped_addend[23:0] + debit_addend;
 
-  // a refill still waiting when the next class starts is dropped
   logic unused_capped;
 
   assign unused_capped = ^capped_addend[26:24];
