@@ -76,6 +76,7 @@
       "+test=shares",
       "+test=debt",
       "+test=tokens",
+      "+test=refill",
       "+test=sweep"
     ]
   },

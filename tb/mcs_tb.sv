@@ -84,6 +84,10 @@ module mcs_tb;
   longint      head_class_bytes[512];
   bit          starvation_watch = 1'b0;
   bit          starved[512];
+  int          qm_delay[576];
+  longint      announce_due[$];
+  int          announce_queue[$];
+  int          delayed_queue;
 
   // core reset tracking
   int      core_reset_edges = 0;
@@ -153,6 +157,7 @@ module mcs_tb;
       end
       qm_length_min[q] = 1;
       qm_length_max[q] = 256;
+      qm_delay[q] = 0;
     end
     for (int m = 0; m < 64; m++) qm_group[m] = 0;
     for (int c = 0; c < 8; c++) begin
@@ -195,6 +200,7 @@ module mcs_tb;
       "shares":     test_shares();
       "debt":       test_debt();
       "tokens":     test_tokens();
+      "refill":     test_refill();
       "sweep":      test_sweep();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
@@ -210,6 +216,7 @@ module mcs_tb;
       "sweep":    return 20000.0;
       "latency":  return 20000.0;
       "tokens":   return 40000.0;
+      "refill":   return 40000.0;
       default:    return 15000.0;
     endcase
   endfunction
@@ -256,6 +263,13 @@ module mcs_tb;
         bench_fail($sformatf("west_ready rose %0d cycles after core reset release, 64 to 96 expected", ready_latency));
     end
 
+    if (ledger_running) ledger_step();
+    while (announce_due.size() > 0 && announce_due[0] <= cycle) begin
+      void'(announce_due.pop_front());
+      delayed_queue = announce_queue.pop_front();
+      if (qm_active[delayed_queue] && !qm_outstanding[delayed_queue]) announce(delayed_queue);
+    end
+
     if (west_fifo.size() > 0 && !west_hold) begin
       west_valid <= 1'b1;
       west_data <= west_fifo[0];
@@ -277,7 +291,13 @@ module mcs_tb;
     if (q < 512) class_unicast_bytes[q / 64] += longint'(word[37:30]) + 1;
     if (order_tracking) order_grant(q);
     round_robin_grant(q);
-    if (qm_active[q]) announce(q);
+    if (ledger_running && q >= 512) ledger_grant(q - 512, int'(word[37:30]) + 1);
+    if (qm_active[q] && qm_delay[q] > 0) begin
+      announce_due.push_back(cycle + qm_delay[q]);
+      announce_queue.push_back(q);
+    end else if (qm_active[q]) begin
+      announce(q);
+    end
   endfunction
 
   function automatic void west_transfer(logic [63:0] data);
@@ -688,7 +708,11 @@ module mcs_tb;
     end
     release_grants();
     for (int d = 0; d < 64; d++) credit_targets.push_back(unicast(d, 0));
-    credit_bytes = 2048;
+
+    // a credit of 256 bytes every fab_clk cycle brings each class 0 queue 3.6 bytes a cycle,
+    // while the copies charge it 16, so every balance is in debt and every credit fails its
+    // credit test when it arrives
+    credit_bytes = 256;
     credit_stream = 1'b1;
     wait_cycles(700);
 
@@ -696,7 +720,19 @@ module mcs_tb;
     start_cycle = cycle;
     for (int m = 0; m < 8; m++) start_grants[m] = model.grants_of[512 + m];
     wait_cycles(2000);
-    print_figure("copies_per_cycle_x100", percent(model.copies_total - start_copies, cycle - start_cycle));
+    begin
+      longint copies = percent(model.copies_total - start_copies, cycle - start_cycle);
+      int in_debt = 0;
+      print_figure("copies_per_cycle_x100", copies);
+      for (int d = 0; d < 64; d++)
+        if (model.credit_upper[unicast(d, 0)] < 0) in_debt++;
+      $display("class 0 queues in credit debt at the end of the fanout window: %0d of 64", in_debt);
+      if (in_debt < 64)
+        bench_fail($sformatf("only %0d of 64 class 0 queues in credit debt in the fanout window", in_debt));
+      if (copies < 800)
+        bench_fail($sformatf("%0d copies per 100 cycles with credits at the full north rate on balances in debt, 800 expected",
+                             copies));
+    end
     for (int m = 0; m < 8; m++)
       if (model.grants_of[512 + m] == start_grants[m])
         bench_fail($sformatf("multicast queue %0d not granted in the fanout window", m));
@@ -1657,6 +1693,243 @@ module mcs_tb;
     for (int f = 0; f < 32; f++) set_fanout(f, 'hffff, 0);
     drain_west(300);
     wait_cycles(270);
+  endtask
+
+  // exact refills: every fanout class under test has one multicast queue, one copy a grant and
+  // a head announced again only 12 cycles after its grant, so every debit is seen before the
+  // next grant and the counter follows the specification exactly. The refill phase of a class
+  // is not visible, so the ledger keeps one counter for each phase and drops the phases that a
+  // grant contradicts: a grant on a counter at or below 0, or no grant within refill_patience
+  // cycles of a counter above 0 with the head waiting. A class with no phase left has lost or
+  // gained a refill.
+
+  typedef struct {
+    int     phase;
+    longint count;
+    longint debit;
+    longint debit_at;
+    longint positive_since;
+  } ledger_entry_t;
+
+  localparam int refill_patience = 32;
+
+  bit            ledger_running = 1'b0;
+  bit            ledger_on[32];
+  bit            ledger_failed[32];
+  int            ledger_refill[32];
+  longint        ledger_limit[32];
+  int            ledger_length[32];
+  longint        ledger_start[32];
+  longint        ledger_grants[32];
+  longint        ledger_origin;
+  ledger_entry_t ledger[32][$];
+
+  function automatic longint ledger_cap(longint count, int f);
+    longint sum = count + ledger_refill[f];
+    return (sum < ledger_limit[f]) ? sum : ledger_limit[f];
+  endfunction
+
+  // the class's counter is 0 and its configuration was written at written; refills within 16
+  // cycles of that may use the old setting (which keeps the counter at 0) or the new one
+  function automatic void ledger_begin(int f, int refill, longint limit, int length, longint written);
+    ledger_on[f] = 1'b1;
+    ledger_failed[f] = 1'b0;
+    ledger_refill[f] = refill;
+    ledger_limit[f] = limit;
+    ledger_length[f] = length;
+    ledger_start[f] = cycle;
+    ledger_grants[f] = 0;
+    ledger[f].delete();
+    for (int p = 0; p < REFILL_PERIOD; p++) begin
+      ledger_entry_t entry;
+      longint count = 0;
+      bit unsure = 1'b0;
+      for (longint x = written + 1; x <= cycle; x++)
+        if ((x - ledger_origin) % REFILL_PERIOD == p) begin
+          if (x - written < 16) unsure = 1'b1;
+          else count = ledger_cap(count, f);
+        end
+      entry.phase = p;
+      entry.count = count;
+      entry.debit = 0;
+      entry.debit_at = NEVER;
+      entry.positive_since = NEVER;
+      ledger[f].push_back(entry);
+      if (unsure) begin
+        entry.count = ledger_cap(count, f);
+        ledger[f].push_back(entry);
+      end
+    end
+  endfunction
+
+  function automatic void ledger_fail(int f, string why);
+    if (ledger_failed[f]) return;
+    ledger_failed[f] = 1'b1;
+    bench_fail($sformatf("fanout class %0d with refill %0d, limit %0d and %0d-byte cells: %s after %0d grants in %0d cycles",
+                         f, ledger_refill[f], ledger_limit[f], ledger_length[f], why, ledger_grants[f],
+                         cycle - ledger_start[f]));
+  endfunction
+
+  // a debit reaches the counter about eight cycles after its grant appears on the east port; a
+  // refill close to that edge is taken both before and after the debit
+  function automatic void ledger_step();
+    for (int f = 0; f < 32; f++) begin
+      ledger_entry_t kept[$];
+      int q = 512 + ledger_queue(f);
+      if (!ledger_on[f]) continue;
+      foreach (ledger[f][i]) begin
+        ledger_entry_t entry = ledger[f][i];
+        bit alive = 1'b1;
+        if (entry.debit != 0 && cycle - entry.debit_at > 10) begin
+          entry.count -= entry.debit;
+          entry.debit = 0;
+        end
+        if ((cycle - ledger_origin) % REFILL_PERIOD == entry.phase) begin
+          if (entry.debit != 0 && cycle - entry.debit_at >= 6) begin
+            ledger_entry_t early = entry;
+            early.count = ledger_cap(early.count - early.debit, f);
+            early.debit = 0;
+            kept.push_back(early);
+          end
+          entry.count = ledger_cap(entry.count, f);
+        end
+        if (entry.count - entry.debit > 0) begin
+          if (entry.positive_since == NEVER) entry.positive_since = cycle;
+        end else begin
+          entry.positive_since = NEVER;
+        end
+        if (model.head_valid[q] && entry.positive_since != NEVER) begin
+          longint due = head_transfer_cycle[q] + 6;
+          if (entry.positive_since > due) due = entry.positive_since;
+          if (cycle - due > refill_patience) alive = 1'b0;
+        end
+        if (alive) kept.push_back(entry);
+      end
+      ledger[f] = kept;
+      if (kept.size() == 0) ledger_fail(f, "no refill phase explains a queue left waiting");
+    end
+  endfunction
+
+  function automatic void ledger_grant(int m, int length);
+    int f = model.fanout_class_of[m];
+    ledger_entry_t kept[$];
+    if (!ledger_on[f] || m != ledger_queue(f)) return;
+    ledger_grants[f]++;
+    foreach (ledger[f][i]) begin
+      ledger_entry_t entry = ledger[f][i];
+      if (entry.count - entry.debit > 0) begin
+        entry.count -= entry.debit;
+        entry.debit = length;
+        entry.debit_at = cycle;
+        entry.positive_since = NEVER;
+        kept.push_back(entry);
+      end
+    end
+    ledger[f] = kept;
+    if (kept.size() == 0) ledger_fail(f, "no refill phase allows a grant");
+  endfunction
+
+  function automatic int ledger_queue(int f);
+    return f;
+  endfunction
+
+  task automatic ledger_phase(string name, int refills[32], longint limits[32], int lengths[32], int periods);
+    longint written[32];
+    empty_token_counters();
+    for (int f = 0; f < 32; f++) set_fanout(f, refills[f], limits[f]);
+    drain_west(300);
+    for (int f = 0; f < 32; f++) written[f] = model.fanout_config_time[f];
+    for (int f = 0; f < 32; f++) ledger_begin(f, refills[f], limits[f], lengths[f], written[f]);
+    ledger_running = 1'b1;
+    for (int m = 0; m < 32; m++) begin
+      qm_delay[512 + m] = 12;
+      activate(512 + m, lengths[m], lengths[m]);
+    end
+    wait_cycles(periods * REFILL_PERIOD);
+    deactivate_all();
+    wait_cycles(40);
+    ledger_running = 1'b0;
+
+    // heads still waiting are granted on ample tokens, so that none outlives the phase
+    plenty_of_tokens();
+    drain_west(300);
+    wait_cycles(300);
+    for (int f = 0; f < 32; f++) begin
+      if (verbose || ledger_failed[f])
+        $display("%s: fanout class %0d refill %0d limit %0d length %0d: %0d grants, %0d phases left",
+                 name, f, refills[f], limits[f], lengths[f], ledger_grants[f], ledger[f].size());
+      ledger_on[f] = 1'b0;
+    end
+    for (int m = 0; m < 32; m++) qm_delay[512 + m] = 0;
+  endtask
+
+  task automatic test_refill();
+    int refills[32];
+    longint limits[32];
+    int lengths[32];
+    int small_refill[16] = '{1, 2, 8, 8, 31, 31, 31, 31, 1, 17, 3, 5, 16, 24, 30, 7};
+    int small_length[16] = '{1, 1, 1, 4, 8, 16, 31, 32, 3, 5, 2, 9, 1, 7, 31, 256};
+    int large_refill[16] = '{32, 33, 63, 100, 255, 256, 257, 512, 1000, 1023, 4095, 65535, 65535, 40000, 300, 4097};
+    int large_length[16] = '{8, 16, 64, 50, 64, 128, 256, 256, 256, 200, 256, 256, 1, 255, 100, 256};
+    power_up();
+    set_group(21, 64'h1 << 63);
+    for (int m = 0; m < 32; m++) qm_group[m] = 21;
+    ledger_origin = release_cycle;
+    drain_west(300);
+
+    // refills below and above 32 bytes with a limit that never binds
+    for (int f = 0; f < 32; f++) begin
+      refills[f] = (f < 16) ? small_refill[f] : large_refill[f - 16];
+      lengths[f] = (f < 16) ? small_length[f] : large_length[f - 16];
+      limits[f] = 'h7fffff;
+    end
+    ledger_phase("unlimited", refills, limits, lengths, 10);
+
+    // limits that cap the counter, limits of 0 and refills of 0
+    for (int f = 0; f < 32; f++) begin
+      refills[f] = small_refill[f % 16] + 40 * (f / 16);
+      lengths[f] = 1 + f % 7;
+      limits[f] = 1 + (f % 5) * 3;
+    end
+    limits[3] = 0;
+    refills[4] = 0;
+    limits[20] = 'h400000;
+    refills[21] = 65535;
+    limits[21] = 2;
+    ledger_phase("limited", refills, limits, lengths, 8);
+
+    // a refill that falls due while its class is debited: sixteen multicast queues of fanout
+    // class 5 with 1-byte cells spend at most 256 bytes a period against a refill of 300, so
+    // from an empty counter the class never runs out and must keep the rate that it reaches
+    // with unlimited tokens
+    set_fanout(5, 'hffff, 'h200000);
+    for (int m = 0; m < 16; m++) begin
+      set_multicast_class(m, 5);
+      qm_length_min[512 + m] = 1;
+      qm_length_max[512 + m] = 1;
+    end
+    drain_west(300);
+    for (int m = 0; m < 16; m++) activate(512 + m, 1, 1);
+    wait_cycles(300);
+    begin
+      longint unlimited;
+      longint rationed;
+      sustained_grants(2048, unlimited);
+      deactivate_all();
+      empty_token_counters();
+      set_fanout(5, 300, 600);
+      drain_west(300);
+      for (int m = 0; m < 16; m++) activate(512 + m, 1, 1);
+      wait_cycles(600);
+      sustained_grants(2048, rationed);
+      $display("fanout class 5 from empty: %0d grants in 2048 cycles with unlimited tokens, %0d with a refill of 300",
+               unlimited, rationed);
+      if (20 * rationed < 19 * unlimited)
+        bench_fail($sformatf("fanout class 5 with a refill of 300 bytes a period and at most 256 spent got %0d grants in 2048 cycles against %0d with unlimited tokens",
+                             rationed, unlimited));
+    end
+    deactivate_all();
+    wait_cycles(100);
   endtask
 
 endmodule
