@@ -1017,7 +1017,32 @@ module mcs_tb;
     credit_stream = 1'b0;
     wait_cycles(600);
     expect_spent(credit_targets, "after the fabric resets");
+
+    // pending sums with bit 14 or 15 set: one class 6 queue in each lane takes a single credit
+    // of 16 or 32 KB plus a few cells and must spend it to the cell
+    deactivate_all();
+    wait_cycles(100);
+    for (int d = 0; d < 8; d++) begin
+      set_quantum(unicast(d, 6), 4095);
+      activate(unicast(d, 6), 256, 256);
+    end
+    drain_west(200);
+    wait_cycles(50);
+    for (int d = 0; d < 8; d++) send_credit(unicast(d, 6), ((d % 2 == 0) ? 16384 : 32768) + 256 * (d + 1));
+    wait_cycles(1800);
+    for (int d = 0; d < 8; d++) begin
+      longint expected = ((d % 2 == 0) ? 64 : 128) + d + 1;
+      if (model.grants_of[unicast(d, 6)] != expected)
+        bench_fail($sformatf("queue %0d granted %0d times on one credit of %0d bytes, %0d cells expected",
+                             unicast(d, 6), model.grants_of[unicast(d, 6)], 256 * expected, expected));
+    end
   endtask
+
+  function automatic longint free_grants_range(int first, int count);
+    longint total = 0;
+    for (int q = first; q < first + count; q++) total += model.audit_grants[q];
+    return total;
+  endfunction
 
   function automatic longint free_grants(int queues[$]);
     longint total = 0;
@@ -1141,6 +1166,21 @@ module mcs_tb;
     if (model.unicast_total == mark)
       bench_fail("no unicast grant after grants were enabled again");
 
+    // multicast queues 24 and 63 hold heads on an empty fanout class while head updates of
+    // queues 600 and 1023, which share their low six bits, arrive; a taken update would replace
+    // their heads
+    set_fanout(30, 0, 0);
+    set_multicast_class(24, 30);
+    set_multicast_class(63, 30);
+    qm_group[24] = 1;
+    qm_group[63] = 2;
+    drain_west(200);
+    wait_cycles(300);
+    announce(512 + 24);
+    announce(512 + 63);
+    drain_west(100);
+    wait_cycles(20);
+
     // beats that must be ignored, and a data beat that looks like a head update
     push_beat({2'b10, 62'h0}, BEAT_OTHER);
     push_beat({2'b11, random_word(), 30'h0}, BEAT_OTHER);
@@ -1152,6 +1192,12 @@ module mcs_tb;
     wait_cycles(400);
     if (model.grants_of[idle_queue] != 0)
       bench_fail("a configuration data beat was taken as a head update");
+    mark = model.grants_of[512 + 24];
+    multicast_mark = model.grants_of[512 + 63];
+    set_fanout(30, 'hffff, 'h200000);
+    wait_cycles(400);
+    if (model.grants_of[512 + 24] == mark || model.grants_of[512 + 63] == multicast_mark)
+      bench_fail("multicast queue 24 or 63 not granted after its fanout class was refilled");
   endtask
 
   // class shares against weights
@@ -1267,6 +1313,9 @@ module mcs_tb;
     end
   endtask
 
+  int order_sets[4][8] = '{'{4, 4, 3, 3, 2, 2, 1, 1}, '{4, 3, 3, 2, 2, 1, 1, 1}, '{3, 1, 1, 1, 1, 1, 1, 1},
+                           '{2, 1, 1, 1, 1, 1, 3, 1}};
+
   task automatic test_shares();
     int reset_weights[8] = '{1, 1, 1, 1, 1, 1, 1, 1};
     int first[8] = '{1, 3, 0, 2, 5, 1, 4, 2};
@@ -1289,6 +1338,7 @@ module mcs_tb;
     shares_window(reset_weights, 1000);
     order_tracking = 1'b0;
     for (int c = 0; c < 8; c++) set_weight(c, first[c]);
+    drain_west(1000);
     wait_cycles(100);
     order_weight = first;
     order_last_cycle = NEVER;
@@ -1296,6 +1346,7 @@ module mcs_tb;
     shares_window(first, 3000);
     order_tracking = 1'b0;
     for (int c = 0; c < 8; c++) set_weight(c, second[c]);
+    drain_west(1000);
     wait_cycles(100);
     order_weight = second;
     order_last_cycle = NEVER;
@@ -1303,8 +1354,22 @@ module mcs_tb;
     shares_window(second, 2100);
     order_tracking = 1'b0;
 
+    // weights under which class 7 has used its counter while the last class granted is each of
+    // classes 0 to 6 and only classes before that one still hold a count
+    foreach (order_sets[i]) begin
+      for (int c = 0; c < 8; c++) set_weight(c, order_sets[i][c]);
+      drain_west(1000);
+      wait_cycles(100);
+      order_weight = order_sets[i];
+      order_last_cycle = NEVER;
+      order_tracking = 1'b1;
+      shares_window(order_sets[i], 600);
+      order_tracking = 1'b0;
+    end
+
     // with every weight at 0 each cycle reloads, and the classes take turns in plain round robin
     for (int c = 0; c < 8; c++) set_weight(c, 0);
+    drain_west(1000);
     wait_cycles(100);
     order_weight = '{0, 0, 0, 0, 0, 0, 0, 0};
     order_last_cycle = NEVER;
@@ -1399,6 +1464,31 @@ module mcs_tb;
              model.copy_bytes_upper[indebted] - model.audit_copy_base[indebted],
              model.grants_of[512 + 40] + model.grants_of[512 + 41]);
     model.audit_stop(5);
+
+    // class 1 on a quantum of 64 bytes: 16 reference queues of 64-byte cells, two in each lane,
+    // and one queue in each lane with 256-byte cells, which is in debt for three rounds after
+    // each grant and must not be granted sooner
+    deactivate_all();
+    wait_cycles(200);
+    references.delete();
+    for (int d = 0; d < 64; d++) set_quantum(unicast(d, 1), 64);
+    for (int d = 0; d < 16; d++) begin
+      references.push_back(unicast(d, 1));
+      send_credit(unicast(d, 1), 500000);
+    end
+    for (int d = 48; d < 56; d++) send_credit(unicast(d, 1), 500000);
+    hold_grants();
+    foreach (references[i]) activate(references[i], 64, 64);
+    for (int d = 48; d < 56; d++) activate(unicast(d, 1), 256, 256);
+    release_grants();
+    wait_cycles(300);
+    model.audit_start(1, references);
+    wait_cycles(3000);
+    model.audit_references(1);
+    $display("class 1 audit: %0d rounds at most, queues in debt granted %0d times",
+             model.audit_rounds(1), free_grants_range(unicast(48, 1), 8));
+    model.audit_stop(1);
+    for (int d = 0; d < 64; d++) set_quantum(unicast(d, 1), 256);
 
     // deep debt in every queue: eight queues of each class at a time, one in each lane, with a
     // quantum of 64 bytes and 256-byte cells, so that a queue needs about four advances after
