@@ -77,6 +77,7 @@
       "+test=debt",
       "+test=tokens",
       "+test=refill",
+      "+test=rounds",
       "+test=sweep"
     ]
   },

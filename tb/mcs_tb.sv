@@ -201,6 +201,7 @@ module mcs_tb;
       "debt":       test_debt();
       "tokens":     test_tokens();
       "refill":     test_refill();
+      "rounds":     test_rounds();
       "sweep":      test_sweep();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
@@ -217,6 +218,7 @@ module mcs_tb;
       "latency":  return 20000.0;
       "tokens":   return 40000.0;
       "refill":   return 40000.0;
+      "rounds":   return 30000.0;
       default:    return 15000.0;
     endcase
   endfunction
@@ -2020,6 +2022,60 @@ module mcs_tb;
     end
     deactivate_all();
     wait_cycles(100);
+  endtask
+
+  // round wrap: every word of lane 0 in deep debt while every class advances. The 64 lane 0
+  // queues take 256-byte cells on a quantum of 64 bytes, so every waiting queue is in debt for
+  // three rounds after its grant and the classes advance in quick succession, while the lane's
+  // charges leave few slots for refreshes. For the first 1,500 cycles a multicast queue of each
+  // class also copies to the eight lane 0 queues of its class, which drives them deeper and takes
+  // more of the lane. The queues of a class are alike, multicast debt included, so each must take
+  // a like share of its class (see Readings); a word that falls 64 rounds behind and loses its
+  // catch-up falls short of its class.
+  task automatic test_rounds();
+    int queues[$];
+    longint earlier[512];
+    logic [63:0] lane_group = '0;
+    power_up();
+    plenty_of_tokens();
+    for (int d = 0; d < 64; d += 8) lane_group[d] = 1'b1;
+    set_group(30, lane_group);
+    for (int c = 0; c < 8; c++)
+      for (int d = 0; d < 64; d += 8) begin
+        queues.push_back(unicast(d, c));
+        set_quantum(unicast(d, c), 64);
+        send_credit(unicast(d, c), 4000000);
+      end
+    hold_grants();
+    foreach (queues[i]) activate(queues[i], 256, 256);
+    for (int c = 0; c < 8; c++) begin
+      qm_group[8 * c] = 30;
+      activate(512 + 8 * c, 256, 256);
+    end
+    release_grants();
+    wait_cycles(1500);
+    for (int c = 0; c < 8; c++) qm_active[512 + 8 * c] = 1'b0;
+    wait_cycles(300);
+    foreach (queues[i]) earlier[queues[i]] = model.grants_of[queues[i]];
+    wait_cycles(5000);
+    for (int c = 0; c < 8; c++) begin
+      longint counts[$];
+      longint median;
+      string line = "";
+      for (int d = 0; d < 64; d += 8) begin
+        line = {line, $sformatf(" %0d", model.grants_of[unicast(d, c)] - earlier[unicast(d, c)])};
+        counts.push_back(model.grants_of[unicast(d, c)] - earlier[unicast(d, c)]);
+      end
+      counts.sort();
+      median = counts[counts.size() / 2];
+      $display("class %0d lane 0 grants:%s", c, line);
+      for (int d = 0; d < 64; d += 8) begin
+        longint got = model.grants_of[unicast(d, c)] - earlier[unicast(d, c)];
+        if (2 * got > 3 * median + 4 || 3 * got < 2 * median - 6)
+          bench_fail($sformatf("queue %0d got %0d grants in a class of queues alike in debt, median %0d (grants%s)",
+                               unicast(d, c), got, median, line));
+      end
+    end
   endtask
 
 endmodule

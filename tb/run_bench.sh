@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload fanout latency core_reset fab_reset config shares debt tokens refill sweep)
+  tests=(workload fanout latency core_reset fab_reset config shares debt tokens refill rounds sweep)
 fi
 
 out=build/tb
