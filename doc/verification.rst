@@ -109,6 +109,20 @@ less than (R + 1) quanta. The reference queues' grant counts differ by at most t
 needs at least twice as many reference queues as there are grants in one queue's turnaround, so
 that no advance can find every reference queue between its grant and its next head.
 
+Exact refills
+~~~~~~~~~~~~~
+
+The ``test=refill`` run holds each fanout class to its refills exactly. Each class under test has
+one multicast queue with one copy a grant, and the testbench announces the queue's next head only
+12 cycles after its grant, so every debit is seen before the next grant and the class never
+overspends. The testbench keeps a ledger of the class's counter for each of the 256 refill phases.
+A refill takes the counter to its value plus the refill, or to the limit if that is less, and a
+debit reaches the counter about eight cycles after its grant (a refill within a few cycles of that
+edge is taken both before and after it). A phase is dropped when a grant finds its counter at or
+below 0, or when its counter has been above 0 for 32 cycles while the queue's head waited without
+a grant. The class fails when no phase is left. The ledger starts from a counter emptied by a
+limit of 0, and a refill within 16 cycles of the configuration write may use either setting.
+
 Class shares
 ~~~~~~~~~~~~
 
@@ -164,8 +178,11 @@ Each run is one entry of the bench's plusargs and is named after it.
        (DR-1). This run gives the activity for power.
    * - ``test=fanout``
      - Eight multicast queues of one class with a group of all 64 destinations and 128-byte cells,
-       credits at the full north rate for the destinations of that class. Prints
-       ``copies_per_cycle_x100`` (DR-1), and every multicast queue must be granted in the window.
+       credits of 256 bytes at the full north rate for the destinations of that class. The copies
+       charge each of those queues 16 bytes a cycle and the credits bring it 3.6, so every balance
+       is in debt and every credit fails its credit test. Prints ``copies_per_cycle_x100`` (DR-1)
+       and fails below 800. All 64 balances must be in debt at the end of the window, and every
+       multicast queue must be granted in it.
        Then 40 group table writes while eight multicast queues of class 1 saturate the lanes,
        alternating between a group of all 64 destinations and a group of one destination outside
        the probes, so that a grant reading the table in the cycle of a write is charged 63
@@ -193,7 +210,9 @@ Each run is one entry of the bench's plusargs and is named after it.
      - Fabric reset asserted twice between ``fab_clk`` edges in mid-traffic, where every credit pays
        exactly one cell. Grants go on during the reset, credits on the first two ``fab_clk``
        edges after release are dropped, the credit on the third is applied, and once the credits
-       stop every queue spends exactly what it was sent (DR-6).
+       stop every queue spends exactly what it was sent (DR-6). Then one class 6 queue in each
+       lane takes a single credit of 16 or 32 KB plus one to eight cells, so that its pending sum
+       has bit 14 or 15 set, and must be granted exactly that many 256-byte cells.
    * - ``test=config``
      - Quantum, class weight, group table, fanout class, refill and limit writes during traffic.
        A multicast queue moved to an empty fanout class stops after one refill period and resumes
@@ -203,21 +222,31 @@ Each run is one entry of the bench's plusargs and is named after it.
        needs for one cell (DR-9). A round is counted complete once the class has spent, since the
        walk, its queues' quanta plus 255 bytes each. Grant enable cleared stops every grant.
        Beats of type 10 and 11, head updates of queues 600 and 1023 and configuration data beats
-       that look like head updates are ignored.
+       that look like head updates are ignored. Multicast queues 24 and 63, which share the low six
+       bits of 600 and 1023, hold heads on an empty fanout class while those updates arrive, and
+       their grants after a refill must carry their own heads.
    * - ``test=shares``
      - All 512 unicast queues busy with 1-byte cells on the reset quantum of 256 bytes, so that no
        round advance falls inside a window. The reset weights over 1,000 grants, weights 1, 3, 0,
        2, 5, 1, 4, 2 over 3,000 grants, then 4, 1, 0, 2, 1, 3, 2, 5 over 2,100 grants after a change
        during traffic, each against the exact share bound (DR-2). Every grant must also follow the
        weighted round-robin order of the classes, and each class must serve its 64 queues in
-       round-robin order (see Class order). Last, with every weight at 0, 400 grants must follow
-       the plain round-robin order of the classes, each class taking one eighth of them.
+       round-robin order (see Class order). Four more weight sets (4, 4, 3, 3, 2, 2, 1, 1), (4, 3,
+       3, 2, 2, 1, 1, 1), (3, 1, 1, 1, 1, 1, 1, 1) and (2, 1, 1, 1, 1, 1, 3, 1), over 600 grants each,
+       leave class 7 spent while the last class granted is each of classes 0 to 6 and only classes
+       before it still hold a count. Tracking starts 100 cycles after the weight writes have
+       been transferred, so that counts left from the old weights are spent. Last, with every
+       weight at 0, 400 grants must follow the plain round-robin order of the classes, each class
+       taking one eighth of them.
    * - ``test=debt``
      - Class 3: a queue with credit and no deficit is granted five times in a row past a queue
        with deficit and no credit and an idle queue with deficit (second review). Class 5: 16
        reference queues and one queue that two multicast queues charge twice a round, under the
        round audit for 4,000 cycles (DR-3, and DR-4 through the reference counts, since every
-       round ends with a charge in flight). Then every unicast queue in deep debt: in 8 steps,
+       round ends with a charge in flight). Class 1 on a quantum of 64 bytes: 16 reference queues
+       of 64-byte cells and one queue of 256-byte cells in each lane, which is in debt for three
+       rounds after each grant, under the round audit for 3,000 cycles. Then every unicast queue
+       in deep debt: in 8 steps,
        eight queues of each class (destinations ``8s`` to ``8s + 7``) take 256-byte cells on a
        quantum of 64 bytes for 1,200 cycles, and each must get a like share of its class (see
        Readings).
@@ -233,6 +262,22 @@ Each run is one entry of the bench's plusargs and is named after it.
        multicast queues of fanout class 5 with 1-byte cells can spend at most 256 bytes a
        period, so with a refill of 300 and a limit of 600 the class never runs out, and its
        grants in 2,048 cycles must reach at least nine tenths of those with unlimited tokens.
+   * - ``test=refill``
+     - The refill ledger (see Exact refills) over two phases of all 32 fanout classes. In 10
+       periods the classes take refills of 1, 2, 3, 5, 7, 8, 16, 17, 24, 30 and 31 bytes and 32 to
+       65,535 bytes, with cells of 1 to 256 bytes and a limit that never binds. In 8 more periods
+       limits of 1 to 13 bytes cap refills of up to 65,535, one class has a limit of 0 and one a
+       refill of 0. Last, a refill that falls due while its class is debited: sixteen multicast
+       queues of fanout class 5 with 1-byte cells spend at most 256 bytes a period, so from an
+       empty counter with a refill of 300 and a limit of 600 the class never runs out, and its
+       grants in 2,048 cycles must reach 95% of those with unlimited tokens.
+   * - ``test=rounds``
+     - Round wrap: the 64 queues of lane 0 take 256-byte cells on a quantum of 64 bytes, so each
+       is in debt for three rounds after its grant, every class advances in quick succession and
+       the lane's charges leave few slots for refreshes. For the first 1,500 cycles a multicast
+       queue of each class copies to the eight lane 0 queues of its class. The queues of a class
+       are alike, and over 5,000 cycles each must take a like share of it (see Readings), so that
+       a word which falls 64 rounds behind and loses its catch-up would fall short.
    * - ``test=sweep``
      - Every queue once. Of the unicast queues outside destination 63, every second one gets
        credit for exactly two 100-byte cells and must be granted exactly twice, and its neighbours
@@ -262,9 +307,9 @@ Figures
        100, rounded to the nearest integer.
    * - ``copies_per_cycle_x100``
      - ``test=fanout``
-     - The sum, over the multicast grants of a 2,000-cycle window, of the number of bits set in
-       the group bitmap that the grant reads, divided by the window's core cycles, times 100,
-       rounded.
+     - The sum, over the multicast grants of a 2,000-cycle window with credits at the full north
+       rate on balances in debt, of the number of bits set in the group bitmap that the grant
+       reads, divided by the window's core cycles, times 100, rounded. The goal is 800.
    * - ``head_to_grant_cycles``
      - ``test=latency``
      - The largest number of ``core_clk`` edges from the edge that transfers an uncontended head
@@ -272,6 +317,23 @@ Figures
    * - ``cycles``
      - ``test=workload``
      - Core cycles in the measurement phases.
+
+Runs that fail on the RTL
+-------------------------
+
+The cases below fail on RTL e1c06b4 and stay in the bench until the RTL is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - failure
+   * - ``test=refill``
+     - Fanout class 5, debited in almost every cycle and refilled by 300 bytes a period, gets
+       1,200 grants in 2,048 cycles against 2,048 with unlimited tokens. A refill that falls due
+       while its class is debited in every cycle of its slot is lost for that period, so the
+       counter runs out every second period. The ledger phases of the run pass.
 
 Reset check with four-state simulation
 --------------------------------------
@@ -333,6 +395,11 @@ The specification leaves these points open. The testbench takes the reading give
    * - Which class is served when every weight is 0?
      - Every cycle reloads, so the first class with a candidate after the last one granted. The
        classes take turns.
+   * - Can a share check see a word that falls 64 rounds behind?
+     - Only when it loses much. Such a word gets no catch-up at one update, at most three quanta,
+       which the share bound of queues alike does not resolve. ``test=rounds`` passes on RTL
+       e1c06b4, although a simulation of the same run that traced the lane's round inputs found
+       lane 0 words updated up to 77 advances after their previous update.
    * - How evenly do queues alike in deep debt share their class?
      - Each gets at least two thirds of the class median less two cells and at most 1.5 times
        the median plus two cells. The shares are not exact, because a word refreshed after more
@@ -342,10 +409,13 @@ The specification leaves these points open. The testbench takes the reading give
 Surviving mutants
 -----------------
 
-The mutants below survive the testbench in the ``signoff`` mutants run on RTL 7bab484 (26 of 30
-caught, 14 of 20 in control logic, both over their bars). The first four change nothing at the
-ports, so no test can catch them. The others change what the ports show but are not reached by
-any run, or only within the tolerances, and they remain open.
+The ``signoff`` mutants run on RTL e1c06b4 catches 28 of 30 mutants and 16 of 20 in control
+logic, against 26 and 14 before the tests for the pending sums of 16 KB, the head updates of
+invalid queues, the weight sets of ``test=shares`` and the class 1 audit of ``test=debt``. Every
+run must pass with no mutant on, so ``test=refill``, which fails on this RTL, was left out of that
+measurement. The mutants below survive. The first four change nothing at the ports, so no test
+can catch them. The other two change what the ports show only within the tolerances, and they
+remain open.
 
 .. list-table::
    :header-rows: 1
@@ -367,19 +437,11 @@ any run, or only within the tolerances, and they remain open.
        low throughout it.
    * - ``update_lane`` of lane 5, ``bank_read`` also during initialization
      - Initialization replaces the read data by the reset values, so the extra read is unused.
-   * - ``credit_pending`` of lane 2, bit 14 of the pending sum read for a take stuck at 0
-     - A pending sum of 16,384 bytes or more would lose that bit. No run lets a lane-2 word
-       gather that much credit between two of its updates.
-   * - ``west_intake``, the valid-queue test of a head update stuck at 1
-     - A head update with a queue number of 576 or more would be taken instead of ignored. No
-       run sends one.
-   * - ``elig_arb``, ``return_hit`` of queue (52, class 1) stuck at 1 for the next-round flag
-     - The queue's next-round deficit flag follows every flag return of its bank. It is read
-       only at a round advance of its class, and was not analysed further.
-   * - ``class_pick``, a constant of the option ranks changed from 2 to 0
-     - Not analysed yet.
    * - ``update_lane`` of lane 1, ``sweep_start`` without its advance and waiting terms
-     - Urgent refreshes start as soon as the refresh age reaches 15, a few cycles early.
+     - Urgent refreshes start as soon as the refresh age reaches 15, a few cycles early. Charges
+       in the lane wait a few cycles longer, which no share or latency bound resolves.
    * - ``update_lane`` of lane 3, bit 1 of the next refresh age stuck at 1
      - The age counts 1, 3, 6, 7, 10, 11, 14, 15, so urgent refreshes start after 8 advances
-       instead of 16. Charges in the lane wait a few cycles longer.
+       instead of 16. Words are refreshed sooner, which only improves shares, and charges wait a
+       few cycles longer. A check would need a bound on grant rate with one lane saturated, which
+       the specification does not give.
