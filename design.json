@@ -76,6 +76,8 @@
       "+test=shares",
       "+test=debt",
       "+test=tokens",
+      "+test=refill",
+      "+test=rounds",
       "+test=sweep"
     ]
   },
