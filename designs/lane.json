@@ -65,6 +65,8 @@
       "+test=shares",
       "+test=debt",
       "+test=tokens",
+      "+test=refill",
+      "+test=rounds",
       "+test=sweep"
     ]
   },
