@@ -16,7 +16,7 @@ ODB_STAGES := $(filter-out synth,$(STAGES))
 FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 
 # the lane is built first: the top places its abstract and times it by its Liberty views. CI places
-# the top against views written from the lane's placed database (LANE_VIEWS_STAGE=place).
+# the top against views written from the lane's database after its tree (LANE_VIEWS_STAGE=cts).
 LANE_VIEWS_STAGE ?= final
 LANE_VIEWS := build/lane/views/update_lane.lef build/lane/views/update_lane_SS.lib \
   build/lane/views/update_lane_TT.lib build/lane/views/update_lane_FF.lib build/lane/views/update_lane.insertion

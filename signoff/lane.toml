@@ -32,3 +32,16 @@ hold = { test_enable = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "plain flops are swapped for scan flops before placement and stitched by location into one segment after it; scan_out is tied low in the RTL until then"
+
+# the lane's own budgets at its boundary, from the top's side of each path: inputs leave a top
+# register through at most the bank decode and the band, outputs are lane registers read by the top
+[[timing.port]]
+name = "clock"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,8 +1,8 @@
 include = "signoff/mcs.limits.toml"
 design = "design.json"
-# a flat block of about 180,000 cells after the tree: every tool of a sign-off run gets three times its
-# usual time-out, so that a slow extraction or deck run is not read as a failure
-patience = 3
+# about 75,000 cells of the top's own and eight lanes read flat by extraction and the decks: every
+# tool of a sign-off run gets twice its usual time-out
+patience = 2
 
 [files]
 synth = "build/mcs/synth.v"
@@ -28,6 +28,13 @@ model = ["macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+
+# the hardened lane, placed eight times
+[[macro]]
+name = "update_lane"
+lef = "build/lane/views/update_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/update_lane_SS.lib", typical = "build/lane/views/update_lane_TT.lib", fast = "build/lane/views/update_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

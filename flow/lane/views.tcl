@@ -25,7 +25,7 @@ source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 set ::lane_views 1
 read_constraints $sdc_func
-if {![string match *place* [file tail $database]]} {
+if {[string match *final* [file tail $database]] || [string match *route* [file tail $database]]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set source extracted
 } else {

@@ -9,7 +9,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M7 straps are the block's supply pins. M5 and M6 run on across the macros.
+# M7 straps are the block's supply pins and run north to south over the lanes, where they land on
+# the lanes' M6 straps. M5 and M6 run on across the SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,10 +23,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own V6 arrays stand 34 nm apart, under the 45 nm that the deck asks for
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# macros
-# each macro's M4 supply stripes are reached by the core's M5 straps that cross it.
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_connect -grid macros -layers {M4 M5}
+# lanes
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells update_lane -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMs
+# each one's M4 supply stripes are reached by the core's M5 straps that cross it
+define_pdn_grid -name srams -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 check_power_grid -net VDD
