@@ -21,9 +21,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
 check_placement -verbose
-# a database to restart the timing repair from. on the lane, write_db at the stage's end crashed in
-# the technology's layers twice when the stage wrote nothing before it, and never with this write
-write_db $build_dir/global_route_design.odb
 
 # timing repair on routed parasitics
 # the tree's cts-6 global route read setup -124.9 ps after the electrical repair, against -17.8 ps

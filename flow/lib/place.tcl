@@ -22,6 +22,7 @@ estimate_parasitics -placement
 
 # electrical and setup repair
 repair_design
+# repair_timing crashed in its first delay calculation when it followed repair_design directly
 estimate_parasitics -placement
 repair_timing -setup -max_passes $place_repair_passes
 
