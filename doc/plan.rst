@@ -103,10 +103,10 @@ Pipeline
      - west port register
    * - W1
      - 2
-     - decode, head-state write, head-valid set
+     - decode, head-valid set, head-state write registered
    * - A
      - 3
-     - arbitration, registered class pick and winners
+     - arbitration, registered class pick and winners, head-state write at the SRAM (W2)
    * - G1
      - 4
      - head-state read at the SRAM
@@ -118,6 +118,9 @@ Pipeline
      - east output register, copy count of a multicast grant (G3)
 
 A head update transferred in cycle 0 gives ``east_valid`` in cycle 6 when nothing contends. The
+head-state arrays are written at edge 3, one edge after the head-valid flag is set, because the
+write mask and data fan out to 192 pins over the height of the head-state column. The first read
+of the new head is at edge 4, so the later write costs no cycle. The
 limit is 7, so one stage is spare. Multicast copies reach the lanes from the fourth cycle after
 the grant.
 

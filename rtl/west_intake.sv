@@ -78,14 +78,35 @@ module west_intake #(
   assign head_write.length_m1 = head.length_m1;
   assign head_write.descriptor = head.descriptor;
 
+  // W2: head-state write
+  // the arrays are written one edge after the head-valid flag is set, so that the decode of the port
+  // register does not drive 192 mask pins over the height of the head-state column in one cycle. a
+  // grant of the queue reads its head two edges after the flag is set at the earliest.
+  logic [1:0] uc_write_next;
+  logic       upper_half;
+
+  assign uc_write_next[0] = head_beat & !beat_queue[9] & !beat_queue[8];
+  assign uc_write_next[1] = head_beat & !beat_queue[9] & beat_queue[8];
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      head_uc_write_enable <= '0;
+      head_mc_write_enable <= 1'b0;
+    end else begin
+      head_uc_write_enable <= uc_write_next;
+      head_mc_write_enable <= head_beat & beat_queue[9];
+    end
+
   // unicast arrays hold two queues a word, multicast one queue in the low half
-  assign head_uc_write_enable[0] = head_beat & !beat_queue[9] & !beat_queue[8];
-  assign head_uc_write_enable[1] = head_beat & !beat_queue[9] & beat_queue[8];
-  assign head_uc_write_address = beat_queue[7:1];
-  assign head_mc_write_enable = head_beat & beat_queue[9];
-  assign head_mc_write_address = beat_queue[5:0];
-  assign head_write_data = {head, head};
-  assign head_write_mask = beat_queue[0] & !beat_queue[9] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  always_ff @(posedge clock)
+    if (head_beat) begin
+      head_uc_write_address <= beat_queue[7:1];
+      head_mc_write_address <= beat_queue[5:0];
+      head_write_data <= {head, head};
+      upper_half <= beat_queue[0] & !beat_queue[9];
+    end
+
+  assign head_write_mask = upper_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // configuration data register, kept until the next data beat
   logic quantum_valid;
