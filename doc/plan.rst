@@ -5,9 +5,11 @@ Anyang-MCS is the dequeue scheduler of one 1.6 Tb/s ingress core of a scheduled-
 Every core cycle it grants at most one cell of up to 256 bytes from 512 unicast virtual output
 queues (64 destinations by 8 classes) and 64 multicast queues, and it charges each grant against
 per-destination, per-class deficit and credit balances held in SRAM. A multicast grant is charged
-once for every copy that the fabric delivers. The block is one flat level, ``mcs`` (top module
-``mcs_top``), in the ASAP7 kit at 900 MHz, with about 50,000 cells and 12 SRAM macros. The chip
-has four ingress cores and one instance of the block in each.
+once for every copy that the fabric delivers. The block is built in the ASAP7 kit at 900 MHz in
+two levels: the update lane with its deficit bank is hardened once as ``lane`` (module
+``update_lane``) and placed eight times in the top level ``mcs`` (module ``mcs_top``). It holds
+about 168,000 cells at synthesis, about 102,000 of them in the eight lanes, and 12 SRAM macros.
+The chip has four ingress cores and one instance of the block in each.
 
 The behaviour at the ports and in the registers is specified in the interface chapter. This
 chapter gives the structure, the clocking, the floorplan and the sizes and margins that the
@@ -230,39 +232,63 @@ Test
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns from the
 tester. ``scan_mode`` bypasses the reset synchronizers so that the tester controls both resets.
 Clock gates take ``scan_en`` on their test enable. There are eight chains on ``core_clk`` and one
-on ``fab_clk``, stitched in placement order, so no chain crosses a domain and no lockup latch is
-needed.
+on ``fab_clk``, so no chain crosses a domain and no lockup latch is needed. Each lane's flops form
+one segment between its ``scan_in`` and ``scan_out`` pins, stitched in the lane's placement with
+the flops of one clock-gate leaf kept together. Core chain i enters lane i from ``scan_in[i]``
+and continues through an eighth of the top's ``core_clk`` flops to ``scan_out[i]``, so the eight
+core chains differ by one flop at most.
 
-Floorplan
+Hierarchy
 ---------
 
-The outline is a rectangle with an aspect ratio of 2:1 and its long axis west to east. The
-west-to-east path runs along the centre band, from the west intake and the head-state arrays to
-the grant output at the east edge.
-
-The die outline at RTL freeze (commit 9a0233a) follows from 52% starting utilization of the
-synthesized cells and macros (21,747.3 um2 of cells and 3,370.8 um2 of macros in ``place-8``),
-rounded to the site and the row, with a 1.08 um margin on each side:
+The flat block could not be routed inside one working session, so the update lane with its bank
+is hardened once as the level ``lane`` and placed eight times in the top level ``mcs``. The lane
+keeps no bank number and takes no parameter. The top decodes the bank of every charge and quantum
+write into the valid of one lane and appends the bank number to the flags that a lane returns.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value
-   * - core, width x height
-     - 310.824 x 155.520 um
-   * - die width
-     - 312.984 um
-   * - die height
-     - 157.680 um
-   * - die_area_um2
-     - 49,351.3
+   * - item
+     - lane
+     - top
+   * - routing
+     - M2 to M6
+     - M2 to M7, over the lanes on M7 only
+   * - power
+     - M1 and M2 rails, M5 straps, M6 straps that are the block's supply pins
+     - M7 straps that land on the lanes' M6 pins, M5 and M6 straps elsewhere
+   * - static IR drop
+     - 0.8%
+     - 1.2%
+   * - clock
+     - own tree from ``clock``, bank clocked ahead of its registers
+     - one tree a clock; SRAM and lane clock pins hang on the register tree
+   * - scan
+     - one segment
+     - chain i through lane i, then the top's flops
+   * - views
+     - abstract LEF and one Liberty model a corner, from the routed lane
+     - GDS with the lanes' GDS
 
-The outline follows the synthesized area. The synthesis of commit 19607c5 (``-nordff``) gives
-21,810.7 um2 of cells on the same RTL, so the flow of commit e3c500a builds a core of 311.202 x
-155.520 um and a die of 313.362 x 157.680 um (49,411.0 um2), run ``groute-2``. The table above
-stays the figure of the frozen RTL's first full pass (``route-5``, ``route-6``) until a routed
-run of the newer flow lands.
+The lane's port budgets are the project's own. Every lane input leaves a top register through at
+most the bank decode and a wire across the centre band, and every lane output is a lane register,
+so inputs are given 350 ps and outputs 550 ps of the 1,111 ps period from the mean clock arrival.
+The top times the lanes by their Liberty models, which leave out the paths inside a lane, so the
+flat timing of both levels is the final judge.
+
+Each lane's clock pin is hung on the top's register tree where the tree arrives at the top's mean
+register arrival less the lane's own insertion delay, which the lane's views record. The lane's
+registers are then clocked with the top's.
+
+Floorplan
+---------
+
+The outline is a rectangle with an aspect ratio of 2:1 and its long axis west to east. It was
+fixed at RTL freeze from 52% starting utilization of the flat synthesis (21,810.7 um2 of cells
+and 3,370.8 um2 of macros), rounded to the site and the row, with a 1.08 um margin on each side:
+a core of 311.202 x 155.520 um and a die of 313.362 x 157.680 um (49,411.0 um2). The outline is
+not derived again from later syntheses.
 
 .. list-table::
    :header-rows: 1
@@ -270,43 +296,53 @@ run of the newer flow lands.
    * - region
      - contents
    * - west edge
-     - west pins, ``west_intake``, the three head-state arrays with their pins facing east
+     - the three head-state arrays, pins facing east, with the multicast array in the band and the
+       unicast arrays above and below it; the west pins on M6 over the arrays
    * - centre band
-     - ``elig_arb`` and ``fanout``
-   * - north and south edges
-     - four deficit banks each, flush with the edge, each with its update lane on its pin side
-   * - north edge, middle
-     - north pins and ``credit_intake``, the group table in a column with no bank, with
-       ``fanout`` on its pin side
+     - ``west_intake``, ``elig_arb``, ``fanout``, ``grant_out``
+   * - north and south rows
+     - four lanes each, the bank at the die edge and the lane's pins facing the band; the north
+       lanes are the south ones mirrored about X, and neighbours are mirrored about Y
+   * - north row, middle column
+     - the group table on the band with its pins facing east, ``credit_intake`` and the north
+       pins above it
    * - east edge
      - east pins and the grant output register
-   * - south edge
+   * - south row, middle column
      - clock, reset and scan pins
 
-Macro pins are all on one vertical edge at M4, so macros are placed in R0 or MY and face their
-logic. Each pin edge gets a placement keep-out of about 4 um for pin escape. Banks in a row are
-paired back to back so that every lane has a channel of its own, and each lane connects to the
-centre only by its narrow charge and flag buses. The group table is 42 um tall, more than the
-41.4 um left between the bank rows, so it stands in the north row.
+The lane is 1,268 sites by 206 rows (68.472 x 55.620 um), with one row of margin north and south
+for its outer rails. Its bank stands at the south edge with its pins facing east and a 4 um
+placement keep-out in front of them, and all of its signal pins are on the north edge on M5. The
+row count is even, so a copy mirrored about X keeps the order of the supply rails. The width is
+24 nm off the 48 nm grid of the M5 tracks, and the lanes of a pair stand 1.032 um apart, so every
+copy's pins land on the top's tracks whether it is mirrored about Y or not. The lanes occupy
+x = 14.256 to 152.232 um and 174.288 to 312.264 um, which leaves the group table a column of
+22.056 um and the west column 13.176 um. The two rows leave a centre band 44.28 um tall.
 
 Power
 -----
 
-The grid uses M1 and M2 rails, M5 and M6 straps that cross the macros to reach their M4 supply
-stripes, and M7 straps that are the block's supply pins. Signals route on M1 to M7.
+The lane's grid has M1 and M2 rails, M5 straps at 5.4 um that cross the bank to reach its M4
+supply stripes, and M6 straps at 5.4 um that run over the whole lane and are its supply pins. The
+top's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um over its own area and the SRAMs, and M7
+straps at 10.8 um over the whole die, which are the block's supply pins and land on the lanes'
+M6 pins. Vias between M6 and M7 are placed at a 78 nm cut pitch to keep the deck's V6 spacing.
 
 Sizes and margins
 -----------------
 
-Core size
+Densities
 ~~~~~~~~~
 
-The macros take 3,371 um2: nine 64x64 regfiles of 8.36 x 28.0 um (2,107 um2), two 128x64
-regfiles of 8.36 x 33.6 um (562 um2) and the 256x64 RAM of 16.72 x 42.0 um (702 um2). With the
-plan's estimate of 6,500 um2 of standard cells, 52% utilization gives a core of
-(6,500 + 3,371) / 0.52 = 18,983 um2, which at 2:1 is 194.8 x 97.4 um. Two rows of 28 um banks
-leave 41.4 um between them. The floorplan script computes the core from the synthesized cell
-area in the same way.
+The lane synthesizes to 12,727 cells and 1,826 um2, and its bank takes 234 um2, so its core of
+68.472 x 55.080 um (3,771 um2) is 54.6% full at synthesis. The flat design grew by 27% from
+synthesis to the routed tree, most of it hold buffers. That growth would put the lane at 67%.
+
+The top synthesizes to about 66,000 cells and 8,400 um2. The die's core is 48,398 um2, the eight
+lanes take 30,467 um2 and the four SRAMs 1,305 um2, which leaves 16,626 um2 for the top's cells:
+51% at synthesis and about 64% after the flat design's growth. The centre band alone is
+311.2 x 44.28 um (13,780 um2), and the rest lies in the west column and the two middle columns.
 
 Arbitration loop
 ~~~~~~~~~~~~~~~~
