@@ -32,7 +32,7 @@ module mcs_top #(
   logic head_mc_write_enable;
   logic [5:0] head_mc_write_address;
   logic [63:0] head_write_data;
-  logic [63:0] head_write_mask;
+  logic [1:0][63:0] head_uc_write_mask;
   quantum_write_t quantum_write;
   group_write_t group_write;
   logic multicast_hold;
@@ -137,7 +137,7 @@ module mcs_top #(
     .head_mc_write_enable  (head_mc_write_enable),
     .head_mc_write_address (head_mc_write_address),
     .head_write_data       (head_write_data),
-    .head_write_mask       (head_write_mask),
+    .head_uc_write_mask    (head_uc_write_mask),
     .quantum_write         (quantum_write),
     .group_write           (group_write),
     .multicast_hold        (multicast_hold),
@@ -184,7 +184,7 @@ module mcs_top #(
     .write_enable  (head_uc_write_enable[0]),
     .write_address (head_uc_write_address),
     .write_data    (head_write_data),
-    .write_mask    (head_write_mask)
+    .write_mask    (head_uc_write_mask[0])
   );
 
   sram_128x64 u_head_uc1 (
@@ -195,7 +195,7 @@ module mcs_top #(
     .write_enable  (head_uc_write_enable[1]),
     .write_address (head_uc_write_address),
     .write_data    (head_write_data),
-    .write_mask    (head_write_mask)
+    .write_mask    (head_uc_write_mask[1])
   );
 
   sram_64x64 u_head_mc (
@@ -206,7 +206,7 @@ module mcs_top #(
     .write_enable  (head_mc_write_enable),
     .write_address (head_mc_write_address),
     .write_data    (head_write_data),
-    .write_mask    (head_write_mask)
+    .write_mask    ({32'd0, {32{1'b1}}})
   );
 
   // arbitration

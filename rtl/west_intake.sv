@@ -17,7 +17,7 @@ module west_intake #(
   output logic                    head_mc_write_enable,
   output logic [5:0]              head_mc_write_address,
   output logic [63:0]             head_write_data,
-  output logic [63:0]             head_write_mask,
+  output logic [1:0][63:0]        head_uc_write_mask,
   output mcs_pkg::quantum_write_t quantum_write,
   output mcs_pkg::group_write_t   group_write,
   output logic                    multicast_hold,
@@ -80,10 +80,12 @@ module west_intake #(
 
   // W2: head-state write
   // the arrays are written one edge after the head-valid flag is set, so that the decode of the port
-  // register does not drive 192 mask pins over the height of the head-state column in one cycle. a
-  // grant of the queue reads its head two edges after the flag is set at the earliest.
+  // register does not drive the mask and data pins over the height of the head-state column in one
+  // cycle. a grant of the queue reads its head two edges after the flag is set at the earliest. each
+  // unicast array keeps its own half select, loaded only by its own writes, so that one register
+  // drives the 64 mask pins of one array.
   logic [1:0] uc_write_next;
-  logic       upper_half;
+  logic [1:0] upper_half;
 
   assign uc_write_next[0] = head_beat & !beat_queue[9] & !beat_queue[8];
   assign uc_write_next[1] = head_beat & !beat_queue[9] & beat_queue[8];
@@ -103,10 +105,15 @@ module west_intake #(
       head_uc_write_address <= beat_queue[7:1];
       head_mc_write_address <= beat_queue[5:0];
       head_write_data <= {head, head};
-      upper_half <= beat_queue[0] & !beat_queue[9];
     end
 
-  assign head_write_mask = upper_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  for (genvar array = 0; array < 2; array++) begin : g_uc_mask
+    always_ff @(posedge clock)
+      if (uc_write_next[array])
+        upper_half[array] <= beat_queue[0];
+
+    assign head_uc_write_mask[array] = upper_half[array] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  end
 
   // configuration data register, kept until the next data beat
   logic quantum_valid;
