@@ -172,6 +172,80 @@ Later work changed the plan in two places. Each change was worked through the sa
        than 31 rounds behind, and their catch-up then read as none.
      - A charge is applied in the round of its grant. Refreshes of a class that has advanced 16
        times with refreshes outstanding go ahead of charges, and an update other than a charge
-       treats a word 32 or more rounds behind as 3 behind. The 6-bit round still cannot see a word
-       64 rounds behind, which is listed as a known limit.
+       treats a word 32 or more rounds behind as 3 behind. The 6-bit round could still not see a
+       word 64 rounds behind; HR-4 closes that.
      - bench ``test=debt`` and ``test=workload``
+
+Hierarchy review
+----------------
+
+Hardening the update lane changed the architecture, and the changed plan was worked through the
+cases between the levels. Rail order under mirroring, the IR-drop split, scan balance and the
+setup paths across the lane boundary held. The three faults below were shown, and the function
+cases after them were worked on the RTL as it stood when the lane was hardened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - HR-1
+     - high
+     - A lane of 72.6 x 57.3 um with the flat design's 27% growth after synthesis is 66% full and
+       routes on M2 to M5 only, with 87% of the flat design's tracks per unit area. The top's
+       cells in a 12,759 um2 centre band are 72% full before the lanes' pin keep-outs.
+     - The lane routes on M2 to M6 and the top crosses it on M7 only. Both densities are derived
+       against the fixed die before the lane is built (the plan's Densities), and growth is cut at
+       its cause: scan order by clock-gate leaf, port registers near the mean arrival, clock gates
+       among their registers.
+     - floorplan of both levels (lane 54.6%, top 51% at synthesis); the lane's and the top's
+       routes, with the hold-buffer counts (open, see the run table)
+   * - HR-2
+     - medium
+     - The tree builder puts hardened blocks on its macro tree, and a top built that way clocked
+       its blocks' flops 85 ps after its own, which the top's own sign-off does not see.
+     - The lane clock pins come off the tree with the SRAM pins and are hung on the register tree
+       where it arrives at the top's mean register arrival less the lane's insertion delay.
+     - the top's tree stage reports each lane's register arrival against the top's mean; the
+       flat timing of both levels (open)
+   * - HR-3
+     - medium
+     - A lane that returns its bank number as a port makes every one of 1,536 flag bits select
+       among eight lanes at the top: more than 10,000 cells and a longer flag write in the loop.
+     - The lane keeps no bank number. The top decodes a valid per lane and appends the bank number
+       to a lane's flags.
+     - top synthesis with the lane as a black box: 65,927 cells, against 62,456 for the flat
+       synthesis (156,168) less eight lanes (11,714 each at the hardening commit)
+   * - HR-4
+     - high
+     - With every class advancing while its waiting queues stay in debt, a lane can owe 64
+       refreshes while their classes advance 64 times, so a word falls 64 rounds behind and its
+       6-bit round tag gives it no catch-up. Traced at the lane, words of lane 0 were updated 64
+       to 77 advances after their previous update.
+     - A class does not advance while any lane owes it an urgent refresh (the lane's
+       ``refresh_late`` output). Urgent refreshes take the classes in turn, and yield to a queued
+       charge of their own word.
+     - bench ``test=rounds`` (shares of 64 queues in deep debt in one lane); it fails at present
+       on the reference model's copy timing, not on the RTL (see the verification chapter)
+   * - HR-5
+     - medium
+     - A fanout class that was being debited when its refill fell due skipped that refill for the
+       whole 256-cycle period: a class refilled by 300 bytes a period got 1,200 grants in 2,048
+       cycles against 2,048.
+     - The counter takes its refill and a debit in one update, so every class is refilled every
+       256 cycles.
+     - bench ``test=refill`` (exact counter tracking for refills of 1 to 65,535 bytes), failing
+       before the fix and passing after it
+   * - HR-6
+     - medium
+     - When multicast drives unicast balances negative, their credit tests fail, and each credit
+       then takes a slot ahead of a charge, which would bring copies toward 711 per 100 cycles
+       with credits at the full north rate.
+     - None needed: with the pending credit sums, a credit whose queue fails the credit test takes
+       one slot for its word, and the sum absorbs the rest.
+     - bench ``test=fanout`` with all 64 class-0 balances in debt and credits every ``fab_clk``
+       cycle: 800 copies per 100 cycles
