@@ -19,7 +19,7 @@ if {$buffers == 0} {
   error "cts: no clock tree below clock"
 }
 puts "cts: clock tree of $buffers ungated buffers"
-set_placement_padding -global -left $dpl_padding -right $dpl_padding
+set_placement_padding -global -right $dpl_padding
 detailed_placement
 
 # clock gates down to their registers' arrival

@@ -18,7 +18,7 @@ buffer_ports -outputs -buffer_cell [lindex $port_buffer 0]
 
 # timing-driven mode rebuffers every critical net in each round, which takes hours at this size, so timing
 # is repaired after placement instead. routability mode took 17 minutes here and is left to global routing.
-global_placement -density $place_density
+global_placement -density $place_density -pad_right $dpl_padding {*}$place_args
 
 # a first legalization lets the placement, the grid and the floorplan be checked at this stage.
 detailed_placement

@@ -2,7 +2,7 @@ source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/routing.tcl
 open_routing_stage cts
-set_placement_padding -global -left $dpl_padding -right $dpl_padding
+set_placement_padding -global -right $dpl_padding
 set reports $build_dir/reports
 file mkdir $reports
 # the setup repair's bounds: the worst fifth of the failing endpoints, and 600 moves

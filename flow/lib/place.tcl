@@ -27,7 +27,7 @@ estimate_parasitics -placement
 repair_timing -setup -max_passes $place_repair_passes
 
 # legal placement
-set_placement_padding -global -left $dpl_padding -right $dpl_padding
+set_placement_padding -global -right $dpl_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

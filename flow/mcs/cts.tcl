@@ -35,7 +35,7 @@ foreach port {core_clk fab_clk} {
   }
   puts "cts: $port tree of $buffers ungated buffers"
 }
-set_placement_padding -global -left $dpl_padding -right $dpl_padding
+set_placement_padding -global -right $dpl_padding
 detailed_placement
 
 # clock gates down to their registers' arrival

@@ -43,6 +43,7 @@ set clock_route_layers M4-M7
 
 # placement
 set place_density 0.70
+set place_args {}
 set place_repair_passes 4
 set dpl_padding 0
 
