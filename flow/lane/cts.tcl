@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 source flow/lib/clock_tree.tcl
 open_stage place {SS FF TT}
 read_constraints $sdc_func
-flow_case_analysis
+flow_overrides
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 set block [ord::get_db_block]
 
@@ -34,7 +34,7 @@ detailed_placement
 # propagated clocks, port budgets from the tree
 set ::clock_tree_built 1
 read_constraints $sdc_func
-flow_case_analysis
+flow_overrides
 estimate_parasitics -placement
 
 set report $build_dir/reports/cts_clock.rpt

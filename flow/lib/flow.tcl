@@ -44,12 +44,15 @@ proc read_physical_views {} {
   }
 }
 
-# the level's free and held inputs in the flow: scan_en (test_enable in a lane) is freed so that
-# repair buffers its net and shift paths get hold repair with the rest
-proc flow_case_analysis {} {
+# the flow's own settings over the SDC. the scan enable (scan_en, test_enable in a lane) is freed so
+# that repair buffers its net and shift paths get hold repair with the rest. a fanout limit makes
+# repair build trees: without it, repair_design strung about thirty buffers in series along the
+# mask pins of a head-state array, one buffer for each pin (top-2).
+proc flow_overrides {} {
   foreach port $::free_in_flow {
     unset_case_analysis [get_ports $port]
   }
+  set_max_fanout $::max_fanout [current_design]
 }
 
 proc open_stage {name {corners SS}} {

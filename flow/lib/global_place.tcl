@@ -9,7 +9,7 @@ require_constrained
 # it opens a path from core_rst_n through the reset synchronizer's bypass into every flop's reset at the
 # functional period, which sign-off times only in the shift mode, at the tester's 10 ns period.
 # sign-off holds the scan enable again in each mode.
-flow_case_analysis
+flow_overrides
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 
 # output ports

@@ -30,6 +30,9 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set slvt_share_max 0.25
 
+# repair
+set max_fanout 12
+
 # rows and tracks
 set site asap7sc7p5t
 set site_width 0.054

@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 open_stage stitch
 read_constraints $sdc_func
 # scan enable free and scan_mode held at 0, as in global placement
-flow_case_analysis
+flow_overrides
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 # constant pins: synthesis leaves one tie cell of each kind (hilomap -singleton), and the tie-high net
 # reached 526 pins over the whole die, the banks' write masks and the reset synchronizers' D and SETN
