@@ -26,12 +26,16 @@ package mcs_model_pkg;
     bit counted;
   } pending_credit_t;
 
-  typedef struct {
+  // the copies of one multicast grant, until they are known to have landed
+  class copy_batch;
+    longint granted;
     longint due;
-    logic [63:0] bitmap;
     int cls;
     longint amount;
-  } pending_copies_t;
+    logic [63:0] bitmap_upper;
+    logic [63:0] bitmap_lower;
+    longint base[64];
+  endclass
 
   typedef struct {
     longint due;
@@ -46,6 +50,7 @@ package mcs_model_pkg;
     int charge_settle = 24;
     int credit_settle = 32;
     int copy_settle = 64;
+    int landing_advances = 18;
     int token_lag = 9;
     int config_settle = 8;
     int group_settle = 8;
@@ -92,14 +97,25 @@ package mcs_model_pkg;
     longint enable_time;
     longint walk_time;
 
-    // balances, as upper and lower bounds
+    // balances, as upper and lower bounds. credit_upper and deficit_own_upper leave out every
+    // copy not known to have landed, deficit_upper takes each copy at its grant.
     longint credit_upper[NUM_UNICAST];
     longint credit_lower[NUM_UNICAST];
     longint deficit_upper[NUM_UNICAST];
+    longint deficit_own_upper[NUM_UNICAST];
     longint deficit_lower[NUM_UNICAST];
     longint last_grant[NUM_UNICAST];
     pending_credit_t pending_credits[$];
-    pending_copies_t pending_copies[$];
+
+    // copies not known to have landed, surely and possibly charged
+    longint copy_pending_upper[NUM_UNICAST];
+    longint copy_pending_lower[NUM_UNICAST];
+    copy_batch pending_copies[8][$];
+    copy_batch landing_copies[$];
+
+    // class advances proven by each queue's own grants
+    longint proven_advances[NUM_UNICAST];
+    longint grant_bound[NUM_UNICAST];
 
     // fanout-class token counters, one per candidate refill phase
     longint tokens[NUM_FANOUT_CLASSES][REFILL_PERIOD];
@@ -119,7 +135,6 @@ package mcs_model_pkg;
     longint copy_bytes_lower[NUM_UNICAST];
     longint token_charge[NUM_FANOUT_CLASSES];
     longint advance_possible_cycles[8];
-    bit advance_possible[8];
     longint last_grant_time;
     int last_grant_queue;
     int last_grant_copies;
@@ -129,7 +144,8 @@ package mcs_model_pkg;
     bit audit_reference[NUM_UNICAST];
     longint audit_grants[NUM_UNICAST];
     longint audit_unicast_bytes[NUM_UNICAST];
-    longint audit_copy_base[NUM_UNICAST];
+    longint audit_copy_bytes[NUM_UNICAST];
+    longint audit_time[8];
     int audit_quantum[8];
 
     function new();
@@ -152,13 +168,13 @@ package mcs_model_pkg;
         audit_reference[q] = 1'b0;
         audit_grants[q] = 0;
         audit_unicast_bytes[q] = 0;
-        audit_copy_base[q] = 0;
+        audit_copy_bytes[q] = 0;
       end
       for (int c = 0; c < 8; c++) begin
         class_grants[c] = 0;
         advance_possible_cycles[c] = 0;
-        advance_possible[c] = 1'b1;
         audit_quantum[c] = 0;
+        audit_time[c] = NEVER;
       end
       for (int f = 0; f < NUM_FANOUT_CLASSES; f++) token_charge[f] = 0;
       for (int g = 0; g < 256; g++) begin
@@ -196,8 +212,13 @@ package mcs_model_pkg;
         credit_upper[q] = 0;
         credit_lower[q] = 0;
         deficit_upper[q] = 0;
+        deficit_own_upper[q] = 0;
         deficit_lower[q] = 0;
         last_grant[q] = NEVER;
+        copy_pending_upper[q] = 0;
+        copy_pending_lower[q] = 0;
+        proven_advances[q] = 0;
+        grant_bound[q] = 0;
       end
       for (int c = 0; c < 8; c++) begin
         weight[c] = 1;
@@ -225,7 +246,8 @@ package mcs_model_pkg;
       walk_time = NEVER;
       phase_origin = at;
       pending_credits.delete();
-      pending_copies.delete();
+      for (int c = 0; c < 8; c++) pending_copies[c].delete();
+      landing_copies.delete();
       pending_tokens.delete();
     endfunction
 
@@ -380,19 +402,8 @@ package mcs_model_pkg;
           credit_lower[entry.queue] = clamp_credit(credit_lower[entry.queue] + entry.amount);
       end
 
-      // a class that could advance could also do so after a copy lands in this cycle
-      while (pending_copies.size() > 0 && pending_copies[0].due <= now) begin
-        pending_copies_t entry = pending_copies.pop_front();
-        for (int d = 0; d < 64; d++)
-          if (entry.bitmap[d]) begin
-            int q = entry.cls * 64 + d;
-            credit_upper[q] = clamp_credit(credit_upper[q] - entry.amount);
-            deficit_upper[q] = clamp_deficit(deficit_upper[q] - entry.amount);
-            if (advance_possible[entry.cls])
-              deficit_upper[q] = max2(deficit_upper[q], min2(deficit_upper[q] + quantum_upper(q), quantum_upper(q)));
-            copy_bytes_upper[q] += entry.amount;
-          end
-      end
+      while (landing_copies.size() > 0 && landing_copies[0].due <= now)
+        copies_landed(landing_copies.pop_front());
 
       while (pending_tokens.size() > 0 && pending_tokens[0].due <= now) begin
         pending_tokens_t entry = pending_tokens.pop_front();
@@ -462,28 +473,79 @@ package mcs_model_pkg;
         grant_multicast(q - NUM_UNICAST, longint'(length_m1 + 1), (descriptor >> 16) & 255);
     endfunction
 
+    // the flags may show any copy not known to have landed as still missing
+    function longint deficit_flag_upper(int q);
+      return min2(deficit_own_upper[q], deficit_upper[q] + copy_pending_upper[q]);
+    endfunction
+
+    function longint credit_settled_upper(int q);
+      return credit_upper[q] - copy_pending_upper[q];
+    endfunction
+
     function void grant_unicast(int q, longint length);
       int c = q / 64;
       unicast_total++;
       if (credit_upper[q] <= 0)
         fail($sformatf("unicast queue %0d granted with credit balance at most %0d", q, credit_upper[q]));
-      if (deficit_upper[q] <= 0)
-        fail($sformatf("unicast queue %0d granted with deficit at most %0d", q, deficit_upper[q]));
+      if (deficit_flag_upper(q) <= 0)
+        fail($sformatf("unicast queue %0d granted with deficit at most %0d", q, deficit_flag_upper(q)));
       if (now - walk_time >= walk_first && now - walk_time <= walk_last)
         fail($sformatf("unicast queue %0d granted %0d cycles after a global control write, inside the recompute walk",
                        q, now - walk_time));
 
       if (audit_active[c]) audit_check(q);
+      prove_advances(q);
 
-      // a grant proves that the deficit was positive
-      deficit_lower[q] = max2(deficit_lower[q], 1);
+      // a grant proves that the deficit was positive, less any copy still on its way
+      deficit_lower[q] = max2(deficit_lower[q], 1 - copy_pending_lower[q]);
       deficit_lower[q] = clamp_deficit(deficit_lower[q] - length);
       deficit_upper[q] = clamp_deficit(deficit_upper[q] - length);
+      deficit_own_upper[q] = clamp_deficit(deficit_own_upper[q] - length);
       credit_lower[q] = clamp_credit(credit_lower[q] - length);
       credit_upper[q] = clamp_credit(credit_upper[q] - length);
       last_grant[q] = now;
+      grant_bound[q] = deficit_flag_upper(q);
       audit_grants[q]++;
       audit_unicast_bytes[q] += length;
+    endfunction
+
+    // Each round adds at most one quantum, so a queue left at a deficit of b by its previous
+    // grant needs (1 - b) / quantum advances of its class before this one. A copy still in its
+    // lane holds back a refresh of its word, so its class cannot get 18 rounds past the copy.
+    function void prove_advances(int q);
+      int c = q / 64;
+      int d = q % 64;
+      copy_batch kept[$];
+      if (last_grant[q] != NEVER && quantum_time[q] < last_grant[q] - config_settle
+          && quantum[q] > 0 && grant_bound[q] < 1)
+        proven_advances[q] += (1 - grant_bound[q] + quantum[q] - 1) / quantum[q];
+
+      foreach (pending_copies[c][i]) begin
+        copy_batch batch = pending_copies[c][i];
+        if (batch.base[d] < 0)
+          batch.base[d] = proven_advances[q];
+        if (proven_advances[q] - batch.base[d] >= landing_advances) begin
+          batch.due = now + copy_settle;
+          landing_copies.push_back(batch);
+        end else
+          kept.push_back(batch);
+      end
+      pending_copies[c] = kept;
+    endfunction
+
+    function void copies_landed(copy_batch batch);
+      for (int d = 0; d < 64; d++) begin
+        int q = batch.cls * 64 + d;
+        if (batch.bitmap_upper[d]) begin
+          copy_pending_upper[q] -= batch.amount;
+          credit_upper[q] = clamp_credit(credit_upper[q] - batch.amount);
+          copy_bytes_upper[q] += batch.amount;
+          if (audit_active[batch.cls] && batch.granted >= audit_time[batch.cls])
+            audit_copy_bytes[q] += batch.amount;
+        end
+        if (batch.bitmap_lower[d])
+          copy_pending_lower[q] -= batch.amount;
+      end
     endfunction
 
     function void grant_multicast(int m, longint length, int g);
@@ -491,7 +553,7 @@ package mcs_model_pkg;
       logic [63:0] charged_upper;
       logic [63:0] charged_lower;
       int copies;
-      pending_copies_t entry;
+      copy_batch batch;
       multicast_total++;
 
       if (!group_written[g]) begin
@@ -513,18 +575,30 @@ package mcs_model_pkg;
 
       check_tokens(m, length, copies);
 
-      for (int d = 0; d < 64; d++)
+      for (int d = 0; d < 64; d++) begin
+        int q = c * 64 + d;
         if (charged_lower[d]) begin
-          int q = c * 64 + d;
           credit_lower[q] = clamp_credit(credit_lower[q] - length);
           deficit_lower[q] = clamp_deficit(deficit_lower[q] - length);
           copy_bytes_lower[q] += length;
+          copy_pending_lower[q] += length;
         end
-      entry.due = now + copy_settle;
-      entry.bitmap = charged_upper;
-      entry.cls = c;
-      entry.amount = length;
-      pending_copies.push_back(entry);
+        if (charged_upper[d]) begin
+          deficit_upper[q] = clamp_deficit(deficit_upper[q] - length);
+          copy_pending_upper[q] += length;
+        end
+      end
+
+      // a copy counts against the round of its grant, so the upper bound takes it now
+      batch = new();
+      batch.granted = now;
+      batch.due = NEVER;
+      batch.cls = c;
+      batch.amount = length;
+      batch.bitmap_upper = charged_upper;
+      batch.bitmap_lower = charged_lower;
+      for (int d = 0; d < 64; d++) batch.base[d] = -1;
+      pending_copies[c].push_back(batch);
     endfunction
 
     function void check_tokens(int m, longint length, int copies);
@@ -592,13 +666,13 @@ package mcs_model_pkg;
         if (!walking)
           for (int d = 0; d < 64 && !blocked; d++)
             if (surely_waiting_in_credit(c * 64 + d)) blocked = 1'b1;
-        advance_possible[c] = !blocked;
         if (!blocked) begin
           advance_possible_cycles[c]++;
           for (int d = 0; d < 64; d++) begin
             int q = c * 64 + d;
             longint qu = quantum_upper(q);
             deficit_upper[q] = max2(deficit_upper[q], min2(deficit_upper[q] + qu, qu));
+            deficit_own_upper[q] = max2(deficit_own_upper[q], min2(deficit_own_upper[q] + qu, qu));
             deficit_lower[q] = min2(deficit_lower[q], quantum_lower(q));
           end
         end
@@ -609,17 +683,18 @@ package mcs_model_pkg;
     // its grant, ample credit, no multicast copies) is granted exactly once between two advances
     // of its class, so the advances since the audit began are at most one more than the grants
     // of any reference, and no queue of the class can have spent more than one quantum beyond
-    // that many quanta on its own grants and multicast copies
+    // that many quanta on its own grants and on the copies granted since then that have landed
 
     function void audit_start(int c, int references[$]);
       audit_active[c] = 1'b1;
+      audit_time[c] = now;
       audit_quantum[c] = 0;
       for (int d = 0; d < 64; d++) begin
         int q = c * 64 + d;
         audit_reference[q] = 1'b0;
         audit_grants[q] = 0;
         audit_unicast_bytes[q] = 0;
-        audit_copy_base[q] = copy_bytes_upper[q];
+        audit_copy_bytes[q] = 0;
         if (quantum[q] > audit_quantum[c]) audit_quantum[c] = quantum[q];
       end
       foreach (references[i]) audit_reference[references[i]] = 1'b1;
@@ -641,7 +716,7 @@ package mcs_model_pkg;
     function void audit_check(int q);
       int c = q / 64;
       longint rounds = audit_rounds(c);
-      longint spent = audit_unicast_bytes[q] + (copy_bytes_upper[q] - audit_copy_base[q]);
+      longint spent = audit_unicast_bytes[q] + audit_copy_bytes[q];
       longint allowed = (rounds + 1) * audit_quantum[c] - 1;
       if (rounds > 0 && spent > allowed)
         fail($sformatf("unicast queue %0d granted after spending %0d bytes in at most %0d rounds (bound %0d)",

@@ -727,7 +727,7 @@ module mcs_tb;
       int in_debt = 0;
       print_figure("copies_per_cycle_x100", copies);
       for (int d = 0; d < 64; d++)
-        if (model.credit_upper[unicast(d, 0)] < 0) in_debt++;
+        if (model.credit_settled_upper(unicast(d, 0)) < 0) in_debt++;
       $display("class 0 queues in credit debt at the end of the fanout window: %0d of 64", in_debt);
       if (in_debt < 64)
         bench_fail($sformatf("only %0d of 64 class 0 queues in credit debt in the fanout window", in_debt));
@@ -774,13 +774,52 @@ module mcs_tb;
     wait_cycles(100);
     $display("probe grants during the group writes: %0d", probe_grants(probes));
 
-    // with multicast and credits stopped the probes spend what they hold, so a missed copy
-    // shows as a probe granted beyond its balance
+    // With multicast and credits stopped the probes spend what they hold. A copy counts in a
+    // balance only once its class has provably advanced 18 times after it, so the probes drop to
+    // a quantum of one cell, and every grant then proves an advance.
     for (int m = 8; m < 16; m++) qm_active[512 + m] = 1'b0;
     credit_stream = 1'b0;
-    wait_cycles(900);
-    $display("probe grants after the drain: %0d", probe_grants(probes));
+    foreach (probes[i]) set_quantum(probes[i], 256);
+    begin
+      longint landed_at = -1;
+      for (int step = 0; step < 120 && landed_at < 0; step++) begin
+        longint pending = 0;
+        wait_cycles(10);
+        foreach (probes[i]) pending += model.copy_pending_upper[probes[i]];
+        if (pending == 0) landed_at = cycle;
+      end
+      wait_cycles(400);
+      $display("probe grants after the drain: %0d, every copy known to have landed at cycle %0d",
+               probe_grants(probes), landed_at);
+      if (landed_at < 0)
+        bench_fail("copies on the probes not known to have landed 1,200 cycles after the group writes");
+    end
     expect_spent(probes, "after the group writes");
+
+    // Every balance is now known exactly. A credit that brings each probe to 0 must give no
+    // grant, which a copy charged too few would, and one more byte must give exactly one,
+    // which a copy charged too many would not.
+    foreach (probes[i]) begin
+      int q = probes[i];
+      if (model.credit_lower[q] != model.credit_upper[q])
+        bench_fail($sformatf("probe %0d: credit balance %0d to %0d after the drain, not known exactly",
+                             q, model.credit_lower[q], model.credit_upper[q]));
+      else if (model.credit_upper[q] < 0)
+        send_credit(q, int'(-model.credit_upper[q]));
+    end
+    begin
+      longint earlier = probe_grants(probes);
+      wait_cycles(400);
+      if (probe_grants(probes) != earlier)
+        bench_fail($sformatf("%0d probe grants on balances of exactly 0", probe_grants(probes) - earlier));
+      foreach (probes[i]) send_credit(probes[i], 1);
+      wait_cycles(400);
+      $display("probe grants on a last credit of one byte each: %0d", probe_grants(probes) - earlier);
+      if (probe_grants(probes) - earlier != probes.size())
+        bench_fail($sformatf("%0d probe grants on a last credit of one byte each, %0d expected",
+                             probe_grants(probes) - earlier, probes.size()));
+    end
+    expect_spent(probes, "after a credit of one byte");
     if (verbose)
       foreach (probes[i])
         $display("probe %0d: credit %0d to %0d, deficit %0d to %0d, head %b", probes[i],
@@ -1463,7 +1502,7 @@ module mcs_tb;
     model.audit_references(5);
     $display("class 5 audit: %0d rounds at most, indebted queue %0d unicast grants %0d copy bytes %0d, multicast %0d",
              model.audit_rounds(5), indebted, model.audit_grants[indebted],
-             model.copy_bytes_upper[indebted] - model.audit_copy_base[indebted],
+             model.audit_copy_bytes[indebted],
              model.grants_of[512 + 40] + model.grants_of[512 + 41]);
     model.audit_stop(5);
 
@@ -1521,7 +1560,7 @@ module mcs_tb;
         for (int k = 0; k < 8; k++) begin
           int q = unicast(8 * step + k, c);
           line = {line, $sformatf(" %0d", model.grants_of[q] - earlier[c][k])};
-          if (model.copy_bytes_upper[q] == 0) counts.push_back(model.grants_of[q] - earlier[c][k]);
+          if (model.copy_bytes_lower[q] == 0) counts.push_back(model.grants_of[q] - earlier[c][k]);
         end
         if (verbose) $display("class %0d destinations %0d to %0d in debt:%s", c, 8 * step, 8 * step + 7, line);
         if (counts.size() == 0) continue;
@@ -1530,7 +1569,7 @@ module mcs_tb;
         for (int k = 0; k < 8; k++) begin
           int q = unicast(8 * step + k, c);
           longint got = model.grants_of[q] - earlier[c][k];
-          if (model.copy_bytes_upper[q] != 0) continue;
+          if (model.copy_bytes_lower[q] != 0) continue;
           if (2 * got > 3 * median + 4 || 3 * got < 2 * median - 6)
             bench_fail($sformatf("queue %0d got %0d grants in a class of queues alike in debt, median %0d (grants%s)",
                                  q, got, median, line));
