@@ -35,8 +35,8 @@ east grant is checked against it.
      - 0 after core reset, then one more (modulo 64) with every grant.
    * - unicast credit
      - The credit balance is positive. The model counts a credit from the edge where it is
-       sampled and the queue's own charges from its grants, so the check is exact for a queue
-       that takes no multicast copies.
+       sampled, the queue's own charges from its grants and a multicast copy once it is known to
+       have landed (see Deficit bounds), so the check is exact for a queue that takes no copies.
    * - unicast deficit
      - The deficit, taken as an upper bound, is positive (see Deficit bounds).
    * - multicast tokens
@@ -60,9 +60,14 @@ specification gives an exact figure the check uses it.
    * - effect
      - cycles
      - use
-   * - multicast copy charge on a unicast balance
-     - 64
-     - upper bounds take the charge this late
+   * - multicast copy charge on a deficit
+     - 0
+     - the deficit's upper bound takes the charge at the grant
+   * - multicast copy charge that the flags show
+     - 18 advances, then 64
+     - the credit balance's upper bound and the round audit take the copy, and the deficit bound
+       checked at a grant stops leaving it out, 64 cycles after the grant that proves the 18th
+       advance of its class since the copy's grant
    * - credit whose queue's credit test fails
      - 32
      - lower bounds take the credit this late
@@ -92,20 +97,43 @@ Deficit bounds
 ~~~~~~~~~~~~~~
 
 Round advances are not visible at the ports. The model keeps for each unicast queue a lower bound
-of its deficit, which rises only when a grant proves that the deficit was positive, and an upper
-bound, which takes one quantum (limited to one quantum in all) in every cycle in which its class
+of its deficit, which rises only when a grant proves that the deficit was positive, and upper
+bounds, which take one quantum (limited to one quantum in all) in every cycle in which its class
 could have advanced. A class could have advanced unless one of its queues surely held it back:
 a queue with a valid head for at least 6 cycles, no grant in the last 24 cycles, a lower credit
 bound above zero and a lower deficit bound above zero. This check is sound but weak, because most
 cycles allow an advance.
+
+A multicast copy is charged to the deficit's upper bound at its grant. The copy counts against
+the round of its grant, so the bound, which adds the quanta after the charge, is at least what
+the lane leaves whenever the copy lands. A copy has no bounded landing time, however. Urgent
+refreshes and unicast charges go ahead of copies in a lane's slots, so in a lane busy with charges
+a copy can wait for thousands of cycles while the flags show the balance without it. The deficit
+bound checked at a grant is therefore the lesser of the upper bound without any copy and the upper
+bound with every copy plus the copies not yet known to have landed. The credit balance's upper
+bound takes a copy only once it is known to have landed. The lower bounds take every copy that the
+grant may have charged at the grant, and a grant's proof that the deficit was positive allows for
+the copies not yet known to have landed.
+
+A copy is known to have landed once its class has advanced 18 times after its grant. While a copy
+waits in its lane, no refresh of its word can overtake it, and the late refresh that follows holds
+the class's round, so the class gets at most 17 rounds past the copy. Each round adds at most one
+quantum to a deficit, so a queue left at a deficit of at most b by its own grant proves (1 - b) /
+quantum advances, rounded up, by its next grant, unless its quantum was written in between. The
+advances proven by one queue's grants after a copy's grant count for that copy, and the copy is
+taken as landed 64 cycles after the grant that proves the 18th.
+
+A grant that comes within a few cycles of a large copy to the same queue is therefore accepted,
+because the arbiter cannot yet see the copy. A queue granted on a debt that a copy known to have
+landed left, or a second time before its own charge can have been repaid, fails the check.
 
 The round audit is exact. The test names reference queues of one class, whose cells are exactly
 one quantum long, which are re-announced within a few cycles of their grants and have ample credit
 and no multicast copies. A reference queue is granted exactly once between two advances of its
 class, so the advances since the audit began number at most one more than the grants of any
 reference queue (R). At each unicast grant of another queue of the class, the bytes it has spent
-since the audit began, on its own grants and on multicast copies older than 64 cycles, must be
-less than (R + 1) quanta. The reference queues' grant counts differ by at most two. The argument
+since the audit began, on its own grants and on the multicast copies granted since then that are
+known to have landed, must be less than (R + 1) quanta. The reference queues' grant counts differ by at most two. The argument
 needs at least twice as many reference queues as there are grants in one queue's turnaround, so
 that no advance can find every reference queue between its grant and its next head.
 
@@ -187,8 +215,10 @@ Each run is one entry of the bench's plusargs and is named after it.
        alternating between a group of all 64 destinations and a group of one destination outside
        the probes, so that a grant reading the table in the cycle of a write is charged 63
        copies too many or too few (DR-5). Sixteen class 1 unicast probes carry the charges in
-       their credit balances. With multicast and credits stopped, each probe must spend exactly
-       the credit that the model holds for it.
+       their credit balances. With multicast and credits stopped, the probes drop to a quantum of
+       one cell, so that their grants prove the advances that show every copy landed, and each
+       must spend the credit that the model holds for it. Then a credit that brings each probe to
+       a balance of exactly 0 must give no grant, and one more byte must give exactly one.
    * - ``test=latency``
      - One queue at a time, unicast in every class and lane and two multicast queues, each with
        deficit and credit left and nothing else in the block. Every grant must come exactly 6
@@ -374,7 +404,15 @@ The specification leaves these points open. The testbench takes the reading give
        weight is 0?
      - No. A class of weight 0 is served only when no class of nonzero weight has a candidate.
    * - How many cycles after a charge, credit or refill do the flags show it?
-     - The tolerances in the table above.
+     - The tolerances in the table above. Multicast copies have no such bound (see below).
+   * - How long can a multicast copy wait in its lane?
+     - Without bound while the lane is busy with charges, which is a weakness of the design. The
+       interface chapter says that the flags show a charge a few cycles after it happens, but a
+       trace of ``test=rounds`` found copies applied up to 2,297 cycles after their grants, in a
+       lane kept busy by unicast charges and urgent refreshes. Until then the arbiter grants
+       the queue on a deficit and a credit balance that the copy has already spent. The model
+       accepts such grants and counts a copy as landed only after 18 proven advances of its class
+       (see Deficit bounds), so the checks on copied queues are weaker than on the others.
    * - When does ``west_ready`` rise after core reset?
      - Between 64 and 96 cycles after the first ``core_clk`` edge with ``core_rst_n`` high.
    * - Which credits near the end of core initialization are dropped?
