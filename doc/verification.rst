@@ -67,7 +67,8 @@ specification gives an exact figure the check uses it.
      - 18 advances, then 64
      - the credit balance's upper bound and the round audit take the copy, and the deficit bound
        checked at a grant stops leaving it out, 64 cycles after the grant that proves the 18th
-       advance of its class since the copy's grant
+       advance of its class since the copy's grant and since the last other update of a word
+       that it charges
    * - credit whose queue's credit test fails
      - 32
      - lower bounds take the credit this late
@@ -117,7 +118,10 @@ the copies not yet known to have landed.
 
 A copy is known to have landed once its class has advanced 18 times after its grant. While a copy
 waits in its lane, no refresh of its word can overtake it, and the late refresh that follows holds
-the class's round, so the class gets at most 17 rounds past the copy. Each round adds at most one
+the class's round, so the class gets at most 17 rounds past the copy. A grant, a credit or a
+quantum write of the copy's queue, or a recompute walk, may update the word without the copy and
+leave it caught up, so the count starts again from 24, 32, 8 or 88 cycles after each of them,
+the tolerances above. Each round adds at most one
 quantum to a deficit, so a queue left at a deficit of at most b by its own grant proves (1 - b) /
 quantum advances, rounded up, by its next grant, unless its quantum was written in between. The
 advances proven by one queue's grants after a copy's grant count for that copy, and the copy is
@@ -212,13 +216,14 @@ Each run is one entry of the bench's plusargs and is named after it.
        and fails below 800. All 64 balances must be in debt at the end of the window, and every
        multicast queue must be granted in it.
        Then 40 group table writes while eight multicast queues of class 1 saturate the lanes,
-       alternating between a group of all 64 destinations and a group of one destination outside
-       the probes, so that a grant reading the table in the cycle of a write is charged 63
-       copies too many or too few (DR-5). Sixteen class 1 unicast probes carry the charges in
-       their credit balances. With multicast and credits stopped, the probes drop to a quantum of
-       one cell, so that their grants prove the advances that show every copy landed, and each
-       must spend the credit that the model holds for it. Then a credit that brings each probe to
-       a balance of exactly 0 must give no grant, and one more byte must give exactly one.
+       alternating between a group of 56 destinations (all but 48 to 55) and a group of one
+       destination outside the probes, so that a grant reading the table in the cycle of a write
+       is charged 55 copies too many or too few (DR-5). Sixteen class 1 unicast probes carry the
+       charges in their credit balances. With multicast and credits stopped, each probe must
+       spend the credit that the model holds for it, while class 1 queues on destinations 48 to
+       55 take 256-byte cells on a quantum of 64, so that their grants prove the advances that
+       show every copy landed. Then a credit that brings each probe to a balance of exactly 0
+       must give no grant, and one more byte must give exactly one.
    * - ``test=latency``
      - One queue at a time, unicast in every class and lane and two multicast queues, each with
        deficit and credit left and nothing else in the block. Every grant must come exactly 6

@@ -29,6 +29,7 @@ package mcs_model_pkg;
   // the copies of one multicast grant, until they are known to have landed
   class copy_batch;
     longint granted;
+    longint counted_from;
     longint due;
     int cls;
     longint amount;
@@ -337,6 +338,7 @@ package mcs_model_pkg;
         quantum_previous[address] = quantum[address];
         quantum[address] = int'(data[11:0]);
         quantum_time[address] = now;
+        restart_landing(address, now + config_settle);
       end else if (address >= 'h400 && address < 'h500) begin
         int g = address - 'h400;
         group_previous[g] = group_written[g] ? group_bitmap[g] : data;
@@ -362,6 +364,8 @@ package mcs_model_pkg;
         grant_enable = data[0];
         enable_time = now;
         walk_time = now;
+        for (int q = 0; q < NUM_UNICAST; q += 64)
+          for (int d = 0; d < 64; d++) restart_landing(q + d, now + walk_last + charge_settle);
       end
     endfunction
 
@@ -372,6 +376,7 @@ package mcs_model_pkg;
       pending_credit_t entry;
       if (at > now) now = at;
       if (status == CREDIT_DROPPED) return;
+      restart_landing(q, now + credit_settle);
       credit_upper[q] = clamp_credit(credit_upper[q] + amount);
       entry.due = at + credit_settle;
       entry.queue = q;
@@ -511,7 +516,8 @@ package mcs_model_pkg;
 
     // Each round adds at most one quantum, so a queue left at a deficit of b by its previous
     // grant needs (1 - b) / quantum advances of its class before this one. A copy still in its
-    // lane holds back a refresh of its word, so its class cannot get 18 rounds past the copy.
+    // lane holds back a refresh of its word, so its class cannot get 18 rounds past the copy or
+    // past the last other update of that word.
     function void prove_advances(int q);
       int c = q / 64;
       int d = q % 64;
@@ -519,9 +525,14 @@ package mcs_model_pkg;
       if (last_grant[q] != NEVER && quantum_time[q] < last_grant[q] - config_settle
           && quantum[q] > 0 && grant_bound[q] < 1)
         proven_advances[q] += (1 - grant_bound[q] + quantum[q] - 1) / quantum[q];
+      restart_landing(q, now + charge_settle);
 
       foreach (pending_copies[c][i]) begin
         copy_batch batch = pending_copies[c][i];
+        if (now < batch.counted_from) begin
+          kept.push_back(batch);
+          continue;
+        end
         if (batch.base[d] < 0)
           batch.base[d] = proven_advances[q];
         if (proven_advances[q] - batch.base[d] >= landing_advances) begin
@@ -531,6 +542,18 @@ package mcs_model_pkg;
           kept.push_back(batch);
       end
       pending_copies[c] = kept;
+    endfunction
+
+    // a charge, credit, quantum write or walk may update a copied word without its copy
+    function void restart_landing(int q, longint from);
+      int c = q / 64;
+      int d = q % 64;
+      foreach (pending_copies[c][i])
+        if (pending_copies[c][i].bitmap_lower[d]) begin
+          copy_batch batch = pending_copies[c][i];
+          batch.counted_from = max2(batch.counted_from, from);
+          for (int k = 0; k < 64; k++) batch.base[k] = -1;
+        end
     endfunction
 
     function void copies_landed(copy_batch batch);
@@ -592,6 +615,7 @@ package mcs_model_pkg;
       // a copy counts against the round of its grant, so the upper bound takes it now
       batch = new();
       batch.granted = now;
+      batch.counted_from = now;
       batch.due = NEVER;
       batch.cls = c;
       batch.amount = length;

@@ -740,12 +740,12 @@ module mcs_tb;
         bench_fail($sformatf("multicast queue %0d not granted in the fanout window", m));
 
     // group-table writes while multicast saturates the lanes. Group 1 always holds every
-    // destination and group 2 only destination 62 or 63, and multicast queues alternate
-    // between them, so a grant that read the table in the cycle of a write would charge one
-    // copy where it should charge 64, or the reverse. Class 1 probes on destinations 0 to 15 see
-    // the charges through their credit balances.
+    // destination but 48 to 55 and group 2 only destination 62 or 63, and multicast queues
+    // alternate between them, so a grant that read the table in the cycle of a write would
+    // charge one copy where it should charge 56, or the reverse. Class 1 probes on destinations
+    // 0 to 15 see the charges through their credit balances.
     deactivate_all();
-    set_group(1, '1);
+    set_group(1, ~(64'hff << 48));
     set_group(2, 64'h1 << 63);
     credit_stream = 1'b0;
     credit_targets.delete();
@@ -767,7 +767,7 @@ module mcs_tb;
     for (int round = 0; round < 40; round++) begin
       wait_cycles(37 + round % 11);
       if (round % 2 == 0)
-        set_group(1, '1);
+        set_group(1, ~(64'hff << 48));
       else
         set_group(2, 64'h1 << (62 + round % 4 / 2));
     end
@@ -775,11 +775,17 @@ module mcs_tb;
     $display("probe grants during the group writes: %0d", probe_grants(probes));
 
     // With multicast and credits stopped the probes spend what they hold. A copy counts in a
-    // balance only once its class has provably advanced 18 times after it, so the probes drop to
-    // a quantum of one cell, and every grant then proves an advance.
+    // balance only once its class has provably advanced 18 times after it and after the last
+    // grant or credit of its queue. Class 1 queues outside the groups, on a quantum of 64 and
+    // with 256-byte cells, prove four advances with each grant.
     for (int m = 8; m < 16; m++) qm_active[512 + m] = 1'b0;
     credit_stream = 1'b0;
-    foreach (probes[i]) set_quantum(probes[i], 256);
+    for (int d = 48; d < 56; d++) begin
+      set_quantum(unicast(d, 1), 64);
+      send_credit(unicast(d, 1), 500000);
+    end
+    drain_west(100);
+    for (int d = 48; d < 56; d++) activate(unicast(d, 1), 256, 256);
     begin
       longint landed_at = -1;
       for (int step = 0; step < 120 && landed_at < 0; step++) begin
