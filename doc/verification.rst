@@ -452,13 +452,14 @@ The specification leaves these points open. The testbench takes the reading give
 Surviving mutants
 -----------------
 
-The ``signoff`` mutants run on RTL e1c06b4 catches 28 of 30 mutants and 16 of 20 in control
+The ``signoff`` mutants run on RTL e1c06b4 caught 28 of 30 mutants and 16 of 20 in control
 logic, against 26 and 14 before the tests for the pending sums of 16 KB, the head updates of
-invalid queues, the weight sets of ``test=shares`` and the class 1 audit of ``test=debt``. Every
-run must pass with no mutant on, so ``test=refill``, which fails on this RTL, was left out of that
-measurement. The mutants below survive. The first four change nothing at the ports, so no test
-can catch them. The other two change what the ports show only within the tolerances, and they
-remain open.
+invalid queues, the weight sets of ``test=shares`` and the class 1 audit of ``test=debt``. On the
+RTL with the round-wrap and refill fixes, with the model that counts a copy once it is known to
+have landed, it catches 27 of 30 and 16 of 20. The lane 3 refresh-age mutant is now caught by
+``test=debt``. The mutants below survive. The first four change nothing at the ports, and the
+last one nothing that the interface chapter specifies, so no test can catch them. The other two
+change what the ports show only within the tolerances, and they remain open.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +484,11 @@ remain open.
    * - ``update_lane`` of lane 1, ``sweep_start`` without its advance and waiting terms
      - Urgent refreshes start as soon as the refresh age reaches 15, a few cycles early. Charges
        in the lane wait a few cycles longer, which no share or latency bound resolves.
-   * - ``update_lane`` of lane 3, bit 1 of the next refresh age stuck at 1
-     - The age counts 1, 3, 6, 7, 10, 11, 14, 15, so urgent refreshes start after 8 advances
-       instead of 16. Words are refreshed sooner, which only improves shares, and charges wait a
-       few cycles longer. A check would need a bound on grant rate with one lane saturated, which
-       the specification does not give.
+   * - ``lowest_select`` of lane 5's urgent refreshes, bit 63 of ``~below`` stuck at 0
+     - Word 63 (destination 61 of class 7) is never chosen for an urgent refresh, so a late
+       refresh of it waits for a slot with nothing else to do, which every run leaves lane 5
+       within a few cycles. A run like ``test=rounds`` on lane 5, with destination 61 of class 7
+       in debt, should hold class 7 for good.
+   * - ``class_round_robin`` of class 4, reset of the last winner lost
+     - Core reset does not clear the round-robin pointers in the interface chapter's list, so a
+       pointer kept across a reset is no fault at the ports.
