@@ -86,7 +86,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "update_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -353,22 +353,23 @@ Figures
      - ``test=workload``
      - Core cycles in the measurement phases.
 
-Runs that fail on the RTL
--------------------------
+Runs that failed on the RTL
+---------------------------
 
-The cases below fail on RTL e1c06b4 and stay in the bench until the RTL is fixed.
+The case below failed on RTL e1c06b4 and passes since the fanout-class counter takes its refill
+and a debit in one update (commit 2ccde87).
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - run
-     - failure
+     - failure on e1c06b4
    * - ``test=refill``
-     - Fanout class 5, debited in almost every cycle and refilled by 300 bytes a period, gets
-       1,200 grants in 2,048 cycles against 2,048 with unlimited tokens. A refill that falls due
-       while its class is debited in every cycle of its slot is lost for that period, so the
-       counter runs out every second period. The ledger phases of the run pass.
+     - Fanout class 5, debited in almost every cycle and refilled by 300 bytes a period, got
+       1,200 grants in 2,048 cycles against 2,048 with unlimited tokens. A refill that fell due
+       while its class was debited in every cycle of its slot was lost for that period, so the
+       counter ran out every second period.
 
 Reset check with four-state simulation
 --------------------------------------
