@@ -4,9 +4,13 @@ design = "design.json"
 # tool of a sign-off run gets twice its usual time-out
 patience = 2
 
+# CI measures the outline on the placed database (-D stage=global_place)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/mcs/synth.v"
-odb = "build/mcs/final.odb"
+odb = "build/mcs/$stage.odb"
 gds = "build/mcs/final.gds"
 
 [[mode]]
