@@ -1,21 +1,33 @@
 #!/usr/bin/env bash
-# each case in tests/cases/CHECK_*.tcl damages the database in memory, and tests/check_CHECK.tcl must
-# fail on the line given by the case's "# expected:" pattern. a pattern should carry the figures of the
+# each case in tests/cases/CHECK_LEVEL_*.tcl (CHECK_*.tcl for targets, which spans both levels)
+# damages the database in memory, and tests/check_CHECK.tcl must fail on the line given by the
+# case's "# expected:" pattern. a pattern should carry the figures of the
 # damage itself, so that an item already failing on the clean database is not taken for caught.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: tests/run_cases.sh floorplan|scan|targets}
+usage="usage: tests/run_cases.sh floorplan|scan lane|mcs, or tests/run_cases.sh targets"
+check=${1:?$usage}
 script=tests/check_$check.tcl
 if [[ ! -f $script ]]; then
   echo "FAIL no check $script"
   exit 1
 fi
+prefix=$check
+if [[ $check != targets ]]; then
+  level=${2:?$usage}
+  if [[ $level != lane && $level != mcs ]]; then
+    echo "$usage"
+    exit 1
+  fi
+  export CHECK_LEVEL=$level
+  prefix=${check}_$level
+fi
 
 shopt -s nullglob
-cases=(tests/cases/${check}_*.tcl)
+cases=(tests/cases/${prefix}_*.tcl)
 if [[ ${#cases[@]} -eq 0 ]]; then
-  echo "FAIL no bad cases tests/cases/${check}_*.tcl"
+  echo "FAIL no bad cases tests/cases/${prefix}_*.tcl"
   exit 1
 fi
 

@@ -1,4 +1,10 @@
-source flow/mcs/setup.tcl
+# the level under check, lane or mcs, from CHECK_LEVEL
+proc level_settings {} {
+  if {![info exists ::env(CHECK_LEVEL)] || $::env(CHECK_LEVEL) ni {lane mcs}} {
+    error "CHECK_LEVEL must name the level under check, lane or mcs"
+  }
+  uplevel #0 [list source flow/$::env(CHECK_LEVEL)/setup.tcl]
+}
 
 set passed 0
 set failed 0
@@ -39,8 +45,13 @@ proc open_design {prefix default} {
   return $database
 }
 
+# a bad case may name another list in ::synchronizer_file
 proc read_synchronizers {} {
-  set handle [open $::build_dir/synchronizers.txt]
+  set file $::build_dir/synchronizers.txt
+  if {[info exists ::synchronizer_file]} {
+    set file $::synchronizer_file
+  }
+  set handle [open $file]
   set synchronizers {}
   foreach name [split [string trim [read $handle]] "\n"] {
     dict set synchronizers $name 1
@@ -49,20 +60,34 @@ proc read_synchronizers {} {
   return $synchronizers
 }
 
-# flop at a position of a scan chain, counted from its scan_in along SI and QN
+# flop at a position of a scan chain, counted from its scan_in along SI and QN; a lane on the way
+# is passed from its scan_in to its scan_out and not counted
 proc chain_flop {chain position} {
-  set net [[$::block findBTerm scan_in\[$chain\]] getNet]
-  for {set step 1} {$step <= $position} {incr step} {
+  set port [$::block findBTerm scan_in\[$chain\]]
+  if {$port eq "NULL"} {
+    set port [$::block findBTerm scan_in]
+  }
+  set net [$port getNet]
+  set step 1
+  while {$step <= $position} {
     set flop {}
+    set lane {}
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
         set flop [$iterm getInst]
+      } elseif {$pin eq "scan_in" && [[[$iterm getInst] getMaster] isBlock]} {
+        set lane [$iterm getInst]
       }
     }
-    if {$flop eq {}} {
+    if {$flop ne {}} {
+      set net [[$flop findITerm QN] getNet]
+      incr step
+    } elseif {$lane ne {}} {
+      set net [[$lane findITerm scan_out] getNet]
+    } else {
       error "chain $chain has no flop at position $step"
     }
-    set net [[$flop findITerm QN] getNet]
   }
   return $flop
 }
