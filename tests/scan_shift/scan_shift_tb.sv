@@ -80,6 +80,8 @@ module scan_shift_tb;
     int handle;
     int offset_chain = -1;
     int offset = 0;
+    int lane_flops = 0;
+    int skip_lane_chain = -1;
     int failed = 0;
 
     if (!$value$plusargs("lengths=%s", lengths_file)) begin
@@ -102,6 +104,11 @@ module scan_shift_tb;
     void'($value$plusargs("offset=%d", offset));
     if (offset_chain >= 0)
       length[offset_chain] += offset;
+    // a chain expected to bypass its lane, as the top's flops alone
+    void'($value$plusargs("lane_flops=%d", lane_flops));
+    void'($value$plusargs("skip_lane_chain=%d", skip_lane_chain));
+    if (skip_lane_chain >= 0)
+      length[skip_lane_chain] -= lane_flops;
 
     foreach (length[chain]) begin
       int domain = chain == FAB_CHAIN;
