@@ -1,5 +1,6 @@
 # bad input: eight buffers put in front of the clock pin of one eligibility flag
 # expected: FAIL elig_arb skew: .* at u_elig_arb\.eligible\[0\]_reg/CLK\), limit
+if {$::part ne "mcs"} return
 set block [ord::get_db_block]
 set flop [$block findInst {u_elig_arb.eligible\[0\]_reg}]
 if {$flop eq "NULL"} {

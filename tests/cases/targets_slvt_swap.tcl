@@ -1,4 +1,4 @@
-# bad input: every RVT cell swapped for its SLVT twin of the same footprint
+# bad input: every RVT cell of both levels swapped for its SLVT twin of the same footprint
 # expected: FAIL slvt share: ([3-9][0-9]|2[6-9])\.[0-9]% \(
 set database [ord::get_db]
 set swapped 0
