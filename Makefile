@@ -92,7 +92,7 @@ $(LANE_VIEWS) &: build/lane/views.sum
 	  grep "^views:" build/lane/logs/views_$$corner.log; \
 	done
 
-.PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim check-targets ci signoff clean
+.PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean
 all: mcs
 lane: build/lane/final.gds
 lane-views: $(LANE_VIEWS)
@@ -107,6 +107,46 @@ build/%/route.png: build/%/route.odb flow/lib/layout_image.tcl
 
 build/%/route_wires.png: build/%/route.odb flow/lib/route_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=$@ IMAGE_UM_PER_PIXEL=$(if $(filter lane,$*),0.25,1.0) $(OPENROAD) flow/lib/route_image.tcl > build/$*/logs/route_image.log 2>&1
+
+# floorplan and scan checks of each level, with their bad cases. CI holds the globally placed
+# databases to the floorplan; the legal ones pass the same check.
+FLOORPLAN_STAGE ?= global_place
+check-floorplan: check-floorplan-lane check-floorplan-mcs
+check-scan: check-scan-lane check-scan-mcs
+.PHONY: check-floorplan-lane check-floorplan-mcs check-scan-lane check-scan-mcs
+
+check-floorplan-lane check-floorplan-mcs: check-floorplan-%: build/%/$(FLOORPLAN_STAGE).odb build/%/synth.v
+	CHECK_LEVEL=$* FLOORPLAN_DB=$< $(OPENROAD) tests/check_floorplan.tcl
+	FLOORPLAN_DB=$< tests/run_cases.sh floorplan $*
+
+# the top's chains count the lane's segment
+check-scan-mcs: build/lane/scan_chains.txt
+check-scan-lane check-scan-mcs: check-scan-%: build/%/stitch.odb build/%/scan_chains.txt
+	CHECK_LEVEL=$* $(OPENROAD) tests/check_scan.tcl
+	tests/run_cases.sh scan $*
+
+# shift simulation through every chain of the stitched netlists of both levels
+scan-sim: build/mcs/stitch.odb build/mcs/scan_chains.txt build/lane/stitch.odb build/lane/scan_chains.txt
+	tests/scan_shift/run.sh
+
+reset-xcheck:
+	tests/reset_xcheck/run.sh
+
+# targets that the sign-off command does not measure, over both levels. the bad cases take about
+# three minutes each, so they run apart.
+TARGETS_DB ?= build/mcs/final.odb
+TARGETS_LANE_DB ?= build/lane/final.odb
+check-targets:
+	TARGETS_DB=$(TARGETS_DB) TARGETS_LANE_DB=$(TARGETS_LANE_DB) $(OPENROAD) tests/check_targets.tcl
+
+check-targets-cases:
+	TARGETS_DB=$(TARGETS_DB) TARGETS_LANE_DB=$(TARGETS_LANE_DB) tests/run_cases.sh targets
+
+# flat timing of the top with its lanes, from each level's sign-off output
+MCS_OUT ?= build/signoff/mcs/OUT
+LANE_OUT ?= build/signoff/lane/OUT
+flat-timing:
+	MCS_OUT=$(MCS_OUT) LANE_OUT=$(LANE_OUT) tests/flat_timing/run.sh
 
 clean:
 	rm -rf build/lane build/mcs
