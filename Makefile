@@ -152,3 +152,43 @@ clean:
 	rm -rf build/lane build/mcs
 
 FORCE:
+
+# CI: the function checks of both levels, the reset check, both levels through global placement with
+# their early sign-off, the top against views of the lane's tree stage, the goals (the bench's figures
+# and the outline, which the goals read from the placed top), and the floorplan and scan checks. every part runs, so that one failure does not hide another, and the target fails if any did.
+ci:
+	@mkdir -p build; status=0; \
+	$(SIGNOFF) run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
+	tests/reset_xcheck/run.sh || status=1; \
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench -j 2 --out build/signoff/ci-lane-function || status=1; \
+	if $(MAKE) build/lane/global_place.odb; then \
+	  $(SIGNOFF) run signoff/lane.toml --early build/lane/global_place.odb --out build/signoff/ci-lane-early || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	if $(MAKE) LANE_VIEWS_STAGE=cts build/mcs/stitch.odb build/lane/stitch.odb; then \
+	  $(SIGNOFF) run signoff/mcs.toml --early build/mcs/global_place.odb --out build/signoff/ci-early || status=1; \
+	  $(SIGNOFF) run signoff/mcs.toml --only bench,placement,goals -D stage=global_place -j 4 --out build/signoff/ci-goals || status=1; \
+	  $(MAKE) LANE_VIEWS_STAGE=cts check-floorplan || status=1; \
+	  $(MAKE) LANE_VIEWS_STAGE=cts check-scan || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	wait $$function_pid || status=1; \
+	cat build/ci-function.log; \
+	exit $$status
+
+# sign-off of both levels from the content of the checkout, then the project's own scripts. each
+# stage is rebuilt when the content of its inputs changed, so a clean checkout builds every stage.
+# every part runs, so that one failure does not hide another, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) lane || status=1; \
+	$(SIGNOFF) run signoff/lane.toml --record -j 12 --out build/signoff/lane || status=1; \
+	$(MAKE) mcs || status=1; \
+	$(SIGNOFF) run signoff/mcs.toml --record -j 12 --out build/signoff/mcs || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) reset-xcheck || status=1; \
+	$(MAKE) check-targets || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
