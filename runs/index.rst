@@ -339,3 +339,47 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 182,242
      - 31,140 (64% of the core)
      - ``groute-2.rst``
+   * - lane-1
+     - 65f7374 (lane), flow of 2de33b1
+     - lane: detailed route, stopped in its second iteration
+     - -110.4 (global-route parasitics, after the bounded repair)
+     - -758
+     - -35.0 ps (global route, not repaired)
+     - none (global route)
+     - 15,756 after iteration 0; 10,846 at 70% of iteration 1
+     - 13,738
+     - 2,339 (62% of the lane's core)
+     - ``lane-1.rst``
+   * - top-1
+     - 65f7374, lane views from the lane's placement
+     - top: placement
+     - -109.1
+     - -2,347
+     - not run
+     - not run
+     - not run
+     - 69,035 and eight lanes
+     -
+     - ``top-1.rst``
+   * - top-2
+     - ce17f12, lane views from the lane's tree
+     - top: placement
+     - -121.3
+     - -5,650
+     - not run
+     - not run
+     - not run
+     - 69,458 and eight lanes
+     -
+     - ``top-1.rst``
+   * - top-3
+     - ce17f12, flow of 9cd825b (fanout limit of 12)
+     - top: placement
+     - -56.9
+     - -3,720
+     - not run
+     - not run
+     - not run
+     - 69,673 and eight lanes
+     - 41,689 with the lanes (86% of the core)
+     - ``top-1.rst``
