@@ -371,30 +371,6 @@ and a debit in one update (commit 2ccde87).
        while its class was debited in every cycle of its slot was lost for that period, so the
        counter ran out every second period.
 
-Reset check with four-state simulation
---------------------------------------
-
-``tests/reset_xcheck/run.sh`` simulates ``mcs_top`` in Icarus (``iverilog -g2012``). Every input
-but the clocks and resets is unknown while both resets are asserted for 10 cycles, and
-``west_ready``, ``east_valid`` and ``scan_out`` must be known from the end of that time. The
-resets are then released with ``west_valid``, ``north_valid``, ``scan_en`` and ``scan_mode`` at 0
-and the data inputs still unknown, and the three outputs must stay known for 150 cycles, by when
-``west_ready`` must be 1. The case in ``tests/cases/reset_xcheck_before_reset.args`` samples the
-outputs before the first clock edge and must fail.
-
-Icarus 13 cannot compile the RTL. It does not parse implications (``|->``, ``|=>``) in concurrent
-assertions, even with ``-gno-assertions``, so the script first removes every ``assert property``
-from copies of the RTL. It then still stops on a construct that is legal SystemVerilog: in
-``credit_intake.sv`` an ``always_comb`` loop indexes the packed array of structs ``credit`` with
-its loop variable ("Array index expressions must be constant here"), after which Icarus aborts on
-an internal assertion (``netmisc.cc:382``). The script prints the errors of every attempt.
-
-The script therefore lets Yosys elaborate the RTL (``read_slang`` with assertions ignored,
-``proc`` and ``bwmuxmap``, no optimization) and simulates the emitted Verilog with the macro
-models in Icarus. A multiplexer in that form passes an unknown select on as unknown, where the
-RTL's ``if`` takes the else branch, so the check is at least as strict as one on the RTL text.
-If Icarus compiles the RTL in a later revision, the script simulates the RTL directly.
-
 Readings and open questions
 ---------------------------
 
@@ -493,3 +469,514 @@ change what the ports show only within the tolerances, and they remain open.
    * - ``class_round_robin`` of class 4, reset of the last winner lost
      - Core reset does not clear the round-robin pointers in the interface chapter's list, so a
        pointer kept across a reset is no fault at the ports.
+
+Implementation checks
+---------------------
+
+The bench judges the RTL. The scripts in ``tests/`` judge what the flow builds from it on both
+levels, the lane ``lane`` (``update_lane``) and the top ``mcs`` (``mcs_top`` with its eight lanes
+``g_lane[i].u_lane``). The floorplan and scan checks take the level from ``CHECK_LEVEL`` and read
+that level's settings, so one script serves both. They and the target check print one ``PASS`` or
+``FAIL`` line an item and exit nonzero if any item failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 30 28
+
+   * - check
+     - make target
+     - reads
+     - levels
+   * - floorplan
+     - ``check-floorplan``
+     - the level's globally placed database (``FLOORPLAN_STAGE``), the synthesis report and
+       ``synchronizers.txt``
+     - lane and top, each alone
+   * - scan
+     - ``check-scan``
+     - the level's stitched database, its ``scan_chains.txt`` and ``synchronizers.txt``
+     - lane and top, each alone
+   * - scan shift
+     - ``scan-sim``
+     - netlists written from both stitched databases
+     - top with its lanes, simulated together
+   * - reset
+     - ``reset-xcheck``
+     - the RTL
+     - top with its lanes
+   * - targets
+     - ``check-targets``
+     - the top's final database and the lane's (``TARGETS_DB``, ``TARGETS_LANE_DB``)
+     - both, in two sessions
+   * - flat timing
+     - ``flat-timing``
+     - both levels' final netlists and parasitics from their sign-off output
+     - top with its lanes, linked flat
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``tests/check_floorplan.tcl`` holds a placed database to the Floorplan and Hierarchy sections of
+the plan chapter. Keep-outs are judged by cell centre, with taps left out, and positions are held
+to 0.05 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - lane
+     - top
+   * - utilization
+     - 55% of the core at synthesis, within one point, from the synthesis report's cell area and
+       the bank's LEF size
+     - reported in the die line, not judged, since the die is fixed
+   * - die
+     - 68.472 x 55.620 um, with one row of margin north and south and none east and west
+     - 313.362 x 157.680 um, with a 1.08 um margin on every side
+   * - outline
+     - not checked
+     - 2:1 within 0.02, long axis west to east
+   * - lanes
+     - none
+     - eight ``update_lane`` instances named ``g_lane[0]`` to ``g_lane[7]``, lanes 0 to 3 in the
+       north row and 4 to 7 in the south, each flush with its core edge, in column ``i mod 4``
+       west to east, oriented R0, MY, MX or R180 as the plan gives, fixed, and no cell within the
+       1 um halo in front of the pin edge
+   * - SRAMs
+     - the bank fixed in MY, at the core's south edge
+     - the three head-state arrays fixed in MY at the core's west edge, the group table in MY in
+       the north row between lanes 1 and 2, and any other macro fails
+   * - SRAM keep-out
+     - no cell within 4 um of the pins
+     - no cell within 4 um of the pins
+   * - signal pins
+     - every one on the north edge on M5
+     - west and east pins on M6 on their edges within the centre band, north pins on M5 on the
+       north edge in the group table's column, the rest on M5 on the south edge in that column
+   * - supply
+     - VDD and VSS pins on M6, no strap above M6
+     - VDD and VSS pins on M7, no strap above M7
+   * - routing layers
+     - M2 to M6 in the settings and in the database
+     - M2 to M7 in the settings and in the database, and the lane's abstract no higher than M6
+   * - scan flops
+     - at least 95% of the flops scanned, and every plain flop either a synchronizer flop or an
+       asynchronous-clear flop
+     - the same
+
+Scan check
+~~~~~~~~~~
+
+``tests/check_scan.tcl`` traces each chain of a stitched database from its scan input along SI
+and QN, through buffers and inverters, and passes a lane from its ``scan_in`` to its
+``scan_out`` pin without looking inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - lane
+     - top
+   * - chains
+     - one scan input, ``scan_in``, and one segment to ``scan_out`` on ``clock``
+     - nine scan inputs, chains 0 to 7 on ``core_clk`` and chain 8 on ``fab_clk``
+   * - chain ends
+     - the segment reaches ``scan_out`` with one scan load at every step and no flop twice
+     - each chain reaches its own ``scan_out[i]`` in the same way
+   * - chain lane
+     - none
+     - chain i enters lane i first and passes no other lane, and chain 8 passes none
+   * - chain clock
+     - every flop clocked from ``clock``, traced back through buffers, inverters and clock gates
+     - every flop and lane of a chain clocked from the chain's clock
+   * - synchronizers
+     - no flop of ``synchronizers.txt`` in the segment
+     - no flop of ``synchronizers.txt`` in any chain
+   * - list
+     - the traced order equals ``scan_chains.txt``
+     - the same, with the lane as one entry
+   * - coverage
+     - every scan flop in the segment
+     - every scan flop of the top in a chain
+   * - scan enable
+     - every SE pin driven from ``test_enable``
+     - every SE pin driven from ``scan_en``
+   * - balance
+     - none
+     - the top's shares of the eight core chains within 1% of each other, the lane's segment
+       being the same in each
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/scan_shift/run.sh`` writes the netlists of ``mcs_top`` and ``update_lane`` from the two
+stitched databases and builds them together with Verilator, so each of the eight lane instances
+is the lane's own stitched netlist. The kit's Verilog covers its RVT cells only, so the LVT and
+SLVT cells are mapped to their RVT twins, and the scan flops come from models written from the
+kit's functions, because Verilator does not read the kit's UDP tables. The testbench holds both
+resets high, ``scan_en`` and ``scan_mode`` at 1, and runs both clocks at 10 ns with ``fab_clk``
+3 ns behind. A core chain's length is its entries in the top's ``scan_chains.txt`` with the lane
+counted at the length of its own segment.
+
+Each chain first shifts a 0011 pattern through its whole length and then a single one walking
+through zeros at a place of its own, 8 + 4i bits in. The bench drives and samples on the falling
+edge of the chain's own clock and allows for the inversion of QN on every flop. A chain passes
+when every bit read matches and at least its length plus 64 bits were read. The run prints
+``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL`` and then runs the bad cases on the same build.
+
+Reset check with four-state simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/reset_xcheck/run.sh`` simulates ``mcs_top`` with its eight lanes in Icarus. Every input
+but the clocks and resets is unknown, ``scan_en`` and ``scan_mode`` included, while both resets
+are asserted for 10 ``core_clk`` cycles, and ``west_ready``, ``east_valid`` and ``scan_out`` must
+be known at the end of that time. The resets are then released with ``west_valid``,
+``north_valid``, ``scan_en`` and ``scan_mode`` at 0 and the data inputs still unknown. The three
+outputs must stay known at each of the next 150 ``core_clk`` edges, and ``west_ready`` must be 1
+after them. The run prints ``XCHECK PASS`` or ``XCHECK FAIL``.
+
+Icarus 13 cannot compile the RTL. It does not parse implications (``|->``, ``|=>``) in concurrent
+assertions, even with ``-gno-assertions``, so the script first removes every ``assert property``
+from copies of the RTL. It then still stops on a construct that is legal SystemVerilog: in
+``credit_intake.sv`` an ``always_comb`` loop indexes the packed array of structs ``credit`` with
+its loop variable ("Array index expressions must be constant here"), after which Icarus aborts on
+an internal assertion (``netmisc.cc:382``). The script prints the errors of every attempt.
+
+The script therefore lets Yosys elaborate the RTL (``read_slang`` with assertions ignored,
+``proc`` and ``bwmuxmap``, no optimization) and simulates the emitted Verilog with the macro
+models in Icarus. A multiplexer in that form passes an unknown select on as unknown, where the
+RTL's ``if`` takes the else branch, so the check is at least as strict as one on the RTL text.
+If Icarus compiles the RTL in a later revision, the script simulates the RTL directly. The check
+reads the RTL and never a netlist of either level.
+
+Target check
+~~~~~~~~~~~~
+
+``tests/check_targets.tcl`` measures the targets of the plan chapter that the ``signoff`` command
+does not. It reads the top's database and starts a second OpenROAD session on the lane's, which
+prints the lane's figures for the first. Both sessions time at SS with the functional constraints.
+A routed database has its parasitics extracted with the kit's rules, any other has them estimated
+from placement. Derates are taken off for the clock arrivals, so a spread is the tree's own skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - rule
+   * - slvt share
+     - SLVT cells at most 25% of the cells of both levels, each lane counted once for each of its
+       eight copies, with taps, fillers and decaps left out. A cell of no known flavour fails.
+   * - lane utilization
+     - The lane's floorplan record gives 55% of the core at synthesis, within one point.
+   * - utilization
+     - The top's die is 313.362 x 157.680 um and its floorplan record is of this die and these
+       macros. The share of the core is reported beside it and not judged.
+   * - outline
+     - The die is a rectangle of 2:1 within 0.02, long axis west to east.
+   * - lane clocks
+     - All eight lanes have a ``core_clk`` arrival at their clock pin, and every register of the
+       lane has an arrival from its clock port.
+   * - registers clocked
+     - Every register of the top is on ``core_clk`` or ``fab_clk``.
+   * - clock lines
+     - For each clock, the insertion delay and skew over the registers of both levels, a lane
+       register's arrival being the top's arrival at the lane's clock pin plus the lane's own.
+       These lines are printed and not judged.
+   * - elig_arb skew
+     - The spread of clock arrival over the flops of ``u_elig_arb`` is at most 25 ps. Flops that
+       synthesis left without a hierarchical name are counted and left out.
+
+Flat timing
+~~~~~~~~~~~
+
+``tests/flat_timing/run.sh`` links the final netlists of the lane and the top in OpenSTA as one
+design, so that the paths inside the lanes, which the top's Liberty models of the lane leave out,
+are timed with the top's. It reads each level's SPEF for each of SS, TT and FF, the lane's once
+for each of its eight copies, and times the ``func`` mode (the functional and crossing
+constraints) and the ``shift`` mode. Each mode passes when the worst setup and hold slack at every
+corner is at least 0. The run also fails on a file it cannot read, a warning while reading the
+netlists, parasitics or constraints, a top that does not link, fewer or more than eight lanes, and
+a driver with loads that has no parasitics. Taps, fillers and decaps have no timing views and are
+left as black boxes. ``FLAT_SPEF=skip`` times the design without wires.
+
+Bad cases
+~~~~~~~~~
+
+Every check must be seen to fail. The database cases in ``tests/cases`` damage the database in
+memory after it is read, and ``tests/run_cases.sh`` runs the check once for each case and requires
+that it exits nonzero with a line matching the case's ``# expected:`` pattern (an extended regular
+expression). Each pattern carries a figure of the damage itself, so an item that already fails on
+the clean database does not count as the catch. A target case is sourced in both sessions and
+acts in the level it names, or in both where it names none. The simulation and timing cases run on the build of the normal
+run, and each must print a line beginning with its check's ``FAIL`` marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - case
+     - damage
+     - must fail on
+   * - ``floorplan_lane_bank_raised``
+     - the bank ten rows above the south edge
+     - ``FAIL macro u_bank.u_macro south edge: 2\.7 um``
+   * - ``floorplan_lane_bank_turned``
+     - the bank in R0, its pins against the west edge
+     - ``FAIL macro u_bank.u_macro placed: PLACED R0``
+   * - ``floorplan_lane_cell_in_keepout``
+     - one scan flop 1 um east of the bank's pin edge
+     - ``FAIL macro u_bank.u_macro keep-out: 1 cells``
+   * - ``floorplan_lane_die_taller``
+     - die and core ten rows taller
+     - ``FAIL die: die 68\.472 x 58\.320 um``
+   * - ``floorplan_lane_flop_unscanned``
+     - one scan flop whose name holds ``pending`` made a plain flop
+     - ``FAIL scan flops: [0-9]+ scan, 1 plain .* 1 plain outside the synchronizers``
+   * - ``floorplan_lane_pin_on_east_edge``
+     - ``lane_full`` on the east edge on M4
+     - ``FAIL pin sides: 172 signal pins, 1 off .*lane_full \(M4``
+   * - ``floorplan_lane_routing_m7``
+     - signal routing opened to M7
+     - ``FAIL routing layers: .* levels 2 to 7 in the database``
+   * - ``floorplan_lane_second_bank``
+     - a second bank in the lane
+     - ``FAIL utilization: 6[0-9]\.[0-9]% of the core at synthesis .* 468 um2 macros``
+   * - ``floorplan_lane_strap_on_m7``
+     - one VSS strap on M7 across the lane
+     - ``FAIL supply layers: VDD and VSS pins on M6, 1 nets with straps above M6``
+   * - ``floorplan_lane_supply_pin_m5``
+     - the VDD pins taken off M6
+     - ``FAIL supply layers: no M6 pin on VDD,``
+   * - ``floorplan_mcs_cell_in_keepout``
+     - one scan flop in front of the group table's pins
+     - ``FAIL macro u_fanout.u_group_table.u_macro keep-out: 1 cells``
+   * - ``floorplan_mcs_cell_in_lane_halo``
+     - one scan flop 0.4 um in front of lane 5's pin edge
+     - ``FAIL lane 5 keep-out: 1 cells within``
+   * - ``floorplan_mcs_die_shrunk``
+     - die and core a tenth smaller on each axis, still 2:1
+     - ``FAIL die: die 282\.02[0-9] x 141\.91[0-9] um``
+   * - ``floorplan_mcs_flop_unscanned``
+     - one scan flop of ``elig_arb`` made a plain flop
+     - ``FAIL scan flops: .* 1 plain outside the synchronizers .*u_elig_arb\.``
+   * - ``floorplan_mcs_group_table_south``
+     - the group table in the south row's middle column
+     - ``FAIL macro u_fanout.u_group_table.u_macro north middle: .*outside the north row, between
+       lanes 1 and 2``
+   * - ``floorplan_mcs_head_off_edge``
+     - ``u_head_uc0`` 10.8 um east of the west edge
+     - ``FAIL macro u_head_uc0.u_macro west edge: 10\.8[0-9]* um``
+   * - ``floorplan_mcs_head_turned``
+     - ``u_head_mc`` in R0
+     - ``FAIL macro u_head_mc.u_macro placed: PLACED R0``
+   * - ``floorplan_mcs_lane_abstract_m7``
+     - the lane's abstract obstructs M7 over its outline
+     - ``FAIL routing layers: .*abstract reaches routing level 7``
+   * - ``floorplan_mcs_lane_lowered``
+     - lane 0 two rows below the north edge
+     - ``FAIL lane 0 place: north row, 0\.5[0-9]* um off the core edge``
+   * - ``floorplan_mcs_lane_renamed``
+     - lane 7 renamed ``spare_lane``
+     - ``FAIL lanes: 8 update_lane instances, 7 named``
+   * - ``floorplan_mcs_lane_turned``
+     - lane 1 in R0, its pins facing the north edge
+     - ``FAIL lane 1 orient: R0 PLACED, planned R180``
+   * - ``floorplan_mcs_lanes_swapped``
+     - lanes 2 and 3 trade places, each keeping its orientation
+     - ``FAIL lane 2 place: north row, flush with the core edge, column 3 of 4``
+   * - ``floorplan_mcs_outline_turned``
+     - the die turned a quarter
+     - ``FAIL outline: die 0\.50[0-9] to 1 west to east``
+   * - ``floorplan_mcs_routing_m8``
+     - signal routing opened to M8
+     - ``FAIL routing layers: .* levels 2 to 8 in the database``
+   * - ``floorplan_mcs_strap_on_m8``
+     - one VDD strap on M8 across the die
+     - ``FAIL supply layers: VDD and VSS pins on M7, 1 nets with straps above M7``
+   * - ``floorplan_mcs_stray_macro``
+     - a fourth head-state array
+     - ``FAIL macro u_head_spare.u_macro role: no place``
+   * - ``floorplan_mcs_west_pin_north``
+     - ``west_valid`` on the north edge on M5
+     - ``FAIL pin sides: 172 signal pins, 1 off .*west_valid``
+   * - ``scan_lane_enable_from_reset``
+     - the SE pin of flop 50 driven from ``reset``
+     - ``FAIL scan enable: SE pins by source: .*reset 1,``
+   * - ``scan_lane_flop_dropped``
+     - flop 300 taken out of the segment, its neighbours joined
+     - ``FAIL coverage: [0-9]+ scan flops, 1 in no chain``
+   * - ``scan_lane_list_stale``
+     - flops 40 and 41 trade places
+     - ``FAIL chain 0 list: .* first difference at position 40``
+   * - ``scan_lane_second_clock``
+     - flop 200 clocked from a new port ``second_clock``
+     - ``FAIL chain 0 clock: .*second_clock 1,``
+   * - ``scan_lane_second_port``
+     - a second scan input ``scan_in_spare``
+     - ``FAIL chains: scan inputs scan_in scan_in_spare``
+   * - ``scan_lane_si_own_output``
+     - flop 100 takes its own QN on SI
+     - ``FAIL chain 0 ends: .* 0 scan loads after``
+   * - ``scan_lane_synchronizer_listed``
+     - flop 500 listed as a synchronizer
+     - ``FAIL chain 0 synchronizers: 1 .*_reg``
+   * - ``scan_mcs_clock_crossing``
+     - flop 200 of chain 5 clocked by ``fab_clk``
+     - ``FAIL chain 5 clock: .*fab_clk 1,``
+   * - ``scan_mcs_enable_from_mode``
+     - the SE pin of flop 50 of chain 1 driven from ``scan_mode``
+     - ``FAIL scan enable: SE pins by source: .*scan_mode 1,``
+   * - ``scan_mcs_flop_dropped``
+     - flop 300 of chain 6 taken out, its neighbours joined
+     - ``FAIL coverage: 10486 scan flops, 1 in no chain``
+   * - ``scan_mcs_lanes_swapped``
+     - lanes 2 and 3 trade their scan pins' nets
+     - ``FAIL chain 2 lane: lanes passed: g_lane\[3\]\.u_lane, planned g_lane\[2\]``
+   * - ``scan_mcs_list_stale``
+     - flops 40 and 41 of chain 0 trade places
+     - ``FAIL chain 0 list: .* first difference at position 41``
+   * - ``scan_mcs_si_own_output``
+     - flop 100 of chain 3 takes its own QN on SI
+     - ``FAIL chain 3 ends: .* 0 scan loads after``
+   * - ``scan_mcs_synchronizer_end``
+     - the first stage of the read pointer synchronizer made a scan flop at the end of chain 8
+     - ``FAIL chain 8 synchronizers: 1 .*u_read_pointer_sync.stage1``
+   * - ``scan_mcs_tail_moved``
+     - the last 20 flops of chain 7 hung at the end of chain 4
+     - ``FAIL balance: core_clk chains of 1221 to 1261 top flops``
+   * - ``scan_mcs_tenth_port``
+     - a tenth scan input ``scan_in[9]``
+     - ``FAIL chains: 10 scan_in ports``
+   * - ``targets_elig_arb_detour``
+     - eight buffers in front of the clock pin of ``u_elig_arb.eligible[0]_reg``
+     - ``FAIL elig_arb skew: .* at u_elig_arb\.eligible\[0\]_reg/CLK\), limit``
+   * - ``targets_floorplan_other_die``
+     - the top's floorplan record from the flat block's die of RTL freeze
+     - ``FAIL utilization: .* is from another floorplan \(die 312\.984 x 157\.680 um``
+   * - ``targets_lane_floorplan_oversized``
+     - the lane's floorplan record at 60% of its core
+     - ``FAIL lane utilization: 60\.0% of the core at the floorplan``
+   * - ``targets_lane_pin_unclocked``
+     - lane 3's clock pin left open in the top
+     - ``FAIL lane clocks: 8 lanes, 1 without a core_clk arrival at their clock pin \(g_lane``
+   * - ``targets_lane_register_unclocked``
+     - one register of the lane with its clock pin open
+     - ``FAIL lane clocks: .* 1 of [0-9]+ lane registers without an arrival``
+   * - ``targets_outline_turned``
+     - the top's die turned a quarter
+     - ``FAIL outline: .*, 0\.5[0-9]* to 1 west to east``
+   * - ``targets_register_unclocked``
+     - one register of ``west_intake`` with its clock pin open
+     - ``FAIL registers clocked: [0-9]+ registers in the top, 1 on neither``
+   * - ``targets_slvt_swap``
+     - every RVT cell of both levels swapped for its SLVT twin
+     - ``FAIL slvt share: ([3-9][0-9]|2[6-9])\.[0-9]% \(``
+   * - ``scan_shift_chain_one_longer``
+     - chain 3 expected one flop longer than built
+     - ``SCAN SHIFT FAIL``
+   * - ``scan_shift_fab_chain_four_shorter``
+     - chain 8 expected four flops shorter than built
+     - ``SCAN SHIFT FAIL``
+   * - ``scan_shift_lane_bypassed``
+     - chain 6 expected to bypass lane 6, as the top's flops alone
+     - ``SCAN SHIFT FAIL``
+   * - ``reset_xcheck_before_reset``
+     - the outputs sampled before the first clock edge
+     - ``XCHECK FAIL``
+   * - ``flat_timing_setup_uncertainty``
+     - 1.2 ns of setup uncertainty on ``core_clk``, read after the ``func`` constraints
+     - ``FLAT TIMING FAIL``
+   * - ``flat_timing_lane_netlist_missing``
+     - the lane's netlist named at a path with no file
+     - ``FLAT TIMING FAIL``
+   * - ``flat_timing_lane_spef_missing``
+     - the lane's SPEF named at a path with no file
+     - ``FLAT TIMING FAIL``
+
+CI and sign-off
+~~~~~~~~~~~~~~~
+
+``make ci`` stops both levels at global placement and the stitched scan chains, with the top
+placed against views written from the lane's tree stage (``LANE_VIEWS_STAGE=cts``). It runs
+every part even after one fails and fails at the end if any did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - part
+     - what it runs
+   * - function
+     - ``signoff`` on the top with ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``,
+       in the background, and on the lane with ``lock``, ``design`` and ``bench``
+   * - reset check
+     - ``tests/reset_xcheck/run.sh`` with its bad case
+   * - lane
+     - the flow to global placement and the early sign-off on ``build/lane/global_place.odb``
+   * - top
+     - the flow of both levels to the stitch stage, the early sign-off on
+       ``build/mcs/global_place.odb``, and ``bench``, ``placement`` and ``goals`` at
+       ``stage=global_place``, whose goals read the outline from the placed top
+   * - floorplan
+     - ``make check-floorplan`` on both levels' globally placed databases, each with its bad cases
+   * - scan
+     - ``make check-scan`` on both levels' stitched databases, each with its bad cases
+
+``make signoff`` builds the lane to its final stage and runs ``signoff`` on it with ``--record``,
+then does the same for the top, then runs ``make scan-sim``, ``make reset-xcheck``,
+``make check-targets`` on both final databases and ``make flat-timing`` on both levels' sign-off
+output. Every part runs, and the target fails if any did. The scan shift simulation, the reset
+check and the flat timing run their bad cases each time. ``make check-targets-cases`` runs the
+target cases apart, because each takes about three minutes, and neither CI nor ``make signoff``
+runs it.
+
+What the checks do not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - gap
+   * - floorplan
+     - The check reads placed databases. It does not check the units' regions in the centre band,
+       the grant output register at the east edge, ``credit_intake`` under the north pins, the
+       lanes' pins on the top's tracks, the strap pitches or the via pitch between M6 and M7. The
+       top's utilization is reported and not judged, since the die is fixed. ``make signoff``
+       does not run it.
+   * - scan
+     - The check is structural. It takes a lane's segment as the lane's ``scan_chains.txt`` gives
+       it and does not look inside the abstract, and it checks the SE pins of flops but not the
+       test enable of clock gates. ``make signoff`` does not run it.
+   * - scan shift
+     - The simulation has no delays and shifts only. It does not capture, it holds the resets
+       inactive, and it maps LVT and SLVT cells to RVT models. It compares the bits that leave
+       each chain, so a chain of the right length through the wrong flops passes, which the scan
+       check covers. Its bad cases accept any ``SCAN SHIFT FAIL`` line rather than the damaged
+       chain's.
+   * - reset
+     - Icarus cannot compile the RTL, so the check simulates the Yosys elaboration of it and
+       never a netlist. It watches ``west_ready``, ``east_valid`` and ``scan_out`` and not
+       ``east_data``, and checks the outputs in reset at one edge only. Its bad case accepts any
+       ``XCHECK FAIL`` line.
+   * - targets
+     - The check and its cases have been tried on placed and tree databases of the two levels
+       only, not on routed ones, so the path that extracts parasitics has not run on either
+       level. It times at SS alone, without derates, and the insertion delay and skew lines are
+       not judged. Flops without a hierarchical name are left out of the ``elig_arb`` spread.
+       Its cases run in neither CI nor ``make signoff``.
+   * - flat timing
+     - The check reads the SPEF it is given and estimates nothing. It has been tried only on
+       netlists and on SPEF estimated from placement, written from the placed top and the lane's
+       tree database, and not on routed levels or extracted parasitics. It reports the worst
+       setup and hold path of each corner and mode, not their number or total. Taps, fillers and
+       decaps are black boxes. Its bad cases accept any ``FLAT TIMING FAIL`` line.
+   * - bad cases
+     - ``scan_mcs_flop_dropped`` and ``scan_mcs_tail_moved`` carry the flop counts of the stitch
+       recorded for ``top-1`` (10,486 scan flops, top shares of 1,241 and 1,242), so a new synthesis will make
+       them miss until their patterns are brought up to date. ``tests/cases/sdc_unmatched.sdc``,
+       a constraint on a port that ``mcs_top`` does not have, is run by no target.
