@@ -38,13 +38,14 @@ set max_route_layer M6
 set clock_route_layers M4-M6
 
 # placement
-# the first route of the lane left 15,756 violations after its first iteration, a third of them
-# M2 end-of-line keep-outs beside the cells' pins, so every cell keeps one free site on its right
-# and the placer spreads cells by its congestion estimate
-set place_density 0.70
+# the first route of the lane left 15,756 violations after its first iteration, a third of them M2
+# end-of-line keep-outs beside the cells' pins. a free site beside every cell made the global route
+# overflow where the flat spread did not (lane-2), so the cells are instead spread evenly by a density
+# target near the lane's own and by the placer's congestion estimate.
+set place_density 0.62
 set place_args {-routability_driven}
 set place_repair_passes 4
-set dpl_padding 1
+set dpl_padding 0
 
 # clock tree
 set macro_clock_buffer BUFx12_ASAP7_75t_L
@@ -60,8 +61,8 @@ set hold_margin 10
 # routing
 # in the lane's first route the router's violations per layer followed the global router's use:
 # 6,318 on M2 at 62% use, 3,635 on M3 at 58%, 3,382 on M4 at 48%, 1,479 on M5 at 33% and 101 on M6
-# at 29%. these adjustments move a fifth of the M2 and M3 demand to M5 and M6, with no overflow.
-set layer_adjustments {M2 0.50 M3 0.45 M4 0.30 M5 0.15 M6 0.10}
+# at 29%. these adjustments move about a sixth of the M2 and M3 demand to M5 and M6.
+set layer_adjustments {M2 0.45 M3 0.40 M4 0.25 M5 0.15 M6 0.10}
 set route_repair_passes 2
 set route_threads 8
 set block_gds {}
