@@ -383,3 +383,25 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 69,673 and eight lanes
      - 41,689 with the lanes (86% of the core)
      - ``top-1.rst``
+   * - lane-2
+     - ce17f12 (lane), flow of f526a31
+     - lane: global route, stopped in the electrical repair
+     - -59.4 (global-route parasitics, before repair)
+     - -513
+     - not read
+     - none after 42 extra iterations
+     - not run
+     - 13,698
+     -
+     - ``lane-2.rst``
+   * - top-cts-1
+     - ce17f12, flow of 9cd825b, lane views from the lane's tree
+     - top: clock tree
+     - -61.1
+     - -402
+     - +10.0 ps, 1,016 hold buffers
+     - not run
+     - not run
+     - 73,097 and eight lanes
+     - 42,170 with the lanes (87% of the core)
+     - ``top-cts-1.rst``
