@@ -30,7 +30,7 @@ uncertainty.
 | SLVT share | at most 25% of cells | lane 17.6% after placement, top 14.7% after placement, 16.0% over both levels (lane counted eight times) | lane-2, top-3 |
 | cells | about 156,000 at synthesis | lane 12,727, top 66,520 with the lanes as black boxes, 168,336 in all | lane-2, top-3 |
 | scan | full scan, 8 chains on core_clk and 1 on fab_clk | one segment of 2,643 flops in each lane; chain i runs through lane i and 1,247 top flops, chain 8 through 554 fab_clk flops; the shift simulation passed through all nine chains on the stitched netlists of top-1 | lane-2, top-3, top-1 |
-| clock tree | clock-pin slew at most 60 ps at TT, macros about 40 ps ahead of their registers, 25 ps spread inside `elig_arb` | lane: 40.9 ps slew, bank 36.4 ps ahead with no hold buffer on its inputs; top: lanes' registers within -43.0 to +24.9 ps of the top's mean | lane-1, top-1 |
+| clock tree | clock-pin slew at most 60 ps at TT, macros about 40 ps ahead of their registers, 25 ps spread inside `elig_arb` | lane: 40.9 ps slew, bank 36.4 ps ahead with no hold buffer on its inputs; top: 43.1 ps slew, SRAMs 36 to 60 ps ahead, lanes' registers within -34.0 to +32.1 ps of the top's mean, `elig_arb` spread 71.8 ps | lane-1, top-cts-1 |
 | signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 over the lanes on M7 only | lane-1 |
 | static IR drop | within 2% per rail, 0.8% in a lane and 1.2% at the top | not analysed on the hardened levels; the flat block read 2.33% | route-6 |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage (e399994) |
@@ -62,8 +62,14 @@ Open:
   iteration, a third of them M2 end-of-line keep-outs, in line with the global router's use of
   each layer (`runs/lane-1.rst`). Its placement now keeps a free site beside every cell and its
   layer adjustments move a fifth of the M2 and M3 demand to M5 and M6 (run `lane-2`).
-- The top has not been taken past its clock tree, and nothing of the hierarchy has been signed
-  off, so signoff/pending still carries the flat block's rows.
+- The top has been taken through its clock tree (`top-cts-1`: clock-pin slew 43.1 ps at TT, setup
+  -61.1 ps on the arbitration loop, hold met with 1,016 hold buffers against the flat block's
+  12,710), not yet through routing. Nothing of the hierarchy has been signed off; signoff/pending
+  lists each level's open checks.
+- The spread of clock arrival inside `elig_arb` is 71.8 ps after the top's tree, against 25 ps
+  (DR-10), and the arbitration loop is the worst setup path of the top.
+- The RTL changed after the freeze of 9a0233a (hardening, round hold, refill, head-state write),
+  each change with its reason in its commit, and is not frozen again yet.
 - In a lane busy with charges and urgent refreshes a multicast copy can wait hundreds of cycles
   before its lane applies it: copies have no bounded wait in such a lane, which is a weakness of
   the design. The reference model now bounds a copy's landing by proven round advances instead of
