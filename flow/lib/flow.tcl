@@ -94,10 +94,7 @@ proc require_constrained {} {
   }
 }
 
-# the reports run on one thread: on the lane, each global-route stage that reported with eight threads
-# crashed later in write_db or in the delay calculator, and none that reported on one
 proc report_stage_timing {stage} {
-  set_thread_count 1
   set report $::build_dir/reports/${stage}_timing.rpt
   file mkdir [file dirname $report]
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report
@@ -115,7 +112,13 @@ proc report_stage_timing {stage} {
   }
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, %d cells, %.1f%% SLVT" $stage \
     [sta::worst_slack -max] [sta::total_negative_slack -max] $cells [expr {100.0 * $slvt / $cells}]]
-  set_thread_count $::threads
+}
+
+# the global-route stage reports only its slack: each run of it on the lane that wrote the full
+# report crashed later in write_db (lane-1, lane-3), on one thread or eight, and the runs without
+# the report did not
+proc report_stage_slack {stage} {
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps" $stage [sta::worst_slack -max] [sta::total_negative_slack -max]]
 }
 
 # a buffer at each input port that matches one of the patterns, placed at its pin, unless the port

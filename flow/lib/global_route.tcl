@@ -13,7 +13,7 @@ set grt_repair_iterations 600
 # global_route stops with an error while any overflow is left.
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_stage_timing global_route_before_repair
+report_stage_slack global_route_before_repair
 
 # electrical repair on routed parasitics
 repair_design
@@ -34,7 +34,7 @@ check_placement -verbose
 # (eco.tcl), and what the route keeps of it stands in signoff/pending.
 estimate_parasitics -global_routing
 repair_timing -setup -max_passes $route_repair_passes -repair_tns $grt_repair_share -max_iterations $grt_repair_iterations
-report_stage_timing global_route_setup_repair
+report_stage_slack global_route_setup_repair
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
@@ -51,7 +51,7 @@ if {$antenna_nets > 0} {
 puts "global_route: $antenna_nets nets with antenna violations"
 
 estimate_parasitics -global_routing
-report_stage_timing global_route
+report_stage_slack global_route
 puts [format "global_route: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 report_design_area
 save_stage global_route
