@@ -10,8 +10,10 @@ set grt_repair_share 20
 set grt_repair_iterations 600
 
 # first routing
-# global_route stops with an error while any overflow is left.
-global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+# global_route stops with an error while any overflow is left. its congestion iterations ask the
+# timer for the slack of critical nets, and that call crashed in the layers' RC on the lane (lane-3),
+# after which write_db crashed in two other runs, so no net is routed by slack.
+global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose -critical_nets_percentage 0
 estimate_parasitics -global_routing
 report_stage_slack global_route_before_repair
 
