@@ -87,7 +87,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,coverage,mutants,goals` on the top and `--only
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early`, the top against views of the lane's tree stage, and the floorplan and
-scan checks. Other targets:
+scan checks. A fresh clone of f89a446 passed it in 17 min 14 s with an empty HOME, beside two
+global-route runs. Other targets:
 
 | target | what it does |
 | --- | --- |
