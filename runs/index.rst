@@ -405,3 +405,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 73,097 and eight lanes
      - 42,170 with the lanes (87% of the core)
      - ``top-cts-1.rst``
+   * - lane-3
+     - ce17f12 (lane), flow of a940890 to f89a446
+     - lane: global route; the stage crashed on eight threads and its one-thread run was still in its electrical repair at the last record
+     - +4.9 (global-route parasitics after repair, run that crashed at write_db); -136.3 before repair on one thread
+     - 0 (after repair)
+     - -44.1 ps, two endpoints (global route, not repaired)
+     - none after 145 extra iterations
+     - not run
+     - 14,246
+     - 2,462 (65% of the lane's core)
+     - ``lane-3.rst``
