@@ -37,13 +37,7 @@ read_constraints $sdc_func
 flow_overrides
 estimate_parasitics -placement
 
-set report $build_dir/reports/cts_clock.rpt
-file mkdir [file dirname $report]
-file delete $report
-foreach corner {SS FF TT} {
-  report_clock_skew -scenes $corner -digits 1 >> $report
-}
-report_clock_latency -digits 1 >> $report
+write_clock_report $build_dir/reports/cts_clock.rpt {SS FF TT}
 report_clock_quality cts TT *
 report_macro_clocks cts $detached
 

@@ -18,17 +18,7 @@ initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
   -core_area [list 0 $row_height $width [expr {$height - $row_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+lassign [synthesized_areas] cell_area macro_area
 puts [format "floorplan: %.3f x %.3f um, cells %.1f um2, bank %.1f um2, %.1f%% of the core at synthesis" \
   $width $height $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($width * ($height - 2 * $row_height))}]]

@@ -438,3 +438,13 @@ proc report_lane_clocks {stage detached insertion_file} {
       $late $mean [expr {$late - $mean}]]
   }
 }
+
+# skew at each corner and the latencies, in one report file
+proc write_clock_report {report corners} {
+  file mkdir [file dirname $report]
+  file delete $report
+  foreach corner $corners {
+    report_clock_skew -scenes $corner -digits 1 >> $report
+  }
+  report_clock_latency -digits 1 >> $report
+}

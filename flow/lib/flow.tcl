@@ -148,3 +148,21 @@ proc buffer_inputs {patterns} {
   }
   puts "input buffers: $count"
 }
+
+# standard-cell and macro area of the linked netlist, in um2
+proc synthesized_areas {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  return [list $cell_area $macro_area]
+}

@@ -44,17 +44,7 @@ set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+lassign [synthesized_areas] cell_area macro_area
 puts [format "floorplan: die %.3f x %.3f um, cells %.1f um2, macros and lanes %.1f um2, %.1f%% of the core at synthesis" \
   $die_width $die_height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
