@@ -36,14 +36,26 @@ during the route itself, in the timer's layer lookup called from the router's cr
     7# grt::FastRouteCore::CalculatePartialSlack()
 
 With no net routed by slack (commit 56510b0), the next run crashed in the same lookup from
-``grt::GlobalRouter::addRemainingGuides``. Four of the five lane runs of this stage on eight
-threads have now crashed in the technology's layers, and the two scratch runs of ``lane-1``
-that did not crash were one on one thread and one without the stage's reports. The stage now runs
-on one thread (commit f89a446). That run routed in 6 min 4 s and read -136.3 ps before repair; its
-electrical repair, which reroutes incrementally on one thread, had not ended after 35 minutes when
-the session's last records were written, so no lane has been routed in detail since ``lane-1``.
+``grt::GlobalRouter::addRemainingGuides``. The stage was then run on one thread (commit f89a446),
+since of the lane's runs so far only a scratch run on one thread and one without the stage's
+reports had written their database. That run routed in 6 min 4 s, repaired setup from -136.3 to
++2.3 ps, read -86.7 ps and hold -40.6 ps after its last incremental route, and crashed in
+``write_db`` in the technology's layers like the others:
+
+::
+
+   global_route: setup WNS -86.7 ps, TNS -1855.1 ps
+   global_route: hold WNS -40.6 ps, TNS -94.9 ps
+   Signal 11 received
+    2# odb::operator<<(odb::dbOStream&, odb::_dbTechLayer const&)
+
+So every one of the six runs of this stage on the lane has crashed (two in ``lane-1``, four here),
+on one thread and on eight, with and without the full reports, and only the two scratch runs of
+``lane-1`` wrote their database. The thread count is not the cause.
+The one-thread setting was taken out again. The flat block, routed to M7, ran the same stage
+without a crash in every run; the lane routes to M6 only, which is the difference left to test.
 
 The lane's global route needs far more congestion iterations than ``lane-1``'s four: the layer
 adjustments that move demand from M2 and M3 to M5 and M6 shrink the lower layers' capacity first.
 Their effect on the detailed route has not been measured. Open: the detailed route of the lane,
-its hold repair after routing, and a cause for the crashes that does not rest on the thread count.
+its hold repair after routing, and the cause of the crashes.

@@ -2,9 +2,6 @@ source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/routing.tcl
 open_routing_stage cts
-# one thread: on the lane, four of five runs of this stage on eight threads crashed with signal 11,
-# in the router's layer lookup or later in write_db, and the run on one thread wrote its database
-set_thread_count 1
 set_placement_padding -global -right $dpl_padding
 set reports $build_dir/reports
 file mkdir $reports

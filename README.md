@@ -64,9 +64,10 @@ Open:
   layer adjustments move a fifth of the M2 and M3 demand to M5 and M6 (run `lane-2`). A free site
   beside every cell made the global route overflow (`lane-2`), and the next placement (`lane-3`,
   density 0.62, routability-driven) routes globally with setup +4.9 ps after repair, but the
-  global-route stage crashed with signal 11 in four of five runs on eight threads, in the router's
-  layer lookup or in `write_db`, and now runs on one thread (`runs/lane-3.rst`). No lane has been
-  routed in detail since `lane-1`.
+  global-route stage crashed with signal 11 in every one of its six runs on the lane, on one
+  thread and on eight, in the router's layer lookup or in `write_db` (`runs/lane-3.rst`), so no
+  lane has been routed in detail since `lane-1`. The flat block never crashed there; the lane's
+  routing stops at M6, which is the difference left to test.
 - The top has been taken through its clock tree (`top-cts-1`: clock-pin slew 43.1 ps at TT, setup
   -61.1 ps on the arbitration loop, hold met with 1,016 hold buffers against the flat block's
   12,710), not yet through routing. Nothing of the hierarchy has been signed off; signoff/pending
