@@ -114,9 +114,8 @@ proc report_stage_timing {stage} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] $cells [expr {100.0 * $slvt / $cells}]]
 }
 
-# the global-route stage reports only its slack: each run of it on the lane that wrote the full
-# report crashed later in write_db (lane-1, lane-3), on one thread or eight, and the runs without
-# the report did not
+# slack alone, for the global-route stage, whose full report on the lane was followed by crashes
+# in write_db (lane-1); the runs without it crashed too (lane-3), so the cause is still open
 proc report_stage_slack {stage} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps" $stage [sta::worst_slack -max] [sta::total_negative_slack -max]]
 }
