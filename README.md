@@ -93,8 +93,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,coverage,mutants,goals` on the top and `--only
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early`, the top against views of the lane's tree stage, and the floorplan and
-scan checks. A fresh clone of f89a446 passed it in 17 min 14 s with an empty HOME, beside two
-global-route runs. Other targets:
+scan checks. A fresh clone of 45d165d passed it in 16 min 58 s with an empty HOME, beside two
+global-route runs; the commits after it change records, comments and the global-route stage, which
+CI does not run. Other targets:
 
 | target | what it does |
 | --- | --- |
