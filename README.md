@@ -20,14 +20,14 @@ uncertainty.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| core clock | 900 MHz (1.111 ns) at SS, setup and hold at SS and FF | lane: +119.1 ps after placement, -110.4 ps setup and -35.0 ps hold on global-route parasitics (lane-1), +57.2 ps after placement with the routability changes (lane-2); top: -56.9 ps after placement on the arbitration loop (top-3); flat block at sign-off -117.0 ps setup, -52.5 ps hold (route-6) | lane-1, lane-2, top-3, route-6 |
+| core clock | 900 MHz (1.111 ns) at SS, setup and hold at SS and FF | lane: +74.5 ps after placement, +36.3 ps setup and +10.0 ps hold after its tree, +4.9 ps setup and -44.1 ps hold on global-route parasitics after the bounded repair (lane-3; lane-1 read -110.4 and -35.0 ps there); top: -56.9 ps after placement on the arbitration loop (top-3), -61.1 ps with hold met after its tree (top-cts-1); flat block at sign-off -117.0 ps setup, -52.5 ps hold (route-6) | lane-3, lane-1, top-3, top-cts-1, route-6 |
 | fabric credit clock | 800 MHz, asynchronous | met at placement in the flat block (+399.8 ps) | place-5 |
 | west, east, north port budgets | 450, 560, 560 ps | in the SDC from the mean clock arrival; early sign-off of the top passes sdc, constrained and exceptions on its placed database | top-1 (early) |
 | head update to first grant | at most 7 cycles | 6 | bench `test=latency` |
 | grant rate, sustained workload | 100% | 100 | bench `test=workload` |
 | copy charges per cycle, credits at the full north rate with balances in debt | 8 (800 per 100 cycles) | 800 | bench `test=fanout` |
 | outline | 2:1, west to east, 52% starting utilization, die at most 49,411 um2 | 313.362 x 157.680 um (49,411.0 um2), fixed at RTL freeze; lane 68.472 x 55.620 um at 54.6% of its core at synthesis, top's own cells 51% of the area left by the lanes and SRAMs | top-3, lane-2 |
-| SLVT share | at most 25% of cells | lane 17.6% after placement, top 14.7% after placement, 16.0% over both levels (lane counted eight times) | lane-2, top-3 |
+| SLVT share | at most 25% of cells | lane 17.6% after placement, top 14.7% after placement, 16.0% over both levels with the lane counted eight times (check-targets on the placed top of top-1 and the lane's tree) | lane-2, top-3, top-1 |
 | cells | about 156,000 at synthesis | lane 12,727, top 66,520 with the lanes as black boxes, 168,336 in all | lane-2, top-3 |
 | scan | full scan, 8 chains on core_clk and 1 on fab_clk | one segment of 2,643 flops in each lane; chain i runs through lane i and 1,247 top flops, chain 8 through 554 fab_clk flops; the shift simulation passed through all nine chains on the stitched netlists of top-1 | lane-2, top-3, top-1 |
 | clock tree | clock-pin slew at most 60 ps at TT, macros about 40 ps ahead of their registers, 25 ps spread inside `elig_arb` | lane: 40.9 ps slew, bank 36.4 ps ahead with no hold buffer on its inputs; top: 43.1 ps slew, SRAMs 36 to 60 ps ahead, lanes' registers within -34.0 to +32.1 ps of the top's mean, `elig_arb` spread 71.8 ps | lane-1, top-cts-1 |
