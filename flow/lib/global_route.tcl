@@ -9,6 +9,8 @@ file mkdir $reports
 set grt_repair_share 20
 set grt_repair_iterations 600
 
+drop_nondefault_rules
+
 # first routing
 # global_route stops with an error while any overflow is left. its congestion iterations ask the
 # timer for the slack of critical nets, and that call crashed in the layers' RC on the lane (lane-3),
