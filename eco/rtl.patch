@@ -1,0 +1,100 @@
+diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
+index 204adfc..edbaf5c 100644
+--- a/rtl/cfg_regs.sv
++++ b/rtl/cfg_regs.sv
+@@ -11,6 +11,7 @@ module cfg_regs (
+   output logic [31:0][23:0]      token_limit,
+   output logic [63:0][4:0]       multicast_fanout_class,
+   output logic                   grant_enable,
++  output logic                   full_cell_credit,
+   output logic                   walk_start
+ );
+ 
+@@ -83,7 +84,7 @@ module cfg_regs (
+     assign multicast_fanout_class[m] = class_value;
+   end
+ 
+-  // global control; bit 1 is reserved and has no flop
++  // global control
+   logic global_write;
+ 
+   assign global_write = config_write.valid & address == GLOBAL_CONTROL_ADDRESS;
+@@ -91,10 +92,13 @@ module cfg_regs (
+   always_ff @(posedge clock)
+     if (reset) begin
+       grant_enable <= 1'b1;
++      full_cell_credit <= 1'b0;
+       walk_start <= 1'b0;
+     end else begin
+-      if (global_write)
++      if (global_write) begin
+         grant_enable <= config_write.data[0];
++        full_cell_credit <= config_write.data[1];
++      end
+       walk_start <= global_write;
+     end
+ 
+diff --git a/rtl/credit_test.sv b/rtl/credit_test.sv
+index 661532f..19c2608 100644
+--- a/rtl/credit_test.sv
++++ b/rtl/credit_test.sv
+@@ -1,8 +1,9 @@
+ module credit_test (
+   input  logic signed [23:0] balance,
++  input  logic               full_cell,
+   output logic               credit_ok
+ );
+ 
+-  assign credit_ok = balance > 24'sd0;
++  assign credit_ok = full_cell ? balance >= 24'sd256 : balance > 24'sd0;
+ 
+ endmodule
+diff --git a/rtl/mcs_top.sv b/rtl/mcs_top.sv
+index f35c2c6..fff47e0 100644
+--- a/rtl/mcs_top.sv
++++ b/rtl/mcs_top.sv
+@@ -43,6 +43,7 @@ module mcs_top #(
+   logic [31:0][23:0] token_limit;
+   logic [63:0][4:0] multicast_fanout_class;
+   logic grant_enable;
++  logic full_cell_credit;
+   logic walk_start;
+ 
+   grant_t grant;
+@@ -154,6 +155,7 @@ module mcs_top #(
+     .token_limit            (token_limit),
+     .multicast_fanout_class (multicast_fanout_class),
+     .grant_enable           (grant_enable),
++    .full_cell_credit       (full_cell_credit),
+     .walk_start             (walk_start)
+   );
+ 
+@@ -326,7 +328,7 @@ module mcs_top #(
+       .init_done     (init_done[i]),
+       .walk_active   (lane_walk_active[i]),
+       .refresh_late  (lane_refresh_late[i]),
+-      .spare_in      (1'b0),
++      .spare_in      (full_cell_credit),
+       .scan_in       (scan_in[i]),
+       .scan_out      (lane_scan_out[i])
+     );
+diff --git a/rtl/update_lane.sv b/rtl/update_lane.sv
+index 00c8fb0..d4091ff 100644
+--- a/rtl/update_lane.sv
++++ b/rtl/update_lane.sv
+@@ -623,8 +623,15 @@ module update_lane (
+   assign deficit_now = !result_deficit[DEFICIT_BITS-1] && (result_deficit != '0);
+   assign deficit_next = !result_deficit_next[DEFICIT_BITS] && (result_deficit_next != '0);
+ 
++  // full-cell credit rule, one cycle behind the global control register
++  logic full_cell_credit;
++
++  always_ff @(posedge clock)
++    full_cell_credit <= spare_in;
++
+   credit_test u_credit_test (
+     .balance   (result_data[CREDIT_LSB +: CREDIT_BITS]),
++    .full_cell (full_cell_credit),
+     .credit_ok (flag_credit_ok)
+   );
+ 
