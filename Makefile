@@ -11,15 +11,18 @@ OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff
 
 RTL := $(wildcard rtl/*.sv)
-STAGES := synth floorplan scan pdn global_place stitch place cts global_route route final
+STAGES := synth floorplan scan pdn global_place stitch place cts global_route route repair final
 ODB_STAGES := $(filter-out synth,$(STAGES))
 FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 
-# the lane is built first: the top places its abstract and times it by its Liberty views. CI places
-# the top against views written from the lane's database after its tree (LANE_VIEWS_STAGE=cts).
-LANE_VIEWS_STAGE ?= final
-LANE_VIEWS := build/lane/views/update_lane.lef build/lane/views/update_lane_SS.lib \
-  build/lane/views/update_lane_TT.lib build/lane/views/update_lane_FF.lib build/lane/views/update_lane.insertion
+# the lane is built first. the top is placed, clocked and routed against the views of the lane's
+# tree stage, which exist an hour before the routed lane's, and repaired, finished and signed off
+# against the views of the routed lane.
+lane_views_of = $(foreach file,update_lane.lef update_lane_SS.lib update_lane_TT.lib update_lane_FF.lib update_lane.insertion,build/lane/$(1)/$(file))
+LANE_PLACE_VIEWS := $(call lane_views_of,views_cts)
+LANE_VIEWS := $(call lane_views_of,views)
+export LANE_VIEWS_DIR := build/lane/views_cts
+build/mcs/repair.odb build/mcs/final.odb: export LANE_VIEWS_DIR := build/lane/views
 
 # stage scripts: the level's own, else the shared one
 script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/lib/$(2).tcl)
@@ -28,7 +31,8 @@ stage_script = $(call script,$(1),$(if $(filter scan,$(2)),scan_swap,$(if $(filt
 # stage inputs, by level
 lane_sdc := constraints/lane_func.sdc constraints/lane_shift.sdc
 mcs_sdc := constraints/mcs_func.sdc constraints/mcs_shift.sdc constraints/mcs_crossings.sdc
-mcs_blocks := $(LANE_VIEWS)
+mcs_blocks := $(LANE_PLACE_VIEWS)
+mcs_routed_blocks := $(LANE_VIEWS)
 
 define level_inputs
 $(1)_common := flow/$(1)/setup.tcl $(FLOW_LIB)
@@ -38,11 +42,12 @@ $(1)_scan_inputs := build/$(1)/floorplan.odb build/$(1)/synchronizers.txt $(call
 $(1)_pdn_inputs := build/$(1)/scan.odb $(call script,$(1),pdn) $$($(1)_common)
 $(1)_global_place_inputs := build/$(1)/pdn.odb $(call script,$(1),global_place) $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
 $(1)_stitch_inputs := build/$(1)/global_place.odb build/$(1)/synchronizers.txt $(call script,$(1),scan_stitch) flow/lib/scan.tcl $$($(1)_common)
-$(1)_place_inputs := build/$(1)/stitch.odb $(call script,$(1),place) $$($(1)_sdc) $$($(1)_common)
-$(1)_cts_inputs := build/$(1)/place.odb $(call script,$(1),cts) flow/lib/clock_tree.tcl $$($(1)_sdc) $$($(1)_common)
-$(1)_global_route_inputs := build/$(1)/cts.odb $(call script,$(1),global_route) flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common)
+$(1)_place_inputs := build/$(1)/stitch.odb $(call script,$(1),place) $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
+$(1)_cts_inputs := build/$(1)/place.odb $(call script,$(1),cts) flow/lib/clock_tree.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
+$(1)_global_route_inputs := build/$(1)/cts.odb $(call script,$(1),global_route) flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
 $(1)_route_inputs := build/$(1)/global_route.odb $(call script,$(1),route) $$($(1)_common)
-$(1)_final_inputs := build/$(1)/route.odb $(call script,$(1),final) $$($(1)_common) $$($(1)_blocks)
+$(1)_repair_inputs := build/$(1)/route.odb $(call script,$(1),repair) flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_routed_blocks)
+$(1)_final_inputs := build/$(1)/repair.odb $(call script,$(1),final) $$($(1)_common) $$($(1)_routed_blocks)
 endef
 $(eval $(call level_inputs,lane))
 $(eval $(call level_inputs,mcs))
@@ -72,30 +77,35 @@ build/%/scan_chains.txt: build/%/stitch.odb ;
 build/%/final.gds build/%/final.v: build/%/final.odb ;
 
 # the detailed router's memory passed the machine's 47 GB on the flat block with glibc's malloc, and
-# two glibc arenas slowed its pin access about fifteen times, so the stage runs with jemalloc (Debian's
-# libjemalloc2) and stops at once if the machine has none
+# two glibc arenas slowed its pin access about fifteen times, so the stages that route in detail run
+# with jemalloc (Debian's libjemalloc2) and stop at once if the machine has none
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-build/lane/route.odb build/mcs/route.odb: export LD_PRELOAD := $(JEMALLOC)
-build/lane/route.odb build/mcs/route.odb: | $(JEMALLOC)
+DETAILED_ROUTES := build/lane/route.odb build/mcs/route.odb build/lane/repair.odb build/mcs/repair.odb
+$(DETAILED_ROUTES): export LD_PRELOAD := $(JEMALLOC)
+$(DETAILED_ROUTES): | $(JEMALLOC)
 
 # lane views: the abstract, then one Liberty model a session, each corner alone
-lane_views_inputs := build/lane/$(LANE_VIEWS_STAGE).odb flow/lane/views.tcl flow/lib/clock_tree.tcl constraints/lane_func.sdc $(lane_common)
-build/lane/views.sum: $(lane_views_inputs) FORCE
-	@mkdir -p build/lane/logs build/lane/views
-	@md5sum $(sort $(lane_views_inputs)) | md5sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define lane_views_rules
+lane_$(1)_inputs := build/lane/$(2).odb flow/lane/views.tcl flow/lib/clock_tree.tcl constraints/lane_func.sdc $$(lane_common)
+build/lane/$(1).sum: $$(lane_$(1)_inputs) FORCE
+	@mkdir -p build/lane/logs build/lane/$(1)
+	@md5sum $$(sort $$(lane_$(1)_inputs)) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(LANE_VIEWS) &: build/lane/views.sum
+$$(call lane_views_of,$(1)) &: build/lane/$(1).sum
 	for corner in LEF SS TT FF; do \
-	  VIEWS_DB=build/lane/$(LANE_VIEWS_STAGE).odb VIEWS_CORNER=$$corner FLOW_LEVEL=lane $(OPENROAD) flow/lane/views.tcl \
-	    > build/lane/logs/views_$$corner.log 2>&1 || { tail -40 build/lane/logs/views_$$corner.log; exit 1; }; \
-	  grep "^views:" build/lane/logs/views_$$corner.log; \
+	  VIEWS_DB=build/lane/$(2).odb VIEWS_DIR=build/lane/$(1) VIEWS_CORNER=$$$$corner FLOW_LEVEL=lane $$(OPENROAD) flow/lane/views.tcl \
+	    > build/lane/logs/$(1)_$$$$corner.log 2>&1 || { tail -40 build/lane/logs/$(1)_$$$$corner.log; exit 1; }; \
+	  grep "^views:" build/lane/logs/$(1)_$$$$corner.log; \
 	done
+endef
+$(eval $(call lane_views_rules,views_cts,cts))
+$(eval $(call lane_views_rules,views,final))
 
 .PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean
 all: mcs
 lane: build/lane/final.gds
-lane-views: $(LANE_VIEWS)
+lane-views: $(LANE_PLACE_VIEWS) $(LANE_VIEWS)
 mcs: build/mcs/final.gds
 $(foreach level,lane mcs,$(foreach stage,$(STAGES),$(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): build/$(level)/$(if $(filter synth,$(stage)),synth.v,$(stage).odb))))
 
@@ -154,7 +164,7 @@ clean:
 FORCE:
 
 # CI: the function checks of both levels, the reset check, both levels through global placement with
-# their early sign-off, the top against views of the lane's tree stage, the goals (the bench's figures
+# their early sign-off, the goals (the bench's figures
 # and the outline, which the goals read from the placed top), and the floorplan and scan checks. every part runs, so that one failure does not hide another, and the target fails if any did.
 ci:
 	@mkdir -p build; status=0; \
@@ -166,11 +176,11 @@ ci:
 	else \
 	  status=1; \
 	fi; \
-	if $(MAKE) LANE_VIEWS_STAGE=cts build/mcs/stitch.odb build/lane/stitch.odb; then \
+	if $(MAKE) build/mcs/stitch.odb build/lane/stitch.odb; then \
 	  $(SIGNOFF) run signoff/mcs.toml --early build/mcs/global_place.odb --out build/signoff/ci-early || status=1; \
 	  $(SIGNOFF) run signoff/mcs.toml --only bench,placement,goals -D stage=global_place -j 4 --out build/signoff/ci-goals || status=1; \
-	  $(MAKE) LANE_VIEWS_STAGE=cts check-floorplan || status=1; \
-	  $(MAKE) LANE_VIEWS_STAGE=cts check-scan || status=1; \
+	  $(MAKE) check-floorplan || status=1; \
+	  $(MAKE) check-scan || status=1; \
 	else \
 	  status=1; \
 	fi; \

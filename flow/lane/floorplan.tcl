@@ -25,15 +25,19 @@ puts [format "floorplan: %.3f x %.3f um, cells %.1f um2, bank %.1f um2, %.1f%% o
 
 # bank
 # the bank stands at the south edge, which is the die edge in the top's south row, with its pins
-# facing east into the block. its origin sits on the 48 nm grid of the M4 and M5 tracks.
+# facing east into the block. its origin sits on the 48 nm grid of the M4 and M5 tracks. the M4 pins
+# lie on tracks only when the origin's y is on that grid too: on the row edge, 6 nm off, the router
+# reached every pin by a via to M5 beside its neighbours', and all 1,605 violations after its third
+# iteration stood in the 4 um in front of the bank's pins.
 set bank [$block findInst u_bank.u_macro]
 if {$bank eq "NULL"} {
   error "floorplan: no bank macro u_bank.u_macro"
 }
 set grid [expr {round(0.048 * $dbu)}]
 set bank_x [expr {round($bank_west_gap * $dbu / $grid) * $grid}]
+set bank_y [expr {int(ceil($row_height * $dbu / double($grid))) * $grid}]
 $bank setOrient MY
-$bank setLocation $bank_x [expr {round($row_height * $dbu)}]
+$bank setLocation $bank_x $bank_y
 $bank setPlacementStatus FIRM
 
 # pins

@@ -4,7 +4,7 @@ source flow/lib/clock_tree.tcl
 set_thread_count $threads
 set corner $::env(VIEWS_CORNER)
 set database $::env(VIEWS_DB)
-set views_dir $build_dir/views
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 # abstract

@@ -1,6 +1,6 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
-open_stage route
+open_stage repair
 
 # fill
 filler_placement $filler_cells

@@ -14,7 +14,8 @@ set clock_ports {core_clk fab_clk}
 set scan_enable_port scan_en
 set free_in_flow scan_en
 macro_views {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64}
-set lane_views build/lane/views
+# the tree stage's views for placement, tree and route, the routed lane's for repair and the final stage
+set lane_views $::env(LANE_VIEWS_DIR)
 lappend macro_lefs $lane_views/update_lane.lef
 set block_libs [list $lane_views/update_lane_CORNER.lib]
 set block_gds build/lane/final.gds

@@ -1,19 +1,14 @@
-source flow/mcs/setup.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/routing.tcl
-# post-route timing ECO on the detailed-routed database. the router is the stage's largest step and
-# runs alone, with the route stage's twelve threads.
-set threads 12
 open_routing_stage route
+set_thread_count $route_threads
 set reports $build_dir/reports
 file mkdir $reports
 # the repair is bounded as after the tree: two passes over the worst fifth of the failing endpoints
-set eco_repair_passes 2
-set eco_repair_share 20
-set eco_repair_iterations 2000
-# given -droute_end_iter 1, the router of route-3 went on into its second iteration after the first,
-# so 0 is given here for the first alone
-set eco_route_iterations 0
+set repair_passes 2
+set repair_share 20
+set repair_iterations 2000
 
 # extracted parasitics of the routed wires. the kit gives one extraction model, read for both corners.
 proc extract_routed {spef} {
@@ -24,9 +19,9 @@ proc extract_routed {spef} {
   }
 }
 define_process_corner -ext_model_index 0 X
-extract_routed $build_dir/eco_before.spef
-report_stage_timing eco_before
-puts [format "eco_before: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+extract_routed $build_dir/repair_before.spef
+report_stage_timing repair_before
+puts [format "repair_before: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
 # the instances and their pin nets before the repair, so that the nets it changes can be rerouted
 proc net_pins {} {
@@ -56,7 +51,7 @@ global_route -start_incremental
 
 # repair on extracted parasitics. resized and new cells are legalized; the cells that the repair did
 # not touch stay where they are, so that their wires stay valid.
-repair_timing -setup -max_passes $eco_repair_passes -repair_tns $eco_repair_share -max_iterations $eco_repair_iterations
+repair_timing -setup -max_passes $repair_passes -repair_tns $repair_share -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $hold_margin
 set changed {}
 set places_after [inst_places]
@@ -112,15 +107,15 @@ foreach net [[ord::get_db_block] getNets] {
     incr rerouted
   }
 }
-puts "eco: [llength $changed] cells new, resized or moved; wires of $rerouted nets removed"
+puts "repair: [llength $changed] cells new, resized or moved; wires of $rerouted nets removed"
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
-puts "eco: [drt::detailed_route_num_drvs] DRC violations"
-check_antennas -report_file $reports/eco_antennas.rpt
+global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
+detailed_route -output_drc $reports/repair_drc.rpt -verbose 1
+puts "repair: [drt::detailed_route_num_drvs] DRC violations"
+check_antennas -report_file $reports/repair_antennas.rpt
 
-extract_routed $build_dir/eco_after.spef
-report_stage_timing eco
-puts [format "eco: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+extract_routed $build_dir/repair.spef
+report_stage_timing repair
+puts [format "repair: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 report_design_area
-save_stage eco
+save_stage repair
