@@ -10,14 +10,6 @@ set repair_passes 2
 set repair_share 20
 set repair_iterations 2000
 
-# extracted parasitics of the routed wires. the kit gives one extraction model, read for both corners.
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
-}
 define_process_corner -ext_model_index 0 X
 extract_routed $build_dir/repair_before.spef
 report_stage_timing repair_before
@@ -82,6 +74,7 @@ dict for {name place} $places_after {
   }
 }
 set rerouted 0
+set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set name [$net getName]
@@ -102,20 +95,26 @@ foreach net [[ord::get_db_block] getNets] {
       }
     }
   }
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
   if {$dirty && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "repair: [llength $changed] cells new, resized or moved; wires of $rerouted nets removed"
+if {$routed == 0} {
+  error "repair: no signal net of route.odb has wires"
+}
+puts "repair: [llength $changed] cells new, resized or moved; wires of $rerouted of $routed routed nets removed"
 
 global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
-detailed_route -output_drc $reports/repair_drc.rpt -verbose 1
-puts "repair: [drt::detailed_route_num_drvs] DRC violations"
-check_antennas -report_file $reports/repair_antennas.rpt
+write_db $build_dir/repair_placed.odb
 
-extract_routed $build_dir/repair.spef
-report_stage_timing repair
-puts [format "repair: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
-report_design_area
-save_stage repair
+# detailed route and report, each in a session of its own. in the session that had read the
+# constraints and the layer adjustments, the router crashed with signal 11 while reading the routed
+# nets (in dbTechLayer::getName or dbTechVia::getBottomLayer), on the lane's routed database with
+# no edit at all, in five of nine trials; a session that reads only the database never did.
+foreach step {repair_route repair_report} {
+  exec openroad -no_init -no_splash -exit flow/lib/$step.tcl >@ stdout 2>@ stderr
+}

@@ -29,3 +29,12 @@ proc drop_nondefault_rules {} {
   puts "global_route: non-default rules taken off $count nets"
   return $count
 }
+
+# extracted parasitics of the routed wires. the kit gives one extraction model, read for both corners.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
