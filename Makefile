@@ -79,7 +79,7 @@ build/lane/route.odb build/mcs/route.odb: export LD_PRELOAD := $(JEMALLOC)
 build/lane/route.odb build/mcs/route.odb: | $(JEMALLOC)
 
 # lane views: the abstract, then one Liberty model a session, each corner alone
-lane_views_inputs := build/lane/$(LANE_VIEWS_STAGE).odb flow/lane/views.tcl flow/lib/clock_tree.tcl constraints/lane_func.sdc $(lane_common)
+lane_views_inputs := build/lane/$(LANE_VIEWS_STAGE).odb flow/lane/views.tcl flow/lib/views.tcl flow/lib/clock_tree.tcl constraints/lane_func.sdc $(lane_common)
 build/lane/views.sum: $(lane_views_inputs) FORCE
 	@mkdir -p build/lane/logs build/lane/views
 	@md5sum $(sort $(lane_views_inputs)) | md5sum > $@.new
