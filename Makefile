@@ -148,6 +148,88 @@ LANE_OUT ?= build/signoff/lane/OUT
 flat-timing:
 	MCS_OUT=$(MCS_OUT) LANE_OUT=$(LANE_OUT) tests/flat_timing/run.sh
 
+# hand-off of each revision: the top's GDS with the lanes' in it, its abstract, its timing models
+# at each corner and its SDC of each mode, and the netlist and parasitics of both levels. revision B
+# comes from the ECO's folders. a trial before the routed run points a revision at copies of
+# earlier databases, and the GDS is then streamed from them:
+#   make handoff-a HANDOFF_STAGE=cts HANDOFF_LANE_a=build/dev/lane HANDOFF_MCS_a=build/dev/mcs
+HANDOFF_STAGE ?= final
+HANDOFF_THREADS ?= 8
+HANDOFF_LANE_a ?= build/lane
+HANDOFF_MCS_a ?= build/mcs
+HANDOFF_VIEWS_a ?= $(HANDOFF_LANE_a)/views
+HANDOFF_LANE_b ?= build/lane_eco
+HANDOFF_MCS_b ?= build/mcs_eco
+HANDOFF_VIEWS_b ?= $(HANDOFF_LANE_b)/views
+CORNERS := SS TT FF
+MODES := func shift
+handoff_scripts := flow/lib/handoff.tcl flow/lib/views.tcl flow/lib/gds.tcl $(FLOW_LIB) \
+  flow/lane/setup.tcl flow/mcs/setup.tcl
+
+# one session: revision, level, step, database, log, further settings
+handoff_session = HANDOFF_LEVEL=$(2) HANDOFF_STEP=$(3) HANDOFF_DB=$(4) HANDOFF_DIR=build/handoff/$(1) \
+  HANDOFF_LANE_VIEWS=$(HANDOFF_VIEWS_$(1)) HANDOFF_LANE_GDS=$(handoff_$(1)_lane_gds) \
+  HANDOFF_THREADS=$(HANDOFF_THREADS) $(6) $(OPENROAD) flow/lib/handoff.tcl > build/handoff/$(1)/logs/$(5).log 2>&1 \
+  || { tail -40 build/handoff/$(1)/logs/$(5).log; exit 1; }
+
+define handoff_rules
+handoff_$(1)_lane_db := $(HANDOFF_LANE_$(1))/$(HANDOFF_STAGE).odb
+handoff_$(1)_mcs_db := $(HANDOFF_MCS_$(1))/$(HANDOFF_STAGE).odb
+handoff_$(1)_lane_libs := $(CORNERS:%=$(HANDOFF_VIEWS_$(1))/update_lane_%.lib)
+handoff_$(1)_lane_gds := $(if $(filter final,$(HANDOFF_STAGE)),$(HANDOFF_LANE_$(1))/final.gds,\
+  build/handoff/$(1)/layout/update_lane.gds)
+handoff_$(1)_mcs_gds := $(if $(filter final,$(HANDOFF_STAGE)),$(HANDOFF_MCS_$(1))/final.gds,\
+  build/handoff/$(1)/layout/mcs_top.gds)
+handoff_$(1)_files := $(addprefix build/handoff/$(1)/,mcs_top.gds mcs_top.lef $(CORNERS:%=mcs_top_%.lib) \
+  $(MODES:%=mcs_top_%.sdc) mcs_top.v $(CORNERS:%=mcs_top_%.spef) update_lane.v $(CORNERS:%=update_lane_%.spef))
+
+build/handoff/$(1)/logs:
+	mkdir -p $$@
+
+build/handoff/$(1)/update_lane.v $(CORNERS:%=build/handoff/$(1)/update_lane_%.spef) &: $$(handoff_$(1)_lane_db) \
+  $(handoff_scripts) | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),lane,netlist,$$<,update_lane_netlist)
+
+build/handoff/$(1)/mcs_top.v $(CORNERS:%=build/handoff/$(1)/mcs_top_%.spef) &: $$(handoff_$(1)_mcs_db) \
+  $$(handoff_$(1)_lane_libs) $(handoff_scripts) | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,netlist,$$<,mcs_top_netlist)
+
+build/handoff/$(1)/mcs_top.lef: $$(handoff_$(1)_mcs_db) $(handoff_scripts) | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,abstract,$$<,mcs_top_abstract)
+
+$(CORNERS:%=build/handoff/$(1)/mcs_top_%.lib): build/handoff/$(1)/mcs_top_%.lib: $$(handoff_$(1)_mcs_db) \
+  build/handoff/$(1)/mcs_top_%.spef $(HANDOFF_VIEWS_$(1))/update_lane_%.lib $$(mcs_sdc) $(handoff_scripts) \
+  | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,model,$$<,mcs_top_model_$$*,HANDOFF_CORNER=$$*)
+
+$(MODES:%=build/handoff/$(1)/mcs_top_%.sdc): build/handoff/$(1)/mcs_top_%.sdc: $$(handoff_$(1)_mcs_db) \
+  $$(handoff_$(1)_lane_libs) $$(mcs_sdc) $(handoff_scripts) | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,constraints,$$<,mcs_top_constraints_$$*,HANDOFF_MODE=$$*)
+
+# the routed top's GDS is the one that sign-off reads; an earlier stage's is streamed here
+build/handoff/$(1)/layout/update_lane.gds: $$(handoff_$(1)_lane_db) $(handoff_scripts) | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),lane,layout,$$<,update_lane_layout)
+
+build/handoff/$(1)/layout/mcs_top.gds: $$(handoff_$(1)_mcs_db) $$(handoff_$(1)_lane_gds) $(handoff_scripts) \
+  | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,layout,$$<,mcs_top_layout)
+
+build/handoff/$(1)/mcs_top.gds: $$(handoff_$(1)_mcs_gds)
+	cp $$< $$@
+
+build/handoff/$(1)/MD5SUMS: $$(handoff_$(1)_files)
+	cd $$(@D) && md5sum $$(notdir $$^) > MD5SUMS
+	@echo "handoff $(1): $$(words $$^) files from $$(handoff_$(1)_mcs_db) and $$(handoff_$(1)_lane_db) in $$(@D)"
+
+.PHONY: handoff-$(1)
+handoff-$(1): build/handoff/$(1)/MD5SUMS
+endef
+$(eval $(call handoff_rules,a))
+$(eval $(call handoff_rules,b))
+
+.PHONY: handoff
+handoff: handoff-a handoff-b
+
 clean:
 	rm -rf build/lane build/mcs
 
