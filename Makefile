@@ -230,6 +230,15 @@ $(eval $(call handoff_rules,b))
 .PHONY: handoff
 handoff: handoff-a handoff-b
 
+# pin order of the top, from its database: the pins are placed in the floorplan and do not move after it
+PINS_DB ?= build/mcs/final.odb
+.PHONY: pins check-pins
+pins:
+	PINS_DB=$(PINS_DB) PINS_TABLE=doc/pins.rst $(OPENROAD) flow/lib/pin_table.tcl
+
+check-pins:
+	PINS_DB=$(PINS_DB) tests/check_pins.sh
+
 clean:
 	rm -rf build/lane build/mcs
 
