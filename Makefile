@@ -246,7 +246,8 @@ FORCE:
 
 # CI: the function checks of both levels, the reset check, both levels through global placement with
 # their early sign-off, the top against views of the lane's tree stage, the goals (the bench's figures
-# and the outline, which the goals read from the placed top), and the floorplan and scan checks. every part runs, so that one failure does not hide another, and the target fails if any did.
+# and the outline, which the goals read from the placed top), the floorplan and scan checks, and the
+# pin table against the stitched top. every part runs, so that one failure does not hide another, and the target fails if any did.
 ci:
 	@mkdir -p build; status=0; \
 	$(SIGNOFF) run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
@@ -262,6 +263,7 @@ ci:
 	  $(SIGNOFF) run signoff/mcs.toml --only bench,placement,goals -D stage=global_place -j 4 --out build/signoff/ci-goals || status=1; \
 	  $(MAKE) LANE_VIEWS_STAGE=cts check-floorplan || status=1; \
 	  $(MAKE) LANE_VIEWS_STAGE=cts check-scan || status=1; \
+	  $(MAKE) check-pins PINS_DB=build/mcs/stitch.odb || status=1; \
 	else \
 	  status=1; \
 	fi; \
@@ -281,5 +283,6 @@ signoff:
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) check-pins || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status

@@ -512,6 +512,10 @@ that level's settings, so one script serves both. They and the target check prin
      - ``flat-timing``
      - both levels' final netlists and parasitics from their sign-off output
      - top with its lanes, linked flat
+   * - pin table
+     - ``check-pins``
+     - the top's database (``PINS_DB``) and the Pin order chapter
+     - top
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -701,6 +705,15 @@ corner is at least 0. The run also fails on a file it cannot read, a warning whi
 netlists, parasitics or constraints, a top that does not link, fewer or more than eight lanes, and
 a driver with loads that has no parasitics. Taps, fillers and decaps have no timing views and are
 left as black boxes. ``FLAT_SPEF=skip`` times the design without wires.
+
+Pin table check
+~~~~~~~~~~~~~~~
+
+``tests/check_pins.sh`` writes the pin table afresh from the top's database with the generator of
+the Pin order chapter and compares the committed chapter with it line by line. It passes only when
+the two are equal, and prints the first differing line otherwise. Each bad case is a sed script
+that changes the committed table, and it counts as caught only when the comparison reports the line
+that the script changed, so a table already out of date does not pass for a catch.
 
 Bad cases
 ~~~~~~~~~
@@ -895,6 +908,15 @@ run, and each must print a line beginning with its check's ``FAIL`` marker.
    * - ``flat_timing_lane_spef_missing``
      - the lane's SPEF named at a path with no file
      - ``FLAT TIMING FAIL``
+   * - ``pins_swapped``
+     - ``west_data[0]`` and ``west_data[1]`` trade places in the table
+     - the table's ``west_data[1]`` line
+   * - ``pins_layer``
+     - ``east_valid`` on M5 in the table
+     - the table's ``east_valid`` line
+   * - ``pins_supply``
+     - the westmost ``VSS`` strap on M6 in the table
+     - the table's ``VSS`` line
 
 CI and sign-off
 ~~~~~~~~~~~~~~~
@@ -924,11 +946,13 @@ every part even after one fails and fails at the end if any did.
      - ``make check-floorplan`` on both levels' globally placed databases, each with its bad cases
    * - scan
      - ``make check-scan`` on both levels' stitched databases, each with its bad cases
+   * - pin table
+     - ``make check-pins`` on the stitched top, with its bad cases
 
 ``make signoff`` builds the lane to its final stage and runs ``signoff`` on it with ``--record``,
 then does the same for the top, then runs ``make scan-sim``, ``make reset-xcheck``,
-``make check-targets`` on both final databases and ``make flat-timing`` on both levels' sign-off
-output. Every part runs, and the target fails if any did. The scan shift simulation, the reset
+``make check-targets`` on both final databases, ``make check-pins`` on the final top and
+``make flat-timing`` on both levels' sign-off output. Every part runs, and the target fails if any did. The scan shift simulation, the reset
 check and the flat timing run their bad cases each time. ``make check-targets-cases`` runs the
 target cases apart, because each takes about three minutes, and neither CI nor ``make signoff``
 runs it.
@@ -975,6 +999,10 @@ What the checks do not cover
        tree database, and not on routed levels or extracted parasitics. It reports the worst
        setup and hold path of each corner and mode, not their number or total. Taps, fillers and
        decaps are black boxes. Its bad cases accept any ``FLAT TIMING FAIL`` line.
+   * - pin table
+     - The check compares the table with the database it is given and does not judge the pin
+       order against the floorplan's intent. It has run on the tree database of ``top-cts-1`` and
+       on a stitched top of the current RTL, not yet on a routed one.
    * - bad cases
      - ``scan_mcs_flop_dropped`` and ``scan_mcs_tail_moved`` carry the flop counts of the stitch
        recorded for ``top-1`` (10,486 scan flops, top shares of 1,241 and 1,242), so a new synthesis will make
