@@ -82,7 +82,8 @@ Open:
   cycles (`doc/verification.rst`, Deficit bounds).
 - The lane clock taps at the top hit their target within -43 to +25 ps; the flat-timing script
   of both levels is not yet run on routed levels.
-- Revision B (the functional ECO), the hand-off views and release 1.0 are not started.
+- The hand-off target (`make handoff-a`) has run only as a trial on copies of the tree-stage
+  databases of `top-cts-1` and `lane-3`. Revision B's layouts and release 1.0 are open.
 
 ## Building and testing
 
@@ -101,6 +102,8 @@ CI does not run. Other targets:
 | --- | --- |
 | `make lane-synth` ... `make lane-final`, `make mcs-synth` ... `make mcs-final` | flow stages of each level; each saves a database in `build/LEVEL/` and reruns only when the content of its inputs changes |
 | `make lane-views` | the lane's abstract and Liberty models, from `build/lane/final.odb` (or `LANE_VIEWS_STAGE=cts`) |
+| `make handoff-a`, `make handoff-b`, `make handoff` | the hand-off of revision A, B or both into `build/handoff/a` and `build/handoff/b` (Integration chapter, Hand-off files) |
+| `make pins`, `make check-pins` | the Pin order chapter from the top's database (`PINS_DB`), and its comparison with the database |
 | `make lane`, `make mcs` | a level to GDS; the top takes the lane's views and GDS |
 | `tb/run_bench.sh [test ...]` | the testbench runs under Verilator |
 | `tests/reset_xcheck/run.sh` | the four-state reset check in Icarus |
@@ -119,7 +122,7 @@ detailed route preloads jemalloc (Debian's `libjemalloc2`), and `make` stops if 
 
 | folder | contents |
 | --- | --- |
-| `doc/` | plan, interface, verification and design review |
+| `doc/` | plan, interface, verification, design review, integration and the pin order |
 | `rtl/` | SystemVerilog, one module per file; `macros/` holds the behavioural models of the SRAM macros |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and the top's clock-domain crossings |
