@@ -203,7 +203,8 @@ $(CORNERS:%=build/handoff/$(1)/mcs_top_%.lib): build/handoff/$(1)/mcs_top_%.lib:
 	$$(call handoff_session,$(1),mcs,model,$$<,mcs_top_model_$$*,HANDOFF_CORNER=$$*)
 
 $(MODES:%=build/handoff/$(1)/mcs_top_%.sdc): build/handoff/$(1)/mcs_top_%.sdc: $$(handoff_$(1)_mcs_db) \
-  $$(handoff_$(1)_lane_libs) $$(mcs_sdc) $(handoff_scripts) | build/handoff/$(1)/logs
+  $$(handoff_$(1)_lane_libs) $(CORNERS:%=build/handoff/$(1)/mcs_top_%.spef) $$(mcs_sdc) $(handoff_scripts) \
+  | build/handoff/$(1)/logs
 	$$(call handoff_session,$(1),mcs,constraints,$$<,mcs_top_constraints_$$*,HANDOFF_MODE=$$*)
 
 # the routed top's GDS is the one that sign-off reads; an earlier stage's is streamed here

@@ -295,7 +295,7 @@ Before the routed runs the target can be pointed at copies of earlier databases,
 ``make handoff-a HANDOFF_STAGE=cts HANDOFF_LANE_a=build/dev/lane HANDOFF_MCS_a=build/dev/mcs``.
 The GDS is then streamed from those databases with the final stage's code, and the parasitics
 are placement estimates. Such a trial on the tree databases of ``top-cts-1`` and ``lane-3`` wrote
-all fifteen files in 3 min 21 s on two threads, and the flat-timing script read its netlists and
+all fifteen files in 4 min 17 s on two threads, and the flat-timing script read its netlists and
 parasitics without a problem. ``make pins`` writes the Pin order chapter from the top's database,
 and ``make check-pins`` compares the chapter with it.
 

@@ -54,12 +54,17 @@ switch $step {
   }
 
   constraints {
-    # the port budgets are taken from the tree's arrivals at all three corners, and written out with
-    # the register clock pin that each one refers to, so that the file stands without the helper
+    # the port budgets are taken from the tree's arrivals on the handed-off parasitics at all three
+    # corners, and written out with the register clock pin that each one refers to, so that the
+    # file stands without the helper
     set mode $::env(HANDOFF_MODE)
-    read_timing_libs {SS TT FF}
+    set corners {SS TT FF}
+    read_timing_libs $corners
     read_db $database
     source $platform_dir/setRC.tcl
+    foreach corner $corners {
+      read_spef -corner $corner $out/${design}_$corner.spef
+    }
     set ::clock_tree_built 1
     read_constraints [set sdc_$mode]
     set sdc $out/${design}_$mode.sdc
