@@ -47,7 +47,7 @@ $(1)_cts_inputs := build/$(1)/place.odb $(call script,$(1),cts) flow/lib/clock_t
 $(1)_global_route_inputs := build/$(1)/cts.odb $(call script,$(1),global_route) flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
 $(1)_route_inputs := build/$(1)/global_route.odb $(call script,$(1),route) $$($(1)_common)
 $(1)_repair_inputs := build/$(1)/route.odb $(call script,$(1),repair) flow/lib/repair_route.tcl flow/lib/repair_report.tcl flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_routed_blocks)
-$(1)_final_inputs := build/$(1)/repair.odb $(call script,$(1),final) $$($(1)_common) $$($(1)_routed_blocks)
+$(1)_final_inputs := build/$(1)/repair.odb $(call script,$(1),final) flow/lib/gds.tcl $$($(1)_common) $$($(1)_routed_blocks)
 endef
 $(eval $(call level_inputs,lane))
 $(eval $(call level_inputs,mcs))
@@ -86,7 +86,7 @@ $(DETAILED_ROUTES): | $(JEMALLOC)
 
 # lane views: the abstract, then one Liberty model a session, each corner alone
 define lane_views_rules
-lane_$(1)_inputs := build/lane/$(2).odb flow/lane/views.tcl flow/lib/clock_tree.tcl constraints/lane_func.sdc $$(lane_common)
+lane_$(1)_inputs := build/lane/$(2).odb flow/lane/views.tcl flow/lib/views.tcl flow/lib/clock_tree.tcl constraints/lane_func.sdc $$(lane_common)
 build/lane/$(1).sum: $$(lane_$(1)_inputs) FORCE
 	@mkdir -p build/lane/logs build/lane/$(1)
 	@md5sum $$(sort $$(lane_$(1)_inputs)) | md5sum > $$@.new
@@ -158,14 +158,107 @@ LANE_OUT ?= build/signoff/lane/OUT
 flat-timing:
 	MCS_OUT=$(MCS_OUT) LANE_OUT=$(LANE_OUT) tests/flat_timing/run.sh
 
+# hand-off of each revision: the top's GDS with the lanes' in it, its abstract, its timing models
+# at each corner and its SDC of each mode, and the netlist and parasitics of both levels. revision B
+# comes from the ECO's folders. a trial before the routed run points a revision at copies of
+# earlier databases, and the GDS is then streamed from them:
+#   make handoff-a HANDOFF_STAGE=cts HANDOFF_LANE_a=build/dev/lane HANDOFF_MCS_a=build/dev/mcs
+HANDOFF_STAGE ?= final
+HANDOFF_THREADS ?= 8
+HANDOFF_LANE_a ?= build/lane
+HANDOFF_MCS_a ?= build/mcs
+HANDOFF_VIEWS_a ?= $(HANDOFF_LANE_a)/views
+HANDOFF_LANE_b ?= build/lane_eco
+HANDOFF_MCS_b ?= build/mcs_eco
+HANDOFF_VIEWS_b ?= $(HANDOFF_LANE_b)/views
+CORNERS := SS TT FF
+MODES := func shift
+handoff_scripts := flow/lib/handoff.tcl flow/lib/views.tcl flow/lib/gds.tcl $(FLOW_LIB) \
+  flow/lane/setup.tcl flow/mcs/setup.tcl
+
+# one session: revision, level, step, database, log, further settings
+handoff_session = HANDOFF_LEVEL=$(2) HANDOFF_STEP=$(3) HANDOFF_DB=$(4) HANDOFF_DIR=build/handoff/$(1) \
+  HANDOFF_LANE_VIEWS=$(HANDOFF_VIEWS_$(1)) HANDOFF_LANE_GDS=$(handoff_$(1)_lane_gds) \
+  HANDOFF_THREADS=$(HANDOFF_THREADS) $(6) $(OPENROAD) flow/lib/handoff.tcl > build/handoff/$(1)/logs/$(5).log 2>&1 \
+  || { tail -40 build/handoff/$(1)/logs/$(5).log; exit 1; }
+
+define handoff_rules
+handoff_$(1)_lane_db := $(HANDOFF_LANE_$(1))/$(HANDOFF_STAGE).odb
+handoff_$(1)_mcs_db := $(HANDOFF_MCS_$(1))/$(HANDOFF_STAGE).odb
+handoff_$(1)_lane_libs := $(CORNERS:%=$(HANDOFF_VIEWS_$(1))/update_lane_%.lib)
+handoff_$(1)_lane_gds := $(if $(filter final,$(HANDOFF_STAGE)),$(HANDOFF_LANE_$(1))/final.gds,\
+  build/handoff/$(1)/layout/update_lane.gds)
+handoff_$(1)_mcs_gds := $(if $(filter final,$(HANDOFF_STAGE)),$(HANDOFF_MCS_$(1))/final.gds,\
+  build/handoff/$(1)/layout/mcs_top.gds)
+handoff_$(1)_files := $(addprefix build/handoff/$(1)/,mcs_top.gds mcs_top.lef $(CORNERS:%=mcs_top_%.lib) \
+  $(MODES:%=mcs_top_%.sdc) mcs_top.v $(CORNERS:%=mcs_top_%.spef) update_lane.v $(CORNERS:%=update_lane_%.spef))
+
+build/handoff/$(1)/logs:
+	mkdir -p $$@
+
+build/handoff/$(1)/update_lane.v $(CORNERS:%=build/handoff/$(1)/update_lane_%.spef) &: $$(handoff_$(1)_lane_db) \
+  $(handoff_scripts) | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),lane,netlist,$$<,update_lane_netlist)
+
+build/handoff/$(1)/mcs_top.v $(CORNERS:%=build/handoff/$(1)/mcs_top_%.spef) &: $$(handoff_$(1)_mcs_db) \
+  $$(handoff_$(1)_lane_libs) $(handoff_scripts) | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,netlist,$$<,mcs_top_netlist)
+
+build/handoff/$(1)/mcs_top.lef: $$(handoff_$(1)_mcs_db) $(handoff_scripts) | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,abstract,$$<,mcs_top_abstract)
+
+$(CORNERS:%=build/handoff/$(1)/mcs_top_%.lib): build/handoff/$(1)/mcs_top_%.lib: $$(handoff_$(1)_mcs_db) \
+  build/handoff/$(1)/mcs_top_%.spef $(HANDOFF_VIEWS_$(1))/update_lane_%.lib $$(mcs_sdc) $(handoff_scripts) \
+  | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,model,$$<,mcs_top_model_$$*,HANDOFF_CORNER=$$*)
+
+$(MODES:%=build/handoff/$(1)/mcs_top_%.sdc): build/handoff/$(1)/mcs_top_%.sdc: $$(handoff_$(1)_mcs_db) \
+  $$(handoff_$(1)_lane_libs) $(CORNERS:%=build/handoff/$(1)/mcs_top_%.spef) $$(mcs_sdc) $(handoff_scripts) \
+  | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,constraints,$$<,mcs_top_constraints_$$*,HANDOFF_MODE=$$*)
+
+# the routed top's GDS is the one that sign-off reads; an earlier stage's is streamed here
+build/handoff/$(1)/layout/update_lane.gds: $$(handoff_$(1)_lane_db) $(handoff_scripts) | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),lane,layout,$$<,update_lane_layout)
+
+build/handoff/$(1)/layout/mcs_top.gds: $$(handoff_$(1)_mcs_db) $$(handoff_$(1)_lane_gds) $(handoff_scripts) \
+  | build/handoff/$(1)/logs
+	$$(call handoff_session,$(1),mcs,layout,$$<,mcs_top_layout)
+
+build/handoff/$(1)/mcs_top.gds: $$(handoff_$(1)_mcs_gds)
+	cp $$< $$@
+
+build/handoff/$(1)/MD5SUMS: $$(handoff_$(1)_files)
+	cd $$(@D) && md5sum $$(notdir $$^) > MD5SUMS
+	@echo "handoff $(1): $$(words $$^) files from $$(handoff_$(1)_mcs_db) and $$(handoff_$(1)_lane_db) in $$(@D)"
+
+.PHONY: handoff-$(1)
+handoff-$(1): build/handoff/$(1)/MD5SUMS
+endef
+$(eval $(call handoff_rules,a))
+$(eval $(call handoff_rules,b))
+
+.PHONY: handoff
+handoff: handoff-a handoff-b
+
+# pin order of the top, from its database: the pins are placed in the floorplan and do not move after it
+PINS_DB ?= build/mcs/final.odb
+.PHONY: pins check-pins
+pins:
+	PINS_DB=$(PINS_DB) PINS_TABLE=doc/pins.rst $(OPENROAD) flow/lib/pin_table.tcl
+
+check-pins:
+	PINS_DB=$(PINS_DB) tests/check_pins.sh
+
 clean:
 	rm -rf build/lane build/mcs
 
 FORCE:
 
 # CI: the function checks of both levels, the reset check, both levels through global placement with
-# their early sign-off, the goals (the bench's figures
-# and the outline, which the goals read from the placed top), and the floorplan and scan checks. every part runs, so that one failure does not hide another, and the target fails if any did.
+# their early sign-off, the goals (the bench's figures and the outline, which the goals read from the
+# placed top), the floorplan and scan checks, and the pin table against the stitched top. every part
+# runs, so that one failure does not hide another, and the target fails if any did.
 ci:
 	@mkdir -p build; status=0; \
 	$(SIGNOFF) run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
@@ -181,6 +274,7 @@ ci:
 	  $(SIGNOFF) run signoff/mcs.toml --only bench,placement,goals -D stage=global_place -j 4 --out build/signoff/ci-goals || status=1; \
 	  $(MAKE) check-floorplan || status=1; \
 	  $(MAKE) check-scan || status=1; \
+	  $(MAKE) check-pins PINS_DB=build/mcs/stitch.odb || status=1; \
 	else \
 	  status=1; \
 	fi; \
@@ -200,5 +294,6 @@ signoff:
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) check-pins || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status
