@@ -77,12 +77,15 @@ build/%/scan_chains.txt: build/%/stitch.odb ;
 build/%/final.gds build/%/final.v: build/%/final.odb ;
 
 # the detailed router's memory passed the machine's 47 GB on the flat block with glibc's malloc, and
-# two glibc arenas slowed its pin access about fifteen times, so the stages that route in detail run
-# with jemalloc (Debian's libjemalloc2) and stop at once if the machine has none
+# two glibc arenas slowed its pin access about fifteen times, so the sessions that route in detail run
+# with jemalloc (Debian's libjemalloc2) and stop at once if the machine has none. only those: every
+# other session that ran under it (the stages that make builds on the way to a route, when the setting
+# was inherited) crashed now and then with signal 11 in odb, at write_db or in the router's reading of
+# the database, and none under glibc did. the repair stage hands it to its routing session alone.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-DETAILED_ROUTES := build/lane/route.odb build/mcs/route.odb build/lane/repair.odb build/mcs/repair.odb
-$(DETAILED_ROUTES): export LD_PRELOAD := $(JEMALLOC)
-$(DETAILED_ROUTES): | $(JEMALLOC)
+build/lane/route.odb build/mcs/route.odb: private export LD_PRELOAD := $(JEMALLOC)
+build/lane/repair.odb build/mcs/repair.odb: private export ROUTE_PRELOAD := $(JEMALLOC)
+build/lane/route.odb build/mcs/route.odb build/lane/repair.odb build/mcs/repair.odb: | $(JEMALLOC)
 
 # lane views: the abstract, then one Liberty model a session, each corner alone
 define lane_views_rules

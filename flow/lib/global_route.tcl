@@ -31,13 +31,19 @@ check_placement -verbose
 # on placement estimates. a setup repair on the global routes took it to -59.2 ps, and the total
 # from -62,372 to -16,657 ps, in 485 moves and 50 minutes (groute-1), about six seconds a move, so
 # the repair is bounded by its move count.
-# hold is not repaired here. on these parasitics each hold buffer re-times setup and reroutes its
-# nets incrementally, and one pass visits every failing endpoint before -max_iterations is read: the
-# first run of this stage found 4,101 hold endpoints (worst -81.0 ps) and had not ended its first
-# pass after an hour (runs/groute-1.rst). hold is left to the repair stage on extracted parasitics
-# (eco.tcl), and what the route keeps of it stands in signoff/pending.
+# the setup repair works to a margin that covers the step from global-route estimates to extracted
+# wires, which each level measures and sets in its setup.
+# hold on these parasitics costs a timing update and an incremental reroute a buffer, and one pass
+# visits every failing endpoint before -max_iterations is read: the flat block's first run of this
+# stage found 4,101 hold endpoints (worst -81.0 ps) and had not ended its first pass after an hour
+# (runs/groute-1.rst). a level repairs hold here only where it has few misses after its tree; the
+# rest is left to the repair stage on extracted parasitics.
 estimate_parasitics -global_routing
-repair_timing -setup -max_passes $route_repair_passes -repair_tns $grt_repair_share -max_iterations $grt_repair_iterations
+repair_timing -setup -setup_margin $route_setup_margin -max_passes $route_repair_passes \
+  -repair_tns $grt_repair_share -max_iterations $grt_repair_iterations
+if {$route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -max_iterations $grt_repair_iterations
+}
 report_stage_slack global_route_setup_repair
 global_route -start_incremental
 detailed_placement

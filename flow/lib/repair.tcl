@@ -15,6 +15,14 @@ extract_routed $build_dir/repair_before.spef
 report_stage_timing repair_before
 puts [format "repair_before: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
+# a route that meets timing on its extracted wires is kept as it is
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  file copy -force $build_dir/repair_before.spef $build_dir/repair.spef
+  puts "repair: timing met on extracted wires, route kept"
+  save_stage repair
+  exit
+}
+
 # the instances and their pin nets before the repair, so that the nets it changes can be rerouted
 proc net_pins {} {
   set pins [dict create]
@@ -111,10 +119,7 @@ puts "repair: [llength $changed] cells new, resized or moved; wires of $rerouted
 global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
 write_db $build_dir/repair_placed.odb
 
-# detailed route and report, each in a session of its own. in the session that had read the
-# constraints and the layer adjustments, the router crashed with signal 11 while reading the routed
-# nets (in dbTechLayer::getName or dbTechVia::getBottomLayer), on the lane's routed database with
-# no edit at all, in five of nine trials; a session that reads only the database never did.
-foreach step {repair_route repair_report} {
-  exec openroad -no_init -no_splash -exit flow/lib/$step.tcl >@ stdout 2>@ stderr
-}
+# detailed route and report, each in a session of its own: the router under jemalloc, as in the
+# route stage, and the extraction and timing under glibc
+exec env LD_PRELOAD=$::env(ROUTE_PRELOAD) openroad -no_init -no_splash -exit flow/lib/repair_route.tcl >@ stdout 2>@ stderr
+exec openroad -no_init -no_splash -exit flow/lib/repair_report.tcl >@ stdout 2>@ stderr

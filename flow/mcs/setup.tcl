@@ -44,7 +44,11 @@ set clock_route_layers M4-M7
 
 # placement
 set place_density 0.70
-set place_args {}
+# the first global route of the hierarchical top ended with 298 overflows in 123 gcells, nine tenths
+# of them horizontal, in two patches of the band (x 80 to 120 um, y 40 to 100 um, and the north-west
+# corner by the head-state arrays) while the layers stood at 39 to 61% use: the cells are spread by
+# the placer's congestion estimate there, and the horizontal layers keep more of their tracks
+set place_args {-routability_driven}
 set place_repair_passes 4
 set dpl_padding 0
 
@@ -65,6 +69,10 @@ set hold_margin 10
 
 # routing
 # the lanes are crossed on M7 only, so the band's horizontal layers carry the west-to-east buses
-set layer_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25}
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.05 M5 0.25 M6 0.05 M7 0.25}
 set route_repair_passes 2
+# the top's own step from estimates to extracted wires is not measured yet; a margin of 20 ps meanwhile
+set route_setup_margin 20
+# 1,016 hold buffers after the tree (top-cts-1): hold waits for the repair stage
+set route_hold_repair 0
 set route_threads 8
