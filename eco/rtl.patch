@@ -79,9 +79,22 @@ index f35c2c6..fff47e0 100644
        .scan_out      (lane_scan_out[i])
      );
 diff --git a/rtl/update_lane.sv b/rtl/update_lane.sv
-index 00c8fb0..d4091ff 100644
+index 00c8fb0..a0fee4f 100644
 --- a/rtl/update_lane.sv
 +++ b/rtl/update_lane.sv
+@@ -16,10 +16,10 @@ module update_lane (
+   output logic                   init_done,
+   output logic                   walk_active,
+   output logic [7:0]             refresh_late,
+-  // reserved for the revision B credit rule, tied low at the top
+-  /* verilator lint_off UNUSEDSIGNAL */
++  // full-cell credit bit of the global control register
+   input  logic                   spare_in,
+   // the lane's scan segment is stitched after placement
++  /* verilator lint_off UNUSEDSIGNAL */
+   input  logic                   scan_in,
+   /* verilator lint_on UNUSEDSIGNAL */
+   output logic                   scan_out
 @@ -623,8 +623,15 @@ module update_lane (
    assign deficit_now = !result_deficit[DEFICIT_BITS-1] && (result_deficit != '0);
    assign deficit_next = !result_deficit_next[DEFICIT_BITS] && (result_deficit_next != '0);
