@@ -92,7 +92,7 @@ $(LANE_VIEWS) &: build/lane/views.sum
 	  grep "^views:" build/lane/logs/views_$$corner.log; \
 	done
 
-.PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean
+.PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean revb
 all: mcs
 lane: build/lane/final.gds
 lane-views: $(LANE_VIEWS)
@@ -147,6 +147,25 @@ MCS_OUT ?= build/signoff/mcs/OUT
 LANE_OUT ?= build/signoff/lane/OUT
 flat-timing:
 	MCS_OUT=$(MCS_OUT) LANE_OUT=$(LANE_OUT) tests/flat_timing/run.sh
+
+# revision B: copies of the frozen sources with every patch of eco/ applied, and design files that
+# name the copies. the committed sources stay revision A.
+REVB_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh macros/*.v)) design.json designs/lane.json
+REVB_PATCHES := $(sort $(wildcard eco/*.patch))
+
+revb: build/revb/design.json build/revb/lane.json
+
+build/revb/design.json build/revb/lane.json &: $(REVB_SOURCES) $(REVB_PATCHES)
+	rm -rf build/revb
+	mkdir -p build/revb/designs
+	cp -r rtl model tb macros design.json build/revb/
+	cp designs/lane.json build/revb/designs/
+	for file in $(REVB_PATCHES); do \
+	  patch -p1 --forward --batch -d build/revb < $$file || { echo "revb: $$file does not apply"; exit 1; }; \
+	done
+	@if [ -n "$$(find build/revb -name '*.rej')" ]; then echo "revb: rejected hunks"; exit 1; fi
+	sed -i -E 's#"(rtl|model|tb|macros)/#"build/revb/\1/#' build/revb/design.json
+	sed -E 's#"(rtl|model|tb|macros)/#"build/revb/\1/#' build/revb/designs/lane.json > build/revb/lane.json
 
 clean:
 	rm -rf build/lane build/mcs
