@@ -235,7 +235,8 @@ Eligibility
 A unicast queue is eligible when all of these hold:
 
 - its head is valid;
-- its credit balance is positive (the credit test);
+- its credit balance is positive, or at least 256 bytes with the full-cell credit bit set (the
+  credit test, see Revision B);
 - its deficit allows a grant;
 - the charge of its previous grant has been applied;
 - its deficit bank is not full (see Flow control);
@@ -267,9 +268,9 @@ and a charge always counts against the round in which it was granted.
 
 With each update the lane returns two deficit bits, both stamped with the round that it used: the
 deficit allows a grant now, and the deficit plus one quantum is positive. A class's round advances
-when at least one of its unicast queues has a valid head, a positive credit balance and no charge
+when at least one of its unicast queues has a valid head, passes the credit test and has no charge
 in flight, none of those queues has a deficit that allows a grant, no queue of the class with a
-valid head and a positive credit balance has a charge in flight, and no lane has a late refresh of
+valid head that passes the credit test has a charge in flight, and no lane has a late refresh of
 the class (see below). Multicast queues and full deficit banks play no part in this test. On an
 advance, each queue of the class takes its second bit as its new first bit. A returned pair stamped
 with an older round than the class's round at the time of return is stored with its second bit in
@@ -371,8 +372,9 @@ Addresses that the table does not list are ignored.
      - ``m[4:0]``
    * - ``0x0880``
      - global control
-     - bit 0 grant enable, bit 1 reserved (write 0)
-     - bit 0 set
+     - bit 0 grant enable, bit 1 full-cell credit (revision B, reserved on revision A, see
+       Revision B)
+     - bit 0 set, bit 1 clear
 
 A quantum write takes effect in the lane's next update of the word, which it performs itself; the
 word's deficit and credit balance are kept. A write of the global control register starts a
@@ -411,6 +413,9 @@ Requests that meet
    * - refill and debit of one token counter on one edge
      - both apply: the counter becomes its value plus its refill, or its limit if that is less,
        and the debit is subtracted from that
+   * - global control write and a credit flag computed under the old full-cell credit bit
+     - the recompute walk's flag of the word replaces it, and unicast queues are held until every
+       walk flag has returned (see Revision B)
 
 Resets
 ------
@@ -436,3 +441,97 @@ domain changes, so grants go on. While the release of the fabric reset has not y
 domain, the core side pops nothing, and credits written meanwhile wait in the FIFO.
 
 In scan mode (``scan_mode`` at 1) both synchronizers are bypassed and the resets act directly.
+
+Revision B
+----------
+
+Both revisions of the block ship. Revision B adds one configuration bit, the full-cell credit
+bit, in bit 1 of the global control register. With the bit clear, revision B behaves exactly as
+revision A. Core reset clears the bit, and fabric reset leaves it as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global control bit
+     - revision A
+     - revision B
+     - reset value
+   * - 0
+     - grant enable
+     - grant enable
+     - 1
+   * - 1
+     - reserved, no flop, write 0
+     - full-cell credit
+     - 0
+   * - 63:2
+     - ignored
+     - ignored
+     -
+
+Credit test
+~~~~~~~~~~~
+
+The bit changes the credit test of unicast queues alone. With the bit set, a unicast queue passes
+the test only when its credit balance covers a full 256-byte cell, whatever the length of its
+head cell. Multicast queues have no credit test, and their eligibility does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit balance in bytes
+     - bit clear, and revision A
+     - bit set
+   * - negative
+     - fails
+     - fails
+   * - 0
+     - fails
+     - fails
+   * - 1 to 255
+     - passes
+     - fails
+   * - 256 or more
+     - passes
+     - passes
+
+The credit test has three uses, and the bit changes all of them. It is a condition of eligibility
+(see Eligibility). A class's round advance counts only waiting queues that pass it, so with the
+bit set a queue with a head and 1 to 255 bytes of credit does not hold its class back (see Deficit
+rounds). A credit whose queue fails it takes an update of its own ahead of charges, so with the
+bit set the credits of queues below one cell do so too (see Flow control).
+
+A grant never charges more than 256 bytes, so once the bit is set and its walk has ended, a unicast
+queue that takes no multicast copies is never driven into credit debt by its own grants. A balance
+that was negative before the bit was set stays negative until credits repay it.
+
+Writing the bit
+~~~~~~~~~~~~~~~
+
+The bit is held in the global control register and in a copy in each update lane, registered from
+the register's output one cycle later. A write of global control starts a recompute walk, whatever
+the value written, and the walk covers a change of the bit. The write reaches the register at a
+clock edge at which the register also starts the walk. From the next cycle on, unicast queues are
+not eligible until the walk has ended, as under Configuration registers. At the next edge each lane
+takes its copy of the bit and starts its walk, so every update of the walk computes its flag with
+the new bit. A flag computed before that edge under the old bit returns to the arbiter before the
+walk's flag of the same word and is replaced by it. The hold ends only after the last walk flag of
+every lane has reached the arbiter, so no unicast queue is eligible on a flag of the old rule once
+it ends.
+
+The walk therefore also covers queues that were eligible when the bit changed. A queue with a head
+and a balance of 1 to 255 bytes that was eligible before the bit was set is not granted after the
+write, and one that failed the test before the bit was cleared becomes eligible once the walk has
+ended. Only a unicast grant arbitrated in the cycle between the two edges can still follow the old
+rule, as one can after grant enable is cleared. Multicast queues are not held by the walk.
+
+A walk lasts 64 cycles with ``NUM_BANKS`` at 8, longer when quantum writes arrive during it, since
+they go ahead of it in a lane. A write of global control during a walk starts the walk again.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has no identification register, and its registers cannot be read back. Software
+therefore cannot tell revision A from revision B through the block. On revision A a write of 1 to
+bit 1 of global control is accepted and ignored, and every queue keeps the rule of a positive
+balance, so software must know the revision before it relies on the bit.
