@@ -155,7 +155,17 @@ REVB_PATCHES := $(sort $(wildcard eco/*.patch))
 
 revb: build/revb/design.json build/revb/lane.json
 
-build/revb/design.json build/revb/lane.json &: $(REVB_SOURCES) $(REVB_PATCHES)
+# by content, so that a patch taken out of eco/ rebuilds the copies too. FORCE alone would not
+# run the sum, since .SECONDARY takes a missing FORCE for an intermediate file.
+.PHONY: revb-sum
+revb-sum:
+
+build/revb.sum: $(REVB_SOURCES) $(REVB_PATCHES) revb-sum
+	@mkdir -p build
+	@md5sum $(REVB_SOURCES) $(REVB_PATCHES) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/revb/design.json build/revb/lane.json &: build/revb.sum
 	rm -rf build/revb
 	mkdir -p build/revb/designs
 	cp -r rtl model tb macros design.json build/revb/
@@ -168,7 +178,7 @@ build/revb/design.json build/revb/lane.json &: $(REVB_SOURCES) $(REVB_PATCHES)
 	sed -E 's#"(rtl|model|tb|macros)/#"build/revb/\1/#' build/revb/designs/lane.json > build/revb/lane.json
 
 clean:
-	rm -rf build/lane build/mcs
+	rm -rf build/lane build/mcs build/revb build/revb.sum
 
 FORCE:
 
