@@ -470,6 +470,142 @@ change what the ports show only within the tolerances, and they remain open.
      - Core reset does not clear the round-robin pointers in the interface chapter's list, so a
        pointer kept across a reset is no fault at the ports.
 
+Revision B
+----------
+
+Revision B adds the full-cell credit bit (see the interface chapter, section Revision B). Its RTL,
+model and testbench are not committed as such. ``make revb`` copies the frozen sources to
+``build/revb``, applies ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, and writes
+``build/revb/design.json`` and ``build/revb/lane.json``, which name the copies. The sign-off
+configurations ``signoff/mcs_eco.toml`` and ``signoff/lane_eco.toml`` read those files.
+
+The model reads bit 1 of global control as the full-cell credit bit and clears it on core reset.
+From 8 cycles after the data beat of the write that sets it, the start of the walk's window, a
+unicast grant needs an upper credit bound of 256 bytes, and earlier grants may follow either rule.
+Only queues that pass the same test can hold a class's advance back. The testbench checks that
+expect a grant on credit (the starvation watch, spent credit, service after a walk) take the least
+balance that passes from the model.
+
+The twelve runs of revision A run unchanged on revision B with the bit clear. Eight new runs set
+the bit. Six of them are revision A runs in which every global control write, the first one just
+after reset included, also sets the bit. They keep sentinel queues, a few queues that no other part
+of the run touches, each with 1, 100 or 255 bytes of credit and a 256-byte head, which must never
+be granted. Their figures print with the prefix ``full_cell_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it checks
+   * - ``test=full_cell_rule``
+     - 48 unicast probes, six in each lane, kept busy with 256-byte cells, at balances of 0, 1, 255,
+       256, 257 and 512 bytes with the bit clear, then of 255, 1, 255, 256, -1 and 511 bytes once
+       the bit is set while they wait, then one byte more or one byte short of a cell, then 1 to
+       255 bytes, and last with the bit cleared again. After each step every probe must have been
+       granted exactly the cells that its balance pays under the rule in force, which the bench
+       counts itself. A multicast queue copying to queues in debt must be granted with the bit set.
+   * - ``test=full_cell_walk``
+     - The review case DR-9 with the bit. Classes 0 to 6 take every grant with unicast and
+       multicast traffic while class 7, on a weight of 0, holds 32 probes of 1, 100, 255 and 256
+       bytes whose credit flags pass under the old rule. The bit is set in mid-traffic. No unicast
+       queue may be granted during the walk, and multicast grants must go on. Class 7 then gets a weight of 1, and only the
+       256-byte probes may be granted, once each. Clearing the bit again must give each of the
+       others one grant. A probe granted before the write (a weight-0 class takes a cycle in which
+       no other class has a candidate) is left out of both counts.
+   * - ``test=full_cell_workload``
+     - ``test=workload`` with seven sentinels, which the spread credits of its second phase leave
+       out. Prints ``full_cell_grant_rate_pct``.
+   * - ``test=full_cell_fanout``
+     - ``test=fanout`` with eight sentinels. The probes are brought to 255 bytes, where they must
+       not be granted, and one more byte must give exactly one grant each. Prints
+       ``full_cell_copies_per_cycle_x100``.
+   * - ``test=full_cell_latency``
+     - ``test=latency``. Each cell of the second part is paid by a credit that brings the balance
+       to 255 bytes, 48 cycles without a grant, and a last byte. Prints
+       ``full_cell_head_to_grant_cycles``.
+   * - ``test=full_cell_core_reset``
+     - ``test=core_reset`` with the bit set again and eight sentinels held for 200 cycles before
+       each reset. After each reset the bit must be clear, so the dropped queue's 64-byte cell is
+       granted on a credit of 64 bytes.
+   * - ``test=full_cell_fab_reset``
+     - ``test=fab_reset`` with eight sentinels. Both reset probes hold 156 bytes first, so that only
+       the probe credit completes a cell. The queues paid one 200-byte credit per cell need two
+       credits for their first grant and keep 200 bytes when the credits stop.
+   * - ``test=full_cell_config``
+     - ``test=config`` with eight sentinels, so that both of its walks and the grant-enable writes
+       run with the bit set.
+
+The function sign-off of both levels was run after ``make revb`` on the patches of commit 2229f27,
+the top at commit 89dd33f and the lane at commit 343772b::
+
+    signoff run signoff/mcs_eco.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/revb-function
+    signoff run signoff/lane_eco.toml --only lock,design,bench -j 2 --out build/signoff/revb-lane-function
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - result
+   * - lock, design
+     - PASS at both levels
+   * - bench
+     - PASS, the twelve runs with the bit clear (16 of 16 items at the top, 15 of 15 at the lane),
+       ``grant_rate_pct`` 100, ``copies_per_cycle_x100`` 800, ``head_to_grant_cycles`` 6
+   * - coverage
+     - PASS, lines 99.55% (884 of 888) and branches 98.15% (318 of 324), against 99.5% and 97.8%
+       from the twelve runs alone; every run with the bit set passed in it, with
+       ``full_cell_grant_rate_pct`` 100, ``full_cell_copies_per_cycle_x100`` 800 and
+       ``full_cell_head_to_grant_cycles`` 6
+   * - mutants
+     - PASS, 28 of 30 and 16 of 20 in control logic, against 27 of 30 and 16 of 20 from the twelve
+       runs alone. The one mutant drawn in the credit test was caught by ``test=full_cell_walk``.
+       The six survivors are revision A's (see Surviving mutants).
+
+Each new run was also built against bad RTL and failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - result
+   * - revision A's RTL, which ignores the bit
+     - every new run fails on grants that the model finds below 256 bytes: ``full_cell_rule`` 112
+       mismatches, ``full_cell_walk`` 69, ``full_cell_workload`` 14, ``full_cell_fanout`` 29,
+       ``full_cell_latency`` 498, ``full_cell_core_reset`` 32, ``full_cell_fab_reset`` 52,
+       ``full_cell_config`` 16
+   * - revision B's RTL with no walk after a global control write
+     - ``full_cell_walk`` fails with 183 mismatches, among them class 7 probes of 1 byte granted
+       after the bit was set, and ``full_cell_rule`` with 40, probes left ungranted once the bit
+       is cleared
+   * - revision B's RTL whose bit has no reset
+     - ``full_cell_core_reset`` fails twice (the dropped queue is not granted on 64 bytes after
+       either reset), while ``test=core_reset`` passes
+
+The checks leave these points open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - point
+     - gap
+   * - where the runs count
+     - The bench has at most twelve runs, so the eight runs with the bit set are an extra bench of
+       the same testbench in both configurations. The ``signoff`` bench check does not run an
+       extra bench, coverage and mutants do and require every run to pass, and a release counts
+       none of it. The lane's function run (``lock,design,bench``) never sets the bit.
+   * - the write's window
+     - The RTL lets one arbitration after the register changes follow the old rule, and the model
+       accepts either rule for 8 cycles after the data beat.
+   * - copied queues
+     - The check at a grant leaves out copies not yet known to have landed, as on revision A.
+   * - other checks
+     - The reset check, the scan checks and gate-level simulation have not run on revision B, so
+       the lane's new register, which has no reset, is covered by the bench alone.
+
 Implementation checks
 ---------------------
 
