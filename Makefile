@@ -105,7 +105,7 @@ endef
 $(eval $(call lane_views_rules,views_cts,cts))
 $(eval $(call lane_views_rules,views,final))
 
-.PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean
+.PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean revb
 all: mcs
 lane: build/lane/final.gds
 lane-views: $(LANE_PLACE_VIEWS) $(LANE_VIEWS)
@@ -253,9 +253,38 @@ pins:
 check-pins:
 	PINS_DB=$(PINS_DB) tests/check_pins.sh
 
-clean:
-	rm -rf build/lane build/mcs
+# revision B: copies of the frozen sources with every patch of eco/ applied, and design files that
+# name the copies. the committed sources stay revision A.
+REVB_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh macros/*.v)) design.json designs/lane.json
+REVB_PATCHES := $(sort $(wildcard eco/*.patch))
 
+revb: build/revb/design.json build/revb/lane.json
+.PHONY: revb
+
+# by content, so that a patch taken out of eco/ rebuilds the copies too
+build/revb.sum: $(REVB_SOURCES) $(REVB_PATCHES) FORCE
+	@mkdir -p build
+	@md5sum $(REVB_SOURCES) $(REVB_PATCHES) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/revb/design.json build/revb/lane.json &: build/revb.sum
+	rm -rf build/revb
+	mkdir -p build/revb/designs
+	cp -r rtl model tb macros design.json build/revb/
+	cp designs/lane.json build/revb/designs/
+	for file in $(REVB_PATCHES); do \
+	  patch -p1 --forward --batch -d build/revb < $$file || { echo "revb: $$file does not apply"; exit 1; }; \
+	done
+	@if [ -n "$$(find build/revb -name '*.rej')" ]; then echo "revb: rejected hunks"; exit 1; fi
+	sed -i -E 's#"(rtl|model|tb|macros)/#"build/revb/\1/#' build/revb/design.json
+	sed -E 's#"(rtl|model|tb|macros)/#"build/revb/\1/#' build/revb/designs/lane.json > build/revb/lane.json
+
+clean:
+	rm -rf build/lane build/mcs build/revb build/revb.sum
+
+# the sums run every time: FORCE is phony, since .SECONDARY would take a missing FORCE for an
+# intermediate file and leave a sum alone when an input was only taken out
+.PHONY: FORCE
 FORCE:
 
 # CI: the function checks of both levels, the reset check, both levels through global placement with
