@@ -147,11 +147,11 @@ if {[llength $problems]} {
   exit 1
 }
 
-# worst setup and hold slack at each corner
+# worst setup and hold slack at each corner, over every path group
 set failed 0
 foreach corner $corners {
   foreach {check side} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
     if {$path eq ""} {
       problem "no $check path at $corner"
       incr failed
