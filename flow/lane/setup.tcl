@@ -64,8 +64,9 @@ set hold_margin 10
 # at 29%. these adjustments move about a sixth of the M2 and M3 demand to M5 and M6.
 set layer_adjustments {M2 0.45 M3 0.40 M4 0.25 M5 0.15 M6 0.10}
 set route_repair_passes 2
-# the first routed lane read -45.9 ps at SS on extracted wires where its global route had read +6.4 ps
-set route_setup_margin 50
+# the routed lane read -45.9 ps at SS on extracted wires where its global route had read +6.4 ps, and
+# -2.5 ps where a repair to a 50 ps margin had read +52.5 ps
+set route_setup_margin 80
 set route_hold_repair 1
 set route_threads 8
 set block_gds {}
