@@ -45,3 +45,8 @@ input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "reserved for revision B, whose ECO registers it for the credit test; revision A leaves it unread and the top ties it low"

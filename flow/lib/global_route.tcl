@@ -20,9 +20,13 @@ estimate_parasitics -global_routing
 report_stage_slack global_route_before_repair
 
 # electrical repair on routed parasitics
+# the repair buffers nets that cross a lane where the route runs, over the lane, and the legalizer's
+# default reach of 27 um in y left one of them without a site (DPL-0036) in the top's first run of
+# this stage; 60 um reaches the band from anywhere over a lane
+set legal_reach {150 60}
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
 check_placement -verbose
 
@@ -46,7 +50,7 @@ if {$route_hold_repair} {
 }
 report_stage_slack global_route_setup_repair
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
 check_placement -verbose
 global_connect

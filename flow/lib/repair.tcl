@@ -3,13 +3,11 @@ source flow/lib/flow.tcl
 source flow/lib/routing.tcl
 open_routing_stage route
 set_thread_count $route_threads
-set reports $build_dir/reports
-file mkdir $reports
-# the repair is bounded as after the tree: two passes over the worst fifth of the failing endpoints
-set repair_passes 2
-set repair_share 20
-set repair_iterations 2000
+file mkdir $build_dir/reports
 
+# extraction writes into the database's wires: a routed lane saved after it held 77,470 violations
+# in the router's own check, against 288 before. no session that has extracted saves a database,
+# and each step after this one opens the database again.
 define_process_corner -ext_model_index 0 X
 extract_routed $build_dir/repair_before.spef
 report_stage_timing repair_before
@@ -17,109 +15,15 @@ puts [format "repair_before: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -m
 
 # a route that meets timing on its extracted wires is kept as it is
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  file copy -force $build_dir/route.odb $build_dir/repair.odb
   file copy -force $build_dir/repair_before.spef $build_dir/repair.spef
   puts "repair: timing met on extracted wires, route kept"
-  save_stage repair
   exit
 }
 
-# the instances and their pin nets before the repair, so that the nets it changes can be rerouted
-proc net_pins {} {
-  set pins [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict lappend pins [$net getName] [list [$inst getName] [[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $pins
-}
-proc inst_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
-  }
-  return $places
-}
-
-# the route stage places no fill, so there is none to take out here
-set pins_before [net_pins]
-set places_before [inst_places]
-global_route -start_incremental
-
-# repair on extracted parasitics. resized and new cells are legalized; the cells that the repair did
-# not touch stay where they are, so that their wires stay valid.
-repair_timing -setup -max_passes $repair_passes -repair_tns $repair_share -max_iterations $repair_iterations
-repair_timing -hold -hold_margin $hold_margin
-set changed {}
-set places_after [inst_places]
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places_before $name] && [dict get $places_before $name] eq [dict get $places_after $name]} {
-    $inst setPlacementStatus LOCKED
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-global_connect
-
-# every net whose pins changed, or whose cells moved or changed master, loses its wires and is routed again
-set pins_after [net_pins]
-set places_after [inst_places]
-set moved [dict create]
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set name [$net getName]
-  set before {}
-  if {[dict exists $pins_before $name]} {
-    set before [lsort [dict get $pins_before $name]]
-  }
-  set after {}
-  if {[dict exists $pins_after $name]} {
-    set after [lsort [dict get $pins_after $name]]
-  }
-  set dirty [expr {$before ne $after}]
-  if {!$dirty} {
-    foreach pin $after {
-      if {[dict exists $moved [lindex $pin 0]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {[$net getWire] ne "NULL"} {
-    incr routed
-  }
-  if {$dirty && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-if {$routed == 0} {
-  error "repair: no signal net of route.odb has wires"
-}
-puts "repair: [llength $changed] cells new, resized or moved; wires of $rerouted of $routed routed nets removed"
-
-global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
-write_db $build_dir/repair_placed.odb
-
-# detailed route and report, each in a session of its own: the router under jemalloc, as in the
-# route stage, and the extraction and timing under glibc
+# repair and global reroute, detailed route, and the report on extracted wires, each in a session
+# of its own: the router under jemalloc, as in the route stage, the others under glibc
+exec openroad -no_init -no_splash -exit flow/lib/repair_edit.tcl >@ stdout 2>@ stderr
 exec env LD_PRELOAD=$::env(ROUTE_PRELOAD) openroad -no_init -no_splash -exit flow/lib/repair_route.tcl >@ stdout 2>@ stderr
 exec openroad -no_init -no_splash -exit flow/lib/repair_report.tcl >@ stdout 2>@ stderr
+file copy -force $build_dir/repair_routed.odb $build_dir/repair.odb

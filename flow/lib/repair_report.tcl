@@ -7,4 +7,3 @@ extract_routed $build_dir/repair.spef
 report_stage_timing repair
 puts [format "repair: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 report_design_area
-save_stage repair
