@@ -416,3 +416,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 14,246
      - 2,462 (65% of the lane's core)
      - ``lane-3.rst``
+   * - lane-4
+     - ce17f12 (lane), flows of 517fc51 to 6f384da
+     - lane: detailed route, repair check, final stage, GDS and views
+     - +33.1 (extracted wires, SS)
+     - 0
+     - +7.9 ps (extracted wires, SS and FF)
+     - none after 5 extra iterations
+     - 0 after one router call (10 min 26 s)
+     - 14,241
+     -
+     - ``lane-4.rst``

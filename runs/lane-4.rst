@@ -63,3 +63,26 @@ The repair stage's own edit and reroute was tried once: its router found the net
 ("pin not visited", "checkConnectivity break") on about 3,700 nets, where the edit session had
 counted 16 changed cells and no wire to remove, and then crashed. That path is not used while the
 route meets timing on its extracted wires; it is open.
+
+Routed lane
+-----------
+
+With the global-route repair working to an 80 ps setup margin (commit 6f384da), the lane's last
+flow of this run read:
+
+::
+
+   global_route: setup WNS 85.2 ps, TNS 0.0 ps
+   global_route: hold WNS 10.1 ps, TNS 0.0 ps
+   route: 0 DRC violations
+   repair_before: setup WNS 33.1 ps, TNS 0.0 ps, 14241 cells, 16.0% SLVT
+   repair_before: hold WNS 7.9 ps, TNS 0.0 ps
+   repair: timing met on extracted wires, route kept
+   final: build/lane/final.gds, 24.4 MB
+   views: insertion delay 154.4 ps late, 132.4 ps early, over 2643 registers
+
+Setup and hold are the flow's own figures at SS and FF in ``func`` with the scan enable free, on
+the extracted wires of the routed lane. The picture of the routed lane is ``lane.png`` (bank at the
+lower left, pins on the north edge). The routed lane's insertion delay (154.4 ps late at SS) is
+about 39 ps below that of its tree-stage views (193.1 ps), against which the top's tree hangs the
+lanes' clock pins.

@@ -10,11 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # the M6 straps run west to east over the whole block and are its supply pins, where the top's M7
-# straps land. the M5 straps cross the bank to reach its M4 supply stripes.
+# straps land. the M5 straps cross the bank to reach its M4 supply stripes: at a pitch of 5.4 um one
+# VDD strap crossed the 8.4 um bank, and sign-off read 1.26% of drop in the bank (lane-4), so they
+# stand at 2.7 um, which keeps the M6 straps' pitch a multiple.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
