@@ -92,6 +92,65 @@ $(LANE_VIEWS) &: build/lane/views.sum
 	  grep "^views:" build/lane/logs/views_$$corner.log; \
 	done
 
+# revision B: the netlists of the patched RTL copy in build/revb (make revb), and revision A's routed
+# levels changed in place by the ECO scripts. the top's ECO times the lanes by the views of the
+# lane's ECO. a source routed less far than revision A's route is for trials, run by hand with ECO_TRIAL=1.
+LANE_ECO_SOURCE ?= build/lane/route.odb
+MCS_ECO_SOURCE ?= build/mcs/route.odb
+REVB_RTL := $(RTL:rtl/%=build/revb/rtl/%)
+LANE_ECO_VIEWS := $(subst build/lane/,build/lane_eco/,$(LANE_VIEWS))
+
+eco_lane_eco_synth_inputs := $(REVB_RTL) flow/lib/synth.tcl flow/lib/clock_gate_icg.v flow/lane_eco/setup.tcl $(lane_common)
+eco_mcs_eco_synth_inputs := $(REVB_RTL) flow/lib/synth.tcl flow/lib/clock_gate_icg.v flow/mcs_eco/setup.tcl $(mcs_common)
+eco_lane_eco_route_inputs := $(LANE_ECO_SOURCE) $(dir $(LANE_ECO_SOURCE))scan_chains.txt flow/lane/revision_b.tcl \
+  flow/lib/eco.tcl flow/lib/routing.tcl flow/lane_eco/setup.tcl $(lane_sdc) $(lane_common)
+eco_mcs_eco_route_inputs := $(MCS_ECO_SOURCE) $(dir $(MCS_ECO_SOURCE))scan_chains.txt flow/mcs/revision_b.tcl \
+  flow/lib/eco.tcl flow/lib/routing.tcl flow/mcs_eco/setup.tcl $(mcs_sdc) $(mcs_common) $(LANE_ECO_VIEWS)
+eco_lane_eco_final_inputs := build/lane_eco/route.odb flow/lib/final.tcl flow/lane_eco/setup.tcl $(lane_common)
+eco_mcs_eco_final_inputs := build/mcs_eco/route.odb flow/lib/final.tcl flow/mcs_eco/setup.tcl $(mcs_common) \
+  $(LANE_ECO_VIEWS) build/lane_eco/final.gds
+eco_lane_eco_views_inputs := build/lane_eco/final.odb flow/lane/views.tcl flow/lib/clock_tree.tcl constraints/lane_func.sdc \
+  flow/lane_eco/setup.tcl $(lane_common)
+ECO_SUMS := $(foreach level,lane_eco mcs_eco,$(foreach stage,synth route final,build/$(level)/$(stage).sum)) build/lane_eco/views.sum
+
+$(ECO_SUMS): build/%.sum: $$(eco_$$(subst /,_,$$*)_inputs) FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@md5sum $(sort $(filter-out FORCE,$^)) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/lane_eco/synth.v build/mcs_eco/synth.v: build/%/synth.v: build/%/synth.sum
+	FLOW_LEVEL=$* $(YOSYS) -c flow/lib/synth.tcl > build/$*/logs/synth.log 2>&1 || { tail -40 build/$*/logs/synth.log; exit 1; }
+	@grep "^synth:" build/$*/logs/synth.log
+
+build/lane_eco/route.odb: ECO_SOURCE_DB := $(LANE_ECO_SOURCE)
+build/mcs_eco/route.odb: ECO_SOURCE_DB := $(MCS_ECO_SOURCE)
+build/lane_eco/route.odb build/mcs_eco/route.odb: export LD_PRELOAD := $(JEMALLOC)
+build/lane_eco/route.odb build/mcs_eco/route.odb: build/%_eco/route.odb: build/%_eco/route.sum | $(JEMALLOC)
+	ECO_SOURCE_DB=$(ECO_SOURCE_DB) FLOW_LEVEL=$*_eco $(OPENROAD) flow/$*/revision_b.tcl > build/$*_eco/logs/revision_b.log 2>&1 \
+	  || { tail -40 build/$*_eco/logs/revision_b.log; exit 1; }
+	@grep -E "^revision|^Total +[0-9]" build/$*_eco/logs/revision_b.log || true
+
+build/lane_eco/final.odb build/mcs_eco/final.odb: build/%/final.odb: build/%/final.sum
+	FLOW_LEVEL=$* $(OPENROAD) flow/lib/final.tcl > build/$*/logs/final.log 2>&1 || { tail -40 build/$*/logs/final.log; exit 1; }
+	@grep "^final:" build/$*/logs/final.log || true
+
+$(LANE_ECO_VIEWS) &: build/lane_eco/views.sum
+	for corner in LEF SS TT FF; do \
+	  VIEWS_DB=build/lane_eco/final.odb VIEWS_CORNER=$$corner FLOW_LEVEL=lane_eco $(OPENROAD) flow/lane/views.tcl \
+	    > build/lane_eco/logs/views_$$corner.log 2>&1 || { tail -40 build/lane_eco/logs/views_$$corner.log; exit 1; }; \
+	  grep "^views:" build/lane_eco/logs/views_$$corner.log; \
+	done
+
+# the ECO's cell count over both levels, from revision A's routed databases to revision B's final
+# ones, and its bad cases
+.PHONY: lane-eco mcs-eco check-eco-count
+lane-eco: build/lane_eco/final.gds build/lane_eco/synth.v $(LANE_ECO_VIEWS)
+mcs-eco: build/mcs_eco/final.gds build/mcs_eco/synth.v
+check-eco-count: build/lane_eco/final.odb build/mcs_eco/final.odb
+	ECO_COUNT_LANE_BEFORE=$(LANE_ECO_SOURCE) ECO_COUNT_LANE_AFTER=build/lane_eco/final.odb \
+	  ECO_COUNT_MCS_BEFORE=$(MCS_ECO_SOURCE) ECO_COUNT_MCS_AFTER=build/mcs_eco/final.odb $(OPENROAD) tests/eco_count/eco_count.tcl
+	tests/run_cases.sh eco_count
+
 .PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean
 all: mcs
 lane: build/lane/final.gds
@@ -149,7 +208,7 @@ flat-timing:
 	MCS_OUT=$(MCS_OUT) LANE_OUT=$(LANE_OUT) tests/flat_timing/run.sh
 
 clean:
-	rm -rf build/lane build/mcs
+	rm -rf build/lane build/mcs build/lane_eco build/mcs_eco
 
 FORCE:
 

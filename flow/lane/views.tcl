@@ -1,4 +1,4 @@
-source flow/lane/setup.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/clock_tree.tcl
 set_thread_count $threads

@@ -55,10 +55,15 @@ proc flow_overrides {} {
   set_max_fanout $::max_fanout [current_design]
 }
 
+# a stage of this level by its name, or any database by its path
 proc open_stage {name {corners SS}} {
   set_thread_count $::threads
   read_timing_libs $corners
-  read_db $::build_dir/$name.odb
+  if {[file extension $name] eq ".odb"} {
+    read_db $name
+  } else {
+    read_db $::build_dir/$name.odb
+  }
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use

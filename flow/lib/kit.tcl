@@ -2,6 +2,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
 
 # libraries
 # LVT comes first, so flops, the ICG and clock buffers are LVT, and abc may pick RVT or SLVT logic by delay.

@@ -1,6 +1,7 @@
 source flow/mcs/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/routing.tcl
+source flow/lib/eco.tcl
 # post-route timing ECO on the detailed-routed database. the router is the stage's largest step and
 # runs alone, with the route stage's twelve threads.
 set threads 12
@@ -15,39 +16,10 @@ set eco_repair_iterations 2000
 # so 0 is given here for the first alone
 set eco_route_iterations 0
 
-# extracted parasitics of the routed wires. the kit gives one extraction model, read for both corners.
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
-}
 define_process_corner -ext_model_index 0 X
 extract_routed $build_dir/eco_before.spef
 report_stage_timing eco_before
 puts [format "eco_before: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
-
-# the instances and their pin nets before the repair, so that the nets it changes can be rerouted
-proc net_pins {} {
-  set pins [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict lappend pins [$net getName] [list [$inst getName] [[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $pins
-}
-proc inst_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
-  }
-  return $places
-}
 
 # the route stage places no fill, so there is none to take out here
 set pins_before [net_pins]
@@ -77,41 +49,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 check_placement -verbose
 global_connect
 
-# every net whose pins changed, or whose cells moved or changed master, loses its wires and is routed again
-set pins_after [net_pins]
-set places_after [inst_places]
-set moved [dict create]
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set name [$net getName]
-  set before {}
-  if {[dict exists $pins_before $name]} {
-    set before [lsort [dict get $pins_before $name]]
-  }
-  set after {}
-  if {[dict exists $pins_after $name]} {
-    set after [lsort [dict get $pins_after $name]]
-  }
-  set dirty [expr {$before ne $after}]
-  if {!$dirty} {
-    foreach pin $after {
-      if {[dict exists $moved [lindex $pin 0]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {$dirty && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
+set rerouted [destroy_changed_wires $pins_before $places_before]
 puts "eco: [llength $changed] cells new, resized or moved; wires of $rerouted nets removed"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
