@@ -143,13 +143,17 @@ $(LANE_ECO_VIEWS) &: build/lane_eco/views.sum
 
 # the ECO's cell count over both levels, from revision A's routed databases to revision B's final
 # ones, and its bad cases
-.PHONY: lane-eco mcs-eco check-eco-count
+.PHONY: lane-eco mcs-eco check-eco-count check-eco-logic
 lane-eco: build/lane_eco/final.gds build/lane_eco/synth.v $(LANE_ECO_VIEWS)
 mcs-eco: build/mcs_eco/final.gds build/mcs_eco/synth.v
 check-eco-count: build/lane_eco/final.odb build/mcs_eco/final.odb
 	ECO_COUNT_LANE_BEFORE=$(LANE_ECO_SOURCE) ECO_COUNT_LANE_AFTER=build/lane_eco/final.odb \
 	  ECO_COUNT_MCS_BEFORE=$(MCS_ECO_SOURCE) ECO_COUNT_MCS_AFTER=build/mcs_eco/final.odb $(OPENROAD) tests/eco_count/eco_count.tcl
 	tests/run_cases.sh eco_count
+
+# the logic the ECO changed against the netlists of the patched RTL, with revision A as the bad case
+check-eco-logic: build/lane_eco/final.odb build/mcs_eco/final.odb build/lane_eco/synth.v build/mcs_eco/synth.v
+	LANE_DB=$(LANE_ECO_SOURCE) MCS_DB=$(MCS_ECO_SOURCE) tests/eco_logic/run.sh
 
 .PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean
 all: mcs

@@ -40,9 +40,23 @@ proc routing_state {} {
   return placed
 }
 
-proc eco_parasitics {state spef} {
+# parasitics as far as the database is routed. extraction rewrites the wires of the session's
+# database: the lane's ECO, extracted in its own session, left the router 812,708 violations after
+# its first iteration and a broken net, and 79 when extracted elsewhere. a database still to be routed
+# is therefore extracted from its file in another session.
+proc eco_parasitics {state spef {database {}}} {
   switch $state {
-    detailed { extract_routed $spef }
+    detailed {
+      if {$database eq {}} {
+        extract_routed $spef
+      } else {
+        exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+          flow/lib/extract_spef.tcl > [file rootname $spef].log 2>@1
+        foreach corner {SS FF} {
+          read_spef -corner $corner $spef
+        }
+      }
+    }
     global { estimate_parasitics -global_routing }
     placed { estimate_parasitics -placement }
   }
@@ -390,7 +404,7 @@ proc open_eco {source_db} {
   if {$::routing ne "detailed" && ![info exists ::env(ECO_TRIAL)]} {
     error "revision B: $source_db has no detailed routes; a trial on it needs ECO_TRIAL=1"
   }
-  eco_parasitics $::routing $::build_dir/revision_a.spef
+  eco_parasitics $::routing $::build_dir/revision_a.spef $source_db
   report_eco_timing revision_b_before
   set ::pins_before [net_pins]
   set ::places_before [inst_places]
@@ -430,14 +444,17 @@ proc close_eco {source_db flop neighbour} {
     eco_step routed
   }
 
-  eco_parasitics $::routing $::build_dir/revision_b.spef
-  report_eco_timing revision_b
-  report_design_area
   write_chain_list [file dirname $source_db]/scan_chains.txt $::build_dir/scan_chains.txt $flop $neighbour
-  eco_step done
   if {$::routing eq "detailed"} {
     save_stage route
   } else {
     save_stage revision_b_trial
   }
+  eco_step saved
+
+  # timing after the database is written, since extraction rewrites its wires
+  eco_parasitics $::routing $::build_dir/revision_b.spef
+  report_eco_timing revision_b
+  report_design_area
+  eco_step done
 }
