@@ -416,3 +416,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 14,246
      - 2,462 (65% of the lane's core)
      - ``lane-3.rst``
+   * - eco-1
+     - 7706ef3 with eco/rtl.patch, flow of 77fcfc9
+     - lane: revision B's ECO routed to its final stage and views; top: trials on its tree and global route
+     - -46.1 (lane, extracted; -45.9 before the ECO)
+     - -413.1 (lane)
+     - -4.4 ps, one endpoint (lane, as before the ECO)
+     - not read
+     - 0 (lane)
+     - 14,216 (lane); ECO count 111 of 300 cells, 9 of 9 flops
+     -
+     - ``eco-1.rst``
