@@ -99,6 +99,9 @@ foreach pin {A1 A2} {
 if {[lsort -integer $tested] ne [lsort -integer [dict values [dict remove $zero_bit $sign_source]]]} {
   error "revision B: the zero test reads bits [lsort -integer $tested]"
 }
+if {[llength $low_inputs] < 2 || [llength $high_inputs] < 1} {
+  error "revision B: the zero test splits into [llength $low_inputs] low and [llength $high_inputs] high inputs"
+}
 puts "revision B: zero test of [llength $low_inputs] low and [llength $high_inputs] high inputs, [llength $dead_gates] mixed gates"
 eco_step traced
 
@@ -110,9 +113,6 @@ set flop_neighbour [nearest_scan_flop $eco_point clknet_leaf_*]
 set flop [eco_scan_flop full_cell_credit_reg $flop_neighbour [[$block findBTerm spare_in] getNet] $full_cell_n]
 set zero_high [and_tree $high_inputs full_cell_high]
 set zero_low_n [eco_net full_cell_low_n]
-if {[llength $low_inputs] < 2 || [llength $high_inputs] < 1} {
-  error "revision B: the zero test splits into [llength $low_inputs] low and [llength $high_inputs] high inputs"
-}
 set zero_low_inputs $low_inputs
 if {[llength $zero_low_inputs] > 2} {
   set zero_low_inputs [list [and_tree [lrange $low_inputs 0 end-1] full_cell_low] [lindex $low_inputs end]]

@@ -1,12 +1,8 @@
 #!/usr/bin/env python3
-"""Compares the logic in front of given pins in two flat netlists of the kit's cells.
-
-Each cone is traced back to register outputs, ports, block outputs and tie cells, which are its
-inputs, matched between the netlists by name. Both cones are evaluated on every assignment of the
-inputs at once, one bit of a Python integer for each assignment.
-"""
+"""Compares the logic in front of given pins in two flat netlists of the kit's cells."""
 import argparse
 import gzip
+import random
 import re
 import sys
 from pathlib import Path
@@ -240,9 +236,11 @@ def cone_inputs(netlist, target, functions):
     return sorted(name for name in inputs if not name.startswith("1'b"))
 
 
+# a cone's inputs are register outputs, ports, block outputs and tie cells, matched between the
+# netlists by name. both cones are evaluated on every assignment at once, one bit of a Python
+# integer for each assignment.
 def variable_patterns(names):
     """Every assignment of the names, or random ones past EXHAUSTIVE_INPUTS."""
-    import random
     if len(names) <= EXHAUSTIVE_INPUTS:
         count = 1 << len(names)
         mask = (1 << count) - 1
