@@ -1,6 +1,7 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/routing.tcl
+source flow/lib/eco.tcl
 open_routing_stage route
 set_thread_count $route_threads
 set reports $build_dir/reports
@@ -10,27 +11,6 @@ set repair_share 20
 set repair_iterations 2000
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/repair_before.spef
-}
-
-# the instances and their pin nets before the repair, so that the nets it changes can be rerouted
-proc net_pins {} {
-  set pins [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict lappend pins [$net getName] [list [$inst getName] [[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $pins
-}
-proc inst_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
-  }
-  return $places
 }
 
 # the route stage places no fill, so there is none to take out here
@@ -62,47 +42,16 @@ check_placement -verbose
 global_connect
 
 # every net whose pins changed, or whose cells moved or changed master, loses its wires and is routed again
-set pins_after [net_pins]
-set places_after [inst_places]
-set moved [dict create]
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set name [$net getName]
-  set before {}
-  if {[dict exists $pins_before $name]} {
-    set before [lsort [dict get $pins_before $name]]
-  }
-  set after {}
-  if {[dict exists $pins_after $name]} {
-    set after [lsort [dict get $pins_after $name]]
-  }
-  set dirty [expr {$before ne $after}]
-  if {!$dirty} {
-    foreach pin $after {
-      if {[dict exists $moved [lindex $pin 0]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     incr routed
-  }
-  if {$dirty && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
 if {$routed == 0} {
   error "repair: no signal net of route.odb has wires"
 }
+set rerouted [destroy_changed_wires $pins_before $places_before]
 puts "repair: [llength $changed] cells new, resized or moved; wires of $rerouted of $routed routed nets removed"
 
 global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
