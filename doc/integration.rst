@@ -111,7 +111,11 @@ mean register arrival less the lane's insertion delay, and in ``top-cts-1`` the 
 landed between 34.0 ps before and 32.1 ps after the top's mean. The lane's tree stage reported a
 mean insertion of 219.1 ps late at SS and 108.5 ps early at FF, while the lane views written from
 the same database read 194.4 ps late at SS, and the top hangs the lanes by the views. The 25 ps
-between the two is not yet explained.
+between the two is mostly the driving cell that the lane's SDC puts on its clock port for its own
+stages, which the views leave out: on the tree database of ``lane-5`` the flow's clock wires read
+219.2 ps with that cell and 188.1 ps without it, and the views, written with the kit's default
+clock-wire RC, read 193.1 ps. At the top, the lane's clock pin is driven by the top's own tap
+buffer, whose delay the top's timing counts.
 
 Port timing
 -----------
@@ -309,6 +313,5 @@ Open items
 - After its tree the top missed setup by 61.1 ps on the arbitration loop, and the spread of clock
   arrival inside ``elig_arb`` was 71.8 ps against 25 ps.
 - The flat timing of both levels has not been run on routed levels.
-- The lane's insertion delay reads 219.1 ps in its tree stage and 194.4 ps in its views.
 - The layouts and views of revision B are not built, and ``make handoff-b`` has not been run.
 - The RTL has changed since its freeze and has not been frozen again.

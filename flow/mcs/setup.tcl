@@ -75,4 +75,5 @@ set route_repair_passes 2
 set route_setup_margin 20
 # 1,016 hold buffers after the tree (top-cts-1): hold waits for the repair stage
 set route_hold_repair 0
-set route_threads 8
+# the detailed route is the longest stage and runs with nothing else beside it
+set route_threads 12
