@@ -15,14 +15,15 @@ STAGES := synth floorplan scan pdn global_place stitch place cts global_route ro
 ODB_STAGES := $(filter-out synth,$(STAGES))
 FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 
-# the lane is built first. the top is placed, clocked and routed against the views of the lane's
-# tree stage, which exist an hour before the routed lane's, and repaired, finished and signed off
-# against the views of the routed lane.
+# the lane is built first, and the top is placed, clocked, routed and signed off against the views of
+# the routed lane. the views of the lane's tree stage read 40 ps more insertion delay than the routed
+# lane's, so a top whose lane taps were balanced to them would miss hold on the routed views. CI,
+# which routes neither level, places the top against them (TOP_LANE_VIEWS=views_cts).
 lane_views_of = $(foreach file,update_lane.lef update_lane_SS.lib update_lane_TT.lib update_lane_FF.lib update_lane.insertion,build/lane/$(1)/$(file))
 LANE_PLACE_VIEWS := $(call lane_views_of,views_cts)
 LANE_VIEWS := $(call lane_views_of,views)
-export LANE_VIEWS_DIR := build/lane/views_cts
-build/mcs/repair.odb build/mcs/final.odb: export LANE_VIEWS_DIR := build/lane/views
+TOP_LANE_VIEWS ?= views
+export LANE_VIEWS_DIR := build/lane/$(TOP_LANE_VIEWS)
 
 # stage scripts: the level's own, else the shared one
 script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/lib/$(2).tcl)
@@ -31,8 +32,8 @@ stage_script = $(call script,$(1),$(if $(filter scan,$(2)),scan_swap,$(if $(filt
 # stage inputs, by level
 lane_sdc := constraints/lane_func.sdc constraints/lane_shift.sdc
 mcs_sdc := constraints/mcs_func.sdc constraints/mcs_shift.sdc constraints/mcs_crossings.sdc
-mcs_blocks := $(LANE_PLACE_VIEWS)
-mcs_routed_blocks := $(LANE_VIEWS)
+mcs_blocks := $(call lane_views_of,$(TOP_LANE_VIEWS))
+mcs_routed_blocks := $(mcs_blocks)
 
 define level_inputs
 $(1)_common := flow/$(1)/setup.tcl $(FLOW_LIB)
@@ -167,8 +168,6 @@ check-eco-count: build/lane_eco/final.odb build/mcs_eco/final.odb
 # the logic the ECO changed against the netlists of the patched RTL, with revision A as the bad case
 check-eco-logic: build/lane_eco/final.odb build/mcs_eco/final.odb build/lane_eco/synth.v build/mcs_eco/synth.v
 	LANE_DB=$(LANE_ECO_SOURCE) MCS_DB=$(MCS_ECO_SOURCE) tests/eco_logic/run.sh
-
-.PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean
 
 .PHONY: all lane mcs lane-views layout check-floorplan check-scan scan-sim reset-xcheck check-targets check-targets-cases flat-timing ci signoff clean revb
 all: mcs
@@ -356,6 +355,7 @@ FORCE:
 # their early sign-off, the goals (the bench's figures and the outline, which the goals read from the
 # placed top), the floorplan and scan checks, and the pin table against the stitched top. every part
 # runs, so that one failure does not hide another, and the target fails if any did.
+ci: export TOP_LANE_VIEWS := views_cts
 ci:
 	@mkdir -p build; status=0; \
 	$(SIGNOFF) run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
@@ -367,8 +367,8 @@ ci:
 	  status=1; \
 	fi; \
 	if $(MAKE) build/mcs/stitch.odb build/lane/stitch.odb; then \
-	  $(SIGNOFF) run signoff/mcs.toml --early build/mcs/global_place.odb --out build/signoff/ci-early || status=1; \
-	  $(SIGNOFF) run signoff/mcs.toml --only bench,placement,goals -D stage=global_place -j 4 --out build/signoff/ci-goals || status=1; \
+	  $(SIGNOFF) run signoff/mcs.toml --early build/mcs/global_place.odb -D lane_views=views_cts --out build/signoff/ci-early || status=1; \
+	  $(SIGNOFF) run signoff/mcs.toml --only bench,placement,goals -D stage=global_place -D lane_views=views_cts -j 4 --out build/signoff/ci-goals || status=1; \
 	  $(MAKE) check-floorplan || status=1; \
 	  $(MAKE) check-scan || status=1; \
 	  $(MAKE) check-pins PINS_DB=build/mcs/stitch.odb || status=1; \

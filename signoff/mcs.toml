@@ -4,9 +4,11 @@ design = "design.json"
 # tool of a sign-off run gets twice its usual time-out
 patience = 2
 
-# CI measures the outline on the placed database (-D stage=global_place)
+# CI measures the outline on the placed database (-D stage=global_place), placed against the lane's
+# tree-stage views (-D lane_views=views_cts)
 [vars]
 stage = "final"
+lane_views = "views"
 
 [files]
 synth = "build/mcs/synth.v"
@@ -36,9 +38,9 @@ model = ["macros/fakeram_256x64.v"]
 # the hardened lane, placed eight times
 [[macro]]
 name = "update_lane"
-lef = "build/lane/views/update_lane.lef"
+lef = "build/lane/$lane_views/update_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/views/update_lane_SS.lib", typical = "build/lane/views/update_lane_TT.lib", fast = "build/lane/views/update_lane_FF.lib" }
+lib = { slow = "build/lane/$lane_views/update_lane_SS.lib", typical = "build/lane/$lane_views/update_lane_TT.lib", fast = "build/lane/$lane_views/update_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
