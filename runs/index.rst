@@ -427,6 +427,17 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 14,241
      -
      - ``lane-4.rst``
+   * - lane-5
+     - ce17f12 (lane), flow of 4c3535a
+     - lane from an empty build folder to views and a whole sign-off run (SIGNOFF FAIL on two stale pending rows, then open on mutants and gate simulation)
+     - +33.8 (sign-off, SS)
+     - 0
+     - +6.3 ps (sign-off)
+     - none
+     - 0 after one router call (10 min 6 s)
+     - 14,306
+     -
+     - ``lane-5.rst``
    * - eco-1
      - 7706ef3 with eco/rtl.patch, flow of 77fcfc9
      - lane: revision B's ECO routed to its final stage and views; top: trials on its tree and global route
