@@ -343,6 +343,9 @@ build/revb/design.json build/revb/lane.json &: build/revb.sum
 	sed -i -E 's#"(rtl|model|tb|macros)/#"build/revb/\1/#' build/revb/design.json
 	sed -E 's#"(rtl|model|tb|macros)/#"build/revb/\1/#' build/revb/designs/lane.json > build/revb/lane.json
 
+# the patched sources come with the copy
+$(REVB_RTL): build/revb/design.json ;
+
 clean:
 	rm -rf build/lane build/mcs build/lane_eco build/mcs_eco build/revb build/revb.sum
 

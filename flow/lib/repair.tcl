@@ -15,7 +15,9 @@ puts [format "repair_before: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -m
 
 # a route that meets timing on its extracted wires is kept as it is
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  # file copy keeps route.odb's date, which make would take for a stale stage
   file copy -force $build_dir/route.odb $build_dir/repair.odb
+  file mtime $build_dir/repair.odb [clock seconds]
   file copy -force $build_dir/repair_before.spef $build_dir/repair.spef
   puts "repair: timing met on extracted wires, route kept"
   exit
@@ -27,3 +29,4 @@ exec openroad -no_init -no_splash -exit flow/lib/repair_edit.tcl >@ stdout 2>@ s
 exec env LD_PRELOAD=$::env(ROUTE_PRELOAD) openroad -no_init -no_splash -exit flow/lib/repair_route.tcl >@ stdout 2>@ stderr
 exec openroad -no_init -no_splash -exit flow/lib/repair_report.tcl >@ stdout 2>@ stderr
 file copy -force $build_dir/repair_routed.odb $build_dir/repair.odb
+file mtime $build_dir/repair.odb [clock seconds]
