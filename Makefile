@@ -47,7 +47,7 @@ $(1)_place_inputs := build/$(1)/stitch.odb $(call script,$(1),place) $$($(1)_sdc
 $(1)_cts_inputs := build/$(1)/place.odb $(call script,$(1),cts) flow/lib/clock_tree.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
 $(1)_global_route_inputs := build/$(1)/cts.odb $(call script,$(1),global_route) flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
 $(1)_route_inputs := build/$(1)/global_route.odb $(call script,$(1),route) $$($(1)_common)
-$(1)_repair_inputs := build/$(1)/route.odb $(call script,$(1),repair) flow/lib/repair_edit.tcl flow/lib/repair_route.tcl flow/lib/repair_report.tcl flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_routed_blocks)
+$(1)_repair_inputs := build/$(1)/route.odb $(call script,$(1),repair) flow/lib/eco.tcl flow/lib/repair_edit.tcl flow/lib/repair_route.tcl flow/lib/repair_report.tcl flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_routed_blocks)
 $(1)_final_inputs := build/$(1)/repair.odb $(call script,$(1),final) flow/lib/gds.tcl $$($(1)_common) $$($(1)_routed_blocks)
 endef
 $(eval $(call level_inputs,lane))
@@ -117,9 +117,9 @@ LANE_ECO_VIEWS := $(subst build/lane/,build/lane_eco/,$(LANE_VIEWS))
 eco_lane_eco_synth_inputs := $(REVB_RTL) flow/lib/synth.tcl flow/lib/clock_gate_icg.v flow/lane_eco/setup.tcl $(lane_common)
 eco_mcs_eco_synth_inputs := $(REVB_RTL) flow/lib/synth.tcl flow/lib/clock_gate_icg.v flow/mcs_eco/setup.tcl $(mcs_common)
 eco_lane_eco_route_inputs := $(LANE_ECO_SOURCE) $(dir $(LANE_ECO_SOURCE))scan_chains.txt flow/lane/revision_b.tcl \
-  flow/lib/eco.tcl flow/lib/routing.tcl flow/lane_eco/setup.tcl $(lane_sdc) $(lane_common)
+  flow/lib/eco.tcl flow/lib/repair_route.tcl flow/lib/extract_spef.tcl flow/lib/routing.tcl flow/lane_eco/setup.tcl $(lane_sdc) $(lane_common)
 eco_mcs_eco_route_inputs := $(MCS_ECO_SOURCE) $(dir $(MCS_ECO_SOURCE))scan_chains.txt flow/mcs/revision_b.tcl \
-  flow/lib/eco.tcl flow/lib/routing.tcl flow/mcs_eco/setup.tcl $(mcs_sdc) $(mcs_common) $(LANE_ECO_VIEWS)
+  flow/lib/eco.tcl flow/lib/repair_route.tcl flow/lib/extract_spef.tcl flow/lib/routing.tcl flow/mcs_eco/setup.tcl $(mcs_sdc) $(mcs_common) $(LANE_ECO_VIEWS)
 eco_lane_eco_final_inputs := build/lane_eco/route.odb flow/lib/final.tcl flow/lane_eco/setup.tcl $(lane_common)
 eco_mcs_eco_final_inputs := build/mcs_eco/route.odb flow/lib/final.tcl flow/mcs_eco/setup.tcl $(mcs_common) \
   $(LANE_ECO_VIEWS) build/lane_eco/final.gds
@@ -138,8 +138,9 @@ build/lane_eco/synth.v build/mcs_eco/synth.v: build/%/synth.v: build/%/synth.sum
 
 build/lane_eco/route.odb: ECO_SOURCE_DB := $(LANE_ECO_SOURCE)
 build/mcs_eco/route.odb: ECO_SOURCE_DB := $(MCS_ECO_SOURCE)
-build/lane_eco/route.odb build/mcs_eco/route.odb: private export LD_PRELOAD := $(JEMALLOC)
-build/lane_eco/route.odb build/mcs_eco/route.odb: build/%_eco/route.odb: build/%_eco/route.sum | $(JEMALLOC)
+# the ECO sessions run under glibc: under jemalloc the lane's ECO stopped as its router read the
+# edited database (basic_string: construction from null), and under glibc the same edits routed
+build/lane_eco/route.odb build/mcs_eco/route.odb: build/%_eco/route.odb: build/%_eco/route.sum
 	ECO_SOURCE_DB=$(ECO_SOURCE_DB) FLOW_LEVEL=$*_eco $(OPENROAD) flow/$*/revision_b.tcl > build/$*_eco/logs/revision_b.log 2>&1 \
 	  || { tail -40 build/$*_eco/logs/revision_b.log; exit 1; }
 	@grep -E "^revision|^Total +[0-9]" build/$*_eco/logs/revision_b.log || true

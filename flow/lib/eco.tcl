@@ -393,6 +393,25 @@ proc destroy_changed_wires {pins_before places_before} {
   return $count
 }
 
+# a detailed route in sessions of its own, each started afresh after a pin without access
+proc route_in_sessions {source target reports {preload {}}} {
+  set command [list env ROUTE_DB=$source ROUTE_OUT=$target ROUTE_REPORTS=$reports]
+  if {$preload ne {}} {
+    lappend command LD_PRELOAD=$preload
+  }
+  lappend command openroad -no_init -no_splash -exit flow/lib/repair_route.tcl
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
+      return
+    }
+    set status [lindex [dict get $options -errorcode] end]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $status != 3} {
+      error $message
+    }
+  }
+  error "route: pins without access after three sessions"
+}
+
 # the opening of an ECO on a routed database: timing before, the snapshots that tell what the edits
 # touch, and the incremental global route started before any edit
 proc open_eco {source_db} {
@@ -438,22 +457,22 @@ proc close_eco {source_db flop neighbour} {
     global_route -end_incremental -congestion_report_file $reports/revision_b_congestion.rpt
     eco_step "globally routed"
   }
-  if {$::routing eq "detailed"} {
-    detailed_route -output_drc $reports/revision_b_drc.rpt -verbose 1
-    puts "revision B: [drt::detailed_route_num_drvs] DRC violations"
-    eco_step routed
-  }
-
   write_chain_list [file dirname $source_db]/scan_chains.txt $::build_dir/scan_chains.txt $flop $neighbour
   if {$::routing eq "detailed"} {
-    save_stage route
+    save_stage revision_b_placed
+    route_in_sessions $::build_dir/revision_b_placed.odb $::build_dir/route.odb $reports/revision_b
+    eco_step routed
   } else {
     save_stage revision_b_trial
   }
   eco_step saved
 
-  # timing after the database is written, since extraction rewrites its wires
-  eco_parasitics $::routing $::build_dir/revision_b.spef
+  # the routed database is extracted in a session of its own, since extraction rewrites its wires
+  if {$::routing eq "detailed"} {
+    eco_parasitics $::routing $::build_dir/revision_b.spef $::build_dir/route.odb
+  } else {
+    eco_parasitics $::routing $::build_dir/revision_b.spef
+  }
   report_eco_timing revision_b
   report_design_area
   eco_step done

@@ -1,7 +1,12 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/gds.tcl
-open_stage repair
+# revision B's ECO leaves its routed database as its route stage
+if {[info exists final_source]} {
+  open_stage $final_source
+} else {
+  open_stage repair
+}
 
 # fill
 filler_placement $filler_cells

@@ -26,7 +26,8 @@ if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
 # repair and global reroute, detailed route, and the report on extracted wires, each in a session
 # of its own: the router under jemalloc, as in the route stage, the others under glibc
 exec openroad -no_init -no_splash -exit flow/lib/repair_edit.tcl >@ stdout 2>@ stderr
-exec env LD_PRELOAD=$::env(ROUTE_PRELOAD) openroad -no_init -no_splash -exit flow/lib/repair_route.tcl >@ stdout 2>@ stderr
+source flow/lib/eco.tcl
+route_in_sessions $build_dir/repair_placed.odb $build_dir/repair_routed.odb $build_dir/reports/repair $::env(ROUTE_PRELOAD)
 exec openroad -no_init -no_splash -exit flow/lib/repair_report.tcl >@ stdout 2>@ stderr
 file copy -force $build_dir/repair_routed.odb $build_dir/repair.odb
 file mtime $build_dir/repair.odb [clock seconds]

@@ -9,6 +9,7 @@ set block_libs [list $lane_views/update_lane_CORNER.lib]
 set block_gds build/lane_eco/final.gds
 
 # ECO
+set final_source route
 # the lanes' share of 300 cells and 9 flops over both levels is 160 cells and 8 flops
 set eco_cell_budget 100
 set eco_flop_budget 1
