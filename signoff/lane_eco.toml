@@ -6,6 +6,24 @@ synth = "build/lane_eco/synth.v"
 odb = "build/lane_eco/final.odb"
 gds = "build/lane_eco/final.gds"
 
+
+# revision B is an ECO on revision A's routed database: the pins, outline, clock tree and every
+# placed cell stay, but for the cells that the change adds and removes
+[frozen]
+start = "build/lane/repair.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["full_cell_credit_reg", "_20961_", "_20962_", "_20963_", "_20964_"]
+reason = "the ECO removes the gates of the old credit test and adds the new test and one flop on an existing clock leaf"
+
+# the ECO's share of the limits of both levels (the lane carries the credit test and a registered copy of spare_in, and serves all eight copies, so each of its cells counts eight times against the 300 of both levels)
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_func.sdc"]

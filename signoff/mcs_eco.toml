@@ -7,6 +7,24 @@ synth = "build/mcs_eco/synth.v"
 odb = "build/mcs_eco/final.odb"
 gds = "build/mcs_eco/final.gds"
 
+
+# revision B is an ECO on revision A's routed database: the pins, outline, clock tree and every
+# placed cell stay, but for the cells that the change adds and removes
+[frozen]
+start = "build/mcs/repair.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "the ECO removes the gates of the old credit test and adds the new test and one flop on an existing clock leaf"
+
+# the ECO's share of the limits of both levels (the top carries the configuration bit and its wiring to the eight spare_in pins; the lanes take 160 of the 300 cells of both levels)
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 100
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcs_func.sdc", "constraints/mcs_crossings.sdc"]

@@ -9,14 +9,19 @@ set reports $build_dir/reports
 set repair_passes 2
 set repair_share 20
 set repair_iterations 2000
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/repair_before.spef
-}
 
 # the route stage places no fill, so there is none to take out here
 set pins_before [net_pins]
 set places_before [inst_places]
 global_route -start_incremental
+
+# placement estimates first, so that the resizer buffers along Steiner trees: from the global routes
+# read back with the database it stopped on a net whose route reached one of its four pins (RSZ-0074).
+# the extracted parasitics then replace the estimates of every net that the repair leaves alone.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/repair_before.spef
+}
 
 # repair on extracted parasitics. resized and new cells are legalized; the cells that the repair did
 # not touch stay where they are, so that their wires stay valid.
