@@ -12,8 +12,8 @@ module mcs_tb;
 
   logic        core_clk = 1'b0;
   logic        fab_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        fab_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        fab_rst_n = 1'b1;
   logic        west_valid = 1'b0;
   logic [63:0] west_data = '0;
   logic        west_ready;
@@ -568,6 +568,10 @@ module mcs_tb;
   endtask
 
   task automatic power_up();
+    // both resets fall a quarter period in, before the first edge of either clock. held low from
+    // time zero they would make no edge, and the synchronizers would keep their power-up state
+    // until the first clock edge
+    #(core_period * 0.25);
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     repeat (10) @(posedge core_clk);
