@@ -90,6 +90,10 @@ module mcs_tb;
   int          delayed_queue;
 
   // core reset tracking
+  // core edges from the fall of core_rst_n until every unit reset is set. the synchronizer clears
+  // at once and each unit's reset_stage register follows on the next edge
+  localparam int UNIT_RESET_EDGES = 1;
+
   int      core_reset_edges = 0;
   bit      core_ready = 1'b0;
   realtime ready_time = 0;
@@ -568,13 +572,24 @@ module mcs_tb;
   endtask
 
   task automatic power_up();
+    // the design's assertions are held off from time zero until every unit reset is set, and are
+    // never held off again. a unit reset comes from a register without reset, which can read as
+    // released at the first core edge while the unit still holds its power-up state
+    $assertoff;
+
     // both resets fall a quarter period in, before the first edge of either clock. held low from
     // time zero they would make no edge, and the synchronizers would keep their power-up state
     // until the first clock edge
     #(core_period * 0.25);
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
-    repeat (10) @(posedge core_clk);
+
+    // arm the assertions between clock edges
+    repeat (UNIT_RESET_EDGES) @(posedge core_clk);
+    #(core_period * 0.1);
+    $asserton;
+
+    repeat (10 - UNIT_RESET_EDGES) @(posedge core_clk);
     #(core_period * 0.4);
     core_rst_n = 1'b1;
     #(fab_period * 0.3);
