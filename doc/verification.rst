@@ -326,6 +326,69 @@ Each run is one entry of the bench's plusargs and is named after it.
        cells a round and one cell every second round. Every reference queue must be granted at
        least twice in the audit, so that no class stalls.
 
+Power-up
+--------
+
+Every run starts with the same power-up. Both resets fall a quarter of a core period after time
+zero, before the first edge of either clock, so that both reset synchronizers clear from any
+power-up state. ``core_rst_n`` rises 0.4 core periods after the tenth ``core_clk`` edge, and
+``fab_rst_n`` 0.3 ``fab_clk`` periods after that.
+
+The RTL's assertions are held off from time zero until every unit reset is set, and they are never
+held off again, so they judge the release at power-up, every later reset and all traffic. The unit
+resets of ``elig_arb``, ``fanout`` and the lanes come from ``reset_stage`` registers without reset.
+The core reset synchronizer clears as ``core_rst_n`` falls, and each ``reset_stage`` register
+takes the reset on the next ``core_clk`` edge (``UNIT_RESET_EDGES`` = 1 in the testbench). The
+assertions are armed a tenth of a core period after that edge. At the edge itself a register that
+powered up as released still reads so, and Verilator evaluates ``disable iff`` before the updates
+of the edge, so an assertion there would judge the unit's power-up state.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The ``gatesim`` check of ``signoff`` repeats the twelve runs on a netlist from three random starts
+(seeds 1 to 3) and from all ones. On the lane it simulates the lane's netlist as
+``g_lane[0].u_lane`` and the rest of the top in RTL. On the top it simulates the top's netlist with
+its eight lanes in RTL. The top's configuration also names the lane's LEF, Liberty views and GDS,
+which are written only from the lane's tree or final database, so the top's runs below used the
+same configuration without them. Before the assertions were held off at power-up, the runs stopped
+at the first ``core_clk`` edge (reported at 1 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - netlist
+     - assertions armed from time zero
+     - assertions armed after the unit reset edge
+   * - lane, synthesized (12,727 cells)
+     - 0 of 12 runs pass. All 12 stop from seed 3 and all ones on ``a_grant_onehot`` in
+       ``elig_arb``
+     - 12 of 12 pass from all four starts
+   * - top, synthesized (66,520 cells), lanes in RTL
+     - 0 of 12 runs pass. All 12 stop from all ones on the lane's assertion that initialization and
+       a recompute walk never run together (``update_lane.sv``, line 759)
+     - 12 of 12 pass from all four starts
+
+The arming point was seen to matter, and the assertions were seen to judge every later reset and
+the traffic, on the lane's netlist from all ones with these bad inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - bad input
+     - result
+   * - ``UNIT_RESET_EDGES`` = 0, assertions armed before the first edge
+     - all 12 runs fail from seed 3 and all ones on ``a_grant_onehot``
+   * - an added assertion in ``elig_arb`` that no grant is ever made, disabled in reset
+     - ``test=latency`` fails at 441 ns, at its first grant
+   * - an added assertion that the unit reset never falls
+     - ``test=workload`` fails at 15 ns, at the release after power-up
+   * - an added assertion that the unit reset falls only once
+     - ``test=core_reset`` fails at 954 ns, at the release after its first mid-traffic reset, and
+       ``test=fab_reset``, which has no later core reset, passes
+
 Figures
 -------
 
@@ -1102,6 +1165,10 @@ What the checks do not cover
 
    * - check
      - gap
+   * - gate-level runs
+     - The runs have passed on the synthesized netlists of both levels only. The final netlists
+       have not been simulated, and the top's runs keep the lanes in RTL. The cells have no delay,
+       and the power-up states are the check's three random starts and all ones.
    * - floorplan
      - The check reads placed databases. It does not check the units' regions in the centre band,
        the grant output register at the east edge, ``credit_intake`` under the north pins, the
