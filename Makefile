@@ -221,8 +221,8 @@ check-targets-cases:
 	TARGETS_DB=$(TARGETS_DB) TARGETS_LANE_DB=$(TARGETS_LANE_DB) tests/run_cases.sh targets
 
 # flat timing of the top with its lanes, from each level's sign-off output
-MCS_OUT ?= build/signoff/mcs/OUT
-LANE_OUT ?= build/signoff/lane/OUT
+MCS_OUT ?= build/signoff/mcs
+LANE_OUT ?= build/signoff/lane
 flat-timing:
 	MCS_OUT=$(MCS_OUT) LANE_OUT=$(LANE_OUT) tests/flat_timing/run.sh
 
@@ -397,4 +397,10 @@ signoff:
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) check-pins || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) revb lane-eco mcs-eco || status=1; \
+	$(SIGNOFF) run signoff/lane_eco.toml -j 12 --out build/signoff/lane_eco || status=1; \
+	$(SIGNOFF) run signoff/mcs_eco.toml -j 12 --out build/signoff/mcs_eco || status=1; \
+	$(MAKE) check-eco-count check-eco-logic || status=1; \
+	$(MAKE) flat-timing MCS_OUT=build/signoff/mcs_eco LANE_OUT=build/signoff/lane_eco || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

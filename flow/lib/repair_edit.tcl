@@ -15,17 +15,16 @@ set pins_before [net_pins]
 set places_before [inst_places]
 global_route -start_incremental
 
-# placement estimates first, so that the resizer buffers along Steiner trees: from the global routes
-# read back with the database it stopped on a net whose route reached one of its four pins (RSZ-0074).
-# the extracted parasitics then replace the estimates of every net that the repair leaves alone.
-estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/repair_before.spef
 }
 
 # repair on extracted parasitics. resized and new cells are legalized; the cells that the repair did
-# not touch stay where they are, so that their wires stay valid.
-repair_timing -setup -max_passes $repair_passes -repair_tns $repair_share -max_iterations $repair_iterations
+# not touch stay where they are, so that their wires stay valid. setup is repaired without new
+# buffers: the resizer builds a buffered net from the global routes read back with the database,
+# and on the routed top it stopped on a net whose route reached one of its four pins (RSZ-0074),
+# with placement estimates loaded too.
+repair_timing -setup -skip_buffering -max_passes $repair_passes -repair_tns $repair_share -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $hold_margin
 set changed {}
 set places_after [inst_places]
