@@ -13,18 +13,22 @@ set repair_iterations 2000
 # the route stage places no fill, so there is none to take out here
 set pins_before [net_pins]
 set places_before [inst_places]
+
+# fresh global routes for every net before the incremental route opens. the resizer builds the nets it
+# changes from the global routes: on those read back with the routed top it stopped on a net whose
+# route reached one of its four pins (RSZ-0074), and with none loaded it crashed at its first cell
+# swap (grt::GlobalRouter::addDirtyNet). the wires of the nets that the repair leaves alone stay.
+global_route -congestion_report_file $reports/repair_groute.rpt
 global_route -start_incremental
+estimate_parasitics -global_routing
 
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/repair_before.spef
 }
 
 # repair on extracted parasitics. resized and new cells are legalized; the cells that the repair did
-# not touch stay where they are, so that their wires stay valid. setup is repaired without new
-# buffers: the resizer builds a buffered net from the global routes read back with the database,
-# and on the routed top it stopped on a net whose route reached one of its four pins (RSZ-0074),
-# with placement estimates loaded too.
-repair_timing -setup -skip_buffering -max_passes $repair_passes -repair_tns $repair_share -max_iterations $repair_iterations
+# not touch stay where they are, so that their wires stay valid.
+repair_timing -setup -max_passes $repair_passes -repair_tns $repair_share -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $hold_margin
 set changed {}
 set places_after [inst_places]
