@@ -86,8 +86,9 @@ arrival at the block's registers rather than from the clock pin, so the chip bal
 neighbours' clocks to that arrival. The block's Liberty models carry the tree's insertion delay as
 their clock-tree arcs.
 
-The figures below are those of run ``top-cts-1``, the top's first tree on placement parasitics,
-and of the lane's tree in run ``lane-3``. All of them wait for the routed runs.
+The table gives the figures of run ``top-cts-1``, the top's first tree on placement parasitics. In
+run ``top-5``, whose top is routed, the mean register arrival after the tree was 409.9 ps late at SS
+on placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -107,15 +108,16 @@ and of the lane's tree in run ``lane-3``. All of them wait for the routed runs.
 
 The SRAM clock pins are clocked about 40 ps ahead of their launching registers, which is why the
 earliest ``core_clk`` sink is a macro. Each lane's clock pin is hung on the top's tree at the top's
-mean register arrival less the lane's insertion delay, and in ``top-cts-1`` the lanes' registers
-landed between 34.0 ps before and 32.1 ps after the top's mean. The lane's tree stage reported a
-mean insertion of 219.1 ps late at SS and 108.5 ps early at FF, while the lane views written from
-the same database read 194.4 ps late at SS, and the top hangs the lanes by the views. The 25 ps
-between the two is mostly the driving cell that the lane's SDC puts on its clock port for its own
-stages, which the views leave out: on the tree database of ``lane-5`` the flow's clock wires read
-219.2 ps with that cell and 188.1 ps without it, and the views, written with the kit's default
-clock-wire RC, read 193.1 ps. At the top, the lane's clock pin is driven by the top's own tap
-buffer, whose delay the top's timing counts.
+mean register arrival less the lane's insertion delay, read from the routed lane's views (154.4 ps
+late at SS in ``lane-5``). In ``top-5`` the lanes' registers landed between 30.8 ps before and
+5.7 ps before the top's mean after the tree.
+
+The lane's tree stage reports more insertion delay than its views: 219.2 ps late at SS against
+194.0 ps in views written from the same database, and 154.4 ps in the routed lane's views. Most of
+the first difference is the driving cell that the lane's SDC puts on its clock port for its own
+stages, which the views leave out (188.1 ps without it on the tree database of ``lane-5``). At the
+top, the lane's clock pin is driven by the top's own tap buffer, whose delay the top's timing
+counts.
 
 Port timing
 -----------
@@ -306,12 +308,9 @@ and ``make check-pins`` compares the chapter with it.
 Open items
 ----------
 
-- No level is routed, so every hand-off file of revision A waits for the routed runs. The lane's
-  global-route stage has crashed in every run so far, and the top has not been routed.
-- Neither level has passed sign-off. Detailed-route checks, LVS and static drop have not been run
-  on the hardened levels.
-- After its tree the top missed setup by 61.1 ps on the arbitration loop, and the spread of clock
-  arrival inside ``elig_arb`` was 71.8 ps against 25 ps.
-- The flat timing of both levels has not been run on routed levels.
-- The layouts and views of revision B are not built, and ``make handoff-b`` has not been run.
-- The RTL has changed since its freeze and has not been frozen again.
+- The routed top misses setup and hold on extracted wires, and the spread of clock arrival inside
+  ``elig_arb`` is over its 25 ps (``runs/top-5.rst``). The hand-off files of revision A come from
+  that database.
+- Revision B's top part has not been applied to the routed top, and ``make handoff-b`` has not
+  been run on routed levels.
+- The flat timing of both levels has not been run on the routed levels.

@@ -438,6 +438,17 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 14,306
      -
      - ``lane-5.rst``
+   * - top-4
+     - ce17f12 (top), flows of 1f97f17 to 82be04f, lane views of the tree stage
+     - top: detailed route stopped in its second iteration (15,885 violations) at the end of a session
+     - -102.8 (global route)
+     - -9,698.5
+     - -59.8 ps (global route)
+     - none after 9 extra iterations
+     - 46,781 after iteration 0
+     -
+     - 42,223 (87%)
+     - ``top-4.rst``
    * - eco-1
      - 7706ef3 with eco/rtl.patch, flow of 77fcfc9
      - lane: revision B's ECO routed to its final stage and views; top: trials on its tree and global route

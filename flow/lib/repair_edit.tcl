@@ -17,10 +17,12 @@ set places_before [inst_places]
 # fresh global routes for every net before the incremental route opens. the resizer builds the nets it
 # changes from the global routes: on those read back with the routed top it stopped on a net whose
 # route reached one of its four pins (RSZ-0074), and with none loaded it crashed at its first cell
-# swap (grt::GlobalRouter::addDirtyNet). the wires of the nets that the repair leaves alone stay.
+# swap (grt::GlobalRouter::addDirtyNet). the wires of the nets that the repair leaves alone stay, and
+# the changed nets are estimated from placement: their global-route estimates stopped it on a moved
+# pin (GRT-0703).
 global_route -congestion_report_file $reports/repair_groute.rpt
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/repair_before.spef
