@@ -15,20 +15,36 @@ lane,setup_slack_ns,0.033805
 lane,synth_cells,12727
 lane,timed_endpoints,10914
 lane,wire_length_um,126587
+lane_eco,bench_copies_per_cycle_x100,800
+lane_eco,bench_cycles,7500
+lane_eco,bench_grant_rate_pct,100
+lane_eco,bench_head_to_grant_cycles,6
+lane_eco,cell_area_um2,2214.02
+lane_eco,core_area_um2,3771.44
+lane_eco,die_area_um2,3808.41
+lane_eco,excepted_endpoints,0
+lane_eco,exceptions,2
+lane_eco,hold_slack_ns,0.006265
+lane_eco,period_ns,1.111
+lane_eco,power_mw,10.1378
+lane_eco,setup_slack_ns,0.033776
+lane_eco,synth_cells,12229
+lane_eco,timed_endpoints,10918
+lane_eco,wire_length_um,126978
 mcs,bench_copies_per_cycle_x100,800
 mcs,bench_cycles,7500
 mcs,bench_grant_rate_pct,100
 mcs,bench_head_to_grant_cycles,6
-mcs,cell_area_um2,27690.9
-mcs,core_area_um2,48339.3
-mcs,die_area_um2,49351.3
+mcs,cell_area_um2,10175.9
+mcs,core_area_um2,48398.1
+mcs,die_area_um2,49410.9
 mcs,excepted_endpoints,430
 mcs,exceptions,10
-mcs,hold_slack_ns,-0.052451
+mcs,hold_slack_ns,-0.086293
 mcs,max_delays_ns,1.111
 mcs,period_ns,1.111
-mcs,power_mw,127.61
-mcs,setup_slack_ns,-0.117017
-mcs,synth_cells,155766
-mcs,timed_endpoints,129828
-mcs,wire_length_um,1.68451e+06
+mcs,power_mw,51.6457
+mcs,setup_slack_ns,-0.235601
+mcs,synth_cells,66520
+mcs,timed_endpoints,45592
+mcs,wire_length_um,702525

@@ -13,8 +13,8 @@ gds = "build/mcs_eco/final.gds"
 [frozen]
 start = "build/mcs/repair.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO removes the gates of the old credit test and adds the new test and one flop on an existing clock leaf"
+except = ["full_cell_credit_reg", "g_lane[0].u_lane_96", "g_lane[1].u_lane_97", "g_lane[2].u_lane_98", "g_lane[3].u_lane_99", "g_lane[4].u_lane_100", "g_lane[5].u_lane_101", "g_lane[6].u_lane_102", "g_lane[7].u_lane_103"]
+reason = "the ECO removes the eight ties of the lanes' spare_in pins and adds the configuration bit as one flop on an existing clock leaf"
 
 # the ECO's share of the limits of both levels (the top carries the configuration bit and its wiring to the eight spare_in pins; the lanes take 160 of the 300 cells of both levels)
 [[goal]]
