@@ -449,6 +449,28 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      -
      - 42,223 (87%)
      - ``top-4.rst``
+   * - top-5
+     - ce17f12 (top), flows of 4c3535a to 3dd68a0, routed lane views of lane-5
+     - top from an empty build folder to GDS and a whole sign-off run (SIGNOFF FAIL; repair edit stopped, route kept)
+     - -235.6 (sign-off, SS)
+     - -81,969.8
+     - -86.3 ps at SS, -83.0 ps at FF (sign-off)
+     - none
+     - 0 after one router call (1 h 0 min 41 s on twelve threads)
+     - 73,334
+     - 10,176 (87% with the macros and lanes)
+     - ``top-5.rst``
+   * - eco-2
+     - ce17f12 with eco/, flows of d2f848c to 3dd68a0
+     - revision B's ECO on both routed levels to GDS; lane sign-off
+     - lane +33.8, top -235.8
+     - 
+     - lane +6.3 ps, top -86.5 ps
+     - none
+     - 0 at both levels
+     - lane 14,310, top 73,333
+     -
+     - ``eco-2.rst``
    * - eco-1
      - 7706ef3 with eco/rtl.patch, flow of 77fcfc9
      - lane: revision B's ECO routed to its final stage and views; top: trials on its tree and global route

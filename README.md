@@ -8,82 +8,64 @@ once for every copy. It is built in the ASAP7 kit at 900 MHz in two levels: the 
 its deficit bank is hardened once as `lane` (module `update_lane`) and placed eight times in the
 top level `mcs` (module `mcs_top`), with 12 SRAM macros in all.
 
-![the placed top of run top-3: the eight lanes and the SRAMs in orange (north row mirrored about X), the top's cells in blue by density, the head-state arrays at the west edge and the group table in the north row's middle column](runs/layout.png)
-
-## Targets and results
-
-The block is not signed off. The figures below come from the runs named, on the commits given in
-`runs/index.rst`. The hardened levels have not yet been routed to the end, so most sign-off
-figures are still those of the flat block (`route-6`), which could not be routed inside a
-session and led to the hierarchy. Timing is at SS (0.63 V, 100 C) with 5% OCV and 33 ps setup
-uncertainty.
-
-| target | specification | result | run |
-| --- | --- | --- | --- |
-| core clock | 900 MHz (1.111 ns) at SS, setup and hold at SS and FF | lane: +74.5 ps after placement, +36.3 ps setup and +10.0 ps hold after its tree, +4.9 ps setup and -44.1 ps hold on global-route parasitics after the bounded repair (lane-3; lane-1 read -110.4 and -35.0 ps there); top: -56.9 ps after placement on the arbitration loop (top-3), -61.1 ps with hold met after its tree (top-cts-1); flat block at sign-off -117.0 ps setup, -52.5 ps hold (route-6) | lane-3, lane-1, top-3, top-cts-1, route-6 |
-| fabric credit clock | 800 MHz, asynchronous | met at placement in the flat block (+399.8 ps) | place-5 |
-| west, east, north port budgets | 450, 560, 560 ps | in the SDC from the mean clock arrival; early sign-off of the top passes sdc, constrained and exceptions on its placed database | top-1 (early) |
-| head update to first grant | at most 7 cycles | 6 | bench `test=latency` |
-| grant rate, sustained workload | 100% | 100 | bench `test=workload` |
-| copy charges per cycle, credits at the full north rate with balances in debt | 8 (800 per 100 cycles) | 800 | bench `test=fanout` |
-| outline | 2:1, west to east, 52% starting utilization, die at most 49,411 um2 | 313.362 x 157.680 um (49,411.0 um2), fixed at RTL freeze; lane 68.472 x 55.620 um at 54.6% of its core at synthesis, top's own cells 51% of the area left by the lanes and SRAMs | top-3, lane-2 |
-| SLVT share | at most 25% of cells | lane 17.6% after placement, top 14.7% after placement, 16.0% over both levels with the lane counted eight times (check-targets on the placed top of top-1 and the lane's tree) | lane-2, top-3, top-1 |
-| cells | about 156,000 at synthesis | lane 12,727, top 66,520 with the lanes as black boxes, 168,336 in all | lane-2, top-3 |
-| scan | full scan, 8 chains on core_clk and 1 on fab_clk | one segment of 2,643 flops in each lane; chain i runs through lane i and 1,247 top flops, chain 8 through 554 fab_clk flops; the shift simulation passed through all nine chains on the stitched netlists of top-1 | lane-2, top-3, top-1 |
-| clock tree | clock-pin slew at most 60 ps at TT, macros about 40 ps ahead of their registers, 25 ps spread inside `elig_arb` | lane: 40.9 ps slew, bank 36.4 ps ahead with no hold buffer on its inputs; top: 43.1 ps slew, SRAMs 36 to 60 ps ahead, lanes' registers within -34.0 to +32.1 ps of the top's mean, `elig_arb` spread 71.8 ps | lane-1, top-cts-1 |
-| signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 over the lanes on M7 only | lane-1 |
-| static IR drop | within 2% per rail, 0.8% in a lane and 1.2% at the top | not analysed on the hardened levels; the flat block read 2.33% | route-6 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage (e399994) |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | signoff mutants (e399994) |
+![the routed top of run top-5: the eight lanes in two rows (north row mirrored about X), the centre band of the top's own cells, the head-state arrays at the west edge and the group table in the middle column](runs/top.png)
 
 ## Status
 
+The block is not signed off. The lane is routed and passes every sign-off check but mutants
+(SIGNOFF OPEN); the top is routed with no violation and passes DRC, LVS, routing and gate
+simulation, but misses setup, hold, slew, static drop and the `elig_arb` clock spread. `signoff/pending` lists every
+open item with its best figure. The figures below come from the runs named, on the flows of commits 4c3535a to 3dd68a0; `runs/index.rst` has one row per run.
+
+| target | specification | result | run |
+| --- | --- | --- | --- |
+| core clock, setup at SS | 900 MHz (1.111 ns), extracted wires, 5% OCV | lane +33.8 ps (sign-off); top -235.6 ps (sign-off; +80.7 ps at TT), inside `elig_arb`, and -28.6 ps at two `east_data` outputs | lane-5, top-5 |
+| hold at SS and FF | met in both modes | lane +6.3 ps (sign-off); top -86.3 ps at SS and -83.0 ps at FF on 92 and 259 endpoints, the worst on scan inputs (sign-off) | lane-5, top-5 |
+| fabric credit clock | 800 MHz, asynchronous | met at the top (no `fab_clk` endpoint among the misses) | top-5 |
+| head update to first grant | at most 7 cycles | 6 | bench `test=latency` |
+| grant rate, sustained workload | 100% | 100 | bench `test=workload` |
+| copy charges per cycle, credits at the full north rate, balances in debt | 8 (800 per 100 cycles) | 800 | bench `test=fanout` |
+| outline | die at most 49,411 um2 | 313.362 x 157.680 um (49,411.0 um2); lane 68.472 x 55.620 um | top-5, lane-5 |
+| cells | about 156,000 | lane 12,727 at synthesis and 14,306 routed; top 66,520 at synthesis with the lanes as black boxes, 73,334 routed (187,782 over both levels with the lane counted eight times) routed | lane-5, top-5 |
+| SLVT share | at most 25% of cells | lane 16.2%, top 14.8%; 15.7% over both levels (check-targets) (routed) | lane-5, top-5 |
+| clock-pin slew at TT | at most 60 ps | lane 47.4 ps, top 25.4 ps (sign-off) | lane-5, top-5 |
+| port-register skew | at most 55.6 ps on core_clk | lane 6.2 ps; top 70.7 ps at SS on two `elig_arb` registers (sign-off) | lane-5, top-5 |
+| `elig_arb` clock spread | at most 25 ps | 112.5 ps on extracted wires (check-targets), 57.4 ps after the top's tree on placement parasitics | top-5 |
+| routing, DRC | no violation, one router call | lane 0 in 10 min 6 s on eight threads; top 0 in 1 h 0 min 41 s on twelve threads (23.3 GB) | lane-5, top-5 |
+| DRC, LVS at sign-off | no class of error beyond a stock block's | lane and top pass | lane-5, top-5 |
+| static IR drop | lane 0.8%, top 1.2% | lane 0.61% on VDD and 0.56% on VSS; top 1.42% on VDD and 1.30% on VSS at the west SRAM `u_head_mc` | lane-5, top-5 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage, CI |
+| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30 and 16 of 20; lane 18 of 30 and 16 of 20 | signoff mutants (top-5, lane-5) |
+| scan | 8 chains on core_clk, 1 on fab_clk | one segment of 2,643 flops in each lane; chain i runs through lane i and 1,247 or 1,248 top flops, chain 8 through 554 fab_clk flops | lane-5, top-5 |
+| revision B ECO | at most 300 cells and 9 flops over both levels | lane: 8 cells added, 4 removed, 1 flop, routed with no violation, setup +33.8 ps and hold +6.3 ps; top: 7 added, the 8 ties of `spare_in` removed, 1 flop, routed with no violation; 111 cells added or removed and 9 flops over both levels (check-eco-count) | eco-2 |
+
 Closed:
 
-- The update lane is hardened (HR-3): it keeps no bank number and takes no parameter, and the
-  top decodes a valid per lane and appends the bank number to its flags. It has `spare_in` for
-  revision B (tied low at the top) and a scan segment of its own.
-- A class's round is held while any lane owes it an urgent refresh, so no word falls 64 rounds
-  behind its class (HR-4). A fanout-class counter takes its refill and a debit in one update, so
-  every class is refilled every 256 cycles (HR-5); the bench's `refill` run failed before that fix.
-- Copies with all balances in debt and credits at the full north rate reach 800 per 100 cycles
-  (HR-6).
-- The head-state arrays are written from registers one edge after the head-valid flag is set,
-  each unicast array with its own half-select register, after the top's placement showed the
-  port register's decode driving 192 mask pins through a chain of slew buffers.
-- The flow builds each level: synthesis (the lane as a black box at the top), floorplan, scan
-  swap, grid, global placement, scan stitching, placement, clock tree, global route, detailed
-  route, fill and GDS, and the lane's views (abstract and one Liberty model a corner, each in a
-  session of its own). Early sign-off of both levels passes on their placed databases.
+- The update lane is hardened (HR-3) and routed in one router call with no violation, and passes
+  sign-off's timing, electrical, clock, routing, DRC, LVS, drop and gate-simulation checks
+  (lane-5).
+- The top is routed in one router call with no violation (top-5), in an hour on twelve threads.
+- A class's round is held while any lane owes it a refresh 16 or more rounds late (HR-4), every
+  class is refilled every 256 cycles (HR-5), and copies reach 800 per 100 cycles with balances in
+  debt (HR-6).
+- The RTL of ce17f12 is frozen for the hierarchy (`runs/rtl-freeze.rst`).
+- Revision B's lane ECO is applied to the routed lane by script and routed with no violation.
 
 Open:
 
-- Routing of both levels. The lane's first route left 15,756 violations after the router's first
-  iteration, a third of them M2 end-of-line keep-outs, in line with the global router's use of
-  each layer (`runs/lane-1.rst`). Its placement now keeps a free site beside every cell and its
-  layer adjustments move a fifth of the M2 and M3 demand to M5 and M6 (run `lane-2`). A free site
-  beside every cell made the global route overflow (`lane-2`), and the next placement (`lane-3`,
-  density 0.62, routability-driven) routes globally with setup +4.9 ps after repair, but the
-  global-route stage crashed with signal 11 in every one of its six runs on the lane, on one
-  thread and on eight, in the router's layer lookup or in `write_db` (`runs/lane-3.rst`), so no
-  lane has been routed in detail since `lane-1`. The flat block never crashed there; the lane's
-  routing stops at M6, which is the difference left to test.
-- The top has been taken through its clock tree (`top-cts-1`: clock-pin slew 43.1 ps at TT, setup
-  -61.1 ps on the arbitration loop, hold met with 1,016 hold buffers against the flat block's
-  12,710), not yet through routing. Nothing of the hierarchy has been signed off; signoff/pending
-  lists each level's open checks.
-- The spread of clock arrival inside `elig_arb` is 71.8 ps after the top's tree, against 25 ps
-  (DR-10), and the arbitration loop is the worst setup path of the top.
-- The RTL changed after the freeze of 9a0233a (hardening, round hold, refill, head-state write),
-  each change with its reason in its commit, and is not frozen again yet.
-- In a lane busy with charges and urgent refreshes a multicast copy can wait hundreds of cycles
-  before its lane applies it: copies have no bounded wait in such a lane, which is a weakness of
-  the design. The reference model now bounds a copy's landing by proven round advances instead of
-  cycles (`doc/verification.rst`, Deficit bounds).
-- The lane clock taps at the top hit their target within -43 to +25 ps; the flat-timing script
-  of both levels is not yet run on routed levels.
-- The hand-off target (`make handoff-a`) has run only as a trial on copies of the tree-stage
-  databases of `top-cts-1` and `lane-3`. Revision B's layouts and release 1.0 are open.
+- Setup and hold of the routed top: -235.6 ps and -86.3 ps at SS on extracted wires. The repair
+  stage's edit session stopped in the resizer in five trials on the routed top, so the route stands
+  unrepaired (`runs/top-5.rst`). The same miss leaves 1,092 pins over the slew limit at SS.
+- The clock spread inside `elig_arb`: 112.5 ps on extracted wires against 25 ps (DR-10), after three
+  attempts, and port-register skew of 70.7 ps at SS on two of its registers.
+- Static drop at the top: 1.42% on VDD and 1.30% on VSS at the west SRAM `u_head_mc`, against 1.2%.
+- `core_rst_n` and `north_valid` meet logic at the top with no buffer at the pin.
+- Mutants of the lane: 18 of 30 caught (19 of 30 on revision B) against 85%.
+- The flat-timing script stops while reading the two levels' sign-off output (28 library warnings
+  and 2,202 drivers without parasitics), so no flat figure exists.
+- The top's `levels` check waits for a passing lane run.
+- Revision B's top sign-off (`signoff/mcs_eco.toml`), the hand-off of both revisions from routed
+  levels, a `make signoff` from an empty folder and release 1.0 are not done.
 
 ## Building and testing
 
@@ -91,22 +73,28 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants,goals` on the top and `--only
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
-with `signoff run --early`, the top against views of the lane's tree stage, and the floorplan and
-scan checks. A fresh clone of 45d165d passed it in 16 min 58 s with an empty HOME, beside two
-global-route runs; the commits after it change records, comments and the global-route stage, which
-CI does not run. Other targets:
+with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
+on its placed database, and the floorplan, scan and pin-order checks.
+
+`make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
+the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
+timing), then revision B (`make revb lane-eco mcs-eco`), its sign-off, the ECO's cell count and
+logic check, and the hand-off. It has not yet run end to end from an empty folder; the stage
+times of the runs are in their records.
 
 | target | what it does |
 | --- | --- |
-| `make lane-synth` ... `make lane-final`, `make mcs-synth` ... `make mcs-final` | flow stages of each level; each saves a database in `build/LEVEL/` and reruns only when the content of its inputs changes |
-| `make lane-views` | the lane's abstract and Liberty models, from `build/lane/final.odb` (or `LANE_VIEWS_STAGE=cts`) |
-| `make handoff-a`, `make handoff-b`, `make handoff` | the hand-off of revision A, B or both into `build/handoff/a` and `build/handoff/b` (Integration chapter, Hand-off files) |
-| `make pins`, `make check-pins` | the Pin order chapter from the top's database (`PINS_DB`), and its comparison with the database |
-| `make lane`, `make mcs` | a level to GDS; the top takes the lane's views and GDS |
+| `make lane`, `make mcs` | a level to GDS; the top takes the routed lane's views and GDS |
+| `make lane-synth` ... `make lane-final`, `make mcs-synth` ... `make mcs-final` | one flow stage; each saves a database in `build/LEVEL/` and reruns only when the content of its inputs changes |
+| `make lane-views` | the lane's abstract and Liberty models, from its tree stage (`views_cts`) and its final stage (`views`) |
+| `make revb`, `make lane-eco`, `make mcs-eco` | revision B: the patched RTL copy, and the ECO scripts on revision A's repaired databases |
+| `make check-eco-count`, `make check-eco-logic` | the ECO's cell and flop count over both levels, and its logic against the patched RTL |
+| `make handoff-a`, `make handoff-b`, `make handoff` | the hand-off of revision A, B or both into `build/handoff/` (Integration chapter) |
+| `make pins`, `make check-pins` | the Pin order chapter from the top's database, and its comparison with the database |
+| `make scan-sim`, `make reset-xcheck`, `make check-targets`, `make flat-timing` | the project's own scripts |
 | `tb/run_bench.sh [test ...]` | the testbench runs under Verilator |
-| `tests/reset_xcheck/run.sh` | the four-state reset check in Icarus |
 | `make layout` | pictures of the routed levels |
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the committed files.
@@ -116,7 +104,8 @@ CI does not run. Other targets:
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is
 signed off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, used where it lies. The
-detailed route preloads jemalloc (Debian's `libjemalloc2`), and `make` stops if it is missing.
+detailed route of each level preloads jemalloc (Debian's `libjemalloc2`), and `make` stops if it is
+missing.
 
 ## Contents
 
@@ -125,9 +114,10 @@ detailed route preloads jemalloc (Debian's `libjemalloc2`), and `make` stops if 
 | `doc/` | plan, interface, verification, design review, integration and the pin order |
 | `rtl/` | SystemVerilog, one module per file; `macros/` holds the behavioural models of the SRAM macros |
 | `model/`, `tb/` | reference model and self-checking testbench |
+| `eco/` | revision B's RTL, model and testbench changes as patches |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and the top's clock-domain crossings |
-| `flow/` | shared stage scripts and kit settings in `flow/lib`, each level's own in `flow/lane` and `flow/mcs` |
+| `flow/` | shared stage scripts and kit settings in `flow/lib`, each level's own in `flow/lane`, `flow/mcs`, `flow/lane_eco` and `flow/mcs_eco` |
 | `designs/` | the lane's design description for sign-off |
-| `signoff/` | sign-off configurations of both levels, the specification's locked limits and the pending list |
+| `signoff/` | sign-off configurations of both levels and both revisions, the specification's locked limits and the pending list |
 | `tests/` | the project's own checks and their cases |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, recorded sign-off figures and the layout pictures |
