@@ -147,7 +147,8 @@ package mcs_model_pkg;
     longint audit_unicast_bytes[NUM_UNICAST];
     longint audit_copy_bytes[NUM_UNICAST];
     longint audit_time[8];
-    int audit_quantum[8];
+    longint audit_quantum[NUM_UNICAST];
+    longint audit_banked[NUM_UNICAST];
 
     function new();
       now = 0;
@@ -170,11 +171,12 @@ package mcs_model_pkg;
         audit_grants[q] = 0;
         audit_unicast_bytes[q] = 0;
         audit_copy_bytes[q] = 0;
+        audit_quantum[q] = 0;
+        audit_banked[q] = 0;
       end
       for (int c = 0; c < 8; c++) begin
         class_grants[c] = 0;
         advance_possible_cycles[c] = 0;
-        audit_quantum[c] = 0;
         audit_time[c] = NEVER;
       end
       for (int f = 0; f < NUM_FANOUT_CLASSES; f++) token_charge[f] = 0;
@@ -339,6 +341,8 @@ package mcs_model_pkg;
         quantum[address] = int'(data[11:0]);
         quantum_time[address] = now;
         restart_landing(address, now + config_settle);
+        if (audit_active[address / 64])
+          audit_quantum[address] = max2(audit_quantum[address], quantum[address]);
       end else if (address >= 'h400 && address < 'h500) begin
         int g = address - 'h400;
         group_previous[g] = group_written[g] ? group_bitmap[g] : data;
@@ -683,11 +687,15 @@ package mcs_model_pkg;
       return 1'b1;
     endfunction
 
+    // a class with no unicast head cannot advance; the model holds a head from its transfer to
+    // its grant on the east port, longer than the arbiter does at both ends
     function void end_of_cycle();
       bit walking = (now - walk_time <= walk_last + charge_settle);
       for (int c = 0; c < 8; c++) begin
-        bit blocked = 1'b0;
-        if (!walking)
+        bit blocked = 1'b1;
+        for (int d = 0; d < 64 && blocked; d++)
+          if (head_valid[c * 64 + d]) blocked = 1'b0;
+        if (!walking && !blocked)
           for (int d = 0; d < 64 && !blocked; d++)
             if (surely_waiting_in_credit(c * 64 + d)) blocked = 1'b1;
         if (!blocked) begin
@@ -706,20 +714,21 @@ package mcs_model_pkg;
     // round audit: a reference queue (cells of one quantum, head back within a few cycles of
     // its grant, ample credit, no multicast copies) is granted exactly once between two advances
     // of its class, so the advances since the audit began are at most one more than the grants
-    // of any reference, and no queue of the class can have spent more than one quantum beyond
-    // that many quanta on its own grants and on the copies granted since then that have landed
+    // of any reference. No queue of the class can then have spent, on its own grants and on the
+    // copies granted since then that have landed, more than its deficit at the start and that
+    // many of its quanta (the largest it has had since the start)
 
     function void audit_start(int c, int references[$]);
       audit_active[c] = 1'b1;
       audit_time[c] = now;
-      audit_quantum[c] = 0;
       for (int d = 0; d < 64; d++) begin
         int q = c * 64 + d;
         audit_reference[q] = 1'b0;
         audit_grants[q] = 0;
         audit_unicast_bytes[q] = 0;
         audit_copy_bytes[q] = 0;
-        if (quantum[q] > audit_quantum[c]) audit_quantum[c] = quantum[q];
+        audit_quantum[q] = quantum_upper(q);
+        audit_banked[q] = deficit_own_upper[q];
       end
       foreach (references[i]) audit_reference[references[i]] = 1'b1;
     endfunction
@@ -741,7 +750,7 @@ package mcs_model_pkg;
       int c = q / 64;
       longint rounds = audit_rounds(c);
       longint spent = audit_unicast_bytes[q] + audit_copy_bytes[q];
-      longint allowed = (rounds + 1) * audit_quantum[c] - 1;
+      longint allowed = audit_banked[q] + rounds * audit_quantum[q] - 1;
       if (rounds > 0 && spent > allowed)
         fail($sformatf("unicast queue %0d granted after spending %0d bytes in at most %0d rounds (bound %0d)",
                        q, spent, rounds, allowed));
