@@ -1083,6 +1083,66 @@ module mcs_tb;
         bench_fail($sformatf("queue %0d granted %0d times on one credit of %0d bytes, %0d cells expected",
                              unicast(d, 6), model.grants_of[unicast(d, 6)], 256 * expected, expected));
     end
+    deactivate_all();
+    wait_cycles(100);
+
+    // a balance credited past its top end saturates there and stays positive. The second credit,
+    // taken in an update of its own, would take the balance 744 bytes past 2^23 - 1.
+    begin
+      int topped = unicast(24, 3);
+      send_credit(topped, 'h7ffeff);
+      drain_west(100);
+      wait_cycles(40);
+      send_credit(topped, 1000);
+      drain_west(100);
+      wait_cycles(40);
+      activate(topped, 256, 256);
+      expect_grant(topped, 300, "balance credited past its top end");
+      qm_active[topped] = 1'b0;
+    end
+
+    pending_sums_busy_lane();
+  endtask
+
+  // Pending sums held in a busy lane. The lane 0 queues of destinations 16, 32, 48 and 56 of
+  // every class keep lane 0 busy with the charges of 1-byte cells, while the destination 8
+  // queue of each class, with credit and no head, takes two more credits whose amounts differ
+  // from class to class. Their sums wait for a slot, since those queues pass their credit test.
+  // Each total is one byte past a whole number of cells, and must be spent to the cell.
+  task automatic pending_sums_busy_lane();
+    int busy[$];
+    longint earlier[8];
+    for (int c = 0; c < 8; c++) begin
+      set_quantum(unicast(8, c), 4095);
+      send_credit(unicast(8, c), 211);
+      for (int d = 16; d < 64; d += 16) busy.push_back(unicast(d, c));
+      busy.push_back(unicast(56, c));
+    end
+    foreach (busy[i]) send_credit(busy[i], 100000);
+    drain_west(200);
+    wait_cycles(50);
+    foreach (busy[i]) activate(busy[i], 1, 1);
+    wait_cycles(200);
+    for (int c = 0; c < 8; c++) send_credit(unicast(8, c), 512 * (c + 2) + 3);
+    for (int c = 7; c >= 0; c--) send_credit(unicast(8, c), 512 * (c + 2) + 43);
+    drain_west(100);
+    wait_cycles(50);
+    deactivate_all();
+    wait_cycles(200);
+
+    for (int c = 0; c < 8; c++) begin
+      earlier[c] = model.grants_of[unicast(8, c)];
+      activate(unicast(8, c), 256, 256);
+    end
+    wait_cycles(800);
+    deactivate_all();
+    for (int c = 0; c < 8; c++) begin
+      longint expected = 4 * c + 10;
+      longint got = model.grants_of[unicast(8, c)] - earlier[c];
+      if (got != expected)
+        bench_fail($sformatf("queue %0d granted %0d cells on credits held in a busy lane, %0d expected",
+                             unicast(8, c), got, expected));
+    end
   endtask
 
   function automatic longint free_grants_range(int first, int count);
