@@ -1505,13 +1505,26 @@ module mcs_tb;
   // beyond a quantum, and charges in flight across round advances
 
   task automatic test_debt();
+    longint class_medians[8];
     int starved = unicast(10, 3);
     int waiting = unicast(11, 3);
     int idle = unicast(12, 3);
     int references[$];
     int indebted = unicast(2, 5);
+    int shortened = unicast(62, 7);
     logic [63:0] group = '0;
     power_up();
+
+    // every deficit is 0 after core reset, so a class 7 queue cut to a quantum of one byte
+    // before its class has any head needs an advance for its first 256-byte cell and 256 more
+    // for its second, which the model's deficit bound checks
+    set_quantum(shortened, 1);
+    send_credit(shortened, 512);
+    drain_west(100);
+    wait_cycles(20);
+    activate(shortened, 256, 256);
+    expect_grant(shortened, 300, "class 7 queue on a quantum of one byte after core reset");
+    qm_active[shortened] = 1'b0;
 
     qm_length_min[starved] = 64;
     qm_length_max[starved] = 64;
@@ -1572,39 +1585,22 @@ module mcs_tb;
              model.grants_of[512 + 40] + model.grants_of[512 + 41]);
     model.audit_stop(5);
 
-    // class 1 on a quantum of 64 bytes: 16 reference queues of 64-byte cells, two in each lane,
-    // and one queue in each lane with 256-byte cells, which is in debt for three rounds after
-    // each grant and must not be granted sooner
+    // classes 1 and 6 on small quanta, each under the round audit for more than 64 rounds
     deactivate_all();
     wait_cycles(200);
-    references.delete();
-    for (int d = 0; d < 64; d++) set_quantum(unicast(d, 1), 64);
-    for (int d = 0; d < 16; d++) begin
-      references.push_back(unicast(d, 1));
-      send_credit(unicast(d, 1), 500000);
-    end
-    for (int d = 48; d < 56; d++) send_credit(unicast(d, 1), 500000);
-    hold_grants();
-    foreach (references[i]) activate(references[i], 64, 64);
-    for (int d = 48; d < 56; d++) activate(unicast(d, 1), 256, 256);
-    release_grants();
-    wait_cycles(300);
-    model.audit_start(1, references);
-    wait_cycles(3000);
-    model.audit_references(1);
-    $display("class 1 audit: %0d rounds at most, queues in debt granted %0d times",
-             model.audit_rounds(1), free_grants_range(unicast(48, 1), 8));
-    model.audit_stop(1);
-    for (int d = 0; d < 64; d++) set_quantum(unicast(d, 1), 256);
+    small_quantum_audit(1);
+    small_quantum_audit(6);
 
     // deep debt in every queue: eight queues of each class at a time, one in each lane, with a
     // quantum of 64 bytes and 256-byte cells, so that a queue needs about four advances after
     // each grant. Queues alike take like shares of their class. The shares are not exact,
     // because a word refreshed after more than three advances gets only three quanta, and a
     // lane refreshes its lowest words first, so each queue is held to within a factor of 1.5
-    // and two cells of the class median.
+    // and two cells of the class median. The classes are alike as well, so the medians of each
+    // class, added over the steps, are held to within a factor of 1.25 of the middle class.
     deactivate_all();
     wait_cycles(300);
+    for (int c = 0; c < 8; c++) class_medians[c] = 0;
     for (int step = 0; step < 8; step++) begin
       longint earlier[8][8];
       for (int c = 0; c < 8; c++)
@@ -1632,6 +1628,7 @@ module mcs_tb;
         if (counts.size() == 0) continue;
         counts.sort();
         median = counts[counts.size() / 2];
+        class_medians[c] += median;
         for (int k = 0; k < 8; k++) begin
           int q = unicast(8 * step + k, c);
           longint got = model.grants_of[q] - earlier[c][k];
@@ -1644,6 +1641,49 @@ module mcs_tb;
       deactivate_all();
       wait_cycles(200);
     end
+    begin
+      longint sorted[8] = class_medians;
+      longint middle;
+      sorted.sort();
+      middle = sorted[4];
+      $display("class medians added over the steps in debt: %0d %0d %0d %0d %0d %0d %0d %0d", class_medians[0],
+               class_medians[1], class_medians[2], class_medians[3], class_medians[4], class_medians[5],
+               class_medians[6], class_medians[7]);
+      for (int c = 0; c < 8; c++)
+        if (4 * class_medians[c] > 5 * middle || 5 * class_medians[c] < 4 * middle)
+          bench_fail($sformatf("class %0d: medians in debt add up to %0d grants, %0d in the middle class",
+                               c, class_medians[c], middle));
+    end
+  endtask
+
+  // 16 reference queues of 64-byte cells on a quantum of 64 bytes, two in each lane, one queue in
+  // each lane with 256-byte cells, which is in debt for three rounds after each grant and must
+  // not be granted sooner, and one in each lane with 128-byte cells on a quantum of 128. The
+  // quanta are written right after the global control write that holds grants, so that the
+  // first of them reach the lanes during its recompute walk.
+  task automatic small_quantum_audit(int c);
+    int references[$];
+    hold_grants();
+    for (int d = 0; d < 64; d++) set_quantum(unicast(d, c), (d < 56) ? 64 : 128);
+    for (int d = 0; d < 16; d++) begin
+      references.push_back(unicast(d, c));
+      send_credit(unicast(d, c), 500000);
+    end
+    for (int d = 48; d < 64; d++) send_credit(unicast(d, c), 500000);
+    foreach (references[i]) activate(references[i], 64, 64);
+    for (int d = 48; d < 56; d++) activate(unicast(d, c), 256, 256);
+    for (int d = 56; d < 64; d++) activate(unicast(d, c), 128, 128);
+    release_grants();
+    wait_cycles(300);
+    model.audit_start(c, references);
+    wait_cycles(3000);
+    model.audit_references(c);
+    $display("class %0d audit: %0d rounds at most, queues in debt granted %0d times, on a quantum of 128 %0d times",
+             c, model.audit_rounds(c), free_grants_range(unicast(48, c), 8), free_grants_range(unicast(56, c), 8));
+    model.audit_stop(c);
+    deactivate_all();
+    wait_cycles(200);
+    for (int d = 0; d < 64; d++) set_quantum(unicast(d, c), 256);
   endtask
 
   // every queue once: exact credit on each unicast queue beside neighbours without credit,
