@@ -2180,6 +2180,9 @@ module mcs_tb;
   task automatic test_rounds();
     int queues[$];
     longint earlier[512];
+    longint class_counts[$];
+    longint class_got[8];
+    longint class_median;
     logic [63:0] lane_group = '0;
     power_up();
     plenty_of_tokens();
@@ -2213,6 +2216,9 @@ module mcs_tb;
       end
       counts.sort();
       median = counts[counts.size() / 2];
+      class_got[c] = 0;
+      foreach (counts[i]) class_got[c] += counts[i];
+      class_counts.push_back(class_got[c]);
       $display("class %0d lane 0 grants:%s", c, line);
       for (int d = 0; d < 64; d += 8) begin
         longint got = model.grants_of[unicast(d, c)] - earlier[unicast(d, c)];
@@ -2221,6 +2227,14 @@ module mcs_tb;
                                unicast(d, c), got, median, line));
       end
     end
+
+    // the classes are alike too, and of equal weight, so each takes a like share of the grants
+    class_counts.sort();
+    class_median = class_counts[4];
+    for (int c = 0; c < 8; c++)
+      if (2 * class_got[c] > 3 * class_median + 4 || 3 * class_got[c] < 2 * class_median - 6)
+        bench_fail($sformatf("class %0d got %0d grants of its lane 0 queues, median of the classes %0d",
+                             c, class_got[c], class_median));
   endtask
 
 endmodule
