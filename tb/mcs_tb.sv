@@ -215,7 +215,7 @@ module mcs_tb;
       "debt":     return 40000.0;
       "shares":   return 20000.0;
       "sweep":    return 20000.0;
-      "latency":  return 20000.0;
+      "latency":  return 30000.0;
       "tokens":   return 40000.0;
       "refill":   return 40000.0;
       "rounds":   return 30000.0;
@@ -918,6 +918,47 @@ module mcs_tb;
             bench_fail($sformatf("queue %0d with its head waiting not granted within 300 cycles of a credit for its cell %0d",
                                  unicast(d, c), turn + 1));
       end
+
+    classes_alike(3, 4);
+    classes_alike(2, 4);
+  endtask
+
+  // Two classes set up alike, each on a quantum of 64 bytes with two queues of 64-byte cells
+  // (destinations 0 and 9) and one of 256-byte cells (destination 1), and nothing else in the
+  // block. The two classes take turns in arbitration and their rounds follow the same rules, so
+  // each queue must take a like share of what its twin in the other class takes, within a
+  // factor of 1.25.
+  task automatic classes_alike(int first, int second);
+    int destinations[3] = '{0, 9, 1};
+    int lengths[3] = '{64, 64, 256};
+    int classes[2];
+    longint earlier[2][3];
+    classes[0] = first;
+    classes[1] = second;
+    foreach (classes[k])
+      foreach (destinations[i]) begin
+        set_quantum(unicast(destinations[i], classes[k]), 64);
+        send_credit(unicast(destinations[i], classes[k]), 1000000);
+      end
+    drain_west(200);
+    wait_cycles(50);
+    foreach (classes[k])
+      foreach (destinations[i]) activate(unicast(destinations[i], classes[k]), lengths[i], lengths[i]);
+    wait_cycles(200);
+    foreach (classes[k])
+      foreach (destinations[i]) earlier[k][i] = model.grants_of[unicast(destinations[i], classes[k])];
+    wait_cycles(3000);
+    foreach (destinations[i]) begin
+      longint got[2];
+      foreach (classes[k]) got[k] = model.grants_of[unicast(destinations[i], classes[k])] - earlier[k][i];
+      $display("destination %0d of classes %0d and %0d: %0d and %0d grants", destinations[i], first, second,
+               got[0], got[1]);
+      if (4 * got[0] > 5 * got[1] || 4 * got[1] > 5 * got[0])
+        bench_fail($sformatf("destination %0d of classes %0d and %0d, set up alike, got %0d and %0d grants",
+                             destinations[i], first, second, got[0], got[1]));
+    end
+    deactivate_all();
+    wait_cycles(100);
   endtask
 
   // core reset alone, twice, in mid-traffic
