@@ -1,5 +1,5 @@
 diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
-index 3c35852..0b8309b 100644
+index adb77d9..4bb807d 100644
 --- a/tb/mcs_tb.sv
 +++ b/tb/mcs_tb.sv
 @@ -65,6 +65,9 @@ module mcs_tb;
@@ -217,7 +217,7 @@ index 3c35852..0b8309b 100644
          while (pending && waited < 300) begin
            @(posedge core_clk);
            waited++;
-@@ -953,6 +1029,17 @@ module mcs_tb;
+@@ -994,6 +1070,17 @@ module mcs_tb;
        qm_length_max[dropped] = 64;
        first_after_reset = probe;
  
@@ -235,7 +235,7 @@ index 3c35852..0b8309b 100644
        // the last configuration write before the reset moves multicast queue 0 to a fanout class
        // without tokens, and the reset must give the queue its own class back
        set_fanout(30, 0, 0);
-@@ -993,6 +1080,8 @@ module mcs_tb;
+@@ -1034,6 +1121,8 @@ module mcs_tb;
        wait_cycles(500);
        if (model.grants_of[dropped] != 0)
          bench_fail("queue credited only during core reset was granted");
@@ -244,7 +244,7 @@ index 3c35852..0b8309b 100644
        send_credit(dropped, 64);
        expect_grant(dropped, 400, "credit after reset settles");
  
-@@ -1011,6 +1100,9 @@ module mcs_tb;
+@@ -1052,6 +1141,9 @@ module mcs_tb;
    task automatic test_fab_reset();
      int free_queues[$];
      power_up();
@@ -254,7 +254,7 @@ index 3c35852..0b8309b 100644
      hold_grants();
      for (int k = 0; k < 32; k++) begin
        int q = unicast((2 * k + 1) % 64, k % 4);
-@@ -1035,6 +1127,13 @@ module mcs_tb;
+@@ -1076,6 +1168,13 @@ module mcs_tb;
        qm_length_max[early] = 100;
        qm_length_min[third] = 100;
        qm_length_max[third] = 100;
@@ -268,15 +268,33 @@ index 3c35852..0b8309b 100644
        announce(early);
        announce(third);
        wait_cycles(20);
-@@ -1083,6 +1182,7 @@ module mcs_tb;
-         bench_fail($sformatf("queue %0d granted %0d times on one credit of %0d bytes, %0d cells expected",
-                              unicast(d, 6), model.grants_of[unicast(d, 6)], 256 * expected, expected));
+@@ -1143,13 +1242,15 @@ module mcs_tb;
      end
+ 
+     pending_sums_busy_lane();
 +    check_sentinels();
    endtask
  
-   function automatic longint free_grants_range(int first, int count);
-@@ -1107,6 +1207,9 @@ module mcs_tb;
+   // Pending sums held in a busy lane. The lane 0 queues of destinations 16, 32, 48 and 56 of
+   // every class keep lane 0 busy with the charges of 1-byte cells, while the destination 8
+   // queue of each class, with credit and no head, takes two more credits whose amounts differ
+   // from class to class. Their sums wait for a slot, since those queues pass their credit test.
+-  // Each total is one byte past a whole number of cells, and must be spent to the cell.
++  // Each total is one byte past a whole number of cells, and must be spent to the cell. Under the
++  // full-cell credit bit the last byte pays no cell.
+   task automatic pending_sums_busy_lane();
+     int busy[$];
+     longint earlier[8];
+@@ -1178,7 +1279,7 @@ module mcs_tb;
+     wait_cycles(800);
+     deactivate_all();
+     for (int c = 0; c < 8; c++) begin
+-      longint expected = 4 * c + 10;
++      longint expected = full_cell_credit ? 4 * c + 9 : 4 * c + 10;
+       longint got = model.grants_of[unicast(8, c)] - earlier[c];
+       if (got != expected)
+         bench_fail($sformatf("queue %0d granted %0d cells on credits held in a busy lane, %0d expected",
+@@ -1208,6 +1309,9 @@ module mcs_tb;
      longint multicast_mark;
      int idle_queue = unicast(63, 2);
      power_up();
@@ -286,7 +304,7 @@ index 3c35852..0b8309b 100644
      plenty_of_tokens();
      for (int g = 0; g < 4; g++) set_group(g, spread_group(g * 3, 5));
      hold_grants();
-@@ -1192,7 +1295,7 @@ module mcs_tb;
+@@ -1293,7 +1397,7 @@ module mcs_tb;
          int q = unicast_queues[i];
          longint rounds = (256 + model.quantum[q] - 1) / model.quantum[q] + 1;
          if (q / 64 == c && model.grants_of[q] == walk_start[q] && model.copy_bytes_lower[q] == 0
@@ -295,7 +313,7 @@ index 3c35852..0b8309b 100644
            bench_fail($sformatf("queue %0d (quantum %0d) not granted after the recompute walk while class %0d spent %0d bytes, more than %0d rounds",
                                 q, model.quantum[q], c, spent, rounds));
        end
-@@ -1245,6 +1348,7 @@ module mcs_tb;
+@@ -1346,6 +1450,7 @@ module mcs_tb;
      wait_cycles(400);
      if (model.grants_of[512 + 24] == mark || model.grants_of[512 + 63] == multicast_mark)
        bench_fail("multicast queue 24 or 63 not granted after its fanout class was refilled");
@@ -303,8 +321,8 @@ index 3c35852..0b8309b 100644
    endtask
  
    // class shares against weights
-@@ -2123,4 +2227,166 @@ module mcs_tb;
-     end
+@@ -2278,4 +2383,166 @@ module mcs_tb;
+                              c, class_got[c], class_median));
    endtask
  
 +  // the credit test at balances about one cell, with the full-cell credit bit clear, set and clear
@@ -470,18 +488,3 @@ index 3c35852..0b8309b 100644
 +  endtask
 +
  endmodule
-diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index 52d87d0..2d724d1 100755
---- a/tb/run_bench.sh
-+++ b/tb/run_bench.sh
-@@ -5,7 +5,9 @@ cd "$(dirname "$0")/.."
- 
- tests=("$@")
- if [ ${#tests[@]} -eq 0 ]; then
--  tests=(workload fanout latency core_reset fab_reset config shares debt tokens refill rounds sweep)
-+  tests=(workload fanout latency core_reset fab_reset config shares debt tokens refill rounds sweep
-+         full_cell_rule full_cell_walk full_cell_workload full_cell_fanout full_cell_latency full_cell_core_reset
-+         full_cell_fab_reset full_cell_config)
- fi
- 
- out=build/tb
