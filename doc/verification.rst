@@ -100,10 +100,13 @@ Deficit bounds
 Round advances are not visible at the ports. The model keeps for each unicast queue a lower bound
 of its deficit, which rises only when a grant proves that the deficit was positive, and upper
 bounds, which take one quantum (limited to one quantum in all) in every cycle in which its class
-could have advanced. A class could have advanced unless one of its queues surely held it back:
-a queue with a valid head for at least 6 cycles, no grant in the last 24 cycles, a lower credit
-bound above zero and a lower deficit bound above zero. This check is sound but weak, because most
-cycles allow an advance.
+could have advanced. A class cannot advance while none of its unicast queues has a head, and the
+model holds a head from its transfer to its grant on the east port, which is longer than the
+arbiter holds it. Otherwise a class could have advanced unless one of its queues surely held it
+back: a queue with a valid head for at least 6 cycles, no grant in the last 24 cycles, a lower
+credit bound above zero and a lower deficit bound above zero. This check is sound but weak,
+because most cycles allow an advance. The upper bounds of a class that has had no head since
+core reset stay at 0, as its deficits do.
 
 A multicast copy is charged to the deficit's upper bound at its grant. The copy counts against
 the round of its grant, so the bound, which adds the quanta after the charge, is at least what
@@ -137,7 +140,9 @@ and no multicast copies. A reference queue is granted exactly once between two a
 class, so the advances since the audit began number at most one more than the grants of any
 reference queue (R). At each unicast grant of another queue of the class, the bytes it has spent
 since the audit began, on its own grants and on the multicast copies granted since then that are
-known to have landed, must be less than (R + 1) quanta. The reference queues' grant counts differ by at most two. The argument
+known to have landed, must be less than its deficit at the start (the model's upper bound) plus R
+of its own quanta, the largest it has had since the start. The reference queues' grant counts
+differ by at most two. The argument
 needs at least twice as many reference queues as there are grants in one queue's turnaround, so
 that no advance can find every reference queue between its grant and its next head.
 
@@ -231,6 +236,10 @@ Each run is one entry of the bench's plusargs and is named after it.
        one of each class at a time, takes two 256-byte cells, each announced before a credit of
        exactly one cell arrives. The second cell needs a round advance that only the queue's
        waiting head can ask for, and each cell must be granted within 300 cycles of its credit.
+       Last, two pairs of classes set up alike (3 and 4, then 2 and 4), each class on a quantum of
+       64 bytes with queues of 64-byte cells on destinations 0 and 9 and one of 256-byte cells on
+       destination 1, and nothing else in the block, for 3,000 cycles. Each queue must take a like
+       share of what its twin in the other class takes (see Readings).
    * - ``test=core_reset``
      - Core reset asserted twice between ``core_clk`` edges in mid-traffic, with beats offered.
        ``west_ready`` must be low 20 ps after ``core_rst_n`` falls and at every edge while it is
@@ -247,7 +256,15 @@ Each run is one entry of the bench's plusargs and is named after it.
        edges after release are dropped, the credit on the third is applied, and once the credits
        stop every queue spends exactly what it was sent (DR-6). Then one class 6 queue in each
        lane takes a single credit of 16 or 32 KB plus one to eight cells, so that its pending sum
-       has bit 14 or 15 set, and must be granted exactly that many 256-byte cells.
+       has bit 14 or 15 set, and must be granted exactly that many 256-byte cells. A class 3 queue
+       of lane 0 then takes a credit of 8,388,351 bytes and, in an update of its own, one of 1,000
+       bytes, which takes its balance past 2^23 - 1, and must be granted on the saturated balance.
+       Last, pending sums held in a busy lane: 32 queues of lane 0 (destinations 16, 32, 48 and 56
+       of every class) keep it busy with the charges of 1-byte cells, while the destination 8 queue
+       of each class, which passes its credit test and has no head, takes two credits whose amounts
+       differ from class to class, the second round of credits in the reverse class order. Once the
+       lane is quiet, each must be granted exactly the 256-byte cells that its total pays, which is
+       one byte past a whole number of cells.
    * - ``test=config``
      - Quantum, class weight, group table, fanout class, refill and limit writes during traffic.
        A multicast queue moved to an empty fanout class stops after one refill period and resumes
@@ -278,13 +295,19 @@ Each run is one entry of the bench's plusargs and is named after it.
        with deficit and no credit and an idle queue with deficit (second review). Class 5: 16
        reference queues and one queue that two multicast queues charge twice a round, under the
        round audit for 4,000 cycles (DR-3, and DR-4 through the reference counts, since every
-       round ends with a charge in flight). Class 1 on a quantum of 64 bytes: 16 reference queues
-       of 64-byte cells and one queue of 256-byte cells in each lane, which is in debt for three
-       rounds after each grant, under the round audit for 3,000 cycles. Then every unicast queue
-       in deep debt: in 8 steps,
-       eight queues of each class (destinations ``8s`` to ``8s + 7``) take 256-byte cells on a
-       quantum of 64 bytes for 1,200 cycles, and each must get a like share of its class (see
-       Readings).
+       round ends with a charge in flight). Classes 1 and then 6 on a quantum of 64 bytes, each
+       under the round audit for 3,000 cycles, about 86 rounds, so that the class round passes 32
+       and wraps: 16 reference queues of 64-byte cells, one queue of 256-byte cells in each lane,
+       which is in debt for three rounds after each grant, and one queue of 128-byte cells on a
+       quantum of 128 in each lane. The quanta are written right after the global control write
+       that holds grants, so the first of them reach the lanes during its recompute walk. Then
+       every unicast queue in deep debt: in 8 steps, eight queues of each class (destinations
+       ``8s`` to ``8s + 7``) take 256-byte cells on a quantum of 64 bytes for 1,200 cycles, and
+       each must get a like share of its class. The medians of the steps, added for each class,
+       must be like too (see Readings). The run starts with a class 7 queue whose quantum is cut
+       to one byte before its class has had a head since core reset. Its deficit is then 0, so
+       its second 256-byte cell needs 256 advances after its first, which the model's deficit
+       bound checks.
    * - ``test=tokens``
      - One fanout class shared by two multicast queues of two classes, first with refill 2,559
        and limit 8,192, then refill 30,133 and limit 6,746, against the window bounds. Unicast
@@ -312,7 +335,8 @@ Each run is one entry of the bench's plusargs and is named after it.
        the lane's charges leave few slots for refreshes. For the first 1,500 cycles a multicast
        queue of each class copies to the eight lane 0 queues of its class. The queues of a class
        are alike, and over 5,000 cycles each must take a like share of it (see Readings), so that
-       a word which falls 64 rounds behind and loses its catch-up would fall short.
+       a word which falls 64 rounds behind and loses its catch-up would fall short. The classes,
+       of equal weight, are alike too, and each must take a like share of the lane's grants.
    * - ``test=sweep``
      - Every queue once. Of the unicast queues outside destination 63, every second one gets
        credit for exactly two 100-byte cells and must be granted exactly twice, and its neighbours
@@ -425,6 +449,14 @@ The specification leaves these points open. The testbench takes the reading give
        the median plus two cells. The shares are not exact, because a word refreshed after more
        than three advances gets only three quanta, and a lane refreshes its lowest words first.
        Queues with multicast debt are left out.
+   * - How evenly do classes alike and of equal weight share the grants?
+     - In ``test=rounds`` each class's total is held to the same bounds as a queue, around the
+       median class. In ``test=debt`` the medians of the deep-debt steps, added for each class,
+       are within a factor of 1.25 of the middle class (the fifth of eight). In the pairs of
+       ``test=latency`` each queue's grants are within a factor of 1.25 of its twin's. A class's
+       number decides only its place in the refresh order of a lane and in the arbitration
+       order, which moves the totals by a few percent in these runs (96 and 97 grants, 86 and
+       86, and class medians of 88 to 95 against a middle class of 92 on RTL ce17f12).
 
 Surviving mutants
 -----------------
@@ -469,6 +501,76 @@ change what the ports show only within the tolerances, and they remain open.
    * - ``class_round_robin`` of class 4, reset of the last winner lost
      - Core reset does not clear the round-robin pointers in the interface chapter's list, so a
        pointer kept across a reset is no fault at the ports.
+
+Lane mutants
+~~~~~~~~~~~~
+
+The lane's own draw (``signoff/lane.toml``) mutates the update lane module, so every lane of the
+top's bench carries the mutant. On RTL ce17f12 with the bench of commit 2386a4a it caught 18 of
+30 mutants and 16 of 20 in control logic. The tests below raise it to 27 of 30 and 19 of 20. The
+top's draw catches 28 of 30 and 16 of 20 before and after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - mutant
+     - caught by
+   * - ``credit_pending``, the write decode of word 57 (class 7, index 1) with bit 3 stuck at 1,
+       so that the sums of word 49 (class 6) are written into it
+     - the pending sums of ``test=fab_reset``: 34 cells against 38
+   * - ``credit_pending``, the clock gate of word 33 with its latch inverted
+     - the pending sums of ``test=fab_reset``: 10 cells against 26
+   * - ``deficit_update``, bit 17 of the saturation sum of the credit balance inverted
+     - the saturated balance of ``test=fab_reset``, never granted
+   * - ``update_lane``, bit 5 of class 6's round stuck at 0 in the round of updates without a
+       charge
+     - the class 6 audit of ``test=debt``: 4,096 bytes spent in at most 62 rounds, bound 4,031
+   * - ``update_lane``, bit 6 of the quantum in the compute stage stuck at 1
+     - the round audits of ``test=debt`` and ``test=sweep``, which now bound a queue by its own
+       quantum
+   * - ``update_lane``, the advance term of class 1's round inverted in updates without a charge
+     - the class medians of ``test=debt``: 123 against a middle class of 93
+   * - ``update_lane``, class 2's sweep without its advance and waiting terms
+     - the pair of classes 2 and 4 of ``test=latency``: 96 and 72 grants
+   * - ``update_lane``, bit 3 of the registered advances stuck at 0, so that class 3's charges
+       arriving in the cycle after an advance count against the new round
+     - the pair of classes 3 and 4 of ``test=latency``: 122 and 50 grants
+   * - ``update_lane``, bit 8 of the deficit written by initialization inverted
+     - the class 7 queue on a quantum of one byte at the start of ``test=debt``, granted on a
+       deficit of at most -246
+   * - ``update_lane``, walk slots taken while a quantum write waits (control)
+     - the class 1 audit of ``test=debt``: a reference queue that kept its quantum of 256
+   * - ``update_lane``, late refreshes never ahead of charges (control)
+     - the class shares of ``test=rounds``: 785 grants against a median class of 200
+   * - ``update_lane``, class 1's sweep stuck at 1 (control)
+     - the class medians of ``test=debt``: 120 against a middle class of 82
+
+These survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why the runs do not show it
+   * - ``charge_queue``, the queued words marking slot 6's word in place of slot 2's
+     - A charge held in slot 2 does not block an urgent refresh of its word, so the refresh can
+       overtake it, and the late word no longer keeps charges first. Each such event lowers the
+       word's deficit by at most the charge, and it needs a lane busy with charges and late
+       refreshes at once. ``test=rounds`` moves by at most two grants a queue.
+   * - ``update_lane``, class 1's refresh age counting cycles in place of advances
+     - Class 1's refreshes become late at whichever advance finds the count at 15, so its
+       round is held at other times. Only the timing of the holds changes: the class medians of
+       ``test=debt`` reach 1.09 times the middle class.
+   * - ``update_lane``, class 1's refresh waiting stuck at 1
+     - The age is never cleared, so class 1 sweeps every 15 advances even when its refreshes
+       keep up, and its round is held while the lanes serve them. Only the timing of the holds
+       changes: the class medians of ``test=debt`` reach 1.13 times the middle class.
+   * - ``credit_pending``, no credit taken in an update of its own (control)
+     - A credit of a queue that passes its credit test waits for the next charge, copy, refresh
+       or walk of its word, which takes the pending sum with it. The balance already passes, so
+       the flags do not change, and both sums saturate at the same end.
 
 Revision B
 ----------
@@ -531,7 +633,8 @@ be granted. Their figures print with the prefix ``full_cell_``.
    * - ``test=full_cell_fab_reset``
      - ``test=fab_reset`` with eight sentinels. Both reset probes hold 156 bytes first, so that only
        the probe credit completes a cell. The queues paid one 200-byte credit per cell need two
-       credits for their first grant and keep 200 bytes when the credits stop.
+       credits for their first grant and keep 200 bytes when the credits stop. The pending sums of
+       the busy lane pay one cell fewer, because the byte past the last whole cell pays none.
    * - ``test=full_cell_config``
      - ``test=config`` with eight sentinels, so that both of its walks and the grant-enable writes
        run with the bit set.

@@ -33,8 +33,8 @@ uncertainty.
 | clock tree | clock-pin slew at most 60 ps at TT, macros about 40 ps ahead of their registers, 25 ps spread inside `elig_arb` | lane: 40.9 ps slew, bank 36.4 ps ahead with no hold buffer on its inputs; top: 43.1 ps slew, SRAMs 36 to 60 ps ahead, lanes' registers within -34.0 to +32.1 ps of the top's mean, `elig_arb` spread 71.8 ps | lane-1, top-cts-1 |
 | signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 over the lanes on M7 only | lane-1 |
 | static IR drop | within 2% per rail, 0.8% in a lane and 1.2% at the top | not analysed on the hardened levels; the flat block read 2.33% | route-6 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage (e399994) |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | signoff mutants (e399994) |
+| coverage | 90% of lines and branches | top 99.8% of lines, 99.1% of branches; lane 99.4% and 99.2% | signoff coverage (65fe9ba) |
+| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30, 16 of 20; lane 27 of 30, 19 of 20 | signoff mutants (65fe9ba) |
 
 ## Status
 
