@@ -219,7 +219,7 @@ module mcs_tb;
       "debt":     return 40000.0;
       "shares":   return 20000.0;
       "sweep":    return 20000.0;
-      "latency":  return 20000.0;
+      "latency":  return 30000.0;
       "tokens":   return 40000.0;
       "refill":   return 40000.0;
       "rounds":   return 30000.0;
@@ -937,6 +937,47 @@ module mcs_tb;
             bench_fail($sformatf("queue %0d with its head waiting not granted within 300 cycles of a credit for its cell %0d",
                                  unicast(d, c), turn + 1));
       end
+
+    classes_alike(3, 4);
+    classes_alike(2, 4);
+  endtask
+
+  // Two classes set up alike, each on a quantum of 64 bytes with two queues of 64-byte cells
+  // (destinations 0 and 9) and one of 256-byte cells (destination 1), and nothing else in the
+  // block. The two classes take turns in arbitration and their rounds follow the same rules, so
+  // each queue must take a like share of what its twin in the other class takes, within a
+  // factor of 1.25.
+  task automatic classes_alike(int first, int second);
+    int destinations[3] = '{0, 9, 1};
+    int lengths[3] = '{64, 64, 256};
+    int classes[2];
+    longint earlier[2][3];
+    classes[0] = first;
+    classes[1] = second;
+    foreach (classes[k])
+      foreach (destinations[i]) begin
+        set_quantum(unicast(destinations[i], classes[k]), 64);
+        send_credit(unicast(destinations[i], classes[k]), 1000000);
+      end
+    drain_west(200);
+    wait_cycles(50);
+    foreach (classes[k])
+      foreach (destinations[i]) activate(unicast(destinations[i], classes[k]), lengths[i], lengths[i]);
+    wait_cycles(200);
+    foreach (classes[k])
+      foreach (destinations[i]) earlier[k][i] = model.grants_of[unicast(destinations[i], classes[k])];
+    wait_cycles(3000);
+    foreach (destinations[i]) begin
+      longint got[2];
+      foreach (classes[k]) got[k] = model.grants_of[unicast(destinations[i], classes[k])] - earlier[k][i];
+      $display("destination %0d of classes %0d and %0d: %0d and %0d grants", destinations[i], first, second,
+               got[0], got[1]);
+      if (4 * got[0] > 5 * got[1] || 4 * got[1] > 5 * got[0])
+        bench_fail($sformatf("destination %0d of classes %0d and %0d, set up alike, got %0d and %0d grants",
+                             destinations[i], first, second, got[0], got[1]));
+    end
+    deactivate_all();
+    wait_cycles(100);
   endtask
 
   // core reset alone, twice, in mid-traffic
@@ -1101,6 +1142,66 @@ module mcs_tb;
       if (model.grants_of[unicast(d, 6)] != expected)
         bench_fail($sformatf("queue %0d granted %0d times on one credit of %0d bytes, %0d cells expected",
                              unicast(d, 6), model.grants_of[unicast(d, 6)], 256 * expected, expected));
+    end
+    deactivate_all();
+    wait_cycles(100);
+
+    // a balance credited past its top end saturates there and stays positive. The second credit,
+    // taken in an update of its own, would take the balance 744 bytes past 2^23 - 1.
+    begin
+      int topped = unicast(24, 3);
+      send_credit(topped, 'h7ffeff);
+      drain_west(100);
+      wait_cycles(40);
+      send_credit(topped, 1000);
+      drain_west(100);
+      wait_cycles(40);
+      activate(topped, 256, 256);
+      expect_grant(topped, 300, "balance credited past its top end");
+      qm_active[topped] = 1'b0;
+    end
+
+    pending_sums_busy_lane();
+  endtask
+
+  // Pending sums held in a busy lane. The lane 0 queues of destinations 16, 32, 48 and 56 of
+  // every class keep lane 0 busy with the charges of 1-byte cells, while the destination 8
+  // queue of each class, with credit and no head, takes two more credits whose amounts differ
+  // from class to class. Their sums wait for a slot, since those queues pass their credit test.
+  // Each total is one byte past a whole number of cells, and must be spent to the cell.
+  task automatic pending_sums_busy_lane();
+    int busy[$];
+    longint earlier[8];
+    for (int c = 0; c < 8; c++) begin
+      set_quantum(unicast(8, c), 4095);
+      send_credit(unicast(8, c), 211);
+      for (int d = 16; d < 64; d += 16) busy.push_back(unicast(d, c));
+      busy.push_back(unicast(56, c));
+    end
+    foreach (busy[i]) send_credit(busy[i], 100000);
+    drain_west(200);
+    wait_cycles(50);
+    foreach (busy[i]) activate(busy[i], 1, 1);
+    wait_cycles(200);
+    for (int c = 0; c < 8; c++) send_credit(unicast(8, c), 512 * (c + 2) + 3);
+    for (int c = 7; c >= 0; c--) send_credit(unicast(8, c), 512 * (c + 2) + 43);
+    drain_west(100);
+    wait_cycles(50);
+    deactivate_all();
+    wait_cycles(200);
+
+    for (int c = 0; c < 8; c++) begin
+      earlier[c] = model.grants_of[unicast(8, c)];
+      activate(unicast(8, c), 256, 256);
+    end
+    wait_cycles(800);
+    deactivate_all();
+    for (int c = 0; c < 8; c++) begin
+      longint expected = 4 * c + 10;
+      longint got = model.grants_of[unicast(8, c)] - earlier[c];
+      if (got != expected)
+        bench_fail($sformatf("queue %0d granted %0d cells on credits held in a busy lane, %0d expected",
+                             unicast(8, c), got, expected));
     end
   endtask
 
@@ -1464,13 +1565,26 @@ module mcs_tb;
   // beyond a quantum, and charges in flight across round advances
 
   task automatic test_debt();
+    longint class_medians[8];
     int starved = unicast(10, 3);
     int waiting = unicast(11, 3);
     int idle = unicast(12, 3);
     int references[$];
     int indebted = unicast(2, 5);
+    int shortened = unicast(62, 7);
     logic [63:0] group = '0;
     power_up();
+
+    // every deficit is 0 after core reset, so a class 7 queue cut to a quantum of one byte
+    // before its class has any head needs an advance for its first 256-byte cell and 256 more
+    // for its second, which the model's deficit bound checks
+    set_quantum(shortened, 1);
+    send_credit(shortened, 512);
+    drain_west(100);
+    wait_cycles(20);
+    activate(shortened, 256, 256);
+    expect_grant(shortened, 300, "class 7 queue on a quantum of one byte after core reset");
+    qm_active[shortened] = 1'b0;
 
     qm_length_min[starved] = 64;
     qm_length_max[starved] = 64;
@@ -1531,39 +1645,22 @@ module mcs_tb;
              model.grants_of[512 + 40] + model.grants_of[512 + 41]);
     model.audit_stop(5);
 
-    // class 1 on a quantum of 64 bytes: 16 reference queues of 64-byte cells, two in each lane,
-    // and one queue in each lane with 256-byte cells, which is in debt for three rounds after
-    // each grant and must not be granted sooner
+    // classes 1 and 6 on small quanta, each under the round audit for more than 64 rounds
     deactivate_all();
     wait_cycles(200);
-    references.delete();
-    for (int d = 0; d < 64; d++) set_quantum(unicast(d, 1), 64);
-    for (int d = 0; d < 16; d++) begin
-      references.push_back(unicast(d, 1));
-      send_credit(unicast(d, 1), 500000);
-    end
-    for (int d = 48; d < 56; d++) send_credit(unicast(d, 1), 500000);
-    hold_grants();
-    foreach (references[i]) activate(references[i], 64, 64);
-    for (int d = 48; d < 56; d++) activate(unicast(d, 1), 256, 256);
-    release_grants();
-    wait_cycles(300);
-    model.audit_start(1, references);
-    wait_cycles(3000);
-    model.audit_references(1);
-    $display("class 1 audit: %0d rounds at most, queues in debt granted %0d times",
-             model.audit_rounds(1), free_grants_range(unicast(48, 1), 8));
-    model.audit_stop(1);
-    for (int d = 0; d < 64; d++) set_quantum(unicast(d, 1), 256);
+    small_quantum_audit(1);
+    small_quantum_audit(6);
 
     // deep debt in every queue: eight queues of each class at a time, one in each lane, with a
     // quantum of 64 bytes and 256-byte cells, so that a queue needs about four advances after
     // each grant. Queues alike take like shares of their class. The shares are not exact,
     // because a word refreshed after more than three advances gets only three quanta, and a
     // lane refreshes its lowest words first, so each queue is held to within a factor of 1.5
-    // and two cells of the class median.
+    // and two cells of the class median. The classes are alike as well, so the medians of each
+    // class, added over the steps, are held to within a factor of 1.25 of the middle class.
     deactivate_all();
     wait_cycles(300);
+    for (int c = 0; c < 8; c++) class_medians[c] = 0;
     for (int step = 0; step < 8; step++) begin
       longint earlier[8][8];
       for (int c = 0; c < 8; c++)
@@ -1591,6 +1688,7 @@ module mcs_tb;
         if (counts.size() == 0) continue;
         counts.sort();
         median = counts[counts.size() / 2];
+        class_medians[c] += median;
         for (int k = 0; k < 8; k++) begin
           int q = unicast(8 * step + k, c);
           longint got = model.grants_of[q] - earlier[c][k];
@@ -1603,6 +1701,49 @@ module mcs_tb;
       deactivate_all();
       wait_cycles(200);
     end
+    begin
+      longint sorted[8] = class_medians;
+      longint middle;
+      sorted.sort();
+      middle = sorted[4];
+      $display("class medians added over the steps in debt: %0d %0d %0d %0d %0d %0d %0d %0d", class_medians[0],
+               class_medians[1], class_medians[2], class_medians[3], class_medians[4], class_medians[5],
+               class_medians[6], class_medians[7]);
+      for (int c = 0; c < 8; c++)
+        if (4 * class_medians[c] > 5 * middle || 5 * class_medians[c] < 4 * middle)
+          bench_fail($sformatf("class %0d: medians in debt add up to %0d grants, %0d in the middle class",
+                               c, class_medians[c], middle));
+    end
+  endtask
+
+  // 16 reference queues of 64-byte cells on a quantum of 64 bytes, two in each lane, one queue in
+  // each lane with 256-byte cells, which is in debt for three rounds after each grant and must
+  // not be granted sooner, and one in each lane with 128-byte cells on a quantum of 128. The
+  // quanta are written right after the global control write that holds grants, so that the
+  // first of them reach the lanes during its recompute walk.
+  task automatic small_quantum_audit(int c);
+    int references[$];
+    hold_grants();
+    for (int d = 0; d < 64; d++) set_quantum(unicast(d, c), (d < 56) ? 64 : 128);
+    for (int d = 0; d < 16; d++) begin
+      references.push_back(unicast(d, c));
+      send_credit(unicast(d, c), 500000);
+    end
+    for (int d = 48; d < 64; d++) send_credit(unicast(d, c), 500000);
+    foreach (references[i]) activate(references[i], 64, 64);
+    for (int d = 48; d < 56; d++) activate(unicast(d, c), 256, 256);
+    for (int d = 56; d < 64; d++) activate(unicast(d, c), 128, 128);
+    release_grants();
+    wait_cycles(300);
+    model.audit_start(c, references);
+    wait_cycles(3000);
+    model.audit_references(c);
+    $display("class %0d audit: %0d rounds at most, queues in debt granted %0d times, on a quantum of 128 %0d times",
+             c, model.audit_rounds(c), free_grants_range(unicast(48, c), 8), free_grants_range(unicast(56, c), 8));
+    model.audit_stop(c);
+    deactivate_all();
+    wait_cycles(200);
+    for (int d = 0; d < 64; d++) set_quantum(unicast(d, c), 256);
   endtask
 
   // every queue once: exact credit on each unicast queue beside neighbours without credit,
@@ -2099,6 +2240,9 @@ module mcs_tb;
   task automatic test_rounds();
     int queues[$];
     longint earlier[512];
+    longint class_counts[$];
+    longint class_got[8];
+    longint class_median;
     logic [63:0] lane_group = '0;
     power_up();
     plenty_of_tokens();
@@ -2132,6 +2276,9 @@ module mcs_tb;
       end
       counts.sort();
       median = counts[counts.size() / 2];
+      class_got[c] = 0;
+      foreach (counts[i]) class_got[c] += counts[i];
+      class_counts.push_back(class_got[c]);
       $display("class %0d lane 0 grants:%s", c, line);
       for (int d = 0; d < 64; d += 8) begin
         longint got = model.grants_of[unicast(d, c)] - earlier[unicast(d, c)];
@@ -2140,6 +2287,14 @@ module mcs_tb;
                                unicast(d, c), got, median, line));
       end
     end
+
+    // the classes are alike too, and of equal weight, so each takes a like share of the grants
+    class_counts.sort();
+    class_median = class_counts[4];
+    for (int c = 0; c < 8; c++)
+      if (2 * class_got[c] > 3 * class_median + 4 || 3 * class_got[c] < 2 * class_median - 6)
+        bench_fail($sformatf("class %0d got %0d grants of its lane 0 queues, median of the classes %0d",
+                             c, class_got[c], class_median));
   endtask
 
 endmodule
