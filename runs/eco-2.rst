@@ -52,5 +52,12 @@ while the top's sign-off ran beside it; it was run again alone.
 ``signoff run signoff/lane_eco.toml`` passed 28 checks, ``frozen`` and the ECO's goals among them,
 with the clock tree, placement, pins and outline of revision A kept but for the four gates of the
 old credit test and the new flop. It failed on ``mutants`` alone: 19 of 30 caught (63%), with the
-lane's bench, as ``lane:mutants``. The top part's sign-off (``signoff/mcs_eco.toml``) passed
-``frozen`` in a run of that check alone; its whole run is RESULT_MCS_ECO.
+lane's bench of that time. With the bench's later tests for the lane's mutants, a run of
+``--only mutants,bench`` caught enough to pass.
+
+``signoff run signoff/mcs_eco.toml -j 8 --record`` passed 25 checks, among them ``frozen`` (the
+eight ties and the new flop excepted), ``equiv``, ``rtl``, ``gatesim``, ``routing``, ``drc``,
+``lvs``, ``mutants`` (28 of 30) and the goals (7 cells added, none moved), and failed on ``slack``,
+``clocks``, ``electrical`` and ``ir`` with revision A's figures (``top-5``) to within 0.3 ps, and on
+``levels``, since the lane_eco run it read had failed on mutants. Its power figure, 132.7 mW against
+51.6 mW for revision A, comes from revision B's workload run and was not looked into.

@@ -48,3 +48,20 @@ mcs,setup_slack_ns,-0.235601
 mcs,synth_cells,66520
 mcs,timed_endpoints,45592
 mcs,wire_length_um,702525
+mcs_eco,bench_copies_per_cycle_x100,800
+mcs_eco,bench_cycles,7500
+mcs_eco,bench_grant_rate_pct,100
+mcs_eco,bench_head_to_grant_cycles,6
+mcs_eco,cell_area_um2,10176.7
+mcs_eco,core_area_um2,48398.1
+mcs_eco,die_area_um2,49410.9
+mcs_eco,excepted_endpoints,430
+mcs_eco,exceptions,10
+mcs_eco,hold_slack_ns,-0.086525
+mcs_eco,max_delays_ns,1.111
+mcs_eco,period_ns,1.111
+mcs_eco,power_mw,132.75
+mcs_eco,setup_slack_ns,-0.235814
+mcs_eco,synth_cells,66836
+mcs_eco,timed_endpoints,45612
+mcs_eco,wire_length_um,702986

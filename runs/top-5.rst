@@ -132,3 +132,38 @@ long wire behind one buffer. Moving the clock gates' taps alone made the spread 
 on the trunk net is not the whole cause. Neither trial was routed and the flow keeps its taps at
 their pins. The spread stays open.
 
+
+Sign-off
+--------
+
+``signoff run signoff/mcs.toml -j 10 --record`` on this build (the route kept unrepaired) passed
+20 checks, among them ``routing``, ``drc`` (103 of 512 windows drawn), ``lvs``, ``gatesim``,
+``equiv``, ``rtl``, ``crossings``, ``mutants`` (28 of 30, 16 of 20) and the goals, and failed or
+left open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -235.6 ps at SS (+80.7 ps at TT), hold -86.3 ps at SS and -83.0 ps at FF, output setup
+       -28.6 ps at two ``east_data`` ports
+   * - clocks
+     - port-register skew 70.7 ps at SS on ``u_elig_arb.g_class[3].u_round_robin.last_winner[41]_reg``
+       (55.6 ps allowed); clock-pin slew 25.4 ps at TT
+   * - electrical
+     - 1,092 pins over the 320 ps slew limit at SS; ``core_rst_n`` and ``north_valid`` meet logic with
+       no buffer
+   * - ir
+     - 1.42% on VDD and 1.30% on VSS at ``u_head_mc.u_macro`` (1.2% allowed)
+   * - levels
+     - the lane's run on its current GDS was open
+
+The run also failed on the pending rows of ``routing``, ``drc``, ``lvs`` and ``gatesim``, which had
+nothing left under them, and those rows are gone. ``make check-targets`` on the final databases read
+the ``elig_arb`` spread as 112.5 ps on extracted wires, the SLVT share over both levels as 15.7%, and
+the lanes' register means at -48.4 to +36.1 ps of the top's. ``make scan-sim`` passed through all
+nine chains (3,890 or 3,891 flops each on ``core_clk``, 554 on ``fab_clk``), and ``make check-pins``
+and ``make reset-xcheck`` passed. ``make flat-timing`` stopped while reading the two levels' output
+(see ``signoff/pending``).

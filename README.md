@@ -34,8 +34,8 @@ open item with its best figure. The figures below come from the runs named, on t
 | routing, DRC | no violation, one router call | lane 0 in 10 min 6 s on eight threads; top 0 in 1 h 0 min 41 s on twelve threads (23.3 GB) | lane-5, top-5 |
 | DRC, LVS at sign-off | no class of error beyond a stock block's | lane and top pass | lane-5, top-5 |
 | static IR drop | lane 0.8%, top 1.2% | lane 0.61% on VDD and 0.56% on VSS; top 1.42% on VDD and 1.30% on VSS at the west SRAM `u_head_mc` | lane-5, top-5 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage, CI |
-| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30 and 16 of 20; lane 18 of 30 and 16 of 20 | signoff mutants (top-5, lane-5) |
+| coverage | 90% of lines and branches | top 99.5% of lines and 98.1% of branches; lane 99.4% and 99.2% | signoff coverage (top-5, lane run of ae56049) |
+| mutants | 85% of 30, 70% of 20 in control logic | top 28 of 30 and 16 of 20; lane 27 of 30 and 19 of 20 with the bench of ae56049 | signoff mutants (top-5, lane run of ae56049) |
 | scan | 8 chains on core_clk, 1 on fab_clk | one segment of 2,643 flops in each lane; chain i runs through lane i and 1,247 or 1,248 top flops, chain 8 through 554 fab_clk flops | lane-5, top-5 |
 | revision B ECO | at most 300 cells and 9 flops over both levels | lane: 8 cells added, 4 removed, 1 flop, routed with no violation, setup +33.8 ps and hold +6.3 ps; top: 7 added, the 8 ties of `spare_in` removed, 1 flop, routed with no violation; 111 cells added or removed and 9 flops over both levels (check-eco-count) | eco-2 |
 
@@ -49,7 +49,9 @@ Closed:
   class is refilled every 256 cycles (HR-5), and copies reach 800 per 100 cycles with balances in
   debt (HR-6).
 - The RTL of ce17f12 is frozen for the hierarchy (`runs/rtl-freeze.rst`).
-- Revision B's lane ECO is applied to the routed lane by script and routed with no violation.
+- Revision B's ECO is applied by script to both routed levels and routed with no violation
+  (111 of 300 cells, 9 of 9 flops); its lane passes sign-off's checks, `frozen` included, and its
+  logic matches the patched RTL (eco-2).
 
 Open:
 
@@ -60,12 +62,12 @@ Open:
   attempts, and port-register skew of 70.7 ps at SS on two of its registers.
 - Static drop at the top: 1.42% on VDD and 1.30% on VSS at the west SRAM `u_head_mc`, against 1.2%.
 - `core_rst_n` and `north_valid` meet logic at the top with no buffer at the pin.
-- Mutants of the lane: 18 of 30 caught (19 of 30 on revision B) against 85%.
 - The flat-timing script stops while reading the two levels' sign-off output (28 library warnings
   and 2,202 drivers without parasitics), so no flat figure exists.
 - The top's `levels` check waits for a passing lane run.
-- Revision B's top sign-off (`signoff/mcs_eco.toml`), the hand-off of both revisions from routed
-  levels, a `make signoff` from an empty folder and release 1.0 are not done.
+- Revision B's top (`signoff/mcs_eco.toml`) carries revision A's misses (eco-2); its lane passes
+  every check in runs of its own. The hand-off of both revisions from the routed levels, a `make
+  signoff` from an empty folder and release 1.0 are not done.
 
 ## Building and testing
 
@@ -76,7 +78,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
-on its placed database, and the floorplan, scan and pin-order checks.
+on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 09574e4 passed
+in 17 min 7 s with an empty HOME, beside a sign-off run of the top's revision B; the commits after
+it change the bench, records and documents.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
