@@ -76,3 +76,7 @@ The run ended SIGNOFF FAIL, since the pending rows of ``ir`` and ``electrical`` 
 anything under them. Both rows are removed, so the lane stands at 23 checks passed with ``mutants``
 and ``gatesim`` open. The figures went to ``runs/signoff.csv``, so the next run's ``record`` check
 compares against them.
+
+With the bench's tests for the lane's mutants (commit ae56049), a whole run of ``signoff run
+signoff/lane.toml -j 3`` on the same routed lane ended SIGNOFF PASS: 28 checks passed, mutants 27 of
+30 and 19 of 20 in control logic, and ``record`` within 2% of the recorded figures.

@@ -12,8 +12,8 @@ top level `mcs` (module `mcs_top`), with 12 SRAM macros in all.
 
 ## Status
 
-The block is not signed off. The lane is routed and passes every sign-off check but mutants
-(SIGNOFF OPEN); the top is routed with no violation and passes DRC, LVS, routing and gate
+The block is not signed off. The lane gives SIGNOFF PASS (28 checks, a whole run on the routed
+lane of lane-5 with the bench of ae56049); the top is routed with no violation and passes DRC, LVS, routing and gate
 simulation, but misses setup, hold, slew, static drop and the `elig_arb` clock spread. `signoff/pending` lists every
 open item with its best figure. The figures below come from the runs named, on the flows of commits 4c3535a to 3dd68a0; `runs/index.rst` has one row per run.
 
@@ -64,7 +64,12 @@ Open:
 - `core_rst_n` and `north_valid` meet logic at the top with no buffer at the pin.
 - The flat-timing script stops while reading the two levels' sign-off output (28 library warnings
   and 2,202 drivers without parasitics), so no flat figure exists.
-- The top's `levels` check waits for a passing lane run.
+- The top's `levels` check has not been run since the lane passed.
+- Weaknesses found by reading, not by a failing test: a credit's own update in a lane is not held
+  off by the refresh block, so it may bring a word to the new round before a charge granted in the
+  previous round lands, against the rule that a charge counts in the round of its grant; no bench
+  run checks this. The class-share bounds of the bench (a factor of 1.25) were set knowing the size
+  of the mutants they catch, and one of them (mutant 17) shows in one pairing of classes only.
 - Revision B's top (`signoff/mcs_eco.toml`) carries revision A's misses (eco-2); its lane passes
   every check in runs of its own. The hand-off of both revisions from the routed levels, a `make
   signoff` from an empty folder and release 1.0 are not done.
