@@ -57,20 +57,20 @@ detailed_placement
 hang_lane_clocks $detached_lanes $core_root $lane_views/update_lane.insertion $lane_clock_buffer $lane_clock_tolerance 6
 detailed_placement
 
-# elig_arb's leaves on one arrival, once every tap is on the tree: the macro and lane taps load
-# trunk nets and took a spread balanced ahead of them from 27 ps back to 79 ps
-balance_clock_leaves $skew_balance_pattern $skew_balance_buffer $skew_balance_tolerance \
-  $skew_balance_percentile $skew_balance_rounds {} {estimate_parasitics -placement}
-detailed_placement
-
-# the balance moved the top's mean register arrival (lanes 38 to 50 ps early after it), so the lanes
-# are hung again on the new mean, and elig_arb balanced once more for the load their new taps put on
-# the trunk (61 ps of spread after the second hang)
-hang_lane_clocks $detached_lanes $core_root $lane_views/update_lane.insertion $lane_clock_buffer $lane_clock_tolerance 6
-detailed_placement
-balance_clock_leaves $skew_balance_pattern $skew_balance_buffer $skew_balance_tolerance \
-  $skew_balance_percentile $skew_balance_rounds {} {estimate_parasitics -placement}
-detailed_placement
+# a unit's leaves on one arrival, once every tap is on the tree (a level that sets no
+# skew_balance_pattern skips it). the macro and lane taps load trunk nets and took a spread balanced
+# ahead of them from 27 ps back to 79 ps, and the balance moves the top's mean register arrival, so the
+# lanes are hung again after it and the unit balanced once more for their new taps.
+if {$skew_balance_pattern ne ""} {
+  balance_clock_leaves $skew_balance_pattern $skew_balance_buffer $skew_balance_tolerance \
+    $skew_balance_percentile $skew_balance_rounds {} {estimate_parasitics -placement}
+  detailed_placement
+  hang_lane_clocks $detached_lanes $core_root $lane_views/update_lane.insertion $lane_clock_buffer $lane_clock_tolerance 6
+  detailed_placement
+  balance_clock_leaves $skew_balance_pattern $skew_balance_buffer $skew_balance_tolerance \
+    $skew_balance_percentile $skew_balance_rounds {} {estimate_parasitics -placement}
+  detailed_placement
+}
 
 # propagated clocks, port budgets from the tree
 set ::clock_tree_built 1

@@ -65,11 +65,14 @@ set clock_gate_buffer BUFx4_ASAP7_75t_L
 set clock_gate_tolerance 20
 # a clock gate's tap within 30 um: the 80 to 93 um taps of top-5 loaded a trunk net (see clock_tree.tcl)
 set clock_gate_reach 30
-# elig_arb's registers on one clock arrival (DR-10: a spread of at most 25 ps), by delay buffers in
-# front of its early leaf buffers at the tree stage. a second balance on the global routes (top-6)
-# took setup from -268.6 to -310.2 ps and left the resizer in an inconsistent state (EST-0104), so
-# there is none.
-set skew_balance_pattern u_elig_arb.*
+# no balance of one unit's clock leaves. top-6 delayed elig_arb's early leaves to one arrival at the
+# tree stage (27.4 ps of spread on placement estimates, DR-10's 25 ps), but elig_arb then launched late
+# against the rest of the top: setup after the tree's repair read -185.1 ps against -90.3 ps in top-5,
+# with the misses moved onto its grant paths into multicast_request, 1,781 delay buffers more, and a
+# spread of 91 ps again on the global routes. a copy of that stage with no balance read -181.3 ps before
+# repair against -254.8 ps with it (runs/top-6.rst). a balance on the global routes reached 29.4 ps
+# but took setup from -268.6 to -310.2 ps and left the resizer in an inconsistent state (EST-0104).
+set skew_balance_pattern ""
 set skew_balance_buffer BUFx4_ASAP7_75t_L
 set skew_balance_tolerance 8
 set skew_balance_percentile 0.99
