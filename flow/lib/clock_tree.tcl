@@ -197,9 +197,15 @@ proc retime_clock_gates {root_net buffer_cell tolerance_ps rounds {reach_um 100.
 # pins, the target arrival, the buffer's place and name. the tap is the tree net whose late arrival,
 # plus the buffer, lands on the target. each round measures the arrivals again and moves the taps that
 # missed by more than tolerance_ps.
+# with ::clock_tap_isolation set to 1, each tap also gets an isolation buffer beside the tap net's
+# driver, which drives the wire to the buffer at the pins, so that the tree net carries one input pin
+# and no long wire. on top-7's tree three lane taps on one first-level trunk net moved the 4,182
+# registers below it 30 ps later, and the 57 clock-gate taps moved their 1,280 registers 18 ps more.
 proc tap_clock_pins {plan root_net buffer_cell tolerance_ps rounds label {reach_um 100.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set isolate [expr {[info exists ::clock_tap_isolation] && $::clock_tap_isolation}]
+  set master [[ord::get_db] findMaster $buffer_cell]
   # the buffer's delay is learned per instance, and the wire to a tap farther off is charged at a rough rate
   set wire_ps_per_um 0.2
 
@@ -207,13 +213,14 @@ proc tap_clock_pins {plan root_net buffer_cell tolerance_ps rounds label {reach_
   foreach net [ungated_tree_nets $root_net] {
     set driver [net_driver $net]
     if {$driver eq "" || [llength [$net getITerms]] < 2} continue
-    if {[regexp {^clk(macro|gate|lane|skew)_} [[$driver getInst] getName]]} continue
+    if {[regexp {^clk(macro|gate|lane|skew|iso)_} [[$driver getInst] getName]]} continue
     lassign [$driver getAvgXY] found x y
     lappend taps [list [$net getName] [clock_arrival [sta_pin $driver] max] $x $y]
+    set tap_xy([$net getName]) [list $x $y]
   }
 
   dict for {name entry} $plan {
-    dict set plan $name delay 25.0
+    dict set plan $name delay [expr {$isolate ? 45.0 : 25.0}]
     dict set plan $name tried {}
     dict set plan $name best {}
   }
@@ -239,7 +246,7 @@ proc tap_clock_pins {plan root_net buffer_cell tolerance_ps rounds label {reach_
       dict set plan $name tap_distance $distance
       set buffer [$block findInst [dict get $entry buffer]]
       if {$buffer eq "NULL"} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] [dict get $entry buffer]]
+        set buffer [odb::dbInst_create $block $master [dict get $entry buffer]]
         $buffer setLocation [dict get $entry x] [dict get $entry y]
         $buffer setPlacementStatus PLACED
         set clock_net [odb::dbNet_create $block [dict get $entry buffer]_clock]
@@ -247,10 +254,26 @@ proc tap_clock_pins {plan root_net buffer_cell tolerance_ps rounds label {reach_
         [$buffer findITerm Y] connect $clock_net
         set inst [$block findInst $name]
         foreach pin [dict get $entry pins] { [$inst findITerm $pin] connect $clock_net }
+        if {$isolate} {
+          set iso [odb::dbInst_create $block $master clkiso_[dict get $entry buffer]]
+          $iso setPlacementStatus PLACED
+          set iso_net [odb::dbNet_create $block clkiso_[dict get $entry buffer]_clock]
+          $iso_net setSigType CLOCK
+          [$iso findITerm Y] connect $iso_net
+          [$buffer findITerm A] connect $iso_net
+        }
+      } elseif {$isolate} {
+        [[$block findInst clkiso_[dict get $entry buffer]] findITerm A] disconnect
       } else {
         [$buffer findITerm A] disconnect
       }
-      [$buffer findITerm A] connect [$block findNet $net]
+      if {$isolate} {
+        set iso [$block findInst clkiso_[dict get $entry buffer]]
+        $iso setLocation {*}$tap_xy($net)
+        [$iso findITerm A] connect [$block findNet $net]
+      } else {
+        [$buffer findITerm A] connect [$block findNet $net]
+      }
       lappend moved $name
     }
     if {![llength $moved]} break
@@ -284,10 +307,16 @@ proc tap_clock_pins {plan root_net buffer_cell tolerance_ps rounds label {reach_
   dict for {name entry} $plan {
     set best [dict get $entry best]
     if {$best eq ""} { error "cts: no tree net within reach of $name" }
-    set input [[$block findInst [dict get $entry buffer]] findITerm A]
+    if {$isolate} {
+      set first [$block findInst clkiso_[dict get $entry buffer]]
+    } else {
+      set first [$block findInst [dict get $entry buffer]]
+    }
+    set input [$first findITerm A]
     if {[[$input getNet] getName] ne [lindex $best 0]} {
       $input disconnect
       $input connect [$block findNet [lindex $best 0]]
+      if {$isolate} { $first setLocation {*}$tap_xy([lindex $best 0]) }
       set changed 1
     }
   }

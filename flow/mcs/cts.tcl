@@ -6,6 +6,10 @@ read_constraints $sdc_func
 flow_overrides
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 set block [ord::get_db_block]
+# every tap (clock gates, SRAMs, lanes) hangs on its tree net through an isolation buffer beside the
+# net's driver: top-7's lane taps, hung on a first-level trunk net by wires of up to 100 um, moved half
+# of the register tree 30 ps later (see tap_clock_pins)
+set clock_tap_isolation 1
 
 # SRAM and lane clock pins off the tree
 # left on, the tree builder puts them on a macro tree of its own, which clocked a top's blocks' flops
