@@ -119,8 +119,10 @@ First review
        flag, the same in ``route-6``; the flow of e3c500a reads 18.7 ps on placement estimates
        (``groute-2``), which, as ``cts-5`` showed, may not carry over to routed wires; the hierarchical
        top reads 112.5 ps on extracted wires (``top-5``), and with its early leaves delayed to one
-       arrival 27.4 ps after the tree on placement estimates and 91 ps on global routes (``top-6``)
-       (open)
+       arrival 27.4 ps after the tree on placement estimates and 91 ps on global routes (``top-6``);
+       with every clock tap behind an isolation buffer beside its tree net's driver, 48.3 ps after
+       the tree and 48.5 ps on global routes (``top-8``, not routed), and 64.6 ps after the tree on
+       ``top-9``'s placement (open)
 
 Second review
 -------------

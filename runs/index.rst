@@ -493,3 +493,36 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 75,641
      - 42,400 (88% with the macros and lanes)
      - ``top-6.rst``
+   * - top-7
+     - ce17f12, flow of 7a50af4 (both levels from an empty build folder on a new machine)
+     - detailed route, stopped after 15 iterations at 227 violations (1 h 35 min); lane and lane_eco signed off again (SIGNOFF PASS)
+     - -118.4 (tree stage); -103.1 on global routes
+     - -759.5 (tree stage); -5,823.1 on global routes
+     - +8.7 ps on global routes (315 hold buffers there)
+     - none
+     - 227 when stopped
+     - 74,145
+     - 42,322 (87% with the macros and lanes)
+     - ``top-7.rst``
+   * - top-8
+     - ce17f12, flow of cf1cc91, from top-7's placement
+     - detailed route, stopped after 16 iterations at 298 violations (2 h 5 min)
+     - -114.0 (tree stage); -98.3 on global routes
+     - -422.5 (tree stage); -10,173.5 on global routes
+     - +9.8 ps on global routes
+     - none
+     - 298 when stopped
+     - 73,179 after the tree
+     - 42,321 (87%)
+     - ``top-8.rst``
+   * - top-9
+     - ce17f12, flow of 9820522, from top-7's scan database
+     - detailed route running at the time of the record (49,671 violations after iteration 0)
+     - -51.0 (tree stage); -95.4 on global routes
+     - -230.1 (tree stage); -7,238.3 on global routes
+     - +8.3 ps on global routes (546 hold buffers there)
+     - none
+     - not known
+     - 73,081 after the tree
+     - 42,320 (87%)
+     - ``top-9.rst``

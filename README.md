@@ -13,13 +13,16 @@ top level `mcs` (module `mcs_top`), with 12 SRAM macros in all.
 ## Status
 
 The block is not signed off. The lane gives SIGNOFF PASS (a whole run on the routed lane of lane-5,
-rebuilt at e5912eb with identical views, 27 checks passed). The top's sign-off figures come from
-top-5: routed with no violation, it passes DRC, LVS, routing and gate simulation, but misses setup,
-hold, slew, static drop and the `elig_arb` clock spread. top-6 carries fixes for the clock-gate
-taps, the slews, two unbuffered inputs and the drop, and reached global routing
-(`runs/top-6.rst`); it has not been routed or signed off. `signoff/pending` lists every open item
-with its best figure. The figures below come from the runs named, on the flows of commits 4c3535a to
-3dd68a0 (top-5) and e5912eb (lane); `runs/index.rst` has one row per run.
+rebuilt again from an empty build folder on a new machine in top-7 with the same databases, 27
+checks passed; revision B's lane, 30 checks). The top's sign-off figures still come from top-5:
+routed with no violation, it passes DRC, LVS, routing and gate simulation, but misses setup, hold,
+slew, static drop and the `elig_arb` clock spread. Three later tops were built at commits 7a50af4,
+cf1cc91 and 9820522 (`runs/top-7.rst` to `runs/top-9.rst`): top-7 and top-8 stalled in detailed
+routing at 227 and 298 violations and were stopped; top-9 was still in detailed routing when this
+README was written, so none of the three has been signed off. `signoff/pending` lists every open
+item with its best figure. The figures below come from the runs named, on the flows of commits
+4c3535a to 3dd68a0 (top-5) and e5912eb (lane, identical at 7a50af4); `runs/index.rst` has one row
+per run.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
@@ -34,7 +37,7 @@ with its best figure. The figures below come from the runs named, on the flows o
 | SLVT share | at most 25% of cells | lane 16.2%, top 14.8%; 15.7% over both levels (check-targets) (routed) | lane-5, top-5 |
 | clock-pin slew at TT | at most 60 ps | lane 47.4 ps, top 25.4 ps (sign-off) | lane-5, top-5 |
 | port-register skew | at most 55.6 ps on core_clk | lane 6.2 ps; top 70.7 ps at SS on two `elig_arb` registers (sign-off) | lane-5, top-5 |
-| `elig_arb` clock spread | at most 25 ps | 112.5 ps on extracted wires (check-targets), 57.4 ps after the top's tree on placement parasitics | top-5 |
+| `elig_arb` clock spread | at most 25 ps | 112.5 ps on extracted wires (check-targets), 57.4 ps after the top's tree on placement parasitics (top-5); with isolated clock taps 48.3 ps after the tree and 48.5 ps on global routes (top-8, not routed) | top-5, top-8 |
 | routing, DRC | no violation, one router call | lane 0 in 10 min 6 s on eight threads; top 0 in 1 h 0 min 41 s on twelve threads (23.3 GB) | lane-5, top-5 |
 | DRC, LVS at sign-off | no class of error beyond a stock block's | lane and top pass | lane-5, top-5 |
 | static IR drop | lane 0.8%, top 1.2% | lane 0.61% on VDD and 0.56% on VSS; top 1.42% on VDD and 1.30% on VSS at the west SRAM `u_head_mc` | lane-5, top-5 |
@@ -59,42 +62,55 @@ Closed:
 
 Open:
 
+- The top's detailed route. top-7 (no `elig_arb` balance) and top-8 (isolated clock taps) both
+  stalled, at 227 and 298 violations after 15 and 16 iterations, where top-5 had converged in five
+  iterations; both were stopped with no routed database. What they share and top-5 lacked is M5
+  straps at 2.7 um over the whole core and the global-route stage's hold repair and second
+  electrical repair. top-9 puts the core's straps back at 5.4 um (2.7 um over the west head-state
+  arrays alone, in macro grids of their own); its first router iteration left 49,671 violations
+  against top-7's 61,219, and its route was still running at this commit. The routing rule (zero
+  violations in one router call) is therefore not yet shown on the current flow.
 - Setup and hold of the routed top: -235.6 ps and -86.3 ps at SS on extracted wires (top-5). The
-  repair stage now swaps threshold-voltage flavours on the routed database, which needs no reroute;
-  on top-5's route that took setup to -195.5 ps and its total from -81,970 to -34,659 ps
-  (`runs/top-6.rst`). The same build leaves 1,092 pins over the slew limit at SS; top-6 repairs
-  slews on global routes a second time, after the setup repair, to a 20% margin.
+  current flow reads -51.0 ps after the tree and -95.4 ps on global routes (top-9), against
+  -90.3 ps and -106.1 ps for top-5, and hold +8.3 ps on global routes after their hold repair. The
+  step from global routes to extracted wires (130 ps on top-5) is not yet measured on the current
+  flow. The repair stage swaps threshold-voltage flavours on the routed database; on top-5's route
+  that took setup to -195.5 ps (`runs/top-6.rst`). top-5 leaves 1,092 pins over the slew limit at
+  SS; the current flow repairs slews on global routes a second time, to a 20% margin.
 - The clock spread inside `elig_arb`: 112.5 ps on extracted wires against 25 ps (DR-10) in top-5,
-  and port-register skew of 70.7 ps at SS on two of its registers. top-6 kept clock-gate taps within
-  30 um and delayed the early leaves of `elig_arb` to one arrival, 27.4 ps on placement estimates,
-  but the global routes read 91 ps again, and the delayed leaves moved the setup misses to the
-  paths out of `elig_arb` (-185.1 ps after the tree). The tree needs one arrival over every
-  register of the top (`runs/top-6.rst`).
-- The global-route stage of top-6 stopped at its own balance of `elig_arb`: first on a name that
-  the tree stage had used, then, with unique names, on EST-0104 in the electrical repair after a
-  balance that had taken setup from -268.6 to -310.2 ps. That balance is out of the flow, and the
-  flow of this commit has not been run past the tree.
+  and port-register skew of 70.7 ps at SS on two of its registers. The cause of the tree's split
+  was found on top-7: three lane taps, hung by wires of up to 100 um on a first-level trunk net,
+  made the 4,182 registers below it 31.5 ps late (`runs/top-7.rst`). With every tap behind an
+  isolation buffer beside its net's driver, the spread was 48.3 ps after the tree and 48.5 ps on
+  global routes (top-8), the first time a tree's spread carried over to global routes; 64.6 ps
+  after the tree on top-9's placement. A balance of every core_clk register to one fixed target
+  (a trial, not in the flow) reached 40.7 ps but cost 3,168 buffers and 40.5 ps of setup.
 - Static drop at the top: 1.42% on VDD and 1.30% on VSS at the west SRAM `u_head_mc`, against 1.2%
-  (top-5). top-6 halves the M5 strap pitch to 2.7 um, the step that took the lane from 1.26% to
-  0.61%; no drop analysis has judged it yet.
-- `core_rst_n` and `north_valid` meet logic at the top with no buffer at the pin in top-5; top-6
-  buffers both at the pin (12 input buffers in its place stage), not yet seen by sign-off.
-- Flat timing (`make flat-timing`) now reads both levels whole, a session per mode and corner, and
-  fails on timing: setup -255.8 ps at SS from `class_round[9]_reg` into lane 7, 20.2 ps worse than
-  the top's own sign-off reads through the lane's model, and hold as the top's sign-off.
+  (top-5). The current grid gives the three head-state arrays M5 at 2.7 um; no drop analysis has
+  judged it yet.
+- `core_rst_n` and `north_valid` meet logic at the top with no buffer at the pin in top-5; the
+  current flow buffers both at the pin, not yet seen by sign-off.
+- Flat timing (`make flat-timing`) reads both levels whole, a session per mode and corner, and
+  fails on timing on top-5: setup -255.8 ps at SS from `class_round[9]_reg` into lane 7, 20.2 ps
+  worse than the top's own sign-off reads through the lane's model, and hold as the top's sign-off.
 - The top's `levels` check has not been run since the lane passed.
 - Weaknesses found by reading, not by a failing test: a credit's own update in a lane is not held
   off by the refresh block, so it may bring a word to the new round before a charge granted in the
   previous round lands, against the rule that a charge counts in the round of its grant; no bench
   run checks this. The class-share bounds of the bench (a factor of 1.25) were set knowing the size
   of the mutants they catch, and one of them (mutant 17) shows in one pairing of classes only.
-- Weaknesses of the flow found in top-6: the clock balance only delays leaves, so a late subtree
-  sets its target; the top's tree leaves seven `core_clk` leaf buffers with no sinks; flat hold in
-  shift mode at FF (-81.0 ps) differs from the top's sign-off (-83.0 ps), not looked into.
-- Revision B's top (`signoff/mcs_eco.toml`) carries revision A's misses (eco-2); its lane passes
-  every check in runs of its own. `make handoff-a` ran once on copies of top-5's and lane-5's final
-  databases and wrote its 15 files in about 15 minutes; the hand-off of both revisions from one
-  build, a `make signoff` from an empty folder and release 1.0 are not done.
+- Weaknesses of the flow: the clock balance only delays leaves, so a late subtree sets its target
+  (it is out of the flow); the lane taps of top-8 and top-9 end up to 18 ps off the top's mean
+  against an 8 ps tolerance, since the tap search guesses the isolated taps' delay; the clock-gate
+  taps of `u_cfg_regs` read 27 to 33 ps later on global routes than on placement estimates (top-8);
+  the top's tree leaves seven `core_clk` leaf buffers with no sinks; flat hold in shift mode at FF
+  (-81.0 ps) differs from the top's sign-off (-83.0 ps), not looked into.
+- Revision B's top (`signoff/mcs_eco.toml`) carries revision A's misses (eco-2, on top-5); its lane
+  passes every check (again on this machine, 30 checks). `make handoff-a` ran once on copies of
+  top-5's and lane-5's final databases and wrote its 15 files in about 15 minutes; the hand-off of
+  both revisions from one build, a `make signoff` from an empty folder and release 1.0 are not
+  done.
+- CI (`.ci/run`) passed on a fresh clone of 63ea16c in 20 min 36 s with an empty HOME.
 
 ## Building and testing
 
@@ -105,9 +121,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
-on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of a68dfd2 passed
-in 16 min 50 s with an empty HOME, beside the top's synthesis and placement; the commits after it
-change the README only.
+on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 63ea16c passed
+in 20 min 36 s with an empty HOME, beside two tops' global and detailed routes; the commits after it
+change records and the README only.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
@@ -147,7 +163,7 @@ missing.
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `eco/` | revision B's RTL, model and testbench changes as patches |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and the top's clock-domain crossings |
-| `flow/` | shared stage scripts and kit settings in `flow/lib`, each level's own in `flow/lane`, `flow/mcs`, `flow/lane_eco` and `flow/mcs_eco` |
+| `flow/` | shared stage scripts and kit settings in `flow/lib`, each level's own in `flow/lane`, `flow/mcs`, `flow/lane_eco` and `flow/mcs_eco`, and analysis scripts that are no stage in `flow/analysis` |
 | `designs/` | the lane's design description for sign-off |
 | `signoff/` | sign-off configurations of both levels and both revisions, the specification's locked limits and the pending list |
 | `tests/` | the project's own checks and their cases |
