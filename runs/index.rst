@@ -517,7 +517,7 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - ``top-8.rst``
    * - top-9
      - ce17f12, flow of 9820522, from top-7's scan database
-     - detailed route running at the time of the record (2,343 violations after iteration 4)
+     - detailed route running at the time of the record (352 violations after iteration 10)
      - -51.0 (tree stage); -95.4 on global routes
      - -230.1 (tree stage); -7,238.3 on global routes
      - +8.3 ps on global routes (546 hold buffers there)

@@ -36,12 +36,12 @@ Detailed route
 
 ::
 
-   top-9: 49671 18994 18923 4337 2343              (iterations 0 to 4, about 45 min on twelve threads)
-   top-7: 61219 27108 25872 7232 3933 2731
+   top-9: 49671 18994 18923 4337 2343 1456 993 786 729 488 352   (iterations 0 to 10, about 1 h)
+   top-7: 61219 27108 25872 7232 3933 2731 1998 1653 1314 1071 717
    top-5: 46647 16245 16480 3318 0
 
 Every iteration so far left fewer violations than top-7's and top-8's at the same point, by 40% at
-iterations 3 and 4, but more than top-5's, which had converged at iteration 4. The route was still running at
-2,343 violations when these records were written; its end, the repair stage, the final stage and
+iterations 3 and 4, but more than top-5's, which had converged at iteration 4. At iteration 10 it stood at 352 against top-7's
+717, still falling, and was running when these records were written; its end, the repair stage, the final stage and
 sign-off of this build are not yet known. Its stages up to global route are kept in the build
 folder, where the flow of this commit reuses them by content.

@@ -68,8 +68,8 @@ Open:
   straps at 2.7 um over the whole core and the global-route stage's hold repair and second
   electrical repair. top-9 puts the core's straps back at 5.4 um (2.7 um over the west head-state
   arrays alone, in macro grids of their own); its router left 49,671 violations after the first iteration
-  and 2,343 after the fifth (top-7: 61,219 and 3,933; top-5: 46,647 and 0), and was still running
-  at this commit. The routing rule (zero
+  352 after the eleventh (top-7: 61,219 and 717; top-5 converged at its fifth), and was still
+  running at this commit. The routing rule (zero
   violations in one router call) is therefore not yet shown on the current flow.
 - Setup and hold of the routed top: -235.6 ps and -86.3 ps at SS on extracted wires (top-5). The
   current flow reads -51.0 ps after the tree and -95.4 ps on global routes (top-9), against
