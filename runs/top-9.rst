@@ -41,7 +41,7 @@ Detailed route
    top-5: 46647 16245 16480 3318 0
 
 Every iteration so far left fewer violations than top-7's and top-8's at the same point, by 40% at
-iterations 3 and 4, but more than top-5's, which had converged at iteration 4. At iteration 10 it stood at 352 against top-7's
-717, still falling, and was running when these records were written; its end, the repair stage, the final stage and
-sign-off of this build are not yet known. Its stages up to global route are kept in the build
+iterations 3 and 4, but more than top-5's, which had converged at iteration 4. At iteration
+10 it stood at 352 against top-7's 717, still falling, and was running when these records were
+written; its end, the repair stage, the final stage and sign-off of this build are not yet known. Its stages up to global route are kept in the build
 folder, where the flow of this commit reuses them by content.

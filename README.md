@@ -68,9 +68,9 @@ Open:
   straps at 2.7 um over the whole core and the global-route stage's hold repair and second
   electrical repair. top-9 puts the core's straps back at 5.4 um (2.7 um over the west head-state
   arrays alone, in macro grids of their own); its router left 49,671 violations after the first iteration
-  352 after the eleventh (top-7: 61,219 and 717; top-5 converged at its fifth), and was still
-  running at this commit. The routing rule (zero
-  violations in one router call) is therefore not yet shown on the current flow.
+  and 352 after the eleventh (top-7: 61,219 and 717; top-5 converged at its fifth), and was still
+  running at this commit. The routing rule (zero violations in one router call) is therefore not
+  yet shown on the current flow.
 - Setup and hold of the routed top: -235.6 ps and -86.3 ps at SS on extracted wires (top-5). The
   current flow reads -51.0 ps after the tree and -95.4 ps on global routes (top-9), against
   -90.3 ps and -106.1 ps for top-5, and hold +8.3 ps on global routes after their hold repair. The
