@@ -274,7 +274,8 @@ valid head that passes the credit test has a charge in flight, and no lane has a
 the class (see below). Multicast queues and full deficit banks play no part in this test. On an
 advance, each queue of the class takes its second bit as its new first bit. A returned pair stamped
 with an older round than the class's round at the time of return is stored with its second bit in
-both places. A round can advance once per cycle while every waiting queue of its class is in debt.
+both places. A round advances at most once per cycle, and the time between two advances is not
+specified.
 
 After an advance, every word of the class gets a refresh in its lane when the lane has nothing
 else to do. A refresh is an update without a charge, so it adds the quanta of the elapsed rounds
@@ -302,10 +303,11 @@ and after a grant the pointer moves to the position after the granted candidate.
 The classes are served by weight. Each class has a 4-bit weight and a weight counter. A class is
 served first while its counter is above zero, in round-robin order from the class after the last
 one granted. If no class with an eligible candidate has a counter above zero, all counters are
-reloaded from the weights and the first class in that order that has an eligible candidate is
-served. A grant decrements its class's counter, after any reload. Classes that stay eligible are
-therefore served in proportion to their weights, exactly over each reload period, and a class of
-weight 0 is served only in cycles after a reload in which no other class could be.
+reloaded from the weights, and the first class in that order that has an eligible candidate and a
+weight above zero is served. Only when there is no such class is the first class with an eligible
+candidate served. A grant decrements its class's counter, after any reload. Classes that stay
+eligible are therefore served in proportion to their weights, exactly over each reload period, and
+a class of weight 0 is served only in cycles after a reload in which no other class could be.
 
 At most one grant is made per core cycle. When a head update and the conditions of eligibility are
 met and nothing else contends, the grant leaves on the east port 6 cycles after the head update's
@@ -331,8 +333,11 @@ reach the lanes from the fourth cycle after the grant. With ``NUM_BANKS`` at 8, 
 copies takes 8 cycles, one copy per lane per cycle.
 
 Each of the 32 fanout classes has a token counter (24-bit two's complement, 0 after core reset), a
-refill and a limit. Every 256 core cycles, each counter becomes its value plus its refill, or its
-limit if that is less. A multicast grant subtracts length times copies. The debit reaches the
+refill and a limit. Each counter is refilled once every 256 core cycles, in a slot of its own.
+Fanout class ``f`` is refilled on the (8f + 13)th rising edge of ``core_clk`` after ``core_rst_n``
+rises and on every 256th edge after that, so class 0 on edges 13, 269, 525 and so on, and class 31
+on edges 261, 517 and so on. A refill makes the counter its value plus its refill, or its limit if
+that is less. A multicast grant subtracts length times copies. The debit reaches the
 counter six cycles after the grant, and the counter's sign reaches the arbiter two cycles later.
 A grant is therefore seen by the grants made from the ninth cycle after it on, and a fanout class
 can overspend its counter by the grants of the eight cycles that follow a grant.
