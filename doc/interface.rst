@@ -355,41 +355,59 @@ Addresses that the table does not list are ignored.
      - register
      - data bits
      - reset value
+     - grants follow a write from
    * - ``0x0000 + {class, destination}`` (0x000 to 0x1FF)
      - quantum of unicast queue (destination, class)
      - 11:0 bytes
      - 256
+     - cycle 13
    * - ``0x0400 + group`` (0x400 to 0x4FF)
      - group table entry: fanout bitmap, bit ``d`` for destination ``d``
      - 63:0
      - none, must be written before use
+     - cycle 7
    * - ``0x0800 + class`` (0x800 to 0x807)
      - class weight
      - 3:0
      - 1
+     - the first reload from cycle 8
    * - ``0x0810 + fanout class`` (0x810 to 0x82F)
      - fanout class refill and limit
-     - 15:0 refill in bytes, 39:16 limit
+     - 15:0 refill in bytes, 39:16 limit in bytes, 24-bit two's complement
      - 0 and 0
+     - the first refill from the fifth edge
    * - ``0x0840 + m`` (0x840 to 0x87F)
      - fanout class of multicast queue ``m``
      - 4:0
      - ``m[4:0]``
+     - cycle 8
    * - ``0x0880``
      - global control
      - bit 0 grant enable, bit 1 full-cell credit (revision B, reserved on revision A, see
        Revision B)
      - bit 0 set, bit 1 clear
+     - cycle 8
 
-A quantum write takes effect in the lane's next update of the word, which it performs itself; the
-word's deficit and credit balance are kept. A write of the global control register starts a
-recompute walk: every lane updates every word of its bank once, without charge, and unicast
-queues are not eligible until the walk has ended (64 cycles with ``NUM_BANKS`` at 8). Multicast
-queues are not held back by a walk.
+The last column gives the cycle from which every grant on the east port follows a write. Cycles
+are counted as under Arbitration, with the data beat transferred in cycle 0 and a grant in the
+cycle in which its ``east_valid`` is 1. Earlier grants may follow the old value or the new one. A
+new class weight is loaded by the first reload of a grant from cycle 8 on, and counters loaded
+before it run down first. A new refill and limit apply from the fanout class's first refill on
+the fifth or a later rising edge after the edge that transfers the data beat.
+
+A quantum write takes effect in an update of the word that the lane makes for it ahead of every
+charge, and the word's deficit and credit balance are kept. The flags of that update decide the
+grants from cycle 13. A write of the global control register starts a recompute walk: every lane
+updates every word of its bank once, without charge, and unicast queues are not eligible until the
+walk has ended (64 cycles). A walk does not make multicast queues ineligible, but it goes ahead of
+their copies in every lane, so the copies wait behind it. Multicast grants therefore stop once the
+fanout expander is full and resume when the walk ends.
 
 A group table write holds multicast queues back for one cycle and is written two cycles later, in
 the cycle in which the grant that was held back would have read the table. The table is therefore
-never read and written in one cycle. ``west_ready`` is 0 while such a write is held.
+never read and written in one cycle, and no multicast grant leaves in cycle 6. ``west_ready`` is 0
+on the second, third and fourth rising edges of ``core_clk`` after the edge that transfers the data
+beat.
 
 Requests that meet
 ------------------
@@ -528,7 +546,8 @@ The walk therefore also covers queues that were eligible when the bit changed. A
 and a balance of 1 to 255 bytes that was eligible before the bit was set is not granted after the
 write, and one that failed the test before the bit was cleared becomes eligible once the walk has
 ended. Only a unicast grant arbitrated in the cycle between the two edges can still follow the old
-rule, as one can after grant enable is cleared. Multicast queues are not held by the walk.
+rule, as one can after grant enable is cleared. Multicast queues stay eligible during the walk, and
+their copies wait behind it as under Configuration registers.
 
 A walk lasts 64 cycles with ``NUM_BANKS`` at 8, longer when quantum writes arrive during it, since
 they go ahead of it in a lane. A write of global control during a walk starts the walk again.
