@@ -66,7 +66,8 @@ First review
      - The fabric reset alone cleared the FIFO's write pointer but not its read pointer. The reader
        then saw 23 entries and applied old credits a second time.
      - Each reset is synchronized into the other domain. Both pointers and their synchronizers
-       stay in reset while either reset is asserted.
+       stay in reset while either reset is asserted, as long as ``fab_clk`` makes the edges that
+       the interface chapter's Resets section requires during both resets.
      - bench ``test=fab_reset`` and ``test=core_reset`` (each reset alone in mid-traffic, no
        credit applied twice)
    * - DR-7

@@ -210,8 +210,10 @@ directly.
 
 ``core_rst_n`` also clears ``west_ready`` at once, without a clock edge. After a core reset each
 lane initializes its bank for 64 cycles, and ``west_ready`` rises once every bank is initialized.
-North credits that arrive before then are dropped, as are credits on every ``fab_clk`` edge while
-``fab_rst_n`` is low and on the first two edges after it rises.
+The interface chapter's Resets section gives which north credits are dropped around either reset.
+It also gives the edges that ``fab_clk`` must make during both resets, because the credit FIFO's
+write side is reset only on ``fab_clk`` edges. The chip must not stop ``fab_clk`` outside those
+limits, or the FIFO can apply old or random credits.
 
 Scan
 ----

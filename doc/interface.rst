@@ -448,20 +448,33 @@ domain. Each reset is also synchronized into the other domain for the credit FIF
 
 Core reset (``core_rst_n`` low) clears every head-valid flag, the grant pipeline, the round
 numbers, the weight counters, the token counters and every configuration register to its reset
-value. ``west_ready`` falls at once, without waiting for a clock edge, so no beat is transferred
-on any edge while ``core_rst_n`` is low. The group table keeps its contents. After the reset ends,
-each lane initializes its bank (64 cycles with ``NUM_BANKS`` at 8, 128 at 4). ``west_ready`` rises
-when every bank is initialized, and the first beat offered then is accepted. The credit FIFO is
-emptied, and north credits that arrive while the core is in reset or initializing are dropped.
-Every credit that arrives after ``west_ready`` has risen is applied.
+value. It also drops a configuration header whose data beat has not been transferred, so the first
+beat after the reset is decoded as a new beat. ``west_ready`` falls at once, without waiting for a
+clock edge, so no beat is transferred on any edge while ``core_rst_n`` is low. The group table
+keeps its contents, but a group table write whose data beat was transferred on one of the last two
+rising edges of ``core_clk`` before ``core_rst_n`` falls may be lost. After the reset ends, each
+lane initializes its bank (64 cycles). ``west_ready`` rises on the 71st rising edge of ``core_clk``
+after ``core_rst_n`` rises, when every bank is initialized, and the first beat offered then is
+accepted. The credit FIFO is emptied, and north credits sampled while the core is in reset or
+initializing are dropped, except that a credit sampled in the last five core cycles before the edge
+on which ``west_ready`` rises may also be applied. Every credit sampled after that edge is
+applied.
 
-Fabric reset (``fab_rst_n`` low) empties the credit FIFO. Its synchronizer releases it on the
+Fabric reset (``fab_rst_n`` low) empties the credit FIFO. A credit sampled on one of the last four
+rising edges of ``fab_clk`` before ``fab_rst_n`` falls may still be in the north input register or
+the FIFO, so it may be applied or dropped. The synchronizer releases the fabric reset on the
 second rising edge of ``fab_clk`` after ``fab_rst_n`` rises. Credits on every edge while
 ``fab_rst_n`` is low and on the first two edges after it rises are dropped, and a credit on the
 third edge is applied. Credits already
 applied to a balance stay applied, and no credit is ever applied twice. Nothing else in the core
 domain changes, so grants go on. While the release of the fabric reset has not yet reached the core
 domain, the core side pops nothing, and credits written meanwhile wait in the FIFO.
+
+The credit FIFO's write pointer, and the synchronizer that brings its read pointer into the
+``fab_clk`` domain, are reset only on rising edges of ``fab_clk``. ``fab_clk`` must therefore make
+two rising edges while ``fab_rst_n`` is low, before ``fab_rst_n`` rises. While ``fab_rst_n`` is
+high, ``fab_clk`` must run from the fall of ``core_rst_n`` until the second rising edge after
+``core_rst_n`` rises. Otherwise the FIFO can apply old or random credits.
 
 In scan mode (``scan_mode`` at 1) both synchronizers are bypassed and the resets act directly.
 

@@ -204,7 +204,8 @@ domain. Every other flop takes the synchronized reset as a synchronous input, be
 scan flops have no asynchronous reset. The reset synchronizers, the clock-domain synchronizers
 and the ``west_ready`` flop are not scanned. Each reset is also synchronized into the other domain
 for the credit FIFO, and while either is asserted both FIFO pointers and their synchronizers are
-held in reset. ``west_ready`` is cleared asynchronously by ``core_rst_n``, so that no beat is
+held in reset, each on the edges of its own clock. The write side therefore needs ``fab_clk`` edges
+during both resets, which the interface chapter's Resets section requires of the chip. ``west_ready`` is cleared asynchronously by ``core_rst_n``, so that no beat is
 accepted on the edge after a reset starts.
 
 The synchronized core reset reaches about 30,000 flops across the die, too far for one cycle
