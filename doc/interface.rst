@@ -218,7 +218,7 @@ Balances
 ~~~~~~~~
 
 Every unicast queue (destination ``d``, class ``c``) has a deficit, a credit balance and a
-quantum, held in deficit bank ``d mod NUM_BANKS``. The deficit is an 18-bit and the credit
+quantum, held in deficit bank ``d mod 8``. The deficit is an 18-bit and the credit
 balance a 24-bit two's complement number, and both saturate at their ends. The quantum is 12 bits
 of bytes. After core reset every deficit and credit balance is 0 and every quantum is 256.
 
@@ -282,8 +282,8 @@ else to do. A refresh is an update without a charge, so it adds the quanta of th
 and returns fresh bits. A refresh never overtakes a charge of the same word from an earlier round.
 
 Each lane counts the advances of each class since it last had no refresh of that class outstanding.
-At the 16th such advance (the 8th with ``NUM_BANKS`` at 4), the refreshes of the class that the
-lane still has outstanding from before that advance become late, and the count starts again at one.
+At the 16th such advance, the refreshes of the class that the lane still has outstanding from
+before that advance become late, and the count starts again at one.
 A class's round does not advance while any lane has a late refresh of the class. The hold acts from
 the second clock edge after the advance that made the refreshes late, so one more advance can come
 before it, and no word falls more than 17 rounds behind its class. Late refreshes go ahead of

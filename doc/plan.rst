@@ -173,7 +173,8 @@ Memories
      - 256 x 64, single port
      - fanout bitmap of 64 destinations
 
-With ``NUM_BANKS`` at 4 the banks become four ``fakeregfile_128x64``. A deficit bank word holds
+The block is built with ``NUM_BANKS`` at 8 only, since the hardened lane holds 64 words and takes
+a 3-bit word index within its class. A deficit bank word holds
 the credit balance in bits 63:40, the deficit in bits 39:22, the quantum in bits 21:10 and the
 round tag in bits 9:4. The macros' timing views are typical only, so their timing carries a 10%
 derate. Their read access is 218 ps and their input setup and hold time 50 ps. The project
