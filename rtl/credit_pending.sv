@@ -11,7 +11,7 @@ module credit_pending #(
   input  logic [22:0]                  add_amount,
   input  logic [(1 << WORD_BITS)-1:0]  slot_select,
   input  logic [WORD_BITS-1:0]         take_word,
-  output logic [22:0]                  take_amount,
+  output logic [23:0]                  take_amount,
   input  logic                         flag_valid,
   input  logic [WORD_BITS-1:0]         flag_word,
   input  logic                         flag_ok,
@@ -27,39 +27,41 @@ module credit_pending #(
   logic [NUM_WORDS-1:0] taken;
   logic [NUM_WORDS-1:0] pending_next;
   logic [NUM_WORDS-1:0] credit_flag;
-  logic [22:0]          stored [NUM_WORDS];
-  logic [22:0][NUM_WORDS-1:0] stored_bits;
+  logic [23:0]          stored [NUM_WORDS];
+  logic [23:0][NUM_WORDS-1:0] stored_bits;
 
   always_comb
-    for (int b = 0; b < 23; b++)
+    for (int b = 0; b < 24; b++)
       for (int w = 0; w < NUM_WORDS; w++)
         stored_bits[b][w] = stored[w][b];
 
   // a new sum is registered and written one cycle later, and forwarded until then
   logic                 write_valid;
   logic [WORD_BITS-1:0] write_word;
-  logic [22:0]          write_amount;
-  logic [22:0]          write_data;
+  logic [23:0]          write_amount;
+  logic [23:0]          write_data;
 
   // addition of the arriving credit; a sum taken in this cycle starts afresh. the words are read
-  // through one-hot selects from registers, so that no select bit fans out to a whole multiplexer
+  // through one-hot selects from registers, so that no select bit fans out to a whole multiplexer.
+  // the sum is one bit wider than a credit and saturates only above anything a balance can take,
+  // so two full credits on a balance at its bottom still bring it to its top
   logic [NUM_WORDS-1:0] idle_candidates;
-  logic [22:0]          add_stored;
-  logic [22:0]          add_base;
+  logic [23:0]          add_stored;
+  logic [23:0]          add_base;
   logic                 keep;
-  logic [23:0]          sum;
-  logic [22:0]          saturated;
+  logic [24:0]          sum;
+  logic [23:0]          saturated;
 
   assign idle_candidates = pending & ~taken;
 
   always_comb
-    for (int b = 0; b < 23; b++)
+    for (int b = 0; b < 24; b++)
       add_stored[b] = |(stored_bits[b] & add_select);
 
   assign add_base = add_repeat ? write_amount : add_stored;
   assign keep = |(idle_candidates & add_select);
-  assign sum = {1'b0, add_base} + {1'b0, add_amount};
-  assign saturated = sum[23] ? '1 : sum[22:0];
+  assign sum = {1'b0, add_base} + {2'b0, add_amount};
+  assign saturated = sum[24] ? '1 : sum[23:0];
 
   always_ff @(posedge clock)
     if (reset)
@@ -69,7 +71,7 @@ module credit_pending #(
 
   always_ff @(posedge clock) begin
     write_word <= add_word;
-    write_amount <= keep ? saturated : add_amount;
+    write_amount <= keep ? saturated : {1'b0, add_amount};
   end
 
   // second copy of the sum for the word inputs: it keeps the forwarding off the wide load and
@@ -84,13 +86,13 @@ module credit_pending #(
   );
 
   always_ff @(posedge data_clock)
-    write_data <= keep ? saturated : add_amount;
+    write_data <= keep ? saturated : {1'b0, add_amount};
 
   // storage, one clock gate a word
   for (genvar w = 0; w < NUM_WORDS; w++) begin : g_word
     logic        write;
     logic        gated_clock;
-    logic [22:0] amount;
+    logic [23:0] amount;
 
     assign write = write_valid && (write_word == WORD_BITS'(w));
 
@@ -110,13 +112,13 @@ module credit_pending #(
   // take by the update of the word. the take register holds the slot's word only while its sum
   // is pending, so it masks the read, clears the pending bit and keeps the word out of the search
   logic        take_forward;
-  logic [22:0] take_read;
+  logic [23:0] take_read;
 
   always_ff @(posedge clock)
     taken <= slot_select & pending_next;
 
   always_comb
-    for (int b = 0; b < 23; b++)
+    for (int b = 0; b < 24; b++)
       take_read[b] = |(stored_bits[b] & taken);
 
   assign take_forward = write_valid && (write_word == take_word);

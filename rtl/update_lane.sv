@@ -172,7 +172,7 @@ module update_lane (
   // pending credit sums
   logic                 bank_read;
   logic [WORD_BITS-1:0] select_word;
-  logic [22:0]          take_amount;
+  logic [23:0]          take_amount;
   logic                 flag_valid;
   logic [WORD_BITS-1:0] flag_word;
   logic                 flag_credit_ok;
@@ -522,7 +522,7 @@ module update_lane (
     .charge         (read_charge_done),
     .charge_round   (read_charge_round),
     .length         (read_length),
-    .merged_credit  ({1'b0, take_amount}),
+    .merged_credit  (take_amount),
     .first_quantum  (first_quantum),
     .second_quantum (second_quantum),
     .limit_quantum  (limit_quantum),
