@@ -25,9 +25,16 @@ module charge_queue #(
   logic [2:0]           tail;
   logic [3:0]           count;
 
+  // the length of a charge arrives at the edge after its push, and a charge popped in between
+  // takes it from the port
+  logic       length_due;
+  logic [2:0] length_slot;
+
+  assign length_slot = tail - 3'd1;
+
   assign waiting = count != 4'd0;
   assign head_word = entry_word[head];
-  assign head_length_m1 = entry_length_m1[head];
+  assign head_length_m1 = (length_due && head == length_slot) ? push_length_m1 : entry_length_m1[head];
   assign head_round = entry_round[head];
 
   always_comb begin
@@ -43,7 +50,9 @@ module charge_queue #(
       head <= '0;
       tail <= '0;
       count <= '0;
+      length_due <= 1'b0;
     end else begin
+      length_due <= push;
       if (pop)
         head <= head + 3'd1;
       if (push)
@@ -51,12 +60,14 @@ module charge_queue #(
       count <= count_next;
     end
 
-  always_ff @(posedge clock)
+  always_ff @(posedge clock) begin
     if (push) begin
       entry_word[tail] <= push_word;
-      entry_length_m1[tail] <= push_length_m1;
       entry_round[tail] <= push_round;
     end
+    if (length_due)
+      entry_length_m1[length_slot] <= push_length_m1;
+  end
 
   // words with a charge in the queue
   always_comb begin

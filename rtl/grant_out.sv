@@ -58,7 +58,25 @@ module grant_out (
   assign multicast_request.group = head.descriptor[DESCRIPTOR_BITS-1 -: GROUP_BITS];
   assign multicast_request.fanout_class = read_fanout_class;
 
-  // grant word and unicast charge
+  // unicast charge from G1, its length a cycle later from the head-state read
+  logic       charge_valid;
+  logic [7:0] charge_length_m1;
+
+  always_ff @(posedge clock)
+    if (reset)
+      charge_valid <= 1'b0;
+    else
+      charge_valid <= grant.valid & !multicast;
+
+  always_ff @(posedge clock)
+    charge_length_m1 <= head.length_m1;
+
+  assign charge.valid = charge_valid;
+  assign charge.destination = read_queue[5:0];
+  assign charge.class_id = read_queue[8:6];
+  assign charge.length_m1 = charge_length_m1;
+
+  // grant word
   logic                       word_valid;
   logic [QUEUE_BITS-1:0]      word_queue;
   head_t                      word_head;
@@ -73,16 +91,6 @@ module grant_out (
   always_ff @(posedge clock) begin
     word_queue <= read_queue;
     word_head <= head;
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset)
-      charge.valid <= 1'b0;
-    else
-      charge.valid <= read_valid & !read_multicast;
-    charge.destination <= read_queue[5:0];
-    charge.class_id <= read_queue[8:6];
-    charge.length_m1 <= head.length_m1;
   end
 
   // E: east output register

@@ -92,7 +92,9 @@ package mcs_pkg;
     logic [QUEUE_BITS-1:0] queue;
   } grant_t;
 
-  // unicast charge, grant_out to the lane of the destination (G2)
+  // unicast charge, grant_out to the lane of the destination: valid, destination and class at
+  // G1, the length a cycle later (G2). a multicast copy, fanout to a lane, carries its length
+  // with its valid
   typedef struct packed {
     logic                   valid;
     logic [5:0]             destination;

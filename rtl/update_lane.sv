@@ -123,7 +123,7 @@ module update_lane (
   logic [WORD_BITS-1:0]    quantum_word;
   logic [QUANTUM_BITS-1:0] quantum_value;
 
-  // unicast charges
+  // unicast charges; the length on the port belongs to the charge of the cycle before
   logic                 charge_in;
   logic                 charge_waiting;
   logic [WORD_BITS-1:0] charge_word;
@@ -134,8 +134,8 @@ module update_lane (
 
   assign charge_in = charge.valid;
 
-  // round of the charge's grant: the class round less the advances since the grant, which
-  // are those of this cycle and the one before
+  // round of the charge's grant: the class round less this cycle's advance. a class never
+  // advances at the edge of its own grant, so that is the only one since
   logic [7:0] round_advance_previous;
   logic [7:0] round_advance_earlier;
   logic [5:0] charge_round;
@@ -150,8 +150,7 @@ module update_lane (
       round_advance_earlier <= round_advance_previous;
     end
 
-  assign charge_round = class_round[charge.class_id] - {5'b0, round_advance[charge.class_id]}
-                        - {5'b0, round_advance_previous[charge.class_id]};
+  assign charge_round = class_round[charge.class_id] - {5'b0, round_advance[charge.class_id]};
 
   charge_queue #(.WORD_BITS(WORD_BITS)) u_charge_queue (
     .clock          (clock),
@@ -191,9 +190,10 @@ module update_lane (
   logic [ROUND_BITS-1:0] compute_round;
 
   // a refresh must not overtake a charge granted in an earlier round, or the charge would count
-  // against the later one, so queued and arriving charges block their words, and a charge still
-  // on its way from the grant blocks its class for the two cycles after an advance (in the
-  // cycle of the advance the update takes the round before it)
+  // against the later one, so queued and arriving charges block their words. an update in the
+  // cycle of an advance still takes the round before it, and by the next cycle a charge granted
+  // before the advance blocks its word. the class block for the two cycles after an advance is
+  // margin on that path
   logic [NUM_WORDS-1:0] charge_block;
   logic [NUM_WORDS-1:0] arriving_word;
   logic [7:0]           class_block;
@@ -716,19 +716,18 @@ module update_lane (
       quantum_value <= quantum_write.quantum;
     end
 
-  // charges still on their way: at most one grant for each of the last four cycles with lane_full
+  // charges still on their way: at most one grant for each of the last three cycles with lane_full
   // low, and one more grant made on the value registered now
-  logic [2:0] full_history;
+  logic [1:0] full_history;
   logic [3:0] charge_room;
 
   always_ff @(posedge clock)
     if (reset)
       full_history <= '1;
     else
-      full_history <= {full_history[1:0], lane_full};
+      full_history <= {full_history[0], lane_full};
 
-  assign charge_room = CHARGE_DEPTH - 4'd1 - 4'(!lane_full) - 4'(!full_history[0]) - 4'(!full_history[1])
-                       - 4'(!full_history[2]);
+  assign charge_room = CHARGE_DEPTH - 4'd1 - 4'(!lane_full) - 4'(!full_history[0]) - 4'(!full_history[1]);
 
   // outputs
   // scan_out stays low until the chain is stitched
