@@ -314,15 +314,21 @@ module update_lane (
   assign urgent_behind_charge = |(urgent_pending & charge_block);
   assign urgent_first = urgent_waiting && !(urgent_behind_charge && charge_waiting);
 
+  // a charge and a copy that both wait take turns, or a lane kept busy with charges would hold
+  // its copies, and through expander_full every multicast queue, for good
+  logic copy_turn;
+  logic charge_free;
+
   assign upper_waiting = init_running || quantum_pending || walk_running;
   assign pick_init = init_running;
   assign pick_quantum = !init_running && quantum_pending;
   assign pick_walk = !init_running && !quantum_pending && walk_running;
   assign pick_urgent = !upper_waiting && urgent_first;
   assign pick_clear = !upper_waiting && !urgent_first && clear_waiting;
-  assign pick_charge = !upper_waiting && !urgent_first && !clear_waiting && charge_waiting;
-  assign pick_copy = !upper_waiting && !urgent_first && !clear_waiting && !charge_waiting && copy_staged;
-  assign lower_free = !upper_waiting && !urgent_first && !clear_waiting && !charge_waiting && !copy_staged;
+  assign charge_free = !upper_waiting && !urgent_first && !clear_waiting;
+  assign pick_charge = charge_free && charge_waiting && !(copy_staged && copy_turn);
+  assign pick_copy = charge_free && copy_staged && !(charge_waiting && !copy_turn);
+  assign lower_free = charge_free && !charge_waiting && !copy_staged;
   assign pick_refresh = lower_free && refresh_waiting;
   assign pick_idle = lower_free && !refresh_waiting && idle_waiting;
   assign slot_valid = upper_waiting || pick_urgent || pick_clear || pick_charge || pick_copy || pick_refresh || pick_idle;
@@ -709,6 +715,12 @@ module update_lane (
       if (pick_urgent)
         urgent_served <= (unserved_waiting ? urgent_served : 8'd0) | urgent_class;
     end
+
+  always_ff @(posedge clock)
+    if (reset)
+      copy_turn <= 1'b0;
+    else if (charge_waiting && copy_staged && (pick_charge || pick_copy))
+      copy_turn <= pick_charge;
 
   always_ff @(posedge clock)
     if (quantum_arrives) begin
