@@ -17,6 +17,8 @@ module credit_pending #(
   input  logic                         flag_ok,
   output logic                         clear_waiting,
   output logic [(1 << WORD_BITS)-1:0]  clear_select,
+  output logic                         aged_waiting,
+  output logic [(1 << WORD_BITS)-1:0]  aged_select,
   output logic                         idle_waiting,
   output logic [(1 << WORD_BITS)-1:0]  idle_select
 );
@@ -155,6 +157,37 @@ module credit_pending #(
   lowest_select #(.WORD_BITS(WORD_BITS)) u_idle_select (
     .candidates (idle_candidates),
     .select     (idle_select)
+  );
+
+  // aging of failed-test credits. a word whose clear waits at an epoch tick is marked, and one
+  // still waiting with the same sum at the next tick is aged, so an aged clear has waited 128 to
+  // 256 cycles. the epoch is twice the 64 slots in which copies at full rate can reach every word
+  // of the lane, so such traffic takes the sums along and no clear ages
+  logic [6:0]           epoch;
+  logic                 epoch_tick;
+  logic [NUM_WORDS-1:0] marked;
+  logic [NUM_WORDS-1:0] aged;
+  logic [NUM_WORDS-1:0] aged_candidates;
+
+  assign epoch_tick = &epoch;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      epoch <= '0;
+      marked <= '0;
+      aged <= '0;
+    end else begin
+      epoch <= epoch + 7'd1;
+      marked <= (marked & idle_candidates) | ({NUM_WORDS{epoch_tick}} & clear_candidates);
+      aged <= (aged & idle_candidates) | ({NUM_WORDS{epoch_tick}} & marked & clear_candidates);
+    end
+
+  assign aged_candidates = aged & clear_candidates;
+  assign aged_waiting = |aged_candidates;
+
+  lowest_select #(.WORD_BITS(WORD_BITS)) u_aged_select (
+    .candidates (aged_candidates),
+    .select     (aged_select)
   );
 
 endmodule

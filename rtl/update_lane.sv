@@ -177,6 +177,8 @@ module update_lane (
   logic                 flag_credit_ok;
   logic                 clear_waiting;
   logic [NUM_WORDS-1:0] clear_select;
+  logic                 aged_waiting;
+  logic [NUM_WORDS-1:0] aged_select;
   logic                 idle_waiting;
   logic [NUM_WORDS-1:0] idle_select;
 
@@ -299,6 +301,7 @@ module update_lane (
   logic pick_quantum;
   logic pick_walk;
   logic pick_urgent;
+  logic pick_aged;
   logic pick_clear;
   logic lower_free;
   logic pick_refresh;
@@ -315,23 +318,28 @@ module update_lane (
   assign urgent_first = urgent_waiting && !(urgent_behind_charge && charge_waiting);
 
   // a charge and a copy that both wait take turns, or a lane kept busy with charges would hold
-  // its copies, and through expander_full every multicast queue, for good
+  // its copies, and through expander_full every multicast queue, for good. a credit whose queue
+  // fails its credit test waits below them until it has aged
   logic copy_turn;
   logic charge_free;
+  logic merge_free;
 
   assign upper_waiting = init_running || quantum_pending || walk_running;
   assign pick_init = init_running;
   assign pick_quantum = !init_running && quantum_pending;
   assign pick_walk = !init_running && !quantum_pending && walk_running;
   assign pick_urgent = !upper_waiting && urgent_first;
-  assign pick_clear = !upper_waiting && !urgent_first && clear_waiting;
-  assign charge_free = !upper_waiting && !urgent_first && !clear_waiting;
+  assign pick_aged = !upper_waiting && !urgent_first && aged_waiting;
+  assign charge_free = !upper_waiting && !urgent_first && !aged_waiting;
   assign pick_charge = charge_free && charge_waiting && !(copy_staged && copy_turn);
   assign pick_copy = charge_free && copy_staged && !(charge_waiting && !copy_turn);
-  assign lower_free = charge_free && !charge_waiting && !copy_staged;
+  assign merge_free = charge_free && !charge_waiting && !copy_staged;
+  assign pick_clear = merge_free && clear_waiting;
+  assign lower_free = merge_free && !clear_waiting;
   assign pick_refresh = lower_free && refresh_waiting;
   assign pick_idle = lower_free && !refresh_waiting && idle_waiting;
-  assign slot_valid = upper_waiting || pick_urgent || pick_clear || pick_charge || pick_copy || pick_refresh || pick_idle;
+  assign slot_valid = upper_waiting || pick_urgent || pick_aged || pick_charge || pick_copy || pick_clear || pick_refresh
+                      || pick_idle;
 
   assign bank_read = slot_valid && !pick_init;
 
@@ -345,8 +353,9 @@ module update_lane (
   logic [7:0]           select_class;
   logic [8:0]           select_length;
 
-  assign searched_select = ({NUM_WORDS{pick_urgent}} & urgent_select) | ({NUM_WORDS{pick_clear}} & clear_select)
-                           | ({NUM_WORDS{pick_refresh}} & refresh_select) | ({NUM_WORDS{pick_idle}} & idle_select);
+  assign searched_select = ({NUM_WORDS{pick_urgent}} & urgent_select) | ({NUM_WORDS{pick_aged}} & aged_select)
+                           | ({NUM_WORDS{pick_clear}} & clear_select) | ({NUM_WORDS{pick_refresh}} & refresh_select)
+                           | ({NUM_WORDS{pick_idle}} & idle_select);
 
   always_comb
     for (int b = 0; b < WORD_BITS; b++) begin
@@ -510,6 +519,8 @@ module update_lane (
     .flag_ok       (flag_credit_ok),
     .clear_waiting (clear_waiting),
     .clear_select  (clear_select),
+    .aged_waiting  (aged_waiting),
+    .aged_select   (aged_select),
     .idle_waiting  (idle_waiting),
     .idle_select   (idle_select)
   );
