@@ -123,7 +123,7 @@ module update_lane (
   logic [WORD_BITS-1:0]    quantum_word;
   logic [QUANTUM_BITS-1:0] quantum_value;
 
-  // unicast charges
+  // unicast charges; the length on the port belongs to the charge of the cycle before
   logic                 charge_in;
   logic                 charge_waiting;
   logic [WORD_BITS-1:0] charge_word;
@@ -134,8 +134,8 @@ module update_lane (
 
   assign charge_in = charge.valid;
 
-  // round of the charge's grant: the class round less the advances since the grant, which
-  // are those of this cycle and the one before
+  // round of the charge's grant: the class round less this cycle's advance. a class never
+  // advances at the edge of its own grant, so that is the only one since
   logic [7:0] round_advance_previous;
   logic [7:0] round_advance_earlier;
   logic [5:0] charge_round;
@@ -150,8 +150,7 @@ module update_lane (
       round_advance_earlier <= round_advance_previous;
     end
 
-  assign charge_round = class_round[charge.class_id] - {5'b0, round_advance[charge.class_id]}
-                        - {5'b0, round_advance_previous[charge.class_id]};
+  assign charge_round = class_round[charge.class_id] - {5'b0, round_advance[charge.class_id]};
 
   charge_queue #(.WORD_BITS(WORD_BITS)) u_charge_queue (
     .clock          (clock),
@@ -172,12 +171,14 @@ module update_lane (
   // pending credit sums
   logic                 bank_read;
   logic [WORD_BITS-1:0] select_word;
-  logic [22:0]          take_amount;
+  logic [23:0]          take_amount;
   logic                 flag_valid;
   logic [WORD_BITS-1:0] flag_word;
   logic                 flag_credit_ok;
   logic                 clear_waiting;
   logic [NUM_WORDS-1:0] clear_select;
+  logic                 aged_waiting;
+  logic [NUM_WORDS-1:0] aged_select;
   logic                 idle_waiting;
   logic [NUM_WORDS-1:0] idle_select;
 
@@ -191,9 +192,10 @@ module update_lane (
   logic [ROUND_BITS-1:0] compute_round;
 
   // a refresh must not overtake a charge granted in an earlier round, or the charge would count
-  // against the later one, so queued and arriving charges block their words, and a charge still
-  // on its way from the grant blocks its class for the two cycles after an advance (in the
-  // cycle of the advance the update takes the round before it)
+  // against the later one, so queued and arriving charges block their words. an update in the
+  // cycle of an advance still takes the round before it, and by the next cycle a charge granted
+  // before the advance blocks its word. the class block for the two cycles after an advance is
+  // margin on that path
   logic [NUM_WORDS-1:0] charge_block;
   logic [NUM_WORDS-1:0] arriving_word;
   logic [7:0]           class_block;
@@ -299,6 +301,7 @@ module update_lane (
   logic pick_quantum;
   logic pick_walk;
   logic pick_urgent;
+  logic pick_aged;
   logic pick_clear;
   logic lower_free;
   logic pick_refresh;
@@ -314,18 +317,29 @@ module update_lane (
   assign urgent_behind_charge = |(urgent_pending & charge_block);
   assign urgent_first = urgent_waiting && !(urgent_behind_charge && charge_waiting);
 
+  // a charge and a copy that both wait take turns, or a lane kept busy with charges would hold
+  // its copies, and through expander_full every multicast queue, for good. a credit whose queue
+  // fails its credit test waits below them until it has aged
+  logic copy_turn;
+  logic charge_free;
+  logic merge_free;
+
   assign upper_waiting = init_running || quantum_pending || walk_running;
   assign pick_init = init_running;
   assign pick_quantum = !init_running && quantum_pending;
   assign pick_walk = !init_running && !quantum_pending && walk_running;
   assign pick_urgent = !upper_waiting && urgent_first;
-  assign pick_clear = !upper_waiting && !urgent_first && clear_waiting;
-  assign pick_charge = !upper_waiting && !urgent_first && !clear_waiting && charge_waiting;
-  assign pick_copy = !upper_waiting && !urgent_first && !clear_waiting && !charge_waiting && copy_staged;
-  assign lower_free = !upper_waiting && !urgent_first && !clear_waiting && !charge_waiting && !copy_staged;
+  assign pick_aged = !upper_waiting && !urgent_first && aged_waiting;
+  assign charge_free = !upper_waiting && !urgent_first && !aged_waiting;
+  assign pick_charge = charge_free && charge_waiting && !(copy_staged && copy_turn);
+  assign pick_copy = charge_free && copy_staged && !(charge_waiting && !copy_turn);
+  assign merge_free = charge_free && !charge_waiting && !copy_staged;
+  assign pick_clear = merge_free && clear_waiting;
+  assign lower_free = merge_free && !clear_waiting;
   assign pick_refresh = lower_free && refresh_waiting;
   assign pick_idle = lower_free && !refresh_waiting && idle_waiting;
-  assign slot_valid = upper_waiting || pick_urgent || pick_clear || pick_charge || pick_copy || pick_refresh || pick_idle;
+  assign slot_valid = upper_waiting || pick_urgent || pick_aged || pick_charge || pick_copy || pick_clear || pick_refresh
+                      || pick_idle;
 
   assign bank_read = slot_valid && !pick_init;
 
@@ -339,8 +353,9 @@ module update_lane (
   logic [7:0]           select_class;
   logic [8:0]           select_length;
 
-  assign searched_select = ({NUM_WORDS{pick_urgent}} & urgent_select) | ({NUM_WORDS{pick_clear}} & clear_select)
-                           | ({NUM_WORDS{pick_refresh}} & refresh_select) | ({NUM_WORDS{pick_idle}} & idle_select);
+  assign searched_select = ({NUM_WORDS{pick_urgent}} & urgent_select) | ({NUM_WORDS{pick_aged}} & aged_select)
+                           | ({NUM_WORDS{pick_clear}} & clear_select) | ({NUM_WORDS{pick_refresh}} & refresh_select)
+                           | ({NUM_WORDS{pick_idle}} & idle_select);
 
   always_comb
     for (int b = 0; b < WORD_BITS; b++) begin
@@ -504,6 +519,8 @@ module update_lane (
     .flag_ok       (flag_credit_ok),
     .clear_waiting (clear_waiting),
     .clear_select  (clear_select),
+    .aged_waiting  (aged_waiting),
+    .aged_select   (aged_select),
     .idle_waiting  (idle_waiting),
     .idle_select   (idle_select)
   );
@@ -522,7 +539,7 @@ module update_lane (
     .charge         (read_charge_done),
     .charge_round   (read_charge_round),
     .length         (read_length),
-    .merged_credit  ({1'b0, take_amount}),
+    .merged_credit  (take_amount),
     .first_quantum  (first_quantum),
     .second_quantum (second_quantum),
     .limit_quantum  (limit_quantum),
@@ -711,24 +728,29 @@ module update_lane (
     end
 
   always_ff @(posedge clock)
+    if (reset)
+      copy_turn <= 1'b0;
+    else if (charge_waiting && copy_staged && (pick_charge || pick_copy))
+      copy_turn <= pick_charge;
+
+  always_ff @(posedge clock)
     if (quantum_arrives) begin
       quantum_word <= {quantum_write.class_id, quantum_write.index};
       quantum_value <= quantum_write.quantum;
     end
 
-  // charges still on their way: at most one grant for each of the last four cycles with lane_full
+  // charges still on their way: at most one grant for each of the last three cycles with lane_full
   // low, and one more grant made on the value registered now
-  logic [2:0] full_history;
+  logic [1:0] full_history;
   logic [3:0] charge_room;
 
   always_ff @(posedge clock)
     if (reset)
       full_history <= '1;
     else
-      full_history <= {full_history[1:0], lane_full};
+      full_history <= {full_history[0], lane_full};
 
-  assign charge_room = CHARGE_DEPTH - 4'd1 - 4'(!lane_full) - 4'(!full_history[0]) - 4'(!full_history[1])
-                       - 4'(!full_history[2]);
+  assign charge_room = CHARGE_DEPTH - 4'd1 - 4'(!lane_full) - 4'(!full_history[0]) - 4'(!full_history[1]);
 
   // outputs
   // scan_out stays low until the chain is stitched
