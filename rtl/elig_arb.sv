@@ -109,38 +109,36 @@ module elig_arb #(
   assign head_now = head_valid & ~(grant_clear & ~head_set_last);
   assign pending_now = charge_pending | grant_clear[NUM_UNICAST-1:0];
 
-  // round advance; a waiting queue whose charge is still in flight may have deficit left, so it
-  // holds the advance back until its flags return. the last winner of each class is reduced apart
-  // from the other queues, so the grant of the last edge gates one term after the OR trees.
-  // a lane with late refreshes of the class holds it too, from its own register
+  // round advance; a queue whose charge is in flight holds it while its credit flag is set, with
+  // or without a head, because its deficit may still allow a grant and its next head may be on its
+  // way. the last winner of each class is reduced apart from the other queues, so the grant of the
+  // last edge gates one term after the OR trees. a lane with late refreshes of the class holds it
+  // too, from its own register
   logic [NUM_CLASSES-1:0]                       class_waiting;
   logic [NUM_CLASSES-1:0]                       class_ready;
   logic [NUM_CLASSES-1:0]                       advance;
   logic [NUM_CLASSES-1:0][NUM_DESTINATIONS-1:0] waiting_flags;
   logic [NUM_CLASSES-1:0][NUM_DESTINATIONS-1:0] ready_flags;
   logic [NUM_CLASSES-1:0][NUM_DESTINATIONS-1:0] head_credit;
+  logic [NUM_CLASSES-1:0][NUM_DESTINATIONS-1:0] credit_flags;
   logic [NUM_CLASSES-1:0][NUM_DESTINATIONS-1:0] last_unicast;
-  logic [NUM_CLASSES-1:0]                       set_with_grant;
 
   always_comb
     for (int c = 0; c < NUM_CLASSES; c++)
       for (int d = 0; d < NUM_DESTINATIONS; d++) begin
-        head_credit[c][d] = head_valid[unicast_index(c, d)] & credit_ok[unicast_index(c, d)];
+        credit_flags[c][d] = credit_ok[unicast_index(c, d)];
+        head_credit[c][d] = head_valid[unicast_index(c, d)] & credit_flags[c][d];
         waiting_flags[c][d] = head_credit[c][d] & !charge_pending[unicast_index(c, d)];
-        ready_flags[c][d] = head_credit[c][d] & (deficit_now[unicast_index(c, d)] | charge_pending[unicast_index(c, d)]);
+        ready_flags[c][d] = credit_flags[c][d] & (head_valid[unicast_index(c, d)] & deficit_now[unicast_index(c, d)]
+                                                  | charge_pending[unicast_index(c, d)]);
         last_unicast[c][d] = last_winner[c][d];
       end
-
-  // compared with each class's last winner rather than the grant word, which is a level later
-  always_comb
-    for (int c = 0; c < NUM_CLASSES; c++)
-      set_with_grant[c] = head_write_valid & head_write_queue == last_queue[c];
 
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_advance
     assign class_waiting[c] = |(waiting_flags[c] & ~last_unicast[c])
                             | !granted_last[c] & |(waiting_flags[c] & last_unicast[c]);
     assign class_ready[c] = |(ready_flags[c] & ~last_unicast[c])
-                          | (granted_last[c] ? set_with_grant[c] & |(head_credit[c] & last_unicast[c])
+                          | (granted_last[c] ? |(credit_flags[c] & last_unicast[c])
                                              : |(ready_flags[c] & last_unicast[c]));
     assign advance[c] = class_waiting[c] & !class_ready[c] & !refresh_late[c];
   end
