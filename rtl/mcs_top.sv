@@ -87,7 +87,8 @@ module mcs_top #(
 
   // one reset register for each unit, so that every unit's reset net stays local; those units enter
   // and leave reset on the edge after the synchronizer does. grant_out takes the synchronized reset
-  // itself, so that east_valid is low on every edge while core_rst_n is low.
+  // itself, so that east_valid is low on every edge while core_rst_n is low, and west_intake takes
+  // it for the next value of west_ready.
   localparam int NUM_UNIT_RESETS = 5 + NUM_BANKS;
 
   logic [NUM_UNIT_RESETS-1:0] unit_reset;
@@ -126,6 +127,7 @@ module mcs_top #(
   ) u_west_intake (
     .clock                 (core_clk),
     .reset                 (core_reset_west),
+    .core_reset            (core_reset),
     .core_rst_n            (core_rst_n),
     .west_valid            (west_valid),
     .west_data             (west_data),

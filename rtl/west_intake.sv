@@ -6,6 +6,7 @@ module west_intake #(
 ) (
   input  logic                    clock,
   input  logic                    reset,
+  input  logic                    core_reset,
   input  logic                    core_rst_n,
   input  logic                    west_valid,
   input  logic [63:0]             west_data,
@@ -160,10 +161,13 @@ module west_intake #(
   assign group_write.group = config_write.address[GROUP_BITS-1:0];
   assign group_write.bitmap = config_write.data;
 
-  // ready, cleared at once by the raw reset and low while a group-table write is held
+  // ready, cleared at once by the raw reset and low while a group-table write is held.
+  // ready_next takes the synchronizer's output, because the unit reset is an edge late and would
+  // load a 1 at the first edge after a pulse of core_rst_n that holds no edge. the lanes clear
+  // init_done on the edge at which core_reset releases, so banks_ready is never read stale.
   logic ready_next;
 
-  assign ready_next = !reset & banks_ready & !group_beat & !group_held & !group_delay;
+  assign ready_next = !core_reset & banks_ready & !group_beat & !group_held & !group_delay;
 
   always_ff @(posedge clock or negedge core_rst_n)
     if (!core_rst_n)

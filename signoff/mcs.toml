@@ -55,7 +55,7 @@ scheme = "other"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["west_ready_reg"]
-reason = "asynchronous clear of west_ready; D is held low through the release by the synchronized core reset"
+reason = "asynchronous clear of west_ready; D takes the core reset synchronizer's output, which asserts with core_rst_n and releases two core_clk edges after it, so D is low at every edge from the fall through the release"
 
 [[crossing]]
 scheme = "reset"
