@@ -86,15 +86,20 @@ module grant_out (
   end
 
   // E: east output register
-  always_ff @(posedge clock)
-    if (reset) begin
+  // east_valid is cleared asynchronously by the synchronized reset, which asserts with core_rst_n,
+  // so that no grant word leaves at an edge while core_rst_n is low. its release comes from the
+  // synchronizer's second stage on a clock edge and is timed as recovery.
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
       east_valid <= 1'b0;
-      sequence_number <= '0;
-    end else begin
+    else
       east_valid <= word_valid;
-      if (word_valid)
-        sequence_number <= sequence_number + SEQUENCE_BITS'(1);
-    end
+
+  always_ff @(posedge clock)
+    if (reset)
+      sequence_number <= '0;
+    else if (word_valid)
+      sequence_number <= sequence_number + SEQUENCE_BITS'(1);
 
   always_ff @(posedge clock)
     east_data <= {word_queue, word_head, sequence_number};

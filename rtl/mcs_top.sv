@@ -23,7 +23,11 @@ module mcs_top #(
 
   import mcs_pkg::*;
 
+  // east_valid takes the synchronized core reset as an asynchronous clear, and every other register
+  // that it reaches as a synchronous input
+  /* verilator lint_off SYNCASYNCNET */
   logic core_reset;
+  /* verilator lint_on SYNCASYNCNET */
   logic fab_reset;
 
   head_write_t head_write;

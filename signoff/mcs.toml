@@ -49,7 +49,8 @@ stage = "layout"
 reason = "plain flops are swapped for scan flops before placement and stitched by location after it; scan_out is tied low in the RTL until then"
 
 # west_ready is cleared at once by the raw core reset. Its release needs no synchronizer because the
-# flop's D input stays low until the core reset synchronizer lets go two core cycles later.
+# flop's D input stays low until the core reset synchronizer lets go two core cycles later. east_valid is
+# cleared by the synchronizer's output, a core_clk register, so it makes no crossing and has no entry.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
@@ -61,7 +62,7 @@ reason = "asynchronous clear of west_ready; D takes the core reset synchronizer'
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fab_rst_n"]
-reason = "each reset port clears two-flop async-clear synchronizers only: u_core_reset and u_credit_intake.u_core_reset_fab, u_fab_reset and u_credit_intake.u_fab_reset_core"
+reason = "each reset port clears two-flop async-clear synchronizers only: u_core_reset and u_credit_intake.u_core_reset_fab, u_fab_reset and u_credit_intake.u_fab_reset_core. u_core_reset's output also clears east_valid asynchronously, inside core_clk, and its release is timed as recovery"
 
 [[crossing]]
 scheme = "other"

@@ -68,7 +68,7 @@ reason = "asynchronous clear of west_ready; D takes the core reset synchronizer'
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fab_rst_n"]
-reason = "each reset port clears two-flop async-clear synchronizers only: u_core_reset and u_credit_intake.u_core_reset_fab, u_fab_reset and u_credit_intake.u_fab_reset_core"
+reason = "each reset port clears two-flop async-clear synchronizers only: u_core_reset and u_credit_intake.u_core_reset_fab, u_fab_reset and u_credit_intake.u_fab_reset_core. u_core_reset's output also clears east_valid asynchronously, inside core_clk, and its release is timed as recovery"
 
 [[crossing]]
 scheme = "other"
