@@ -62,13 +62,13 @@ scheme = "other"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["west_ready_reg"]
-reason = "asynchronous clear of west_ready; D is held low through the release by the synchronized core reset"
+reason = "asynchronous clear of west_ready; D takes the core reset synchronizer's output, which asserts with core_rst_n and releases two core_clk edges after it, so D is low at every edge from the fall through the release"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fab_rst_n"]
-reason = "each reset port clears two-flop async-clear synchronizers only: u_core_reset and u_credit_intake.u_core_reset_fab, u_fab_reset and u_credit_intake.u_fab_reset_core"
+reason = "each reset port clears two-flop async-clear synchronizers only: u_core_reset and u_credit_intake.u_core_reset_fab, u_fab_reset and u_credit_intake.u_fab_reset_core. u_core_reset's output also clears east_valid asynchronously, inside core_clk, and its release is timed as recovery"
 
 [[crossing]]
 scheme = "other"
