@@ -349,6 +349,18 @@ Each run is one entry of the bench's plusargs and is named after it.
        reference queues of its round audit for 2,500 cycles, and the special ones must take two
        cells a round and one cell every second round. Every reference queue must be granted at
        least twice in the audit, so that no class stalls.
+   * - ``test=copy_turns``
+     - Multicast turns in a lane saturated by unicast charges. Every class at weight 1. The 64
+       unicast queues of lane 3 (destinations 3, 11, ..., 59 of every class) have a quantum of
+       4,095, 8,388,607 bytes of credit and 1-byte cells. Group 7 holds those 8 destinations, and
+       multicast queue ``8c`` of each class ``c`` sends 1-byte cells on it, with refills of
+       65,535 and limits of 8,388,607. Each class's round robin then holds 9 busy candidates of
+       72, so multicast is due one grant in nine (Arbitration), and over 4,000 cycles it must
+       take at least 0.8/9 of the grants. The model's credit check covers grants on credit that
+       earlier copies have spent, within its copy-landing tolerance.
+
+Sign-off's bench takes twelve runs at most, so ``design.json`` lists the runs up to
+``test=sweep``. The runs after it run under ``tb/run_bench.sh`` only.
 
 Power-up
 --------
@@ -458,6 +470,17 @@ and a debit in one update (commit 2ccde87).
        while its class was debited in every cycle of its slot was lost for that period, so the
        counter ran out every second period.
 
+The runs below fail on RTL 2014ded, the present RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - failure on 2014ded
+   * - ``test=copy_turns``
+     - Multicast took 0 of 4,000 grants, against at least 356.
+
 Readings and open questions
 ---------------------------
 
@@ -481,7 +504,9 @@ The specification leaves these points open. The testbench takes the reading give
        lane kept busy by unicast charges and urgent refreshes. Until then the arbiter grants
        the queue on a deficit and a credit balance that the copy has already spent. The model
        accepts such grants and counts a copy as landed only after 18 proven advances of its class
-       (see Deficit bounds), so the checks on copied queues are weaker than on the others.
+       (see Deficit bounds), so the checks on copied queues are weaker than on the others. The
+       model's ``copy_landing_cycles`` is 0, for no bound. Set to a bound in cycles, it also takes
+       every copy as landed that many cycles after its grant.
    * - When does ``west_ready`` rise after core reset?
      - Between 64 and 96 cycles after the first ``core_clk`` edge with ``core_rst_n`` high.
    * - Which credits near the end of core initialization are dropped?

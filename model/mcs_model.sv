@@ -36,6 +36,7 @@ package mcs_model_pkg;
     logic [63:0] bitmap_upper;
     logic [63:0] bitmap_lower;
     longint base[64];
+    bit landed;
   endclass
 
   typedef struct {
@@ -52,6 +53,11 @@ package mcs_model_pkg;
     int credit_settle = 32;
     int copy_settle = 64;
     int landing_advances = 18;
+
+    // cycles from a multicast grant until its copies are surely in their words' flags. 0 leaves
+    // copies to the landing proof by class advances alone, because the design bounds no wait yet
+    int copy_landing_cycles = 0;
+
     int token_lag = 9;
     int config_settle = 8;
     int group_settle = 8;
@@ -113,6 +119,7 @@ package mcs_model_pkg;
     longint copy_pending_lower[NUM_UNICAST];
     copy_batch pending_copies[8][$];
     copy_batch landing_copies[$];
+    copy_batch bounded_copies[$];
 
     // class advances proven by each queue's own grants
     longint proven_advances[NUM_UNICAST];
@@ -251,6 +258,7 @@ package mcs_model_pkg;
       pending_credits.delete();
       for (int c = 0; c < 8; c++) pending_copies[c].delete();
       landing_copies.delete();
+      bounded_copies.delete();
       pending_tokens.delete();
     endfunction
 
@@ -414,6 +422,9 @@ package mcs_model_pkg;
       while (landing_copies.size() > 0 && landing_copies[0].due <= now)
         copies_landed(landing_copies.pop_front());
 
+      while (bounded_copies.size() > 0 && bounded_copies[0].granted + copy_landing_cycles <= now)
+        copies_landed(bounded_copies.pop_front());
+
       while (pending_tokens.size() > 0 && pending_tokens[0].due <= now) begin
         pending_tokens_t entry = pending_tokens.pop_front();
         for (int p = 0; p < REFILL_PERIOD; p++)
@@ -533,6 +544,7 @@ package mcs_model_pkg;
 
       foreach (pending_copies[c][i]) begin
         copy_batch batch = pending_copies[c][i];
+        if (batch.landed) continue;
         if (now < batch.counted_from) begin
           kept.push_back(batch);
           continue;
@@ -561,6 +573,8 @@ package mcs_model_pkg;
     endfunction
 
     function void copies_landed(copy_batch batch);
+      if (batch.landed) return;
+      batch.landed = 1'b1;
       for (int d = 0; d < 64; d++) begin
         int q = batch.cls * 64 + d;
         if (batch.bitmap_upper[d]) begin
@@ -626,7 +640,9 @@ package mcs_model_pkg;
       batch.bitmap_upper = charged_upper;
       batch.bitmap_lower = charged_lower;
       for (int d = 0; d < 64; d++) batch.base[d] = -1;
+      batch.landed = 1'b0;
       pending_copies[c].push_back(batch);
+      if (copy_landing_cycles > 0) bounded_copies.push_back(batch);
     endfunction
 
     function void check_tokens(int m, longint length, int copies);

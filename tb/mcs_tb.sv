@@ -203,6 +203,7 @@ module mcs_tb;
       "config":     test_config();
       "shares":     test_shares();
       "debt":       test_debt();
+      "copy_turns":     test_copy_turns();
       "tokens":     test_tokens();
       "refill":     test_refill();
       "rounds":     test_rounds();
@@ -219,6 +220,7 @@ module mcs_tb;
       "debt":     return 40000.0;
       "shares":   return 20000.0;
       "sweep":    return 20000.0;
+      "copy_turns":     return 20000.0;
       "latency":  return 30000.0;
       "tokens":   return 40000.0;
       "refill":   return 40000.0;
@@ -1854,6 +1856,49 @@ module mcs_tb;
       end
       model.audit_stop(c);
     end
+  endtask
+
+  // multicast turns in a lane saturated by unicast charges
+
+  task automatic test_copy_turns();
+    int lane = 3;
+    logic [63:0] lane_group = '0;
+    longint start_grants;
+    longint start_multicast;
+    longint grants;
+    longint multicast;
+    power_up();
+    for (int f = 0; f < 32; f++) set_fanout(f, 'hffff, 'h7fffff);
+    for (int d = lane; d < 64; d += 8) lane_group[d] = 1'b1;
+    set_group(7, lane_group);
+    for (int c = 0; c < 8; c++)
+      for (int d = lane; d < 64; d += 8) begin
+        set_quantum(unicast(d, c), 4095);
+        send_credit(unicast(d, c), 'h7fffff);
+      end
+    hold_grants();
+    for (int c = 0; c < 8; c++)
+      for (int d = lane; d < 64; d += 8) activate(unicast(d, c), 1, 1);
+    for (int c = 0; c < 8; c++) begin
+      qm_group[8 * c] = 7;
+      activate(512 + 8 * c, 1, 1);
+    end
+    release_grants();
+    wait_cycles(500);
+
+    start_grants = model.grants_total;
+    start_multicast = model.multicast_total;
+    wait_cycles(4000);
+    grants = model.grants_total - start_grants;
+    multicast = model.multicast_total - start_multicast;
+    $display("lane %0d saturated: %0d grants in 4000 cycles, %0d multicast", lane, grants, multicast);
+
+    // Every class has weight 1, and its round robin over 72 candidates holds 9 busy ones, so its
+    // multicast queue is due one grant in nine. The bound of 0.8 of that share leaves one turn in
+    // five to a head or a token debit still on its way.
+    if (90 * multicast < 8 * grants)
+      bench_fail($sformatf("multicast took %0d of %0d grants with lane %0d saturated by unicast charges, at least 0.8/9 (%0d) expected",
+                           multicast, grants, lane, (8 * grants + 89) / 90));
   endtask
 
   // fanout-class tokens and per-copy charges

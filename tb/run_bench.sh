@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload fanout latency core_reset fab_reset config shares debt tokens refill rounds sweep)
+  tests=(workload fanout latency core_reset fab_reset config shares debt tokens refill rounds sweep
+         copy_turns)
 fi
 
 out=build/tb
