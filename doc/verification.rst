@@ -358,6 +358,17 @@ Each run is one entry of the bench's plusargs and is named after it.
        72, so multicast is due one grant in nine (Arbitration), and over 4,000 cycles it must
        take at least 0.8/9 of the grants. The model's credit check covers grants on credit that
        earlier copies have spent, within its copy-landing tolerance.
+   * - ``test=quantum_shares``
+     - Deficit round robin by quantum. Destinations 0 to 31 of class 0 with 256-byte cells and
+       8,388,607 bytes of credit, each next head sent in the cycle after its grant is seen. The
+       others keep a quantum of 256, and destination 0 takes 512, 1,024 and 2,048 in three phases
+       of 6,000 cycles. Its bytes must be 2, 4 and 8 times the mean of the others, within 5%.
+   * - ``test=head_rhythm``
+     - Head update to first grant under the queue manager's fastest rhythm. One unicast queue
+       (quantum 4,095, ample credit) and then one multicast queue alone, with 1-byte heads, each
+       transferred in the cycle after the grant of the one before. Each of 90 heads after the
+       first must be granted at most 7 cycles after its transfer, counted as in
+       ``test=latency`` (the specification's limit).
 
 Sign-off's bench takes twelve runs at most, so ``design.json`` lists the runs up to
 ``test=sweep``. The runs after it run under ``tb/run_bench.sh`` only.
@@ -480,6 +491,12 @@ The runs below fail on RTL 2014ded, the present RTL.
      - failure on 2014ded
    * - ``test=copy_turns``
      - Multicast took 0 of 4,000 grants, against at least 356.
+   * - ``test=quantum_shares``
+     - Destination 0 took 1.94, 2.00 and 2.00 times the mean bytes of the others, against 2, 4
+       and 8.
+   * - ``test=head_rhythm``
+     - The unicast queue's heads were granted 8 cycles after their transfer (90 of 90). The
+       multicast queue's took 6.
 
 Readings and open questions
 ---------------------------

@@ -204,6 +204,8 @@ module mcs_tb;
       "shares":     test_shares();
       "debt":       test_debt();
       "copy_turns":     test_copy_turns();
+      "quantum_shares": test_quantum_shares();
+      "head_rhythm":    test_head_rhythm();
       "tokens":     test_tokens();
       "refill":     test_refill();
       "rounds":     test_rounds();
@@ -221,6 +223,8 @@ module mcs_tb;
       "shares":   return 20000.0;
       "sweep":    return 20000.0;
       "copy_turns":     return 20000.0;
+      "quantum_shares": return 40000.0;
+      "head_rhythm":    return 20000.0;
       "latency":  return 30000.0;
       "tokens":   return 40000.0;
       "refill":   return 40000.0;
@@ -1899,6 +1903,94 @@ module mcs_tb;
     if (90 * multicast < 8 * grants)
       bench_fail($sformatf("multicast took %0d of %0d grants with lane %0d saturated by unicast charges, at least 0.8/9 (%0d) expected",
                            multicast, grants, lane, (8 * grants + 89) / 90));
+  endtask
+
+  // byte shares against quanta in one class
+
+  task automatic test_quantum_shares();
+    int ratios[3] = '{2, 4, 8};
+    real measured[3];
+    bit outside = 1'b0;
+    power_up();
+    for (int d = 0; d < 32; d++) send_credit(unicast(d, 0), 'h7fffff);
+    drain_west(200);
+    wait_cycles(20);
+    for (int phase = 0; phase < 3; phase++) begin
+      longint earlier[32];
+      longint others = 0;
+      set_quantum(unicast(0, 0), 256 * ratios[phase]);
+      drain_west(200);
+      if (phase == 0)
+        for (int d = 0; d < 32; d++) activate(unicast(d, 0), 256, 256);
+      wait_cycles(500);
+      for (int d = 0; d < 32; d++) earlier[d] = model.bytes_of[unicast(d, 0)];
+      wait_cycles(6000);
+      for (int d = 1; d < 32; d++) others += model.bytes_of[unicast(d, 0)] - earlier[d];
+      measured[phase] = real'(model.bytes_of[unicast(0, 0)] - earlier[0]) * 31.0 / real'(others);
+      $display("quantum %0d against 256: destination 0 took %0d bytes, %0.3f times the mean of the others",
+               256 * ratios[phase], model.bytes_of[unicast(0, 0)] - earlier[0], measured[phase]);
+      if (measured[phase] < 0.95 * ratios[phase] || measured[phase] > 1.05 * ratios[phase]) outside = 1'b1;
+    end
+    if (outside)
+      bench_fail($sformatf("destination 0 on 2, 4 and 8 times the others' quantum took %0.2f, %0.2f and %0.2f times their mean bytes in 6000 cycles, each within 5%% expected",
+                           measured[0], measured[1], measured[2]));
+  endtask
+
+  // head updates sent as soon as the grant is seen
+
+  task automatic test_head_rhythm();
+    int queues[2];
+    int worst[2] = '{0, 0};
+    int late[2] = '{0, 0};
+    int timed[2] = '{0, 0};
+    int paced[2] = '{0, 0};
+    queues[0] = unicast(13, 4);
+    queues[1] = 512 + 37;
+    power_up();
+    set_fanout(5, 'hffff, 'h7fffff);
+    set_group(9, spread_group(2, 3));
+    qm_group[37] = 9;
+    set_quantum(queues[0], 4095);
+    send_credit(queues[0], 'h7fffff);
+    drain_west(200);
+    wait_cycles(100);
+
+    // sampled after every edge, so that a grant and the next head's transfer are told apart
+    foreach (queues[i]) begin
+      int q = queues[i];
+      longint seen_grants;
+      longint transfer = NEVER;
+      activate(q, 1, 1);
+      expect_grant(q, 600, "first grant");
+      seen_grants = model.grants_of[q];
+      for (int idle = 0; timed[i] < 90 && idle < 200; idle++) begin
+        @(posedge core_clk);
+        #(core_period * 0.1);
+        if (head_transfer_cycle[q] != transfer) begin
+          transfer = head_transfer_cycle[q];
+          if (transfer == granted_at[q] + 1) paced[i]++;
+        end
+        if (model.grants_of[q] != seen_grants) begin
+          int latency = int'(granted_at[q] - transfer);
+          seen_grants = model.grants_of[q];
+          timed[i]++;
+          idle = 0;
+          if (latency > 7) late[i]++;
+          if (latency > worst[i]) worst[i] = latency;
+        end
+      end
+      qm_active[q] = 1'b0;
+      wait_cycles(50);
+      $display("queue %0d: %0d heads timed, %0d sent in the cycle after the grant, %0d granted more than 7 cycles after their transfer, worst %0d",
+               q, timed[i], paced[i], late[i], worst[i]);
+      if (timed[i] < 90)
+        bench_fail($sformatf("queue %0d: %0d of 90 heads granted, then none for 200 cycles", q, timed[i]));
+      if (paced[i] < timed[i])
+        bench_fail($sformatf("queue %0d: only %0d of %0d heads transferred in the cycle after their grant", q, paced[i], timed[i]));
+    end
+    if (late[0] + late[1] > 0)
+      bench_fail($sformatf("heads sent in the cycle after their grant granted up to %0d cycles after transfer for unicast queue %0d (%0d of %0d heads) and %0d for multicast queue %0d (%0d of %0d), at most 7 expected",
+                           worst[0], queues[0], late[0], timed[0], worst[1], queues[1] - 512, late[1], timed[1]));
   endtask
 
   // fanout-class tokens and per-copy charges
