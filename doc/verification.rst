@@ -369,6 +369,17 @@ Each run is one entry of the bench's plusargs and is named after it.
        transferred in the cycle after the grant of the one before. Each of 90 heads after the
        first must be granted at most 7 cycles after its transfer, counted as in
        ``test=latency`` (the specification's limit).
+   * - ``test=copy_debt``
+     - Copy charges with every balance in debt and credits to random queues. Groups 0 to 3 hold
+       all 64 destinations, and multicast queues 0, 4, ..., 60 send cells of 1 to 4 bytes on
+       them with ample tokens. No unicast queue has a head or credit of its own, and the north
+       port carries a 1-byte credit for a random unicast queue on every ``fab_clk`` edge. Over
+       2,000 cycles the copies must reach 800 per 100 cycles, as in ``test=fanout``.
+   * - ``test=credit_pair``
+     - Two full credits in one pending sum. Single copies take the class 2, destination 33
+       queue to a balance of exactly -8,388,507. Credits of 8,388,607 bytes then come on two
+       consecutive ``fab_clk`` edges, so the balance saturates at 8,388,607, and a 100-byte head
+       and then a 1-byte head must both be granted (North credit word).
 
 Sign-off's bench takes twelve runs at most, so ``design.json`` lists the runs up to
 ``test=sweep``. The runs after it run under ``tb/run_bench.sh`` only.
@@ -497,6 +508,10 @@ The runs below fail on RTL 2014ded, the present RTL.
    * - ``test=head_rhythm``
      - The unicast queue's heads were granted 8 cycles after their transfer (90 of 90). The
        multicast queue's took 6.
+   * - ``test=copy_debt``
+     - 704 copy charges per 100 cycles, against 800.
+   * - ``test=credit_pair``
+     - 1 of 2 heads granted. The 1-byte head was not granted within 400 cycles.
 
 Readings and open questions
 ---------------------------

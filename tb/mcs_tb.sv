@@ -206,6 +206,8 @@ module mcs_tb;
       "copy_turns":     test_copy_turns();
       "quantum_shares": test_quantum_shares();
       "head_rhythm":    test_head_rhythm();
+      "copy_debt":      test_copy_debt();
+      "credit_pair":    test_credit_pair();
       "tokens":     test_tokens();
       "refill":     test_refill();
       "rounds":     test_rounds();
@@ -225,6 +227,8 @@ module mcs_tb;
       "copy_turns":     return 20000.0;
       "quantum_shares": return 40000.0;
       "head_rhythm":    return 20000.0;
+      "copy_debt":      return 20000.0;
+      "credit_pair":    return 80000.0;
       "latency":  return 30000.0;
       "tokens":   return 40000.0;
       "refill":   return 40000.0;
@@ -1991,6 +1995,94 @@ module mcs_tb;
     if (late[0] + late[1] > 0)
       bench_fail($sformatf("heads sent in the cycle after their grant granted up to %0d cycles after transfer for unicast queue %0d (%0d of %0d heads) and %0d for multicast queue %0d (%0d of %0d), at most 7 expected",
                            worst[0], queues[0], late[0], timed[0], worst[1], queues[1] - 512, late[1], timed[1]));
+  endtask
+
+  // full fanouts on balances in debt, with 1-byte credits to random queues at the full north rate
+
+  task automatic test_copy_debt();
+    longint start_copies;
+    longint start_cycle;
+    longint copies;
+    int in_debt = 0;
+    power_up();
+    plenty_of_tokens();
+    for (int g = 0; g < 4; g++) set_group(g, '1);
+    hold_grants();
+    for (int k = 0; k < 16; k++) begin
+      qm_group[4 * k] = k % 4;
+      activate(512 + 4 * k, 1, 4);
+    end
+    release_grants();
+    for (int i = 0; i < 4096; i++) credit_targets.push_back(random_below(512));
+    credit_bytes = 1;
+    credit_stream = 1'b1;
+    wait_cycles(700);
+
+    start_copies = model.copies_total;
+    start_cycle = cycle;
+    wait_cycles(2000);
+    copies = percent(model.copies_total - start_copies, cycle - start_cycle);
+    for (int q = 0; q < 512; q++)
+      if (model.credit_settled_upper(q) < 0) in_debt++;
+    $display("copy charges per 100 cycles: %0d, unicast balances in debt: %0d of 512", copies, in_debt);
+    if (in_debt < 512)
+      bench_fail($sformatf("only %0d of 512 unicast balances in debt in the window", in_debt));
+    if (copies < 800)
+      bench_fail($sformatf("%0d copy charges per 100 cycles with 1-byte credits to random queues at the full north rate on balances in debt, 800 expected",
+                           copies));
+  endtask
+
+  // two full credits on consecutive fab_clk edges for a balance in deep debt
+
+  task automatic test_credit_pair();
+    int probe = unicast(33, 2);
+    longint target = 8388507;
+    int granted = 0;
+    power_up();
+    plenty_of_tokens();
+    set_group(12, 64'h1 << 33);
+    set_quantum(probe, 4095);
+    drain_west(200);
+    wait_cycles(20);
+
+    // single copies to the probe, 256 bytes at a time, then the exact rest one cell at a time
+    for (int m = 16; m < 24; m++) begin
+      qm_group[m] = 12;
+      activate(512 + m, 256, 256);
+    end
+    while (model.copy_bytes_lower[probe] < target - 8192) wait_cycles(10);
+    for (int m = 16; m < 24; m++) qm_active[512 + m] = 1'b0;
+    wait_cycles(100);
+    while (model.copy_bytes_lower[probe] < target) begin
+      int length = (target - model.copy_bytes_lower[probe] > 256) ? 256 : int'(target - model.copy_bytes_lower[probe]);
+      qm_length_min[512 + 16] = length;
+      qm_length_max[512 + 16] = length;
+      announce(512 + 16);
+      expect_grant(512 + 16, 100, "single copy to the probe");
+    end
+    if (model.copy_bytes_lower[probe] != target)
+      bench_fail($sformatf("copies charged %0d bytes to queue %0d, %0d intended", model.copy_bytes_lower[probe], probe, target));
+    wait_cycles(300);
+
+    send_credit(probe, 'h7fffff);
+    send_credit(probe, 'h7fffff);
+    drain_west(100);
+    wait_cycles(100);
+    qm_length_min[probe] = 100;
+    qm_length_max[probe] = 100;
+    announce(probe);
+    for (int waited = 0; waited < 2000 && model.grants_of[probe] == 0; waited++) @(posedge core_clk);
+    if (model.grants_of[probe] == 1) begin
+      granted++;
+      qm_length_min[probe] = 1;
+      qm_length_max[probe] = 1;
+      announce(probe);
+      for (int waited = 0; waited < 400 && model.grants_of[probe] == 1; waited++) @(posedge core_clk);
+      if (model.grants_of[probe] == 2) granted++;
+    end
+    if (granted < 2)
+      bench_fail($sformatf("%0d of 2 heads (100 bytes, then 1 byte) granted on a balance of -8388507 and credits of 8388607 on two consecutive fab_clk edges, 2 expected",
+                           granted));
   endtask
 
   // fanout-class tokens and per-copy charges
