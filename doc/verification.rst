@@ -380,6 +380,18 @@ Each run is one entry of the bench's plusargs and is named after it.
        queue to a balance of exactly -8,388,507. Credits of 8,388,607 bytes then come on two
        consecutive ``fab_clk`` edges, so the balance saturates at 8,388,607, and a 100-byte head
        and then a 1-byte head must both be granted (North credit word).
+   * - ``test=short_reset``
+     - Core reset pulses that hold no ``core_clk`` edge. A head update is offered when
+       ``core_rst_n`` falls 60, 200, 330 or 460 ps after an edge and rises 300 ps later.
+       ``west_ready`` must be 0 at every edge up to the 70th after the rise, no beat may be
+       transferred there, and the head must then be transferred and, on a credit sent after
+       ``west_ready`` rises, granted (Resets).
+   * - ``test=reset_east``
+     - ``east_valid`` at every ``core_clk`` edge while ``core_rst_n`` is low: from power-up,
+       where both resets fall before the first edge, and in two core resets that fall 0.3 and
+       0.7 of a period after an edge while a grant leaves every cycle. ``tb/run_bench.sh`` also
+       runs it as ``reset_east/1`` to ``reset_east/6``, from Verilator's random power-up values
+       (``+verilator+rand+reset+2``) with those seeds.
 
 Sign-off's bench takes twelve runs at most, so ``design.json`` lists the runs up to
 ``test=sweep``. The runs after it run under ``tb/run_bench.sh`` only.
@@ -512,6 +524,12 @@ The runs below fail on RTL 2014ded, the present RTL.
      - 704 copy charges per 100 cycles, against 800.
    * - ``test=credit_pair``
      - 1 of 2 heads granted. The 1-byte head was not granted within 400 cycles.
+   * - ``test=short_reset``
+     - ``west_ready`` was 1 at the second edge after the rise for every offset, the beat was
+       transferred there, and none of the four heads was granted.
+   * - ``test=reset_east``
+     - ``east_valid`` was 1 at the first edge after each reset in traffic (2 of 22 edges with
+       ``core_rst_n`` low), and at the first edge of power-up from seeds 1, 2, 4 and 5 of 1 to 6.
 
 Readings and open questions
 ---------------------------
@@ -547,7 +565,9 @@ The specification leaves these points open. The testbench takes the reading give
    * - Which credits does a fabric reset empty from the FIFO?
      - Any sampled on the last 8 ``fab_clk`` edges before ``fab_rst_n`` falls may be lost.
    * - Is the grant on the first ``core_clk`` edge after ``core_rst_n`` falls valid?
-     - Yes. It was registered before the reset, and from the second edge ``east_valid`` must be 0.
+     - No. ``test=reset_east`` requires ``east_valid`` to be 0 at every edge while ``core_rst_n``
+       is low. ``test=core_reset`` still takes a grant at that edge as valid and judges the
+       edges from the second on.
    * - How long is a recompute walk while the lanes also apply copies?
      - At least 64 cycles. The check covers only the first 64 cycles after the data beat.
    * - Can a refresh after a round advance reach a word before that word's charge from the

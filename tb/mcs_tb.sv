@@ -208,6 +208,8 @@ module mcs_tb;
       "head_rhythm":    test_head_rhythm();
       "copy_debt":      test_copy_debt();
       "credit_pair":    test_credit_pair();
+      "short_reset":    test_short_reset();
+      "reset_east":     test_reset_east();
       "tokens":     test_tokens();
       "refill":     test_refill();
       "rounds":     test_rounds();
@@ -229,6 +231,8 @@ module mcs_tb;
       "head_rhythm":    return 20000.0;
       "copy_debt":      return 20000.0;
       "credit_pair":    return 80000.0;
+      "short_reset":    return 20000.0;
+      "reset_east":     return 20000.0;
       "latency":  return 30000.0;
       "tokens":   return 40000.0;
       "refill":   return 40000.0;
@@ -2083,6 +2087,120 @@ module mcs_tb;
     if (granted < 2)
       bench_fail($sformatf("%0d of 2 heads (100 bytes, then 1 byte) granted on a balance of -8388507 and credits of 8388607 on two consecutive fab_clk edges, 2 expected",
                            granted));
+  endtask
+
+  // core reset pulses that hold no core_clk edge, with a head update offered
+
+  task automatic test_short_reset();
+    int probe = unicast(5, 1);
+    int offsets_ps[4] = '{60, 200, 330, 460};
+    int ready_edges = 0;
+    int first_ready = 0;
+    int early_transfers = 0;
+    int granted = 0;
+    power_up();
+    wait_cycles(50);
+    foreach (offsets_ps[i]) begin
+      longint rise_edge;
+      bit ready_seen = 1'b0;
+
+      // the beat is pushed between edges k - 1 and k, so it is first offered after edge k
+      @(posedge core_clk);
+      #(core_period * 0.5);
+      qm_length_min[probe] = 1;
+      qm_length_max[probe] = 1;
+      announce(probe);
+      @(posedge core_clk);
+      #(offsets_ps[i] * 0.001);
+      core_rst_n = 1'b0;
+      #(0.3);
+      core_rst_n = 1'b1;
+
+      // no edge saw the reset, so the bench's own reset handling is done here, keeping the beat
+      model.reset_core(cycle);
+      release_cycle = cycle + 1;
+      model.release_core(cycle + 1);
+      rise_edge = cycle + 1;
+
+      // west_ready is sampled between edges for the edge that follows
+      for (int edge_count = 1; edge_count <= 70; edge_count++) begin
+        if (west_ready !== 1'b0) begin
+          ready_edges++;
+          if (first_ready == 0) first_ready = edge_count;
+        end
+        @(posedge core_clk);
+        #(core_period * 0.1);
+        ready_checked = 1'b1;
+        if (head_transfer_cycle[probe] == cycle) early_transfers++;
+      end
+      for (int waited = 0; waited < 60 && !ready_seen; waited++) begin
+        @(posedge core_clk);
+        #(core_period * 0.1);
+        if (west_ready === 1'b1) ready_seen = 1'b1;
+      end
+      drain_west(100);
+      send_credit(probe, 100);
+      wait_cycles(300);
+      if (model.grants_of[probe] > granted) granted++;
+      $display("reset pulse %0d ps after an edge: head transferred %0d edges after the rise, %0d grants of the probe",
+               offsets_ps[i], head_transfer_cycle[probe] - rise_edge + 1, model.grants_of[probe]);
+      wait_cycles(20);
+    end
+    if (ready_edges > 0 || early_transfers > 0 || granted < 4)
+      bench_fail($sformatf("core reset pulses without an edge: west_ready 1 at %0d of 280 edges before the 71st after the rise (first at edge %0d), %0d beats taken there, %0d of 4 offered heads granted",
+                           ready_edges, first_ready, early_transfers, granted));
+  endtask
+
+  // east_valid at every core_clk edge while core_rst_n is low, from power-up on
+
+  bit east_watch = 1'b0;
+  int east_watch_edges = 0;
+  int east_watch_valid = 0;
+  int east_power_up_valid = 0;
+
+  always @(posedge core_clk)
+    if (east_watch && core_rst_n === 1'b0) begin
+      east_watch_edges++;
+      if (east_valid !== 1'b0) begin
+        east_watch_valid++;
+        if (!checking) east_power_up_valid++;
+      end
+    end
+
+  task automatic test_reset_east();
+    int busy = 0;
+    east_watch = 1'b1;
+    power_up();
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 8; k++) send_credit(unicast(8 * k + c, c), 'h7fffff);
+    hold_grants();
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 8; k++) activate(unicast(8 * k + c, c), 1, 1);
+    release_grants();
+    wait_cycles(400);
+
+    for (int round = 0; round < 2; round++) begin
+      longint earlier = model.grants_total;
+      wait_cycles(20);
+      if (model.grants_total - earlier == 20) busy++;
+      #(core_period * (0.3 + 0.4 * round));
+      core_rst_n = 1'b0;
+      repeat (6) @(posedge core_clk);
+      #(core_period * 0.4);
+      core_rst_n = 1'b1;
+      wait_ready(200);
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k < 8; k++) send_credit(unicast(8 * k + c, c), 'h7fffff);
+      drain_west(200);
+      wait_cycles(400);
+    end
+    $display("edges with core_rst_n low: %0d, east_valid 1 at %0d of them, %0d at power-up; %0d of 2 resets fell in a grant every cycle",
+             east_watch_edges, east_watch_valid, east_power_up_valid, busy);
+    if (busy < 2)
+      bench_fail($sformatf("only %0d of 2 core resets fell while a grant left every cycle", busy));
+    if (east_watch_valid > 0)
+      bench_fail($sformatf("east_valid 1 at %0d of %0d core_clk edges with core_rst_n low (%0d at power-up, %0d after resets in traffic), 0 expected",
+                           east_watch_valid, east_watch_edges, east_power_up_valid, east_watch_valid - east_power_up_valid));
   endtask
 
   // fanout-class tokens and per-copy charges

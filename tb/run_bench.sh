@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # usage: tb/run_bench.sh [test ...]; DESIGN_FILES replaces the design sources
+# reset_east/N runs reset_east from random power-up values with Verilator seed N
 set -u
 cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload fanout latency core_reset fab_reset config shares debt tokens refill rounds sweep
-         copy_turns)
+         copy_turns quantum_shares head_rhythm copy_debt credit_pair short_reset
+         reset_east/1 reset_east/2 reset_east/3 reset_east/4 reset_east/5 reset_east/6)
 fi
 
 out=build/tb
@@ -34,12 +36,16 @@ fi
 failed=0
 start=$(date +%s.%N)
 for test in "${tests[@]}"; do
-  log="$out/$test.log"
+  log="$out/${test//\//_}.log"
+  case "$test" in
+    */*) args=("+test=${test%/*}" +verilator+rand+reset+2 "+verilator+seed+${test#*/}") ;;
+    *)   args=("+test=$test") ;;
+  esac
   t0=$(date +%s.%N)
-  "$out/obj/mcs_tb" "+test=$test" +period_ns=1.111 > "$log" 2>&1
+  "$out/obj/mcs_tb" "${args[@]}" +period_ns=1.111 > "$log" 2>&1
   t1=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  printf '%-12s %6.2fs  %s\n' "$test" "$(echo "$t1 - $t0" | bc)" "$last"
+  printf '%-14s %6.2fs  %s\n' "$test" "$(echo "$t1 - $t0" | bc)" "$last"
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
     failed=$((failed + 1))
   fi
