@@ -26,7 +26,7 @@ index adb77d9..4bb807d 100644
 +      "full_cell_config":     begin full_cell_credit = 1'b1; test_config(); end
        default:      bench_fail($sformatf("unknown test %s", test_name));
      endcase
-     finish_run();
+     finish_test();
 @@ -219,6 +230,11 @@ module mcs_tb;
        "tokens":   return 40000.0;
        "refill":   return 40000.0;

@@ -57,6 +57,12 @@ module mcs_tb;
   mcs_model model;
 
   string  test_name = "workload";
+  string  test_list = "workload";
+  longint test_start_cycle = 0;
+  realtime watchdog_at = 0;
+  int     monitor_mark = 0;
+  int     run_errors = 0;
+  string  failed_tests = "";
   int     seed = 1;
   logic [31:0] random_state = 32'h9e3779b9;
   real    core_period = 1.111;
@@ -134,22 +140,35 @@ module mcs_tb;
       $display("MISMATCH cycle %0d: %s", cycle, message);
   endfunction
 
-  task automatic finish_run();
-    int total = bench_errors + model.errors + monitor_violations;
+  // each test's own result line, and the run's verdict last
+  task automatic finish_test();
+    int total = bench_errors + model.errors + monitor_violations - monitor_mark;
     $display("grants %0d unicast %0d multicast %0d copies %0d credits %0d cycles %0d",
              model.grants_total, model.unicast_total, model.multicast_total, model.copies_total,
-             credits_sent, cycle);
-    if (total == 0)
+             credits_sent, cycle - test_start_cycle);
+    if (total == 0) begin
+      $display("TEST %s PASS", test_name);
+    end else begin
+      $display("TEST %s FAIL %0d mismatches", test_name, total);
+      failed_tests = (failed_tests == "") ? test_name : {failed_tests, ", ", test_name};
+    end
+    run_errors += total;
+  endtask
+
+  task automatic finish_run();
+    if (run_errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d mismatches", total);
+      $display("BENCH FAIL %0d mismatches in %s", run_errors, failed_tests);
     $finish;
   endtask
 
-  initial begin
-    real period_arg;
-    real high;
+  // the bench's bookkeeping and stimulus as at time zero, and a fresh model
+  function automatic void bench_init();
     model = new();
+    model.verbose = verbose;
+    random_state = 32'h9e3779b9 ^ (32'(seed) * 32'd2654435761);
+    if (random_state == 0) random_state = 1;
     for (int q = 0; q < 576; q++) begin
       head_transfer_cycle[q] = NEVER;
       granted_at[q] = NEVER;
@@ -165,16 +184,57 @@ module mcs_tb;
     end
     for (int m = 0; m < 64; m++) qm_group[m] = 0;
     for (int c = 0; c < 8; c++) begin
+      class_unicast_bytes[c] = 0;
       round_robin_last[c] = -1;
       for (int d = 0; d < 64; d++) round_robin_active[c][d] = 1'b0;
     end
-    if ($value$plusargs("test=%s", test_name)) ;
+    west_fifo.delete();
+    west_kind.delete();
+    beats_pushed = 0;
+    beats_done = 0;
+    first_after_reset = -1;
+    starvation_watch = 1'b0;
+    announce_due.delete();
+    announce_queue.delete();
+    north_fifo.delete();
+    credit_targets.delete();
+    credit_index = 0;
+    credit_bytes = 0;
+    credit_stream = 1'b0;
+    ready_credit_pending = 1'b0;
+    fab_probe_early = -1;
+    fab_probe_third = -1;
+    fab_probe_bytes = 0;
+    credits_sent = 0;
+    init_credits.delete();
+    recent_credits.delete();
+    order_tracking = 1'b0;
+    order_states.delete();
+    order_last_cycle = NEVER;
+    ledger_running = 1'b0;
+    for (int f = 0; f < 32; f++) ledger_on[f] = 1'b0;
+    bench_errors = 0;
+  endfunction
+
+  initial begin
+    real period_arg;
+    real high;
+    string tests[$];
+    int from = 0;
+    if ($value$plusargs("test=%s", test_list)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     verbose = $test$plusargs("verbose");
-    model.verbose = verbose;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
-    random_state = 32'h9e3779b9 ^ (32'(seed) * 32'd2654435761);
-    if (random_state == 0) random_state = 1;
+    bench_init();
+
+    // +test=a,b,c runs the tests in turn, each from a full reset (power_up)
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    test_name = tests[0];
+    watchdog_at = watchdog_ns();
 
     high = $floor(core_period * 500.0) / 1000.0;
     fork
@@ -186,14 +246,34 @@ module mcs_tb;
         #(fab_period / 2.0) fab_clk = 1'b1;
         #(fab_period / 2.0) fab_clk = 1'b0;
       end
+      // each test's own watchdog, from its start
       begin
-        #(watchdog_ns());
+        while ($realtime < watchdog_at - 0.001) #(watchdog_at - $realtime);
         $display("MISMATCH watchdog expired at %0t in test %s", $realtime, test_name);
         $display("BENCH FAIL watchdog");
         $finish;
       end
     join_none
 
+    foreach (tests[i]) run_test(tests[i]);
+    finish_run();
+  end
+
+  // a later test of the run starts as the first: nothing more offered, then the bench and the model
+  // as at time zero once the last beat offered has gone, and the test's own power_up
+  task automatic run_test(string name);
+    if (cycle > 0) begin
+      checking = 1'b0;
+      deactivate_all();
+      west_fifo.delete();
+      west_kind.delete();
+      wait_cycles(2);
+      bench_init();
+      monitor_mark = monitor_violations;
+    end
+    test_name = name;
+    test_start_cycle = cycle;
+    watchdog_at = $realtime + watchdog_ns();
     case (test_name)
       "workload":   test_workload();
       "fanout":     test_fanout();
@@ -216,8 +296,8 @@ module mcs_tb;
       "sweep":      test_sweep();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-  end
+    finish_test();
+  endtask
 
   function automatic real watchdog_ns();
     case (test_name)
@@ -589,7 +669,7 @@ module mcs_tb;
     // the design's assertions are held off from time zero until every unit reset is set, and are
     // never held off again. a unit reset comes from a register without reset, which can read as
     // released at the first core edge while the unit still holds its power-up state
-    $assertoff;
+    if (cycle == 0) $assertoff;
 
     // both resets fall a quarter period in, before the first edge of either clock. held low from
     // time zero they would make no edge, and the synchronizers would keep their power-up state
