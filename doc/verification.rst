@@ -7,9 +7,11 @@ parameters (``NUM_BANKS`` = 8), drives ``core_clk`` at the period given by ``+pe
 ns) and ``fab_clk`` at 1.25 ns, and plays both neighbours of the block. As the queue manager it
 keeps queues backlogged and sends a queue's next head update only after the queue's grant has
 appeared on the east port. As the fabric it returns credits on the north port, at the full rate
-of one word every ``fab_clk`` cycle where a run says so. Each run has a watchdog and ends with
+of one word every ``fab_clk`` cycle where a test says so. A run carries one test or several in
+turn (see Runs). Each test has a watchdog and prints its own result line, and the run ends with
 ``BENCH PASS`` or ``BENCH FAIL``. ``tb/run_bench.sh`` builds the testbench with Verilator under
-``build/tb`` and runs every test, printing each run's last line.
+``build/tb`` and runs the twelve runs, or the runs given, printing each run's last line and the
+result lines of its tests.
 
 Reference model
 ---------------
@@ -195,13 +197,59 @@ may make in the eight cycles after a grant before its debit is seen.
 Runs
 ----
 
-Each run is one entry of the bench's plusargs and is named after it.
+``+test=NAME`` selects a test, and ``+test=A,B`` runs tests A and B in turn in one simulation.
+Each test after the first starts as the first does: the testbench stops offering beats and
+credits and stops checking, and once the last beat offered has gone it starts its bookkeeping, its
+stimulus seed and the model afresh. The test's power-up then applies both resets (see Power-up).
+Each test has its own watchdog, counted from its start, and prints ``TEST NAME PASS`` or ``TEST
+NAME FAIL`` with its mismatches. The run's last line is ``BENCH PASS``, or ``BENCH FAIL`` with the
+mismatches and the tests that failed.
+
+Sign-off's bench takes twelve runs at most: the entries of ``bench.plusargs`` in ``design.json``,
+each named after its plusargs. ``tb/run_bench.sh`` runs the same twelve by default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - run
+     - tests
+   * - ``test=workload``
+     - ``workload``
+   * - ``test=fanout,copy_debt,copy_turns``
+     - ``fanout``, ``copy_debt``, ``copy_turns``
+   * - ``test=latency,head_rhythm``
+     - ``latency``, ``head_rhythm``
+   * - ``test=reset_east,core_reset,short_reset,verilator+rand+reset+2,verilator+seed+1``
+     - ``reset_east``, ``core_reset``, ``short_reset``, from Verilator's random power-up values
+       with seed 1
+   * - ``test=fab_reset,credit_pair``
+     - ``fab_reset``, ``credit_pair``
+   * - ``test=config``
+     - ``config``
+   * - ``test=shares,quantum_shares``
+     - ``shares``, ``quantum_shares``
+   * - ``test=debt``
+     - ``debt``
+   * - ``test=tokens``
+     - ``tokens``
+   * - ``test=refill``
+     - ``refill``
+   * - ``test=rounds``
+     - ``rounds``
+   * - ``test=sweep``
+     - ``sweep``
+
+Tests
+~~~~~
+
+Each test is named after the plusarg that runs it alone.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - run
+   * - test
      - what it checks
    * - ``test=workload``
      - Sustained saturated traffic with credits at the full north rate, in three phases of 2,500
@@ -389,29 +437,30 @@ Each run is one entry of the bench's plusargs and is named after it.
    * - ``test=reset_east``
      - ``east_valid`` at every ``core_clk`` edge while ``core_rst_n`` is low: from power-up,
        where both resets fall before the first edge, and in two core resets that fall 0.3 and
-       0.7 of a period after an edge while a grant leaves every cycle. ``tb/run_bench.sh`` also
-       runs it as ``reset_east/1`` to ``reset_east/6``, from Verilator's random power-up values
-       (``+verilator+rand+reset+2``) with those seeds.
-
-Sign-off's bench takes twelve runs at most, so ``design.json`` lists the runs up to
-``test=sweep``. The runs after it run under ``tb/run_bench.sh`` only.
+       0.7 of a period after an edge while a grant leaves every cycle. Its run starts from
+       Verilator's random power-up values (``+verilator+rand+reset+2``, seed 1) with the test
+       first, so that its power-up is the run's. Later in a run, its power-up is the reset of a
+       quiet block. The gate-level runs put their own starts after these plusargs, which then
+       give way.
 
 Power-up
 --------
 
-Every run starts with the same power-up. Both resets fall a quarter of a core period after time
+Every test starts with the same power-up. Both resets fall a quarter of a core period after time
 zero, before the first edge of either clock, so that both reset synchronizers clear from any
 power-up state. ``core_rst_n`` rises 0.4 core periods after the tenth ``core_clk`` edge, and
-``fab_rst_n`` 0.3 ``fab_clk`` periods after that.
+``fab_rst_n`` 0.3 ``fab_clk`` periods after that. A later test of a run has them fall a quarter
+period after a ``core_clk`` edge.
 
 The RTL's assertions are held off from time zero until every unit reset is set, and they are never
-held off again, so they judge the release at power-up, every later reset and all traffic. The unit
-resets of ``elig_arb``, ``fanout`` and the lanes come from ``reset_stage`` registers without reset.
-The core reset synchronizer clears as ``core_rst_n`` falls, and each ``reset_stage`` register
-takes the reset on the next ``core_clk`` edge (``UNIT_RESET_EDGES`` = 1 in the testbench). The
-assertions are armed a tenth of a core period after that edge. At the edge itself a register that
-powered up as released still reads so, and Verilator evaluates ``disable iff`` before the updates
-of the edge, so an assertion there would judge the unit's power-up state.
+held off again, so they judge the release at power-up, every later reset, including those between
+the tests of a run, and all traffic. The unit resets of ``elig_arb``, ``fanout`` and the lanes come
+from ``reset_stage`` registers without reset. The core reset synchronizer clears as ``core_rst_n``
+falls, and each ``reset_stage`` register takes the reset on the next ``core_clk`` edge
+(``UNIT_RESET_EDGES`` = 1 in the testbench). The assertions are armed a tenth of a core period after
+that edge. At the edge itself a register that powered up as released still reads so, and Verilator
+evaluates ``disable iff`` before the updates of the edge, so an assertion there would judge the
+unit's power-up state.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -467,7 +516,7 @@ Figures
    :widths: 28 16 56
 
    * - figure
-     - run
+     - test
      - definition
    * - ``grant_rate_pct``
      - ``test=workload``
@@ -504,13 +553,17 @@ and a debit in one update (commit 2ccde87).
        while its class was debited in every cycle of its slot was lost for that period, so the
        counter ran out every second period.
 
-The runs below fail on RTL 2014ded, the present RTL.
+The tests below fail on RTL 2014ded, the present RTL, and with them five of the twelve runs:
+``test=fanout,copy_debt,copy_turns``, ``test=latency,head_rhythm``, the ``reset_east`` run,
+``test=fab_reset,credit_pair`` and ``test=shares,quantum_shares``. The older tests of those runs
+pass. Sign-off records a figure only from a run that passes, so ``copies_per_cycle_x100`` and
+``head_to_grant_cycles`` are not recorded while their runs fail.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - run
+   * - test
      - failure on 2014ded
    * - ``test=copy_turns``
      - Multicast took 0 of 4,000 grants, against at least 356.
@@ -530,6 +583,7 @@ The runs below fail on RTL 2014ded, the present RTL.
    * - ``test=reset_east``
      - ``east_valid`` was 1 at the first edge after each reset in traffic (2 of 22 edges with
        ``core_rst_n`` low), and at the first edge of power-up from seeds 1, 2, 4 and 5 of 1 to 6.
+       Seed 1 is its run's.
 
 Readings and open questions
 ---------------------------
@@ -1384,6 +1438,10 @@ What the checks do not cover
      - The runs have passed on the synthesized netlists of both levels only. The final netlists
        have not been simulated, and the top's runs keep the lanes in RTL. The cells have no delay,
        and the power-up states are the check's three random starts and all ones.
+   * - power-up
+     - On the RTL, ``east_valid`` at power-up is judged from one random start (seed 1, in the
+       ``reset_east`` run). The other runs power up from zeros, and every test after the first
+       of a run starts from the reset of a quiet block, not from power-up.
    * - floorplan
      - The check reads placed databases. It does not check the units' regions in the centre band,
        the grant output register at the east edge, ``credit_intake`` under the north pins, the

@@ -1,14 +1,24 @@
 #!/usr/bin/env bash
-# usage: tb/run_bench.sh [test ...]; DESIGN_FILES replaces the design sources
-# reset_east/N runs reset_east from random power-up values with Verilator seed N
+# usage: tb/run_bench.sh [run ...]; DESIGN_FILES replaces the design sources
+# a run is a plusargs entry ('+test=latency,head_rhythm +seed=2') or a test list ('latency,head_rhythm')
 set -u
 cd "$(dirname "$0")/.."
 
-tests=("$@")
-if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload fanout latency core_reset fab_reset config shares debt tokens refill rounds sweep
-         copy_turns quantum_shares head_rhythm copy_debt credit_pair short_reset
-         reset_east/1 reset_east/2 reset_east/3 reset_east/4 reset_east/5 reset_east/6)
+# the twelve runs of design.json's bench.plusargs
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=("+test=workload"
+        "+test=fanout,copy_debt,copy_turns"
+        "+test=latency,head_rhythm"
+        "+test=reset_east,core_reset,short_reset +verilator+rand+reset+2 +verilator+seed+1"
+        "+test=fab_reset,credit_pair"
+        "+test=config"
+        "+test=shares,quantum_shares"
+        "+test=debt"
+        "+test=tokens"
+        "+test=refill"
+        "+test=rounds"
+        "+test=sweep")
 fi
 
 out=build/tb
@@ -23,7 +33,7 @@ else
   done
 fi
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   --top-module mcs_tb -Mdir "$out/obj" -o mcs_tb \
   "${design[@]}" model/mcs_model.sv tb/mcs_reset_monitor.sv tb/mcs_tb.sv \
   > "$out/build.log" 2>&1
@@ -35,20 +45,23 @@ fi
 
 failed=0
 start=$(date +%s.%N)
-for test in "${tests[@]}"; do
-  log="$out/${test//\//_}.log"
-  case "$test" in
-    */*) args=("+test=${test%/*}" +verilator+rand+reset+2 "+verilator+seed+${test#*/}") ;;
-    *)   args=("+test=$test") ;;
+for run in "${runs[@]}"; do
+  case "$run" in
+    +*) read -r -a args <<< "$run" ;;
+    *)  args=("+test=$run") ;;
   esac
+  # named as sign-off names it, and started as sign-off starts it
+  name=$(IFS=,; echo "${args[*]#+}")
+  log="$out/${name//[^A-Za-z0-9_.,=+-]/_}.log"
   t0=$(date +%s.%N)
-  "$out/obj/mcs_tb" "${args[@]}" +period_ns=1.111 > "$log" 2>&1
+  "$out/obj/mcs_tb" +verilator+seed+1 "${args[@]}" +period_ns=1.111 > "$log" 2>&1
   t1=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  printf '%-14s %6.2fs  %s\n' "$test" "$(echo "$t1 - $t0" | bc)" "$last"
+  printf '%-40s %6.2fs  %s\n' "$name" "$(echo "$t1 - $t0" | bc)" "$last"
+  grep '^TEST ' "$log" | sed 's/^/    /'
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
     failed=$((failed + 1))
   fi
 done
-printf 'total %.2fs, %d of %d tests failed\n' "$(echo "$(date +%s.%N) - $start" | bc)" "$failed" "${#tests[@]}"
+printf 'total %.2fs, %d of %d runs failed\n' "$(echo "$(date +%s.%N) - $start" | bc)" "$failed" "${#runs[@]}"
 [ "$failed" -eq 0 ]

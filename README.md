@@ -142,7 +142,7 @@ times of the runs are in their records.
 | `make handoff-a`, `make handoff-b`, `make handoff` | the hand-off of revision A, B or both into `build/handoff/` (Integration chapter) |
 | `make pins`, `make check-pins` | the Pin order chapter from the top's database, and its comparison with the database |
 | `make scan-sim`, `make reset-xcheck`, `make check-targets`, `make flat-timing` | the project's own scripts |
-| `tb/run_bench.sh [test ...]` | the testbench runs under Verilator |
+| `tb/run_bench.sh [run ...]` | the testbench's twelve runs under Verilator, or the runs given |
 | `make layout` | pictures of the routed levels |
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the committed files.
