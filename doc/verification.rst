@@ -7,9 +7,11 @@ parameters (``NUM_BANKS`` = 8), drives ``core_clk`` at the period given by ``+pe
 ns) and ``fab_clk`` at 1.25 ns, and plays both neighbours of the block. As the queue manager it
 keeps queues backlogged and sends a queue's next head update only after the queue's grant has
 appeared on the east port. As the fabric it returns credits on the north port, at the full rate
-of one word every ``fab_clk`` cycle where a run says so. Each run has a watchdog and ends with
+of one word every ``fab_clk`` cycle where a test says so. A run carries one test or several in
+turn (see Runs). Each test has a watchdog and prints its own result line, and the run ends with
 ``BENCH PASS`` or ``BENCH FAIL``. ``tb/run_bench.sh`` builds the testbench with Verilator under
-``build/tb`` and runs every test, printing each run's last line.
+``build/tb`` and runs the twelve runs, or the runs given, printing each run's last line and the
+result lines of its tests.
 
 Reference model
 ---------------
@@ -195,13 +197,59 @@ may make in the eight cycles after a grant before its debit is seen.
 Runs
 ----
 
-Each run is one entry of the bench's plusargs and is named after it.
+``+test=NAME`` selects a test, and ``+test=A,B`` runs tests A and B in turn in one simulation.
+Each test after the first starts as the first does: the testbench stops offering beats and
+credits and stops checking, and once the last beat offered has gone it starts its bookkeeping, its
+stimulus seed and the model afresh. The test's power-up then applies both resets (see Power-up).
+Each test has its own watchdog, counted from its start, and prints ``TEST NAME PASS`` or ``TEST
+NAME FAIL`` with its mismatches. The run's last line is ``BENCH PASS``, or ``BENCH FAIL`` with the
+mismatches and the tests that failed.
+
+Sign-off's bench takes twelve runs at most: the entries of ``bench.plusargs`` in ``design.json``,
+each named after its plusargs. ``tb/run_bench.sh`` runs the same twelve by default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - run
+     - tests
+   * - ``test=workload``
+     - ``workload``
+   * - ``test=fanout,copy_debt,copy_turns``
+     - ``fanout``, ``copy_debt``, ``copy_turns``
+   * - ``test=latency,head_rhythm``
+     - ``latency``, ``head_rhythm``
+   * - ``test=reset_east,core_reset,short_reset,verilator+rand+reset+2,verilator+seed+1``
+     - ``reset_east``, ``core_reset``, ``short_reset``, from Verilator's random power-up values
+       with seed 1
+   * - ``test=fab_reset,credit_pair``
+     - ``fab_reset``, ``credit_pair``
+   * - ``test=config``
+     - ``config``
+   * - ``test=shares,quantum_shares``
+     - ``shares``, ``quantum_shares``
+   * - ``test=debt``
+     - ``debt``
+   * - ``test=tokens``
+     - ``tokens``
+   * - ``test=refill``
+     - ``refill``
+   * - ``test=rounds``
+     - ``rounds``
+   * - ``test=sweep``
+     - ``sweep``
+
+Tests
+~~~~~
+
+Each test is named after the plusarg that runs it alone.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - run
+   * - test
      - what it checks
    * - ``test=workload``
      - Sustained saturated traffic with credits at the full north rate, in three phases of 2,500
@@ -349,23 +397,70 @@ Each run is one entry of the bench's plusargs and is named after it.
        reference queues of its round audit for 2,500 cycles, and the special ones must take two
        cells a round and one cell every second round. Every reference queue must be granted at
        least twice in the audit, so that no class stalls.
+   * - ``test=copy_turns``
+     - Multicast turns in a lane saturated by unicast charges. Every class at weight 1. The 64
+       unicast queues of lane 3 (destinations 3, 11, ..., 59 of every class) have a quantum of
+       4,095, 8,388,607 bytes of credit and 1-byte cells. Group 7 holds those 8 destinations, and
+       multicast queue ``8c`` of each class ``c`` sends 1-byte cells on it, with refills of
+       65,535 and limits of 8,388,607. Each class's round robin then holds 9 busy candidates of
+       72, so multicast is due one grant in nine (Arbitration), and over 4,000 cycles it must
+       take at least 0.8/9 of the grants. The model's credit check covers grants on credit that
+       earlier copies have spent, within its copy-landing tolerance.
+   * - ``test=quantum_shares``
+     - Deficit round robin by quantum. Destinations 0 to 31 of class 0 with 256-byte cells and
+       8,388,607 bytes of credit, each next head sent in the cycle after its grant is seen. The
+       others keep a quantum of 256, and destination 0 takes 512, 1,024 and 2,048 in three phases
+       of 6,000 cycles. Its bytes must be 2, 4 and 8 times the mean of the others, within 5%.
+   * - ``test=head_rhythm``
+     - Head update to first grant under the queue manager's fastest rhythm. One unicast queue
+       (quantum 4,095, ample credit) and then one multicast queue alone, with 1-byte heads, each
+       transferred in the cycle after the grant of the one before. Each of 90 heads after the
+       first must be granted at most 7 cycles after its transfer, counted as in
+       ``test=latency`` (the specification's limit).
+   * - ``test=copy_debt``
+     - Copy charges with every balance in debt and credits to random queues. Groups 0 to 3 hold
+       all 64 destinations, and multicast queues 0, 4, ..., 60 send cells of 1 to 4 bytes on
+       them with ample tokens. No unicast queue has a head or credit of its own, and the north
+       port carries a 1-byte credit for a random unicast queue on every ``fab_clk`` edge. Over
+       2,000 cycles the copies must reach 800 per 100 cycles, as in ``test=fanout``.
+   * - ``test=credit_pair``
+     - Two full credits in one pending sum. Single copies take the class 2, destination 33
+       queue to a balance of exactly -8,388,507. Credits of 8,388,607 bytes then come on two
+       consecutive ``fab_clk`` edges, so the balance saturates at 8,388,607, and a 100-byte head
+       and then a 1-byte head must both be granted (North credit word).
+   * - ``test=short_reset``
+     - Core reset pulses that hold no ``core_clk`` edge. A head update is offered when
+       ``core_rst_n`` falls 60, 200, 330 or 460 ps after an edge and rises 300 ps later.
+       ``west_ready`` must be 0 at every edge up to the 70th after the rise, no beat may be
+       transferred there, and the head must then be transferred and, on a credit sent after
+       ``west_ready`` rises, granted (Resets).
+   * - ``test=reset_east``
+     - ``east_valid`` at every ``core_clk`` edge while ``core_rst_n`` is low: from power-up,
+       where both resets fall before the first edge, and in two core resets that fall 0.3 and
+       0.7 of a period after an edge while a grant leaves every cycle. Its run starts from
+       Verilator's random power-up values (``+verilator+rand+reset+2``, seed 1) with the test
+       first, so that its power-up is the run's. Later in a run, its power-up is the reset of a
+       quiet block. The gate-level runs put their own starts after these plusargs, which then
+       give way.
 
 Power-up
 --------
 
-Every run starts with the same power-up. Both resets fall a quarter of a core period after time
+Every test starts with the same power-up. Both resets fall a quarter of a core period after time
 zero, before the first edge of either clock, so that both reset synchronizers clear from any
 power-up state. ``core_rst_n`` rises 0.4 core periods after the tenth ``core_clk`` edge, and
-``fab_rst_n`` 0.3 ``fab_clk`` periods after that.
+``fab_rst_n`` 0.3 ``fab_clk`` periods after that. A later test of a run has them fall a quarter
+period after a ``core_clk`` edge.
 
 The RTL's assertions are held off from time zero until every unit reset is set, and they are never
-held off again, so they judge the release at power-up, every later reset and all traffic. The unit
-resets of ``elig_arb``, ``fanout`` and the lanes come from ``reset_stage`` registers without reset.
-The core reset synchronizer clears as ``core_rst_n`` falls, and each ``reset_stage`` register
-takes the reset on the next ``core_clk`` edge (``UNIT_RESET_EDGES`` = 1 in the testbench). The
-assertions are armed a tenth of a core period after that edge. At the edge itself a register that
-powered up as released still reads so, and Verilator evaluates ``disable iff`` before the updates
-of the edge, so an assertion there would judge the unit's power-up state.
+held off again, so they judge the release at power-up, every later reset, including those between
+the tests of a run, and all traffic. The unit resets of ``elig_arb``, ``fanout`` and the lanes come
+from ``reset_stage`` registers without reset. The core reset synchronizer clears as ``core_rst_n``
+falls, and each ``reset_stage`` register takes the reset on the next ``core_clk`` edge
+(``UNIT_RESET_EDGES`` = 1 in the testbench). The assertions are armed a tenth of a core period after
+that edge. At the edge itself a register that powered up as released still reads so, and Verilator
+evaluates ``disable iff`` before the updates of the edge, so an assertion there would judge the
+unit's power-up state.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -421,7 +516,7 @@ Figures
    :widths: 28 16 56
 
    * - figure
-     - run
+     - test
      - definition
    * - ``grant_rate_pct``
      - ``test=workload``
@@ -458,6 +553,38 @@ and a debit in one update (commit 2ccde87).
        while its class was debited in every cycle of its slot was lost for that period, so the
        counter ran out every second period.
 
+The tests below fail on RTL 2014ded, the present RTL, and with them five of the twelve runs:
+``test=fanout,copy_debt,copy_turns``, ``test=latency,head_rhythm``, the ``reset_east`` run,
+``test=fab_reset,credit_pair`` and ``test=shares,quantum_shares``. The older tests of those runs
+pass. Sign-off records a figure only from a run that passes, so ``copies_per_cycle_x100`` and
+``head_to_grant_cycles`` are not recorded while their runs fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - test
+     - failure on 2014ded
+   * - ``test=copy_turns``
+     - Multicast took 0 of 4,000 grants, against at least 356.
+   * - ``test=quantum_shares``
+     - Destination 0 took 1.94, 2.00 and 2.00 times the mean bytes of the others, against 2, 4
+       and 8.
+   * - ``test=head_rhythm``
+     - The unicast queue's heads were granted 8 cycles after their transfer (90 of 90). The
+       multicast queue's took 6.
+   * - ``test=copy_debt``
+     - 704 copy charges per 100 cycles, against 800.
+   * - ``test=credit_pair``
+     - 1 of 2 heads granted. The 1-byte head was not granted within 400 cycles.
+   * - ``test=short_reset``
+     - ``west_ready`` was 1 at the second edge after the rise for every offset, the beat was
+       transferred there, and none of the four heads was granted.
+   * - ``test=reset_east``
+     - ``east_valid`` was 1 at the first edge after each reset in traffic (2 of 22 edges with
+       ``core_rst_n`` low), and at the first edge of power-up from seeds 1, 2, 4 and 5 of 1 to 6.
+       Seed 1 is its run's.
+
 Readings and open questions
 ---------------------------
 
@@ -481,7 +608,9 @@ The specification leaves these points open. The testbench takes the reading give
        lane kept busy by unicast charges and urgent refreshes. Until then the arbiter grants
        the queue on a deficit and a credit balance that the copy has already spent. The model
        accepts such grants and counts a copy as landed only after 18 proven advances of its class
-       (see Deficit bounds), so the checks on copied queues are weaker than on the others.
+       (see Deficit bounds), so the checks on copied queues are weaker than on the others. The
+       model's ``copy_landing_cycles`` is 0, for no bound. Set to a bound in cycles, it also takes
+       every copy as landed that many cycles after its grant.
    * - When does ``west_ready`` rise after core reset?
      - Between 64 and 96 cycles after the first ``core_clk`` edge with ``core_rst_n`` high.
    * - Which credits near the end of core initialization are dropped?
@@ -490,7 +619,9 @@ The specification leaves these points open. The testbench takes the reading give
    * - Which credits does a fabric reset empty from the FIFO?
      - Any sampled on the last 8 ``fab_clk`` edges before ``fab_rst_n`` falls may be lost.
    * - Is the grant on the first ``core_clk`` edge after ``core_rst_n`` falls valid?
-     - Yes. It was registered before the reset, and from the second edge ``east_valid`` must be 0.
+     - No. ``test=reset_east`` requires ``east_valid`` to be 0 at every edge while ``core_rst_n``
+       is low. ``test=core_reset`` still takes a grant at that edge as valid and judges the
+       edges from the second on.
    * - How long is a recompute walk while the lanes also apply copies?
      - At least 64 cycles. The check covers only the first 64 cycles after the data beat.
    * - Can a refresh after a round advance reach a word before that word's charge from the
@@ -1307,6 +1438,10 @@ What the checks do not cover
      - The runs have passed on the synthesized netlists of both levels only. The final netlists
        have not been simulated, and the top's runs keep the lanes in RTL. The cells have no delay,
        and the power-up states are the check's three random starts and all ones.
+   * - power-up
+     - On the RTL, ``east_valid`` at power-up is judged from one random start (seed 1, in the
+       ``reset_east`` run). The other runs power up from zeros, and every test after the first
+       of a run starts from the reset of a quiet block, not from power-up.
    * - floorplan
      - The check reads placed databases. It does not check the units' regions in the centre band,
        the grant output register at the east edge, ``credit_intake`` under the north pins, the

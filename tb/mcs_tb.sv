@@ -57,6 +57,12 @@ module mcs_tb;
   mcs_model model;
 
   string  test_name = "workload";
+  string  test_list = "workload";
+  longint test_start_cycle = 0;
+  realtime watchdog_at = 0;
+  int     monitor_mark = 0;
+  int     run_errors = 0;
+  string  failed_tests = "";
   int     seed = 1;
   logic [31:0] random_state = 32'h9e3779b9;
   real    core_period = 1.111;
@@ -134,22 +140,35 @@ module mcs_tb;
       $display("MISMATCH cycle %0d: %s", cycle, message);
   endfunction
 
-  task automatic finish_run();
-    int total = bench_errors + model.errors + monitor_violations;
+  // each test's own result line, and the run's verdict last
+  task automatic finish_test();
+    int total = bench_errors + model.errors + monitor_violations - monitor_mark;
     $display("grants %0d unicast %0d multicast %0d copies %0d credits %0d cycles %0d",
              model.grants_total, model.unicast_total, model.multicast_total, model.copies_total,
-             credits_sent, cycle);
-    if (total == 0)
+             credits_sent, cycle - test_start_cycle);
+    if (total == 0) begin
+      $display("TEST %s PASS", test_name);
+    end else begin
+      $display("TEST %s FAIL %0d mismatches", test_name, total);
+      failed_tests = (failed_tests == "") ? test_name : {failed_tests, ", ", test_name};
+    end
+    run_errors += total;
+  endtask
+
+  task automatic finish_run();
+    if (run_errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d mismatches", total);
+      $display("BENCH FAIL %0d mismatches in %s", run_errors, failed_tests);
     $finish;
   endtask
 
-  initial begin
-    real period_arg;
-    real high;
+  // the bench's bookkeeping and stimulus as at time zero, and a fresh model
+  function automatic void bench_init();
     model = new();
+    model.verbose = verbose;
+    random_state = 32'h9e3779b9 ^ (32'(seed) * 32'd2654435761);
+    if (random_state == 0) random_state = 1;
     for (int q = 0; q < 576; q++) begin
       head_transfer_cycle[q] = NEVER;
       granted_at[q] = NEVER;
@@ -165,16 +184,57 @@ module mcs_tb;
     end
     for (int m = 0; m < 64; m++) qm_group[m] = 0;
     for (int c = 0; c < 8; c++) begin
+      class_unicast_bytes[c] = 0;
       round_robin_last[c] = -1;
       for (int d = 0; d < 64; d++) round_robin_active[c][d] = 1'b0;
     end
-    if ($value$plusargs("test=%s", test_name)) ;
+    west_fifo.delete();
+    west_kind.delete();
+    beats_pushed = 0;
+    beats_done = 0;
+    first_after_reset = -1;
+    starvation_watch = 1'b0;
+    announce_due.delete();
+    announce_queue.delete();
+    north_fifo.delete();
+    credit_targets.delete();
+    credit_index = 0;
+    credit_bytes = 0;
+    credit_stream = 1'b0;
+    ready_credit_pending = 1'b0;
+    fab_probe_early = -1;
+    fab_probe_third = -1;
+    fab_probe_bytes = 0;
+    credits_sent = 0;
+    init_credits.delete();
+    recent_credits.delete();
+    order_tracking = 1'b0;
+    order_states.delete();
+    order_last_cycle = NEVER;
+    ledger_running = 1'b0;
+    for (int f = 0; f < 32; f++) ledger_on[f] = 1'b0;
+    bench_errors = 0;
+  endfunction
+
+  initial begin
+    real period_arg;
+    real high;
+    string tests[$];
+    int from = 0;
+    if ($value$plusargs("test=%s", test_list)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     verbose = $test$plusargs("verbose");
-    model.verbose = verbose;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
-    random_state = 32'h9e3779b9 ^ (32'(seed) * 32'd2654435761);
-    if (random_state == 0) random_state = 1;
+    bench_init();
+
+    // +test=a,b,c runs the tests in turn, each from a full reset (power_up)
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    test_name = tests[0];
+    watchdog_at = watchdog_ns();
 
     high = $floor(core_period * 500.0) / 1000.0;
     fork
@@ -186,14 +246,34 @@ module mcs_tb;
         #(fab_period / 2.0) fab_clk = 1'b1;
         #(fab_period / 2.0) fab_clk = 1'b0;
       end
+      // each test's own watchdog, from its start
       begin
-        #(watchdog_ns());
+        while ($realtime < watchdog_at - 0.001) #(watchdog_at - $realtime);
         $display("MISMATCH watchdog expired at %0t in test %s", $realtime, test_name);
         $display("BENCH FAIL watchdog");
         $finish;
       end
     join_none
 
+    foreach (tests[i]) run_test(tests[i]);
+    finish_run();
+  end
+
+  // a later test of the run starts as the first: nothing more offered, then the bench and the model
+  // as at time zero once the last beat offered has gone, and the test's own power_up
+  task automatic run_test(string name);
+    if (cycle > 0) begin
+      checking = 1'b0;
+      deactivate_all();
+      west_fifo.delete();
+      west_kind.delete();
+      wait_cycles(2);
+      bench_init();
+      monitor_mark = monitor_violations;
+    end
+    test_name = name;
+    test_start_cycle = cycle;
+    watchdog_at = $realtime + watchdog_ns();
     case (test_name)
       "workload":   test_workload();
       "fanout":     test_fanout();
@@ -203,14 +283,21 @@ module mcs_tb;
       "config":     test_config();
       "shares":     test_shares();
       "debt":       test_debt();
+      "copy_turns":     test_copy_turns();
+      "quantum_shares": test_quantum_shares();
+      "head_rhythm":    test_head_rhythm();
+      "copy_debt":      test_copy_debt();
+      "credit_pair":    test_credit_pair();
+      "short_reset":    test_short_reset();
+      "reset_east":     test_reset_east();
       "tokens":     test_tokens();
       "refill":     test_refill();
       "rounds":     test_rounds();
       "sweep":      test_sweep();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-  end
+    finish_test();
+  endtask
 
   function automatic real watchdog_ns();
     case (test_name)
@@ -219,6 +306,13 @@ module mcs_tb;
       "debt":     return 40000.0;
       "shares":   return 20000.0;
       "sweep":    return 20000.0;
+      "copy_turns":     return 20000.0;
+      "quantum_shares": return 40000.0;
+      "head_rhythm":    return 20000.0;
+      "copy_debt":      return 20000.0;
+      "credit_pair":    return 80000.0;
+      "short_reset":    return 20000.0;
+      "reset_east":     return 20000.0;
       "latency":  return 30000.0;
       "tokens":   return 40000.0;
       "refill":   return 40000.0;
@@ -575,7 +669,7 @@ module mcs_tb;
     // the design's assertions are held off from time zero until every unit reset is set, and are
     // never held off again. a unit reset comes from a register without reset, which can read as
     // released at the first core edge while the unit still holds its power-up state
-    $assertoff;
+    if (cycle == 0) $assertoff;
 
     // both resets fall a quarter period in, before the first edge of either clock. held low from
     // time zero they would make no edge, and the synchronizers would keep their power-up state
@@ -1854,6 +1948,339 @@ module mcs_tb;
       end
       model.audit_stop(c);
     end
+  endtask
+
+  // multicast turns in a lane saturated by unicast charges
+
+  task automatic test_copy_turns();
+    int lane = 3;
+    logic [63:0] lane_group = '0;
+    longint start_grants;
+    longint start_multicast;
+    longint grants;
+    longint multicast;
+    power_up();
+    for (int f = 0; f < 32; f++) set_fanout(f, 'hffff, 'h7fffff);
+    for (int d = lane; d < 64; d += 8) lane_group[d] = 1'b1;
+    set_group(7, lane_group);
+    for (int c = 0; c < 8; c++)
+      for (int d = lane; d < 64; d += 8) begin
+        set_quantum(unicast(d, c), 4095);
+        send_credit(unicast(d, c), 'h7fffff);
+      end
+    hold_grants();
+    for (int c = 0; c < 8; c++)
+      for (int d = lane; d < 64; d += 8) activate(unicast(d, c), 1, 1);
+    for (int c = 0; c < 8; c++) begin
+      qm_group[8 * c] = 7;
+      activate(512 + 8 * c, 1, 1);
+    end
+    release_grants();
+    wait_cycles(500);
+
+    start_grants = model.grants_total;
+    start_multicast = model.multicast_total;
+    wait_cycles(4000);
+    grants = model.grants_total - start_grants;
+    multicast = model.multicast_total - start_multicast;
+    $display("lane %0d saturated: %0d grants in 4000 cycles, %0d multicast", lane, grants, multicast);
+
+    // Every class has weight 1, and its round robin over 72 candidates holds 9 busy ones, so its
+    // multicast queue is due one grant in nine. The bound of 0.8 of that share leaves one turn in
+    // five to a head or a token debit still on its way.
+    if (90 * multicast < 8 * grants)
+      bench_fail($sformatf("multicast took %0d of %0d grants with lane %0d saturated by unicast charges, at least 0.8/9 (%0d) expected",
+                           multicast, grants, lane, (8 * grants + 89) / 90));
+  endtask
+
+  // byte shares against quanta in one class
+
+  task automatic test_quantum_shares();
+    int ratios[3] = '{2, 4, 8};
+    real measured[3];
+    bit outside = 1'b0;
+    power_up();
+    for (int d = 0; d < 32; d++) send_credit(unicast(d, 0), 'h7fffff);
+    drain_west(200);
+    wait_cycles(20);
+    for (int phase = 0; phase < 3; phase++) begin
+      longint earlier[32];
+      longint others = 0;
+      set_quantum(unicast(0, 0), 256 * ratios[phase]);
+      drain_west(200);
+      if (phase == 0)
+        for (int d = 0; d < 32; d++) activate(unicast(d, 0), 256, 256);
+      wait_cycles(500);
+      for (int d = 0; d < 32; d++) earlier[d] = model.bytes_of[unicast(d, 0)];
+      wait_cycles(6000);
+      for (int d = 1; d < 32; d++) others += model.bytes_of[unicast(d, 0)] - earlier[d];
+      measured[phase] = real'(model.bytes_of[unicast(0, 0)] - earlier[0]) * 31.0 / real'(others);
+      $display("quantum %0d against 256: destination 0 took %0d bytes, %0.3f times the mean of the others",
+               256 * ratios[phase], model.bytes_of[unicast(0, 0)] - earlier[0], measured[phase]);
+      if (measured[phase] < 0.95 * ratios[phase] || measured[phase] > 1.05 * ratios[phase]) outside = 1'b1;
+    end
+    if (outside)
+      bench_fail($sformatf("destination 0 on 2, 4 and 8 times the others' quantum took %0.2f, %0.2f and %0.2f times their mean bytes in 6000 cycles, each within 5%% expected",
+                           measured[0], measured[1], measured[2]));
+  endtask
+
+  // head updates sent as soon as the grant is seen
+
+  task automatic test_head_rhythm();
+    int queues[2];
+    int worst[2] = '{0, 0};
+    int late[2] = '{0, 0};
+    int timed[2] = '{0, 0};
+    int paced[2] = '{0, 0};
+    queues[0] = unicast(13, 4);
+    queues[1] = 512 + 37;
+    power_up();
+    set_fanout(5, 'hffff, 'h7fffff);
+    set_group(9, spread_group(2, 3));
+    qm_group[37] = 9;
+    set_quantum(queues[0], 4095);
+    send_credit(queues[0], 'h7fffff);
+    drain_west(200);
+    wait_cycles(100);
+
+    // sampled after every edge, so that a grant and the next head's transfer are told apart
+    foreach (queues[i]) begin
+      int q = queues[i];
+      longint seen_grants;
+      longint transfer = NEVER;
+      activate(q, 1, 1);
+      expect_grant(q, 600, "first grant");
+      seen_grants = model.grants_of[q];
+      for (int idle = 0; timed[i] < 90 && idle < 200; idle++) begin
+        @(posedge core_clk);
+        #(core_period * 0.1);
+        if (head_transfer_cycle[q] != transfer) begin
+          transfer = head_transfer_cycle[q];
+          if (transfer == granted_at[q] + 1) paced[i]++;
+        end
+        if (model.grants_of[q] != seen_grants) begin
+          int latency = int'(granted_at[q] - transfer);
+          seen_grants = model.grants_of[q];
+          timed[i]++;
+          idle = 0;
+          if (latency > 7) late[i]++;
+          if (latency > worst[i]) worst[i] = latency;
+        end
+      end
+      qm_active[q] = 1'b0;
+      wait_cycles(50);
+      $display("queue %0d: %0d heads timed, %0d sent in the cycle after the grant, %0d granted more than 7 cycles after their transfer, worst %0d",
+               q, timed[i], paced[i], late[i], worst[i]);
+      if (timed[i] < 90)
+        bench_fail($sformatf("queue %0d: %0d of 90 heads granted, then none for 200 cycles", q, timed[i]));
+      if (paced[i] < timed[i])
+        bench_fail($sformatf("queue %0d: only %0d of %0d heads transferred in the cycle after their grant", q, paced[i], timed[i]));
+    end
+    if (late[0] + late[1] > 0)
+      bench_fail($sformatf("heads sent in the cycle after their grant granted up to %0d cycles after transfer for unicast queue %0d (%0d of %0d heads) and %0d for multicast queue %0d (%0d of %0d), at most 7 expected",
+                           worst[0], queues[0], late[0], timed[0], worst[1], queues[1] - 512, late[1], timed[1]));
+  endtask
+
+  // full fanouts on balances in debt, with 1-byte credits to random queues at the full north rate
+
+  task automatic test_copy_debt();
+    longint start_copies;
+    longint start_cycle;
+    longint copies;
+    int in_debt = 0;
+    power_up();
+    plenty_of_tokens();
+    for (int g = 0; g < 4; g++) set_group(g, '1);
+    hold_grants();
+    for (int k = 0; k < 16; k++) begin
+      qm_group[4 * k] = k % 4;
+      activate(512 + 4 * k, 1, 4);
+    end
+    release_grants();
+    for (int i = 0; i < 4096; i++) credit_targets.push_back(random_below(512));
+    credit_bytes = 1;
+    credit_stream = 1'b1;
+    wait_cycles(700);
+
+    start_copies = model.copies_total;
+    start_cycle = cycle;
+    wait_cycles(2000);
+    copies = percent(model.copies_total - start_copies, cycle - start_cycle);
+    for (int q = 0; q < 512; q++)
+      if (model.credit_settled_upper(q) < 0) in_debt++;
+    $display("copy charges per 100 cycles: %0d, unicast balances in debt: %0d of 512", copies, in_debt);
+    if (in_debt < 512)
+      bench_fail($sformatf("only %0d of 512 unicast balances in debt in the window", in_debt));
+    if (copies < 800)
+      bench_fail($sformatf("%0d copy charges per 100 cycles with 1-byte credits to random queues at the full north rate on balances in debt, 800 expected",
+                           copies));
+  endtask
+
+  // two full credits on consecutive fab_clk edges for a balance in deep debt
+
+  task automatic test_credit_pair();
+    int probe = unicast(33, 2);
+    longint target = 8388507;
+    int granted = 0;
+    power_up();
+    plenty_of_tokens();
+    set_group(12, 64'h1 << 33);
+    set_quantum(probe, 4095);
+    drain_west(200);
+    wait_cycles(20);
+
+    // single copies to the probe, 256 bytes at a time, then the exact rest one cell at a time
+    for (int m = 16; m < 24; m++) begin
+      qm_group[m] = 12;
+      activate(512 + m, 256, 256);
+    end
+    while (model.copy_bytes_lower[probe] < target - 8192) wait_cycles(10);
+    for (int m = 16; m < 24; m++) qm_active[512 + m] = 1'b0;
+    wait_cycles(100);
+    while (model.copy_bytes_lower[probe] < target) begin
+      int length = (target - model.copy_bytes_lower[probe] > 256) ? 256 : int'(target - model.copy_bytes_lower[probe]);
+      qm_length_min[512 + 16] = length;
+      qm_length_max[512 + 16] = length;
+      announce(512 + 16);
+      expect_grant(512 + 16, 100, "single copy to the probe");
+    end
+    if (model.copy_bytes_lower[probe] != target)
+      bench_fail($sformatf("copies charged %0d bytes to queue %0d, %0d intended", model.copy_bytes_lower[probe], probe, target));
+    wait_cycles(300);
+
+    send_credit(probe, 'h7fffff);
+    send_credit(probe, 'h7fffff);
+    drain_west(100);
+    wait_cycles(100);
+    qm_length_min[probe] = 100;
+    qm_length_max[probe] = 100;
+    announce(probe);
+    for (int waited = 0; waited < 2000 && model.grants_of[probe] == 0; waited++) @(posedge core_clk);
+    if (model.grants_of[probe] == 1) begin
+      granted++;
+      qm_length_min[probe] = 1;
+      qm_length_max[probe] = 1;
+      announce(probe);
+      for (int waited = 0; waited < 400 && model.grants_of[probe] == 1; waited++) @(posedge core_clk);
+      if (model.grants_of[probe] == 2) granted++;
+    end
+    if (granted < 2)
+      bench_fail($sformatf("%0d of 2 heads (100 bytes, then 1 byte) granted on a balance of -8388507 and credits of 8388607 on two consecutive fab_clk edges, 2 expected",
+                           granted));
+  endtask
+
+  // core reset pulses that hold no core_clk edge, with a head update offered
+
+  task automatic test_short_reset();
+    int probe = unicast(5, 1);
+    int offsets_ps[4] = '{60, 200, 330, 460};
+    int ready_edges = 0;
+    int first_ready = 0;
+    int early_transfers = 0;
+    int granted = 0;
+    power_up();
+    wait_cycles(50);
+    foreach (offsets_ps[i]) begin
+      longint rise_edge;
+      bit ready_seen = 1'b0;
+
+      // the beat is pushed between edges k - 1 and k, so it is first offered after edge k
+      @(posedge core_clk);
+      #(core_period * 0.5);
+      qm_length_min[probe] = 1;
+      qm_length_max[probe] = 1;
+      announce(probe);
+      @(posedge core_clk);
+      #(offsets_ps[i] * 0.001);
+      core_rst_n = 1'b0;
+      #(0.3);
+      core_rst_n = 1'b1;
+
+      // no edge saw the reset, so the bench's own reset handling is done here, keeping the beat
+      model.reset_core(cycle);
+      release_cycle = cycle + 1;
+      model.release_core(cycle + 1);
+      rise_edge = cycle + 1;
+
+      // west_ready is sampled between edges for the edge that follows
+      for (int edge_count = 1; edge_count <= 70; edge_count++) begin
+        if (west_ready !== 1'b0) begin
+          ready_edges++;
+          if (first_ready == 0) first_ready = edge_count;
+        end
+        @(posedge core_clk);
+        #(core_period * 0.1);
+        ready_checked = 1'b1;
+        if (head_transfer_cycle[probe] == cycle) early_transfers++;
+      end
+      for (int waited = 0; waited < 60 && !ready_seen; waited++) begin
+        @(posedge core_clk);
+        #(core_period * 0.1);
+        if (west_ready === 1'b1) ready_seen = 1'b1;
+      end
+      drain_west(100);
+      send_credit(probe, 100);
+      wait_cycles(300);
+      if (model.grants_of[probe] > granted) granted++;
+      $display("reset pulse %0d ps after an edge: head transferred %0d edges after the rise, %0d grants of the probe",
+               offsets_ps[i], head_transfer_cycle[probe] - rise_edge + 1, model.grants_of[probe]);
+      wait_cycles(20);
+    end
+    if (ready_edges > 0 || early_transfers > 0 || granted < 4)
+      bench_fail($sformatf("core reset pulses without an edge: west_ready 1 at %0d of 280 edges before the 71st after the rise (first at edge %0d), %0d beats taken there, %0d of 4 offered heads granted",
+                           ready_edges, first_ready, early_transfers, granted));
+  endtask
+
+  // east_valid at every core_clk edge while core_rst_n is low, from power-up on
+
+  bit east_watch = 1'b0;
+  int east_watch_edges = 0;
+  int east_watch_valid = 0;
+  int east_power_up_valid = 0;
+
+  always @(posedge core_clk)
+    if (east_watch && core_rst_n === 1'b0) begin
+      east_watch_edges++;
+      if (east_valid !== 1'b0) begin
+        east_watch_valid++;
+        if (!checking) east_power_up_valid++;
+      end
+    end
+
+  task automatic test_reset_east();
+    int busy = 0;
+    east_watch = 1'b1;
+    power_up();
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 8; k++) send_credit(unicast(8 * k + c, c), 'h7fffff);
+    hold_grants();
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 8; k++) activate(unicast(8 * k + c, c), 1, 1);
+    release_grants();
+    wait_cycles(400);
+
+    for (int round = 0; round < 2; round++) begin
+      longint earlier = model.grants_total;
+      wait_cycles(20);
+      if (model.grants_total - earlier == 20) busy++;
+      #(core_period * (0.3 + 0.4 * round));
+      core_rst_n = 1'b0;
+      repeat (6) @(posedge core_clk);
+      #(core_period * 0.4);
+      core_rst_n = 1'b1;
+      wait_ready(200);
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k < 8; k++) send_credit(unicast(8 * k + c, c), 'h7fffff);
+      drain_west(200);
+      wait_cycles(400);
+    end
+    $display("edges with core_rst_n low: %0d, east_valid 1 at %0d of them, %0d at power-up; %0d of 2 resets fell in a grant every cycle",
+             east_watch_edges, east_watch_valid, east_power_up_valid, busy);
+    if (busy < 2)
+      bench_fail($sformatf("only %0d of 2 core resets fell while a grant left every cycle", busy));
+    if (east_watch_valid > 0)
+      bench_fail($sformatf("east_valid 1 at %0d of %0d core_clk edges with core_rst_n low (%0d at power-up, %0d after resets in traffic), 0 expected",
+                           east_watch_valid, east_watch_edges, east_power_up_valid, east_watch_valid - east_power_up_valid));
   endtask
 
   // fanout-class tokens and per-copy charges
