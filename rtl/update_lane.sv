@@ -222,10 +222,37 @@ module update_lane (
   assign refresh_candidates = refresh_pending & refresh_open;
   assign refresh_waiting = |refresh_candidates;
 
+  // refreshes take the classes in turns, as urgent ones do. lowest first alone starves the higher
+  // classes' words whenever advances make more refreshes than the lane has free slots
+  logic [7:0]           refresh_served;
+  logic [NUM_WORDS-1:0] refresh_unserved;
+  logic                 refresh_unserved_waiting;
+  logic [NUM_WORDS-1:0] refresh_unserved_select;
+  logic [NUM_WORDS-1:0] refresh_any_select;
+  logic [7:0]           refresh_class;
+
+  always_comb
+    for (int c = 0; c < 8; c++)
+      refresh_unserved[c * WORDS_PER_CLASS +: WORDS_PER_CLASS] = refresh_candidates[c * WORDS_PER_CLASS +: WORDS_PER_CLASS]
+                                                                 & {WORDS_PER_CLASS{!refresh_served[c]}};
+
+  assign refresh_unserved_waiting = |refresh_unserved;
+
+  lowest_select #(.WORD_BITS(WORD_BITS)) u_refresh_unserved_select (
+    .candidates (refresh_unserved),
+    .select     (refresh_unserved_select)
+  );
+
   lowest_select #(.WORD_BITS(WORD_BITS)) u_refresh_select (
     .candidates (refresh_candidates),
-    .select     (refresh_select)
+    .select     (refresh_any_select)
   );
+
+  assign refresh_select = refresh_unserved_waiting ? refresh_unserved_select : refresh_any_select;
+
+  always_comb
+    for (int c = 0; c < 8; c++)
+      refresh_class[c] = |refresh_select[c * WORDS_PER_CLASS +: WORDS_PER_CLASS];
 
   // rounds compare modulo 64, so a word must stay well within 32 advances of its class. after
   // URGENT_AGE advances with refreshes outstanding, the words of the class still waiting from
@@ -712,6 +739,7 @@ module update_lane (
       refresh_pending <= '0;
       urgent_pending <= '0;
       urgent_served <= '0;
+      refresh_served <= '0;
     end else begin
       init_running <= init_running_next;
       walk_running <= walk_running_next;
@@ -725,6 +753,8 @@ module update_lane (
       urgent_pending <= urgent_next;
       if (pick_urgent)
         urgent_served <= (unserved_waiting ? urgent_served : 8'd0) | urgent_class;
+      if (pick_refresh)
+        refresh_served <= (refresh_unserved_waiting ? refresh_served : 8'd0) | refresh_class;
     end
 
   always_ff @(posedge clock)
