@@ -1,8 +1,7 @@
 diff --git a/model/mcs_model.sv b/model/mcs_model.sv
-index 936005d..9cdaba6 100644
 --- a/model/mcs_model.sv
 +++ b/model/mcs_model.sv
-@@ -95,6 +95,7 @@ package mcs_model_pkg;
+@@ -101,6 +101,7 @@
      int fanout_class_previous[NUM_MULTICAST];
      longint fanout_class_time[NUM_MULTICAST];
      bit grant_enable;
@@ -10,7 +9,7 @@ index 936005d..9cdaba6 100644
      longint enable_time;
      longint walk_time;
  
-@@ -245,6 +246,7 @@ package mcs_model_pkg;
+@@ -252,6 +253,7 @@
          fanout_class_time[m] = NEVER;
        end
        grant_enable = 1'b1;
@@ -18,7 +17,7 @@ index 936005d..9cdaba6 100644
        enable_time = NEVER;
        walk_time = NEVER;
        phase_origin = at;
-@@ -301,6 +303,14 @@ package mcs_model_pkg;
+@@ -309,6 +311,14 @@
        return quantum[q];
      endfunction
  
@@ -33,7 +32,7 @@ index 936005d..9cdaba6 100644
      // west port
  
      function void west_beat(longint at, logic [63:0] data);
-@@ -366,6 +376,7 @@ package mcs_model_pkg;
+@@ -374,6 +384,7 @@
          fanout_class_time[m] = now;
        end else if (address == 'h880) begin
          grant_enable = data[0];
@@ -41,7 +40,7 @@ index 936005d..9cdaba6 100644
          enable_time = now;
          walk_time = now;
          for (int q = 0; q < NUM_UNICAST; q += 64)
-@@ -494,8 +505,9 @@ package mcs_model_pkg;
+@@ -505,8 +516,9 @@
      function void grant_unicast(int q, longint length);
        int c = q / 64;
        unicast_total++;
@@ -53,7 +52,7 @@ index 936005d..9cdaba6 100644
        if (deficit_flag_upper(q) <= 0)
          fail($sformatf("unicast queue %0d granted with deficit at most %0d", q, deficit_flag_upper(q)));
        if (now - walk_time >= walk_first && now - walk_time <= walk_last)
-@@ -682,7 +694,7 @@ package mcs_model_pkg;
+@@ -698,7 +710,7 @@
        if (!head_valid[q]) return 1'b0;
        if (now - head_time[q] < head_settle) return 1'b0;
        if (now - last_grant[q] < charge_settle) return 1'b0;

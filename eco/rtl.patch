@@ -1,8 +1,7 @@
 diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
-index 204adfc..edbaf5c 100644
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -11,6 +11,7 @@ module cfg_regs (
+@@ -11,6 +11,7 @@
    output logic [31:0][23:0]      token_limit,
    output logic [63:0][4:0]       multicast_fanout_class,
    output logic                   grant_enable,
@@ -10,7 +9,7 @@ index 204adfc..edbaf5c 100644
    output logic                   walk_start
  );
  
-@@ -83,7 +84,7 @@ module cfg_regs (
+@@ -83,7 +84,7 @@
      assign multicast_fanout_class[m] = class_value;
    end
  
@@ -19,7 +18,7 @@ index 204adfc..edbaf5c 100644
    logic global_write;
  
    assign global_write = config_write.valid & address == GLOBAL_CONTROL_ADDRESS;
-@@ -91,10 +92,13 @@ module cfg_regs (
+@@ -91,10 +92,13 @@
    always_ff @(posedge clock)
      if (reset) begin
        grant_enable <= 1'b1;
@@ -35,7 +34,6 @@ index 204adfc..edbaf5c 100644
      end
  
 diff --git a/rtl/credit_test.sv b/rtl/credit_test.sv
-index 661532f..19c2608 100644
 --- a/rtl/credit_test.sv
 +++ b/rtl/credit_test.sv
 @@ -1,8 +1,9 @@
@@ -50,10 +48,9 @@ index 661532f..19c2608 100644
  
  endmodule
 diff --git a/rtl/mcs_top.sv b/rtl/mcs_top.sv
-index f35c2c6..fff47e0 100644
 --- a/rtl/mcs_top.sv
 +++ b/rtl/mcs_top.sv
-@@ -43,6 +43,7 @@ module mcs_top #(
+@@ -47,6 +47,7 @@
    logic [31:0][23:0] token_limit;
    logic [63:0][4:0] multicast_fanout_class;
    logic grant_enable;
@@ -61,7 +58,7 @@ index f35c2c6..fff47e0 100644
    logic walk_start;
  
    grant_t grant;
-@@ -154,6 +155,7 @@ module mcs_top #(
+@@ -160,6 +161,7 @@
      .token_limit            (token_limit),
      .multicast_fanout_class (multicast_fanout_class),
      .grant_enable           (grant_enable),
@@ -69,7 +66,7 @@ index f35c2c6..fff47e0 100644
      .walk_start             (walk_start)
    );
  
-@@ -326,7 +328,7 @@ module mcs_top #(
+@@ -332,7 +334,7 @@
        .init_done     (init_done[i]),
        .walk_active   (lane_walk_active[i]),
        .refresh_late  (lane_refresh_late[i]),
@@ -79,10 +76,9 @@ index f35c2c6..fff47e0 100644
        .scan_out      (lane_scan_out[i])
      );
 diff --git a/rtl/update_lane.sv b/rtl/update_lane.sv
-index 00c8fb0..a0fee4f 100644
 --- a/rtl/update_lane.sv
 +++ b/rtl/update_lane.sv
-@@ -16,10 +16,10 @@ module update_lane (
+@@ -16,10 +16,10 @@
    output logic                   init_done,
    output logic                   walk_active,
    output logic [7:0]             refresh_late,
@@ -95,7 +91,7 @@ index 00c8fb0..a0fee4f 100644
    input  logic                   scan_in,
    /* verilator lint_on UNUSEDSIGNAL */
    output logic                   scan_out
-@@ -623,8 +623,15 @@ module update_lane (
+@@ -667,8 +667,15 @@
    assign deficit_now = !result_deficit[DEFICIT_BITS-1] && (result_deficit != '0);
    assign deficit_next = !result_deficit_next[DEFICIT_BITS] && (result_deficit_next != '0);
  

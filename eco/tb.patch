@@ -1,8 +1,7 @@
 diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
-index adb77d9..4bb807d 100644
 --- a/tb/mcs_tb.sv
 +++ b/tb/mcs_tb.sv
-@@ -65,6 +65,9 @@ module mcs_tb;
+@@ -71,6 +71,9 @@
    int     bench_errors = 0;
    bit     verbose = 1'b0;
  
@@ -12,7 +11,7 @@ index adb77d9..4bb807d 100644
    // west driver and queue manager
    logic [63:0] west_fifo[$];
    int          west_kind[$];
-@@ -203,6 +206,14 @@ module mcs_tb;
+@@ -294,6 +297,14 @@
        "refill":     test_refill();
        "rounds":     test_rounds();
        "sweep":      test_sweep();
@@ -27,7 +26,7 @@ index adb77d9..4bb807d 100644
        default:      bench_fail($sformatf("unknown test %s", test_name));
      endcase
      finish_test();
-@@ -219,6 +230,11 @@ module mcs_tb;
+@@ -317,6 +328,11 @@
        "tokens":   return 40000.0;
        "refill":   return 40000.0;
        "rounds":   return 30000.0;
@@ -39,7 +38,7 @@ index adb77d9..4bb807d 100644
        default:    return 15000.0;
      endcase
    endfunction
-@@ -486,7 +502,7 @@ module mcs_tb;
+@@ -584,7 +600,7 @@
    endfunction
  
    function automatic void global_control(int value);
@@ -48,7 +47,7 @@ index adb77d9..4bb807d 100644
    endfunction
  
    function automatic void announce(int q);
-@@ -577,6 +593,10 @@ module mcs_tb;
+@@ -690,6 +706,10 @@
      fab_rst_n = 1'b1;
      checking = 1'b1;
      wait_ready(300);
@@ -59,7 +58,7 @@ index adb77d9..4bb807d 100644
    endtask
  
    task automatic wait_ready(int limit);
-@@ -594,7 +614,41 @@ module mcs_tb;
+@@ -707,7 +727,41 @@
    endfunction
  
    function automatic void print_figure(string name, longint value);
@@ -102,7 +101,7 @@ index adb77d9..4bb807d 100644
    endfunction
  
    function automatic longint percent(longint part, longint whole);
-@@ -633,7 +687,7 @@ module mcs_tb;
+@@ -746,7 +800,7 @@
            round_bytes[q / 64] += 256;
        for (int q = 0; q < 512; q++)
          if (qm_active[q] && !starved[q] && model.head_valid[q] && model.copy_bytes_lower[q] == 0
@@ -111,7 +110,7 @@ index adb77d9..4bb807d 100644
              && class_unicast_bytes[q / 64] - head_class_bytes[q] > 3 * round_bytes[q / 64]) begin
            starved[q] = 1'b1;
            bench_fail($sformatf("queue %0d passed over for two rounds: class %0d spent %0d bytes since its head arrived at cycle %0d",
-@@ -647,6 +701,9 @@ module mcs_tb;
+@@ -760,6 +814,9 @@
      longint grants = 0;
      longint cycles = 0;
      power_up();
@@ -121,7 +120,7 @@ index adb77d9..4bb807d 100644
      plenty_of_tokens();
      for (int g = 0; g < 8; g++) set_group(g, spread_group(g, 4));
      hold_grants();
-@@ -675,7 +732,8 @@ module mcs_tb;
+@@ -788,7 +845,8 @@
      // unicast on lane 0 only, credits spread over every unicast queue
      deactivate_all();
      credit_targets.delete();
@@ -131,7 +130,7 @@ index adb77d9..4bb807d 100644
      for (int c = 0; c < 8; c++)
        for (int d = 0; d < 64; d += 8) activate(unicast(d, c), 1, 256);
      wait_cycles(400);
-@@ -688,6 +746,7 @@ module mcs_tb;
+@@ -801,6 +859,7 @@
      wait_cycles(300);
      measure("lane0_own_credits", 2500, grants, cycles);
      starvation_watch = 1'b0;
@@ -139,7 +138,7 @@ index adb77d9..4bb807d 100644
  
      print_figure("grant_rate_pct", percent(grants, cycles));
      print_figure("cycles", cycles);
-@@ -701,6 +760,9 @@ module mcs_tb;
+@@ -814,6 +873,9 @@
      longint start_cycle;
      int probes[$];
      power_up();
@@ -149,7 +148,7 @@ index adb77d9..4bb807d 100644
      plenty_of_tokens();
      set_group(0, '1);
      hold_grants();
-@@ -802,22 +864,24 @@ module mcs_tb;
+@@ -915,22 +977,24 @@
      end
      expect_spent(probes, "after the group writes");
  
@@ -180,7 +179,7 @@ index adb77d9..4bb807d 100644
        foreach (probes[i]) send_credit(probes[i], 1);
        wait_cycles(400);
        $display("probe grants on a last credit of one byte each: %0d", probe_grants(probes) - earlier);
-@@ -826,6 +890,7 @@ module mcs_tb;
+@@ -939,6 +1003,7 @@
                               probe_grants(probes) - earlier, probes.size()));
      end
      expect_spent(probes, "after a credit of one byte");
@@ -188,7 +187,7 @@ index adb77d9..4bb807d 100644
      if (verbose)
        foreach (probes[i])
          $display("probe %0d: credit %0d to %0d, deficit %0d to %0d, head %b", probes[i],
-@@ -837,7 +902,7 @@ module mcs_tb;
+@@ -950,7 +1015,7 @@
    function automatic void expect_spent(int queues[$], string what);
      foreach (queues[i]) begin
        int q = queues[i];
@@ -197,7 +196,7 @@ index adb77d9..4bb807d 100644
          bench_fail($sformatf("%s: queue %0d holds at least %0d bytes of credit and a head, but was not granted for %0d cycles",
                               what, q, model.credit_lower[q], cycle - granted_at[q]));
      end
-@@ -905,7 +970,18 @@ module mcs_tb;
+@@ -1018,7 +1083,18 @@
          end
          drain_west(100);
          wait_cycles(8);
@@ -217,7 +216,7 @@ index adb77d9..4bb807d 100644
          while (pending && waited < 300) begin
            @(posedge core_clk);
            waited++;
-@@ -994,6 +1070,17 @@ module mcs_tb;
+@@ -1107,6 +1183,17 @@
        qm_length_max[dropped] = 64;
        first_after_reset = probe;
  
@@ -235,7 +234,7 @@ index adb77d9..4bb807d 100644
        // the last configuration write before the reset moves multicast queue 0 to a fanout class
        // without tokens, and the reset must give the queue its own class back
        set_fanout(30, 0, 0);
-@@ -1034,6 +1121,8 @@ module mcs_tb;
+@@ -1147,6 +1234,8 @@
        wait_cycles(500);
        if (model.grants_of[dropped] != 0)
          bench_fail("queue credited only during core reset was granted");
@@ -244,7 +243,7 @@ index adb77d9..4bb807d 100644
        send_credit(dropped, 64);
        expect_grant(dropped, 400, "credit after reset settles");
  
-@@ -1052,6 +1141,9 @@ module mcs_tb;
+@@ -1165,6 +1254,9 @@
    task automatic test_fab_reset();
      int free_queues[$];
      power_up();
@@ -254,7 +253,7 @@ index adb77d9..4bb807d 100644
      hold_grants();
      for (int k = 0; k < 32; k++) begin
        int q = unicast((2 * k + 1) % 64, k % 4);
-@@ -1076,6 +1168,13 @@ module mcs_tb;
+@@ -1189,6 +1281,13 @@
        qm_length_max[early] = 100;
        qm_length_min[third] = 100;
        qm_length_max[third] = 100;
@@ -268,7 +267,7 @@ index adb77d9..4bb807d 100644
        announce(early);
        announce(third);
        wait_cycles(20);
-@@ -1143,13 +1242,15 @@ module mcs_tb;
+@@ -1256,13 +1355,15 @@
      end
  
      pending_sums_busy_lane();
@@ -285,7 +284,7 @@ index adb77d9..4bb807d 100644
    task automatic pending_sums_busy_lane();
      int busy[$];
      longint earlier[8];
-@@ -1178,7 +1279,7 @@ module mcs_tb;
+@@ -1291,7 +1392,7 @@
      wait_cycles(800);
      deactivate_all();
      for (int c = 0; c < 8; c++) begin
@@ -294,7 +293,7 @@ index adb77d9..4bb807d 100644
        longint got = model.grants_of[unicast(8, c)] - earlier[c];
        if (got != expected)
          bench_fail($sformatf("queue %0d granted %0d cells on credits held in a busy lane, %0d expected",
-@@ -1208,6 +1309,9 @@ module mcs_tb;
+@@ -1321,6 +1422,9 @@
      longint multicast_mark;
      int idle_queue = unicast(63, 2);
      power_up();
@@ -304,7 +303,7 @@ index adb77d9..4bb807d 100644
      plenty_of_tokens();
      for (int g = 0; g < 4; g++) set_group(g, spread_group(g * 3, 5));
      hold_grants();
-@@ -1293,7 +1397,7 @@ module mcs_tb;
+@@ -1406,7 +1510,7 @@
          int q = unicast_queues[i];
          longint rounds = (256 + model.quantum[q] - 1) / model.quantum[q] + 1;
          if (q / 64 == c && model.grants_of[q] == walk_start[q] && model.copy_bytes_lower[q] == 0
@@ -313,7 +312,7 @@ index adb77d9..4bb807d 100644
            bench_fail($sformatf("queue %0d (quantum %0d) not granted after the recompute walk while class %0d spent %0d bytes, more than %0d rounds",
                                 q, model.quantum[q], c, spent, rounds));
        end
-@@ -1346,6 +1450,7 @@ module mcs_tb;
+@@ -1459,6 +1563,7 @@
      wait_cycles(400);
      if (model.grants_of[512 + 24] == mark || model.grants_of[512 + 63] == multicast_mark)
        bench_fail("multicast queue 24 or 63 not granted after its fanout class was refilled");
@@ -321,7 +320,7 @@ index adb77d9..4bb807d 100644
    endtask
  
    // class shares against weights
-@@ -2278,4 +2383,166 @@ module mcs_tb;
+@@ -2724,4 +2829,166 @@
                               c, class_got[c], class_median));
    endtask
  
