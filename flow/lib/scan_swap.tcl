@@ -14,7 +14,7 @@ close $handle
 
 # plain flops become scan flops of the same drive and Vt, with SE on the scan enable. until the chains are stitched,
 # each SI takes its own flop's output, so that no scan input floats or goes untimed.
-# flops with an asynchronous clear (DFFASRHQN: reset synchronizers, west_ready) have no scan twin and stay.
+# flops with an asynchronous clear (DFFASRHQN: reset synchronizers, west_ready, east_valid) have no scan twin and stay.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
