@@ -15,11 +15,9 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # asynchronous resets
 # both reset ports are asserted at any time and clear the async flops of the reset synchronizers, so they are
-# bounded to one core period with no hold or removal check. the bound on core_rst_n also covers its path
-# through the clear of the west_ready flop to the west_ready port, and its path through the clear of the core
-# reset synchronizer to the clear of the east_valid flop and on to the east_valid port. the release of the
-# east_valid clear leaves the synchronizer's second stage on a core_clk edge and is timed as recovery and removal.
-# the timer leaves out the arcs from a clear to a flop's output unless told, and those paths pass through them.
+# bounded to one core period with no hold or removal check. the bound on core_rst_n also covers its paths
+# through the clears of the west_ready and east_valid flops to their ports. the timer leaves out the arcs from
+# a clear to a flop's output unless told, and those paths pass through them.
 sta::set_preset_clr_arcs_enabled 1
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 # the release is synchronized, so removal and hold are not checked at the port

@@ -1,6 +1,7 @@
 module grant_out (
   input  logic                        clock,
   input  logic                        reset,
+  input  logic                        core_rst_n,
   input  mcs_pkg::grant_t             grant,
   output logic [1:0]                  head_uc_read_enable,
   output logic [6:0]                  head_uc_read_address,
@@ -94,14 +95,15 @@ module grant_out (
   end
 
   // E: east output register
-  // east_valid is cleared asynchronously by the synchronized reset, which asserts with core_rst_n,
-  // so that no grant word leaves at an edge while core_rst_n is low. its release comes from the
-  // synchronizer's second stage on a clock edge and is timed as recovery.
-  always_ff @(posedge clock or posedge reset)
-    if (reset)
+  // east_valid is cleared at once by the raw core reset, like west_ready, so that no grant word
+  // leaves at an edge while core_rst_n is low. D is held low by the synchronized reset until two
+  // edges after the release, so the clear's release needs no synchronizer, and a pulse that holds
+  // no edge cannot let a grant from before it through
+  always_ff @(posedge clock or negedge core_rst_n)
+    if (!core_rst_n)
       east_valid <= 1'b0;
     else
-      east_valid <= word_valid;
+      east_valid <= word_valid & !reset;
 
   always_ff @(posedge clock)
     if (reset)

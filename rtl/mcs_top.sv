@@ -23,11 +23,7 @@ module mcs_top #(
 
   import mcs_pkg::*;
 
-  // east_valid takes the synchronized core reset as an asynchronous clear, and every other register
-  // that it reaches as a synchronous input
-  /* verilator lint_off SYNCASYNCNET */
   logic core_reset;
-  /* verilator lint_on SYNCASYNCNET */
   logic fab_reset;
 
   head_write_t head_write;
@@ -242,6 +238,7 @@ module mcs_top #(
   grant_out u_grant_out (
     .clock                  (core_clk),
     .reset                  (core_reset),
+    .core_rst_n             (core_rst_n),
     .grant                  (grant),
     .head_uc_read_enable    (head_uc_read_enable),
     .head_uc_read_address   (head_uc_read_address),

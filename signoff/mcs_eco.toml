@@ -61,14 +61,14 @@ reason = "plain flops are swapped for scan flops before placement and stitched b
 scheme = "other"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["west_ready_reg"]
-reason = "asynchronous clear of west_ready; D takes the core reset synchronizer's output, which asserts with core_rst_n and releases two core_clk edges after it, so D is low at every edge from the fall through the release"
+to = ["west_ready_reg", "east_valid_reg"]
+reason = "asynchronous clears of west_ready and east_valid; the D input of each is ANDed with the inverted output of the core reset synchronizer, so both D inputs are low at every edge from the fall of core_rst_n until two core_clk edges after its rise"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fab_rst_n"]
-reason = "each reset port clears two-flop async-clear synchronizers only: u_core_reset and u_credit_intake.u_core_reset_fab, u_fab_reset and u_credit_intake.u_fab_reset_core. u_core_reset's output also clears east_valid asynchronously, inside core_clk, and its release is timed as recovery"
+reason = "each reset port clears two-flop async-clear synchronizers only: u_core_reset and u_credit_intake.u_core_reset_fab, u_fab_reset and u_credit_intake.u_fab_reset_core."
 
 [[crossing]]
 scheme = "other"
