@@ -246,10 +246,11 @@ module mcs_tb;
         #(fab_period / 2.0) fab_clk = 1'b1;
         #(fab_period / 2.0) fab_clk = 1'b0;
       end
-      // each test's own watchdog, from its start
+      // each test's own watchdog, from its start, looked at every 100 ns
       begin
-        while ($realtime < watchdog_at - 0.001) #(watchdog_at - $realtime);
+        while ($realtime < watchdog_at) #100;
         $display("MISMATCH watchdog expired at %0t in test %s", $realtime, test_name);
+        $display("TEST %s FAIL watchdog", test_name);
         $display("BENCH FAIL watchdog");
         $finish;
       end
