@@ -1566,7 +1566,7 @@ module mcs_tb;
       longint got = model.class_grants[c] - start[c];
       real expected = real'(total) * weights[c] / weight_sum;
       real bound = 2.0 * weights[c] * (weight_sum - weights[c]) / weight_sum * (idle + 1);
-      $display("class %0d weight %0d: %0d grants of %0d, %0.1f expected, bound %0.2f",
+      $display("class %0d weight %0d: %0d grants of %0d, %0.1f due, bound %0.2f",
                c, weights[c], got, total, expected, bound);
       if (weights[c] == 0 && got != 0)
         bench_fail($sformatf("class %0d of weight 0 served while other classes were eligible", c));
