@@ -246,10 +246,11 @@ module mcs_tb;
         #(fab_period / 2.0) fab_clk = 1'b1;
         #(fab_period / 2.0) fab_clk = 1'b0;
       end
-      // each test's own watchdog, from its start
+      // each test's own watchdog, from its start, looked at every 100 ns
       begin
-        while ($realtime < watchdog_at - 0.001) #(watchdog_at - $realtime);
+        while ($realtime < watchdog_at) #100;
         $display("MISMATCH watchdog expired at %0t in test %s", $realtime, test_name);
+        $display("TEST %s FAIL watchdog", test_name);
         $display("BENCH FAIL watchdog");
         $finish;
       end
@@ -1565,7 +1566,7 @@ module mcs_tb;
       longint got = model.class_grants[c] - start[c];
       real expected = real'(total) * weights[c] / weight_sum;
       real bound = 2.0 * weights[c] * (weight_sum - weights[c]) / weight_sum * (idle + 1);
-      $display("class %0d weight %0d: %0d grants of %0d, %0.1f expected, bound %0.2f",
+      $display("class %0d weight %0d: %0d grants of %0d, %0.1f due, bound %0.2f",
                c, weights[c], got, total, expected, bound);
       if (weights[c] == 0 && got != 0)
         bench_fail($sformatf("class %0d of weight 0 served while other classes were eligible", c));
