@@ -57,12 +57,12 @@
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
       "+test=workload",
-      "+test=fanout",
-      "+test=latency",
-      "+test=core_reset",
-      "+test=fab_reset",
+      "+test=fanout,copy_debt,copy_turns",
+      "+test=latency,head_rhythm",
+      "+test=reset_east,core_reset,short_reset +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=fab_reset,credit_pair",
       "+test=config",
-      "+test=shares",
+      "+test=shares,quantum_shares",
       "+test=debt",
       "+test=tokens",
       "+test=refill",
