@@ -75,8 +75,12 @@ First review
      - ``west_valid`` and ``west_ready`` were high as ``core_rst_n`` fell. The synchronously reset
        ready flop stayed high for one edge, the queue manager counted a beat that the input
        register dropped, and that queue never got a head.
-     - ``west_ready`` comes from a flop that ``core_rst_n`` clears asynchronously.
-     - bench ``test=core_reset`` and the between-edges monitor ``mcs_reset_monitor``
+     - ``west_ready`` comes from a flop that ``core_rst_n`` clears asynchronously, and its next
+       value takes the core reset synchronizer's output, so a pulse of ``core_rst_n`` that holds no
+       clock edge keeps it low until the banks are initialized again. ``east_valid`` is cleared
+       the same way.
+     - bench ``test=core_reset``, ``short_reset`` (pulses between edges) and ``reset_east``, and
+       the between-edges monitor ``mcs_reset_monitor``
    * - DR-8
      - medium
      - The group table (16.72 x 42 um) does not fit in the 41.4 um left between the bank rows of a
@@ -251,7 +255,10 @@ cases after them were worked on the RTL as it stood when the lane was hardened.
      - When multicast drives unicast balances negative, their credit tests fail, and each credit
        then takes a slot ahead of a charge, which would bring copies toward 711 per 100 cycles
        with credits at the full north rate.
-     - None needed: with the pending credit sums, a credit whose queue fails the credit test takes
-       one slot for its word, and the sum absorbs the rest.
+     - A credit whose queue fails the credit test takes a slot of its own only after the lane's
+       charges and copies, and ahead of them once it has waited 128 to 256 cycles. Where copies
+       charge its word, it rides in one of them and costs no slot. With the pending sums alone,
+       each credit to a balance in debt still took a slot ahead of copies: 704 copies per 100
+       cycles with 1-byte credits to random unicast queues.
      - bench ``test=fanout`` with all 64 class-0 balances in debt and credits every ``fab_clk``
-       cycle: 800 copies per 100 cycles
+       cycle, and ``copy_debt`` with credits to random unicast queues: 800 copies per 100 cycles

@@ -248,9 +248,27 @@ positive, the fanout expander is not full, no group table write holds multicast 
 are enabled.
 
 The flags that the arbiter reads are computed by the deficit bank's update lane each time it
-writes the word of a queue. A flag therefore shows a charge, a credit or a refill a few cycles
-after it happens. The delay never lets a unicast queue be granted twice on one deficit, because a
-granted unicast queue stays ineligible until the charge of that grant is applied.
+writes the word of a queue, so they show a charge, a copy or a credit some cycles after it
+happens. For a grant that leaves in cycle ``g`` (the cycle in which its ``east_valid`` is 1), the
+grants that follow the change are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - grants that follow it
+   * - charge of a unicast grant
+     - from cycle ``g + 8``
+   * - every copy of a multicast grant
+     - from cycle ``g + 128``, one cycle later for each update that the copy's lane gives
+       meanwhile to a quantum write, a recompute walk (64 updates), a late refresh (at most 64) or
+       an aged credit (at most 64, see Flow control)
+
+The delay never lets a unicast queue be granted twice on one deficit, because a granted unicast
+queue stays ineligible until the charge of that grant is applied. A backlogged unicast queue whose
+next head update is transferred in the cycle after its grant leaves is granted again at most 7
+cycles after that transfer.
 
 Deficit rounds
 ~~~~~~~~~~~~~~
@@ -269,16 +287,20 @@ and a charge always counts against the round in which it was granted.
 With each update the lane returns two deficit bits, both stamped with the round that it used: the
 deficit allows a grant now, and the deficit plus one quantum is positive. A class's round advances
 when at least one of its unicast queues has a valid head, passes the credit test and has no charge
-in flight, none of those queues has a deficit that allows a grant, no queue of the class with a
-valid head that passes the credit test has a charge in flight, and no lane has a late refresh of
-the class (see below). Multicast queues and full deficit banks play no part in this test. On an
+in flight, none of those queues has a deficit that allows a grant, no queue of the class that
+passes the credit test has a charge in flight, and no lane has a late refresh of
+the class (see below). A queue with a charge in flight counts here whether or not it has a head,
+because its deficit may still allow a grant and its next head may be on its way. Multicast queues and full deficit banks play no part in this test. On an
 advance, each queue of the class takes its second bit as its new first bit. A returned pair stamped
 with an older round than the class's round at the time of return is stored with its second bit in
 both places. A round advances at most once per cycle, and the time between two advances is not
-specified.
+specified. A charge is in flight from its grant until its flags return (see Eligibility), so a
+backlogged queue keeps its turn in a round when its next head update is transferred no later than
+the second rising edge of ``core_clk`` after the edge at which its grant is sampled on the east
+port.
 
 After an advance, every word of the class gets a refresh in its lane when the lane has nothing
-else to do. A refresh is an update without a charge, so it adds the quanta of the elapsed rounds
+else to do. A lane serves the classes' refreshes in turn, one word at a time. A refresh is an update without a charge, so it adds the quanta of the elapsed rounds
 and returns fresh bits. A refresh never overtakes a charge of the same word from an earlier round.
 
 Each lane counts the advances of each class since it last had no refresh of that class outstanding.
@@ -319,9 +341,13 @@ Flow control
 Each deficit bank performs one read-modify-write per cycle. Its unicast queues are held back while
 its queue of charges is too full to take the grants already in flight. The fanout expander holds
 multicast queues back likewise. Credits from the north port are added to a pending sum of their
-word in the lane (one sum per word, 23 bits, saturating), and the pending sum is added inside the
-next update of the word. A credit takes an update of its own only when its lane has nothing else
-to do, or when its queue's credit test fails. Every lane takes a credit in every cycle, so the
+word in the lane (one sum per word, 24 bits, saturating at 16,777,215, so two credits of any size
+are both added before the balance saturates), and the pending sum is added inside the next update
+of the word. Unicast charges and multicast copies take turns while both wait. A credit takes an
+update of its own only when its lane has nothing else to do, or, when its queue fails the credit
+test, after the lane's charges and copies. Such a credit becomes aged once it has waited 128 to
+256 cycles, and an aged credit goes ahead of charges and copies, so its flag returns within about
+256 cycles plus the updates of a walk, late refreshes and other aged credits. Every lane takes a credit in every cycle, so the
 credit FIFO between the clock domains pops one credit each core cycle in which it is not empty,
 and it never overflows while both domains are out of reset.
 
@@ -450,7 +476,10 @@ Core reset (``core_rst_n`` low) clears every head-valid flag, the grant pipeline
 numbers, the weight counters, the token counters and every configuration register to its reset
 value. It also drops a configuration header whose data beat has not been transferred, so the first
 beat after the reset is decoded as a new beat. ``west_ready`` falls at once, without waiting for a
-clock edge, so no beat is transferred on any edge while ``core_rst_n`` is low. The group table
+clock edge, so no beat is transferred on any edge while ``core_rst_n`` is low, and it stays 0
+until it rises as below, also after a pulse of ``core_rst_n`` that holds no clock edge.
+``east_valid`` is 0 at every rising edge of ``core_clk`` while ``core_rst_n`` is low, power-up
+included, so a grant still in the pipeline when the reset starts is not delivered. The group table
 keeps its contents, but a group table write whose data beat was transferred on one of the last two
 rising edges of ``core_clk`` before ``core_rst_n`` falls may be lost. After the reset ends, each
 lane initializes its bank (64 cycles). ``west_ready`` rises on the 71st rising edge of ``core_clk``
@@ -534,8 +563,9 @@ head cell. Multicast queues have no credit test, and their eligibility does not 
 The credit test has three uses, and the bit changes all of them. It is a condition of eligibility
 (see Eligibility). A class's round advance counts only waiting queues that pass it, so with the
 bit set a queue with a head and 1 to 255 bytes of credit does not hold its class back (see Deficit
-rounds). A credit whose queue fails it takes an update of its own ahead of charges, so with the
-bit set the credits of queues below one cell do so too (see Flow control).
+rounds). A credit whose queue fails it takes an update of its own after charges and copies, and
+ahead of them once aged, so with the bit set the credits of queues below one cell do so too (see
+Flow control).
 
 A grant never charges more than 256 bytes, so once the bit is set and its walk has ended, a unicast
 queue that takes no multicast copies is never driven into credit debt by its own grants. A balance

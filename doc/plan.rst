@@ -111,10 +111,10 @@ Pipeline
      - arbitration, registered class pick and winners, head-state write at the SRAM (W2)
    * - G1
      - 4
-     - head-state read at the SRAM
+     - head-state read at the SRAM, unicast charge to its lane
    * - G2
      - 5
-     - grant word assembled, unicast charge to its lane, group table read
+     - grant word assembled, unicast charge's length to its lane, group table read
    * - E
      - 6
      - east output register, copy count of a multicast grant (G3)
@@ -123,8 +123,10 @@ A head update transferred in cycle 0 gives ``east_valid`` in cycle 6 when nothin
 head-state arrays are written at edge 3, one edge after the head-valid flag is set, because the
 write mask and data fan out to 192 pins over the height of the head-state column. The first read
 of the new head is at edge 4, so the later write costs no cycle. The
-limit is 7, so one stage is spare. Multicast copies reach the lanes from the fourth cycle after
-the grant.
+limit is 7, so one stage is spare. A unicast charge leaves for its lane at G1, from the grant
+register, and its length follows a cycle later from the head-state read, so that the charge's flags
+are back before the queue's next head can be. Multicast copies reach the lanes from the fourth
+cycle after the grant.
 
 The arbitration loop is one cycle. It runs from the eligibility flags through the round robin of
 each class and the class pick to the registered class pick, each class's registered winner, the
@@ -203,18 +205,21 @@ Clocks and resets
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own
 domain. Every other flop takes the synchronized reset as a synchronous input, because the kit's
 scan flops have no asynchronous reset. The reset synchronizers, the clock-domain synchronizers
-and the ``west_ready`` flop are not scanned. Each reset is also synchronized into the other domain
+and the ``west_ready`` and ``east_valid`` flops are not scanned. Each reset is also synchronized into the other domain
 for the credit FIFO, and while either is asserted both FIFO pointers and their synchronizers are
 held in reset, each on the edges of its own clock. The write side therefore needs ``fab_clk`` edges
 during both resets, which the interface chapter's Resets section requires of the chip. ``west_ready`` is cleared asynchronously by ``core_rst_n``, so that no beat is
-accepted on the edge after a reset starts.
+accepted on the edge after a reset starts, and its next value takes the synchronizer's output,
+which is asserted from the fall, so that a pulse that holds no clock edge still keeps it low until
+the banks are initialized again.
 
 The synchronized core reset reaches about 30,000 flops across the die, too far for one cycle
 through a buffer tree (about 1 ns at placement). Each unit therefore registers it once more in a
 ``reset_stage`` of its own: ``west_intake``, ``cfg_regs``, the core side of ``credit_intake``,
 ``elig_arb``, ``fanout`` and each lane. These units enter and leave reset one edge after the
-synchronizer, all on the same edge. ``grant_out`` takes the synchronized reset directly, so that
-``east_valid`` is low on every edge while ``core_rst_n`` is low. The register holds the release
+synchronizer, all on the same edge. ``grant_out`` takes the synchronized reset directly, and its
+``east_valid`` flop is cleared asynchronously by it, so that ``east_valid`` is low on every edge
+while ``core_rst_n`` is low, power-up included. The register holds the release
 rather than the reset, so that it reads as reset from power-up until its first edge. Synthesis
 keeps the equal registers apart.
 
@@ -370,19 +375,26 @@ same lane. Each credit must therefore ride inside a charge of its word. With 64 
 charged in turn, a credit waits on average half a turn (32 cycles) for its word, so about 22 words
 hold a pending credit at any time and bursts reach 40. An 8-entry merge buffer matched by word
 overflowed into slots of its own and held the lane at 70% of the grant rate. Each lane therefore
-keeps a 23-bit pending sum for every word of its bank (1,472 flops a lane at ``NUM_BANKS`` = 8),
-each word's flops behind a clock gate. A credit is added to its word's sum in the cycle after it
+keeps a 24-bit pending sum for every word of its bank (1,536 flops a lane), each word's flops
+behind a clock gate. Its width lets two credits of the largest size both reach a balance in debt. A credit is added to its word's sum in the cycle after it
 arrives, so the lane takes a credit every cycle and the credit FIFO never backs up.
 
-The slot order is: initialization and the recompute walk, quantum writes, urgent refreshes, a
-credit whose queue fails the credit test, unicast charges, multicast copies, refreshes, and idle
-credits. Urgent refreshes take the classes in turn, because a class's round is held until its
-urgent refreshes are done. They yield to charges while one of them waits behind a queued charge
+The slot order is: initialization and the recompute walk, quantum writes, urgent refreshes, aged
+credits whose queue fails the credit test, unicast charges and multicast copies in turn, other
+credits whose queue fails the credit test, refreshes, and idle credits. Charges and copies take
+turns while both wait, so a lane busy with unicast charges still applies copies and its copy
+serializer drains. A failed-test credit rides in a charge or copy of its word where one comes, and
+costs a slot of its own only when none does, so copies keep their full rate while credits flow.
+Its wait is bounded by aging: a 128-cycle epoch marks each word whose failed-test credit is
+pending, and a word still pending at the next epoch is aged. Refreshes and urgent refreshes take
+the classes in turn, because lowest word first starves the higher classes' words when advances set
+more refreshes than the lane has free slots, and a class's round is held until its urgent
+refreshes are done. They yield to charges while one of them waits behind a queued charge
 of its own word, or that charge could wait for good.
 
-Lane-full is registered, and a grant made on a low lane-full reaches the charge queue four cycles
+Lane-full is registered, and a grant made on a low lane-full reaches the charge queue three cycles
 later. The lane therefore asserts lane-full only when its queue could not take one charge for each
-of the last four cycles with lane-full low plus one more. With all traffic on one lane, each slot
+of the last three cycles with lane-full low plus one more. With all traffic on one lane, each slot
 that goes to something other than a charge then costs one grant and no more, and the queue is not
 drained before grants resume.
 

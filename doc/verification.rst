@@ -66,11 +66,12 @@ specification gives an exact figure the check uses it.
      - 0
      - the deficit's upper bound takes the charge at the grant
    * - multicast copy charge that the flags show
-     - 18 advances, then 64
+     - 128, or 18 advances, then 64
      - the credit balance's upper bound and the round audit take the copy, and the deficit bound
-       checked at a grant stops leaving it out, 64 cycles after the grant that proves the 18th
+       checked at a grant stops leaving it out, 128 cycles after the copy's grant (the interface's
+       bound without walks and late refreshes) or 64 cycles after the grant that proves the 18th
        advance of its class since the copy's grant and since the last other update of a word
-       that it charges
+       that it charges, whichever comes first
    * - credit whose queue's credit test fails
      - 32
      - lower bounds take the credit this late
@@ -553,11 +554,14 @@ and a debit in one update (commit 2ccde87).
        while its class was debited in every cycle of its slot was lost for that period, so the
        counter ran out every second period.
 
-The tests below fail on RTL 2014ded, the present RTL, and with them five of the twelve runs:
-``test=fanout,copy_debt,copy_turns``, ``test=latency,head_rhythm``, the ``reset_east`` run,
-``test=fab_reset,credit_pair`` and ``test=shares,quantum_shares``. The older tests of those runs
-pass. Sign-off records a figure only from a run that passes, so ``copies_per_cycle_x100`` and
-``head_to_grant_cycles`` are not recorded while their runs fail.
+The tests below failed on RTL 2014ded, in five of the twelve runs, while the older tests of those
+runs passed. They pass on the RTL that mends them: charges and copies in turn in each lane, failed
+credits after charges and copies until aged, the unicast charge sent from G1, 24-bit pending sums,
+a charge in flight holding its class's advance, and ``west_ready`` and ``east_valid`` cleared by
+``core_rst_n`` with their D inputs held by the synchronized reset. That RTL first failed the
+latency run's ``classes_alike`` phase (destination 1 of classes 3 and 4 took 68 and 54 grants,
+bound 1.25), because lowest-word-first refreshes starved class 4's words. It passes since lanes
+take the classes' refreshes in turn (65 and 65).
 
 .. list-table::
    :header-rows: 1
@@ -600,17 +604,11 @@ The specification leaves these points open. The testbench takes the reading give
        weight is 0?
      - No. A class of weight 0 is served only when no class of nonzero weight has a candidate.
    * - How many cycles after a charge, credit or refill do the flags show it?
-     - The tolerances in the table above. Multicast copies have no such bound (see below).
-   * - How long can a multicast copy wait in its lane?
-     - Without bound while the lane is busy with charges, which is a weakness of the design. The
-       interface chapter says that the flags show a charge a few cycles after it happens, but a
-       trace of ``test=rounds`` found copies applied up to 2,297 cycles after their grants, in a
-       lane kept busy by unicast charges and urgent refreshes. Until then the arbiter grants
-       the queue on a deficit and a credit balance that the copy has already spent. The model
-       accepts such grants and counts a copy as landed only after 18 proven advances of its class
-       (see Deficit bounds), so the checks on copied queues are weaker than on the others. The
-       model's ``copy_landing_cycles`` is 0, for no bound. Set to a bound in cycles, it also takes
-       every copy as landed that many cycles after its grant.
+     - The tolerances in the table above. For a copy the interface gives 128 cycles plus the
+       updates of walks, late refreshes, quantum writes and aged credits in its lane. The model's
+       ``copy_landing_cycles`` is 128 and leaves those additions out, so a run that combines a
+       walk or late refreshes with copies to a balance near zero could fail on a grant that the
+       interface allows. No run of the bench has done so.
    * - When does ``west_ready`` rise after core reset?
      - Between 64 and 96 cycles after the first ``core_clk`` edge with ``core_rst_n`` high.
    * - Which credits near the end of core initialization are dropped?

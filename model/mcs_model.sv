@@ -54,9 +54,10 @@ package mcs_model_pkg;
     int copy_settle = 64;
     int landing_advances = 18;
 
-    // cycles from a multicast grant until its copies are surely in their words' flags. 0 leaves
-    // copies to the landing proof by class advances alone, because the design bounds no wait yet
-    int copy_landing_cycles = 0;
+    // cycles from a multicast grant until its copies are in their words' flags, the interface's
+    // bound without walks, late refreshes, quantum writes and aged credits in the lane. 0 leaves
+    // copies to the landing proof by class advances alone
+    int copy_landing_cycles = 128;
 
     int token_lag = 9;
     int config_settle = 8;

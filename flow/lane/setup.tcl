@@ -63,8 +63,11 @@ set hold_margin 10
 # routing
 # in the lane's first route the router's violations per layer followed the global router's use:
 # 6,318 on M2 at 62% use, 3,635 on M3 at 58%, 3,382 on M4 at 48%, 1,479 on M5 at 33% and 101 on M6
-# at 29%. these adjustments move about a sixth of the M2 and M3 demand to M5 and M6.
-set layer_adjustments {M2 0.45 M3 0.40 M4 0.25 M5 0.15 M6 0.10}
+# at 29%. these adjustments move about a sixth of the M2 and M3 demand to M5 and M6. the lane of the
+# 24-bit pending sums, failed-credit aging and class turns for refreshes (13,462 cells at synthesis)
+# left 284 gcells over on M4 and M5 with 0.25 and 0.15 there, around the pending sums' gated clocks
+# and selects; with 0.20 and 0.10 the same tree routed globally with none (M4 62%, M5 45%).
+set layer_adjustments {M2 0.45 M3 0.40 M4 0.20 M5 0.10 M6 0.10}
 set route_repair_passes 2
 # the routed lane read -45.9 ps at SS on extracted wires where its global route had read +6.4 ps, and
 # -2.5 ps where a repair to a 50 ps margin had read +52.5 ps
