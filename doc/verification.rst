@@ -608,7 +608,10 @@ The specification leaves these points open. The testbench takes the reading give
        updates of walks, late refreshes, quantum writes and aged credits in its lane. The model's
        ``copy_landing_cycles`` is 128 and leaves those additions out, so a run that combines a
        walk or late refreshes with copies to a balance near zero could fail on a grant that the
-       interface allows. No run of the bench has done so.
+       interface allows. No run of the bench has done so. Set to 12, well under the copies' real
+landing time, it fails ``test=fanout`` (78 probe grants on balances of exactly 0) and
+``test=tokens`` (unicast queue 340 granted with its balance at most -624), so the bound is
+checked where copies meet small balances.
    * - When does ``west_ready`` rise after core reset?
      - Between 64 and 96 cycles after the first ``core_clk`` edge with ``core_rst_n`` high.
    * - Which credits near the end of core initialization are dropped?
