@@ -526,3 +526,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 73,081 after the tree
      - 42,320 (87%)
      - ``top-9.rst``
+   * - lane-6
+     - 445981b (lane), flow of 9cf5a97
+     - lane from an empty build folder to views and a whole sign-off run (SIGNOFF FAIL on slews, clock slew, mutants and the record)
+     - +11.3 (sign-off, SS)
+     - 0
+     - +8.3 ps (sign-off, FF)
+     - 284 with lane-5's adjustments, 0 with M4 0.20 and M5 0.10
+     - 0 after one router call (28 min 12 s)
+     - 15,165
+     - 2,343.8
+     - ``lane-6.rst``
