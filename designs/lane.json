@@ -66,7 +66,7 @@
       "+test=debt",
       "+test=tokens",
       "+test=refill",
-      "+test=rounds",
+      "+test=rounds,reset_audit",
       "+test=sweep"
     ]
   },

@@ -236,8 +236,8 @@ each named after its plusargs. ``tb/run_bench.sh`` runs the same twelve by defau
      - ``tokens``
    * - ``test=refill``
      - ``refill``
-   * - ``test=rounds``
-     - ``rounds``
+   * - ``test=rounds,reset_audit``
+     - ``rounds``, ``reset_audit``
    * - ``test=sweep``
      - ``sweep``
 
@@ -386,6 +386,12 @@ Each test is named after the plusarg that runs it alone.
        are alike, and over 5,000 cycles each must take a like share of it (see Readings), so that
        a word which falls 64 rounds behind and loses its catch-up would fall short. The classes,
        of equal weight, are alike too, and each must take a like share of the lane's grants.
+   * - ``test=reset_audit``
+     - Round audit of every class from core reset, where every deficit is 0: in each lane of
+       each class one reference queue of 1-byte cells on a quantum of one byte, and queues of
+       256, 192 and 128-byte cells on a quantum of 64 bytes, in debt for three, two and one
+       rounds after each grant. Every class makes at least 76 rounds, so its round passes 32
+       and 64, and no queue spends more than its quanta of the rounds counted.
    * - ``test=sweep``
      - Every queue once. Of the unicast queues outside destination 63, every second one gets
        credit for exactly two 100-byte cells and must be granted exactly twice, and its neighbours

@@ -295,6 +295,7 @@ module mcs_tb;
       "refill":     test_refill();
       "rounds":     test_rounds();
       "sweep":      test_sweep();
+      "reset_audit": test_reset_audit();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -318,6 +319,7 @@ module mcs_tb;
       "tokens":   return 40000.0;
       "refill":   return 40000.0;
       "rounds":   return 30000.0;
+      "reset_audit": return 30000.0;
       default:    return 15000.0;
     endcase
   endfunction
@@ -2723,6 +2725,46 @@ module mcs_tb;
       if (2 * class_got[c] > 3 * class_median + 4 || 3 * class_got[c] < 2 * class_median - 6)
         bench_fail($sformatf("class %0d got %0d grants of its lane 0 queues, median of the classes %0d",
                              c, class_got[c], class_median));
+  endtask
+
+  // round audit of every class from core reset, when every deficit is known to be 0: in each
+  // lane one reference queue of 1-byte cells on a quantum of one byte, and queues of 256, 192
+  // and 128-byte cells on a quantum of 64 bytes, in debt for three, two and one rounds after
+  // each grant, all announced while grants are held. The audit runs for more than 72 rounds, so every class round passes 32 and 64
+  task automatic test_reset_audit();
+    int references[8][$];
+    int lengths[3] = '{256, 192, 128};
+    int reached = 0;
+    power_up();
+    for (int c = 0; c < 8; c++)
+      for (int d = 0; d < 32; d++) begin
+        set_quantum(unicast(d, c), (d < 8) ? 1 : 64);
+        send_credit(unicast(d, c), 100000);
+        if (d < 8) references[c].push_back(unicast(d, c));
+      end
+    drain_west(2000);
+    wait_cycles(50);
+    for (int c = 0; c < 8; c++) model.audit_start(c, references[c]);
+    hold_grants();
+    for (int c = 0; c < 8; c++)
+      for (int d = 0; d < 32; d++)
+        if (d < 8) activate(unicast(d, c), 1, 1);
+        else activate(unicast(d, c), lengths[d / 8 - 1], lengths[d / 8 - 1]);
+    release_grants();
+    for (int waited = 0; waited < 20000 && reached < 76; waited += 100) begin
+      wait_cycles(100);
+      reached = 1000;
+      for (int c = 0; c < 8; c++) if (model.audit_rounds(c) < reached) reached = int'(model.audit_rounds(c));
+    end
+    for (int c = 0; c < 8; c++) begin
+      $display("class %0d audit from core reset: %0d rounds at most, queues in debt granted %0d, %0d and %0d times",
+               c, model.audit_rounds(c), free_grants_range(unicast(8, c), 8), free_grants_range(unicast(16, c), 8),
+               free_grants_range(unicast(24, c), 8));
+      model.audit_references(c);
+      model.audit_stop(c);
+    end
+    if (reached < 76)
+      bench_fail($sformatf("a class made only %0d rounds in the audit from core reset, 76 expected", reached));
   endtask
 
 endmodule

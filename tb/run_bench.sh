@@ -17,7 +17,7 @@ if [ ${#runs[@]} -eq 0 ]; then
         "+test=debt"
         "+test=tokens"
         "+test=refill"
-        "+test=rounds"
+        "+test=rounds,reset_audit"
         "+test=sweep")
 fi
 
