@@ -83,8 +83,11 @@ set cts_repair_iterations 2000
 set hold_margin 10
 
 # routing
-# the lanes are crossed on M7 only, so the band's horizontal layers carry the west-to-east buses
-set layer_adjustments {M2 0.30 M3 0.25 M4 0.05 M5 0.25 M6 0.05 M7 0.25}
+# the lanes are crossed on M7 only, so the band's horizontal layers carry the west-to-east buses.
+# top-10 left 970 gcells over on global routes, most between the west head-state arrays' pins and
+# the band (M3 and M5) and on M7 over the lanes; on its tree-stage database M3 and M5 at 0.20 still
+# left 363, and M7 at 0.15 as well left none
+set layer_adjustments {M2 0.30 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.15}
 set route_repair_passes 2
 # the top's own step from estimates to extracted wires is not measured yet; a margin of 20 ps meanwhile
 set route_setup_margin 20
