@@ -537,3 +537,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 15,165
      - 2,343.8
      - ``lane-6.rst``
+   * - top-10
+     - 0e91cb5 (mended), flow of 9820522, views of lane-6
+     - global route, stopped with overflow
+     - -21.8 (tree stage)
+     - -90.6 (tree stage)
+     - +10.0 ps (tree stage)
+     - 970 (0 with the adjustments of the next flow, trial on the tree-stage database)
+     - none
+     - 72,761 after the tree
+     -
+     - ``top-10.rst``
