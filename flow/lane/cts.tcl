@@ -11,8 +11,10 @@ set block [ord::get_db_block]
 # left on, the tree builder gives the bank a tree of its own, clocked far from its registers
 set detached [detach_macro_clocks clock]
 
+# leaf clusters of at most 20 um: the pending sums' gated trees scatter over the congested middle of
+# the lane, and a BUFx12 leaf of lane-6 with seven sinks read 64 ps of clock slew at TT against 60
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets
 set root [[$block findBTerm clock] getNet]
 set buffers [expr {[llength [ungated_tree_nets $root]] - 1}]
 if {$buffers == 0} {

@@ -66,15 +66,19 @@ set hold_margin 10
 # at 29%. these adjustments move about a sixth of the M2 and M3 demand to M5 and M6. the lane of the
 # 24-bit pending sums, failed-credit aging and class turns for refreshes (13,462 cells at synthesis)
 # left 284 gcells over on M4 and M5 with 0.25 and 0.15 there, around the pending sums' gated clocks
-# and selects; with 0.20 and 0.10 the same tree routed globally with none (M4 62%, M5 45%).
-set layer_adjustments {M2 0.45 M3 0.40 M4 0.20 M5 0.10 M6 0.10}
+# and selects; with 0.20 and 0.10 the same tree routed globally with none (M4 62%, M5 45%), but
+# the tree of 20 um leaf clusters left 196 over again, so M2, M3 and M6 give up a share as well
+# (0.40, 0.35 and 0.05: none over on lane-6's tree, at 53.6% of the resources).
+set layer_adjustments {M2 0.40 M3 0.35 M4 0.20 M5 0.10 M6 0.05}
 set route_repair_passes 2
 # the routed lane read -45.9 ps at SS on extracted wires where its global route had read +6.4 ps, and
 # -2.5 ps where a repair to a 50 ps margin had read +52.5 ps
 set route_setup_margin 80
 set route_hold_repair 1
-# the lane met every slew limit at sign-off with the electrical repair at the limit itself (lane-5)
-set route_slew_margin 0
+# the lane met every slew limit at sign-off with the electrical repair at the limit itself (lane-5),
+# but lane-6 left 32 pins at up to 360 ps against 320, on the pending sums' one-hot selects, whose
+# routes detour around the sums' congestion, so the repair on global routes works to 15% under it
+set route_slew_margin 15
 set route_threads 8
 set block_gds {}
 
