@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 # left on, the tree builder gives the bank a tree of its own, clocked far from its registers
 set detached [detach_macro_clocks clock]
 
-# leaf clusters of at most 20 um: the pending sums' gated trees scatter over the congested middle of
-# the lane, and a BUFx12 leaf of lane-6 with seven sinks read 64 ps of clock slew at TT against 60
+# leaf clusters of at most 20 um, for the clock slew of the pending sums' gated trees (64 ps at TT
+# against 60 on a BUFx12 leaf of seven sinks in lane-6). it does not reach those trees: a word's
+# flops lie by bit across 29 um of the lane, and lane-7 read 79 ps on one of them
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets
 set root [[$block findBTerm clock] getNet]
