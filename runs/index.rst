@@ -548,3 +548,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 72,761 after the tree
      -
      - ``top-10.rst``
+   * - lane-7
+     - 445981b (lane), flow of 169461c, from lane-6's placement
+     - lane to views and a whole sign-off run, recorded (SIGNOFF FAIL on clock slew and mutants)
+     - +5.7 (sign-off, SS)
+     - 0
+     - +7.2 ps (sign-off, FF)
+     - 196 with lane-6's adjustments, 0 with M2 to M6 at 0.40, 0.35, 0.20, 0.10, 0.05
+     - 0 after one router call (29 min 1 s)
+     - 14,994
+     - 2,321.4
+     - ``lane-7.rst``
