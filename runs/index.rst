@@ -516,13 +516,13 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 42,321 (87%)
      - ``top-8.rst``
    * - top-9
-     - ce17f12, flow of 9820522, from top-7's scan database
-     - detailed route running at the time of the record (352 violations after iteration 10)
-     - -51.0 (tree stage); -95.4 on global routes
-     - -230.1 (tree stage); -7,238.3 on global routes
-     - +8.3 ps on global routes (546 hold buffers there)
+     - 2014ded (before the mends), flow of 9820522, from an empty build folder
+     - sign-off (SIGNOFF FAIL on setup, hold, slews, clock slew, levels and the record)
+     - -205.2 (sign-off, SS); -95.4 on global routes
+     - -24,575.7 after the swaps; -7,238.3 on global routes
+     - -7.5 ps at FF (sign-off)
      - none
-     - not known
+     - 0 after one router call (39 iterations, 1 h 58 min)
      - 73,081 after the tree
      - 42,320 (87%)
      - ``top-9.rst``

@@ -187,12 +187,13 @@ if {$all_cells == 0 || [llength $unknown] || $lane_unknown} {
 }
 
 # starting utilization
-# the lane's core is sized to about 55% at synthesis; the top's die is fixed, and its record must be
-# of this die. the figure of both levels on the top's core is reported beside them without a limit.
+# the lane's core is 57.3% full at synthesis (the plan's Densities); the top's die is fixed, and its
+# record must be of this die. the figure of both levels on the top's core is reported beside them
+# without a limit.
 lassign [dict get $lane start] lane_start lane_start_area
 set lane_text [lrange [dict get $lane start] 2 end]
-result "lane utilization" [expr {[string is double -strict $lane_start] && abs($lane_start - 55.0) <= 1.0}] \
-  "[join $lane_text], target about 55%"
+result "lane utilization" [expr {[string is double -strict $lane_start] && abs($lane_start - 57.3) <= 1.0}] \
+  "[join $lane_text], target about 57%"
 set fixed_die [expr {abs([$die dx] - round(313.362 * $dbu)) <= 1 && abs([$die dy] - round(157.680 * $dbu)) <= 1}]
 set lane_outline 0.0
 foreach inst [$block getInsts] {
