@@ -101,7 +101,9 @@ Open:
   on a quantum of 64 at destination 48 took 28 grants where its twin at destination 1 took 61 in
   the same setting. A queue whose next head comes more than two edges after its grant is sampled
   does not hold its class's round. The model counts a copy as landed 128 cycles after its grant
-  and leaves out the walk and late-refresh updates that the interface adds to that bound.
+  and leaves out the walk and late-refresh updates that the interface adds to that bound. The
+  class turns of refreshes repeat those of urgent refreshes line for line in `update_lane`; one
+  module could serve both, left for the next change of the lane's RTL so as not to move lane-7.
 - Weaknesses of the flow: the clock balance only delays leaves, so a late subtree sets its target
   (it is out of the flow); the lane taps end up to 19 ps off the top's mean against an 8 ps
   tolerance; the clock-gate taps of `u_cfg_regs` read 27 to 33 ps later on global routes than on
