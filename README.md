@@ -108,8 +108,6 @@ Open:
   (it is out of the flow); the lane taps end up to 19 ps off the top's mean against an 8 ps
   tolerance; the clock-gate taps of `u_cfg_regs` read 27 to 33 ps later on global routes than on
   placement estimates (top-8); the top's tree leaves seven `core_clk` leaf buffers with no sinks.
-- CI (`.ci/run`) passed on a fresh clone of 63ea16c in 20 min 36 s with an empty HOME; its run on
-  the mended RTL is reported with the commit that records it.
 
 ## Building and testing
 
@@ -120,9 +118,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
-on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 63ea16c passed
-in 20 min 36 s with an empty HOME, beside two tops' global and detailed routes; the commits after it
-change records and the README only.
+on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 855cfbd passed
+in 15 min 9 s with an empty HOME; the commits after it change the README only. Its first run, on
+c93e930, failed on the lane's floorplan check (57.3% at synthesis against the plan's 54.6% of the
+frozen RTL), which now holds the lane to the mended RTL's figure.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
