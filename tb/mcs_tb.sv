@@ -296,6 +296,7 @@ module mcs_tb;
       "rounds":     test_rounds();
       "sweep":      test_sweep();
       "reset_audit": test_reset_audit();
+      "late_refresh": test_late_refresh();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -320,6 +321,7 @@ module mcs_tb;
       "refill":   return 40000.0;
       "rounds":   return 30000.0;
       "reset_audit": return 30000.0;
+      "late_refresh": return 20000.0;
       default:    return 15000.0;
     endcase
   endfunction
@@ -2765,6 +2767,109 @@ module mcs_tb;
     end
     if (reached < 76)
       bench_fail($sformatf("a class made only %0d rounds in the audit from core reset, 76 expected", reached));
+  endtask
+
+  // late refreshes in a lane that always has a copy waiting, so that it never has nothing else to
+  // do and a word of another class is refreshed only late. Four multicast queues of the busy
+  // class copy 1-byte cells to every destination of the lane. In each class under test a probe
+  // queue on the lane's highest word (256-byte cells on a quantum of 64, three quanta in debt
+  // after each grant) is refreshed only by the late refreshes at every 16th advance, and is
+  // eligible from the advance after them, so 16 rounds pass from one of its grants to the next.
+  // No word falls more than 17 rounds behind its class, so no more than 20 may pass. Two pace
+  // queues in lanes 1 and 2 (64-byte cells on a quantum of 64) take one grant a round and count
+  // the rounds within one.
+  task automatic late_refresh_phase(int lane, int busy, int classes[$], int length);
+    logic [63:0] lane_group = '0;
+    int     probe[3];
+    int     pace[3][2];
+    longint seen[3];
+    longint marks[3][2][64];
+    int     count[3] = '{0, 0, 0};
+    for (int d = lane; d < 64; d += 8) lane_group[d] = 1'b1;
+    set_group(31, lane_group);
+    foreach (classes[i]) begin
+      probe[i] = unicast(56 + lane, classes[i]);
+      pace[i][0] = unicast(1, classes[i]);
+      pace[i][1] = unicast(2, classes[i]);
+      set_quantum(probe[i], 64);
+      send_credit(probe[i], 4000000);
+      for (int k = 0; k < 2; k++) begin
+        set_quantum(pace[i][k], 64);
+        send_credit(pace[i][k], 4000000);
+      end
+    end
+    hold_grants();
+    for (int k = 0; k < 4; k++) begin
+      qm_group[8 * busy + k] = 31;
+      activate(512 + 8 * busy + k, 1, 1);
+    end
+    foreach (classes[i]) begin
+      activate(probe[i], 256, 256);
+      for (int k = 0; k < 2; k++) activate(pace[i][k], 64, 64);
+    end
+    release_grants();
+    wait_cycles(400);
+
+    // pace grants at each probe grant
+    foreach (classes[i]) seen[i] = model.grants_of[probe[i]];
+    repeat (length) begin
+      @(posedge core_clk);
+      foreach (classes[i])
+        if (model.grants_of[probe[i]] != seen[i] && count[i] < 64) begin
+          seen[i] = model.grants_of[probe[i]];
+          for (int k = 0; k < 2; k++) marks[i][k][count[i]] = model.grants_of[pace[i][k]];
+          count[i]++;
+        end
+    end
+
+    foreach (classes[i]) begin
+      int     gaps = count[i] - 1;
+      longint open_rounds;
+      string  line = "";
+      for (int g = 1; g <= gaps; g++) begin
+        longint first = marks[i][0][g] - marks[i][0][g - 1];
+        longint second = marks[i][1][g] - marks[i][1][g - 1];
+        line = {line, $sformatf(" %0d", first)};
+        if (first > 21 && second > 21 || first < 15 && second < 15)
+          bench_fail($sformatf("Deficit rounds: class %0d probe %0d, refreshed only late in lane %0d, granted again after %0d and %0d pace grants, 16 to 20 rounds expected",
+                               classes[i], probe[i], lane, first, second));
+      end
+      $display("late refreshes, lane %0d class %0d: rounds between probe grants%s", lane, classes[i], line);
+      if (gaps < 4) begin
+        bench_fail($sformatf("Deficit rounds: class %0d probe %0d, refreshed only late in lane %0d, granted %0d times in %0d cycles",
+                             classes[i], probe[i], lane, gaps + 1, length));
+        continue;
+      end
+
+      // the count is off by at most one at each end of the whole span
+      begin
+        longint first = marks[i][0][gaps] - marks[i][0][0];
+        longint second = marks[i][1][gaps] - marks[i][1][0];
+        if (first > 20 * gaps + 1 && second > 20 * gaps + 1 || first < 16 * gaps - 1 && second < 16 * gaps - 1)
+          bench_fail($sformatf("Deficit rounds: class %0d probe %0d, refreshed only late in lane %0d, granted %0d more times in %0d and %0d pace grants, one in 16 to 20 rounds expected",
+                               classes[i], probe[i], lane, gaps, first, second));
+      end
+      open_rounds = model.grants_of[pace[i][0]] - marks[i][0][gaps];
+      if (model.grants_of[pace[i][1]] - marks[i][1][gaps] < open_rounds)
+        open_rounds = model.grants_of[pace[i][1]] - marks[i][1][gaps];
+      if (open_rounds > 21)
+        bench_fail($sformatf("Deficit rounds: class %0d probe %0d, refreshed only late in lane %0d, not granted in the last %0d pace grants",
+                             classes[i], probe[i], lane, open_rounds));
+    end
+    deactivate_all();
+    wait_cycles(300);
+  endtask
+
+  // three lanes in turn, each with its own busy class, so that every class is under test once
+  task automatic test_late_refresh();
+    int first[$] = '{1, 2, 3};
+    int second[$] = '{4, 5, 6};
+    int third[$] = '{7, 0};
+    power_up();
+    plenty_of_tokens();
+    late_refresh_phase(0, 0, first, 2500);
+    late_refresh_phase(3, 0, second, 2500);
+    late_refresh_phase(5, 1, third, 2500);
   endtask
 
 endmodule
