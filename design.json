@@ -77,7 +77,7 @@
       "+test=debt",
       "+test=tokens",
       "+test=refill",
-      "+test=rounds,reset_audit",
+      "+test=rounds,reset_audit,late_refresh",
       "+test=sweep"
     ]
   },

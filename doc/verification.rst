@@ -236,8 +236,8 @@ each named after its plusargs. ``tb/run_bench.sh`` runs the same twelve by defau
      - ``tokens``
    * - ``test=refill``
      - ``refill``
-   * - ``test=rounds,reset_audit``
-     - ``rounds``, ``reset_audit``
+   * - ``test=rounds,reset_audit,late_refresh``
+     - ``rounds``, ``reset_audit``, ``late_refresh``
    * - ``test=sweep``
      - ``sweep``
 
@@ -449,6 +449,16 @@ Each test is named after the plusarg that runs it alone.
        first, so that its power-up is the run's. Later in a run, its power-up is the reset of a
        quiet block. The gate-level runs put their own starts after these plusargs, which then
        give way.
+   * - ``test=late_refresh``
+     - Late refreshes (Deficit rounds). Four multicast queues of a busy class copy 1-byte cells
+       to every destination of one lane, so that the lane always has a copy waiting and
+       refreshes the words of other classes only late. In each class under test a probe queue
+       on the lane's highest word takes 256-byte cells on a quantum of 64 bytes, and two pace
+       queues in lanes 1 and 2 take 64-byte cells on a quantum of 64, one grant a round. Between
+       two grants of a probe 16 to 20 rounds must pass, because its word is refreshed at every
+       16th advance and never falls more than 17 rounds behind. The pace grants count each gap
+       within one round, and the rounds of the whole span within one. Lanes 0, 3 and 5 are
+       tested in turn for 2,500 cycles each, with classes 1 to 3, 4 to 6, and 7 and 0.
 
 Power-up
 --------
