@@ -770,10 +770,6 @@ These survive.
        overtake it, and the late word no longer keeps charges first. Each such event lowers the
        word's deficit by at most the charge, and it needs a lane busy with charges and late
        refreshes at once. ``test=rounds`` moves by at most two grants a queue.
-   * - ``update_lane``, class 1's refresh age counting cycles in place of advances
-     - Class 1's refreshes become late at whichever advance finds the count at 15, so its
-       round is held at other times. Only the timing of the holds changes: the class medians of
-       ``test=debt`` reach 1.09 times the middle class.
    * - ``update_lane``, class 1's refresh waiting stuck at 1
      - The age is never cleared, so class 1 sweeps every 15 advances even when its refreshes
        keep up, and its round is held while the lanes serve them. Only the timing of the holds
@@ -782,6 +778,40 @@ These survive.
      - A credit of a queue that passes its credit test waits for the next charge, copy, refresh
        or walk of its word, which takes the pending sum with it. The balance already passes, so
        the flags do not change, and both sums saturate at the same end.
+
+On the mended RTL the lane's draw caught 25 of 30 mutants and 16 of 20 in control logic
+(lane-7). With ``test=late_refresh`` it catches 27 of 30 and 17 of 20 (sign-off of the lane's
+bench and mutants at commit a58ebaf). The class 2 sweep mutant of the first table survives the
+pair of classes 2 and 4 of ``test=latency`` on the mended RTL (63 and 63 grants).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - result on the mended RTL
+   * - ``update_lane``, class 2's sweep without its advance and waiting terms
+     - caught by ``test=late_refresh``: the class 2 probe is granted every 15 rounds, 12 times
+       in 180 pace grants against at least 191
+   * - ``update_lane``, class 1's refresh age counting cycles in place of advances
+     - caught by ``test=late_refresh``: the class 1 probe waits 40 and 37 rounds, and 5 and 6
+   * - ``update_lane``, late refreshes never behind a charge of their own word (control)
+     - caught by ``test=late_refresh``: no probe is granted again, because its late word waits
+       for its own charge
+   * - ``update_lane``, bit 3 of the registered advances stuck at 0, so that class 3 has no
+       block in the two cycles after an advance
+     - Survives. A charge reaches its lane in the cycle after its grant, carrying the grant's
+       round, and blocks its word from the next cycle, so no refresh in those two cycles can
+       pass a charge of an earlier round. The mutant only lets class 3 refreshes take those
+       slots, which moves the return of flags by up to two cycles.
+   * - ``charge_queue``, the queued words marking slot 6's word in place of slot 2's
+     - Survives, as in the table above.
+   * - ``update_lane``, word 37 (class 4, index 5) always a refresh candidate
+     - Survives. Refresh slots come only when no charge or copy waits, so the word's missing
+       charge and class blocks never let a refresh pass a charge of an earlier round. Credits
+       of queues that pass the credit test never get an update of their own, but the next
+       update of the word takes the sum and the flags are already set. The phantom refresh
+       takes class 4 turns in free slots, which slows other classes' refreshes only.
 
 Revision B
 ----------
