@@ -1,7 +1,7 @@
 diff --git a/model/mcs_model.sv b/model/mcs_model.sv
 --- a/model/mcs_model.sv
 +++ b/model/mcs_model.sv
-@@ -101,6 +101,7 @@
+@@ -102,6 +102,7 @@
      int fanout_class_previous[NUM_MULTICAST];
      longint fanout_class_time[NUM_MULTICAST];
      bit grant_enable;
@@ -9,7 +9,7 @@ diff --git a/model/mcs_model.sv b/model/mcs_model.sv
      longint enable_time;
      longint walk_time;
  
-@@ -252,6 +253,7 @@
+@@ -253,6 +254,7 @@
          fanout_class_time[m] = NEVER;
        end
        grant_enable = 1'b1;
@@ -17,7 +17,7 @@ diff --git a/model/mcs_model.sv b/model/mcs_model.sv
        enable_time = NEVER;
        walk_time = NEVER;
        phase_origin = at;
-@@ -309,6 +311,14 @@
+@@ -310,6 +312,14 @@
        return quantum[q];
      endfunction
  
@@ -32,7 +32,7 @@ diff --git a/model/mcs_model.sv b/model/mcs_model.sv
      // west port
  
      function void west_beat(longint at, logic [63:0] data);
-@@ -374,6 +384,7 @@
+@@ -375,6 +385,7 @@
          fanout_class_time[m] = now;
        end else if (address == 'h880) begin
          grant_enable = data[0];
@@ -40,7 +40,7 @@ diff --git a/model/mcs_model.sv b/model/mcs_model.sv
          enable_time = now;
          walk_time = now;
          for (int q = 0; q < NUM_UNICAST; q += 64)
-@@ -505,8 +516,9 @@
+@@ -506,8 +517,9 @@
      function void grant_unicast(int q, longint length);
        int c = q / 64;
        unicast_total++;
@@ -52,7 +52,7 @@ diff --git a/model/mcs_model.sv b/model/mcs_model.sv
        if (deficit_flag_upper(q) <= 0)
          fail($sformatf("unicast queue %0d granted with deficit at most %0d", q, deficit_flag_upper(q)));
        if (now - walk_time >= walk_first && now - walk_time <= walk_last)
-@@ -698,7 +710,7 @@
+@@ -699,7 +711,7 @@
        if (!head_valid[q]) return 1'b0;
        if (now - head_time[q] < head_settle) return 1'b0;
        if (now - last_grant[q] < charge_settle) return 1'b0;

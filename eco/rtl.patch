@@ -50,7 +50,7 @@ diff --git a/rtl/credit_test.sv b/rtl/credit_test.sv
 diff --git a/rtl/mcs_top.sv b/rtl/mcs_top.sv
 --- a/rtl/mcs_top.sv
 +++ b/rtl/mcs_top.sv
-@@ -47,6 +47,7 @@
+@@ -43,6 +43,7 @@
    logic [31:0][23:0] token_limit;
    logic [63:0][4:0] multicast_fanout_class;
    logic grant_enable;
@@ -58,7 +58,7 @@ diff --git a/rtl/mcs_top.sv b/rtl/mcs_top.sv
    logic walk_start;
  
    grant_t grant;
-@@ -160,6 +161,7 @@
+@@ -156,6 +157,7 @@
      .token_limit            (token_limit),
      .multicast_fanout_class (multicast_fanout_class),
      .grant_enable           (grant_enable),
@@ -66,7 +66,7 @@ diff --git a/rtl/mcs_top.sv b/rtl/mcs_top.sv
      .walk_start             (walk_start)
    );
  
-@@ -332,7 +334,7 @@
+@@ -329,7 +331,7 @@
        .init_done     (init_done[i]),
        .walk_active   (lane_walk_active[i]),
        .refresh_late  (lane_refresh_late[i]),
