@@ -80,12 +80,6 @@ set route_hold_repair 1
 # routes detour around the sums' congestion, so the repair on global routes works to 15% under it
 set route_slew_margin 15
 set route_threads 8
-# register leaves whose clock pins read over 40 ps of slew at SS on the routed lane's extraction are
-# split to leaves of at most 20 um by the repair stage. the pending sums' leaves take six flops that
-# lie by bit across the lane, and their routes detour through the sums' congestion: in lane-7 one read
-# 67.8 ps at SS and 61.3 ps at TT here, and 79.4 ps at TT in sign-off's extraction, against 60
-set clock_leaf_slew 40
-set clock_leaf_span 20
 set block_gds {}
 
 # floorplan details

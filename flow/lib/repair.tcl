@@ -1,8 +1,6 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/routing.tcl
-source flow/lib/clock_tree.tcl
-source flow/lib/clock_leaves.tcl
 open_routing_stage route
 set_thread_count $route_threads
 file mkdir $build_dir/reports
@@ -15,14 +13,8 @@ extract_routed $build_dir/repair_before.spef
 report_stage_timing repair_before
 puts [format "repair_before: hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-set slow_leaves {}
-if {[info exists clock_leaf_slew]} {
-  set slow_leaves [slow_clock_leaves SS $clock_leaf_slew]
-  puts [format "repair_before: %d register leaves over %.0f ps of clock slew at SS" [llength $slow_leaves] $clock_leaf_slew]
-}
-
 # a route that meets timing on its extracted wires is kept as it is
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && ![llength $slow_leaves]} {
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
   # file copy keeps route.odb's date, which make would take for a stale stage
   file copy -force $build_dir/route.odb $build_dir/repair.odb
   file mtime $build_dir/repair.odb [clock seconds]

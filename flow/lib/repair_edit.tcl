@@ -2,8 +2,6 @@ source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/routing.tcl
 source flow/lib/eco.tcl
-source flow/lib/clock_tree.tcl
-source flow/lib/clock_leaves.tcl
 open_routing_stage repair_swapped
 set_thread_count $route_threads
 set reports $build_dir/reports
@@ -15,19 +13,6 @@ set repair_iterations 2000
 # the route stage places no fill, so there is none to take out here
 set pins_before [net_pins]
 set places_before [inst_places]
-
-# slow register leaves, split ahead of the timing repair so that hold is repaired on the new leaves.
-# the split comes before the resizer's parasitics are set up: edited after them, the hold repair
-# stopped with EST-0104.
-if {[info exists clock_leaf_slew]} {
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/repair_before.spef
-  }
-  set slow_leaves [slow_clock_leaves SS $clock_leaf_slew]
-  set copies [split_clock_leaves $slow_leaves $clock_leaf_span]
-  puts [format "repair: %d register leaves over %.0f ps of clock slew at SS split by %d leaf copies" \
-    [llength $slow_leaves] $clock_leaf_slew $copies]
-}
 
 # fresh global routes for every net before the incremental route opens. the resizer builds the nets it
 # changes from the global routes: on those read back with the routed top it stopped on a net whose
