@@ -1,3 +1,9 @@
+# analysis, not a stage: register leaves of a clock tree, and their split by location. sourced after
+# flow/lib/clock_tree.tcl. lane-8 split every register leaf wider than 20 um after the tree builder
+# (split_clock_leaves on the leaves whose sink_span exceeds 20), and lane-9 split the leaves over 40 ps
+# at SS on extracted wires in the repair stage's edit session (commit 78878ad). neither run converged
+# in detailed routing, so the lane's flow calls neither.
+
 # register leaves: clock nets that a buffer drives and whose every load is a register's clock pin
 proc register_leaves {} {
   set leaves {}
