@@ -28,8 +28,8 @@ odb::dbBlockage_destroy [lindex $whitespace 0]
 
 # credit test of revision A
 # credit_ok = !(zero | sign): an AO21 takes the zero test of balance[22:0] on A1 and A2 and the sign on
-# B, and its output reaches flag_credit_ok through a buffer and an inverter. each balance bit is a
-# result_data register, whose QN is high for a zero bit.
+# B, and its output reaches flag_credit_ok through an inverter, behind a buffer in the lane before the
+# mends. each balance bit is a result_data register, whose QN is high for a zero bit.
 set balance_lsb 40
 set balance_bits 24
 set credit_flop [find_inst {flag_return\[9\]_reg}]
@@ -38,10 +38,12 @@ if {[$credit_net getName] ne "flag_credit_ok"} {
   error "revision B: flag_return\[9\]_reg takes [$credit_net getName], not flag_credit_ok"
 }
 set inverter [net_driver_inst $credit_net]
-set buffer [net_driver_inst [pin_net $inverter A]]
-set compare [net_driver_inst [pin_net $buffer A]]
-if {![string match INV* [master_of $inverter]] || ![string match BUF* [master_of $buffer]] || ![string match AO21* [master_of $compare]]} {
-  error "revision B: flag_credit_ok is not AO21, buffer, inverter ([master_of $compare], [master_of $buffer], [master_of $inverter])"
+set compare [net_driver_inst [pin_net $inverter A]]
+if {[string match BUF* [master_of $compare]]} {
+  set compare [net_driver_inst [pin_net $compare A]]
+}
+if {![string match INV* [master_of $inverter]] || ![string match AO21* [master_of $compare]]} {
+  error "revision B: flag_credit_ok is not AO21 and inverter ([master_of $compare], [master_of $inverter])"
 }
 set zero_bit [dict create]
 for {set bit 0} {$bit < $balance_bits} {incr bit} {
