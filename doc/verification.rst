@@ -880,11 +880,11 @@ be granted. Their figures print with the prefix ``full_cell_``.
      - ``test=config`` with eight sentinels, so that both of its walks and the grant-enable writes
        run with the bit set.
 
-The function sign-off of both levels was run after ``make revb`` on the patches of commit 2229f27,
-the top at commit 89dd33f and the lane at commit 343772b::
+The function sign-off of both levels was run after ``make revb`` on the patches of commit f7442fd,
+at commit fcfe3c1::
 
     signoff run signoff/mcs_eco.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/revb-function
-    signoff run signoff/lane_eco.toml --only lock,design,bench -j 2 --out build/signoff/revb-lane-function
+    signoff run signoff/lane_eco.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/revb-lane-function
 
 .. list-table::
    :header-rows: 1
@@ -898,14 +898,20 @@ the top at commit 89dd33f and the lane at commit 343772b::
      - PASS, the twelve runs with the bit clear (16 of 16 items at the top, 15 of 15 at the lane),
        ``grant_rate_pct`` 100, ``copies_per_cycle_x100`` 800, ``head_to_grant_cycles`` 6
    * - coverage
-     - PASS, lines 99.55% (884 of 888) and branches 98.15% (318 of 324), against 99.5% and 97.8%
-       from the twelve runs alone; every run with the bit set passed in it, with
-       ``full_cell_grant_rate_pct`` 100, ``full_cell_copies_per_cycle_x100`` 800 and
-       ``full_cell_head_to_grant_cycles`` 6
+     - PASS at both levels. At the top, lines 99.78% (913 of 915) and branches 99.11% (335 of
+       338), against 99.8% and 99.1% from the twelve runs alone; every run with the bit set passed
+       in it. At the lane, lines 99.44% (352 of 354) and branches 99.28% (137 of 138).
    * - mutants
-     - PASS, 28 of 30 and 16 of 20 in control logic, against 27 of 30 and 16 of 20 from the twelve
-       runs alone. The one mutant drawn in the credit test was caught by ``test=full_cell_walk``.
-       The six survivors are revision A's (see Surviving mutants).
+     - PASS at the top, 28 of 30 and 16 of 20 in control logic, against 27 of 30 and 16 of 20 from
+       the twelve runs alone. The survivors are two of the whole draw (a bit of a lane's
+       unserved-refresh select, and one pending word's gated clock inverted) and four in control
+       logic (a lane's urgent sweep start, its aged-credit wait, its quantum write and its first
+       bank read). At the lane, 27 of 30 and 17 of 20, against 26 of 30 from the twelve runs
+       alone, with revision A's survivors (see Surviving mutants).
+
+The eight runs with the bit set were also run one by one from the bench that the top's check
+built (``+test=full_cell_...``), and each printed BENCH PASS with ``full_cell_grant_rate_pct`` 100,
+``full_cell_copies_per_cycle_x100`` 800 and ``full_cell_head_to_grant_cycles`` 6.
 
 Each new run was also built against bad RTL and failed there.
 
@@ -917,9 +923,10 @@ Each new run was also built against bad RTL and failed there.
      - result
    * - revision A's RTL, which ignores the bit
      - every new run fails on grants that the model finds below 256 bytes: ``full_cell_rule`` 112
-       mismatches, ``full_cell_walk`` 69, ``full_cell_workload`` 14, ``full_cell_fanout`` 29,
-       ``full_cell_latency`` 498, ``full_cell_core_reset`` 32, ``full_cell_fab_reset`` 52,
-       ``full_cell_config`` 16
+       mismatches and ``full_cell_walk`` 72 on the mended RTL; on the RTL before the mends
+       ``full_cell_walk`` 69, ``full_cell_workload`` 14, ``full_cell_fanout`` 29,
+       ``full_cell_latency`` 498, ``full_cell_core_reset`` 32, ``full_cell_fab_reset`` 52 and
+       ``full_cell_config`` 16, which have not been repeated on the mended RTL
    * - revision B's RTL with no walk after a global control write
      - ``full_cell_walk`` fails with 183 mismatches, among them class 7 probes of 1 byte granted
        after the bit was set, and ``full_cell_rule`` with 40, probes left ungranted once the bit

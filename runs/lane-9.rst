@@ -24,8 +24,10 @@ M5 (shorts and end-of-line keep-outs), where lane-7's own route had reached 102.
    repair: 39 cells new, resized or moved; wires of 38 of 14622 routed nets removed
    router violations, iterations 1 to 9: 6422 2866 2347 1850 1582 1353 1305 1255 1200
 
-A split of the same kind on lane-6's route, opened with an incremental global route on the
-existing guides as revision B's ECO does, started with 3,491 violations after its first router
-pass. Both ECO routes rebuild far more than the nets they change. The split therefore stays out of
-the flow (``flow/analysis/clock_leaves.tcl``), and the lane is built on lane-7's flow again
-(lane-10).
+A trial of the same split on lane-6's route (20 leaves, 40 copies), opened with an incremental
+global route on the existing guides as revision B's ECO does, fared no better: its router held
+12,432, 5,651, 4,769 and 4,037 violations after its first four iterations, against lane-7's 893
+after four, and it was stopped. Both ECO routes rebuild far more than the nets they change, and
+the copies, placed in the pending sums' congested rows, make that rebuild harder than the first
+route. The split therefore stays out of the flow (``flow/analysis/clock_leaves.tcl``), and the
+lane is built on lane-7's flow again (lane-10).
