@@ -559,3 +559,47 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 14,994
      - 2,321.4
      - ``lane-7.rst``
+   * - lane-8
+     - 445981b (lane), lane-7's flow with every register leaf wider than 20 um split after the tree
+     - detailed route, stopped after 8 iterations
+     - -158.4 (global route)
+     - -6623.4 (global route)
+     - -48.0 ps (global route)
+     - none
+     - 957 after 8 iterations
+     - 15,212 after the tree
+     -
+     - ``lane-8.rst``
+   * - lane-9
+     - 445981b (lane), flow of 78878ad (slow register leaves split in the repair stage)
+     - repair stage, its detailed route stopped after 9 iterations
+     - +5.7 (before the split, SS)
+     - 0
+     - +7.2 ps (before the split, FF)
+     - none
+     - 1,200 after 9 iterations of the repair's route
+     - 14,994 before the split
+     -
+     - ``lane-9.rst``
+   * - top-11
+     - 5751abc (mended), flow of 52fe1b4 with a route setup margin of 100 ps, views of lane-6
+     - global route, twice: stopped in the repair's incremental reroute (GRT-0232), then with overflow
+     - -1418.0 (first global route, before repair); -56.4 (second run, tree stage)
+     - -500,653.2 (first global route)
+     - +10.0 ps (tree stage)
+     - 0 on the first pass, then GRT-0232; 575 with soft blockages between the head-state arrays
+     - none
+     - 72,761 and 72,552 after the tree
+     -
+     - ``top-11.rst``
+   * - lane-10
+     - 445981b (lane), flow of fcfe3c1 (lane-7's)
+     - lane to views and a whole sign-off run (SIGNOFF OPEN on clock slew)
+     - +5.7 (sign-off, SS)
+     - 0
+     - +7.2 ps (sign-off, FF)
+     - 0
+     - 0 after one router call (37 min 58 s)
+     - 14,994
+     - 2,321.4
+     - ``lane-10.rst``
