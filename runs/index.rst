@@ -603,3 +603,25 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 14,994
      - 2,321.4
      - ``lane-10.rst``
+   * - eco-3
+     - 445981b (lane) with the patches of f7442fd, flow of 1a450a3
+     - revision B's lane ECO on lane-10 to views and a whole sign-off run, recorded (SIGNOFF OPEN on clock slew)
+     - +5.6 (flow, SS)
+     - 0
+     - +7.2 ps (flow, FF)
+     - none
+     - 0 after four iterations (5 min 6 s)
+     - 14,998
+     -
+     - ``eco-3.rst``
+   * - top-12
+     - 5751abc (mended), flow of fcfe3c1 with lane_west 17.136, views of lane-10
+     - global route; detailed route started
+     - -9.6 (global route)
+     - -10.7 (global route)
+     - +10.0 ps (global route)
+     - 0
+     - open
+     - 72,673 after the tree
+     -
+     - ``top-12.rst``

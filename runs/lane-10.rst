@@ -54,3 +54,6 @@ open, ``clocks``, under its pending row. The recorded figures equal lane-7's, so
 Every other check passed as in lane-7: electrical, routing, DRC, LVS, equivalence, crossings,
 gate simulation, bench, power and the rest. The clock slew is the only miss of the mended lane
 (``signoff/pending``, lane:clocks).
+
+The picture of the routed lane is ``lane-10.png`` (``make build/lane/route_wires.png``, a quarter
+micron a pixel), with the bank at the lower left and the pins on the north edge.

@@ -1,0 +1,35 @@
+Top of the mended RTL with a wider channel beside the head-state arrays
+=======================================================================
+
+Run ``top-12`` built the mended top (RTL of 5751abc) against lane-10's views, in a worktree of
+its own, on the flow of commit fcfe3c1 with one change: the west pair of lanes starts at
+x = 17.136 um in place of 14.256 um (``lane_west``). The channel between the head-state arrays'
+east pins and lanes 0 and 4 widens from 4.8 to 7.6 um, and the group table's column narrows from
+22.06 to 19.18 um, which its 16.72 um table still fits. The committed setup differs from the run's
+only by the comment on that line. top-11 had traced the overflow of the mended top to that
+channel, through which most pins of ``u_head_uc0`` reach the band.
+
+::
+
+   synth: 66455 cells, 14.3% SLVT
+   floorplan: lanes 68.472 x 55.620 um, centre band 44.28 um tall, group column 19.18 um wide
+   place: setup WNS -26.8 ps, TNS -100.1 ps, 69556 cells, 14.0% SLVT      (top-10: -36.2 ps)
+   cts: clock arrival spread over 4613 registers u_elig_arb.*: 20.1 ps late, 13.3 ps early
+   cts: setup WNS -22.2 ps, TNS -83.7 ps, 72673 cells, 13.6% SLVT          (top-10: -21.8 ps)
+   cts: hold WNS 10.0 ps, TNS 0.0 ps
+   global_route_before_repair: setup WNS -42.3 ps, TNS -3841.6 ps         (top-11: -1418.0 ps)
+   global_route_setup_repair: setup WNS -9.6 ps, TNS -10.8 ps
+   global_route: setup WNS -9.6 ps, TNS -10.7 ps
+   global_route: hold WNS 10.0 ps, TNS 0.0 ps
+
+The global route left no overflow at 42.2% of the resources, on the current layer adjustments::
+
+   M2 55.70%, M3 56.23%, M4 48.14%, M5 32.33%, M6 38.17%, M7 7.86%      overflow 0
+
+It is the first global route of the mended top to pass its repair, and its setup before repair
+(-42.3 ps) is the best of any top so far (top-9: -211.1 ps). The ``elig_arb`` spread after the
+tree, 20.1 ps, is under DR-10's 25 ps for the first time on placement parasitics; it has still to
+be measured on extracted wires.
+
+The detailed route started at once on twelve threads. Its outcome, and the repair, final stage
+and sign-off, are not part of this record.
