@@ -324,8 +324,10 @@ placement keep-out in front of them, and all of its signal pins are on the north
 row count is even, so a copy mirrored about X keeps the order of the supply rails. The width is
 24 nm off the 48 nm grid of the M5 tracks, and the lanes of a pair stand 1.032 um apart, so every
 copy's pins land on the top's tracks whether it is mirrored about Y or not. The lanes occupy
-x = 14.256 to 152.232 um and 174.288 to 312.264 um, which leaves the group table a column of
-22.056 um and the west column 13.176 um. The two rows leave a centre band 44.28 um tall.
+x = 17.136 to 155.112 um and 174.288 to 312.264 um, which leaves the group table a column of
+19.176 um and the west column 16.056 um. The west column gives the head-state arrays' east pins a
+7.6 um channel to the lanes beside them, through which most pins of the lower unicast array reach
+the band. The two rows leave a centre band 44.28 um tall.
 
 Power
 -----

@@ -37,7 +37,9 @@ set macro_halo 1.0
 # lanes stand 24 nm off the 48 nm grid apart from each other, plus 21 tracks, so that every copy's
 # M5 pins land on the top's tracks whether it is mirrored about Y or not
 set lane_gap 1.032
-set lane_west 14.256
+# the west pair starts 7.6 um east of the head-state arrays' pins: with 4.8 um, the lower unicast
+# array's nets overflowed the global route on their way north to the band (top-10, top-11)
+set lane_west 17.136
 set lane_east_limit 312.264
 set group_width 16.72
 set max_route_layer M7
