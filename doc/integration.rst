@@ -75,13 +75,13 @@ layer and position.
      - M5
      - ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n``, ``scan_en``, ``scan_in[8:0]``,
        ``scan_mode``, ``scan_out[8:0]``
-     - x = 155.820 to 159.132
+     - x = 155.244 to 158.556
 
 Clocks
 ------
 
-Both clocks enter at the south edge on M5, ``core_clk`` at x = 155.820 um and ``fab_clk`` at
-x = 156.108 um, and each drives one tree of its own. The port budgets count from the mean clock
+Both clocks enter at the south edge on M5, ``core_clk`` at x = 155.244 um and ``fab_clk`` at
+x = 155.532 um, and each drives one tree of its own. The port budgets count from the mean clock
 arrival at the block's registers rather than from the clock pin, so the chip balances the
 neighbours' clocks to that arrival. The block's Liberty models carry the tree's insertion delay as
 their clock-tree arcs.

@@ -177,30 +177,30 @@ east_data[45]   out        east   M6     81.296
 east_data[46]   out        east   M6     81.424
 east_data[47]   out        east   M6     81.552
 east_valid      out        east   M6     81.680
-core_clk        in         south  M5     155.820
-core_rst_n      in         south  M5     155.964
-fab_clk         in         south  M5     156.108
-fab_rst_n       in         south  M5     156.252
-scan_en         in         south  M5     156.396
-scan_in[0]      in         south  M5     156.540
-scan_in[1]      in         south  M5     156.684
-scan_in[2]      in         south  M5     156.828
-scan_in[3]      in         south  M5     156.972
-scan_in[4]      in         south  M5     157.116
-scan_in[5]      in         south  M5     157.260
-scan_in[6]      in         south  M5     157.404
-scan_in[7]      in         south  M5     157.548
-scan_in[8]      in         south  M5     157.692
-scan_mode       in         south  M5     157.836
-scan_out[0]     out        south  M5     157.980
-scan_out[1]     out        south  M5     158.124
-scan_out[2]     out        south  M5     158.268
-scan_out[3]     out        south  M5     158.412
-scan_out[4]     out        south  M5     158.556
-scan_out[5]     out        south  M5     158.700
-scan_out[6]     out        south  M5     158.844
-scan_out[7]     out        south  M5     158.988
-scan_out[8]     out        south  M5     159.132
+core_clk        in         south  M5     155.244
+core_rst_n      in         south  M5     155.388
+fab_clk         in         south  M5     155.532
+fab_rst_n       in         south  M5     155.676
+scan_en         in         south  M5     155.820
+scan_in[0]      in         south  M5     155.964
+scan_in[1]      in         south  M5     156.108
+scan_in[2]      in         south  M5     156.252
+scan_in[3]      in         south  M5     156.396
+scan_in[4]      in         south  M5     156.540
+scan_in[5]      in         south  M5     156.684
+scan_in[6]      in         south  M5     156.828
+scan_in[7]      in         south  M5     156.972
+scan_in[8]      in         south  M5     157.116
+scan_mode       in         south  M5     157.260
+scan_out[0]     out        south  M5     157.404
+scan_out[1]     out        south  M5     157.548
+scan_out[2]     out        south  M5     157.692
+scan_out[3]     out        south  M5     157.836
+scan_out[4]     out        south  M5     157.980
+scan_out[5]     out        south  M5     158.124
+scan_out[6]     out        south  M5     158.268
+scan_out[7]     out        south  M5     158.412
+scan_out[8]     out        south  M5     158.556
 ==============  =========  =====  =====  ========
 
 Supply pins

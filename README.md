@@ -84,7 +84,9 @@ Open:
 - Clock slew in the mended lane: 79.4 ps at TT against 60 ps on the gated leaves of the
   pending sums, whose six flops a leaf lie by bit across 29 um of the lane. Four attempts missed it
   (lane-6 to lane-9). The split of the slow leaves works on the netlist (26 copies for 13 leaves),
-  but the detailed route after it does not converge; a split placed with room beside the sums, or
+  but the detailed route after it does not converge; its procs stay in
+  `flow/analysis/clock_leaves.tcl`, outside the build, and the repair stage that called them runs
+  at commit 78878ad; a split placed with room beside the sums, or
   a leaf per bit column built by the tree stage itself, is the next attempt.
 - The mended top has no detailed route yet. With the channel beside `u_head_uc0` widened to 7.6 um
   it routes globally with no overflow, -9.6 ps of setup and +10.0 ps of hold (top-12); its
