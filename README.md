@@ -135,9 +135,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
-on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of fcfe3c1 passed
-in 23 min 4 s with an empty HOME, beside two layout runs; the commits after it change documents and
-records only.
+on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of b990611 passed
+in 20 min 25 s with an empty HOME, beside the top's detailed route; the commits after it change the
+README only. Its run on ff4135e had failed on the pin-order check alone, after the lanes' move.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
