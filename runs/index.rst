@@ -616,12 +616,12 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - ``eco-3.rst``
    * - top-12
      - 5751abc (mended), flow of fcfe3c1 with lane_west 17.136, views of lane-10
-     - global route; detailed route started
+     - detailed route, at 2 violations after 42 iterations and still running
      - -9.6 (global route)
      - -10.7 (global route)
      - +10.0 ps (global route)
      - 0
-     - open
+     - 2 after 42 iterations (2 h 9 min, not ended)
      - 72,673 after the tree
      -
      - ``top-12.rst``

@@ -31,5 +31,16 @@ It is the first global route of the mended top to pass its repair, and its setup
 tree, 20.1 ps, is under DR-10's 25 ps for the first time on placement parasitics; it has still to
 be measured on extracted wires.
 
-The detailed route started at once on twelve threads. Its outcome, and the repair, final stage
-and sign-off, are not part of this record.
+Detailed route
+--------------
+
+The detailed route started at once on twelve threads, beside a CI run for its first hour. After
+2 h 9 min it had not ended: the router's violations fell as top-9's did and then held at two
+metal-spacing violations (one on M2, one on M3) for ten iterations, at a peak of 23.0 GB::
+
+   42206 14529 13083 2324 1234 771 623 490 446 411 351 270 210 123 123 123 123 122 117 53
+   49 25 21 21 19 19 19 7 6 6 5 5 2 2 2 2 2 2 2 2 2 2
+
+top-9 had converged to 0 in its 39th iteration from a similar tail (15 for six iterations, then
+6, 4, 3 and 1). The route was still running when this record was written, so whether it ends at 0
+in one router call, and the repair, final stage and sign-off of the mended top, are open.
