@@ -88,9 +88,10 @@ Open:
   `flow/analysis/clock_leaves.tcl`, outside the build, and the repair stage that called them runs
   at commit 78878ad; a split placed with room beside the sums, or
   a leaf per bit column built by the tree stage itself, is the next attempt.
-- The mended top has no detailed route yet. With the channel beside `u_head_uc0` widened to 7.6 um
-  it routes globally with no overflow, -9.6 ps of setup and +10.0 ps of hold (top-12); its
-  detailed route, repair, final stage, sign-off and `levels` are open.
+- The mended top has no finished detailed route yet. With the channel beside `u_head_uc0` widened
+  to 7.6 um it routes globally with no overflow, -9.6 ps of setup and +10.0 ps of hold (top-12),
+  and its detailed route held two spacing violations after 42 iterations and 2 h 9 min, still
+  running; its repair, final stage, sign-off and `levels` are open.
 - Setup and hold of the routed top: -205.2 ps at SS and -7.5 ps at FF on the current flow (top-9,
   RTL before the mends). The step from global routes to extracted wires is 110 ps there, against
   the flow's route setup margin of 20 ps; 128 pins remain over the slew limit at SS and one clock
@@ -137,7 +138,7 @@ lock,design,bench` on the lane, the four-state reset check, both levels through 
 with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
 on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of b990611 passed
 in 20 min 25 s with an empty HOME, beside the top's detailed route; the commits after it change the
-README only. Its run on ff4135e had failed on the pin-order check alone, after the lanes' move.
+README and run records only. Its run on ff4135e had failed on the pin-order check alone, after the lanes' move.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
