@@ -354,8 +354,9 @@ and it never overflows while both domains are out of reset.
 Multicast fanout
 ~~~~~~~~~~~~~~~~
 
-A multicast grant reads the group table entry given by its descriptor's bits 23:16. Its copies
-reach the lanes from the fourth cycle after the grant. With ``NUM_BANKS`` at 8, a full fanout of 64
+In this section a grant is counted from the cycle in which it is made, four cycles before its
+``east_valid`` cycle. A multicast grant reads the group table entry given by its descriptor's bits
+23:16. Its copies reach the lanes from the fourth cycle after the grant. With ``NUM_BANKS`` at 8, a full fanout of 64
 copies takes 8 cycles, one copy per lane per cycle.
 
 Each of the 32 fanout classes has a token counter (24-bit two's complement, 0 after core reset), a
@@ -366,7 +367,9 @@ on edges 261, 517 and so on. A refill makes the counter its value plus its refil
 that is less. A multicast grant subtracts length times copies. The debit reaches the
 counter six cycles after the grant, and the counter's sign reaches the arbiter two cycles later.
 A grant is therefore seen by the grants made from the ninth cycle after it on, and a fanout class
-can overspend its counter by the grants of the eight cycles that follow a grant.
+can overspend its counter by the grants of the eight cycles that follow a grant. A refill reaches
+the arbiter in the same way, so after a refill on edge R the first grant that can use it has
+``east_valid`` at 1 in the cycle that ends on edge R + 7.
 
 Configuration registers
 -----------------------
