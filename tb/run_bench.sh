@@ -17,7 +17,7 @@ if [ ${#runs[@]} -eq 0 ]; then
         "+test=debt"
         "+test=tokens"
         "+test=refill"
-        "+test=rounds,reset_audit"
+        "+test=rounds,reset_audit,late_refresh"
         "+test=sweep")
 fi
 
