@@ -217,8 +217,8 @@ each named after its plusargs. ``tb/run_bench.sh`` runs the same twelve by defau
      - tests
    * - ``test=workload``
      - ``workload``
-   * - ``test=fanout,copy_debt,copy_turns``
-     - ``fanout``, ``copy_debt``, ``copy_turns``
+   * - ``test=fanout,copy_debt,copy_turns,copy_headless``
+     - ``fanout``, ``copy_debt``, ``copy_turns``, ``copy_headless``
    * - ``test=latency,head_rhythm``
      - ``latency``, ``head_rhythm``
    * - ``test=reset_east,core_reset,short_reset,verilator+rand+reset+2,verilator+seed+1``
@@ -430,6 +430,15 @@ Each test is named after the plusarg that runs it alone.
        them with ample tokens. No unicast queue has a head or credit of its own, and the north
        port carries a 1-byte credit for a random unicast queue on every ``fab_clk`` edge. Over
        2,000 cycles the copies must reach 800 per 100 cycles, as in ``test=fanout``.
+   * - ``test=copy_headless``
+     - Copy charges while credits go to queues that have no head, most of them in classes that no
+       copy charges. Every class keeps its reset weight of 1, and groups 0 to 3 hold all 64
+       destinations. Multicast queue ``8c`` of each class ``c`` first sends four 256-byte cells, so
+       that every unicast balance is 1,024 bytes in debt. Then multicast queues 0 to 7 send cells of
+       1 to 4 bytes with ample tokens, so that their copies charge class 0 alone, and after 1,000
+       cycles the north port carries a 1-byte credit for a random unicast queue of any class on
+       every ``fab_clk`` edge. Every balance must stay in debt, and over the 8,000 cycles after the
+       credits start the copy charges must reach 800 per 100 cycles.
    * - ``test=credit_pair``
      - Two full credits in one pending sum. Single copies take the class 2, destination 33
        queue to a balance of exactly -8,388,507. Credits of 8,388,607 bytes then come on two

@@ -288,6 +288,7 @@ module mcs_tb;
       "quantum_shares": test_quantum_shares();
       "head_rhythm":    test_head_rhythm();
       "copy_debt":      test_copy_debt();
+      "copy_headless":  test_copy_headless();
       "credit_pair":    test_credit_pair();
       "short_reset":    test_short_reset();
       "reset_east":     test_reset_east();
@@ -313,6 +314,7 @@ module mcs_tb;
       "quantum_shares": return 40000.0;
       "head_rhythm":    return 20000.0;
       "copy_debt":      return 20000.0;
+      "copy_headless":  return 30000.0;
       "credit_pair":    return 80000.0;
       "short_reset":    return 20000.0;
       "reset_east":     return 20000.0;
@@ -2118,6 +2120,72 @@ module mcs_tb;
       bench_fail($sformatf("only %0d of 512 unicast balances in debt in the window", in_debt));
     if (copies < 800)
       bench_fail($sformatf("%0d copy charges per 100 cycles with 1-byte credits to random queues at the full north rate on balances in debt, 800 expected",
+                           copies));
+  endtask
+
+  // full fanouts of class 0 on balances in debt, with 1-byte credits at the full north rate to
+  // queues that have no head and that, outside class 0, no copy charges
+
+  task automatic test_copy_headless();
+    int     debtors[$];
+    longint start[$];
+    longint start_copies;
+    longint start_cycle;
+    longint copies;
+    int     waited = 0;
+    bit     pending = 1'b1;
+    int     in_debt = 0;
+    power_up();
+    plenty_of_tokens();
+    for (int g = 0; g < 4; g++) set_group(g, '1);
+    drain_west(200);
+
+    // every unicast word charged 1,024 bytes by four 256-byte full fanouts of its class
+    for (int c = 0; c < 8; c++) begin
+      int m = 8 * c;
+      debtors.push_back(512 + m);
+      start.push_back(model.grants_of[512 + m]);
+      qm_group[m] = c % 4;
+      activate(512 + m, 256, 256);
+    end
+    while (pending && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+      pending = 1'b0;
+
+      // the third grant's head is the last
+      foreach (debtors[i])
+        if (model.grants_of[debtors[i]] - start[i] >= 3) qm_active[debtors[i]] = 1'b0;
+      foreach (debtors[i])
+        if (model.grants_of[debtors[i]] - start[i] < 4) pending = 1'b1;
+    end
+    foreach (debtors[i])
+      if (model.grants_of[debtors[i]] - start[i] != 4)
+        bench_fail($sformatf("multicast queue %0d granted %0d of four 256-byte cells", debtors[i] - 512,
+                             model.grants_of[debtors[i]] - start[i]));
+    wait_cycles(400);
+
+    // class 0 copies alone, then credits for every class
+    for (int m = 0; m < 8; m++) begin
+      qm_group[m] = m % 4;
+      activate(512 + m, 1, 4);
+    end
+    wait_cycles(1000);
+    for (int i = 0; i < 4096; i++) credit_targets.push_back(random_below(512));
+    credit_bytes = 1;
+    credit_stream = 1'b1;
+
+    start_copies = model.copies_total;
+    start_cycle = cycle;
+    wait_cycles(8000);
+    copies = percent(model.copies_total - start_copies, cycle - start_cycle);
+    for (int q = 0; q < 512; q++)
+      if (model.credit_settled_upper(q) < 0) in_debt++;
+    $display("copy charges per 100 cycles: %0d, unicast balances in debt: %0d of 512", copies, in_debt);
+    if (in_debt < 512)
+      bench_fail($sformatf("only %0d of 512 unicast balances in debt in the window", in_debt));
+    if (copies < 800)
+      bench_fail($sformatf("%0d copy charges per 100 cycles with 1-byte credits at the full north rate to queues without heads on balances in debt, 800 expected",
                            copies));
   endtask
 
