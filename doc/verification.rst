@@ -219,8 +219,8 @@ each named after its plusargs. ``tb/run_bench.sh`` runs the same twelve by defau
      - ``workload``
    * - ``test=fanout,copy_debt,copy_turns,copy_headless``
      - ``fanout``, ``copy_debt``, ``copy_turns``, ``copy_headless``
-   * - ``test=latency,head_rhythm``
-     - ``latency``, ``head_rhythm``
+   * - ``test=latency,head_rhythm,headless_bound``
+     - ``latency``, ``head_rhythm``, ``headless_bound``
    * - ``test=reset_east,core_reset,short_reset,verilator+rand+reset+2,verilator+seed+1``
      - ``reset_east``, ``core_reset``, ``short_reset``, from Verilator's random power-up values
        with seed 1
@@ -424,6 +424,17 @@ Each test is named after the plusarg that runs it alone.
        transferred in the cycle after the grant of the one before. Each of 90 heads after the
        first must be granted at most 7 cycles after its transfer, counted as in
        ``test=latency`` (the specification's limit).
+   * - ``test=headless_bound``
+     - The bound for a credit whose queue waits for it (Flow control). Four multicast queues of
+       class 6 copy 1-byte cells to the seven other destinations of lane 0, so that the lane has a
+       copy to make in every cycle, and none of them charges the probe, the class 2 queue on
+       destination 40. In each trial a 16-byte copy puts the probe in debt, and once it has landed
+       a credit of 17 bytes repays it. In 64 trials the probe has no head when the credit comes,
+       and its head is transferred 300 to 363 cycles later, once in every phase of a 64-cycle
+       period. Its grant must follow within 80 cycles of the head's transfer. In 16 more trials the
+       head is transferred 4 to 139 cycles before the credit, and the grant must follow within
+       300 cycles of the credit's ``fab_clk`` edge. Prints the worst of each. The test fails if the
+       lane takes fewer than 95 busy copies per 100 cycles.
    * - ``test=copy_debt``
      - Copy charges with every balance in debt and credits to random queues. Groups 0 to 3 hold
        all 64 destinations, and multicast queues 0, 4, ..., 60 send cells of 1 to 4 bytes on

@@ -121,6 +121,7 @@ module mcs_tb;
   int          fab_probe_third = -1;
   int          fab_probe_bytes = 0;
   longint      credits_sent = 0;
+  longint      credit_sampled_at = NEVER;
 
   typedef struct {
     realtime at;
@@ -206,6 +207,7 @@ module mcs_tb;
     fab_probe_third = -1;
     fab_probe_bytes = 0;
     credits_sent = 0;
+    credit_sampled_at = NEVER;
     init_credits.delete();
     recent_credits.delete();
     order_tracking = 1'b0;
@@ -289,6 +291,7 @@ module mcs_tb;
       "head_rhythm":    test_head_rhythm();
       "copy_debt":      test_copy_debt();
       "copy_headless":  test_copy_headless();
+      "headless_bound": test_headless_bound();
       "credit_pair":    test_credit_pair();
       "short_reset":    test_short_reset();
       "reset_east":     test_reset_east();
@@ -315,6 +318,7 @@ module mcs_tb;
       "head_rhythm":    return 20000.0;
       "copy_debt":      return 20000.0;
       "copy_headless":  return 30000.0;
+      "headless_bound": return 80000.0;
       "credit_pair":    return 80000.0;
       "short_reset":    return 20000.0;
       "reset_east":     return 20000.0;
@@ -488,6 +492,7 @@ module mcs_tb;
       return;
     end else begin
       status = CREDIT_APPLIED;
+      credit_sampled_at = cycle;
       recent_credits.push_back(record);
       if (recent_credits.size() > 8) void'(recent_credits.pop_front());
     end
@@ -2187,6 +2192,133 @@ module mcs_tb;
     if (copies < 800)
       bench_fail($sformatf("%0d copy charges per 100 cycles with 1-byte credits at the full north rate to queues without heads on balances in debt, 800 expected",
                            copies));
+  endtask
+
+  // a credit that repays a debt while its queue has no head, in a lane kept busy by copies that
+  // never charge the queue's word
+
+  task automatic test_headless_bound();
+    int          lane = 0;
+    int          probe = unicast(40, 2);
+    int          debtor = 512 + 16;
+    int          busy[$] = '{512 + 48, 512 + 49, 512 + 50, 512 + 51};
+    logic [63:0] busy_group = '0;
+    int          debt = 16;
+    int          worst_late = 0;
+    int          worst_early = 0;
+    bit          phase_met[64];
+    int          phases = 0;
+    longint      busy_start;
+    longint      busy_copies = 0;
+    longint      busy_cycles;
+    bit          stuck = 1'b0;
+    for (int d = lane; d < 64; d += 8)
+      if (d != probe % 64) busy_group[d] = 1'b1;
+    foreach (phase_met[r]) phase_met[r] = 1'b0;
+    power_up();
+    plenty_of_tokens();
+    set_group(30, busy_group);
+    set_group(31, 64'h1 << (probe % 64));
+    qm_group[debtor - 512] = 31;
+    qm_length_min[debtor] = debt;
+    qm_length_max[debtor] = debt;
+    foreach (busy[i]) qm_group[busy[i] - 512] = 30;
+
+    // the probe's first grant takes a round advance and leaves it a deficit of 4,094 and a
+    // balance of exactly 0, which the trials below keep
+    set_quantum(probe, 4095);
+    send_credit(probe, 1);
+    qm_length_min[probe] = 1;
+    qm_length_max[probe] = 1;
+    drain_west(200);
+    wait_cycles(40);
+    announce(probe);
+    expect_grant(probe, 600, "first grant");
+
+    foreach (busy[i]) activate(busy[i], 1, 1);
+    wait_cycles(300);
+    busy_start = cycle;
+    foreach (busy[i]) busy_copies -= model.grants_of[busy[i]];
+
+    // 64 trials with the head after the credit has aged, its transfer in every phase of 64
+    // cycles, then 16 with the head first
+    for (int trial = 0; trial < 80 && !stuck; trial++) begin
+      bit     head_first = trial >= 64;
+      longint credit_at;
+      longint due;
+      longint earlier;
+      int     waited = 0;
+
+      // debt of one copy, landed before the credit comes
+      announce(debtor);
+      expect_grant(debtor, 400, "debt copy");
+      wait_cycles(160);
+      if (head_first) begin
+        announce(probe);
+        wait_cycles(4 + 9 * (trial - 64));
+      end
+      earlier = model.grants_of[probe];
+      credit_at = credit_sampled_at;
+      send_credit(probe, debt + 1);
+      while (credit_sampled_at == credit_at && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      credit_at = credit_sampled_at;
+
+      // the head's beat goes out on the edge after the one that follows the announcement
+      if (!head_first) begin
+        due = credit_at + 300;
+        due += ((trial - due) % 64 + 64) % 64;
+        while (cycle < due - 2) @(posedge core_clk);
+        #(core_period * 0.1);
+        announce(probe);
+      end
+
+      waited = 0;
+      while (model.grants_of[probe] == earlier && waited < 800) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (model.grants_of[probe] == earlier) begin
+        bench_fail($sformatf("Flow control: probe %0d not granted %0d cycles after its credit (trial %0d, head %s)",
+                             probe, cycle - credit_at, trial, head_first ? "first" : "after the credit"));
+        stuck = 1'b1;
+      end else if (head_first) begin
+        int latency = int'(granted_at[probe] - credit_at);
+        if (latency > worst_early) worst_early = latency;
+        if (latency > 300)
+          bench_fail($sformatf("Flow control: probe %0d with its head waiting granted %0d cycles after its credit, at most 300 expected",
+                               probe, latency));
+      end else begin
+        int latency = int'(granted_at[probe] - head_transfer_cycle[probe]);
+        if (head_transfer_cycle[probe] - credit_at < 300)
+          bench_fail($sformatf("probe %0d head transferred %0d cycles after its credit, 300 or more intended",
+                               probe, head_transfer_cycle[probe] - credit_at));
+        if (!phase_met[head_transfer_cycle[probe] % 64]) phases++;
+        phase_met[head_transfer_cycle[probe] % 64] = 1'b1;
+        if (latency > worst_late) worst_late = latency;
+        if (latency > 80)
+          bench_fail($sformatf("Flow control: probe %0d granted %0d cycles after a head transferred %0d cycles after its aged credit, at most 80 expected",
+                               probe, latency, head_transfer_cycle[probe] - credit_at));
+      end
+      if (verbose)
+        $display("trial %0d: credit at %0d, head at %0d, grant at %0d", trial, credit_at,
+                 head_transfer_cycle[probe], granted_at[probe]);
+    end
+
+    foreach (busy[i]) busy_copies += model.grants_of[busy[i]];
+    busy_copies *= 7;
+    busy_cycles = cycle - busy_start;
+    $display("head after an aged credit: worst %0d cycles from head to grant, head transfers in %0d of 64 phases",
+             worst_late, phases);
+    $display("head first: worst %0d cycles from credit to grant", worst_early);
+    $display("lane %0d: %0d busy copies in %0d cycles", lane, busy_copies, busy_cycles);
+    if (phases < 64 && !stuck)
+      bench_fail($sformatf("probe heads transferred in only %0d of 64 phases", phases));
+    if (100 * busy_copies < 95 * busy_cycles)
+      bench_fail($sformatf("lane %0d took %0d busy copies in %0d cycles, not kept busy", lane, busy_copies, busy_cycles));
+    deactivate_all();
   endtask
 
   // two full credits on consecutive fab_clk edges for a balance in deep debt

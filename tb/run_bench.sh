@@ -9,7 +9,7 @@ runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload"
         "+test=fanout,copy_debt,copy_turns,copy_headless"
-        "+test=latency,head_rhythm"
+        "+test=latency,head_rhythm,headless_bound"
         "+test=reset_east,core_reset,short_reset +verilator+rand+reset+2 +verilator+seed+1"
         "+test=fab_reset,credit_pair"
         "+test=config"
