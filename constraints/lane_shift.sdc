@@ -17,7 +17,7 @@ set_case_analysis 1 [get_ports test_enable]
 if {![info exists ::lane_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clock]
 }
-set lane_inputs [get_ports -filter "direction == input" {charge* copy* credit* quantum_write* class_round* round_advance* walk_start reset spare_in scan_in}]
+set lane_inputs [get_ports -filter "direction == input" {charge* copy* credit* quantum_write* class_round* round_advance* walk_start head_scan* reset spare_in scan_in}]
 set lane_outputs [get_ports -filter "direction == output" *]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $lane_inputs
 set_load 4 $lane_outputs

@@ -256,9 +256,11 @@ cases after them were worked on the RTL as it stood when the lane was hardened.
        then takes a slot ahead of a charge, which would bring copies toward 711 per 100 cycles
        with credits at the full north rate.
      - A credit whose queue fails the credit test takes a slot of its own only after the lane's
-       charges and copies, and ahead of them once it has waited 128 to 256 cycles. Where copies
-       charge its word, it rides in one of them and costs no slot. With the pending sums alone,
-       each credit to a balance in debt still took a slot ahead of copies: 704 copies per 100
-       cycles with 1-byte credits to random unicast queues.
+       charges and copies. Once it has waited 128 to 256 cycles it goes ahead of them, but only
+       while its queue has a head, which the lane learns from the arbiter's head scan. Where
+       copies charge its word, it rides in one of them and costs no slot, and a credit to a queue
+       without a head costs none either.
      - bench ``test=fanout`` with all 64 class-0 balances in debt and credits every ``fab_clk``
-       cycle, and ``copy_debt`` with credits to random unicast queues: 800 copies per 100 cycles
+       cycle, ``copy_debt`` with credits to random unicast queues, and ``copy_headless`` with
+       credits to headless queues of every class while the copies charge class 0 alone: 800
+       copies per 100 cycles; ``headless_bound`` for the wait of a credit whose queue has a head

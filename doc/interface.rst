@@ -346,8 +346,13 @@ are both added before the balance saturates), and the pending sum is added insid
 of the word. Unicast charges and multicast copies take turns while both wait. A credit takes an
 update of its own only when its lane has nothing else to do, or, when its queue fails the credit
 test, after the lane's charges and copies. Such a credit becomes aged once it has waited 128 to
-256 cycles, and an aged credit goes ahead of charges and copies, so its flag returns within about
-256 cycles plus the updates of a walk, late refreshes and other aged credits. Every lane takes a credit in every cycle, so the
+256 cycles. An aged credit goes ahead of charges and copies while its queue has a head, and
+otherwise waits, because its flag can then free no grant. The lanes learn which queues have a head
+from the arbiter's head scan, which visits each of a lane's 64 queues once every 64 cycles. Such a
+credit is therefore in its queue's flags for the grants from 300 cycles after its transfer on the
+north port, or from 80 cycles after the transfer of the queue's head update where that comes later,
+plus one cycle for each update that its lane gives meanwhile to a walk, a late refresh or another
+aged credit. Every lane takes a credit in every cycle, so the
 credit FIFO between the clock domains pops one credit each core cycle in which it is not empty,
 and it never overflows while both domains are out of reset.
 

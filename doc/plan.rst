@@ -386,17 +386,22 @@ behind a clock gate. Its width lets two credits of the largest size both reach a
 arrives, so the lane takes a credit every cycle and the credit FIFO never backs up.
 
 The slot order is: initialization and the recompute walk, quantum writes, urgent refreshes, aged
-credits whose queue fails the credit test, unicast charges and multicast copies in turn, other
-credits whose queue fails the credit test, refreshes, and idle credits. Charges and copies take
-turns while both wait, so a lane busy with unicast charges still applies copies and its copy
-serializer drains. A failed-test credit rides in a charge or copy of its word where one comes, and
-costs a slot of its own only when none does, so copies keep their full rate while credits flow.
-Its wait is bounded by aging: a 128-cycle epoch marks each word whose failed-test credit is
-pending, and a word still pending at the next epoch is aged. Refreshes and urgent refreshes take
-the classes in turn, because lowest word first starves the higher classes' words when advances set
-more refreshes than the lane has free slots, and a class's round is held until its urgent
-refreshes are done. They yield to charges while one of them waits behind a queued charge
-of its own word, or that charge could wait for good.
+credits whose queue fails the credit test and has a head, unicast charges and multicast copies in
+turn, other credits whose queue fails the credit test, refreshes, and idle credits. Charges and
+copies take turns while both wait, so a lane busy with unicast charges still applies copies and its
+copy serializer drains. A failed-test credit rides in a charge or copy of its word where one comes,
+and costs a slot of its own only when none does, so copies keep their full rate while credits flow.
+Its wait is bounded by aging: a 128-cycle epoch marks each word whose failed-test credit is pending,
+and a word still pending at the next epoch is aged. An aged credit takes its slot only while its
+queue has a head, since otherwise its flag can free no grant and the slot is a copy's. The lane
+keeps a head bit for each word, written one word a cycle from the arbiter's head scan (two pins a
+lane, the bit and a mark on word 0), and every word counts as headed from reset until the first
+mark.
+
+Refreshes and urgent refreshes take the classes in turn, because lowest word first starves the
+higher classes' words when advances set more refreshes than the lane has free slots, and a class's
+round is held until its urgent refreshes are done. They yield to charges while one of them waits
+behind a queued charge of its own word, or that charge could wait for good.
 
 Lane-full is registered, and a grant made on a low lane-full reaches the charge queue three cycles
 later. The lane therefore asserts lane-full only when its queue could not take one charge for each

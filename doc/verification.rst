@@ -625,6 +625,10 @@ take the classes' refreshes in turn (65 and 65).
        ``core_rst_n`` low), and at the first edge of power-up from seeds 1, 2, 4 and 5 of 1 to 6.
        Seed 1 is its run's.
 
+``test=copy_headless`` failed on RTL 79efaf9 at 740, 744, 740 and 740 copy charges per 100 cycles
+over seeds 1 to 4, against 800, and passes at 800 since an aged credit takes a slot only while its
+queue has a head.
+
 Readings and open questions
 ---------------------------
 
@@ -647,7 +651,11 @@ The specification leaves these points open. The testbench takes the reading give
        interface allows. No run of the bench has done so. Set to 12, well under the copies' real
 landing time, it fails ``test=fanout`` (78 probe grants on balances of exactly 0) and
 ``test=tokens`` (unicast queue 340 granted with its balance at most -624), so the bound is
-checked where copies meet small balances.
+checked where copies meet small balances. For a credit whose queue fails its credit test the
+interface gives 300 cycles from its transfer, or 80 from a later head update. The model's 32
+counts such a queue as holding its class's round back long before the lane has applied the
+credit, so a class could advance where the model does not allow it, and a deficit check could
+then fail on a grant that the interface allows. No run of the bench has done so.
    * - When does ``west_ready`` rise after core reset?
      - Between 64 and 96 cycles after the first ``core_clk`` edge with ``core_rst_n`` high.
    * - Which credits near the end of core initialization are dropped?

@@ -58,7 +58,7 @@ diff --git a/rtl/mcs_top.sv b/rtl/mcs_top.sv
    logic walk_start;
  
    grant_t grant;
-@@ -156,6 +157,7 @@
+@@ -158,6 +159,7 @@
      .token_limit            (token_limit),
      .multicast_fanout_class (multicast_fanout_class),
      .grant_enable           (grant_enable),
@@ -66,10 +66,10 @@ diff --git a/rtl/mcs_top.sv b/rtl/mcs_top.sv
      .walk_start             (walk_start)
    );
  
-@@ -329,7 +331,7 @@
-       .init_done     (init_done[i]),
-       .walk_active   (lane_walk_active[i]),
+@@ -335,7 +337,7 @@
        .refresh_late  (lane_refresh_late[i]),
+       .head_scan       (head_scan[i]),
+       .head_scan_first (head_scan_first),
 -      .spare_in      (1'b0),
 +      .spare_in      (full_cell_credit),
        .scan_in       (scan_in[i]),
@@ -78,10 +78,10 @@ diff --git a/rtl/mcs_top.sv b/rtl/mcs_top.sv
 diff --git a/rtl/update_lane.sv b/rtl/update_lane.sv
 --- a/rtl/update_lane.sv
 +++ b/rtl/update_lane.sv
-@@ -16,10 +16,10 @@
-   output logic                   init_done,
-   output logic                   walk_active,
-   output logic [7:0]             refresh_late,
+@@ -19,10 +19,10 @@
+   // head bit of one word a cycle, word 0 marked by head_scan_first
+   input  logic                   head_scan,
+   input  logic                   head_scan_first,
 -  // reserved for the revision B credit rule, tied low at the top
 -  /* verilator lint_off UNUSEDSIGNAL */
 +  // full-cell credit bit of the global control register
@@ -91,7 +91,7 @@ diff --git a/rtl/update_lane.sv b/rtl/update_lane.sv
    input  logic                   scan_in,
    /* verilator lint_on UNUSEDSIGNAL */
    output logic                   scan_out
-@@ -667,8 +667,15 @@
+@@ -685,8 +685,15 @@
    assign deficit_now = !result_deficit[DEFICIT_BITS-1] && (result_deficit != '0);
    assign deficit_next = !result_deficit_next[DEFICIT_BITS] && (result_deficit_next != '0);
  

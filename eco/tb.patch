@@ -11,7 +11,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    // west driver and queue manager
    logic [63:0] west_fifo[$];
    int          west_kind[$];
-@@ -297,6 +300,14 @@
+@@ -301,6 +304,14 @@
        "sweep":      test_sweep();
        "reset_audit": test_reset_audit();
        "late_refresh": test_late_refresh();
@@ -26,7 +26,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
        default:      bench_fail($sformatf("unknown test %s", test_name));
      endcase
      finish_test();
-@@ -322,6 +333,11 @@
+@@ -328,6 +339,11 @@
        "rounds":   return 30000.0;
        "reset_audit": return 30000.0;
        "late_refresh": return 20000.0;
@@ -38,7 +38,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
        default:    return 15000.0;
      endcase
    endfunction
-@@ -589,7 +605,7 @@
+@@ -596,7 +612,7 @@
    endfunction
  
    function automatic void global_control(int value);
@@ -47,7 +47,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    endfunction
  
    function automatic void announce(int q);
-@@ -695,6 +711,10 @@
+@@ -702,6 +718,10 @@
      fab_rst_n = 1'b1;
      checking = 1'b1;
      wait_ready(300);
@@ -58,7 +58,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    endtask
  
    task automatic wait_ready(int limit);
-@@ -712,7 +732,41 @@
+@@ -719,7 +739,41 @@
    endfunction
  
    function automatic void print_figure(string name, longint value);
@@ -101,7 +101,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    endfunction
  
    function automatic longint percent(longint part, longint whole);
-@@ -751,7 +805,7 @@
+@@ -758,7 +812,7 @@
            round_bytes[q / 64] += 256;
        for (int q = 0; q < 512; q++)
          if (qm_active[q] && !starved[q] && model.head_valid[q] && model.copy_bytes_lower[q] == 0
@@ -110,7 +110,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
              && class_unicast_bytes[q / 64] - head_class_bytes[q] > 3 * round_bytes[q / 64]) begin
            starved[q] = 1'b1;
            bench_fail($sformatf("queue %0d passed over for two rounds: class %0d spent %0d bytes since its head arrived at cycle %0d",
-@@ -765,6 +819,9 @@
+@@ -772,6 +826,9 @@
      longint grants = 0;
      longint cycles = 0;
      power_up();
@@ -120,7 +120,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      plenty_of_tokens();
      for (int g = 0; g < 8; g++) set_group(g, spread_group(g, 4));
      hold_grants();
-@@ -793,7 +850,8 @@
+@@ -800,7 +857,8 @@
      // unicast on lane 0 only, credits spread over every unicast queue
      deactivate_all();
      credit_targets.delete();
@@ -130,7 +130,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      for (int c = 0; c < 8; c++)
        for (int d = 0; d < 64; d += 8) activate(unicast(d, c), 1, 256);
      wait_cycles(400);
-@@ -806,6 +864,7 @@
+@@ -813,6 +871,7 @@
      wait_cycles(300);
      measure("lane0_own_credits", 2500, grants, cycles);
      starvation_watch = 1'b0;
@@ -138,7 +138,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
  
      print_figure("grant_rate_pct", percent(grants, cycles));
      print_figure("cycles", cycles);
-@@ -819,6 +878,9 @@
+@@ -826,6 +885,9 @@
      longint start_cycle;
      int probes[$];
      power_up();
@@ -148,7 +148,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      plenty_of_tokens();
      set_group(0, '1);
      hold_grants();
-@@ -920,22 +982,24 @@
+@@ -927,22 +989,24 @@
      end
      expect_spent(probes, "after the group writes");
  
@@ -179,7 +179,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
        foreach (probes[i]) send_credit(probes[i], 1);
        wait_cycles(400);
        $display("probe grants on a last credit of one byte each: %0d", probe_grants(probes) - earlier);
-@@ -944,6 +1008,7 @@
+@@ -951,6 +1015,7 @@
                               probe_grants(probes) - earlier, probes.size()));
      end
      expect_spent(probes, "after a credit of one byte");
@@ -187,7 +187,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      if (verbose)
        foreach (probes[i])
          $display("probe %0d: credit %0d to %0d, deficit %0d to %0d, head %b", probes[i],
-@@ -955,7 +1020,7 @@
+@@ -962,7 +1027,7 @@
    function automatic void expect_spent(int queues[$], string what);
      foreach (queues[i]) begin
        int q = queues[i];
@@ -196,7 +196,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
          bench_fail($sformatf("%s: queue %0d holds at least %0d bytes of credit and a head, but was not granted for %0d cycles",
                               what, q, model.credit_lower[q], cycle - granted_at[q]));
      end
-@@ -1023,7 +1088,18 @@
+@@ -1030,7 +1095,18 @@
          end
          drain_west(100);
          wait_cycles(8);
@@ -216,7 +216,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
          while (pending && waited < 300) begin
            @(posedge core_clk);
            waited++;
-@@ -1112,6 +1188,17 @@
+@@ -1119,6 +1195,17 @@
        qm_length_max[dropped] = 64;
        first_after_reset = probe;
  
@@ -234,7 +234,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
        // the last configuration write before the reset moves multicast queue 0 to a fanout class
        // without tokens, and the reset must give the queue its own class back
        set_fanout(30, 0, 0);
-@@ -1152,6 +1239,8 @@
+@@ -1159,6 +1246,8 @@
        wait_cycles(500);
        if (model.grants_of[dropped] != 0)
          bench_fail("queue credited only during core reset was granted");
@@ -243,7 +243,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
        send_credit(dropped, 64);
        expect_grant(dropped, 400, "credit after reset settles");
  
-@@ -1170,6 +1259,9 @@
+@@ -1177,6 +1266,9 @@
    task automatic test_fab_reset();
      int free_queues[$];
      power_up();
@@ -253,7 +253,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      hold_grants();
      for (int k = 0; k < 32; k++) begin
        int q = unicast((2 * k + 1) % 64, k % 4);
-@@ -1194,6 +1286,13 @@
+@@ -1201,6 +1293,13 @@
        qm_length_max[early] = 100;
        qm_length_min[third] = 100;
        qm_length_max[third] = 100;
@@ -267,7 +267,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
        announce(early);
        announce(third);
        wait_cycles(20);
-@@ -1261,13 +1360,15 @@
+@@ -1268,13 +1367,15 @@
      end
  
      pending_sums_busy_lane();
@@ -284,7 +284,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    task automatic pending_sums_busy_lane();
      int busy[$];
      longint earlier[8];
-@@ -1296,7 +1397,7 @@
+@@ -1303,7 +1404,7 @@
      wait_cycles(800);
      deactivate_all();
      for (int c = 0; c < 8; c++) begin
@@ -293,7 +293,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
        longint got = model.grants_of[unicast(8, c)] - earlier[c];
        if (got != expected)
          bench_fail($sformatf("queue %0d granted %0d cells on credits held in a busy lane, %0d expected",
-@@ -1326,6 +1427,9 @@
+@@ -1333,6 +1434,9 @@
      longint multicast_mark;
      int idle_queue = unicast(63, 2);
      power_up();
@@ -303,7 +303,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      plenty_of_tokens();
      for (int g = 0; g < 4; g++) set_group(g, spread_group(g * 3, 5));
      hold_grants();
-@@ -1411,7 +1515,7 @@
+@@ -1418,7 +1522,7 @@
          int q = unicast_queues[i];
          longint rounds = (256 + model.quantum[q] - 1) / model.quantum[q] + 1;
          if (q / 64 == c && model.grants_of[q] == walk_start[q] && model.copy_bytes_lower[q] == 0
@@ -312,7 +312,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
            bench_fail($sformatf("queue %0d (quantum %0d) not granted after the recompute walk while class %0d spent %0d bytes, more than %0d rounds",
                                 q, model.quantum[q], c, spent, rounds));
        end
-@@ -1464,6 +1568,7 @@
+@@ -1471,6 +1575,7 @@
      wait_cycles(400);
      if (model.grants_of[512 + 24] == mark || model.grants_of[512 + 63] == multicast_mark)
        bench_fail("multicast queue 24 or 63 not granted after its fanout class was refilled");
@@ -320,7 +320,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    endtask
  
    // class shares against weights
-@@ -2872,4 +2977,166 @@
+@@ -3072,4 +3177,166 @@
      late_refresh_phase(5, 1, third, 2500);
    endtask
  

@@ -15,6 +15,8 @@ module credit_pending #(
   input  logic                         flag_valid,
   input  logic [WORD_BITS-1:0]         flag_word,
   input  logic                         flag_ok,
+  input  logic                         head_scan,
+  input  logic                         head_first,
   output logic                         clear_waiting,
   output logic [(1 << WORD_BITS)-1:0]  clear_select,
   output logic                         aged_waiting,
@@ -182,7 +184,30 @@ module credit_pending #(
       aged <= (aged & idle_candidates) | ({NUM_WORDS{epoch_tick}} & marked & clear_candidates);
     end
 
-  assign aged_candidates = aged & clear_candidates;
+  // an aged clear takes a slot ahead of charges and copies only while its queue has a head, since
+  // without one its flag can free no grant; it keeps its age and goes as soon as the scan shows a
+  // head. the scan writes one word's head bit a cycle, word 0 at the marked cycle, and starts
+  // writing only at a mark, so until the first mark after reset every word counts as headed
+  logic                 scan_aligned;
+  logic [WORD_BITS-1:0] scan_next;
+  logic [WORD_BITS-1:0] scan_word;
+  logic [NUM_WORDS-1:0] head_seen;
+
+  assign scan_word = head_first ? '0 : scan_next;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      scan_aligned <= 1'b0;
+      scan_next <= '0;
+      head_seen <= '1;
+    end else begin
+      scan_aligned <= scan_aligned | head_first;
+      scan_next <= scan_word + WORD_BITS'(1);
+      if (scan_aligned || head_first)
+        head_seen[scan_word] <= head_scan;
+    end
+
+  assign aged_candidates = aged & clear_candidates & head_seen;
   assign aged_waiting = |aged_candidates;
 
   lowest_select #(.WORD_BITS(WORD_BITS)) u_aged_select (

@@ -20,7 +20,10 @@ module elig_arb #(
   input  logic                                  grant_enable,
   output mcs_pkg::grant_t                       grant,
   output logic [7:0][5:0]                       class_round,
-  output logic [7:0]                            round_advance
+  output logic [7:0]                            round_advance,
+  // head scan: each lane's unicast heads, one word a cycle, word 0 marked
+  output logic [NUM_BANKS-1:0]                  head_scan,
+  output logic                                  head_scan_first
 );
 
   import mcs_pkg::*;
@@ -311,6 +314,33 @@ module elig_arb #(
     deficit_now <= deficit_now_next;
     deficit_next <= deficit_next_next;
   end
+
+  // head scan. a free-running count visits the 64 words of every lane in turn and sends each lane
+  // the head bit of its queue of that word, so that a lane knows which of its failed-test credits
+  // can free a grant. the count is registered and does not depend on the data, and the bit is
+  // registered at the output
+  localparam int LANE_WORDS = NUM_UNICAST / NUM_BANKS;
+  localparam int LANE_WORD_BITS = $clog2(LANE_WORDS);
+
+  logic [LANE_WORD_BITS-1:0]                   scan_count;
+  logic [NUM_BANKS-1:0][LANE_WORDS-1:0]        lane_heads;
+
+  always_comb
+    for (int c = 0; c < NUM_CLASSES; c++)
+      for (int d = 0; d < NUM_DESTINATIONS; d++)
+        lane_heads[d % NUM_BANKS][c * (NUM_DESTINATIONS / NUM_BANKS) + d / NUM_BANKS] = head_valid[unicast_index(c, d)];
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      scan_count <= '0;
+      head_scan <= '0;
+      head_scan_first <= 1'b0;
+    end else begin
+      scan_count <= scan_count + LANE_WORD_BITS'(1);
+      for (int b = 0; b < NUM_BANKS; b++)
+        head_scan[b] <= lane_heads[b][scan_count];
+      head_scan_first <= scan_count == '0;
+    end
 
   // internal checks
   logic [NUM_QUEUES-1:0] eligible_flat;

@@ -71,6 +71,8 @@ module mcs_top #(
   logic [NUM_BANKS-1:0] init_done;
   logic [NUM_BANKS-1:0] lane_walk_active;
   logic [NUM_BANKS-1:0][7:0] lane_refresh_late;
+  logic [NUM_BANKS-1:0]      head_scan;
+  logic                      head_scan_first;
   logic banks_ready;
   logic walk_active;
   logic [7:0] refresh_late;
@@ -231,7 +233,9 @@ module mcs_top #(
     .grant_enable           (grant_enable),
     .grant                  (grant),
     .class_round            (class_round),
-    .round_advance          (round_advance)
+    .round_advance          (round_advance),
+    .head_scan              (head_scan),
+    .head_scan_first        (head_scan_first)
   );
 
   // grant word and charges
@@ -329,6 +333,8 @@ module mcs_top #(
       .init_done     (init_done[i]),
       .walk_active   (lane_walk_active[i]),
       .refresh_late  (lane_refresh_late[i]),
+      .head_scan       (head_scan[i]),
+      .head_scan_first (head_scan_first),
       .spare_in      (1'b0),
       .scan_in       (scan_in[i]),
       .scan_out      (lane_scan_out[i])

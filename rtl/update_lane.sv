@@ -16,6 +16,9 @@ module update_lane (
   output logic                   init_done,
   output logic                   walk_active,
   output logic [7:0]             refresh_late,
+  // head bit of one word a cycle, word 0 marked by head_scan_first
+  input  logic                   head_scan,
+  input  logic                   head_scan_first,
   // reserved for the revision B credit rule, tied low at the top
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   spare_in,
@@ -528,6 +531,19 @@ module update_lane (
     end
   end
 
+  // head scan, registered at the lane's edge
+  logic head_scan_bit;
+  logic head_scan_start;
+
+  always_ff @(posedge clock)
+    if (reset)
+      head_scan_start <= 1'b0;
+    else
+      head_scan_start <= head_scan_first;
+
+  always_ff @(posedge clock)
+    head_scan_bit <= head_scan;
+
   // every update but initialization takes the pending sum of its word while the bank reads it
   credit_pending #(.WORD_BITS(WORD_BITS)) u_credit_pending (
     .clock         (clock),
@@ -544,6 +560,8 @@ module update_lane (
     .flag_valid    (flag_valid),
     .flag_word     (flag_word),
     .flag_ok       (flag_credit_ok),
+    .head_scan     (head_scan_bit),
+    .head_first    (head_scan_start),
     .clear_waiting (clear_waiting),
     .clear_select  (clear_select),
     .aged_waiting  (aged_waiting),

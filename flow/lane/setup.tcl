@@ -23,7 +23,7 @@ macro_views {fakeregfile_64x64}
 set clock_period_ps 1111
 # every input that reaches logic gets a buffer at its pin: sign-off's electrical check found 73 of the
 # lane's inputs meeting logic straight (lane-4)
-set buffered_inputs {reset test_enable charge* copy* credit* quantum_write* class_round* round_advance* walk_start scan_in}
+set buffered_inputs {reset test_enable charge* copy* credit* quantum_write* class_round* round_advance* walk_start head_scan* scan_in}
 
 # floorplan
 # the core is 1,268 sites by 204 rows, about 52% full at synthesis: four lanes and the group table's
