@@ -233,6 +233,12 @@ about 40 ps before their launching registers, so that the 50 ps macro hold time 
 most two buffers on each input. A read-modify-write through a bank loses nothing by this, because
 the read launches early by the same amount that the write captures early.
 
+The tree builder fills every leaf below a net to the same count, so a leaf can take a sink from the
+far side of its subtree. A pending sum's 24 flops lie by bit across 29 um of the lane, and such a
+sink read 79 ps of clock slew at TT against the 60 ps limit. After the tree is built, each sink
+that is at least 5 um and twice as far from its leaf buffer as from another leaf buffer below the
+same net is moved to that buffer, up to 12 sinks a leaf.
+
 Test
 ----
 

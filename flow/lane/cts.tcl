@@ -22,6 +22,7 @@ if {$buffers == 0} {
   error "cts: no clock tree below clock"
 }
 puts "cts: clock tree of $buffers ungated buffers"
+nearest_leaf_sinks 12 5.0
 set_placement_padding -global -right $dpl_padding
 detailed_placement
 

@@ -575,3 +575,77 @@ proc balance_clock_leaves {pattern buffer_cell tolerance_ps percentile rounds be
   }
   return $inserted
 }
+
+# the tree builder fills each leaf of a subtree to the same count, so a leaf can take a sink from
+# the far side of its subtree: in lane-10 one pending-sum flop hung 19 um from its leaf buffer, with
+# a BUFx12 of the same subtree 9 um away, and read 79 ps of clock slew at TT against 60. each such
+# sink moves to the nearest leaf buffer below the same parent net, where that halves its distance
+proc nearest_leaf_sinks {max_loads min_gain_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer_master [[$driver getInst] getMaster]]} continue
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_buffer_master [[$iterm getInst] getMaster]]} { set leaf 0; break }
+      lappend loads $iterm
+    }
+    if {!$leaf || [llength $loads] == 0} continue
+    set parent "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent [$iterm getNet] }
+    }
+    if {$parent eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    dict lappend leaves [$parent getName] [list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
+  set moved 0
+  dict for {parent group} $leaves {
+    if {[llength $group] < 2} continue
+    set count [dict create]
+    foreach leaf $group { dict set count [[lindex $leaf 0] getName] [llength [[lindex $leaf 0] getITerms]]}
+    set moves {}
+    foreach leaf $group {
+      lassign $leaf net x y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found px py
+        set px [expr {double($px) / $dbu}]
+        set py [expr {double($py) / $dbu}]
+        set here [expr {abs($px - $x) + abs($py - $y)}]
+        set best ""
+        set best_distance $here
+        foreach other $group {
+          lassign $other other_net ox oy
+          if {$other_net eq $net} continue
+          set distance [expr {abs($px - $ox) + abs($py - $oy)}]
+          if {$distance < $best_distance} {
+            set best $other_net
+            set best_distance $distance
+          }
+        }
+        if {$best ne "" && $best_distance <= 0.5 * $here && $here - $best_distance >= $min_gain_um} {
+          lappend moves [list [expr {$here - $best_distance}] $iterm $net $best $here $best_distance]
+        }
+      }
+    }
+    foreach move [lsort -real -decreasing -index 0 $moves] {
+      lassign $move gain iterm from to here distance
+      if {[dict get $count [$to getName]] > $max_loads} continue
+      $iterm disconnect
+      $iterm connect $to
+      dict incr count [$to getName]
+      dict incr count [$from getName] -1
+      incr moved
+      puts [format "cts: [[$iterm getInst] getName] moved from [$from getName] to [$to getName], %.1f um to %.1f um" $here $distance]
+    }
+  }
+  puts "cts: $moved sinks moved to a nearer leaf of their own subtree"
+  return $moved
+}

@@ -39,6 +39,7 @@ foreach port {core_clk fab_clk} {
   }
   puts "cts: $port tree of $buffers ungated buffers"
 }
+nearest_leaf_sinks 12 5.0
 set_placement_padding -global -right $dpl_padding
 detailed_placement
 

@@ -97,7 +97,12 @@ set route_setup_margin 20
 # where top-5 read -68.8 ps, most of it from the elig_arb spread that the balance above takes out
 set route_hold_repair 1
 # slews on global routes read about 100 ps under the extracted ones at the worst pins (430 against
-# 530 ps at SS in top-5), so the electrical repair works to a fifth under the limit
-set route_slew_margin 20
+# 530 ps at SS in top-5), which a fifth under the limit did not cover: top-9 still read 128 pins over
+# at SS on extracted wires. to bring 530 ps under 320 the repair works to 35% under the limit
+set route_slew_margin 35
 # the detailed route is the longest stage and runs with nothing else beside it
 set route_threads 12
+# top-12 reached two violations in its 32nd iteration and held them for ten more; the route stops
+# at the 36th and its last violations are routed again net by net (flow/mcs/route.tcl)
+set route_end_iteration 36
+set route_fix_rounds 2
