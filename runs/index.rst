@@ -625,3 +625,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 72,673 after the tree
      -
      - ``top-12.rst``
+   * - lane-11
+     - 4143cb5 (head scan), flow of 170263d (nearest-leaf sinks)
+     - lane to views and a whole sign-off run, recorded (SIGNOFF FAIL on slews, clock slew open)
+     - +32.0 (sign-off, SS)
+     - 0
+     - +5.4 ps (sign-off)
+     - 0
+     - 0 after one router call (23 iterations, 1 h 6 min 49 s)
+     - 15,459
+     - 2,400.3
+     - ``lane-11.rst``
