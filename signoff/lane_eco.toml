@@ -12,7 +12,7 @@ gds = "build/lane_eco/final.gds"
 [frozen]
 start = "build/lane/repair.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["full_cell_credit_reg", "_21580_", "_21581_", "_21582_", "_21583_"]
+except = ["full_cell_credit_reg", "_22522_", "_22523_", "_22524_", "_22525_"]
 reason = "the ECO removes the gates of the old credit test and adds the new test and one flop on an existing clock leaf"
 
 # the ECO's share of the limits of both levels (the lane carries the credit test and a registered copy of spare_in, and serves all eight copies, so each of its cells counts eight times against the 300 of both levels)
