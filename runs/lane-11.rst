@@ -74,10 +74,11 @@ Electrical repair on extracted wires
 A repair stage that also ran ``repair_design`` (10% margins) on extracted parasitics when slews or
 loads were over the limit changed 18 cells and took the wires off 18 nets, but the router's ECO
 pass held 3,669, 1,705, 1,452 and 1,194 violations after its first four iterations, and the run was
-stopped so that the top could keep lane-11's views. The edit session builds fresh global routes
-for every net before it opens the incremental route, so the router's guides no longer match most
-of the lane's wires; revision B's ECO, which opens the incremental route on the guides of the
-routed database, rerouted its edits in four iterations (eco-3). The stage stays as it was and the
-six slews are open (``signoff/pending``, lane:electrical).
+stopped so that the top could keep lane-11's views. A second trial opened the incremental route on
+the routed database's own guides instead of fresh global routes for every net, as revision B's ECO
+does, and gave the same four counts, so the guides are not the cause. Revision B's ECO on the same
+lane, 8 cells and 19 nets, routed 73, 3, 0 (eco-4). Why the repair's 18 cells cost the router so
+much more is not known. The stage stays as it was and the six slews are open
+(``signoff/pending``, lane:electrical).
 
 The picture of the routed lane is ``lane-11.png`` (``make build/lane/route_wires.png``).
