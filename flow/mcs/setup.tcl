@@ -88,11 +88,14 @@ set hold_margin 10
 # the lanes are crossed on M7 only, so the band's horizontal layers carry the west-to-east buses.
 # top-10 left 970 gcells over on global routes, most between the west head-state arrays' pins and
 # the band (M3 and M5) and on M7 over the lanes; on its tree-stage database M3 and M5 at 0.20 still
-# left 363, and M7 at 0.15 as well left none
-set layer_adjustments {M2 0.30 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.15}
+# left 363, and M7 at 0.15 as well left none. top-13, with the arbiter's head scan, left 110 over in
+# two one-gcell columns across the band, all on horizontal layers (M4 72, M2 19, M6 18), so M4 and
+# M6 keep their whole capacity
+set layer_adjustments {M2 0.30 M3 0.20 M4 0.00 M5 0.20 M6 0.00 M7 0.15}
 set route_repair_passes 2
-# the top's own step from estimates to extracted wires is not measured yet; a margin of 20 ps meanwhile
-set route_setup_margin 20
+# the step from global routes to extracted wires: top-12 read -9.6 ps after this repair and -112.9 ps
+# on its extracted wires (top-9: 110 ps)
+set route_setup_margin 100
 # the repair stage could not edit the routed top (top-5), so hold is repaired on the global routes,
 # where top-5 read -68.8 ps, most of it from the elig_arb spread that the balance above takes out
 set route_hold_repair 1
