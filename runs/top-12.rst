@@ -42,5 +42,25 @@ metal-spacing violations (one on M2, one on M3) for ten iterations, at a peak of
    49 25 21 21 19 19 19 7 6 6 5 5 2 2 2 2 2 2 2 2 2 2
 
 top-9 had converged to 0 in its 39th iteration from a similar tail (15 for six iterations, then
-6, 4, 3 and 1). The route was still running when this record was written, so whether it ends at 0
-in one router call, and the repair, final stage and sign-off of the mended top, are open.
+6, 4, 3 and 1). That route ended with the session that ran it.
+
+The route was run again from the same global-route database on twelve threads, capped at 33
+iterations, and repeated the counts above iteration for iteration, ending with the same two
+violations (2 h 0 min, on a machine shared with two lane routes). Both lie at lane 0's west edge
+(x = 17.1 to 17.6 um): an M2 wire 13 nm from the lane's obstruction, and an M3 wire beside a VSS
+strap. A round that took the wires off the two nets and routed again in a new session went to 114,
+26, 3 and 2 violations in four iterations and held 2 for four more, so such rounds do not clear
+these two.
+
+Its repair stage (threshold-voltage swaps only, as the top's repair runs) read, on extracted wires::
+
+   repair_before: setup WNS -112.9 ps, TNS -23857.0 ps, 73230 cells, 13.7% SLVT
+   repair_before: hold WNS -3.7 ps, TNS -15.7 ps
+   repair swap: 1233 swaps
+   repair swap hold pass 3, 0 cells slower: setup WNS -69.9 ps, TNS -8100.8 ps, hold WNS -3.2 ps
+
+The step from global routes to extracted wires is therefore 103 ps, as in top-9 (110 ps), against
+the 20 ps margin that the repair on global routes had aimed for. The worst path runs from a class's
+``granted_last`` register through a chain of BUFx2 fanout buffers, each loaded with 31 to 41 fF, to
+the unicast head-state array's address. This run was not taken further: the RTL of the next
+layout changes the lanes and the arbiter.
