@@ -353,10 +353,10 @@ Densities
 The lane's core of 68.472 x 55.080 um (3,771 um2) was sized for the RTL of the hierarchy's
 freeze, which synthesized to 12,727 cells and 1,826 um2, 54.6% full at synthesis with the bank's
 234 um2. The block is placed eight times in the top's fixed die, so it keeps that size. The lane of
-the present RTL (24-bit pending sums, aging of failed credits, class turns for refreshes)
-synthesizes to 13,462 cells and 1,927 um2, 57.3% full at synthesis. The flat design grew by 27%
-from synthesis to the routed tree, most of it hold buffers. The routed lane (lane-7) holds
-2,321 um2 of cells, 68% of its core with the bank.
+the present RTL (24-bit pending sums, aging of failed credits, class turns for refreshes, head
+bits for aged credits) synthesizes to 13,909 cells and 1,999 um2, 59.2% full at synthesis. The flat
+design grew by 27% from synthesis to the routed tree, most of it hold buffers. The routed lane
+(lane-11) holds 2,400 um2 of cells, 70% of its core with the bank.
 
 The top synthesizes to about 66,000 cells and 8,400 um2. The die's core is 48,398 um2, the eight
 lanes take 30,467 um2 and the four SRAMs 1,305 um2, which leaves 16,626 um2 for the top's cells:

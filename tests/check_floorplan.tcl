@@ -9,7 +9,7 @@ set tolerance [expr {round(0.05 * $dbu)}]
 # figures of the plan, by level
 # the lane's core leaves one row north and south; the top's die is fixed with a 1.08 um margin
 set plan [dict create \
-  lane {die {68.472 55.620} margin {0.0 0.270} utilization 57.3 top_layer M6 supply_layer M6} \
+  lane {die {68.472 55.620} margin {0.0 0.270} utilization 59.2 top_layer M6 supply_layer M6} \
   mcs {die {313.362 157.680} margin {1.080 1.080} aspect 2.0 top_layer M7 supply_layer M7}]
 set figures [dict get $plan $level]
 
