@@ -636,3 +636,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 15,459
      - 2,400.3
      - ``lane-11.rst``
+   * - eco-4
+     - 4143cb5 (lane) with the patches of 4143cb5, flow of 8a1731f
+     - revision B's lane ECO on lane-11 to views and a whole sign-off run, recorded (SIGNOFF FAIL on slews, clock slew open)
+     - +31.7 (flow, SS)
+     - 0
+     - +8.3 ps (flow)
+     - none
+     - 0 after three iterations (8 min 21 s)
+     - 15,463
+     - 2,400.9
+     - ``eco-4.rst``
