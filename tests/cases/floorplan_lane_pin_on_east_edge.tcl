@@ -1,5 +1,5 @@
 # bad input: lane_full moved to the lane's east edge on M4
-# expected: FAIL pin sides: 172 signal pins, 1 off .*lane_full \(M4
+# expected: FAIL pin sides: 174 signal pins, 1 off .*lane_full \(M4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
