@@ -841,6 +841,26 @@ pair of classes 2 and 4 of ``test=latency`` on the mended RTL (63 and 63 grants)
        update of the word takes the sum and the flags are already set. The phantom refresh
        takes class 4 turns in free slots, which slows other classes' refreshes only.
 
+With the head scan (RTL 4143cb5) the draw falls on other points of the lane. lane-11's sign-off
+caught 26 of 30 and 17 of 20. The survivors are the charge queue, registered advance and word 37
+mutants above, the control mutant that takes no credit in an update of its own, and two new ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why the runs do not show it
+   * - ``credit_pending``, ``head_first`` stuck at 1 in the head bits' write enable
+     - The lane then writes head bits before its first scan mark. A lane leaves reset with its
+       scan index at 0 in the same cycle as the arbiter's scan count, so the early writes land
+       on the right words. Only a lane reset apart from the arbiter's would show it, and the
+       block has none.
+   * - ``update_lane``, the charge and copy turn flipped whenever a charge or copy is picked,
+       not only while both wait (control)
+     - Each pick while both wait still flips the turn, so they still alternate. Only which of
+       the two goes first after a stretch with one kind alone changes, by one slot.
+
 Revision B
 ----------
 
