@@ -852,10 +852,11 @@ mutants above, the control mutant that takes no credit in an update of its own, 
    * - mutant
      - why the runs do not show it
    * - ``credit_pending``, ``head_first`` stuck at 1 in the head bits' write enable
-     - The lane then writes head bits before its first scan mark. A lane leaves reset with its
-       scan index at 0 in the same cycle as the arbiter's scan count, so the early writes land
-       on the right words. Only a lane reset apart from the arbiter's would show it, and the
-       block has none.
+     - The lane then writes head bits before its first scan mark. Every unit's reset stage
+       releases on the same edge, so the mark reaches the lane two cycles after reset, and the
+       two bits written before it are zeros, written while no queue can have a head. The scan
+       writes those words again 64 cycles later, before the lanes end initialization. Only a
+       lane reset apart from the arbiter's would show the mutant, and the block has none.
    * - ``update_lane``, the charge and copy turn flipped whenever a charge or copy is picked,
        not only while both wait (control)
      - Each pick while both wait still flips the turn, so they still alternate. Only which of
