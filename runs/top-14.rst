@@ -1,0 +1,43 @@
+The top with the head scan on lane-11 (top-13 and top-14)
+=========================================================
+
+Both runs build the top of RTL 4143cb5 against lane-11's views with ``make mcs``, on the flow of
+commit 170263d (top-13) and of commit 71a6575 (top-14), which differs before the detailed route only in the top's layer
+adjustments and its setup margin on global routes. Every stage up to the tree is the same in both,
+and in both the tree stage moved 17 far sinks to a nearer leaf of their own subtree::
+
+   synth: 67557 cells, 15.9% SLVT
+   floorplan: die 313.362 x 157.680 um, cells 8530.4 um2, macros and lanes 31965.4 um2, 83.7% of the core at synthesis
+   scan stitch: 9 chains, top flops 1249/1249/1249/1249/1248/1249/1249/1249 after each lane (core_clk) and 554 (fab_clk)
+   place: setup WNS -27.9 ps, TNS -1173.7 ps, 70797 cells, 16.2% SLVT
+   cts: clock arrival spread over 4619 registers u_elig_arb.*: 41.7 ps late, 27.5 ps early
+   cts: setup WNS -14.1 ps, TNS -278.7 ps, 74276 cells, 15.6% SLVT
+   cts: hold WNS 9.1 ps, TNS 0.0 ps
+
+The lanes' registers sit from -11.2 to +17.1 ps off the top's mean register arrival (tolerance
+8 ps). The ``elig_arb`` spread after the tree is 41.7 ps, against 20.1 ps in top-12 on lane-10's
+views and DR-10's 25 ps.
+
+top-13: overflow beside the head scan
+-------------------------------------
+
+top-13's first global route stopped with 110 gcells over (GRT-0116), all on horizontal layers (M4
+72, M2 19, M6 18, M5 1) and all in two one-gcell columns across the centre band, at x = 92.9 and
+114.6 um from y = 57 to 101 um. The router suggested dropping the 5% adjustment of those layers.
+top-12, with the same floorplan and no head scan, had no overflow; the scan's eight 64-to-1
+multiplexers gather all 512 unicast head bits of the arbiter, which adds that many nets across the
+band. top-14 gives M4 and M6 their whole capacity (adjustment 0 in place of 0.05).
+
+top-12's extracted wires had read 103 ps worse than its global routes after their repair (-9.6
+against -112.9 ps), so top-14 also sets the setup margin of the repair on global routes to 100 ps
+in place of 20.
+
+top-14: global route
+--------------------
+
+The first global route left no overflow, at 42.1% of the resources::
+
+   global_route_before_repair: setup WNS -220.4 ps, TNS -64542.1 ps
+
+After the electrical repair (35% under the slew limit) the setup repair started from -120.2 ps with
+1,844 failing endpoints against its 100 ps margin.
