@@ -647,3 +647,25 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 15,463
      - 2,400.9
      - ``eco-4.rst``
+   * - top-13
+     - 4143cb5, flow of 170263d, views of lane-11
+     - first global route, stopped with 110 gcells over in two columns of the centre band
+     - -14.1 (tree)
+     - -278.7 (tree)
+     - +9.1 ps (tree)
+     - 110
+     - not run
+     - 74,276 after the tree
+     -
+     - ``top-14.rst``
+   * - top-14
+     - 4143cb5, flow of 71a6575, views of lane-11
+     - global route and its repair, running at the last commit
+     - -220.4 (global route, before repair)
+     - -64,542.1 (global route, before repair)
+     - +9.1 ps (tree)
+     - 0
+     - not run
+     - 74,276 after the tree
+     -
+     - ``top-14.rst``
