@@ -93,9 +93,10 @@ set hold_margin 10
 # M6 keep their whole capacity
 set layer_adjustments {M2 0.30 M3 0.20 M4 0.00 M5 0.20 M6 0.00 M7 0.15}
 set route_repair_passes 2
-# the step from global routes to extracted wires: top-12 read -9.6 ps after this repair and -112.9 ps
-# on its extracted wires (top-9: 110 ps)
-set route_setup_margin 100
+# the step from global routes to extracted wires is about 100 ps (top-12: -9.6 ps after this repair,
+# -112.9 ps on its extracted wires; top-9: 110 ps), but a repair to a 100 ps margin stopped in the
+# resizer's journal with signal 6 after 24 minutes (top-14), so the repair keeps top-12's 20 ps
+set route_setup_margin 20
 # the repair stage could not edit the routed top (top-5), so hold is repaired on the global routes,
 # where top-5 read -68.8 ps, most of it from the elig_arb spread that the balance above takes out
 set route_hold_repair 1
