@@ -660,12 +660,23 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - ``top-14.rst``
    * - top-14
      - 4143cb5, flow of 71a6575, views of lane-11
-     - global route and its repair, running at the last commit
+     - global route; its setup repair to a 100 ps margin aborted in the resizer (signal 6)
      - -220.4 (global route, before repair)
      - -64,542.1 (global route, before repair)
      - +9.1 ps (tree)
      - 0
      - not run
      - 74,276 after the tree
+     -
+     - ``top-14.rst``
+   * - top-15
+     - 4143cb5, flow of 3f81f69, views of lane-11
+     - top to global route, running at the last commit
+     -
+     -
+     -
+     -
+     - not run
+     -
      -
      - ``top-14.rst``

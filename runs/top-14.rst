@@ -40,4 +40,15 @@ The first global route left no overflow, at 42.1% of the resources::
    global_route_before_repair: setup WNS -220.4 ps, TNS -64542.1 ps
 
 After the electrical repair (35% under the slew limit) the setup repair started from -120.2 ps with
-1,844 failing endpoints against its 100 ps margin.
+1,844 failing endpoints against its 100 ps margin, and 24 minutes later it aborted::
+
+   [INFO RSZ-0099] Repairing 368 out of 1844 (20.00%) violating endpoints...
+   std::stack<...>::top(): Assertion '!this->empty()' failed.
+   Signal 6 received
+    6# odb::dbDatabase::commitEco(odb::dbBlock*)
+    7# rsz::Resizer::journalEnd()
+
+The abort lies in the resizer's ECO journal, not in the design, and top-12 repaired to a 20 ps
+margin on the same flow without it. The next run (top-15, commit 3f81f69) keeps the layer
+adjustments of top-14 and goes back to the 20 ps margin; the extracted wires' 100 ps step is left
+to the repair stage's threshold-voltage swaps.

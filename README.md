@@ -26,7 +26,7 @@ with no violation and meets timing with +32.0 ps of setup, but sign-off fails on
 load over their limits at SS and stays open on clock slew (99.2 ps at TT against 60 ps, 13 of
 2,927 clock pins), both listed in `signoff/pending` with their attempts. Revision B's lane ECO on
 it (eco-4, `runs/eco-4.rst`) adds 8 cells and 1 flop, routes with no violation and carries the same
-two misses. The top of that RTL routes globally with no overflow on lane-11's views (top-14, `runs/top-14.rst`), after top-13 overflowed in two columns of the centre band that the head scan's multiplexers crowd; its repair on global routes, detailed route, repair, final stage and sign-off are open. top-12, on the RTL before the head scan, routed in detail to two violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
+two misses. The top of that RTL routes globally with no overflow on lane-11's views (top-14, `runs/top-14.rst`), after top-13 overflowed in two columns of the centre band that the head scan's multiplexers crowd; top-14's setup repair to a 100 ps margin aborted in the resizer, and top-15 repeats it with top-12's 20 ps margin, running at the last commit. The top's detailed route, repair, final stage and sign-off on that RTL are open. top-12, on the RTL before the head scan, routed in detail to two violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
 
 `signoff/pending` lists every open item with its best figure. The figures below come from the
 runs named; `runs/index.rst` has one row per run, and the records in `runs/` give the commands
@@ -78,7 +78,7 @@ Open:
   stay in `flow/analysis/clock_leaves.tcl`, outside the build; the repair stage that called them
   runs at commit 78878ad.
 - The top of the current RTL: its repair on global routes, detailed route, repair, final stage and
-  sign-off (top-14). top-12's extracted wires read 103 ps worse than its repaired global routes,
+  sign-off (top-14, top-15). top-12's extracted wires read 103 ps worse than its repaired global routes,
   and its worst path runs from a class's `granted_last` register through BUFx2 fanout buffers of
   31 to 41 fF to the unicast head-state array's address. The `elig_arb` spread after the tree is
   41.7 ps against 25 ps (DR-10). Slews, clock slew and port skew of the routed top, and the
