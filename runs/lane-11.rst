@@ -81,4 +81,9 @@ lane, 8 cells and 19 nets, routed 73, 3, 0 (eco-4). Why the repair's 18 cells co
 much more is not known. The stage stays as it was and the six slews are open
 (``signoff/pending``, lane:electrical).
 
+A trial lane-12 (not in the flow) repeated lane-11 with the electrical repair on global routes at
+30% under the slew limit in place of 15%. Its global route read +66.0 ps of setup (lane-11:
++83.8 ps), and its detailed route fell to 4 violations by the 22nd iteration and to one by the
+33rd, which it still held at the 45th, when the run was stopped; its slews were not measured.
+
 The picture of the routed lane is ``lane-11.png`` (``make build/lane/route_wires.png``).

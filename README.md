@@ -71,7 +71,9 @@ Open:
 
 - The lane's slews and load on extracted wires (lane:electrical). A repair of them on extracted
   parasitics in the repair stage changed 18 cells, but its ECO route did not converge (1,194
-  violations after four iterations); that stage is not in the flow (`runs/lane-11.rst`).
+  violations after four iterations), and a repair on global routes at 30% under the limit
+  (lane-12) held one routing violation after 45 iterations; neither is in the flow
+  (`runs/lane-11.rst`).
 - The lane's clock slew (lane:clocks), after five attempts (lane-6 to lane-9 and lane-11): the
   worst leaf's seven flops lie within 21 x 11 um of its buffer, but the detailed route gives the
   net 115 um of wire through the congested pending sums. The leaf-split procs of lane-8 and lane-9
