@@ -320,7 +320,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    endtask
  
    // class shares against weights
-@@ -3072,4 +3177,166 @@
+@@ -3061,4 +3166,166 @@
      late_refresh_phase(5, 1, third, 2500);
    endtask
  

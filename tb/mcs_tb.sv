@@ -2093,13 +2093,28 @@ module mcs_tb;
                            worst[0], queues[0], late[0], timed[0], worst[1], queues[1] - 512, late[1], timed[1]));
   endtask
 
+  // copy charges over a window, with every unicast balance in debt
+
+  task automatic check_copy_rate(int window, string targets);
+    longint start_copies = model.copies_total;
+    longint start_cycle = cycle;
+    longint copies;
+    int in_debt = 0;
+    wait_cycles(window);
+    copies = percent(model.copies_total - start_copies, cycle - start_cycle);
+    for (int q = 0; q < 512; q++)
+      if (model.credit_settled_upper(q) < 0) in_debt++;
+    $display("copy charges per 100 cycles: %0d, unicast balances in debt: %0d of 512", copies, in_debt);
+    if (in_debt < 512)
+      bench_fail($sformatf("only %0d of 512 unicast balances in debt in the window", in_debt));
+    if (copies < 800)
+      bench_fail($sformatf("%0d copy charges per 100 cycles with 1-byte credits %s at the full north rate on balances in debt, 800 expected",
+                           copies, targets));
+  endtask
+
   // full fanouts on balances in debt, with 1-byte credits to random queues at the full north rate
 
   task automatic test_copy_debt();
-    longint start_copies;
-    longint start_cycle;
-    longint copies;
-    int in_debt = 0;
     power_up();
     plenty_of_tokens();
     for (int g = 0; g < 4; g++) set_group(g, '1);
@@ -2114,18 +2129,7 @@ module mcs_tb;
     credit_stream = 1'b1;
     wait_cycles(700);
 
-    start_copies = model.copies_total;
-    start_cycle = cycle;
-    wait_cycles(2000);
-    copies = percent(model.copies_total - start_copies, cycle - start_cycle);
-    for (int q = 0; q < 512; q++)
-      if (model.credit_settled_upper(q) < 0) in_debt++;
-    $display("copy charges per 100 cycles: %0d, unicast balances in debt: %0d of 512", copies, in_debt);
-    if (in_debt < 512)
-      bench_fail($sformatf("only %0d of 512 unicast balances in debt in the window", in_debt));
-    if (copies < 800)
-      bench_fail($sformatf("%0d copy charges per 100 cycles with 1-byte credits to random queues at the full north rate on balances in debt, 800 expected",
-                           copies));
+    check_copy_rate(2000, "to random queues");
   endtask
 
   // full fanouts of class 0 on balances in debt, with 1-byte credits at the full north rate to
@@ -2134,12 +2138,8 @@ module mcs_tb;
   task automatic test_copy_headless();
     int     debtors[$];
     longint start[$];
-    longint start_copies;
-    longint start_cycle;
-    longint copies;
     int     waited = 0;
     bit     pending = 1'b1;
-    int     in_debt = 0;
     power_up();
     plenty_of_tokens();
     for (int g = 0; g < 4; g++) set_group(g, '1);
@@ -2180,18 +2180,7 @@ module mcs_tb;
     credit_bytes = 1;
     credit_stream = 1'b1;
 
-    start_copies = model.copies_total;
-    start_cycle = cycle;
-    wait_cycles(8000);
-    copies = percent(model.copies_total - start_copies, cycle - start_cycle);
-    for (int q = 0; q < 512; q++)
-      if (model.credit_settled_upper(q) < 0) in_debt++;
-    $display("copy charges per 100 cycles: %0d, unicast balances in debt: %0d of 512", copies, in_debt);
-    if (in_debt < 512)
-      bench_fail($sformatf("only %0d of 512 unicast balances in debt in the window", in_debt));
-    if (copies < 800)
-      bench_fail($sformatf("%0d copy charges per 100 cycles with 1-byte credits at the full north rate to queues without heads on balances in debt, 800 expected",
-                           copies));
+    check_copy_rate(8000, "to queues without heads");
   endtask
 
   // a credit that repays a debt while its queue has no head, in a lane kept busy by copies that
