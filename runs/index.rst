@@ -671,12 +671,12 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - ``top-14.rst``
    * - top-15
      - 4143cb5, flow of 3f81f69, views of lane-11
-     - top to global route, running at the last commit
-     -
-     -
-     -
-     -
-     - not run
+     - global route; detailed route running at the last commit
+     - -63.3 (global route)
+     - -3,489.5 (global route)
+     - +10.1 ps (global route)
+     - 0
+     - running
      -
      -
      - ``top-14.rst``

@@ -52,3 +52,19 @@ The abort lies in the resizer's ECO journal, not in the design, and top-12 repai
 margin on the same flow without it. The next run (top-15, commit 3f81f69) keeps the layer
 adjustments of top-14 and goes back to the 20 ps margin; the extracted wires' 100 ps step is left
 to the repair stage's threshold-voltage swaps.
+
+top-15: global route
+--------------------
+
+top-15 repeated every stage up to the tree exactly and routed globally with no overflow::
+
+   global_route_before_repair: setup WNS -220.4 ps, TNS -64542.1 ps
+   global_route_setup_repair: setup WNS -43.6 ps, TNS -546.6 ps
+   global_route: setup WNS -63.3 ps, TNS -3489.5 ps
+   global_route: hold WNS 10.1 ps, TNS 0.0 ps
+
+The repair to the 20 ps margin made 409 moves (163 buffers, 528 resized cells) and ended at
+-43.6 ps, and the second electrical repair after it (997 buffers in 483 nets on the first one,
+583 slews) took setup back to -63.3 ps. top-12, on the RTL before the head scan, read -9.6 ps at
+this point. The detailed route started at 12:46 on twelve threads and was running at the last
+commit.
