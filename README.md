@@ -26,7 +26,7 @@ with no violation and meets timing with +32.0 ps of setup, but sign-off fails on
 load over their limits at SS and stays open on clock slew (99.2 ps at TT against 60 ps, 13 of
 2,927 clock pins), both listed in `signoff/pending` with their attempts. Revision B's lane ECO on
 it (eco-4, `runs/eco-4.rst`) adds 8 cells and 1 flop, routes with no violation and carries the same
-two misses. The top of that RTL routes globally with no overflow on lane-11's views (top-14, `runs/top-14.rst`), after top-13 overflowed in two columns of the centre band that the head scan's multiplexers crowd; top-14's setup repair to a 100 ps margin aborted in the resizer, and top-15 repeats it with top-12's 20 ps margin, running at the last commit. The top's detailed route, repair, final stage and sign-off on that RTL are open. top-12, on the RTL before the head scan, routed in detail to two violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
+two misses. The top of that RTL routes globally with no overflow on lane-11's views (top-14, `runs/top-14.rst`), after top-13 overflowed in two columns of the centre band that the head scan's multiplexers crowd; top-14's setup repair to a 100 ps margin aborted in the resizer, and top-15, with top-12's 20 ps margin, routes globally with no overflow at -63.3 ps of setup and +10.1 ps of hold after repair. Its detailed route was running at the last commit; its repair, final stage and sign-off are open. top-12, on the RTL before the head scan, routed in detail to two violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
 
 `signoff/pending` lists every open item with its best figure. The figures below come from the
 runs named; `runs/index.rst` has one row per run, and the records in `runs/` give the commands
@@ -34,25 +34,25 @@ and report lines.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 900 MHz (1.111 ns), extracted wires, 5% OCV | lane +32.0 ps (sign-off); top -220.4 ps on global routes before their repair (top-14); top-12 -112.9 ps on extracted wires, -69.9 ps after threshold-voltage swaps (RTL before the head scan) | lane-11, top-14 |
-| hold at SS and FF | met in both modes | lane +5.4 ps (sign-off); top-12 -3.2 ps on extracted wires after swaps (RTL before the head scan) | lane-11, top-14 |
+| core clock, setup at SS | 900 MHz (1.111 ns), extracted wires, 5% OCV | lane +32.0 ps (sign-off); top -63.3 ps on global routes after their repair (top-15); top-12 -112.9 ps on extracted wires, -69.9 ps after threshold-voltage swaps (RTL before the head scan) | lane-11, top-15, top-12 |
+| hold at SS and FF | met in both modes | lane +5.4 ps (sign-off); top +10.1 ps on global routes (top-15); top-12 -3.2 ps on extracted wires after swaps (RTL before the head scan) | lane-11, top-15, top-12 |
 | fabric credit clock | 800 MHz, asynchronous | met at the top (no `fab_clk` endpoint among the misses, RTL before the mends) | top-5 |
 | head update to first grant | at most 7 cycles | 6 for an idle queue, 7 for a backlogged one whose next head follows its grant | bench `test=latency`, `head_rhythm` |
 | grant rate, sustained workload | 100% | 100 | bench `test=workload` |
 | copy charges per cycle, credits at the full north rate, balances in debt | 8 (800 per 100 cycles) | 800 with credits to the copies' words, with 1-byte credits to random queues, and with credits to queues without heads whose words no copy charges | bench `test=fanout`, `copy_debt`, `copy_headless` |
 | wait of a credit whose queue fails its credit test | bounded (interface, Flow control: 300 cycles from the credit, 80 from a later head) | 270 and 77 cycles at most | bench `test=headless_bound` |
-| outline | die at most 49,411 um2 | 313.362 x 157.680 um (49,411.0 um2); lane 68.472 x 55.620 um | top-14, lane-11 |
-| cells | about 156,000 | lane 13,909 at synthesis and 15,459 routed; top 67,557 at synthesis with the lanes as black boxes and 74,276 after the tree (74,276 + 8 x 15,459 = 197,948 over both levels) | lane-11, top-14 |
-| SLVT share | at most 25% of cells | lane 17.0% routed; top 15.6% after the tree | lane-11, top-14 |
+| outline | die at most 49,411 um2 | 313.362 x 157.680 um (49,411.0 um2); lane 68.472 x 55.620 um | top-15, lane-11 |
+| cells | about 156,000 | lane 13,909 at synthesis and 15,459 routed; top 67,557 at synthesis with the lanes as black boxes and 74,276 after the tree (74,276 + 8 x 15,459 = 197,948 over both levels) | lane-11, top-15 |
+| SLVT share | at most 25% of cells | lane 17.0% routed; top 15.6% after the tree | lane-11, top-15 |
 | clock-pin slew at TT | at most 60 ps | lane 99.2 ps on 13 of 2,927 pins (miss after five attempts; best 64.1 ps, lane-6) | lane-11 |
-| `elig_arb` clock spread | at most 25 ps | 41.7 ps late after the tree on placement parasitics (top-14); 20.1 ps in top-12 on the RTL before the head scan; 112.5 ps on extracted wires in top-5 | top-14 |
-| routing, DRC | no violation, one router call | lane 0 in 23 iterations (1 h 6 min 49 s on eight threads, on a loaded machine); the top's global route has no overflow (top-14); top-12 held two violations at lane 0's west edge after 33 iterations | lane-11, top-14 |
+| `elig_arb` clock spread | at most 25 ps | 41.7 ps late after the tree on placement parasitics (top-15); 20.1 ps in top-12 on the RTL before the head scan; 112.5 ps on extracted wires in top-5 | top-15 |
+| routing, DRC | no violation, one router call | lane 0 in 23 iterations (1 h 6 min 49 s on eight threads, on a loaded machine); the top's global route has no overflow (top-15); top-12 held two violations at lane 0's west edge after 33 iterations | lane-11, top-15, top-12 |
 | DRC, LVS at sign-off | no class of error beyond a stock block's | lane passes | lane-11 |
 | static IR drop | lane 0.8%, top 1.2% | lane passes at sign-off; top 0.99% on VDD and 1.00% on VSS on the current grid (RTL before the mends) | lane-11, top-9 |
 | slew and load limits | none over at any corner | lane 6 slews over 320 ps at SS (worst 385.0 ps) and one load of 23.6 fF against 23.04 | lane-11 |
 | coverage | 90% of lines and branches | lane 99.46% and 99.31%; top 99.79% and 99.13% | lane-11, CI at 2f80027 |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 26 of 30 and 17 of 20; top 28 of 30 and 16 of 20 | lane-11, CI at 2f80027 |
-| scan | 8 chains on core_clk, 1 on fab_clk | one segment of 2,927 flops in each lane; chain i runs through lane i and 1,248 or 1,249 top flops, chain 8 through 554 `fab_clk` flops | lane-11, top-14 |
+| scan | 8 chains on core_clk, 1 on fab_clk | one segment of 2,927 flops in each lane; chain i runs through lane i and 1,248 or 1,249 top flops, chain 8 through 554 `fab_clk` flops | lane-11, top-15 |
 | revision B ECO | at most 300 cells and 9 flops over both levels | lane: 8 cells added, 4 removed, 1 flop, routed with no violation, setup +31.7 ps and hold +8.3 ps (eco-4); the top's ECO on the current RTL has not run | eco-4 |
 
 Closed:
@@ -122,8 +122,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
 on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 2f80027
-passed in 20 min 6 s with an empty HOME, beside the top's tree stage; the commits after it change
-documents and run records only.
+passed in 20 min 6 s with an empty HOME, beside the top's tree stage. The commits after it change
+documents, run records and the pending list, and one folds the testbench's copy-rate check of
+`copy_debt` and `copy_headless` into one task, after which that run passes as before.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
