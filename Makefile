@@ -47,7 +47,7 @@ $(1)_place_inputs := build/$(1)/stitch.odb $(call script,$(1),place) $$($(1)_sdc
 $(1)_cts_inputs := build/$(1)/place.odb $(call script,$(1),cts) flow/lib/clock_tree.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
 $(1)_global_route_inputs := build/$(1)/cts.odb $(call script,$(1),global_route) flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_blocks)
 $(1)_route_inputs := build/$(1)/global_route.odb $(call script,$(1),route) $$($(1)_common)
-$(1)_repair_inputs := build/$(1)/route.odb $(call script,$(1),repair) flow/lib/eco.tcl flow/lib/repair_swap.tcl flow/lib/repair_edit.tcl flow/lib/repair_route.tcl flow/lib/repair_report.tcl flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_routed_blocks)
+$(1)_repair_inputs := build/$(1)/route.odb $(call script,$(1),repair) flow/lib/eco.tcl flow/lib/repair_electrical.tcl flow/lib/repair_swap.tcl flow/lib/repair_edit.tcl flow/lib/repair_route.tcl flow/lib/repair_report.tcl flow/lib/routing.tcl $$($(1)_sdc) $$($(1)_common) $$($(1)_routed_blocks)
 $(1)_final_inputs := build/$(1)/repair.odb $(call script,$(1),final) flow/lib/gds.tcl $$($(1)_common) $$($(1)_routed_blocks)
 endef
 $(eval $(call level_inputs,lane))

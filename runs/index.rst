@@ -671,12 +671,23 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - ``top-14.rst``
    * - top-15
      - 4143cb5, flow of 3f81f69, views of lane-11
-     - global route; detailed route running at the last commit
+     - global route; detailed route stopped after 9 iterations, not converging
      - -63.3 (global route)
      - -3,489.5 (global route)
      - +10.1 ps (global route)
      - 0
-     - running
+     - 7,399 after 9 iterations (1 h 31 min, stopped)
      -
      -
      - ``top-14.rst``
+   * - lane-13
+     - 4143cb5, flow of this commit (repair stage's electrical ECO) from lane-11's route
+     - lane to views and a whole sign-off run, recorded (SIGNOFF OPEN on clock slew once the electrical row is removed)
+     - +31.6 (sign-off, SS)
+     - 0
+     - +5.4 ps (sign-off)
+     - 0
+     - 0 after the ECO route (two sessions, 14 min for the stage)
+     - 15,460
+     - 2,400.5
+     - ``lane-13.rst``

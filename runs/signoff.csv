@@ -3,18 +3,18 @@ lane,bench_copies_per_cycle_x100,800
 lane,bench_cycles,7500
 lane,bench_grant_rate_pct,100
 lane,bench_head_to_grant_cycles,6
-lane,cell_area_um2,2400.29
+lane,cell_area_um2,2400.45
 lane,core_area_um2,3771.44
 lane,die_area_um2,3808.41
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.005367
+lane,hold_slack_ns,0.005364
 lane,period_ns,1.111
-lane,power_mw,10.1922
-lane,setup_slack_ns,0.032028
+lane,power_mw,10.1923
+lane,setup_slack_ns,0.03157
 lane,synth_cells,13909
 lane,timed_endpoints,12050
-lane,wire_length_um,145454
+lane,wire_length_um,145474
 lane_eco,bench_copies_per_cycle_x100,800
 lane_eco,bench_cycles,7500
 lane_eco,bench_grant_rate_pct,100

@@ -68,3 +68,25 @@ The repair to the 20 ps margin made 409 moves (163 buffers, 528 resized cells) a
 583 slews) took setup back to -63.3 ps. top-12, on the RTL before the head scan, read -9.6 ps at
 this point. The detailed route started at 12:46 on twelve threads and was running at the last
 commit.
+
+top-15: detailed route, stopped
+-------------------------------
+
+The detailed route ran from global_route.odb on twelve threads and was stopped after its ninth
+iteration, 1 h 31 min in, because it was not converging: 64,057 violations after the first
+iteration, then 33,774, 33,590, 15,860, 11,777, 10,250, 9,177, 8,553 and 7,399. top-12, on the RTL
+before the head scan and with M4 and M6 at the 5% adjustment, read 42,206 after its first
+iteration and 446 after its ninth, and ended at 2. The first iteration's counts by layer point at
+the layers whose global capacity top-14 opened::
+
+   layer               M2      M3      M4      M5      M6
+   top-12 shorts     4,071   1,376   1,438     195     240
+   top-15 shorts     6,639   2,183   3,403     295     607
+   top-12 eolKeepOut 11,670  2,668   2,789     239      72
+   top-15 eolKeepOut 15,216  4,331   6,125     572     207
+
+M4 and M6 carry 2.4 and 2.5 times top-12's shorts, against 1.6 times on M2 and M3: the global
+router's full M4 and M6 capacity is more than the detailed router can use in the band. The band
+also carries more cells than in top-12: the head scan's multiplexers, and the 997 buffers that the
+slew repair on global routes put in at 35% under the limit (top-12: 20%). The wires of the ninth
+iteration were 725,485 um long, with 1,065,504 vias.
