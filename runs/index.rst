@@ -681,7 +681,7 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      -
      - ``top-14.rst``
    * - lane-13
-     - 4143cb5, flow of this commit (repair stage's electrical ECO) from lane-11's route
+     - 4143cb5, flow of b77243b (repair stage's electrical ECO) from lane-11's route
      - lane to views and a whole sign-off run, recorded (SIGNOFF OPEN on clock slew once the electrical row is removed)
      - +31.6 (sign-off, SS)
      - 0
@@ -691,3 +691,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 15,460
      - 2,400.5
      - ``lane-13.rst``
+   * - eco-5
+     - 4143cb5 (lane) with the patches of 4143cb5, flow of b77243b
+     - revision B's lane ECO on lane-13 to views and a whole sign-off run, recorded (SIGNOFF OPEN on clock slew)
+     - +31.4 (sign-off, SS)
+     - 0
+     - +5.4 ps (sign-off)
+     - none
+     - 0 after three iterations
+     - 15,464
+     - 2,401.0
+     - ``eco-5.rst``

@@ -2,7 +2,7 @@ The lane with the repair stage's electrical ECO
 ==============================================
 
 Run ``lane-13`` rebuilt the lane of RTL 4143cb5 from its routed database of lane-11 with the
-repair stage of this commit, which now repairs the nets over the slew and capacitance limits on
+repair stage of commit b77243b, which now repairs the nets over the slew and capacitance limits on
 their extracted wires before it keeps a route that meets timing (``flow/lib/repair_electrical.tcl``).
 Every stage before the repair is lane-11's (the same inputs, so ``make lane-views`` reused them);
 the repair, final and view stages ran again. The name lane-12 belongs to the trial recorded in

@@ -19,18 +19,18 @@ lane_eco,bench_copies_per_cycle_x100,800
 lane_eco,bench_cycles,7500
 lane_eco,bench_grant_rate_pct,100
 lane_eco,bench_head_to_grant_cycles,6
-lane_eco,cell_area_um2,2400.89
+lane_eco,cell_area_um2,2401.05
 lane_eco,core_area_um2,3771.44
 lane_eco,die_area_um2,3808.41
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,2
-lane_eco,hold_slack_ns,0.005365
+lane_eco,hold_slack_ns,0.005372
 lane_eco,period_ns,1.111
-lane_eco,power_mw,10.1979
-lane_eco,setup_slack_ns,0.031671
+lane_eco,power_mw,10.198
+lane_eco,setup_slack_ns,0.031368
 lane_eco,synth_cells,13801
 lane_eco,timed_endpoints,12054
-lane_eco,wire_length_um,145860
+lane_eco,wire_length_um,145879
 mcs,bench_copies_per_cycle_x100,800
 mcs,bench_cycles,7500
 mcs,bench_grant_rate_pct,100
