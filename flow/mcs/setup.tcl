@@ -101,9 +101,12 @@ set route_setup_margin 20
 # where top-5 read -68.8 ps, most of it from the elig_arb spread that the balance above takes out
 set route_hold_repair 1
 # slews on global routes read about 100 ps under the extracted ones at the worst pins (430 against
-# 530 ps at SS in top-5), which a fifth under the limit did not cover: top-9 still read 128 pins over
-# at SS on extracted wires. to bring 530 ps under 320 the repair works to 35% under the limit
-set route_slew_margin 35
+# 530 ps at SS in top-5), and top-9 read 128 pins over at SS on extracted wires after a repair to a
+# fifth under the limit. a repair to 35% under it (top-15) put 997 buffers into 483 nets of the
+# crowded band on the first pass, against 447 in 229 at a fifth, and top-15's detailed route did not
+# converge. the repair stage now mends the slews left on the extracted wires
+# (flow/lib/repair_electrical.tcl), so the repair here goes back to a fifth under the limit
+set route_slew_margin 20
 # the detailed route is the longest stage and runs with nothing else beside it
 set route_threads 12
 # top-12 reached two violations in its 32nd iteration and held them for ten more; the route stops
