@@ -42,7 +42,8 @@ Sign-off
 ``signoff run signoff/lane.toml -j 3 --record`` gave SIGNOFF FAIL with 25 checks passed and
 ``clocks`` open. The failure is the pending row ``lane:electrical``, under which nothing failed any
 more ("nothing fails under the pending row lane:electrical: remove the row"); the row is removed
-in this commit, so the same build reads OPEN on clock slew alone.
+with it, and ``signoff run signoff/lane.toml --only electrical`` on the same build then passed
+(13 of 13 items); with every other check passed, the build stands OPEN on clock slew alone.
 
 .. list-table::
    :header-rows: 1

@@ -21,12 +21,25 @@ slot ahead of copies only while its queue has a head (the arbiter's head scan). 
 test that fails without its mend (`doc/verification.rst`), and the function checks of both levels
 pass on that RTL: bench, coverage and mutants.
 
-The lane of that RTL is laid out as lane-11 (`runs/lane-11.rst`): it routes in one router call
-with no violation and meets timing with +32.0 ps of setup, but sign-off fails on six slews and one
-load over their limits at SS and stays open on clock slew (99.2 ps at TT against 60 ps, 13 of
-2,927 clock pins), both listed in `signoff/pending` with their attempts. Revision B's lane ECO on
-it (eco-4, `runs/eco-4.rst`) adds 8 cells and 1 flop, routes with no violation and carries the same
-two misses. The top of that RTL routes globally with no overflow on lane-11's views (top-14, `runs/top-14.rst`), after top-13 overflowed in two columns of the centre band that the head scan's multiplexers crowd; top-14's setup repair to a 100 ps margin aborted in the resizer, and top-15, with top-12's 20 ps margin, routes globally with no overflow at -63.3 ps of setup and +10.1 ps of hold after repair. Its detailed route was running at the last commit; its repair, final stage and sign-off are open. top-12, on the RTL before the head scan, routed in detail to two violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
+The lane of that RTL is laid out as lane-13 (`runs/lane-13.rst`, flow of b77243b): lane-11's route, which has no
+violation, with the repair stage's electrical ECO, which resizes two drivers and adds one buffer on
+the nets that the extracted wires put over the slew and load limits. It meets timing with +31.6 ps
+of setup and +5.4 ps of hold, passes every electrical limit at every corner, and signs off OPEN on
+clock slew alone (99.2 ps at TT against 60 ps, 13 of 2,927 clock pins; a listed miss after five
+attempts). Revision B's lane ECO on it (eco-5, `runs/eco-5.rst`) adds 8 cells and 1 flop, routes
+with no violation and signs off OPEN on the same clock slew.
+
+The top of that RTL is not routed. top-15 (on lane-11's views, whose timing lane-13's equal) routed
+globally with no overflow at -63.3 ps of setup after repair, but its detailed route was stopped
+after nine iterations at 7,399 violations, where top-12 had held 446 (`runs/top-14.rst`). Its
+first iteration's shorts on M4 and M6 were 2.4 times top-12's, on the layers whose whole global
+capacity top-14 opened to clear top-13's overflow, and the centre band also holds the head scan's
+multiplexers and the 997 buffers of a slew repair to 35% under the limit. top-16, with the global-route slew
+repair back at a fifth under the limit, started from synthesis on lane-13's views at 15:45 and was
+running at the last commit. top-12, on the RTL before the head scan, routed in detail to two
+violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its
+threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off
+twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
 
 `signoff/pending` lists every open item with its best figure. The figures below come from the
 runs named; `runs/index.rst` has one row per run, and the records in `runs/` give the commands
@@ -34,53 +47,53 @@ and report lines.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 900 MHz (1.111 ns), extracted wires, 5% OCV | lane +32.0 ps (sign-off); top -63.3 ps on global routes after their repair (top-15); top-12 -112.9 ps on extracted wires, -69.9 ps after threshold-voltage swaps (RTL before the head scan) | lane-11, top-15, top-12 |
-| hold at SS and FF | met in both modes | lane +5.4 ps (sign-off); top +10.1 ps on global routes (top-15); top-12 -3.2 ps on extracted wires after swaps (RTL before the head scan) | lane-11, top-15, top-12 |
+| core clock, setup at SS | 900 MHz (1.111 ns), extracted wires, 5% OCV | lane +31.6 ps (sign-off); top -63.3 ps on global routes after their repair (top-15, not routed in detail); top-12 -112.9 ps on extracted wires, -69.9 ps after threshold-voltage swaps (RTL before the head scan) | lane-13, top-15, top-12 |
+| hold at SS and FF | met in both modes | lane +5.4 ps (sign-off); top +10.1 ps on global routes (top-15); top-12 -3.2 ps on extracted wires after swaps (RTL before the head scan) | lane-13, top-15, top-12 |
 | fabric credit clock | 800 MHz, asynchronous | met at the top (no `fab_clk` endpoint among the misses, RTL before the mends) | top-5 |
 | head update to first grant | at most 7 cycles | 6 for an idle queue, 7 for a backlogged one whose next head follows its grant | bench `test=latency`, `head_rhythm` |
 | grant rate, sustained workload | 100% | 100 | bench `test=workload` |
 | copy charges per cycle, credits at the full north rate, balances in debt | 8 (800 per 100 cycles) | 800 with credits to the copies' words, with 1-byte credits to random queues, and with credits to queues without heads whose words no copy charges | bench `test=fanout`, `copy_debt`, `copy_headless` |
 | wait of a credit whose queue fails its credit test | bounded (interface, Flow control: 300 cycles from the credit, 80 from a later head) | 270 and 77 cycles at most | bench `test=headless_bound` |
-| outline | die at most 49,411 um2 | 313.362 x 157.680 um (49,411.0 um2); lane 68.472 x 55.620 um | top-15, lane-11 |
-| cells | about 156,000 | lane 13,909 at synthesis and 15,459 routed; top 67,557 at synthesis with the lanes as black boxes and 74,276 after the tree (74,276 + 8 x 15,459 = 197,948 over both levels) | lane-11, top-15 |
-| SLVT share | at most 25% of cells | lane 17.0% routed; top 15.6% after the tree | lane-11, top-15 |
-| clock-pin slew at TT | at most 60 ps | lane 99.2 ps on 13 of 2,927 pins (miss after five attempts; best 64.1 ps, lane-6) | lane-11 |
+| outline | die at most 49,411 um2 | 313.362 x 157.680 um (49,411.0 um2); lane 68.472 x 55.620 um | top-15, lane-13 |
+| cells | about 156,000 | lane 13,909 at synthesis and 15,460 routed; top 67,557 at synthesis with the lanes as black boxes and 74,276 after the tree (74,276 + 8 x 15,460 = 197,956 over both levels) | lane-13, top-15 |
+| SLVT share | at most 25% of cells | lane 17.0% routed; top 15.6% after the tree | lane-13, top-15 |
+| clock-pin slew at TT | at most 60 ps | lane 99.2 ps on 13 of 2,927 pins (miss after five attempts; best 64.1 ps, lane-6) | lane-13 |
 | `elig_arb` clock spread | at most 25 ps | 41.7 ps late after the tree on placement parasitics (top-15); 20.1 ps in top-12 on the RTL before the head scan; 112.5 ps on extracted wires in top-5 | top-15 |
-| routing, DRC | no violation, one router call | lane 0 in 23 iterations (1 h 6 min 49 s on eight threads, on a loaded machine); the top's global route has no overflow (top-15); top-12 held two violations at lane 0's west edge after 33 iterations | lane-11, top-15, top-12 |
-| DRC, LVS at sign-off | no class of error beyond a stock block's | lane passes | lane-11 |
-| static IR drop | lane 0.8%, top 1.2% | lane passes at sign-off; top 0.99% on VDD and 1.00% on VSS on the current grid (RTL before the mends) | lane-11, top-9 |
-| slew and load limits | none over at any corner | lane 6 slews over 320 ps at SS (worst 385.0 ps) and one load of 23.6 fF against 23.04 | lane-11 |
+| routing, DRC | no violation, one router call | lane 0 in 23 iterations (lane-11's route, 1 h 6 min 49 s on eight threads, on a loaded machine) and 0 after the repair stage's ECO route (lane-13); the top's global route has no overflow (top-15), but its detailed route held 7,399 violations after nine iterations and was stopped; top-12 held two violations at lane 0's west edge after 33 iterations | lane-13, top-15, top-12 |
+| DRC, LVS at sign-off | no class of error beyond a stock block's | lane passes | lane-13 |
+| static IR drop | lane 0.8%, top 1.2% | lane passes at sign-off; top 0.99% on VDD and 1.00% on VSS on the current grid (RTL before the mends) | lane-13, top-9 |
+| slew and load limits | none over at any corner | lane: none over (worst slew 303.2 ps at SS, worst load 19.0 fF against 23.04); top: not routed | lane-13 |
 | coverage | 90% of lines and branches | lane 99.46% and 99.31%; top 99.79% and 99.13% | lane-11, CI at 2f80027 |
-| mutants | 85% of 30, 70% of 20 in control logic | lane 26 of 30 and 17 of 20; top 28 of 30 and 16 of 20 | lane-11, CI at 2f80027 |
-| scan | 8 chains on core_clk, 1 on fab_clk | one segment of 2,927 flops in each lane; chain i runs through lane i and 1,248 or 1,249 top flops, chain 8 through 554 `fab_clk` flops | lane-11, top-15 |
-| revision B ECO | at most 300 cells and 9 flops over both levels | lane: 8 cells added, 4 removed, 1 flop, routed with no violation, setup +31.7 ps and hold +8.3 ps (eco-4); the top's ECO on the current RTL has not run | eco-4 |
+| mutants | 85% of 30, 70% of 20 in control logic | lane 26 of 30 and 17 of 20; top 28 of 30 and 16 of 20 | lane-13, CI at 2f80027 |
+| scan | 8 chains on core_clk, 1 on fab_clk | one segment of 2,927 flops in each lane; chain i runs through lane i and 1,248 or 1,249 top flops, chain 8 through 554 `fab_clk` flops | lane-13, top-15 |
+| revision B ECO | at most 300 cells and 9 flops over both levels | lane: 8 cells added, 4 removed, 1 flop, routed with no violation, setup +31.4 ps and hold +5.4 ps at sign-off (eco-5); the top's ECO on the current RTL has not run | eco-5 |
 
 Closed:
 
 - The RTL mends above, each with a bench test that failed before it and passes now; the twelve
   bench runs of both levels carry those tests.
-- The update lane is hardened (HR-3), and lane-11 routes in one router call with no violation
-  and meets timing on extracted wires.
+- The update lane is hardened (HR-3): lane-13 routes with no violation, meets timing on extracted
+  wires and passes every slew and load limit, with the repair stage's electrical ECO
+  (`flow/lib/repair_electrical.tcl`) mending the nets that lane-11's route left over them.
 - A class's round is held while any lane owes it a refresh 16 or more rounds late (HR-4), every
   class is refilled every 256 cycles (HR-5), and copies reach 800 per 100 cycles with balances in
   debt, also when credits go to balances in debt or to queues without heads (HR-6).
 - Revision B's patches apply to the current RTL, model and testbench with no offset, and its lane
-  ECO routes with no violation on lane-11 (eco-4).
+  ECO routes with no violation on lane-13 and signs off with clock slew as its only open item
+  (eco-5).
 
 Open:
 
-- The lane's slews and load on extracted wires (lane:electrical). A repair of them on extracted
-  parasitics in the repair stage changed 18 cells, but its ECO route did not converge (1,194
-  violations after four iterations), and a repair on global routes at 30% under the limit
-  (lane-12) held one routing violation after 45 iterations; neither is in the flow
-  (`runs/lane-11.rst`).
 - The lane's clock slew (lane:clocks), after five attempts (lane-6 to lane-9 and lane-11): the
   worst leaf's seven flops lie within 21 x 11 um of its buffer, but the detailed route gives the
   net 115 um of wire through the congested pending sums. The leaf-split procs of lane-8 and lane-9
   stay in `flow/analysis/clock_leaves.tcl`, outside the build; the repair stage that called them
   runs at commit 78878ad.
-- The top of the current RTL: its repair on global routes, detailed route, repair, final stage and
-  sign-off (top-14, top-15). top-12's extracted wires read 103 ps worse than its repaired global routes,
+- The top of the current RTL: a detailed route that converges, then repair, final stage and
+  sign-off (top-15's stopped at 7,399 violations after nine iterations; top-16 was running at the
+  last commit). The centre band carries every west-to-east wire, since the lanes are crossed on M7
+  alone, and top-13's overflow lay in two of its M5 strap columns, where the straps' via stacks to
+  the rails take horizontal tracks. top-12's extracted wires read 103 ps worse than its repaired global routes,
   and its worst path runs from a class's `granted_last` register through BUFx2 fanout buffers of
   31 to 41 fF to the unicast head-state array's address. The `elig_arb` spread after the tree is
   41.7 ps against 25 ps (DR-10). Slews, clock slew and port skew of the routed top, and the
@@ -110,7 +123,10 @@ Open:
   routes than on placement estimates (top-8); the top's tree leaves seven `core_clk` leaf buffers
   with no sinks (top-8); the top's detailed route held two violations at lane 0's west edge
   that a round of rerouting their nets does not clear (top-12); a detailed route after an edit of a
-  routed lane rebuilds most of its wires (lane-9, lane-11).
+  routed lane rebuilds most of its wires (lane-9, lane-11). The repair stage's electrical ECO reads
+  only the worst pin of each check, since OpenSTA's list of violators misses capacitance, so it
+  stops at the first worst pin that it cannot mend (a net that a port or a lane drives, or one it
+  has buffered already) and does not see the pins behind it; it mends at most 40 nets a run.
 
 ## Building and testing
 
