@@ -137,9 +137,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
-on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 2129be3
-passed in 22 min 44 s with an empty HOME, beside the top's detailed route; the commits after it
-change the README and run records only.
+on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 7056381
+passed in 18 min 45 s with an empty HOME, beside the top's tree stage and a lane ECO route.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
