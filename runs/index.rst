@@ -702,3 +702,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 15,464
      - 2,401.0
      - ``eco-5.rst``
+   * - lane-14
+     - 4143cb5, flow of 7056381 with ``flow/analysis/lane-14-clock-split.patch``, from lane-11's route
+     - repair stage with the clock leaves split; its ECO route stopped, not converging
+     - +32.0 (extracted, before the ECO)
+     - 0
+     - +8.3 ps (extracted, before the ECO)
+     - none
+     - 1,340 after six iterations, then 4,761 in a new session (stopped)
+     -
+     -
+     - ``lane-14.rst``

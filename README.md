@@ -25,7 +25,7 @@ The lane of that RTL is laid out as lane-13 (`runs/lane-13.rst`, flow of b77243b
 violation, with the repair stage's electrical ECO, which resizes two drivers and adds one buffer on
 the nets that the extracted wires put over the slew and load limits. It meets timing with +31.6 ps
 of setup and +5.4 ps of hold, passes every electrical limit at every corner, and signs off OPEN on
-clock slew alone (99.2 ps at TT against 60 ps, 13 of 2,927 clock pins; a listed miss after five
+clock slew alone (99.2 ps at TT against 60 ps, 13 of 2,927 clock pins; a listed miss after six
 attempts). Revision B's lane ECO on it (eco-5, `runs/eco-5.rst`) adds 8 cells and 1 flop, routes
 with no violation and signs off OPEN on the same clock slew.
 
@@ -57,7 +57,7 @@ and report lines.
 | outline | die at most 49,411 um2 | 313.362 x 157.680 um (49,411.0 um2); lane 68.472 x 55.620 um | top-15, lane-13 |
 | cells | about 156,000 | lane 13,909 at synthesis and 15,460 routed; top 67,557 at synthesis with the lanes as black boxes and 74,276 after the tree (74,276 + 8 x 15,460 = 197,956 over both levels) | lane-13, top-15 |
 | SLVT share | at most 25% of cells | lane 17.0% routed; top 15.6% after the tree | lane-13, top-15 |
-| clock-pin slew at TT | at most 60 ps | lane 99.2 ps on 13 of 2,927 pins (miss after five attempts; best 64.1 ps, lane-6) | lane-13 |
+| clock-pin slew at TT | at most 60 ps | lane 99.2 ps on 13 of 2,927 pins (miss after six attempts; best 64.1 ps, lane-6) | lane-13 |
 | `elig_arb` clock spread | at most 25 ps | 41.7 ps late after the tree on placement parasitics (top-15); 20.1 ps in top-12 on the RTL before the head scan; 112.5 ps on extracted wires in top-5 | top-15 |
 | routing, DRC | no violation, one router call | lane 0 in 23 iterations (lane-11's route, 1 h 6 min 49 s on eight threads, on a loaded machine) and 0 after the repair stage's ECO route (lane-13); the top's global route has no overflow (top-15), but its detailed route held 7,399 violations after nine iterations and was stopped; top-12 held two violations at lane 0's west edge after 33 iterations | lane-13, top-15, top-12 |
 | DRC, LVS at sign-off | no class of error beyond a stock block's | lane passes | lane-13 |
@@ -84,11 +84,12 @@ Closed:
 
 Open:
 
-- The lane's clock slew (lane:clocks), after five attempts (lane-6 to lane-9 and lane-11): the
+- The lane's clock slew (lane:clocks), after six attempts (lane-6 to lane-9, lane-11 and lane-14): the
   worst leaf's seven flops lie within 21 x 11 um of its buffer, but the detailed route gives the
   net 115 um of wire through the congested pending sums. The leaf-split procs of lane-8 and lane-9
   stay in `flow/analysis/clock_leaves.tcl`, outside the build; the repair stage that called them
-  runs at commit 78878ad.
+  runs at commit 78878ad, and lane-14's split in the repair stage's ECO is
+  `flow/analysis/lane-14-clock-split.patch` against 7056381 (its ECO route did not converge).
 - The top of the current RTL: a detailed route that converges, then repair, final stage and
   sign-off (top-15's stopped at 7,399 violations after nine iterations; top-16 was running at the
   last commit). The centre band carries every west-to-east wire, since the lanes are crossed on M7
