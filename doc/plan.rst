@@ -356,7 +356,7 @@ freeze, which synthesized to 12,727 cells and 1,826 um2, 54.6% full at synthesis
 the present RTL (24-bit pending sums, aging of failed credits, class turns for refreshes, head
 bits for aged credits) synthesizes to 13,909 cells and 1,999 um2, 59.2% full at synthesis. The flat
 design grew by 27% from synthesis to the routed tree, most of it hold buffers. The routed lane
-(lane-11) holds 2,400 um2 of cells, 70% of its core with the bank.
+(lane-13) holds 2,400 um2 of cells, 70% of its core with the bank.
 
 The top synthesizes to about 66,000 cells and 8,400 um2. The die's core is 48,398 um2, the eight
 lanes take 30,467 um2 and the four SRAMs 1,305 um2, which leaves 16,626 um2 for the top's cells:

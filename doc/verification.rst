@@ -841,7 +841,7 @@ pair of classes 2 and 4 of ``test=latency`` on the mended RTL (63 and 63 grants)
        update of the word takes the sum and the flags are already set. The phantom refresh
        takes class 4 turns in free slots, which slows other classes' refreshes only.
 
-With the head scan (RTL 4143cb5) the draw falls on other points of the lane. lane-11's sign-off
+With the head scan (RTL 4143cb5) the draw falls on other points of the lane. lane-11's and lane-13's sign-off runs
 caught 26 of 30 and 17 of 20. The survivors are the charge queue, registered advance and word 37
 mutants above, the control mutant that takes no credit in an update of its own, and two new ones.
 
