@@ -90,3 +90,22 @@ router's full M4 and M6 capacity is more than the detailed router can use in the
 also carries more cells than in top-12: the head scan's multiplexers, and the 997 buffers that the
 slew repair on global routes put in at 35% under the limit (top-12: 20%). The wires of the ninth
 iteration were 725,485 um long, with 1,065,504 vias.
+
+Where the band is short of tracks
+---------------------------------
+
+top-15's tree-stage database was routed globally once more with top-12's adjustments (M4 and M6 at
+5%) and allowed to end with overflow (``flow/analysis/grt_trial.tcl``, six threads). It repeated
+top-13's 110 gcells over, 1 or 2 tracks each, all at x = 92.9 and 114.6 um across the band. Both
+columns hold an M5 VDD and VSS strap pair of the core grid, whose via stacks down to the M2 rails
+(74 a strap over the band) take M3 and M4 tracks: those gcells offer 18 to 28 horizontal tracks
+where their neighbours offer more. The straps stand every 5.4 um along the band, and these two are
+the ones where the most wires cross.
+
+The layout viewer's estimate of routing demand on that database (``top-15-rudy.png``, made with
+``flow/analysis/rudy_image.tcl`` at 1 um a pixel) shows where they cross: the west half of the
+band, from the head-state arrays to the group table's column, is the hot part, and the east half is
+cooler, while the cell density (not committed) is even along the band. The demand comes from wires
+that run west to east through the band, not from cells packed in one place.
+
+.. image:: top-15-rudy.png
