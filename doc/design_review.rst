@@ -126,8 +126,9 @@ First review
        top reads 112.5 ps on extracted wires (``top-5``), and with its early leaves delayed to one
        arrival 27.4 ps after the tree on placement estimates and 91 ps on global routes (``top-6``);
        with every clock tap behind an isolation buffer beside its tree net's driver, 48.3 ps after
-       the tree and 48.5 ps on global routes (``top-8``, not routed), and 64.6 ps after the tree on
-       ``top-9``'s placement (open)
+       the tree and 48.5 ps on global routes (``top-8``, not routed), 64.6 ps after the tree on
+       ``top-9``'s placement, 20.1 ps after the tree in ``top-12`` (RTL before the head scan) and
+       41.7 ps in ``top-15`` and ``top-16`` (RTL with it), neither signed off (open)
 
 Second review
 -------------
