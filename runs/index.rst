@@ -713,3 +713,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      -
      -
      - ``lane-14.rst``
+   * - top-16
+     - 4143cb5, flow of 8693022 (slew repair on global routes at 20%), views of lane-13
+     - global route; detailed route stopped after five iterations, not converging
+     - -99.5 (global route)
+     - -15,758.8 (global route)
+     - +10.0 ps (global route)
+     - 0
+     - 10,503 after five iterations (stopped)
+     - 74,276 after the tree
+     -
+     - ``top-16.rst``

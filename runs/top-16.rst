@@ -1,0 +1,72 @@
+top-16: the top on lane-13's views with the slew repair on global routes at a fifth
+===================================================================================
+
+Run ``top-16`` built the top of RTL 4143cb5 with ``make mcs`` from synthesis on the flow of commit
+8693022, against lane-13's views (whose timing arcs equal lane-11's; their Liberty area line
+differs, so the top ran again from its floorplan). The flow differs from top-15's only in the
+global-route stage's slew repair, back at 20% under the limit in place of 35%. Every stage up to
+the tree gave top-15's figures::
+
+   synth: 67557 cells, 15.9% SLVT
+   place: setup WNS -27.9 ps, TNS -1173.7 ps, 70797 cells, 16.2% SLVT
+   cts: clock arrival spread over 4619 registers u_elig_arb.*: 41.7 ps late, 27.5 ps early
+   cts: setup WNS -14.1 ps, TNS -278.7 ps, 74276 cells, 15.6% SLVT
+   cts: hold WNS 9.1 ps, TNS 0.0 ps
+
+Global route
+------------
+
+::
+
+   global_route_before_repair: setup WNS -220.4 ps, TNS -64542.1 ps
+   [INFO RSZ-0038] Inserted 447 buffers in 229 nets.          (top-15: 997 in 483)
+   global_route_setup_repair: setup WNS -92.6 ps, TNS -10362.3 ps   (top-15: -43.6 ps)
+   [INFO RSZ-0038] Inserted 49 buffers in 37 nets.            (top-15: 89 in 65)
+   global_route: setup WNS -99.5 ps, TNS -15758.8 ps          (top-15: -63.3 ps)
+   global_route: hold WNS 10.0 ps, TNS 0.0 ps
+
+The first route had no overflow at 42.09% of the resources, as in top-15. The setup repair (148
+buffers, 383 cells resized, 141 hold buffers, bounded at 600 moves) ended 49 ps short of top-15's:
+the buffers of the deeper slew repair had also sped up slow nets. Setup on global routes is
+-99.5 ps, not nearly met.
+
+Detailed route
+--------------
+
+The detailed route ran from global_route.odb on twelve threads and was stopped after its fifth
+iteration, at 18:07, since it followed top-15's course and not top-12's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - top-12 (RTL before the head scan, M4 and M6 at 5%)
+     - top-15 (slew repair at 35%)
+     - top-16 (slew repair at 20%)
+   * - 1
+     - 42,206
+     - 64,057
+     - 59,863
+   * - 2
+     - 14,529
+     - 33,774
+     - 32,253
+   * - 3
+     - 13,083
+     - 33,590
+     - 32,333
+   * - 4
+     - 2,324
+     - 15,860
+     - 14,067
+   * - 5
+     - 1,234
+     - 11,777
+     - 10,503
+
+The first iteration's shorts on M4 were 3,117 (top-15: 3,403; top-12: 1,438). Half the slew
+buffers took about a tenth off the counts; the rest of the gap to top-12 lies with the head scan's
+added wires and the global router's whole M4 and M6 capacity, in the band's west half where
+``top-15-rudy.png`` shows the demand. The setup repair on global routes also ended 36 ps worse
+than top-15's. The flow keeps the 20% slew margin, with the repair stage's electrical ECO behind
+it; the top's route needs less demand in the band's west half, which no run has yet given.

@@ -34,9 +34,12 @@ globally with no overflow at -63.3 ps of setup after repair, but its detailed ro
 after nine iterations at 7,399 violations, where top-12 had held 446 (`runs/top-14.rst`). Its
 first iteration's shorts on M4 and M6 were 2.4 times top-12's, on the layers whose whole global
 capacity top-14 opened to clear top-13's overflow, and the centre band also holds the head scan's
-multiplexers and the 997 buffers of a slew repair to 35% under the limit. top-16, with the global-route slew
-repair back at a fifth under the limit, started from synthesis on lane-13's views at 15:45 and was
-running at the last commit. top-12, on the RTL before the head scan, routed in detail to two
+multiplexers and the 997 buffers of a slew repair to 35% under the limit. top-16 (`runs/top-16.rst`),
+on lane-13's views with that repair back at a fifth under the limit (447 buffers), read -99.5 ps on
+global routes and followed the same course in detail: 59,863, 32,253, 32,333, 14,067 and 10,503
+violations after five iterations (top-12: 42,206 to 1,234), and was stopped. The demand lies in
+the band's west half (`runs/top-15-rudy.png`), and top-13's overflow at the 5% adjustment lay in
+two M5 strap columns there. top-12, on the RTL before the head scan, routed in detail to two
 violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its
 threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off
 twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
@@ -47,7 +50,7 @@ and report lines.
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 900 MHz (1.111 ns), extracted wires, 5% OCV | lane +31.6 ps (sign-off); top -63.3 ps on global routes after their repair (top-15, not routed in detail); top-12 -112.9 ps on extracted wires, -69.9 ps after threshold-voltage swaps (RTL before the head scan) | lane-13, top-15, top-12 |
+| core clock, setup at SS | 900 MHz (1.111 ns), extracted wires, 5% OCV | lane +31.6 ps (sign-off); top -63.3 ps on global routes after their repair (top-15) and -99.5 ps with the slew repair at 20% (top-16), neither routed in detail; top-12 -112.9 ps on extracted wires, -69.9 ps after threshold-voltage swaps (RTL before the head scan) | lane-13, top-15, top-16, top-12 |
 | hold at SS and FF | met in both modes | lane +5.4 ps (sign-off); top +10.1 ps on global routes (top-15); top-12 -3.2 ps on extracted wires after swaps (RTL before the head scan) | lane-13, top-15, top-12 |
 | fabric credit clock | 800 MHz, asynchronous | met at the top (no `fab_clk` endpoint among the misses, RTL before the mends) | top-5 |
 | head update to first grant | at most 7 cycles | 6 for an idle queue, 7 for a backlogged one whose next head follows its grant | bench `test=latency`, `head_rhythm` |
@@ -59,7 +62,7 @@ and report lines.
 | SLVT share | at most 25% of cells | lane 17.0% routed; top 15.6% after the tree | lane-13, top-15 |
 | clock-pin slew at TT | at most 60 ps | lane 99.2 ps on 13 of 2,927 pins (miss after six attempts; best 64.1 ps, lane-6) | lane-13 |
 | `elig_arb` clock spread | at most 25 ps | 41.7 ps late after the tree on placement parasitics (top-15); 20.1 ps in top-12 on the RTL before the head scan; 112.5 ps on extracted wires in top-5 | top-15 |
-| routing, DRC | no violation, one router call | lane 0 in 23 iterations (lane-11's route, 1 h 6 min 49 s on eight threads, on a loaded machine) and 0 after the repair stage's ECO route (lane-13); the top's global route has no overflow (top-15), but its detailed route held 7,399 violations after nine iterations and was stopped; top-12 held two violations at lane 0's west edge after 33 iterations | lane-13, top-15, top-12 |
+| routing, DRC | no violation, one router call | lane 0 in 23 iterations (lane-11's route, 1 h 6 min 49 s on eight threads, on a loaded machine) and 0 after the repair stage's ECO route (lane-13); the top's global route has no overflow (top-15, top-16), but its detailed route held 7,399 violations after nine iterations (top-15) and 10,503 after five (top-16), both stopped; top-12 held two violations at lane 0's west edge after 33 iterations | lane-13, top-15, top-16, top-12 |
 | DRC, LVS at sign-off | no class of error beyond a stock block's | lane passes | lane-13 |
 | static IR drop | lane 0.8%, top 1.2% | lane passes at sign-off; top 0.99% on VDD and 1.00% on VSS on the current grid (RTL before the mends) | lane-13, top-9 |
 | slew and load limits | none over at any corner | lane: none over (worst slew 303.2 ps at SS, worst load 19.0 fF against 23.04); top: not routed | lane-13 |
@@ -91,8 +94,8 @@ Open:
   runs at commit 78878ad, and lane-14's split in the repair stage's ECO is
   `flow/analysis/lane-14-clock-split.patch` against 7056381 (its ECO route did not converge).
 - The top of the current RTL: a detailed route that converges, then repair, final stage and
-  sign-off (top-15's stopped at 7,399 violations after nine iterations; top-16 was running at the
-  last commit). The centre band carries every west-to-east wire, since the lanes are crossed on M7
+  sign-off (top-15's stopped at 7,399 violations after nine iterations, top-16's at 10,503 after
+  five). The centre band carries every west-to-east wire, since the lanes are crossed on M7
   alone, and top-13's overflow lay in two of its M5 strap columns, where the straps' via stacks to
   the rails take horizontal tracks. top-12's extracted wires read 103 ps worse than its repaired global routes,
   and its worst path runs from a class's `granted_last` register through BUFx2 fanout buffers of
