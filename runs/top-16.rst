@@ -70,3 +70,21 @@ added wires and the global router's whole M4 and M6 capacity, in the band's west
 ``top-15-rudy.png`` shows the demand. The setup repair on global routes also ended 36 ps worse
 than top-15's. The flow keeps the 20% slew margin, with the repair stage's electrical ECO behind
 it; the top's route needs less demand in the band's west half, which no run has yet given.
+
+Which logic lies in the west half
+---------------------------------
+
+``flow/analysis/register_columns.tcl`` on top-16's tree-stage database counts each top-level
+module's registers in 40 um columns from the die's west edge::
+
+   register_columns: module              flops     0    40    80   120   160   200   240   280
+   register_columns: top                  2105   472    10    27    56   851   631    44    14
+   register_columns: u_credit_intake       587     0     0     0     0   421   166     0     0
+   register_columns: u_elig_arb           4619   331  1173  1090  1140   885     0     0     0
+   register_columns: u_fanout             3174     7     1     0     1     0   985  1149  1031
+
+(the small modules left out). The band's west half, where the routing demand is highest, is the
+arbiter's: all 4,619 ``u_elig_arb`` registers lie west of x = 200 um, the head scan's multiplexers
+among their logic, and ``u_fanout`` fills the east half. The arbiter's wiring per unit of band
+length is what the west half cannot carry; the synthesized netlist is flat, so its combinational
+cells carry no module name to count.
