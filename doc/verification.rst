@@ -843,7 +843,7 @@ pair of classes 2 and 4 of ``test=latency`` on the mended RTL (63 and 63 grants)
 
 With the head scan (RTL 4143cb5) the draw falls on other points of the lane. lane-11's and lane-13's sign-off runs
 caught 26 of 30 and 17 of 20. The survivors are the charge queue, registered advance and word 37
-mutants above, the control mutant that takes no credit in an update of its own, and two new ones.
+mutants above, the control mutant that takes no credit in an update of its own, and three new ones.
 
 .. list-table::
    :header-rows: 1
@@ -861,6 +861,13 @@ mutants above, the control mutant that takes no credit in an update of its own, 
        not only while both wait (control)
      - Each pick while both wait still flips the turn, so they still alternate. Only which of
        the two goes first after a stretch with one kind alone changes, by one slot.
+   * - ``credit_pending``, ``clear_waiting`` stuck at 0 (control)
+     - A credit whose queue fails its credit test is then never picked in the clear slot, but its
+       word is still an idle candidate, so it is applied in the idle slot below refreshes, and an
+       aged one still goes ahead of charges and copies. Only the order of such a credit against
+       refreshes changes, which moves no flag past the bounds that the bench checks; no run holds
+       refreshes waiting in a lane while a failed-test credit waits there, and no test is written
+       for that order.
 
 Revision B
 ----------

@@ -119,8 +119,9 @@ Open:
   counts a failed-test credit as applied 32 cycles after it arrives, where the interface allows
   300. The class turns of refreshes repeat those of urgent refreshes line for line in
   `update_lane`; one module could serve both, and the head-scan change left it alone as work of
-  its own. Six of the lane's mutants survive; the verification chapter gives the reasons none of
-  them changes a flag that the interface fixes. The sign-off bench check does not run revision B's
+  its own. Seven of the lane's mutants survive (four of the draw of 30, three of the control
+  set of 20); the verification chapter gives the reasons none of them changes a flag that the
+  interface fixes, and no test is written for the clear slot's order against refreshes. The sign-off bench check does not run revision B's
   eight runs with the full-cell bit set; only its coverage and mutants do.
 - Weaknesses of the flow: the clock balance only delays leaves, so a late subtree sets its target
   (it is out of the flow); the lane taps end up to 17 ps off the top's mean against an 8 ps
@@ -143,7 +144,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
 on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 7056381
-passed in 18 min 45 s with an empty HOME, beside the top's tree stage and a lane ECO route.
+passed in 18 min 45 s with an empty HOME, beside the top's tree stage and a lane ECO route; the
+commits after it change run records, documents and analysis scripts outside the build.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
