@@ -88,3 +88,22 @@ arbiter's: all 4,619 ``u_elig_arb`` registers lie west of x = 200 um, the head s
 among their logic, and ``u_fanout`` fills the east half. The arbiter's wiring per unit of band
 length is what the west half cannot carry; the synthesized netlist is flat, so its combinational
 cells carry no module name to count.
+
+Where the detailed router is short of room
+------------------------------------------
+
+``flow/analysis/route_probe.tcl`` ran the detailed router's first two iterations again on top-16's
+global_route.odb (the same 59,863 and 32,253 violations; its report lists 27,474 of the second
+count) and counted the report's violations in 40 um columns from the west edge::
+
+   route_probe: all    1953   3709  13815   3824   2135   1077    470    491
+   route_probe: M2      802   1329   5239   1360    715    286    152    196
+   route_probe: M3      618    845   2715    899    613    282    205    204
+   route_probe: M4      362   1163   3888   1093    536    342     65     48
+
+Half of them lie between x = 80 and 120 um, and within that column most lie across the band
+(y = 60 to 100 um) at x = 85 to 95 and 105 to 120 um: the two M5 strap columns where the global
+route at top-12's 5% adjustment overflowed (x = 92.9 and 114.6 um). With M4 and M6 at their whole
+capacity the global router fills the tracks that those straps' via stacks to the rails take, and
+the detailed router cannot use them. The next attempt therefore has a place to start: the via
+stacks of the band's straps in that column, or the arbiter's wires that cross it.

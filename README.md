@@ -98,7 +98,9 @@ Open:
   five). The centre band carries every west-to-east wire, since the lanes are crossed on M7
   alone, and top-13's overflow lay in two of its M5 strap columns, where the straps' via stacks to
   the rails take horizontal tracks. The band's west half, where the demand is highest, holds all
-  4,619 registers of `u_elig_arb`, and `u_fanout` the east half (top-16). top-12's extracted wires read 103 ps worse than its repaired global routes,
+  4,619 registers of `u_elig_arb`, and `u_fanout` the east half (top-16). Half of top-16's
+  detailed-route violations after two iterations lie between x = 80 and 120 um, most of them in
+  those two strap columns. top-12's extracted wires read 103 ps worse than its repaired global routes,
   and its worst path runs from a class's `granted_last` register through BUFx2 fanout buffers of
   31 to 41 fF to the unicast head-state array's address. The `elig_arb` spread after the tree is
   41.7 ps against 25 ps (DR-10). Slews, clock slew and port skew of the routed top, and the
