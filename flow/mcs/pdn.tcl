@@ -50,6 +50,41 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -orient {R0 MY MX R180}
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# the band between x = 85 and 120 um carries the most west-to-east wires of the die, and the M5
+# straps there, with their via stacks down to the M2 rails every row, take the horizontal tracks
+# that those wires need: top-16's detailed route left half its violations in that column, around
+# the strap pairs at x = 92.9 and 114.6 um, and a global route of its tree-stage database with the
+# 5% adjustments of M4 and M6 overflowed in 110 gcells there and in none with the core grid's M5
+# straps and vias taken out of the column (runs/top-16.rst). the rails there are fed along the rails
+# themselves from the straps on either side, 35 um apart; the M6 straps stay.
+set strap_gap {85.0 56.0 120.0 101.0}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $strap_gap { expr {round($value * $dbu)} }] gap_x0 gap_y0 gap_x1 gap_y1
+set removed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < $gap_x0 || [$box xMax] > $gap_x1 || [$box yMin] < $gap_y0 || [$box yMax] > $gap_y1} continue
+      # the straps, and the vias from the M2 rails up to the M6 straps; the M6 to M7 vias stay
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set top [[$via getTopLayer] getName]
+        if {$top ni {M3 M4 M5 M6}} continue
+      } elseif {[[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+if {$removed == 0} {
+  error "pdn: no M5 strap or via of the core grid in the band's gap $strap_gap"
+}
+puts "pdn: $removed M5 strap and via shapes taken out of the band between x = 85 and 120 um"
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage pdn

@@ -89,9 +89,11 @@ set hold_margin 10
 # top-10 left 970 gcells over on global routes, most between the west head-state arrays' pins and
 # the band (M3 and M5) and on M7 over the lanes; on its tree-stage database M3 and M5 at 0.20 still
 # left 363, and M7 at 0.15 as well left none. top-13, with the arbiter's head scan, left 110 over in
-# two one-gcell columns across the band, all on horizontal layers (M4 72, M2 19, M6 18), so M4 and
-# M6 keep their whole capacity
-set layer_adjustments {M2 0.30 M3 0.20 M4 0.00 M5 0.20 M6 0.00 M7 0.15}
+# two one-gcell columns across the band, all on horizontal layers (M4 72, M2 19, M6 18), at two M5
+# strap pairs; with M4 and M6 at their whole capacity (top-15, top-16) the detailed route did not
+# converge, with half its violations at those straps. the core grid now leaves its M5 straps out of
+# that column of the band (flow/mcs/pdn.tcl), and M4 and M6 are back at 5%
+set layer_adjustments {M2 0.30 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.15}
 set route_repair_passes 2
 # the step from global routes to extracted wires is about 100 ps (top-12: -9.6 ps after this repair,
 # -112.9 ps on its extracted wires; top-9: 110 ps), but a repair to a 100 ps margin stopped in the
