@@ -107,3 +107,16 @@ route at top-12's 5% adjustment overflowed (x = 92.9 and 114.6 um). With M4 and 
 capacity the global router fills the tracks that those straps' via stacks to the rails take, and
 the detailed router cannot use them. The next attempt therefore has a place to start: the via
 stacks of the band's straps in that column, or the arbiter's wires that cross it.
+
+The same global route without the straps in that column
+-------------------------------------------------------
+
+``flow/analysis/grt_trial.tcl`` with ``TRIAL_STRAP_GAP="85 56 120 101"`` routed top-16's tree-stage
+database globally once more at top-12's adjustments (M4 and M6 at 5%), after taking out the 2,985
+supply shapes that lie wholly in the band between x = 85 and 120 um (the M5 straps and every via
+there, the M6 to M7 vias included). It ended with no overflow (top-13: 110 gcells over), at 44.3%
+of the resources; M4 gained 990 of 561,666 tracks-lengths and M5 2,083. The strap columns'
+via stacks, not the band's total capacity, were what the wires ran out of. The flow's power grid
+(``flow/mcs/pdn.tcl``, commit fc08e08) now leaves the M5 straps and their vias up to M6 out of that
+window and keeps the M6 to M7 vias; top-17 runs it. The drop in the window, whose rails are fed
+along themselves from straps 35 um apart, has not been judged yet.

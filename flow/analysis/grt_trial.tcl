@@ -10,6 +10,26 @@ source flow/lib/flow.tcl
 source flow/lib/routing.tcl
 set ::layer_adjustments $::env(TRIAL_ADJUSTMENTS)
 open_routing_stage cts
+# TRIAL_STRAP_GAP="x0 y0 x1 y1" (um) takes every supply via and M5 strap shape that lies wholly in
+# that window out of the database first; the run of runs/top-16.rst used "85 56 120 101"
+if {[info exists ::env(TRIAL_STRAP_GAP)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $::env(TRIAL_STRAP_GAP) { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  set removed 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+        if {[$box isVia] || [[$box getTechLayer] getName] eq "M5"} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "grt_trial: $removed supply shapes removed"
+}
 set_placement_padding -global -right $dpl_padding
 drop_nondefault_rules
 file mkdir $::env(TRIAL_OUT)
