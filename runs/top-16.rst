@@ -115,7 +115,7 @@ The same global route without the straps in that column
 database globally once more at top-12's adjustments (M4 and M6 at 5%), after taking out the 2,985
 supply shapes that lie wholly in the band between x = 85 and 120 um (the M5 straps and every via
 there, the M6 to M7 vias included). It ended with no overflow (top-13: 110 gcells over), at 44.3%
-of the resources; M4 gained 990 of 561,666 tracks-lengths and M5 2,083. The strap columns'
+of the resources; the resources of M4 rose by 990 (of 561,666) and of M5 by 2,083. The strap columns'
 via stacks, not the band's total capacity, were what the wires ran out of. The flow's power grid
 (``flow/mcs/pdn.tcl``, commit fc08e08) now leaves the M5 straps and their vias up to M6 out of that
 window and keeps the M6 to M7 vias; top-17 runs it. The drop in the window, whose rails are fed

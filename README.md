@@ -38,8 +38,12 @@ multiplexers and the 997 buffers of a slew repair to 35% under the limit. top-16
 on lane-13's views with that repair back at a fifth under the limit (447 buffers), read -99.5 ps on
 global routes and followed the same course in detail: 59,863, 32,253, 32,333, 14,067 and 10,503
 violations after five iterations (top-12: 42,206 to 1,234), and was stopped. The demand lies in
-the band's west half (`runs/top-15-rudy.png`), and top-13's overflow at the 5% adjustment lay in
-two M5 strap columns there. top-12, on the RTL before the head scan, routed in detail to two
+the band's west half (`runs/top-15-rudy.png`), and half of top-16's detailed-route violations
+lay between x = 80 and 120 um, around the two M5 strap pairs where top-13's global route at the 5%
+adjustment had overflowed. With the core grid's M5 straps and their via stacks out of that column,
+the same global route has no overflow, so the power grid now leaves them out there and M4 and M6
+are back at 5% (commit fc08e08); top-17 started from synthesis on that flow at 19:02 and was
+running at the last commit. Its drop in that column is not judged yet. top-12, on the RTL before the head scan, routed in detail to two
 violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its
 threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off
 twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
@@ -100,7 +104,7 @@ Open:
   the rails take horizontal tracks. The band's west half, where the demand is highest, holds all
   4,619 registers of `u_elig_arb`, and `u_fanout` the east half (top-16). Half of top-16's
   detailed-route violations after two iterations lie between x = 80 and 120 um, most of them in
-  those two strap columns. top-12's extracted wires read 103 ps worse than its repaired global routes,
+  those two strap columns; the grid now leaves its M5 straps out of that column (top-17, running). top-12's extracted wires read 103 ps worse than its repaired global routes,
   and its worst path runs from a class's `granted_last` register through BUFx2 fanout buffers of
   31 to 41 fF to the unicast head-state array's address. The `elig_arb` spread after the tree is
   41.7 ps against 25 ps (DR-10). Slews, clock slew and port skew of the routed top, and the
