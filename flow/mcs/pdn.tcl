@@ -67,13 +67,14 @@ foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box xMin] < $gap_x0 || [$box xMax] > $gap_x1 || [$box yMin] < $gap_y0 || [$box yMax] > $gap_y1} continue
-      # the straps, and the vias from the M2 rails up to the M6 straps; the M6 to M7 vias stay
+      # the straps, the vias from the M2 rails up to the M6 straps and the stacks' M3 and M4 pads;
+      # the M6 to M7 vias stay
       if {[$box isVia]} {
         set via [$box getTechVia]
         if {$via eq "NULL"} { set via [$box getBlockVia] }
         set top [[$via getTopLayer] getName]
         if {$top ni {M3 M4 M5 M6}} continue
-      } elseif {[[$box getTechLayer] getName] ne "M5"} {
+      } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5}} {
         continue
       }
       odb::dbSBox_destroy $box
@@ -84,7 +85,7 @@ foreach name {VDD VSS} {
 if {$removed == 0} {
   error "pdn: no M5 strap or via of the core grid in the band's gap $strap_gap"
 }
-puts "pdn: $removed M5 strap and via shapes taken out of the band between x = 85 and 120 um"
+puts "pdn: $removed M5 strap, via and pad shapes taken out of the band between x = 85 and 120 um"
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage pdn
