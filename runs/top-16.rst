@@ -117,6 +117,7 @@ supply shapes that lie wholly in the band between x = 85 and 120 um (the M5 stra
 there, the M6 to M7 vias included). It ended with no overflow (top-13: 110 gcells over), at 44.3%
 of the resources; the resources of M4 rose by 990 (of 561,666) and of M5 by 2,083. The strap columns'
 via stacks, not the band's total capacity, were what the wires ran out of. The flow's power grid
-(``flow/mcs/pdn.tcl``, commit fc08e08) now leaves the M5 straps and their vias up to M6 out of that
-window and keeps the M6 to M7 vias; top-17 runs it. The drop in the window, whose rails are fed
+(``flow/mcs/pdn.tcl``, commits fc08e08 and 88707ba) now leaves the M5 straps, their vias up to M6
+and the stacks' M3 and M4 pads (3,876 shapes) out of that window and keeps the M6 to M7 vias;
+top-17 runs it. The drop in the window, whose rails are fed
 along themselves from straps 35 um apart, has not been judged yet.

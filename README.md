@@ -41,9 +41,9 @@ violations after five iterations (top-12: 42,206 to 1,234), and was stopped. The
 the band's west half (`runs/top-15-rudy.png`), and half of top-16's detailed-route violations
 lay between x = 80 and 120 um, around the two M5 strap pairs where top-13's global route at the 5%
 adjustment had overflowed. With the core grid's M5 straps and their via stacks out of that column,
-the same global route has no overflow, so the power grid now leaves them out there and M4 and M6
-are back at 5% (commit fc08e08); top-17 started from synthesis on that flow at 19:02 and was
-running at the last commit. Its drop in that column is not judged yet. top-12, on the RTL before the head scan, routed in detail to two
+the same global route has no overflow, so the power grid now leaves them (and the stacks' pads)
+out there and M4 and M6 are back at 5% (commits fc08e08 and 88707ba); top-17 started on that flow
+at 19:05 and was running at the last commit. Its drop in that column is not judged yet. top-12, on the RTL before the head scan, routed in detail to two
 violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its
 threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off
 twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
