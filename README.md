@@ -150,9 +150,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 lock,design,bench` on the lane, the four-state reset check, both levels through global placement
 with `signoff run --early` (the top against the views of the lane's tree stage), the top's goals
 on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 7056381
-passed in 18 min 45 s with an empty HOME, beside the top's tree stage and a lane ECO route. The
-commits after it also change the top's power grid and layer adjustments (fc08e08, 88707ba), which
-CI's top placement reads; CI on 5765dc8 was running at the last commit.
+passed in 18 min 45 s with an empty HOME, beside the top's tree stage and a lane ECO route, and
+on 5765dc8, after the top's power grid and layer adjustments changed (fc08e08, 88707ba), in 15 min
+9 s beside the top's placement; the commits after 5765dc8 change the README only.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
