@@ -724,3 +724,14 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - 74,276 after the tree
      -
      - ``top-16.rst``
+   * - top-17
+     - 4143cb5, flow of 88707ba (the band's strap gap, M4 and M6 at 5%), views of lane-13
+     - global route with no overflow; detailed route running at the last commit
+     - -103.6 (global route)
+     - -29,378.1 (global route)
+     - -3.0 ps (global route)
+     - 0
+     - running
+     - 74,060 after the tree
+     -
+     - ``top-17.rst``

@@ -1,0 +1,34 @@
+top-17: the top with the band's strap gap and M4 and M6 at 5%
+==============================================================
+
+Run ``top-17`` built the top of RTL 4143cb5 with ``make mcs`` on the flow of commit 88707ba, against
+lane-13's views: the core grid leaves its M5 straps, their vias up to M6 and the stacks' M3 and M4
+pads out of the band between x = 85 and 120 um (3,876 shapes), and M4 and M6 are back at the 5%
+global-route adjustment (``runs/top-16.rst`` gives the reasons). Synthesis, floorplan and scan
+swap gave top-16's figures; the first try of the power grid stage stopped in its grid check on the
+pads that the removed stacks had left, and the run went on from there once they were taken out
+too. The placement differs from top-16's from the grid on::
+
+   pdn: 3876 M5 strap, via and pad shapes taken out of the band between x = 85 and 120 um
+   place: setup WNS -88.8 ps, TNS -2247.0 ps, 70745 cells, 15.9% SLVT       (top-16: -27.9 ps)
+   cts: 11 sinks moved to a nearer leaf of their own subtree
+   cts: clock arrival spread over 4619 registers u_elig_arb.*: 50.4 ps late, 34.3 ps early
+   cts: setup WNS -23.0 ps, TNS -415.9 ps, 74060 cells, 15.5% SLVT       (top-16: -14.1 ps)
+   cts: hold WNS 10.0 ps, TNS 0.0 ps
+
+Global route
+------------
+
+The first global route at the 5% adjustments of M4 and M6 ended with no overflow, at 44.01% of the
+resources (top-13, with the straps in the column: 110 gcells over)::
+
+   global_route_before_repair: setup WNS -413.7 ps, TNS -301414.8 ps
+   [INFO RSZ-0038] Inserted 497 buffers in 251 nets.
+   global_route_setup_repair: setup WNS -72.8 ps, TNS -12573.7 ps
+   [INFO RSZ-0038] Inserted 114 buffers in 69 nets.
+   global_route: setup WNS -103.6 ps, TNS -29378.1 ps
+   global_route: hold WNS -3.0 ps, TNS -4.8 ps
+
+The global router's realistic M4 and M6 capacity costs setup before the repair (-413.7 ps against
+top-16's -220.4 ps, on longer routes), and the run ends the stage 4 ps worse than top-16 and with
+3.0 ps of hold missed on global routes. The detailed route started at 20:25 on twelve threads.

@@ -42,8 +42,10 @@ the band's west half (`runs/top-15-rudy.png`), and half of top-16's detailed-rou
 lay between x = 80 and 120 um, around the two M5 strap pairs where top-13's global route at the 5%
 adjustment had overflowed. With the core grid's M5 straps and their via stacks out of that column,
 the same global route has no overflow, so the power grid now leaves them (and the stacks' pads)
-out there and M4 and M6 are back at 5% (commits fc08e08 and 88707ba); top-17 started on that flow
-at 19:05 and was running at the last commit. Its drop in that column is not judged yet. top-12, on the RTL before the head scan, routed in detail to two
+out there and M4 and M6 are back at 5% (commits fc08e08 and 88707ba); top-17 (`runs/top-17.rst`) on that
+flow routed globally with no overflow at the 5% adjustments, at -103.6 ps of setup and -3.0 ps of
+hold after repair; its detailed route started at 20:25 and was running at the last commit. Its
+drop in that column is not judged yet. top-12, on the RTL before the head scan, routed in detail to two
 violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its
 threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off
 twice (top-5 and top-9) with the misses that `runs/top-9.rst` records.
@@ -104,7 +106,8 @@ Open:
   the rails take horizontal tracks. The band's west half, where the demand is highest, holds all
   4,619 registers of `u_elig_arb`, and `u_fanout` the east half (top-16). Half of top-16's
   detailed-route violations after two iterations lie between x = 80 and 120 um, most of them in
-  those two strap columns; the grid now leaves its M5 straps out of that column (top-17, running). top-12's extracted wires read 103 ps worse than its repaired global routes,
+  those two strap columns; the grid now leaves its M5 straps out of that column, and top-17's global route at the 5%
+  adjustments has no overflow; its detailed route was running at the last commit. top-12's extracted wires read 103 ps worse than its repaired global routes,
   and its worst path runs from a class's `granted_last` register through BUFx2 fanout buffers of
   31 to 41 fF to the unicast head-state array's address. The `elig_arb` spread after the tree is
   41.7 ps against 25 ps (DR-10). Slews, clock slew and port skew of the routed top, and the
@@ -152,7 +155,7 @@ with `signoff run --early` (the top against the views of the lane's tree stage),
 on its placed database, and the floorplan, scan and pin-order checks. `.ci/run` on a fresh clone of 7056381
 passed in 18 min 45 s with an empty HOME, beside the top's tree stage and a lane ECO route, and
 on 5765dc8, after the top's power grid and layer adjustments changed (fc08e08, 88707ba), in 15 min
-9 s beside the top's placement; the commits after 5765dc8 change the README only.
+9 s beside the top's placement; the commits after 5765dc8 change the README and run records only.
 
 `make signoff` builds both levels from the content of the checkout, runs `signoff run` on each,
 the project's scripts (scan shift simulation, four-state reset check, targets, pin order, flat
