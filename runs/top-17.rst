@@ -32,3 +32,16 @@ resources (top-13, with the straps in the column: 110 gcells over)::
 The global router's realistic M4 and M6 capacity costs setup before the repair (-413.7 ps against
 top-16's -220.4 ps, on longer routes), and the run ends the stage 4 ps worse than top-16 and with
 3.0 ps of hold missed on global routes. The detailed route started at 20:25 on twelve threads.
+
+Detailed route
+--------------
+
+The first iterations, against top-16 and top-12 (the RTL before the head scan)::
+
+   iteration        1        2
+   top-12      42,206   14,529
+   top-16      59,863   32,253
+   top-17      58,874   26,582
+
+The first iteration's shorts fell on M4 to 2,253 (top-16: 3,117; top-12: 1,438) and on M6 to 375
+(641; 240). The route was still running at the last commit.
