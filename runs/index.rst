@@ -731,7 +731,7 @@ them. Hold, overflow and DRC wait for the clock tree and routing.
      - -29,378.1 (global route)
      - -3.0 ps (global route)
      - 0
-     - 26,582 after two iterations, running
+     - 3,726 after six iterations, running
      - 74,060 after the tree
      -
      - ``top-17.rst``

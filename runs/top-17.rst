@@ -38,10 +38,11 @@ Detailed route
 
 The first iterations, against top-16 and top-12 (the RTL before the head scan)::
 
-   iteration        1        2
-   top-12      42,206   14,529
-   top-16      59,863   32,253
-   top-17      58,874   26,582
+   iteration        1        2        3        4        5        6
+   top-12      42,206   14,529   13,083    2,324    1,234      771
+   top-16      59,863   32,253   32,333   14,067   10,503  stopped
+   top-17      58,874   26,582   26,751    8,009    4,968    3,726
 
 The first iteration's shorts fell on M4 to 2,253 (top-16: 3,117; top-12: 1,438) and on M6 to 375
-(641; 240). The route was still running at the last commit.
+(641; 240). top-17 falls about twice as fast as top-16 but still holds four to five times
+top-12's count at each iteration. The route was still running at the last commit (21:10).

@@ -44,8 +44,8 @@ adjustment had overflowed. With the core grid's M5 straps and their via stacks o
 the same global route has no overflow, so the power grid now leaves them (and the stacks' pads)
 out there and M4 and M6 are back at 5% (commits fc08e08 and 88707ba); top-17 (`runs/top-17.rst`) on that
 flow routed globally with no overflow at the 5% adjustments, at -103.6 ps of setup and -3.0 ps of
-hold after repair; its detailed route started at 20:25 and read 58,874 and 26,582 violations after two iterations
-(top-16: 59,863 and 32,253; top-12: 42,206 and 14,529), and was running at the last commit. Its
+hold after repair; its detailed route started at 20:25 and read 58,874 violations after one iteration and 3,726
+after six (top-16: 10,503 after five; top-12: 771 after six), and was running at the last commit. Its
 drop in that column is not judged yet. top-12, on the RTL before the head scan, routed in detail to two
 violations at lane 0's west edge and read -112.9 ps of setup on extracted wires, -69.9 ps after its
 threshold-voltage swaps (`runs/top-12.rst`). Before the mends the top was routed and signed off
